@@ -1,0 +1,441 @@
+Pavia-TEX implementation plan
+=============================
+
+Pavia-TEX is the sampler front end of one texture unit. A quad of four
+pixels enters on the west edge every cycle. The descriptor and address stages
+turn each pixel's bilinear footprint into four texel addresses, the coalescer
+folds the 16 addresses into at most 16 distinct 128-byte lines, and a
+scheduler sends up to eight lines a cycle to 16 tag banks. Hits and fills
+leave east to the data banks, misses leave north. The block is built in
+ASAP7 for 1.06 GHz at SS (0.63 V, 100 C) as three hardened levels. What the
+ports and registers do is in the interface note; this note is how it is
+built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - content
+     - planned cells
+     - SRAMs
+   * - ``pavia_tex``
+     - top
+     - reset synchronizers, register-port front end (``reg_clk``), register
+       block and counters, miss arbiter, fill return, texel-record queue and
+       east register
+     - 12,000
+     - none
+   * - ``tex_desc``
+     - ``u_desc``
+     - descriptor stage, address stage, coalescer, line registers,
+       scheduler and crossbar
+     - 22,000
+     - two ``fakeram7_64x256`` (descriptors), two ``fakeram_256x64``
+       (layer table)
+   * - ``tex_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - four tag banks with miss entries, wait buffers, skid buffers, credits
+       and data-bank output registers
+     - 20,000 each
+     - four ``fakeregfile_64x64`` (one tag array a bank)
+
+The slice is one hardened block placed four times with no parameter
+override; its number comes from the tied input ``slice_id``. Shared sizes
+live in ``pavia_pkg``. ``MISS_ENTRIES`` is 16 and ``WAIT_ENTRIES`` is twice
+that.
+
+The scheduler and crossbar sit in ``tex_desc`` next to the line registers,
+not in the top's spine. The line registers, the grant and the slot clearing
+then form a loop inside one partition, and only the per-bank requests (a
+58-bit bus and a valid each) cross the 10 um channel, straight east into the
+slice that owns the bank. The spine no longer carries eight slot buses north
+and south, which its vertical tracks could not hold.
+
+Partition ports
+---------------
+
+``tex_desc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - clock; synchronous active-high reset, registered in the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``quad_*``
+     - in/out
+     - as the top
+     - the quad port, passed straight from the west pins
+   * - ``quad_hold``
+     - in
+     - 1
+     - registered in the top; closes the quad port for a drain or
+       ``CTRL.enable`` at 0
+   * - ``cfg_valid``, ``cfg_target``, ``cfg_index``, ``cfg_data``
+     - in
+     - 1, 2, 9, 32
+     - one configuration word a cycle, see below
+   * - ``req_valid``, ``req_data``
+     - out
+     - 16, 16 x 58
+     - one request a bank, registered in the slice
+   * - ``req_ready``
+     - in
+     - 16
+     - registered in the slice; bank b takes a request this cycle
+   * - ``rec_valid``, ``rec_data``
+     - out
+     - 1, 261
+     - texel record of a quad, to the top's queue
+   * - ``rec_credit``
+     - in
+     - 1
+     - one place freed in the top's record queue (8 places)
+   * - ``desc_idle``
+     - out
+     - 1
+     - registered; no quad in any stage, skid or line register
+   * - ``evt_quad``, ``evt_lines``, ``evt_stall``
+     - out
+     - 1, 4, 16
+     - registered events for the counters: quad accepted, requests sent this
+       cycle (0 to 8), a line waiting for bank b while ``req_ready[b]`` is 0
+
+``cfg_target`` selects: 0 a descriptor staging word (``cfg_index[2:0]`` is
+the word), 1 a descriptor commit (``cfg_index[6:0]`` the descriptor,
+``cfg_data[0]`` its valid bit), 2 a layer-table staging word
+(``cfg_index[0]`` 0 for bits 31:0, 1 for 63:32), 3 a layer-table commit
+(``cfg_index[8:0]`` the entry). The top sends commits only while drained.
+
+``tex_slice`` (slice s holds banks 4s to 4s+3, local bank i is bank 4s+i):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in/out
+     - 1, 1, 1, 4, 4
+     - as in ``tex_desc``
+   * - ``slice_id``
+     - in
+     - 2
+     - tied in the top
+   * - ``req_valid``, ``req_data``, ``req_ready``
+     - in, in, out
+     - 4, 4 x 58, 4
+     - requests from the scheduler
+   * - ``fill_valid``, ``fill_bank``, ``fill_entry``
+     - in
+     - 1, 2, 5
+     - a fill return for local bank ``fill_bank``, always taken
+   * - ``miss_valid``, ``miss_data``, ``miss_ready``
+     - out, out, in
+     - 1, 48, 1
+     - misses of the slice, complete with the global bank number
+   * - ``bank_valid``, ``bank_data``, ``bank_credit``
+     - out, out, in
+     - 4, 4 x 42, 4
+     - data-bank port of the four banks, wired to the top's east pins
+   * - ``inv``
+     - in
+     - 1
+     - one-cycle invalidate, sent only while drained
+   * - ``slice_idle``
+     - out
+     - 1
+     - registered; no request in any bank, no miss entry in use
+   * - ``evt_hit``, ``evt_miss``
+     - out
+     - 4, 4
+     - registered events: a lookup hit, a lookup allocated a miss entry
+
+.. list-table:: request from ``tex_desc`` to a bank (58 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - null
+   * - 6:1
+     - set
+   * - 29:7
+     - tag
+   * - 37:30
+     - quad tag
+   * - 41:38
+     - line number
+   * - 57:42
+     - texel mask
+
+Pipeline
+--------
+
+Edge 0 is the edge that accepts the quad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - 0
+     - ``tex_desc``
+     - quad input register at the west edge
+   * - 1
+     - ``tex_desc``
+     - descriptor SRAM read, index from the input register; layer sum
+   * - 2
+     - ``tex_desc``
+     - layer clamp, table index, layer-table SRAM read; descriptor data
+       captured
+   * - 3
+     - ``tex_desc``
+     - final level from the resident mask, level size, coordinate shift,
+       footprint ``u0``, ``v0`` and fractions; layer entry captured
+   * - 4 to 7
+     - ``tex_desc``
+     - remainder of ``u0`` and ``v0`` by n or 2n, four stages; reflect,
+       clamp and ``u1``, ``v1`` in the last; level base
+   * - 8
+     - ``tex_desc``
+     - block-linear tiling: GOB and block coordinates, row-of-blocks
+       multiply
+   * - 9
+     - ``tex_desc``
+     - add to the level base; line address, bank and byte offset of the 16
+       texels
+   * - 10
+     - ``tex_desc``
+     - pairwise line compare, line numbering and compaction into the
+       coalesced group register; texel record
+   * - 11
+     - ``tex_desc``, ``tex_slice``
+     - line registers, grant and crossbar; bank input register in the slice
+   * - 12
+     - ``tex_slice``
+     - tag array read
+   * - 13
+     - ``tex_slice``
+     - tag compare, pending and miss-entry match, credit check; data-bank
+       request register at the slice's east edge
+
+The first request of a hit quad leaves after edge 13, one cycle inside the
+14-cycle bound. The remainder unit is the deepest logic. If its four stages
+cannot close at SS, a fifth stage takes the spare cycle.
+
+Stall and skid in ``tex_desc``
+------------------------------
+
+The line registers hold eight slots. A slot is a line with its bank, set,
+tag, line number and texel mask. Each cycle the scheduler grants, for every
+bank whose ``req_ready`` is 1, the lowest-numbered valid slot for that bank,
+drives the crossbar so that each bank's request input carries its granted
+slot, and clears the granted slots. When every slot is empty or granted, the
+next group loads in the same cycle, so a quad whose lines fall in distinct
+ready banks passes in one cycle. A quad of more than eight lines loads lines
+0 to 7 first and 8 to 15 as the next group.
+
+When a group is not fully granted, the line registers keep it. The rest of
+the pipeline stops by a registered stall, one cycle after the group first
+failed to clear. A stall across some 4,000 flops cannot be formed and
+distributed inside the grant cycle, which is why it is registered. The quad
+that arrives in the cycle the stall is formed goes into a skid register at
+the input of the coalesced group register, and the quad accepted in that
+cycle into a skid register behind the input register. ``quad_ready`` is a
+register that falls when the input skid is used or the port is held, and it
+never depends on the grant. SRAM read data is captured into a register in the
+cycle after the read, so a stall never needs the SRAM again.
+
+The texel record of a quad is made when its first group loads and waits in
+the same way for a record credit. ``tex_desc`` starts with 8 record credits,
+one for each place in the top's record queue, and gets one back on
+``rec_credit`` for each record that leaves the queue.
+
+Tag bank
+--------
+
+Each bank is a two-stage pipeline behind its input register:
+
+- The input register takes a request from the crossbar. Behind it a
+  two-entry skid buffer takes what arrives while stage 1 is held.
+  ``req_ready`` is a register that falls when fewer than two skid places are
+  free, so the one request that can arrive in the cycle after it falls still
+  has a place.
+- Stage 1 reads the set's two tags (one 64-bit word: way 0 in bits 22:0, way
+  1 in bits 54:32, the rest 0). A tag written by stage 2 in the same cycle
+  is bypassed into the read result.
+- Stage 2 compares the tags under the valid and pending flops and acts as
+  the interface note states. A stage 2 that cannot finish (no credit for a
+  hit or null, both ways pending, no free miss entry or wait place) holds,
+  and its tag data is held in a register.
+
+Valid, pending and LRU bits are flops, so ``inv`` and ``rst`` clear them in
+one cycle. Each miss entry holds its set, way, tag, a sent flag, a filled
+flag, a fill-credit flag and its waiters. A primary miss writes the new tag
+into the way at once, sets pending and clears valid. The miss leaves through
+the slice's miss arbiter, which takes unsent entries of the four banks in
+turn; nothing in stage 2 waits for ``miss_ready``.
+
+A fill return sets the entry's filled flag; fills are always taken, because
+each outstanding entry has its flag. The bank's single output register sends,
+in priority order, the next released waiter, a fill request, then stage 2's
+hit or null. A fill request sets the way valid when it enters the output
+register, so a later lookup of the line is a hit that leaves after it. The
+entry's waiters then leave oldest first. The bank keeps, beside its credit
+counter, a queue of the entries whose fill requests are in the data bank,
+in request order, and sets an entry's fill-credit flag when the matching
+credit returns. An entry is freed, and its way's pending bit cleared, when
+the fill-credit flag is set and no waiter is left.
+
+Credits
+-------
+
+A bank starts with ``CREDITS`` = 12. The credit loop is 10 cycles: the
+request register (1), the data bank samples it (1), returns the credit 8
+cycles later (that is the data bank's queue depth taken at full rate), the
+slice registers the credit (1) and launches a request from it at the next
+edge. Ten credits would sustain exactly one request a cycle, so 12 keep one
+a cycle with two to spare. A returned credit is registered at the slice's
+east edge and used at the next edge, so the credit-to-request latency is 2
+cycles against the bound of 4.
+
+The texel record has its own 12 credits, counted in the top next to the east
+edge, where the loop has the same length.
+
+Wait buffer
+-----------
+
+By Little's law the places a bank needs equal the rate of waiting requests
+times their wait. The sustained workload's memory returns fills 200 cycles
+after the miss. One bank with one quad a cycle and 16 banks sees about one
+request in 16 cycles, which is 0.0625 a cycle. When a cold region makes about
+a fifth of those requests wait 200 cycles plus the 10-cycle return, the
+occupancy is 0.0625 x 0.2 x 210, about 2.6 places on average. Bursts on one
+bank in a cold region are eight to ten times the average, so a wait buffer
+of 16 places caps such a region at about 0.67 quads a cycle, and 32 places
+(``WAIT_ENTRIES`` = 2 x ``MISS_ENTRIES``) keep it above 0.75.
+
+Register port and resets
+------------------------
+
+The front end on ``reg_clk`` synchronizes ``reg_req``, captures the access
+and passes it to the core by a second four-phase handshake (``core_req`` and
+``core_ack``, each through a two-flop synchronizer). The core copies the
+address and data when it accepts ``core_req``, applies the access (after a
+drain where needed), and raises ``core_ack`` with the read data held. It
+also exports ``core_busy``, high from acceptance until ``core_ack`` has
+fallen. After ``reg_rst_n`` the front end takes no ``reg_req`` until the
+synchronized ``core_busy`` and ``core_ack`` are both 0.
+
+Each reset pin passes a two-flop synchronizer in its own domain. The top
+registers the synchronized core reset once more for each partition, so the
+partitions see ``rst`` from edge R3. All flops reset synchronously, because
+no ASAP7 scan flop has an asynchronous reset. Ready and valid outputs are
+gated by the registered reset, so they fall at R3 even though registers
+reset at R4. Every clock-gate enable is forced on during reset, so that the
+gated flops see the reset.
+
+Clock gates
+-----------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper,
+with ``scan_en`` on the test enable. They gate the wide registers that are
+written rarely: the wait-buffer places and miss entries of each bank, the
+descriptor and layer staging registers in ``tex_desc``, and the counters and
+registers of the top.
+
+Floorplan
+---------
+
+The die is about 220 x 310 um, long side north-south, fixed at RTL freeze
+from the measured areas.
+
+::
+
+   y=310 +------------------------------------------+
+         |  north strip: miss arbiter, fill return  |  miss_*, fill_* pins
+         +---------+--+-----------------------------+
+         |         |  |  u_slice0                   |
+         |         |s +-----------------------------+
+         | u_desc  |p |  u_slice1                   |  bank_*, texel_*
+         | (west)  |i +-----------------------------+  pins
+   quad_*|         |n |  u_slice2                   |
+   pins  |         |e +-----------------------------+
+         |         |  |  u_slice3                   |
+         +---------+--+-----------------------------+
+         |  south strip: register port, counters    |  reg_*, clk pins
+     y=0 +------------------------------------------+
+         x=0      62 72                            220
+
+- ``tex_desc`` (about 62 x 294 um) takes the west column. Its four SRAMs
+  stand in a column flush with its west edge, mirrored so that their pins,
+  all on the left edge in M4, face east into the logic. The quad pins use M6
+  over them. The coalescer, line registers and scheduler sit at its east
+  edge. The request pins of the banks of slice s are on the east edge
+  opposite slice s.
+- The spine is the 10 um channel between ``tex_desc`` and the slices. It
+  carries the requests straight east, ``req_ready`` straight west, and the
+  record bus and the events north and south. A tap is placed and locked at
+  each end of every spine row, because the stock tap insertion leaves rows
+  under 14 um without one.
+- The four slices (about 141 x 66 um) are stacked against the east edge with
+  10 um channels. Each slice registers its data-bank requests at its own
+  east edge, so the wire to the east pins is a few microns. The texel record
+  is registered again in the top next to the east edge.
+- The miss and fill logic sits in the north strip, the register port and
+  counters in the south strip with the clock and reset pins.
+- Inside a slice each bank's tag array is flush with a core edge, pins
+  facing its bank logic. Requests enter on the west edge, data-bank outputs
+  leave on the east edge, miss and fill pins are on the west edge near the
+  spine.
+
+Power and clock
+---------------
+
+- Partitions: M1 and M2 rails, M5 and M6 straps, block power pins on M6,
+  signals on M1 to M6. SRAMs get M5 straps over their M4 pins.
+- Top: the same in the strips and spine, and M7 straps over the whole die
+  joined to the partitions' M6 pins. Signals on M1 to M7.
+- Static IR drop: 3% a rail, shared as 1.5% in each partition and 1.5% in
+  the top, with 1.5, 4 and 2.5 mW for each 64x64, 64x256 and 256x64 SRAM.
+- Each partition builds its own tree from a clock pin on its spine side. The
+  top builds a trunk from ``clk`` to the five partition clock pins and its
+  own registers and balances the partitions' insertion delays read from
+  their routed views. SRAM clock pins are taken off the macro tree and hung
+  on the register tree.
+
+Verification
+------------
+
+The Python reference model (``model/pavia_model.py``) computes, for each
+quad, its null flag, lines with their bank, set and tag, line numbers, texel
+masks and texel record. The testbench is written from the interface note and
+checks the block at its ports:
+
+- every texel record and the set of line requests of every quad against
+  vectors that the model wrote,
+- every hit against a data-bank model that tracks which line each way holds,
+  written only when it processes a fill request with the data that the
+  memory model returned for that bank and entry,
+- misses against the memory model, which returns fills after a chosen
+  latency, and credits one per request after the data bank processes it.
+
+The miss protocol and the bank pipeline are model-checked in Murphi before
+the slice RTL (``make model``).
