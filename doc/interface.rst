@@ -167,7 +167,8 @@ or coarser than the requested one, or when ``quad_mask`` is 0.
 
 Each request carries the quad tag and a line number from 0 to N-1, where N is
 the quad's line count. Lines are numbered in the order in which the quad's
-texels first touch them, texel order as below. Requests of one quad can leave
+texels first touch them, texel order as below. A null request goes to bank
+``quad_tag[3:0]``. Requests of one quad can leave
 on different banks in any order and interleave with other quads' requests.
 
 Data-bank requests
@@ -348,7 +349,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are byte addresses of 32-bit registers. Reads of unlisted
-addresses return 0 and writes to them are acknowledged and ignored.
+addresses and of write-only registers return 0. Writes to unlisted addresses
+are acknowledged and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +442,10 @@ addresses return 0 and writes to them are acknowledged and ignored.
 
 Counters are 32 bits, count only while ``count_enable`` is 1, and stop at
 0xFFFFFFFF. Staging registers and counters are not changed by a drain.
-Descriptor valid bits are 0 after ``rst_n``; descriptor and layer-table
-contents are not reset.
+Descriptor valid bits are 0 after ``rst_n``. Descriptor and layer-table
+contents and the staging registers are not reset, so software writes every
+staging word of a descriptor or entry after a core reset before it commits
+one.
 
 Drain
 ~~~~~
@@ -605,19 +609,19 @@ flight on either side is discarded together. Let R1 be the first rising
 edge of ``clk`` at which ``rst_n`` is low, and R1' the first at which it is
 high again.
 
-- From the output of edge R3 until the output of edge R4', ``quad_ready``,
+- From the output of edge R3 until the output of edge R3', ``quad_ready``,
   ``fill_ready``, ``miss_valid``, ``bank_valid`` and ``texel_valid`` are 0.
   Transfers at edges R1 to R3 are discarded.
-- After edge R4' every port works as after power-up: credits are 12 a bank
+- After edge R3' every port works as after power-up: credits are 12 a bank
   and 12 for texel records, the banks hold no valid line, descriptors are not
   valid and the registers have their reset values. The first quad can be
-  accepted at edge R5'.
+  accepted at edge R4'.
 - A register access waiting in the core when ``rst_n`` asserts is applied
   after the core leaves reset, then acknowledged once. An access that the
   core had already begun is applied again. Every access is idempotent, so
   this changes no outcome.
-- ``rst_n`` must stay low for at least 16 ``clk`` cycles and 4 ``reg_clk``
-  cycles.
+- ``rst_n`` must stay low for at least 16 ``clk`` periods plus 4
+  ``reg_clk`` periods (35.1 ns).
 
 ``reg_rst_n`` resets the register-port front end only, and with it the
 port's master, which holds ``reg_req`` at 0 throughout and starts a new
@@ -627,7 +631,7 @@ front end takes no new ``reg_req`` until the core has finished it. Every
 access is then applied exactly once, with its own data, and acknowledged
 once. ``reg_ack`` is 0 at most three ``reg_clk`` edges after ``reg_rst_n``
 falls. ``reg_rst_n`` must stay low for at least 8
-``reg_clk`` cycles and 4 ``clk`` cycles.
+``reg_clk`` periods plus 4 ``clk`` periods (43.8 ns).
 
 Performance
 -----------

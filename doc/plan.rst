@@ -344,12 +344,15 @@ also exports ``core_busy``, high from acceptance until ``core_ack`` has
 fallen. After ``reg_rst_n`` the front end takes no ``reg_req`` until the
 synchronized ``core_busy`` and ``core_ack`` are both 0.
 
-Each reset pin passes a two-flop synchronizer in its own domain. The top
-registers the synchronized core reset once more for each partition, so the
-partitions see ``rst`` from edge R3. All flops reset synchronously, because
-no ASAP7 scan flop has an asynchronous reset. Ready and valid outputs are
-gated by the registered reset, so they fall at R3 even though registers
-reset at R4. Every clock-gate enable is forced on during reset, so that the
+Each reset pin passes a two-flop synchronizer in its own domain. The
+synchronizer's second flop drives the partitions' ``rst`` pins and the top's
+own logic directly, so ``rst`` is high from edge R2 and every register
+resets at edge R3. All flops reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Ready and valid outputs come from registers that
+reset to 0, so they are 0 from the output of R3 without a gate after the
+register. A gate there would put the reset net into the port budgets. The
+reset net has a whole cycle to reach every flop of the die, and the flow
+buffers it like any other net. Every clock-gate enable is forced on during reset, so that the
 gated flops see the reset.
 
 Clock gates

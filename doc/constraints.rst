@@ -1,0 +1,363 @@
+Pavia-TEX timing constraints
+============================
+
+Every level (``pavia_tex``, ``tex_desc``, ``tex_slice``) is timed in two
+modes, ``func`` and ``shift``, with one SDC for each level and mode under
+``flow/sdc``. The mode file creates the clocks and sets ``scan_en``. It then
+reads the settings shared by all levels and the level's own port
+constraints, so both modes carry the same port budgets and exceptions. Times
+are in ps and capacitances in fF, the units of the ASAP7 Liberty.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - port
+     - period (ps)
+     - levels
+   * - ``func``
+     - ``clk``
+     - ``clk``
+     - 943
+     - all
+   * - ``func``
+     - ``reg_clk``
+     - ``reg_clk``
+     - 5000
+     - top
+   * - ``shift``
+     - ``scan_clk``
+     - ``clk``
+     - 10000
+     - all
+   * - ``shift``
+     - ``scan_reg_clk``
+     - ``reg_clk``
+     - 10000
+     - top
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+The two clocks of a mode are asynchronous to each other. We do not declare
+clock groups, because a group would remove the bound that every crossing
+needs (see below).
+
+Shared settings
+---------------
+
+- Uncertainty of 28 ps for setup and 5 ps for hold on every clock.
+- Maximum transition of 100 ps on data and 60 ps on clock paths.
+- A ``BUFx2_ASAP7_75t_R`` drives every input, and every port carries 4 fF.
+- Derates of 5% early and late on cells and nets. The fakeram macros have a
+  typical view only, so their cells get 10% (``tex_desc`` and ``tex_slice``).
+
+Port delays count from the mean clock arrival at the level's own registers.
+The level file sources the sign-off tool's ``sdc.tcl`` and takes the clock
+and reference pin from ``at_mean_arrival``. Before the clock tree this is
+the clock edge itself. The flow must set ``::clock_tree_built`` to 1 and read
+the SDC again between clock tree synthesis and timing repair, so that the
+budgets refer to a register near the mean arrival at every corner. Every
+port delay has a minimum of 0, so each level holds its own ports without
+credit from its neighbour.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget in and out (ps)
+   * - ``quad_*``
+     - west
+     - 377
+   * - ``miss_*``, ``fill_*``
+     - north
+     - 472
+   * - ``bank_*``, ``texel_*``
+     - east
+     - 613
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 4000 (chains 0 to 21 on the core clock, chain 22 on the register
+       clock)
+   * - ``reg_*``, ``rst_n``, ``reg_rst_n``
+     - south
+     - asynchronous, 943 by ``set_max_delay``
+
+The first three rows are the specification's budgets. The scan budget gives
+the tester 40% of the shift period at each end. In ``func`` the scan ports
+keep their delays but are false paths, because no flop takes ``scan_in``
+while ``scan_en`` is 0 and nothing reads ``scan_out``.
+
+Asynchronous pins and crossings
+-------------------------------
+
+The register port and both reset pins are asynchronous to both clocks. Their
+paths get ``set_max_delay -ignore_clock_latency 943`` with
+``set_false_path -hold``. Paths between the core clock and the register
+clock inside the top get the same pair, in both directions and in both
+modes. The bound of one ``clk`` period keeps the bits of a qualified word
+close enough to each other for the two-flop handshake, and there is no
+blanket false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - into
+     - scheme
+   * - ``reg_req``
+     - ``reg_clk``
+     - synchronizer
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - qualified by the synchronized ``reg_req``
+   * - ``core_req``
+     - ``clk``
+     - synchronizer
+   * - ``access_write``, ``access_addr``, ``access_wdata``
+     - ``clk``
+     - qualified by the synchronized ``core_req``
+   * - ``core_ack``, ``core_busy``
+     - ``reg_clk``
+     - synchronizer
+   * - ``core_rdata``
+     - ``reg_clk``
+     - qualified by the synchronized ``core_ack``
+   * - ``rst_n``, ``reg_rst_n``
+     - own domain
+     - reset synchronizer, ``func`` only
+
+The sign-off configuration of the top finds the inner registers by these
+names, so a renamed register must be renamed there too. The crossings check
+searches ``func`` only. In ``shift`` every scan flop has its enable held at
+1, and the tool does not search a mode that only shifts, so an entry for
+``shift`` alone would match nothing.
+
+Partition budgets
+-----------------
+
+The partitions are closed on their own, so each partition port needs a
+budget that leaves the top, or the neighbouring partition, the time its part
+of the path takes. We split the usable cycle of 915 ps (943 less the 28 ps
+setup uncertainty) at each partition pin. The two levels' mean clock
+arrivals are taken as equal, because the top's trunk balances each
+partition's insertion delay against its own registers. The figures below are
+estimates from the SS Liberty (timed in OpenSTA with an ideal clock of 30 ps
+slew, LVT cells as the flow maps them) and from the platform's average
+signal wire RC. They are raised by the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - basis
+   * - scan flop clock to output
+     - 61 ps
+     - ``SDFHx1`` into 1.5 fF, 58 ps
+   * - scan flop setup
+     - 28 ps
+     - ``SDFHx1``
+   * - port buffer
+     - 34 ps
+     - ``BUFx2`` into 4 fF, 32 ps
+   * - repeated wire
+     - 0.9 ps/um
+     - ``BUFx4`` every 60 um on 0.0323 kohm/um and 0.173 fF/um, 40 ps of
+       cell and 10 ps of wire a stage
+   * - longest top wire to a partition pin
+     - 300 um
+     - from the north or south strip to the far side of the die in the plan,
+       section Floorplan
+
+The paths fall into five groups:
+
+- West port. The quad pins enter ``tex_desc`` through the top's port buffer
+  and a few microns of wire. We give the top 50 ps, so ``tex_desc`` sees
+  377 + 50 = 427 ps on ``quad_*`` in and out, and keeps 488 ps.
+- Spine. ``req_valid`` and ``req_data`` leave ``tex_desc`` late in the grant
+  cycle and are captured by the slice's bank input register across the 10 um
+  spine. The slice needs its port buffer, a load-enable gate and setup (about
+  95 ps) and gets 130 ps, the spine gets 15 ps, and ``tex_desc`` keeps 770 ps.
+  ``req_ready`` leaves a slice register (clock to output and port buffer,
+  95 ps, given 110 ps) and crosses the spine in 15 ps, leaving ``tex_desc``
+  790 ps for the grant loop.
+- East port. ``bank_*`` leave the slice's east-edge registers and reach the
+  die edge through 7 um of wire and the top's port buffer. We give the top
+  50 ps of the 302 ps that the 613 ps budget leaves, so the slice sees
+  613 + 50 = 663 ps on ``bank_*`` in and out, and keeps 252 ps.
+- Reset. The top registers the synchronized core reset once for each
+  partition. With that register placed beside the partition's ``rst`` pin
+  the path is about 71 ps, and we give it 100 ps.
+- Top registers. The other partition ports start or end at top registers
+  that can lie up to 300 um away. Inputs take 61 ps of clock to output and
+  270 ps of wire, rounded up to 400 ps. Outputs leave the partition 300 ps
+  for a register, some logic and its port buffer, and give the top 615 ps.
+
+Scan ports see 5000 ps at a partition, which is the tester's 4000 ps and 1000 ps for
+the top's wire from the south pins.
+
+.. list-table:: ``tex_desc`` budgets (maximum in ps, every minimum 0)
+   :header-rows: 1
+
+   * - ports
+     - in
+     - out
+   * - ``quad_*``
+     - 427
+     - 427
+   * - ``req_valid``, ``req_data``
+     -
+     - 145
+   * - ``req_ready``
+     - 125
+     -
+   * - ``rst``
+     - 100
+     -
+   * - ``quad_hold``, ``cfg_*``, ``rec_credit``
+     - 400
+     -
+   * - ``rec_valid``, ``rec_data``, ``desc_idle``, ``evt_*``
+     -
+     - 615
+   * - ``scan_in``, ``scan_out``
+     - 5000
+     - 5000
+
+.. list-table:: ``tex_slice`` budgets (maximum in ps, every minimum 0)
+   :header-rows: 1
+
+   * - ports
+     - in
+     - out
+   * - ``req_valid``, ``req_data``
+     - 785
+     -
+   * - ``req_ready``
+     -
+     - 805
+   * - ``bank_valid``, ``bank_data``, ``bank_credit``
+     - 663
+     - 663
+   * - ``rst``
+     - 100
+     -
+   * - ``slice_id``, ``inv``, ``fill_*``, ``miss_ready``
+     - 400
+     -
+   * - ``miss_valid``, ``miss_data``, ``slice_idle``, ``evt_*``
+     -
+     - 615
+   * - ``scan_in``, ``scan_out``
+     - 5000
+     - 5000
+
+``slice_id`` is tied in the top. It is timed like a top register so that it
+needs no exception.
+
+Paths through a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition output may follow a partition input in the same cycle only
+where the table below gives it time. Every other output must come from a
+register, because its budget and the input's budget already fill the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - time inside (ps)
+   * - ``tex_desc``
+     - ``req_ready``
+     - ``req_valid``, ``req_data``
+     - 645
+   * - ``tex_desc``
+     - ``rst``
+     - ``req_valid``
+     - 670
+   * - ``tex_desc``
+     - ``rst``
+     - ``quad_ready``
+     - 388
+   * - ``tex_desc``
+     - ``rst``
+     - ``rec_valid``
+     - 200
+   * - ``tex_slice``
+     - ``rst``
+     - ``miss_valid``
+     - 200
+   * - ``tex_slice``
+     - ``rst``
+     - ``bank_valid``
+     - 152
+
+The reset paths gate ready and valid outputs, which the interface note's
+reset timing needs from edge R3. A reset gate costs a port buffer, the gate
+and an output buffer (about 85 ps) plus the wire from the ``rst`` pin. The
+slice's two gated outputs leave on opposite edges 141 um apart (about
+125 ps of wire), so at most one of them fits. ``bank_valid`` drives the
+top's pins directly and needs the gate. ``miss_valid`` is captured by the
+top's miss arbiter, which sees its own reset copy at the same edge, so it can
+leave its register ungated, and ``rst`` then enters beside the ``bank_valid``
+pins.
+
+``req_ready`` of the slice must come straight from its register. A reset
+gate there would have 915 - 100 - 805 = 10 ps, and the grant loop in
+``tex_desc`` cannot give up the time. ``tex_desc`` already holds
+``req_valid`` at 0 while it sees ``rst``, at the same edge as the slice.
+
+What was run
+------------
+
+We synthesized each level from the RTL as it stood with the flow's
+synthesis script, and placed ``tex_desc`` with the flow (about 84,000
+instances with taps, scan flops swapped in but not stitched). The top then had its
+own logic (about 12,500 cells) with the partitions as black boxes, and the
+slice had only its ports. Each SDC was read in OpenSTA before and after
+``::clock_tree_built`` was set, without an error. The sign-off tool's early
+run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - input
+     - sdc
+     - constrained
+     - exceptions
+   * - ``pavia_tex``
+     - netlist
+     - pass
+     - pass
+     - pass, the scan false paths wait for the chains
+   * - ``tex_desc``
+     - placed, 17,950 timed endpoints
+     - pass
+     - pass
+     - open, the two scan false paths match no path
+   * - ``tex_slice``
+     - netlist
+     - pass
+     - pass
+     - open, the two scan false paths match no path
+
+Until the chains are stitched, ``scan_in`` and ``scan_out`` of a partition
+connect to nothing. The tool takes the chains as unstitched only where a
+scan input has no driver. The slice netlist has no scan flops, and the
+placed ``tex_desc`` ties their scan inputs low, so both rows are open items
+of the tool. The same early run with the top's west budget cut from
+377 to 300 ps failed its sdc check on every ``quad_*`` input, as it should.
+
+Not run yet: any whole sign-off run, the crossings check (it needs the final
+netlist), reference pins on a real clock tree, and flat timing across the
+levels, which is the check on the sums above.

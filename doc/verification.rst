@@ -1,0 +1,296 @@
+Pavia-TEX verification
+======================
+
+We verify Pavia-TEX at the ports of ``pavia_tex`` with a self-checking
+testbench written from the interface note. A Python reference model computes
+what every quad must produce. A generator turns the model's results and a
+script of register accesses, resets and environment settings into vector files.
+The testbench plays the quad source, the memory system, the 16 data banks, the
+texel filter and the register master, and checks every transfer against the
+vectors and the rules of the interface note. Tag-bank timing (hit or miss,
+which way, when a fill returns) is free in the interface note, so the bench
+does not predict it. It checks the ways through a data-bank model instead.
+
+The partitions are tested where they stand, by the same bench (instances
+``dut.u_desc`` and ``dut.u_slice0`` to ``dut.u_slice3``).
+
+Reference model
+---------------
+
+``model/pavia_model.py`` holds the descriptor cache, the layer table, the
+staging registers, ``CTRL`` and the two counters that timing does not change
+(``COUNT_QUADS`` and ``COUNT_LINES``). For each quad it gives the null flag,
+the texel record bit for bit, and the quad's lines in line-number order, each
+with its line address and texel mask. Bank, set and tag follow from the line
+address. The model follows the steps of the interface note, section Texel
+addresses, in order: layer sum and clamp, level clamp and resident fallback,
+coordinate shift, footprint, wrap, clamp and mirror, block-linear tiling and
+coalescing by first touch.
+
+A descriptor or layer-table entry whose contents are unknown (never written,
+or committed from staging registers that a core reset left undefined) makes
+the model raise an error when a quad uses it, so no vector rests on a guess.
+
+Vectors
+-------
+
+``tests/gen_cases.py`` writes four files a run into ``tests/cases``, and each
+file names its generator on its first line. The bench reads them with
+``$readmemh`` and writes no file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line holds
+   * - ``NAME.quad.hex``
+     - a quad's port fields and the idle cycles before it is offered
+   * - ``NAME.record.hex``
+     - the quad's expected texel record
+   * - ``NAME.line.hex``
+     - one expected line (line address and texel mask), quads in order
+   * - ``NAME.command.hex``
+     - one command of the run's script
+
+The script releases quads to the source, waits for acceptance or for an idle
+environment, makes register accesses with expected read data, changes
+environment settings, applies resets and opens and closes figure windows. The
+generator keeps the model in step with the script. Before a draining write
+that would change the outcome of a released quad, it makes the script wait
+until that quad has been accepted, so every quad sees exactly the state that
+the model gave it (interface note, section Drain). Quads that do not depend on
+the write keep flowing through the drain. Regenerate with
+``python3 tests/gen_cases.py`` after a change to the model or the generator.
+
+Environment models
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - behaviour
+     - checks
+   * - quad source
+     - offers released quads in order, holds the fields until accepted,
+       optional random idle cycles, waits until a tag is free again
+     - no quad accepted after a write of ``CTRL.enable`` = 0 is acknowledged
+   * - memory
+     - answers each miss with a fill after a latency drawn from a set range,
+       one fill a cycle, optional hold of every fill for a set time, optional
+       random ``miss_ready``
+     - miss fields and bank, entry below 16, entry not reused before the
+       credit of its fill request has returned, miss held until taken, the
+       line belongs to a quad in flight, ``fill_ready`` at 1 outside reset
+   * - data bank (one per bank)
+     - in-order queue, one request a cycle, a credit 8 cycles after
+       processing by default (range settable), processing paused or credits
+       held by bank mask, one held credit released at a time
+     - at most 12 requests without a returned credit, fill requests only for
+       returned lines, written to the line's own set; every hit reads a
+       ``(set, way)`` that holds exactly the line of its quad tag and line
+       number, filled after the last ``INVALIDATE`` acknowledged before the
+       quad; null and fill requests carry zeros where the interface note says
+   * - texel filter
+     - returns a credit 8 cycles after each record (settable), can hold them
+     - at most 12 records without a credit, one record a quad, equal to the
+       model's record
+   * - register master
+     - four-phase handshake started a ``reg_clk`` cycle after ``reg_ack`` was
+       seen at 0, abandoned by ``reg_rst_n``
+     - read data against the model, ``reg_rdata`` held while ``reg_ack`` is 1,
+       one ``reg_ack`` an access, a draining write acknowledged only after
+       every quad accepted before it has sent all its requests and every miss
+       taken before it has had its fill credit returned
+
+Every quad must receive exactly its N line requests (line numbers 0 to N-1,
+each once) or one null request, and one record. A quad is finished when all
+of them have been processed, and only then is its tag offered again. A
+watchdog ends a run that makes no progress for 30,000 cycles.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at ``+period_ns`` (0.943 ns in every run). ``reg_clk`` runs at
+5.0 ns on average with a phase of 1.37 ns and 20 ps of random jitter on every
+half period, so the two clocks slide through every relative phase and each
+crossing sees every timing.
+
+Both resets are applied at their minimum length in every run, from time 0.
+``rst_n`` stays low across 16 rising edges of ``clk`` and 4 of ``reg_clk``,
+``reg_rst_n`` across 8 of ``reg_clk`` and 4 of ``clk``. Nothing is judged
+before the first reset has acted, so the bench also serves netlists started
+from random states. The bench reads the edges of the interface note, section
+Resets, as follows:
+
+- R1 is the first rising edge of ``clk`` that samples ``rst_n`` low. There the
+  source, memory, data banks and filter drop everything in flight.
+- Transfers at R1 to R3 are ignored.
+- At the edges R4 to R3' the bench requires ``quad_ready``, ``fill_ready``,
+  ``miss_valid``, ``bank_valid`` and ``texel_valid`` at 0.
+- From R4' on every rule applies again. Every way of the data-bank model is
+  marked unwritten at R1, so a hit before a new fill fails.
+- The source may offer a quad in the cycle after R1' and the master starts an
+  access in the first ``reg_clk`` cycle after a release.
+
+During ``reg_rst_n`` the master holds ``reg_req`` at 0 and the bench requires
+``reg_ack`` at 0 from the third ``reg_clk`` edge on.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - what it shows
+   * - ``workload``
+     - two views (layers 4 and 5) of a 512 x 512 layered texture, 32 x 24
+       quad positions in 8 x 8-quad tiles, views alternating quad by quad,
+       scale 1.25 texels a pixel; one frame to warm up, then two measured
+       frames that scroll by 14 texels in u and 7 in v each; fills after
+       200 cycles, credits after 8
+     - sustained rate (``FIGURE quads_per_cycle``); the activity for power
+   * - ``peak``
+     - warmed one-line quads: 320 rotating over the 16 banks, 320 identical
+       quads in one bank, 320 four-line quads in four distinct banks
+     - ``FIGURE peak_quads_per_cycle``, the lowest of the three windows
+   * - ``hits``
+     - 40 warmed quads of 1 to 4 lines in distinct banks, one at a time;
+       then credits of banks 3 and 12 held with 24 hit quads waiting, and
+       released one at a time
+     - ``FIGURE hit_latency_cycles``, ``FIGURE credit_latency_cycles``,
+       ``COUNT_HITS`` exact, ``COUNT_STALL`` of the starved bank counts
+   * - ``edges``
+     - 26 descriptor variants: width and height each 1, 2, 3 or 65535 and
+       random, every wrap mode in u and v, texel sizes 1 to 16 bytes, block
+       heights 0 to 5, level counts 0 to 15, layer counts 0 to 4095, table
+       bases near the end of the table, random level offsets; coordinates at
+       both ends of the 16.8 range; layer entries with holes in the resident
+       levels; a descriptor committed invalid and one never written
+     - texel addresses, fallback and null quads against the model; fills
+       after 1 to 60 cycles
+   * - ``registers``
+     - register map at reset, unlisted addresses, ``CTRL`` write-back,
+       counters with counting on and off, ``INVALIDATE`` and rewrites of a
+       descriptor and a layer entry with quads in flight, a descriptor
+       committed invalid, the port closed by ``CTRL.enable``, ``STATUS``
+       while the memory holds a fill
+     - drain semantics, read-back, ``INVALIDATE`` (every line misses again,
+       no hit on a line filled before it), counters exact where timing does
+       not decide them
+   * - ``stress_a``, ``stress_b``
+     - five lines of one set of one bank (both ways pending), twenty lines of
+       one bank with two lines a quad (full miss entries and wait buffer),
+       credits of eight banks held across fills, data banks paused, quads of
+       up to 16 lines, random traffic; fills after 1 to 400 cycles,
+       ``miss_ready`` at 1 in 40% of cycles, credits after 8 to 24 cycles,
+       record credits held
+     - no request lost, duplicated or reordered against its fill; entries
+       reused only after their fill credit; every line read from the right
+       way
+   * - ``reset_core``
+     - 27 ``rst_n`` resets in traffic at minimum length, 24 of them fired
+       during a register access at 0 to 1.125 of the length of the ``ID``
+       read before it, about two steps a ``reg_clk`` cycle
+       (write of ``CTRL``, read of ``ID``, write of ``COUNT_CLEAR``); quads
+       offered in the first cycle after release
+     - quiet ports in reset, every access completed once, first quads null
+       (descriptor valid bits are 0 after ``rst_n``), layer table kept
+   * - ``reset_register``
+     - 32 ``reg_rst_n`` resets at minimum length during a write of ``CTRL``,
+       swept in the same way, half of them while the write
+       drains behind fills of 60 to 120 cycles; a new write of ``CTRL`` in
+       the first ``reg_clk`` cycle after release
+     - ``reg_ack`` at 0 within three edges, the new write applied once with
+       its own data after the abandoned one (read back)
+   * - ``reset_both``
+     - 24 resets of both pins together, each at its minimum length, swept
+       over a write of ``CTRL``
+     - as the two runs above
+
+Each run is started as ``+case=NAME``, and the sign-off tool adds
+``+period_ns=0.943``. A run passes when its last line is ``BENCH PASS``. An
+error prints ``ERROR`` with the cycle and the failing quad, line or access,
+and the run ends after ten errors with ``BENCH FAIL``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured as
+     - bound
+   * - ``quads_per_cycle``
+     - quads accepted in the workload window over the cycles from its first
+       to its last acceptance, both included
+     - at least 0.75
+   * - ``peak_quads_per_cycle``
+     - the same ratio in each window of the ``peak`` run, the lowest of them
+     - 1.0
+   * - ``hit_latency_cycles``
+     - the most, over the measured quads, from the edge that accepts a quad to
+       the edge that registers its first data-bank request
+     - at most 14
+   * - ``credit_latency_cycles``
+     - the most, over the released credits, from the cycle in which
+       ``bank_credit[b]`` is 1 to the cycle in which ``bank_valid[b]`` is 1
+     - at most 4
+
+The bounds are judged by the sign-off goals, not by the bench.
+
+The workload's scroll is chosen for the design point of the plan, section Wait
+buffer, where about a fifth of the requests wait for a fill. In the measured
+frames 165 of the 5,932 requests find a new line, and by the model about 17%
+of the requests come within 210 cycles of their line's first touch and so
+wait. A window that starts cold, with the whole first frame missing, makes
+about 48% of the requests wait and is not what the rate is specified for.
+
+Readings of the interface note
+------------------------------
+
+Where the interface note leaves a choice open, the bench accepts every
+outcome that the note allows:
+
+- The bank that carries a null request is not stated. The bench takes it on
+  any bank.
+- Texel records may leave in any order against the requests. Records and
+  requests are matched by quad tag.
+- ``COUNT_HITS`` depends on when lookups meet pending lines. The bench checks
+  that hits and misses together do not exceed the lookups, and checks the
+  exact count only where every line is resident. ``COUNT_MISSES`` must equal
+  the misses that the memory saw. ``COUNT_STALL`` is only checked to count
+  when a bank is starved of credits.
+- The staging registers have no stated value after ``rst_n``. After each core
+  reset the script writes every staging word again before a commit, and no
+  commit is in flight when ``rst_n`` asserts.
+- An access acknowledged close to ``rst_n`` may have been applied before the
+  reset or again after it. The accesses in flight at a core reset are chosen
+  so that both give the same result.
+- Reads of write-only registers are not checked.
+
+Not checked
+-----------
+
+- Counter saturation at 0xFFFFFFFF, which no run of this length reaches.
+- ``bank_data``, ``texel_data``, ``miss_data`` and ``reg_rdata`` in cycles
+  where their valid or acknowledge is 0, because the interface note does not
+  fix them there.
+- ``scan_out`` and scan shifting, which the scan simulation covers.
+- That a miss entry is reused only after its waiters have left. The bench
+  checks the fill credit part of that rule, and a waiter that left late would
+  read a replaced line and fail the way check.
+- The exact values of ``COUNT_HITS`` under misses and of ``COUNT_STALL``.
+
+Four-state check
+----------------
+
+``tests/four_state`` holds a short Icarus run (``make -C tests/four_state
+four-state``). It applies both resets at their minimum length and then
+requires ``quad_ready``, ``miss_valid``, ``fill_ready``, ``bank_valid``,
+``texel_valid`` and ``reg_ack`` to be known for 200 cycles, reads ``ID`` and
+requires them known for 200 cycles more. The clock gate is simulated by the
+ASAP7 cell model, read in place from the platform.

@@ -1,0 +1,268 @@
+"""Holds a floorplanned or placed level to the floorplan targets of the flow's settings.
+
+Run by 'make floorplan-check' on every level and by 'make ci-flow' on tex_desc. The
+target 'floorplan-check-selftest' turns a macro of a copy of the tex_desc floorplan the
+wrong way and requires this check to fail on it.
+"""
+import argparse
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "pnr"))
+import levels
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--db", required=True)
+parser.add_argument("--level", required=True)
+parser.add_argument("--scanned", action="store_true", help="the flops must be scan flops by now")
+parser.add_argument("--log", help="stage log, searched for constraints that matched nothing")
+parser.add_argument("--report", help="stage figures, held to the constrained endpoints")
+args = parser.parse_args()
+
+level = args.level
+tech = Tech()
+design = Design(tech)
+design.readDb(args.db)
+block = design.getBlock()
+db_tech = block.getTech()
+dbu = block.getDbUnitsPerMicron()
+grid = db_tech.getManufacturingGrid()
+failures = []
+notes = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def um(value):
+    return value / dbu
+
+
+die = block.getDieArea()
+core = block.getCoreArea()
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+
+# UTILIZATION
+cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in cells)
+macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros)
+core_area = um(core.dx()) * um(core.dy())
+if level == "pavia_tex":
+    utilization = cell_area / (core_area - macro_area)
+else:
+    utilization = (cell_area + macro_area) / core_area
+limit = float(os.environ["PLACED_UTIL_MAX"])
+if level != "pavia_tex":
+    target = float(os.environ["UTIL"])
+    if utilization < target - 0.02:
+        fail("utilization %.3f under the target %.2f: the outline is oversized" % (utilization, target))
+if utilization > limit:
+    fail("utilization %.3f over the limit %.2f" % (utilization, limit))
+notes.append("utilization %.3f" % utilization)
+
+# MACROS
+expected = {"tex_desc": {"fakeram7_64x256": 2, "fakeram_256x64": 2},
+            "tex_slice": {"fakeregfile_64x64": 4},
+            "pavia_tex": {"tex_desc": 1, "tex_slice": 4}}[level]
+found = {}
+for inst in macros:
+    found[inst.getMaster().getName()] = found.get(inst.getMaster().getName(), 0) + 1
+if found != expected:
+    fail("macros %s, expected %s" % (found, expected))
+
+halo_um = float(os.environ["MACRO_HALO_UM"])
+tolerance = db_tech.findLayer("M4").getPitch()
+orientations = set()
+for inst in macros:
+    name = inst.getName()
+    box = inst.getBBox()
+    x, y = inst.getLocation()
+    if inst.getPlacementStatus() not in ("LOCKED", "FIRM"):
+        fail("%s is not fixed" % name)
+    if x % grid or y % grid:
+        fail("%s is off the manufacturing grid" % name)
+    if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+        fail("%s lies outside the core" % name)
+    halo = inst.getHalo()
+    if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < round(halo_um * dbu):
+        fail("%s has no %.1f um halo" % (name, halo_um))
+    for other in macros:
+        near = other.getBBox()
+        if other.getId() > inst.getId() and box.xMin() < near.xMax() and near.xMin() < box.xMax() \
+                and box.yMin() < near.yMax() and near.yMin() < box.yMax():
+            fail("%s overlaps %s" % (name, other.getName()))
+    orient = inst.getOrient()
+    orientations.add((inst.getMaster().getName(), orient))
+    if level == "tex_desc":
+        if orient != "MY":
+            fail("%s is %s: its pins must face east (MY)" % (name, orient))
+        if box.xMin() - core.xMin() > tolerance:
+            fail("%s is not flush with the west core edge" % name)
+    elif level == "tex_slice":
+        if orient != "R0":
+            fail("%s is %s: its pins must face west to the bank logic (R0)" % (name, orient))
+        if box.yMin() - core.yMin() > tolerance and core.yMax() - box.yMax() > tolerance:
+            fail("%s is flush with neither the north nor the south core edge" % name)
+    elif level == "pavia_tex":
+        if orient != "R0":
+            fail("%s is %s, every block stands R0" % (name, orient))
+        if inst.getMaster().getName() == "tex_desc" and box.xMin() - core.xMin() > tolerance:
+            fail("%s is not in the west column" % name)
+        if inst.getMaster().getName() == "tex_slice" and core.xMax() - box.xMax() > tolerance:
+            fail("%s is not against the east edge" % name)
+
+# KEEP-OUTS
+keepouts = []
+for inst in macros:
+    halo = inst.getHalo()
+    box = inst.getBBox()
+    if halo is not None:
+        keepouts.append((inst.getName(), box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
+                         box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
+intruders = 0
+for inst in cells:
+    if not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for name, x1, y1, x2, y2 in keepouts:
+        if box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1:
+            intruders += 1
+            if intruders <= 5:
+                fail("%s lies in the keep-out of %s" % (inst.getName(), name))
+if level != "pavia_tex" and macros:
+    bands = [b for b in block.getBlockages() if b.isSoft()]
+    if len(bands) < len(macros):
+        fail("%d pin-side bands for %d macros" % (len(bands), len(macros)))
+
+# PINS
+def edge_of(box):
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
+ports = [b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+if level == "pavia_tex":
+    groups = levels.top_pin_groups(block, ports, um(die.xMax()), um(die.yMax()), None)
+else:
+    spans = [(um(i.getBBox().yMin()), um(i.getBBox().yMax())) for i in macros]
+    span = (min(s[0] for s in spans), max(s[1] for s in spans)) if spans else (0.0, um(die.yMax()))
+    groups = levels.pin_groups(level, ports, um(die.yMax()), um(die.xMax()), span)
+want = {}
+for names, edge, layer, _, _ in groups:
+    for name in names:
+        want.setdefault(name, (edge, layer.split()))
+misplaced = 0
+for name in ports:
+    bterm = block.findBTerm(name)
+    pins = bterm.getBPins()
+    if not pins:
+        fail("%s has no pin" % name)
+        continue
+    for pin in pins:
+        for box in pin.getBoxes():
+            edge, layers = want.get(name, ("any", []))
+            if edge != "any" and (edge_of(box) != edge or box.getTechLayer().getName() not in layers):
+                misplaced += 1
+                if misplaced <= 5:
+                    fail("%s is on the %s edge in %s, expected %s in %s"
+                         % (name, edge_of(box), box.getTechLayer().getName(), edge, "/".join(layers)))
+if misplaced > 5:
+    fail("%d pins off their side in all" % misplaced)
+
+# ROUTING LAYERS
+low, high = os.environ["ROUTING_LAYERS"].split("-")
+top_level = db_tech.findLayer(high).getRoutingLevel()
+if block.getMaxRoutingLayer() != top_level:
+    fail("maximum routing layer %d, expected %s" % (block.getMaxRoutingLayer(), high))
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            if box.getTechLayer().getRoutingLevel() > top_level:
+                fail("pin %s on %s above %s" % (bterm.getName(), box.getTechLayer().getName(), high))
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            layer = shape.getTechLayer() if not shape.isVia() else None
+            if layer is not None and layer.getRoutingLevel() > top_level:
+                fail("supply %s uses %s above %s" % (net.getName(), layer.getName(), high))
+                break
+if level != "pavia_tex":
+    supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+                     if bterm.getSigType() in ("POWER", "GROUND") for pin in bterm.getBPins() for box in pin.getBoxes()}
+    if supply_layers != {"M6"}:
+        fail("supply pins on %s, expected M6" % sorted(supply_layers))
+
+# SUPPLIES
+unconnected = 0
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        kind = iterm.getMTerm().getSigType()
+        if kind in ("POWER", "GROUND"):
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                unconnected += 1
+                if unconnected <= 5:
+                    fail("%s/%s is not on a supply" % (inst.getName(), iterm.getMTerm().getName()))
+for name in ("VDD", "VSS"):
+    net = block.findNet(name)
+    if net is None or not net.getSWires():
+        fail("supply %s has no grid" % name)
+
+# SPINE TAPS
+if level == "pavia_tex":
+    plan = json.load(open(os.path.join(os.path.dirname(args.db), "reports", "floorplan.json")))
+    low_x, high_x = [round(v * dbu) for v in plan["arrangement"]["spine"]]
+    taps = {}
+    for inst in cells:
+        if inst.getMaster().getName().startswith("TAPCELL"):
+            taps.setdefault(inst.getBBox().yMin(), []).append(inst)
+    rows = 0
+    for row in block.getRows():
+        box = row.getBBox()
+        if box.xMin() < low_x - 10 or box.xMax() > high_x + 10:
+            continue
+        rows += 1
+        here = taps.get(box.yMin(), [])
+        ends = [t for t in here if t.getBBox().xMin() == box.xMin() or t.getBBox().xMax() == box.xMax()]
+        if len(ends) < 2 or any(t.getPlacementStatus() != "LOCKED" for t in ends):
+            fail("spine row at y %.3f lacks a locked tap at each end" % um(box.yMin()))
+    if rows == 0:
+        fail("no rows in the spine")
+
+# SCAN
+plain = [i for i in cells if i.getMaster().getName().startswith("DFF")]
+if args.scanned and plain:
+    fail("%d flops are not scan flops, %s first" % (len(plain), plain[0].getName()))
+
+# STAGE LOG AND FIGURES
+if args.log:
+    text = open(args.log).read()
+    match = re.search(r"SDC BEGIN(.*?)SDC END", text, re.S)
+    if match is None:
+        fail("the constraints were not read")
+    else:
+        for line in match.group(1).splitlines():
+            if "WARNING" in line or "ERROR" in line:
+                fail("constraint: %s" % line.strip())
+if args.report:
+    figures = json.load(open(args.report))
+    if figures["unconstrained_endpoints"]:
+        fail("%d unconstrained endpoints" % figures["unconstrained_endpoints"])
+
+for message in failures:
+    print("FAIL %s: %s" % (level, message))
+print("%s %s: %s" % ("FAIL" if failures else "PASS", level, ", ".join(notes)))
+sys.exit(1 if failures else 0)

@@ -1,0 +1,98 @@
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SET_RC := $(PLATFORM_DIR)/setRC.tcl
+SITE := asap7sc7p5t
+
+# Threshold flavours: the first gives the flops, ties and clock buffers. RVT stays
+# in the list because the clock-gate wrapper instantiates ICGx1_ASAP7_75t_R.
+VT_LIST := LVT RVT SLVT
+SLVT_MAX_PCT := 35
+vt_tag = $(patsubst %VT,%,$(1))
+VT_TAGS := $(foreach vt,$(VT_LIST),$(call vt_tag,$(vt)))
+PRIMARY_TAG := $(firstword $(VT_TAGS))
+
+lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
+SS_LIBS := $(foreach t,$(VT_TAGS),$(call lib_set,$(t),SS))
+FF_LIBS := $(foreach t,$(VT_TAGS),$(call lib_set,$(t),FF))
+DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_TAG)VT_SS_nldm_220123.lib
+SC_LEFS := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+
+TIE_LO := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+TIE_HI := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+DRIVER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+SCAN_FLOP := SDFHx1_ASAP7_75t_
+
+# The platform bars the xp and x1p cells. The Q-output and asynchronous flops
+# have no scan twin, so every flop maps to DFFHQNx1 and an inverter.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# LEVELS
+LEVELS := tex_desc tex_slice pavia_tex
+PARTITIONS := tex_desc tex_slice
+
+RTL_ROOT ?= rtl
+COMMON_SRC = $(RTL_ROOT)/common/pavia_pkg.sv $(filter-out %/pavia_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/common/*.sv)))
+SRC_tex_desc = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/desc/*.sv))
+SRC_tex_slice = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/slice/*.sv))
+SRC_pavia_tex = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/top/*.sv)) $(RTL_ROOT)/desc/tex_desc.sv $(RTL_ROOT)/slice/tex_slice.sv
+BLACKBOX_tex_desc :=
+BLACKBOX_tex_slice :=
+BLACKBOX_pavia_tex := tex_desc tex_slice
+
+MACROS_tex_desc := fakeram7_64x256 fakeram_256x64
+MACROS_tex_slice := fakeregfile_64x64
+MACROS_pavia_tex :=
+MACRO_LEFS_tex_desc = $(foreach m,$(MACROS_tex_desc),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LEFS_tex_slice = $(foreach m,$(MACROS_tex_slice),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LEFS_pavia_tex = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+
+# The fakeram views are typical only; the SDC derates them.
+MACRO_SS_LIBS_tex_desc = $(foreach m,$(MACROS_tex_desc),$(LIB_DIR)/$(m).lib)
+MACRO_SS_LIBS_tex_slice = $(foreach m,$(MACROS_tex_slice),$(LIB_DIR)/$(m).lib)
+MACRO_SS_LIBS_pavia_tex = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).ss.lib)
+MACRO_FF_LIBS_tex_desc = $(MACRO_SS_LIBS_tex_desc)
+MACRO_FF_LIBS_tex_slice = $(MACRO_SS_LIBS_tex_slice)
+MACRO_FF_LIBS_pavia_tex = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).ff.lib)
+
+# SYNTHESIS
+CLOCK_PERIOD_PS := 943
+ABC_SCRIPT := flow/synth/abc_delay.script
+ABC_LOAD_FF := 3.898
+SYNTH_SETTINGS = $(VT_LIST) $(DONT_USE) $(CLOCK_PERIOD_PS) $(ABC_LOAD_FF)
+
+# FLOORPLAN
+# Utilization is standard cells plus macros over the core; the aspect ratio is
+# height over width of the plan's outline.
+UTIL_tex_desc := 0.52
+ASPECT_tex_desc := 4.742
+UTIL_tex_slice := 0.54
+ASPECT_tex_slice := 0.468
+UTIL_pavia_tex := 0.45
+CHANNEL_UM := 10
+SPINE_UM := 10
+MACRO_HALO_UM := 2
+MACRO_PIN_BAND_UM := 4
+TAP_DISTANCE_UM := 25
+PARTITION_LAYERS := M1-M6
+TOP_LAYERS := M1-M7
+SIGNAL_MIN_LAYER := M2
+CLOCK_MIN_LAYER := M4
+PIN_LAYERS_HORIZONTAL := M4 M6
+PIN_LAYERS_VERTICAL := M5
+FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MACRO_HALO_UM) $(MACRO_PIN_BAND_UM) $(TAP_DISTANCE_UM) $(PARTITION_LAYERS) $(TOP_LAYERS)
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+PLACE_PAD := 1
+PLACE_REPAIR_TIMING := 1
+SETUP_MARGIN_PS := 0
+PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
+SLACK_TARGET_PS := -47
+PLACED_UTIL_MAX := 0.72

@@ -1,0 +1,26 @@
+# Views of a placed partition for the top, one corner a session: with several
+# corners loaded the fast view takes the slow clock-to-output.
+set level $::env(LEVEL)
+set out $::env(OUT_DIR)
+set corner $::env(CORNER)
+
+if {$corner eq "ss"} {
+  set libs [concat $::env(SS_LIBS) $::env(MACRO_SS_LIBS)]
+} else {
+  set libs [concat $::env(FF_LIBS) $::env(MACRO_FF_LIBS)]
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# The constraints come without set_driving_cell, which the timing model
+# would otherwise count into every arc.
+read_db $out/4_place.odb
+read_sdc $::env(MODEL_SDC)
+source $::env(SET_RC)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/$level.$corner.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}

@@ -1,0 +1,49 @@
+# Seen to fail on tests/signoff/reports/negative_hold.rpt (hold slack below
+# zero), on no_slack_section.rpt (section missing) and on the skewed case of
+# tests/signoff/flat_case.py (hold slack -143 ps at FF).
+source [file join [file dirname [info script]] flat_report.tcl]
+
+set failures {}
+set worst_setup Inf
+set worst_hold Inf
+if {[catch {
+  if {![llength $argv]} {
+    error "no report given"
+  }
+  foreach path $argv {
+    set report [read_report $path SLACK]
+    lassign [read_inputs $path $report] label problems
+    lappend failures {*}$problems
+    set values {}
+    foreach line [dict get $report SLACK] {
+      if {![regexp {^(setup_ps|hold_ps|setup_failing|hold_failing) (\S+)$} $line -> key value]
+          || ![string is double -strict $value]} {
+        error "[file tail $path]: unparsed line '$line'"
+      }
+      dict set values $key $value
+    }
+    foreach key {setup_ps hold_ps setup_failing hold_failing} {
+      if {![dict exists $values $key]} {
+        error "[file tail $path]: no $key"
+      }
+    }
+    set setup [dict get $values setup_ps]
+    set hold [dict get $values hold_ps]
+    puts [format "%-12s setup %9.2f ps (%d failing)  hold %9.2f ps (%d failing)" $label \
+      $setup [dict get $values setup_failing] $hold [dict get $values hold_failing]]
+
+    # The timer gives a slack of about 1e30 where no path is constrained.
+    foreach {kind slack} [list setup $setup hold $hold] {
+      if {abs($slack) > 1e9} {
+        lappend failures "$label: no $kind path"
+      } elseif {$slack < 0} {
+        lappend failures "$label: negative $kind slack"
+      }
+    }
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+} message]} {
+  lappend failures $message
+}
+verdict flat_timing $failures [format "setup %.2f ps, hold %.2f ps" $worst_setup $worst_hold]

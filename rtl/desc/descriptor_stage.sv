@@ -1,0 +1,143 @@
+// Stage 1: layer clamp and layer-table index, requested level, descriptor fields captured.
+module descriptor_stage
+  import pavia_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic                 advance,
+
+  // INPUT REGISTER
+  input  logic                 in_valid,
+  input  logic [4*COORD_W-1:0] in_u,
+  input  logic [4*COORD_W-1:0] in_v,
+  input  logic [3:0]           in_level,
+  input  logic [10:0]          in_layer,
+  input  logic [1:0]           in_view,
+  input  logic [QTAG_W-1:0]    in_tag,
+  input  logic [3:0]           in_mask,
+
+  // DESCRIPTOR
+  input  logic                 desc_enabled,
+  input  logic [15:0]          width,
+  input  logic [15:0]          height,
+  input  logic [3:0]           levels,
+  input  logic [2:0]           texel_size,
+  input  logic [1:0]           wrap_u,
+  input  logic [1:0]           wrap_v,
+  input  logic [2:0]           block_height,
+  input  logic [11:0]          layers,
+  input  logic [8:0]           table_base,
+  input  logic [11*16-1:0]     level_offsets,
+
+  // LAYER-TABLE READ
+  output logic                 layer_read,
+  output logic [8:0]           layer_index,
+
+  // STAGE REGISTER
+  output logic                 s1_valid,
+  output logic                 s1_null,
+  output logic [8*39-1:0]      s1_coord,      // u of pixels 0-3, then v, shifted left by the quad's level
+  output logic                 s1_clamped,    // the quad's level is beyond the last, so the level is the last
+  output logic [3:0]           s1_level,
+  output logic [11:0]          s1_range,      // levels from the requested one up to the last
+  output logic [15:0]          s1_width,
+  output logic [15:0]          s1_height,
+  output logic [12:0]          s1_width_zero, // bit k: width >> k is 0
+  output logic [12:0]          s1_height_zero,
+  output logic [2:0]           s1_texel_size,
+  output logic [1:0]           s1_wrap_u,
+  output logic [1:0]           s1_wrap_v,
+  output logic [2:0]           s1_block_height,
+  output logic [11*16-1:0]     s1_level_offsets,
+  output logic [QTAG_W-1:0]    s1_tag,
+  output logic [3:0]           s1_mask
+);
+
+  logic        desc_valid;
+  logic [3:0]  level_count;
+  logic [3:0]  level;
+  logic [11:0] range;
+  logic [11:0] layer_sum;
+  logic        layer_over;
+  logic [8:0]  index_sum;
+  logic [8:0]  index_last;
+  logic [12:0] width_zero;
+  logic [12:0] height_zero;
+  logic [8*39-1:0] coord;
+  logic        stage_clock;
+
+  // DESCRIPTOR CHECK
+  assign desc_valid = desc_enabled & (levels != 4'd0) & (width != 16'd0) & (height != 16'd0);
+  assign level_count = (levels > 4'd12) ? 4'd12 : levels;
+
+  // REQUESTED LEVEL
+  assign level = (in_level < level_count) ? in_level : level_count - 4'd1;
+
+  for (genvar k = 0; k < 12; k++) begin : g_range
+    assign range[k] = (4'(k) >= level) & (4'(k) < level_count);
+  end
+
+  // LAYER CLAMP AND TABLE INDEX
+  // Both candidate sums are formed beside the clamp compare, because the layer count arrives from the SRAM.
+  assign layer_sum = {1'b0, in_layer} + {10'd0, in_view};
+  assign layer_over = (layers == 12'd0) ? (layer_sum != 12'd0) : (layer_sum >= layers);
+  assign index_sum = table_base + layer_sum[8:0];
+  assign index_last = (layers == 12'd0) ? table_base : table_base + layers[8:0] - 9'd1;
+  assign layer_index = layer_over ? index_last : index_sum;
+  assign layer_read = advance & in_valid;
+
+  // LEVEL SIZE FLAGS
+  for (genvar k = 0; k < 13; k++) begin : g_zero
+    assign width_zero[k] = (width >> k) == 16'd0;
+    assign height_zero[k] = (height >> k) == 16'd0;
+  end
+
+  // COORDINATES
+  // The shift uses the quad's level, which is known early. When the level is clamped to the last one the
+  // final level equals it and stage 2 takes the unshifted coordinate back out.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_coord
+    logic [COORD_W-1:0] value;
+
+    if (lane < 4) begin : g_u
+      assign value = in_u[COORD_W*lane +: COORD_W];
+    end else begin : g_v
+      assign value = in_v[COORD_W*(lane-4) +: COORD_W];
+    end
+
+    assign coord[39*lane +: 39] = {{15{value[COORD_W-1]}}, value} << in_level;
+  end
+
+  // STAGE REGISTER
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (rst | advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+    end
+    s1_null <= ~desc_valid | (in_mask == 4'd0);
+    s1_coord <= coord;
+    s1_clamped <= in_level >= level_count;
+    s1_level <= in_level;
+    s1_range <= range;
+    s1_width <= width;
+    s1_height <= height;
+    s1_width_zero <= width_zero;
+    s1_height_zero <= height_zero;
+    s1_texel_size <= texel_size;
+    s1_wrap_u <= wrap_u;
+    s1_wrap_v <= wrap_v;
+    s1_block_height <= block_height;
+    s1_level_offsets <= level_offsets;
+    s1_tag <= in_tag;
+    s1_mask <= in_mask;
+  end
+
+endmodule

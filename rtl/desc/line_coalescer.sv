@@ -1,0 +1,179 @@
+// Group skid register and compaction of a quad's lines into groups of eight, with the texel record of the quad.
+module line_coalescer
+  import pavia_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // STAGE 10
+  input  logic                    s10_valid,
+  input  logic                    s10_null,
+  input  logic [16*4-1:0]         s10_bank,
+  input  logic [16*SET_W-1:0]     s10_set,
+  input  logic [16*TAG_W-1:0]     s10_line_tag,
+  input  logic [16*7-1:0]         s10_offset,
+  input  logic [16*4-1:0]         s10_line,
+  input  logic [15:0]             s10_first,
+  input  logic [4:0]              s10_count,
+  input  logic [8*8-1:0]          s10_fraction,
+  input  logic [2:0]              s10_texel_size,
+  input  logic [QTAG_W-1:0]       s10_tag,
+  input  logic [3:0]              s10_mask,
+
+  // LOAD
+  input  logic                    load,          // the offered group enters the line registers at this edge
+  output logic                    stall,         // skid in use, the stages up to 10 hold
+  output logic                    offered_valid,
+  output logic                    offered_second,// lines 8 to 15 of a quad whose first group has loaded
+
+  // OFFERED GROUP
+  output logic [SLOTS-1:0]        group_valid,
+  output logic [SLOTS*4-1:0]      group_bank,
+  output logic [SLOTS*SET_W-1:0]  group_set,
+  output logic [SLOTS*TAG_W-1:0]  group_line_tag,
+  output logic [SLOTS*MASK_W-1:0] group_mask,
+  output logic [27:0]             group_same,    // pairs of slots on one bank
+  output logic                    group_null,
+  output logic [QTAG_W-1:0]       group_tag,
+
+  // TEXEL RECORD
+  output logic [REC_W-1:0]        record
+);
+
+  localparam int WORD_W = 1 + 16 * (4 + SET_W + TAG_W + 7 + 4 + 1) + 5 + 64 + 3 + QTAG_W + 4;
+
+  logic [WORD_W-1:0]    stage_word;
+  logic [WORD_W-1:0]    skid_word;
+  logic [WORD_W-1:0]    offered_word;
+  logic                 skid_valid;
+  logic                 skid_second;
+  logic                 skid_clock;
+  logic                 split;
+  logic                 consumed;
+
+  logic                 quad_null;
+  logic [16*4-1:0]      bank;
+  logic [16*SET_W-1:0]  set;
+  logic [16*TAG_W-1:0]  line_tag;
+  logic [16*7-1:0]      offset;
+  logic [16*4-1:0]      line;
+  logic [15:0]          first;
+  logic [4:0]           count;
+  logic [8*8-1:0]       fraction;
+  logic [2:0]           texel_size;
+  logic [QTAG_W-1:0]    quad_tag;
+  logic [3:0]           mask;
+  logic [15:0]          active;
+
+  assign stage_word = {s10_null, s10_bank, s10_set, s10_line_tag, s10_offset, s10_line, s10_first, s10_count, s10_fraction, s10_texel_size, s10_tag, s10_mask};
+
+  // GROUP SKID
+  // The stall is registered, so the stage-10 quad that fails to load in the cycle the stall forms waits here.
+  // A quad of more than eight lines also waits here after its first group has loaded.
+  assign offered_valid = skid_valid | s10_valid;
+  assign offered_second = skid_valid & skid_second;
+  assign offered_word = skid_valid ? skid_word : stage_word;
+  assign split = (count > 5'd8) & ~quad_null;
+  assign consumed = load & (offered_second | ~split);
+  assign stall = skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      skid_second <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~consumed;
+      skid_second <= skid_second | load;
+    end else begin
+      skid_valid <= s10_valid & ~consumed;
+      skid_second <= load;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (rst | ~skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_word <= stage_word;
+  end
+
+  assign {quad_null, bank, set, line_tag, offset, line, first, count, fraction, texel_size, quad_tag, mask} = offered_word;
+
+  for (genvar texel = 0; texel < 16; texel++) begin : g_active
+    assign active[texel] = mask[texel/4] & ~quad_null;
+  end
+
+  // COMPACTION
+  // Slot s of the group takes line s, or line 8 + s once the first group has loaded.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic [3:0]        number;
+    logic [3:0]        slot_bank;
+    logic [SET_W-1:0]  slot_set;
+    logic [TAG_W-1:0]  slot_tag;
+    logic [MASK_W-1:0] slot_mask;
+
+    assign number = {offered_second, 3'(slot)};
+
+    always_comb begin
+      slot_bank = '0;
+      slot_set = '0;
+      slot_tag = '0;
+      for (int texel = 0; texel < 16; texel++) begin
+        logic pick;
+        pick = first[texel] & (line[4*texel +: 4] == number);
+        slot_bank = slot_bank | ({4{pick}} & bank[4*texel +: 4]);
+        slot_set = slot_set | ({SET_W{pick}} & set[SET_W*texel +: SET_W]);
+        slot_tag = slot_tag | ({TAG_W{pick}} & line_tag[TAG_W*texel +: TAG_W]);
+        slot_mask[texel] = active[texel] & (line[4*texel +: 4] == number);
+      end
+    end
+
+    if (slot == 0) begin : g_null
+      // A null quad sends one request on the bank named by its tag.
+      assign group_valid[slot] = quad_null | ({1'b0, number} < count);
+      assign group_bank[4*slot +: 4] = quad_null ? quad_tag[3:0] : slot_bank;
+    end else begin : g_line
+      assign group_valid[slot] = ~quad_null & ({1'b0, number} < count);
+      assign group_bank[4*slot +: 4] = slot_bank;
+    end
+
+    assign group_set[SET_W*slot +: SET_W] = slot_set;
+    assign group_line_tag[TAG_W*slot +: TAG_W] = slot_tag;
+    assign group_mask[MASK_W*slot +: MASK_W] = slot_mask;
+  end
+
+  function automatic int pair(input int a, input int b);
+    return 7 * a - a * (a - 1) / 2 + b - a - 1;
+  endfunction
+
+  for (genvar one = 0; one < SLOTS - 1; one++) begin : g_pair_one
+    for (genvar two = one + 1; two < SLOTS; two++) begin : g_pair_two
+      assign group_same[pair(one, two)] = group_bank[4*one +: 4] == group_bank[4*two +: 4];
+    end
+  end
+
+  assign group_null = quad_null;
+  assign group_tag = quad_tag;
+
+  // TEXEL RECORD
+  always_comb begin
+    record = '0;
+    record[REC_QTAG +: QTAG_W] = quad_tag;
+    record[REC_NULL] = quad_null;
+    record[REC_PIXELS +: 4] = mask;
+    record[REC_SIZE +: 3] = quad_null ? 3'd0 : texel_size;
+    record[REC_COUNT +: 5] = quad_null ? 5'd1 : count;
+    for (int texel = 0; texel < 16; texel++) begin
+      record[REC_TEXEL + REC_TEXEL_W*texel +: REC_TEXEL_W] = {REC_TEXEL_W{active[texel]}} & {line[4*texel +: 4], offset[7*texel +: 7]};
+    end
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      record[REC_FRAC + 16*pixel +: 16] = {16{active[4*pixel]}} & {fraction[8*(pixel+4) +: 8], fraction[8*pixel +: 8]};
+    end
+  end
+
+endmodule

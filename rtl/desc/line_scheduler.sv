@@ -1,0 +1,185 @@
+// Line registers, bank grant and crossbar to the 16 tag banks, and the texel-record register with its credits.
+module line_scheduler
+  import pavia_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // OFFERED GROUP
+  input  logic                    offered_valid,
+  input  logic                    offered_second,
+  input  logic [SLOTS-1:0]        group_valid,
+  input  logic [SLOTS*4-1:0]      group_bank,
+  input  logic [SLOTS*SET_W-1:0]  group_set,
+  input  logic [SLOTS*TAG_W-1:0]  group_line_tag,
+  input  logic [SLOTS*MASK_W-1:0] group_mask,
+  input  logic [27:0]             group_same,
+  input  logic                    group_null,
+  input  logic [QTAG_W-1:0]       group_tag,
+  input  logic [REC_W-1:0]        record,
+  output logic                    load,
+
+  // BANK REQUESTS
+  output logic [BANKS-1:0]        req_valid,
+  output logic [BANKS*REQ_W-1:0]  req_data,
+  input  logic [BANKS-1:0]        req_ready,
+
+  // TEXEL RECORDS
+  output logic                    rec_valid,
+  output logic [REC_W-1:0]        rec_data,
+  input  logic                    rec_credit,
+
+  // STATUS AND EVENTS
+  output logic                    busy,
+  output logic [3:0]              evt_lines,
+  output logic [BANKS-1:0]        evt_stall
+);
+
+  localparam int SLOT_W = SET_W + TAG_W + MASK_W;
+
+  logic [SLOTS-1:0]              slot_valid;
+  logic [SLOTS-1:0][BANKS-1:0]   slot_bank;      // one-hot
+  logic [SLOTS-1:0][SLOT_W-1:0]  slot_data;      // texel mask, tag, set
+  logic                          slot_null;
+  logic                          slot_second;
+  logic [QTAG_W-1:0]             slot_tag;
+  logic [27:0]                   slot_same;      // pairs of slots on one bank
+  logic [SLOTS-1:0]              head;           // lowest valid slot of its bank
+  logic [SLOTS-1:0]              granted;
+  logic [BANKS-1:0]              waiting;
+  logic                          all_clear;
+  logic [3:0]                    credits;
+  logic                          credit_ok;
+  logic                          record_loaded;
+  logic                          rec_valid_q;
+  logic                          record_clock;
+  logic [3:0]                    grant_count;
+
+  function automatic int pair(input int a, input int b);
+    return 7 * a - a * (a - 1) / 2 + b - a - 1;
+  endfunction
+
+  // GRANT
+  // For every ready bank the lowest valid slot of that bank is granted, and the granted slots clear.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_head
+    logic [SLOTS-1:0] blocking;
+
+    for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
+      if (lower < slot) begin : g_below
+        assign blocking[lower] = slot_valid[lower] & slot_same[pair(lower, slot)];
+      end else begin : g_above
+        assign blocking[lower] = 1'b0;
+      end
+    end
+
+    assign head[slot] = slot_valid[slot] & (blocking == '0);
+    assign granted[slot] = head[slot] & ((req_ready & slot_bank[slot]) != '0);
+  end
+
+  always_comb begin
+    waiting = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      waiting = waiting | ({BANKS{slot_valid[slot]}} & slot_bank[slot]);
+    end
+  end
+
+  assign all_clear = (slot_valid & ~granted) == '0;
+  assign credit_ok = credits != 4'd0;
+  assign load = all_clear & offered_valid & (offered_second | credit_ok);
+  assign record_loaded = load & ~offered_second;
+
+  // LINE REGISTERS
+  // A slot's data is written whenever the slot is free or granted, and only its valid bit waits for the load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else if (load) begin
+      slot_valid <= group_valid;
+    end else begin
+      slot_valid <= slot_valid & ~granted;
+    end
+    if (load) begin
+      slot_same <= group_same;
+      slot_null <= group_null;
+      slot_second <= offered_second;
+      slot_tag <= group_tag;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (offered_valid & (~slot_valid[slot] | granted[slot])) begin
+        slot_bank[slot] <= BANKS'(1) << group_bank[4*slot +: 4];
+        slot_data[slot] <= {group_mask[MASK_W*slot +: MASK_W], group_line_tag[TAG_W*slot +: TAG_W], group_set[SET_W*slot +: SET_W]};
+      end
+    end
+  end
+
+  // CROSSBAR
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [SLOT_W-1:0] data;
+      logic [2:0]        number;
+      data = '0;
+      number = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        logic pick;
+        pick = head[slot] & slot_bank[slot][bank];
+        data = data | ({SLOT_W{pick}} & slot_data[slot]);
+        number = number | ({3{pick}} & 3'(slot));
+      end
+      req_data[REQ_W*bank + REQ_NULL] = slot_null;
+      req_data[REQ_W*bank + REQ_SET +: SET_W] = data[SET_W-1:0];
+      req_data[REQ_W*bank + REQ_TAG +: TAG_W] = data[SET_W +: TAG_W];
+      req_data[REQ_W*bank + REQ_QTAG +: QTAG_W] = slot_tag;
+      req_data[REQ_W*bank + REQ_LINE +: LINE_NUM_W] = {slot_second, number};
+      req_data[REQ_W*bank + REQ_MASK +: MASK_W] = data[SET_W+TAG_W +: MASK_W];
+    end
+  end
+
+  assign req_valid = {BANKS{~rst}} & req_ready & waiting;
+
+  // TEXEL RECORD
+  // The record register samples every first group on offer, and its valid pulse marks the one that loaded.
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rst | (offered_valid & ~offered_second)),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    rec_data <= record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid_q <= 1'b0;
+      credits <= 4'(REC_FIFO_DEPTH);
+    end else begin
+      rec_valid_q <= record_loaded;
+      credits <= credits - {3'd0, record_loaded} + {3'd0, rec_credit};
+    end
+  end
+
+  assign rec_valid = rec_valid_q & ~rst;
+
+  // EVENTS
+  always_comb begin
+    grant_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      grant_count = grant_count + {3'd0, granted[slot]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evt_lines <= '0;
+      evt_stall <= '0;
+    end else begin
+      evt_lines <= grant_count;
+      evt_stall <= waiting & ~req_ready;
+    end
+  end
+
+  assign busy = (slot_valid != '0) | rec_valid_q;
+
+endmodule

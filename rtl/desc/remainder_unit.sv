@@ -1,0 +1,176 @@
+// Stages 3 to 7: the eight footprint origins modulo the level size, with the per-quad values carried alongside.
+module remainder_unit
+  import pavia_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic                 advance,
+
+  // STAGE 2
+  input  logic                 s2_valid,
+  input  logic                 s2_null,
+  input  logic [8*39-1:0]      s2_coord,
+  input  logic [15:0]          s2_position,
+  input  logic [15:0]          s2_size_u,
+  input  logic [15:0]          s2_size_v,
+  input  logic                 s2_unit_u,
+  input  logic                 s2_unit_v,
+  input  logic [1:0]           s2_wrap_u,
+  input  logic [1:0]           s2_wrap_v,
+  input  logic [2:0]           s2_texel_size,
+  input  logic [2:0]           s2_block_height,
+  input  logic [30:0]          s2_layer_base,
+  input  logic [15:0]          s2_level_offset,
+  input  logic [QTAG_W-1:0]    s2_tag,
+  input  logic [3:0]           s2_mask,
+
+  // STAGE 7
+  output logic [4:0]           valid,         // stages 3 to 7
+  output logic                 s7_null,
+  output logic [8*15-1:0]      s7_remainder,
+  output logic [7:0]           s7_quotient,
+  output logic [7:0]           s7_saturated,
+  output logic [7:0]           s7_beyond,
+  output logic [7:0]           s7_negative,
+  output logic [7:0]           s7_below,
+  output logic [8*8-1:0]       s7_fraction,
+  output logic [1:0][15:0]     s7_size,       // u, v
+  output logic [1:0][15:0]     s7_last,       // size - 1
+  output logic [1:0]           s7_unit,
+  output logic [1:0][1:0]      s7_wrap,
+  output logic [2:0]           s7_texel_size,
+  output logic [2:0]           s7_block_height,
+  output logic [16:0]          s7_gobs_per_row,
+  output logic [30:0]          s7_base,
+  output logic [QTAG_W-1:0]    s7_tag,
+  output logic [3:0]           s7_mask
+);
+
+  logic [1:0][15:0]           size_in;
+  logic [1:0]                 unit_in;
+  logic [1:0][1:0]            wrap_in;
+  logic [1:0][14:0]           triple_in;
+  logic [1:0][14:0]           five_in;
+  logic [1:0][14:0]           seven_in;
+  logic [1:0][4:0][15:0]      divisor;
+  logic [1:0][4:0][2:0][14:0] odd;
+  logic [1:0][4:0]            enable;
+  logic [1:0][3:0][15:0]      size_q;
+  logic [1:0][3:0][14:0]      triple_q;
+  logic [1:0][2:0][14:0]      five_q;
+  logic [1:0][2:0][14:0]      seven_q;
+  logic [1:0][4:0]            unit_q;
+  logic [1:0][4:0][1:0]       wrap_q;
+  logic [22:0]                row_bytes;
+  logic [4:0]                 null_q;
+  logic [4:0][2:0]            texel_size_q;
+  logic [4:0][2:0]            block_height_q;
+  logic [4:0][16:0]           gobs_per_row_q;
+  logic [4:0][30:0]           base_q;
+  logic [4:0][QTAG_W-1:0]     tag_q;
+  logic [4:0][3:0]            mask_q;
+  logic                       unit_clock;
+
+  assign size_in = {s2_size_v, s2_size_u};
+  assign unit_in = {s2_unit_v, s2_unit_u};
+  assign wrap_in = {s2_wrap_v, s2_wrap_u};
+
+  // DIVISORS
+  // Stages 3 to 6 take three quotient bits a step and need 5 and 7 times the size as well. The odd
+  // multiples are kept modulo 2^15, which is exact wherever a step can take them. Clamp modes (1 and 3)
+  // take no remainder, so the magnitude reaches the last stage unchanged.
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    assign triple_in[axis] = size_in[axis][14:0] + {size_in[axis][13:0], 1'b0};
+    assign five_in[axis] = size_in[axis][14:0] + {size_in[axis][12:0], 2'd0};
+    assign seven_in[axis] = {size_in[axis][11:0], 3'd0} - size_in[axis][14:0];
+
+    assign divisor[axis][0] = size_in[axis];
+    assign odd[axis][0] = {seven_in[axis], five_in[axis], triple_in[axis]};
+    assign enable[axis][0] = ~wrap_in[axis][0];
+
+    for (genvar stage = 1; stage < 5; stage++) begin : g_stage
+      assign divisor[axis][stage] = size_q[axis][stage-1];
+      assign enable[axis][stage] = ~wrap_q[axis][stage-1][0];
+
+      if (stage < 4) begin : g_eight
+        assign odd[axis][stage] = {seven_q[axis][stage-1], five_q[axis][stage-1], triple_q[axis][stage-1]};
+      end else begin : g_four
+        assign odd[axis][stage] = {15'd0, 15'd0, triple_q[axis][stage-1]};
+      end
+    end
+
+    assign s7_unit[axis] = unit_q[axis][4];
+    assign s7_wrap[axis] = wrap_q[axis][4];
+  end
+
+  always_ff @(posedge unit_clock) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      size_q[axis] <= {size_q[axis][2:0], size_in[axis]};
+      triple_q[axis] <= {triple_q[axis][2:0], triple_in[axis]};
+      five_q[axis] <= {five_q[axis][1:0], five_in[axis]};
+      seven_q[axis] <= {seven_q[axis][1:0], seven_in[axis]};
+      unit_q[axis] <= {unit_q[axis][3:0], unit_in[axis]};
+      wrap_q[axis] <= {wrap_q[axis][3:0], wrap_in[axis]};
+      s7_size[axis] <= size_q[axis][3];
+      s7_last[axis] <= size_q[axis][3] - 16'd1;
+    end
+  end
+
+  // LANES
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    remainder_lane u_lane (
+      .clk        (clk),
+      .rst        (rst),
+      .scan_en    (scan_en),
+      .advance    (advance),
+      .coordinate (s2_coord[39*lane +: 39]),
+      .position   (s2_position),
+      .divisor    (divisor[lane/4]),
+      .odd        (odd[lane/4]),
+      .enable     (enable[lane/4]),
+      .remainder  (s7_remainder[15*lane +: 15]),
+      .quotient   (s7_quotient[lane]),
+      .saturated  (s7_saturated[lane]),
+      .beyond     (s7_beyond[lane]),
+      .negative   (s7_negative[lane]),
+      .below      (s7_below[lane]),
+      .fraction   (s7_fraction[8*lane +: 8])
+    );
+  end
+
+  // QUAD VALUES
+  // GOBs per row are ((width << texel size) + 63) >> 6, at most 17 bits.
+  assign row_bytes = ({7'd0, s2_size_u} << s2_texel_size) + 23'd63;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (rst | advance),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
+  always_ff @(posedge unit_clock) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[3:0], s2_valid};
+    end
+    null_q <= {null_q[3:0], s2_null};
+    texel_size_q <= {texel_size_q[3:0], s2_texel_size};
+    block_height_q <= {block_height_q[3:0], s2_block_height};
+    gobs_per_row_q <= {gobs_per_row_q[3:0], row_bytes[22:6]};
+    base_q <= {base_q[3:0], s2_layer_base + {15'd0, s2_level_offset}};
+    tag_q <= {tag_q[3:0], s2_tag};
+    mask_q <= {mask_q[3:0], s2_mask};
+  end
+
+  assign s7_null = null_q[4];
+  assign s7_texel_size = texel_size_q[4];
+  assign s7_block_height = block_height_q[4];
+  assign s7_gobs_per_row = gobs_per_row_q[4];
+  assign s7_base = base_q[4];
+  assign s7_tag = tag_q[4];
+  assign s7_mask = mask_q[4];
+
+endmodule

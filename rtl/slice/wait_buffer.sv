@@ -1,0 +1,164 @@
+// Wait buffer of one tag bank: parked requests kept as one list a miss entry, oldest first.
+module wait_buffer
+  import pavia_pkg::*;
+#(
+  parameter int PAYLOAD_W = REQ_W - REQ_QTAG,
+  parameter int PLACE_W = $clog2(WAIT_ENTRIES)
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+
+  // PARK AT STAGE 2
+  // Stage 2 parks under one of three candidates known early in the cycle: the owner of way 0,
+  // the owner of way 1 and the free entry. Only the choice among them is late.
+  input  logic                    lookup,            // stage 2 holds a lookup, enables the storage of the free place
+  input  logic [MISS_ENTRIES-1:0] candidate [3],
+  input  logic [2:0]              append,
+  input  logic [PAYLOAD_W-1:0]    park_payload,
+  output logic                    place_free,
+
+  // RELEASE
+  input  logic                    release_send,
+  input  logic [MISS_ENTRIES-1:0] release_entry,
+  output logic [PAYLOAD_W-1:0]    release_payload,
+
+  output logic [MISS_ENTRIES-1:0] has_waiters
+);
+
+  // PLACES
+  logic [WAIT_ENTRIES-1:0] busy;
+  logic [PAYLOAD_W-1:0]    payload [WAIT_ENTRIES];
+  logic [PLACE_W-1:0]      next [WAIT_ENTRIES];
+
+  // LISTS
+  logic [PLACE_W-1:0]      head [MISS_ENTRIES];
+  logic [PLACE_W-1:0]      tail [MISS_ENTRIES];
+
+  // FREE PLACE
+  logic [WAIT_ENTRIES-1:0] free_place;
+  logic [PLACE_W-1:0]      free_index;
+
+  lowest_one #(.WIDTH(WAIT_ENTRIES)) u_free (
+    .request (~busy),
+    .grant   (free_place),
+    .any     (place_free)
+  );
+
+  one_hot_index #(.WIDTH(WAIT_ENTRIES)) u_free_index (
+    .one_hot (free_place),
+    .index   (free_index)
+  );
+
+  // LISTS OF THE CANDIDATES
+  // The free entry has no waiters, so only the two owners can link a new place behind a tail.
+  logic                    park;
+  logic [MISS_ENTRIES-1:0] park_entry;
+  logic [1:0]              owner_has_waiters;
+  logic [PLACE_W-1:0]      owner_tail [2];
+
+  assign park = |append;
+
+  always_comb begin
+    park_entry = '0;
+    for (int k = 0; k < 3; k++) begin
+      park_entry = park_entry | ({MISS_ENTRIES{append[k]}} & candidate[k]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      owner_has_waiters[k] = |(candidate[k] & has_waiters);
+      owner_tail[k] = '0;
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        owner_tail[k] = owner_tail[k] | ({PLACE_W{candidate[k][e]}} & tail[e]);
+      end
+    end
+  end
+
+  // HEAD OF THE RELEASING ENTRY
+  logic [PLACE_W-1:0] release_place;
+  logic [PLACE_W-1:0] release_tail;
+  logic               release_last;
+
+  always_comb begin
+    release_place = '0;
+    release_tail = '0;
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      release_place = release_place | ({PLACE_W{release_entry[e]}} & head[e]);
+      release_tail = release_tail | ({PLACE_W{release_entry[e]}} & tail[e]);
+    end
+  end
+
+  assign release_last = release_tail == release_place;
+  assign release_payload = payload[release_place];
+
+  // PLACE UPDATE
+  // A park and a release never meet in one list: a request parks only while its line is not
+  // valid, and a list is released only after its fill request has set the line valid.
+  for (genvar p = 0; p < WAIT_ENTRIES; p++) begin : g_place
+    logic                 storage_clock;
+    logic [PAYLOAD_W-1:0] stored_payload;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy[p] <= 1'b0;
+      end else if (park && free_place[p]) begin
+        busy[p] <= 1'b1;
+      end else if (release_send && release_place == PLACE_W'(p)) begin
+        busy[p] <= 1'b0;
+      end
+    end
+
+    logic [1:0] link;
+
+    assign link[0] = owner_has_waiters[0] & (owner_tail[0] == PLACE_W'(p));
+    assign link[1] = owner_has_waiters[1] & (owner_tail[1] == PLACE_W'(p));
+
+    always_ff @(posedge clk) begin
+      if (|(append[1:0] & link)) begin
+        next[p] <= free_index;
+      end
+    end
+
+    // The free place is written whenever stage 2 holds a lookup, which keeps the late park
+    // decision out of the clock-gate enable; a write without a park lands in a free place.
+    clock_gate u_storage_gate (
+      .clk         (clk),
+      .enable      (rst | (lookup & free_place[p])),
+      .test_enable (scan_en),
+      .gated_clk   (storage_clock)
+    );
+
+    always_ff @(posedge storage_clock) begin
+      stored_payload <= park_payload;
+    end
+
+    assign payload[p] = stored_payload;
+  end
+
+  // LIST UPDATE
+  for (genvar e = 0; e < MISS_ENTRIES; e++) begin : g_list
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        has_waiters[e] <= 1'b0;
+      end else if (park && park_entry[e]) begin
+        has_waiters[e] <= 1'b1;
+      end else if (release_send && release_entry[e] && release_last) begin
+        has_waiters[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (park && park_entry[e]) begin
+        tail[e] <= free_index;
+      end
+      if (park && park_entry[e] && !has_waiters[e]) begin
+        head[e] <= free_index;
+      end else if (release_send && release_entry[e]) begin
+        head[e] <= next[release_place];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+include = "signoff/tex_desc.limits.toml"
+design = "designs/tex_desc.json"
+
+[files]
+synth = "build/tex_desc/1_synth.v"
+odb = "build/tex_desc/6_final.odb"
+gds = "build/tex_desc/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/tex_desc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/tex_desc.shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["quad_valid", "quad_ready", "quad_u", "quad_v", "quad_level", "quad_desc", "quad_layer", "quad_view", "quad_tag", "quad_mask"]
+input_ns = [0.0, 0.427]             # the top's 377 and 50 for its port buffer
+output_ns = [0.0, 0.427]
+
+[[timing.port]]
+name = ["req_*"]
+input_ns = [0.0, 0.125]             # slice register and spine
+output_ns = [0.0, 0.145]            # spine and slice input register
+
+[[timing.port]]
+name = ["rst"]
+input_ns = [0.0, 0.4]               # reset synchronizer in the south strip, up to 300 um away
+
+[[timing.port]]
+name = ["quad_hold", "cfg_*"]
+input_ns = [0.0, 0.4]               # top register up to 300 um away
+
+[[timing.port]]
+name = ["rec_*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = ["desc_idle", "evt_*"]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]               # the tester's 4.0 and 1.0 for the top's wire
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]               # the tester's 0.09 and the top's wire
+output_ns = [0.0, 0.4]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched during placement, so the RTL has only the scan ports, with scan_out tied low."

@@ -1,0 +1,36 @@
+// One chain of two flops whose clocks are twelve buffers apart, which a zero-delay simulation mistimes.
+module scan_case (clk, scan_en, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire clock1;
+  wire clock2;
+  wire clock3;
+  wire clock4;
+  wire clock5;
+  wire clock6;
+  wire clock7;
+  wire clock8;
+  wire clock9;
+  wire clock10;
+  wire clock11;
+  wire clock12;
+  wire first;
+  wire second;
+  BUFx4_ASAP7_75t_L clock_buffer1 (.A(clk), .Y(clock1));
+  BUFx4_ASAP7_75t_L clock_buffer2 (.A(clock1), .Y(clock2));
+  BUFx4_ASAP7_75t_L clock_buffer3 (.A(clock2), .Y(clock3));
+  BUFx4_ASAP7_75t_L clock_buffer4 (.A(clock3), .Y(clock4));
+  BUFx4_ASAP7_75t_L clock_buffer5 (.A(clock4), .Y(clock5));
+  BUFx4_ASAP7_75t_L clock_buffer6 (.A(clock5), .Y(clock6));
+  BUFx4_ASAP7_75t_L clock_buffer7 (.A(clock6), .Y(clock7));
+  BUFx4_ASAP7_75t_L clock_buffer8 (.A(clock7), .Y(clock8));
+  BUFx4_ASAP7_75t_L clock_buffer9 (.A(clock8), .Y(clock9));
+  BUFx4_ASAP7_75t_L clock_buffer10 (.A(clock9), .Y(clock10));
+  BUFx4_ASAP7_75t_L clock_buffer11 (.A(clock10), .Y(clock11));
+  BUFx4_ASAP7_75t_L clock_buffer12 (.A(clock11), .Y(clock12));
+  SDFHx1_ASAP7_75t_L flop_0 (.CLK(clk), .D(second), .SE(scan_en), .SI(scan_in[0]), .QN(first));
+  SDFHx1_ASAP7_75t_L flop_1 (.CLK(clock12), .D(first), .SE(scan_en), .SI(first), .QN(second));
+  BUFx2_ASAP7_75t_R out_0 (.A(second), .Y(scan_out[0]));
+endmodule

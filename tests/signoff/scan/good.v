@@ -1,0 +1,30 @@
+// Two stitched chains of three flops: chain 1 passes an inverter, and both mix flops behind a clock gate with ungated ones.
+module scan_case (clk, scan_en, scan_in, scan_out, d, q);
+  input clk;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input d;
+  output q;
+  wire clock_root;
+  wire clock_gated;
+  wire a0;
+  wire a1;
+  wire a2;
+  wire b0;
+  wire b1;
+  wire b1_inverted;
+  wire b2;
+  BUFx4_ASAP7_75t_L clock_buffer (.A(clk), .Y(clock_root));
+  ICGx1_ASAP7_75t_R clock_gate (.CLK(clock_root), .ENA(d), .SE(scan_en), .GCLK(clock_gated));
+  SDFHx1_ASAP7_75t_L a_0 (.CLK(clock_root), .D(d), .SE(scan_en), .SI(scan_in[0]), .QN(a0));
+  SDFHx1_ASAP7_75t_L a_1 (.CLK(clock_gated), .D(a0), .SE(scan_en), .SI(a0), .QN(a1));
+  SDFHx1_ASAP7_75t_SL a_2 (.CLK(clock_root), .D(a1), .SE(scan_en), .SI(a1), .QN(a2));
+  BUFx2_ASAP7_75t_R out_0 (.A(a2), .Y(scan_out[0]));
+  SDFHx1_ASAP7_75t_L b_0 (.CLK(clock_gated), .D(a2), .SE(scan_en), .SI(scan_in[1]), .QN(b0));
+  SDFHx1_ASAP7_75t_L b_1 (.CLK(clock_root), .D(b0), .SE(scan_en), .SI(b0), .QN(b1));
+  INVx1_ASAP7_75t_L link (.A(b1), .Y(b1_inverted));
+  SDFHx1_ASAP7_75t_L b_2 (.CLK(clock_gated), .D(b1), .SE(scan_en), .SI(b1_inverted), .QN(b2));
+  BUFx2_ASAP7_75t_R out_1 (.A(b2), .Y(scan_out[1]));
+  AND2x2_ASAP7_75t_R data (.A(b2), .B(a2), .Y(q));
+endmodule
