@@ -14,48 +14,54 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: help synth floorplan place abstract floorplan-check ci-flow clean-flow
+.PHONY: help synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow
 
 help:
-	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL abstract-PARTITION"
-	@echo "make synth floorplan place abstract floorplan-check ci-flow"
+	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL floorplan-check-LEVEL"
+	@echo "make abstract-PARTITION"
+	@echo "make synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow"
 	@echo "levels: $(LEVELS)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when its text changes, so a stage reruns when the
 # content of its sources or its settings change, not when a file is touched.
 stamp = $(shell mkdir -p $(dir $(1)) && (printf '%s\n' '$(2)' | cmp -s - $(1) || printf '%s\n' '$(2)' > $(1)))
-sources_sum = $(firstword $(shell cat $(SRC_$(1)) | sha256sum))
-sdc_sum = $(firstword $(shell cat $(sort $(wildcard $(SDC_DIR)/*.sdc)) /dev/null | sha256sum))
+sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/rtl,$(call sources_sum,$(L))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/rtl,$(call sum,$(SRC_$(L)))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/synth,$(SYNTH_SETTINGS)))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/floorplan,$(call FLOORPLAN_SETTINGS,$(L))))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(PLACE_SETTINGS) $(call sdc_sum,$(L))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc)))))
 
-# LEVEL RULES
-SDC_FUNC_tex_desc = $(SDC_DIR)/tex_desc.func.sdc
-SDC_FUNC_tex_slice = $(SDC_DIR)/tex_slice.func.sdc
-SDC_FUNC_pavia_tex = $(SDC_DIR)/pavia_tex.func.sdc
-
+# LEVEL SETTINGS
 define level_env
 LEVEL=$(1) \
 OUT_DIR=$(BUILD)/$(1) \
-BUILD_DIR=$(BUILD) \
+SOURCES="$(SRC_$(1))" \
+BLACKBOXES="$(BLACKBOX_$(1))" \
 TECH_LEF=$(TECH_LEF) \
 SC_LEFS="$(SC_LEFS)" \
 MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 SS_LIBS="$(SS_LIBS)" \
 FF_LIBS="$(FF_LIBS)" \
+SYNTH_LIBS="$(SYNTH_LIBS)" \
+DFF_LIB=$(DFF_LIB) \
 MACRO_SS_LIBS="$(MACRO_SS_LIBS_$(1))" \
 MACRO_FF_LIBS="$(MACRO_FF_LIBS_$(1))" \
+MACRO_SYNTH_LIBS="$(MACRO_SS_LIBS_tex_desc) $(MACRO_SS_LIBS_tex_slice)" \
+DONT_USE="$(DONT_USE)" \
+ABC_SCRIPT=$(ABC_SCRIPT) \
+ABC_LOAD_FF=$(ABC_LOAD_FF) \
+CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+DRIVER_CELL=$(DRIVER_CELL) \
+TIE_LO="$(TIE_LO)" \
+TIE_HI="$(TIE_HI)" \
 SET_RC=$(SET_RC) \
-MAKE_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+MAKE_TRACKS=$(MAKE_TRACKS) \
 PDN_TCL=flow/pnr/pdn.tcl \
 SITE=$(SITE) \
-SDC=$(SDC_FUNC_$(1)) \
+SDC=$(SDC_DIR)/$(1).func.sdc \
 TAP_CELL=$(TAP_CELL) \
-TIE_LO="$(TIE_LO)" \
 SCAN_FLOP=$(SCAN_FLOP) \
 UTIL=$(UTIL_$(1)) \
 ASPECT=$(ASPECT_$(1)) \
@@ -64,49 +70,42 @@ SPINE_UM=$(SPINE_UM) \
 MACRO_HALO_UM=$(MACRO_HALO_UM) \
 MACRO_PIN_BAND_UM=$(MACRO_PIN_BAND_UM) \
 TAP_DISTANCE_UM=$(TAP_DISTANCE_UM) \
-ROUTING_LAYERS=$(if $(filter pavia_tex,$(1)),$(TOP_LAYERS),$(PARTITION_LAYERS)) \
+ROUTING_LAYERS=$(ROUTING_LAYERS_$(1)) \
 SIGNAL_MIN_LAYER=$(SIGNAL_MIN_LAYER) \
 CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) \
-PIN_LAYERS_HORIZONTAL="$(PIN_LAYERS_HORIZONTAL)" \
-PIN_LAYERS_VERTICAL="$(PIN_LAYERS_VERTICAL)" \
 PLACE_DENSITY=$(PLACE_DENSITY) \
 PLACE_PAD=$(PLACE_PAD) \
-SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
-DONT_USE="$(DONT_USE)" \
+SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 SLACK_TARGET_PS=$(SLACK_TARGET_PS) \
-SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-NUM_CORES=$(NUM_CORES)
+PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
+SLVT_MAX_PCT=$(SLVT_MAX_PCT)
 endef
 
+# Runs a tool on a level with its settings: level, stage, command.
+run = @echo "$(2) $(1)"; mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports; \
+	$(call level_env,$(1)) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+
+OPENROAD_TCL = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init
+OPENROAD_PY = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python
+
+# STAGES
 define level_rules
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/rtl $(BUILD)/$(1)/stamps/synth flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
-	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(call level_env,$(1)) \
-	SOURCES="$(SRC_$(1))" \
-	BLACKBOXES="$(BLACKBOX_$(1))" \
-	MACRO_LIBS="$(MACRO_SS_LIBS_tex_desc) $(MACRO_SS_LIBS_tex_slice)" \
-	DFF_LIB=$(DFF_LIB) \
-	ABC_SCRIPT=$(ABC_SCRIPT) \
-	ABC_LOAD_FF=$(ABC_LOAD_FF) \
-	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
-	DRIVER_CELL=$(DRIVER_CELL) \
-	TIE_HI="$(TIE_HI)" \
-	$(YOSYS) -c flow/synth/synth.tcl > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1)
-	$(PYTHON) flow/synth/cell_report.py $$@ $(BUILD)/$(1)/reports/synth_stat.txt $(BUILD)/$(1)/reports/synth_cells.json $(SLVT_MAX_PCT)
+	$(call run,$(1),1_synth,$(YOSYS) -c flow/synth/synth.tcl)
+	@$(PYTHON) flow/synth/cell_report.py $$@ $(BUILD)/$(1)/reports/synth_stat.txt $(BUILD)/$(1)/reports/synth_cells.json $(SLVT_MAX_PCT)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/stamps/floorplan flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(MACRO_LEFS_$(1))
-	$(call level_env,$(1)) \
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python flow/pnr/floorplan.py > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/2_floorplan.log; exit 1)
+	$(call run,$(1),2_floorplan,$(OPENROAD_PY) flow/pnr/floorplan.py)
+	@grep "^floorplan" $(BUILD)/$(1)/logs/2_floorplan.log
 
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pnr/scan_swap.py
-	$(call level_env,$(1)) \
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python flow/pnr/scan_swap.py > $(BUILD)/$(1)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/3_scan.log; exit 1)
+	$(call run,$(1),3_scan,$(OPENROAD_PY) flow/pnr/scan_swap.py)
+	@grep "^scan swap" $(BUILD)/$(1)/logs/3_scan.log
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place flow/pnr/place.tcl flow/pnr/open.tcl flow/pnr/report.tcl
-	$(call level_env,$(1)) \
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_init flow/pnr/place.tcl > $(BUILD)/$(1)/logs/4_place.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/4_place.log; exit 1)
-	tail -12 $(BUILD)/$(1)/reports/4_place.txt
+	$(call run,$(1),4_place,$(OPENROAD_TCL) flow/pnr/place.tcl)
+	@cat $(BUILD)/$(1)/reports/4_place.txt
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -118,28 +117,26 @@ endef
 $(foreach L,$(LEVELS),$(eval $(call level_rules,$(L))))
 
 # The top is floorplanned around the partitions' abstracts.
-$(BUILD)/pavia_tex/2_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-$(BUILD)/pavia_tex/4_place.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).ss.lib $(BUILD)/$(p)/$(p).ff.lib)
+$(BUILD)/pavia_tex/2_floorplan.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).lef)
+$(BUILD)/pavia_tex/4_place.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).ss.lib $(BUILD)/$(P)/$(P).ff.lib)
 
 synth: $(foreach L,$(LEVELS),synth-$(L))
 floorplan: $(foreach L,$(LEVELS),floorplan-$(L))
 place: $(foreach L,$(LEVELS),place-$(L))
 
 # ABSTRACTS
+# The timing models are written from a copy of the constraints without
+# set_driving_cell, one corner a session.
 define abstract_rules
 $(BUILD)/$(1)/model_sdc/$(1).func.sdc: $(wildcard $(SDC_DIR)/*.sdc)
-	mkdir -p $$(@D)
-	for file in $(SDC_DIR)/*.sdc; do grep -v set_driving_cell $$$$file > $$(@D)/$$$$(basename $$$$file); done
+	@mkdir -p $$(@D)
+	@for file in $(SDC_DIR)/*.sdc; do grep -v set_driving_cell $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib &: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/model_sdc/$(1).func.sdc flow/pnr/abstract.tcl
-	@echo "abstract $(1) ss"
-	@$(call level_env,$(1)) CORNER=ss MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc \
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_init flow/pnr/abstract.tcl > $(BUILD)/$(1)/logs/5_abstract_ss.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/5_abstract_ss.log; exit 1)
+	$(call run,$(1),5_abstract_ss,CORNER=ss MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
 
 $(BUILD)/$(1)/$(1).ff.lib: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/model_sdc/$(1).func.sdc flow/pnr/abstract.tcl
-	@echo "abstract $(1) ff"
-	@$(call level_env,$(1)) CORNER=ff MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc \
-	$(OPENROAD) -threads $(NUM_CORES) -exit -no_init flow/pnr/abstract.tcl > $(BUILD)/$(1)/logs/5_abstract_ff.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/5_abstract_ff.log; exit 1)
+	$(call run,$(1),5_abstract_ff,CORNER=ff MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
 
 abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib $(BUILD)/$(1)/$(1).ff.lib
 .PHONY: abstract-$(1)
@@ -150,17 +147,15 @@ $(foreach P,$(PARTITIONS),$(eval $(call abstract_rules,$(P))))
 abstract: $(foreach P,$(PARTITIONS),abstract-$(P))
 
 # CHECKS
-CHECK = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python flow/check/floorplan_check.py
+CHECK = $(OPENROAD_PY) flow/check/floorplan_check.py
 
 # Drops the tool's banner; pipefail keeps the check's status.
 quiet = 2>&1 | grep -vE '^(OpenROAD |Features included|This program is|Components of|swig/python detected|\[INFO ORD-0030\]|\[WARNING ORD-0039\])'
 
-
 define check_rule
 floorplan-check-$(1): $(BUILD)/$(1)/4_place.odb
-	@$(call level_env,$(1)) PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
-	$(CHECK) --level $(1) --scanned --db $(BUILD)/$(1)/4_place.odb --log $(BUILD)/$(1)/logs/4_place.log \
-	  --report $(BUILD)/$(1)/reports/4_place.json $(quiet)
+	@$(call level_env,$(1)) $(CHECK) --level $(1) --scanned --db $(BUILD)/$(1)/4_place.odb \
+	  --log $(BUILD)/$(1)/logs/4_place.log --report $(BUILD)/$(1)/reports/4_place.json $(quiet)
 .PHONY: floorplan-check-$(1)
 endef
 
@@ -171,15 +166,15 @@ floorplan-check: $(foreach L,$(LEVELS),floorplan-check-$(L))
 # The check must pass the tex_desc floorplan and fail on a copy of it with one
 # SRAM turned to R0, its pins facing the west edge.
 floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb flow/check/turn_macro.py
-	@$(call level_env,tex_desc) PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
-	$(CHECK) --level tex_desc --db $< $(quiet)
-	@$(OPENROAD) -exit -no_init -python flow/check/turn_macro.py $< $(BUILD)/tex_desc/turned_macro.odb > /dev/null 2>&1
-	@$(call level_env,tex_desc) PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
-	$(CHECK) --level tex_desc --db $(BUILD)/tex_desc/turned_macro.odb > $(BUILD)/tex_desc/reports/selftest_turned.txt 2>&1; \
+	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $< $(quiet)
+	@$(OPENROAD_PY) flow/check/turn_macro.py $< $(BUILD)/tex_desc/turned_macro.odb > /dev/null 2>&1
+	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $(BUILD)/tex_desc/turned_macro.odb \
+	  > $(BUILD)/tex_desc/reports/selftest_turned.txt 2>&1; \
 	grep -E "^(PASS|FAIL)" $(BUILD)/tex_desc/reports/selftest_turned.txt; \
-	grep -q "must face east" $(BUILD)/tex_desc/reports/selftest_turned.txt && grep -q "^FAIL tex_desc:" $(BUILD)/tex_desc/reports/selftest_turned.txt
+	grep -q "must face east" $(BUILD)/tex_desc/reports/selftest_turned.txt && \
+	grep -q "^FAIL tex_desc:" $(BUILD)/tex_desc/reports/selftest_turned.txt
 	@echo "selftest: the check failed on the turned macro, as it must"
 
 # CONTINUOUS INTEGRATION
 ci-flow: $(BUILD)/tex_desc/4_place.odb
-	$(MAKE) --no-print-directory floorplan-check-tex_desc
+	@$(MAKE) --no-print-directory floorplan-check-tex_desc

@@ -83,16 +83,22 @@ Top ports
      - 613
    * - ``scan_in``, ``scan_out``
      - south
-     - 4000 (chains 0 to 21 on the core clock, chain 22 on the register
-       clock)
+     - 4000 in ``shift``, 90 in ``func`` (chains 0 to 21 on the core clock,
+       chain 22 on the register clock)
    * - ``reg_*``, ``rst_n``, ``reg_rst_n``
      - south
      - asynchronous, 943 by ``set_max_delay``
 
-The first three rows are the specification's budgets. The scan budget gives
-the tester 40% of the shift period at each end. In ``func`` the scan ports
-keep their delays but are false paths, because no flop takes ``scan_in``
-while ``scan_en`` is 0 and nothing reads ``scan_out``.
+The first three rows are the specification's budgets. In ``shift`` the scan
+budget gives the tester 40% of the shift period at each end.
+
+Case analysis on ``scan_en`` does not stop the timer from checking ``scan_in``
+in ``func``. The ``SDFHx1`` Liberty gives the SI pin a setup arc without a
+``when`` condition beside its conditional ones, and OpenSTA keeps that arc
+with SE at 0. We therefore give the scan ports a ``func`` budget that fits
+the cycle, and no false path. The tester holds the scan pins in ``func``, so
+the top's pins get 90 ps and leave the rest of the cycle to the top's wire
+and the partitions.
 
 Asynchronous pins and crossings
 -------------------------------
@@ -192,16 +198,23 @@ The paths fall into five groups:
   die edge through 7 um of wire and the top's port buffer. We give the top
   50 ps of the 302 ps that the 613 ps budget leaves, so the slice sees
   613 + 50 = 663 ps on ``bank_*`` in and out, and keeps 252 ps.
-- Reset. The top registers the synchronized core reset once for each
-  partition. With that register placed beside the partition's ``rst`` pin
-  the path is about 71 ps, and we give it 100 ps.
+- Reset. The second flop of the core reset synchronizer, in the south
+  strip, drives the ``rst`` pin of every partition and the top's own logic.
+  The net crosses up to 300 um of the die, buffered like any other net, so
+  the top needs 61 ps of clock to output and 270 ps of wire. We give it
+  400 ps, as for the top registers. The partition keeps 515 ps to fan
+  ``rst`` out to every flop through its own buffer tree and the reset gate
+  in front of each D pin.
 - Top registers. The other partition ports start or end at top registers
   that can lie up to 300 um away. Inputs take 61 ps of clock to output and
   270 ps of wire, rounded up to 400 ps. Outputs leave the partition 300 ps
   for a register, some logic and its port buffer, and give the top 615 ps.
 
-Scan ports see 5000 ps at a partition, which is the tester's 4000 ps and 1000 ps for
-the top's wire from the south pins.
+Scan ports see 5000 ps at a partition in ``shift``, which is the tester's
+4000 ps and 1000 ps for the top's wire from the south pins. In ``func`` they
+see 400 ps, which is the tester's 90 ps and 304 ps for the top's port buffer
+and 300 um of wire. The partition then keeps 515 ps between a scan port and
+the first or last flop of its chain.
 
 .. list-table:: ``tex_desc`` budgets (maximum in ps, every minimum 0)
    :header-rows: 1
@@ -219,7 +232,7 @@ the top's wire from the south pins.
      - 125
      -
    * - ``rst``
-     - 100
+     - 400
      -
    * - ``quad_hold``, ``cfg_*``, ``rec_credit``
      - 400
@@ -227,9 +240,12 @@ the top's wire from the south pins.
    * - ``rec_valid``, ``rec_data``, ``desc_idle``, ``evt_*``
      -
      - 615
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 5000
      - 5000
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 400
+     - 400
 
 .. list-table:: ``tex_slice`` budgets (maximum in ps, every minimum 0)
    :header-rows: 1
@@ -247,7 +263,7 @@ the top's wire from the south pins.
      - 663
      - 663
    * - ``rst``
-     - 100
+     - 400
      -
    * - ``slice_id``, ``inv``, ``fill_*``, ``miss_ready``
      - 400
@@ -255,9 +271,12 @@ the top's wire from the south pins.
    * - ``miss_valid``, ``miss_data``, ``slice_idle``, ``evt_*``
      -
      - 615
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - 5000
      - 5000
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 400
+     - 400
 
 ``slice_id`` is tied in the top. It is timed like a top register so that it
 needs no exception.
@@ -280,54 +299,36 @@ register, because its budget and the input's budget already fill the cycle.
      - ``req_ready``
      - ``req_valid``, ``req_data``
      - 645
-   * - ``tex_desc``
-     - ``rst``
-     - ``req_valid``
-     - 670
-   * - ``tex_desc``
-     - ``rst``
-     - ``quad_ready``
-     - 388
-   * - ``tex_desc``
-     - ``rst``
-     - ``rec_valid``
-     - 200
-   * - ``tex_slice``
-     - ``rst``
-     - ``miss_valid``
-     - 200
-   * - ``tex_slice``
-     - ``rst``
-     - ``bank_valid``
-     - 152
 
-The reset paths gate ready and valid outputs, which the interface note's
-reset timing needs from edge R3. A reset gate costs a port buffer, the gate
-and an output buffer (about 85 ps) plus the wire from the ``rst`` pin. The
-slice's two gated outputs leave on opposite edges 141 um apart (about
-125 ps of wire), so at most one of them fits. ``bank_valid`` drives the
-top's pins directly and needs the gate. ``miss_valid`` is captured by the
-top's miss arbiter, which sees its own reset copy at the same edge, so it can
-leave its register ungated, and ``rst`` then enters beside the ``bank_valid``
-pins.
-
-``req_ready`` of the slice must come straight from its register. A reset
-gate there would have 915 - 100 - 805 = 10 ps, and the grant loop in
-``tex_desc`` cannot give up the time. ``tex_desc`` already holds
-``req_valid`` at 0 while it sees ``rst``, at the same edge as the slice.
+``rst`` must reach register inputs only. A reset gate after an output
+register would add the reset net to the output's budget, and 400 ps for
+``rst`` with 615 ps for ``rec_valid`` or ``miss_valid``, 663 ps for
+``bank_valid`` or 805 ps for ``req_ready`` exceeds the cycle.
 
 What was run
 ------------
 
-We synthesized each level from the RTL as it stood with the flow's
-synthesis script, and placed ``tex_desc`` with the flow (about 84,000
-instances with taps, scan flops swapped in but not stitched). The top then had its
-own logic (about 12,500 cells) with the partitions as black boxes, and the
-slice had only its ports. Each SDC was read in OpenSTA before and after
-``::clock_tree_built`` was set, without an error. The sign-off tool's early
-run gave:
+We synthesized ``tex_desc`` from the RTL as it stood with the flow's
+synthesis script and placed it with the flow (86,256 cells with 3,629 taps
+and 7,486 flops, scan flops swapped in but not stitched). The slice and the
+top were judged on their synthesized netlists, the top with the partitions
+as black boxes. Each SDC was read in OpenSTA with ``::clock_tree_built``
+unset and by the sign-off tool's early run with it set, without an error.
 
-.. list-table::
+In the placed ``tex_desc``, with placement parasitics at SS, ``rst``
+reaches the worst flop 396 ps after the pin (25 ps of it in the port
+driver). With 20 ps of setup this leaves 99 ps of the partition's 515 ps.
+The same database fails setup on the reset gates that its RTL still had
+after output registers: ``rec_valid`` by 342 ps, ``quad_ready`` by 96 ps and
+``req_valid`` by up to 36 ps. The slice netlist has such gates on
+``req_ready``, ``bank_valid`` and ``miss_valid``. These paths cannot close
+until the gates are removed.
+
+Two ``SDFHx1`` flops timed in OpenSTA with ``scan_en`` held at 0 and
+5000 ps on ``scan_in`` gave -4081 ps of slack at SI, which is why the scan
+ports carry a ``func`` budget.
+
+.. list-table:: early run
    :header-rows: 1
 
    * - level
@@ -339,25 +340,27 @@ run gave:
      - netlist
      - pass
      - pass
-     - pass, the scan false paths wait for the chains
+     - pass
    * - ``tex_desc``
-     - placed, 17,950 timed endpoints
+     - placed, 18,668 timed endpoints
      - pass
      - pass
-     - open, the two scan false paths match no path
+     - pass
    * - ``tex_slice``
-     - netlist
+     - netlist, 21,960 timed endpoints
      - pass
      - pass
-     - open, the two scan false paths match no path
+     - pass
 
-Until the chains are stitched, ``scan_in`` and ``scan_out`` of a partition
-connect to nothing. The tool takes the chains as unstitched only where a
-scan input has no driver. The slice netlist has no scan flops, and the
-placed ``tex_desc`` ties their scan inputs low, so both rows are open items
-of the tool. The same early run with the top's west budget cut from
-377 to 300 ps failed its sdc check on every ``quad_*`` input, as it should.
+The taps of the placed ``tex_desc`` passed too. The sdc check failed, as it
+should, with the slice's ``rst`` budget cut to 300 ps, and with the top's
+``func`` scan budget cut to 50 ps on the 20 scan pins that lead to a
+partition. The early run does not judge a scan budget while ``scan_in``
+drives nothing, which holds for both partitions and for the top's own three
+chains, so a cut ``func`` scan budget on the slice passed. The lock, design
+and bench checks pass on all three levels.
 
 Not run yet: any whole sign-off run, the crossings check (it needs the final
-netlist), reference pins on a real clock tree, and flat timing across the
-levels, which is the check on the sums above.
+netlist), reference pins on a real clock tree, placement of the slice and
+the top (the top's share of the reset net is an estimate), and flat timing
+across the levels, which is the check on the sums above.

@@ -275,34 +275,59 @@ Each bank is a two-stage pipeline behind its input register:
 
 - The input register takes a request from the crossbar. Behind it a
   two-entry skid buffer takes what arrives while stage 1 is held.
-  ``req_ready`` is a register that falls when fewer than two skid places are
-  free, so the one request that can arrive in the cycle after it falls still
-  has a place.
+  ``req_ready`` is a register that is 1 only when the skid buffer is empty
+  after the edge, counting the request that the edge moves out of the input
+  register. The one request granted in the cycle before it falls then still
+  has a place. A ``req_ready`` that stays 1 while one skid place is free
+  overruns the skid when stage 2 holds.
 - Stage 1 reads the set's two tags (one 64-bit word: way 0 in bits 22:0, way
-  1 in bits 54:32, the rest 0). A tag written by stage 2 in the same cycle
-  is bypassed into the read result.
+  1 in bits 54:32, the rest 0). It reads the oldest waiting request every
+  cycle, also while stage 2 holds. A tag written by stage 2 in the same cycle
+  is bypassed into the read result. The bypass is a registered compare of the
+  written tag with the tag of the request being read.
 - Stage 2 compares the tags under the valid and pending flops and acts as
   the interface note states. A stage 2 that cannot finish (no credit for a
-  hit or null, both ways pending, no free miss entry or wait place) holds,
-  and its tag data is held in a register.
+  hit or null, both ways pending, no free miss entry or wait place) holds.
+  Its compare result is held in a register, which is enough because only
+  stage 2 writes tags.
 
 Valid, pending and LRU bits are flops, so ``inv`` and ``rst`` clear them in
-one cycle. Each miss entry holds its set, way, tag, a sent flag, a filled
-flag, a fill-credit flag and its waiters. A primary miss writes the new tag
-into the way at once, sets pending and clears valid. The miss leaves through
-the slice's miss arbiter, which takes unsent entries of the four banks in
-turn; nothing in stage 2 waits for ``miss_ready``.
+one cycle. Stage 2 decides late in its cycle, so the flag update of a hit or
+an allocation is registered and written one edge later. Until then it is
+merged into the flags that stage 2 reads for the same set. Without the merge
+two back-to-back misses of one set take the same way.
+
+Each miss entry holds its set, way, tag, a sent flag, a filled flag, a
+fill-credit flag and its waiters. A primary miss writes the new tag into the
+way at once, sets pending and clears valid. The miss leaves through the
+slice's miss arbiter, which takes unsent entries of the four banks in turn
+and sets the sent flag when the miss enters its output register. Nothing in
+stage 2 waits for ``miss_ready``.
 
 A fill return sets the entry's filled flag; fills are always taken, because
 each outstanding entry has its flag. The bank's single output register sends,
 in priority order, the next released waiter, a fill request, then stage 2's
-hit or null. A fill request sets the way valid when it enters the output
-register, so a later lookup of the line is a hit that leaves after it. The
-entry's waiters then leave oldest first. The bank keeps, beside its credit
-counter, a queue of the entries whose fill requests are in the data bank,
-in request order, and sets an entry's fill-credit flag when the matching
-credit returns. An entry is freed, and its way's pending bit cleared, when
-the fill-credit flag is set and no waiter is left.
+hit or null. A released waiter never waits for stage 2, because stage 2 may
+itself be waiting for the wait place that the release frees. A fill request
+sets the way valid when it enters the output register, so a later lookup of
+the line is a hit that leaves after it. The entry's waiters then leave
+oldest first:
+
+- The waiters of an entry form a list through the wait places. A request
+  parks only while its line is not valid, so no request joins a list whose
+  fill request has left, and a list never grows and shrinks in one cycle.
+- The waiter to release and the fill request to send are chosen one cycle
+  ahead, from registers, and a choice is kept until it is sent. A fill
+  request therefore leaves at the earliest two cycles after its fill return,
+  and the first waiter one cycle after the fill request.
+- A chosen list is released to its end before another is chosen.
+
+The bank keeps, beside its credit counter, a credit queue with one slot for
+each request in the data bank, which marks fill requests with their entry.
+A credit returned in the cycle in which one is spent counts both. The
+returning credit sets the fill-credit flag of the entry at the head of the
+queue. An entry is retired, and its way's pending bit cleared, when the
+fill-credit flag is set and no waiter is left, one entry a cycle.
 
 Credits
 -------

@@ -3,6 +3,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SET_RC := $(PLATFORM_DIR)/setRC.tcl
+MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SITE := asap7sc7p5t
 
 # Threshold flavours: the first gives the flops, ties and clock buffers. RVT stays
@@ -62,14 +63,16 @@ MACRO_FF_LIBS_tex_slice = $(MACRO_SS_LIBS_tex_slice)
 MACRO_FF_LIBS_pavia_tex = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).ff.lib)
 
 # SYNTHESIS
+SYNTH_LIBS = $(SS_LIBS)
 CLOCK_PERIOD_PS := 943
 ABC_SCRIPT := flow/synth/abc_delay.script
 ABC_LOAD_FF := 3.898
 SYNTH_SETTINGS = $(VT_LIST) $(DONT_USE) $(CLOCK_PERIOD_PS) $(ABC_LOAD_FF)
 
 # FLOORPLAN
-# Utilization is standard cells plus macros over the core; the aspect ratio is
-# height over width of the plan's outline.
+# A partition's utilization counts its standard cells and macros over the core,
+# the top's its standard cells over the core outside the blocks. The aspect
+# ratio is height over width of the plan's outline.
 UTIL_tex_desc := 0.52
 ASPECT_tex_desc := 4.742
 UTIL_tex_slice := 0.54
@@ -80,13 +83,12 @@ SPINE_UM := 10
 MACRO_HALO_UM := 2
 MACRO_PIN_BAND_UM := 4
 TAP_DISTANCE_UM := 25
-PARTITION_LAYERS := M1-M6
-TOP_LAYERS := M1-M7
+ROUTING_LAYERS_tex_desc := M1-M6
+ROUTING_LAYERS_tex_slice := M1-M6
+ROUTING_LAYERS_pavia_tex := M1-M7
 SIGNAL_MIN_LAYER := M2
 CLOCK_MIN_LAYER := M4
-PIN_LAYERS_HORIZONTAL := M4 M6
-PIN_LAYERS_VERTICAL := M5
-FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MACRO_HALO_UM) $(MACRO_PIN_BAND_UM) $(TAP_DISTANCE_UM) $(PARTITION_LAYERS) $(TOP_LAYERS)
+FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MACRO_HALO_UM) $(MACRO_PIN_BAND_UM) $(TAP_DISTANCE_UM) $(ROUTING_LAYERS_$(1))
 
 # PLACEMENT
 PLACE_DENSITY := 0.62

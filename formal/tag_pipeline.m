@@ -4,7 +4,7 @@ const
   LINES: 3;
   WAYS: 2;
   ENTRIES: 2;
-  PLACES: 3;                          -- wait-buffer places
+  PLACES: 2;                          -- wait-buffer places
   CREDITS: 2;                         -- data-bank queue depth
   SKID: 2;
 
@@ -93,6 +93,14 @@ var
   entries: array [entry_t] of entry_rec_t;
   places: array [place_t] of place_rec_t;
 
+  -- OUTPUT CHOICES, MADE ONE CYCLE AHEAD
+  release_request: boolean;
+  release_entry: entry_t;
+  release_place: place_t;
+  release_is_last: boolean;
+  fill_request: boolean;
+  fill_entry: entry_t;
+
   -- CREDITS
   credits: credit_t;
   credit_in: boolean;
@@ -177,20 +185,20 @@ begin
   return ENTRIES;
 end;
 
-function release_entry(): 0..ENTRIES;
+function release_choice(skip: 0..ENTRIES): 0..ENTRIES;
 begin
   for e: entry_t do
-    if entries[e].busy then
+    if entries[e].busy & e != skip then
       if entries[e].fill_sent & entries[e].has_waiters then return e; end;
     end;
   end;
   return ENTRIES;
 end;
 
-function fill_entry(): 0..ENTRIES;
+function fill_choice(skip: 0..ENTRIES): 0..ENTRIES;
 begin
   for e: entry_t do
-    if entries[e].busy then
+    if entries[e].busy & e != skip then
       if entries[e].filled & !entries[e].fill_sent then return e; end;
     end;
   end;
@@ -246,8 +254,13 @@ end;
 procedure clock(present: boolean; var line: line_t; fill: 0..ENTRIES; bank_step: boolean; miss_ready: boolean);
 var
   credit_ok: boolean;
-  release: 0..ENTRIES;
-  filling: 0..ENTRIES;
+  release_send: boolean;
+  release_last: boolean;
+  fill_send: boolean;
+  next_release: 0..ENTRIES;
+  next_release_place: place_t;
+  next_release_last: boolean;
+  next_fill: 0..ENTRIES;
   s2_output: boolean;
   raw_match: array [way_t] of boolean;
   set_valid: array [way_t] of boolean;
@@ -301,9 +314,45 @@ begin
 
   -- OUTPUT ARBITRATION
   credit_ok := credits > 0 | credit_in;
-  release := release_entry();
-  filling := fill_entry();
-  s2_output := credit_ok & release = ENTRIES & filling = ENTRIES;
+  release_send := credit_ok & release_request;
+  fill_send := credit_ok & !release_request & fill_request;
+  s2_output := credit_ok & !release_request & !fill_request;
+  release_last := false;
+  if release_request then
+    release_last := release_is_last;
+    assert release_last = (entries[release_entry].tail = release_place) "tail of a chosen list moved";
+  end;
+
+  -- NEXT CHOICES, FROM THE STATE BEFORE THIS EDGE
+  next_release := ENTRIES;
+  undefine next_release_place;
+  undefine next_release_last;
+  if release_send & !release_last then
+    next_release := release_entry;
+    next_release_place := places[release_place].next;
+    next_release_last := next_release_place = entries[release_entry].tail;
+  elsif !release_request | release_send then
+    if release_send then
+      next_release := release_choice(release_entry);
+    else
+      next_release := release_choice(ENTRIES);
+    end;
+    if next_release < ENTRIES then
+      next_release_place := entries[next_release].head;
+      next_release_last := entries[next_release].head = entries[next_release].tail;
+    end;
+  else
+    next_release := release_entry;
+    next_release_place := release_place;
+    next_release_last := release_is_last;
+  end;
+  if fill_request & !fill_send then
+    next_fill := fill_entry;
+  elsif fill_send then
+    next_fill := fill_choice(fill_entry);
+  else
+    next_fill := fill_choice(ENTRIES);
+  end;
 
   -- STAGE 2 DECISION
   action := NONE;
@@ -387,31 +436,29 @@ begin
 
   -- OUTPUT REGISTER
   spent := false;
-  if credit_ok & release < ENTRIES then
-    p := entries[release].head;
-    assert order[release].count > 0 & order[release].places[0] = p "waiter released out of order";
-    send_to_bank(HIT, entries[release].way, 0, places[p].line);
-    if entries[release].tail = p then
-      entries[release].has_waiters := false;
-      undefine entries[release].head;
-      undefine entries[release].tail;
-    else
-      entries[release].head := places[p].next;
+  if release_send then
+    p := release_place;
+    assert order[release_entry].count > 0 & order[release_entry].places[0] = p "waiter released out of order";
+    send_to_bank(HIT, entries[release_entry].way, 0, places[p].line);
+    if release_last then
+      entries[release_entry].has_waiters := false;
+      undefine entries[release_entry].head;
+      undefine entries[release_entry].tail;
     end;
     undefine places[p];
     places[p].busy := false;
     for i: place_t do
-      if i + 1 < order[release].count then
-        order[release].places[i] := order[release].places[i + 1];
+      if i + 1 < order[release_entry].count then
+        order[release_entry].places[i] := order[release_entry].places[i + 1];
       end;
     end;
-    order[release].count := order[release].count - 1;
-    undefine order[release].places[order[release].count];
+    order[release_entry].count := order[release_entry].count - 1;
+    undefine order[release_entry].places[order[release_entry].count];
     spent := true;
-  elsif credit_ok & filling < ENTRIES then
-    send_to_bank(FILL, entries[filling].way, filling, entries[filling].line);
-    valid[entries[filling].way] := true;
-    entries[filling].fill_sent := true;
+  elsif fill_send then
+    send_to_bank(FILL, entries[fill_entry].way, fill_entry, entries[fill_entry].line);
+    valid[entries[fill_entry].way] := true;
+    entries[fill_entry].fill_sent := true;
     spent := true;
   elsif done & action = PASS then
     send_to_bank(HIT, hit_way, 0, s2_request);
@@ -568,6 +615,26 @@ begin
     undefine update_way;
   end;
 
+  -- OUTPUT CHOICE REGISTERS
+  if next_release < ENTRIES then
+    release_request := true;
+    release_entry := next_release;
+    release_place := next_release_place;
+    release_is_last := next_release_last;
+  else
+    release_request := false;
+    undefine release_entry;
+    undefine release_place;
+    undefine release_is_last;
+  end;
+  if next_fill < ENTRIES then
+    fill_request := true;
+    fill_entry := next_fill;
+  else
+    fill_request := false;
+    undefine fill_entry;
+  end;
+
   -- CREDIT COUNTER
   if credit_in & !spent then
     assert credits < CREDITS "credit counter overflow";
@@ -639,6 +706,12 @@ ruleset w: way_t do
       pending[v] := false;
     end;
     lru := w;
+    release_request := false;
+    undefine release_entry;
+    undefine release_place;
+    undefine release_is_last;
+    fill_request := false;
+    undefine fill_entry;
     update_valid := false;
     undefine update_allocate;
     undefine update_way;
@@ -743,9 +816,9 @@ cover "bypassed tag read"
   bypass_valid & s2_valid & s2_fresh;
 
 cover "secondary miss in the cycle its fill request leaves"
-  s2_valid & (credits > 0 | credit_in) & fill_entry() < ENTRIES & release_entry() = ENTRIES
+  s2_valid & (credits > 0 | credit_in) & fill_request & !release_request
   & exists w: way_t do
-    merged_pending(w) & !merged_valid(w) & tag[w] = s2_request & entries[fill_entry()].way = w
+    merged_pending(w) & !merged_valid(w) & tag[w] = s2_request & entries[fill_entry].way = w
   end;
 
 cover "both ways pending"
@@ -753,6 +826,9 @@ cover "both ways pending"
 
 cover "stage 2 reads a set whose update is not yet written"
   s2_valid & update_valid;
+
+cover "release walks a list past its first waiter"
+  release_request & entries[release_entry].head != release_place;
 
 cover "wait buffer full"
   forall p: place_t do places[p].busy end;

@@ -43,7 +43,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.09]              # held by the tester; the rest of the cycle is the top's wire and the partition
+input_ns = [0.0, 0.09]              # the tester holds the pins, the rest is for the top and the partition
 output_ns = [0.0, 0.09]
 
 # MACROS

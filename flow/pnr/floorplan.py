@@ -12,7 +12,6 @@ import levels
 
 level = os.environ["LEVEL"]
 out = os.environ["OUT_DIR"]
-build = os.environ["BUILD_DIR"]
 halo = float(os.environ["MACRO_HALO_UM"])
 pin_band = float(os.environ["MACRO_PIN_BAND_UM"])
 

@@ -79,5 +79,38 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/$stage.hold_paths.rpt
 check_setup -verbose > $reports/$stage.check_setup.rpt
 
+# Logic depth counts the cells between the launching and the capturing pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set file [open $reports/$stage.worst_paths.txt w]
+puts $file [format "%9s  %5s  %-60s  %s" "slack ps" depth startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    lappend names [get_full_name $pin]
+  }
+  set names [lreverse $names]
+  if {[lsearch -exact $clock_ports [lindex $names 0]] >= 0} {
+    set names [lrange $names 1 end]
+  }
+  set start [lindex $names 0]
+  set end [lindex $names end]
+  set cells {}
+  foreach name $names {
+    if {[string first / $name] > 0} {
+      lappend cells [file dirname $name]
+    }
+  }
+  set cells [lsearch -all -inline -not -exact [lsort -unique $cells] [file dirname $start]]
+  set cells [lsearch -all -inline -not -exact $cells [file dirname $end]]
+  set depth [llength [lsort -unique $cells]]
+  puts $file [format "%9.1f  %5d  %-60s  %s" [expr {[$path_end slack] * 1e12}] $depth $start $end]
+}
+close $file
+
 # PICTURE
 save_image -resolution [expr {max([$core dx], [$core dy]) / $dbu / 1500.0}] $reports/$stage.png

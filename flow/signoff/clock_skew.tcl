@@ -1,9 +1,9 @@
-# Seen to fail on tests/signoff/reports/wide_partition.rpt (81 ps in
-# u_slice2) and on the skewed case of tests/signoff/flat_case.py (143 ps in
-# the partition, 170 ps across levels).
 source [file join [file dirname [info script]] flat_report.tcl]
 
-# The top's own registers are held to the limit across levels.
+# Seen to fail on tests/signoff/reports/wide_partition.rpt (81 ps in u_slice2)
+# and on the skewed case of tests/signoff/flat_case.py (425.89 ps in the
+# partition, 496.66 ps across levels). The top's own registers are held to
+# the limit across levels.
 set partition_ps 80.0
 set across_ps 100.0
 set failures {}
@@ -54,4 +54,8 @@ if {[catch {
 } message]} {
   lappend failures $message
 }
-verdict clock_skew $failures [format "partition %.2f ps, across levels %.2f ps" $worst_partition $worst_across]
+set figure -
+if {$worst_across != -Inf} {
+  set figure [format "partition %.2f ps, across levels %.2f ps" $worst_partition $worst_across]
+}
+verdict clock_skew $failures $figure

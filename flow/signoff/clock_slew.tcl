@@ -1,8 +1,8 @@
-# Seen to fail on tests/signoff/reports/slow_clock_pin.rpt (one pin at 61 ps)
-# and on the skewed case of tests/signoff/flat_case.py (forty flops on the
-# clock port, 144 ps at FF).
 source [file join [file dirname [info script]] flat_report.tcl]
 
+# Seen to fail on tests/signoff/reports/slow_clock_pin.rpt (61 ps) and on the
+# skewed case of tests/signoff/flat_case.py (forty flops on the clock port,
+# 302.87 ps).
 set limit_ps 60.0
 set failures {}
 set worst -Inf
@@ -42,4 +42,8 @@ if {[catch {
 } message]} {
   lappend failures $message
 }
-verdict clock_slew $failures [format "%.2f ps at %s" $worst $worst_pin]
+set figure -
+if {$worst_pin ne ""} {
+  set figure [format "%.2f ps at %s" $worst $worst_pin]
+}
+verdict clock_slew $failures $figure

@@ -68,7 +68,9 @@ proc read_inputs {path report} {
 proc verdict {name failures figure} {
   set failures [lsort -unique $failures]
   if {[llength $failures] > 6} {
-    set failures [concat [lrange $failures 0 5] "[expr {[llength $failures] - 6}] more"]
+    set more [expr {[llength $failures] - 6}]
+    set failures [lrange $failures 0 5]
+    lappend failures "$more more"
   }
   if {[llength $failures]} {
     puts "CHECK $name FAIL $figure ([join $failures {; }])"

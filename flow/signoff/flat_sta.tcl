@@ -34,8 +34,8 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design $::env(FLAT_TOP)
 
 # PARASITICS
-# Pairs of instance path and SPEF; "." is the top. A SPEF whose names hold
-# slashes has another divider, which the reader must be told.
+# Pairs of instance path and SPEF, with "." for the top. A SPEF whose names
+# hold slashes has another divider, which the reader must be told.
 set parasitics none
 foreach {path spef} $::env(FLAT_SPEFS) {
   if {![file readable $spef]} {
@@ -123,12 +123,12 @@ puts $report "END"
 
 # SKEW
 # Each register's clock arrival is taken midway between its early and late
-# arrival, so the derates drop out; uncertainty and path pessimism removal are
+# arrival, so the derates drop out. Uncertainty and path pessimism removal are
 # not counted. A level's skew is the latest minus the earliest arrival over
-# its registers of one clock, and the skew across levels is the same over the
-# registers of every level. Every level exchanges data with another, so the
-# spread over all of them bounds the skew of every register pair that crosses
-# a level boundary. Clock gates and memories are not registers here.
+# its registers of one clock, and the skew across levels is the same spread
+# over the registers of every level. Every level exchanges data with another,
+# so that spread bounds the skew of every register pair that crosses a level
+# boundary. Clock gates and memories are not registers here.
 set levels $::env(FLAT_LEVELS)
 set arrivals {}
 set unclocked 0

@@ -1,8 +1,8 @@
-# Seen to fail on tests/signoff/reports/negative_hold.rpt (hold slack below
-# zero), on no_slack_section.rpt (section missing) and on the skewed case of
-# tests/signoff/flat_case.py (hold slack -143 ps at FF).
 source [file join [file dirname [info script]] flat_report.tcl]
 
+# Seen to fail on tests/signoff/reports/negative_hold.rpt, no_slack_section.rpt
+# and no_parasitics.rpt, and on the skewed case of tests/signoff/flat_case.py
+# (hold -442.51 ps).
 set failures {}
 set worst_setup Inf
 set worst_hold Inf
@@ -46,4 +46,8 @@ if {[catch {
 } message]} {
   lappend failures $message
 }
-verdict flat_timing $failures [format "setup %.2f ps, hold %.2f ps" $worst_setup $worst_hold]
+set figure -
+if {$worst_setup != Inf} {
+  set figure [format "setup %.2f ps, hold %.2f ps" $worst_setup $worst_hold]
+}
+verdict flat_timing $failures $figure

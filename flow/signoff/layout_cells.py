@@ -1,4 +1,3 @@
-"""Reads a level's database and sorts its instances for the checks on the final layout."""
 import os
 import sys
 

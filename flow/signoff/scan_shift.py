@@ -1,17 +1,3 @@
-"""Scan shift simulation of a level's netlist: a pattern through every chain, checked at scan_out.
-
-The chains are traced in the linked netlist (through buffers and inverters
-only), then the netlist is simulated in Icarus in shift mode (scan_en at 1,
-every clock port on one 100 MHz clock) with the kit's cell models. Each chain
-must return its input bit stream after exactly as many cycles as it has
-flops, inverted where the chain inverts an odd number of times (SDFH has only
-QN). Every scan flop must be in a chain and its SE on scan_en.
-
-Seen to fail on tests/signoff/scan/broken.v (a chain forks), gated.v (a
-clock gate stops the clock in shift mode, so the simulation fails),
-unstitched.v (SI pins on a tie cell) and on the synthesized netlists, which
-hold no scan flop yet.
-"""
 import argparse
 import os
 import re
@@ -31,6 +17,12 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--timeout", type=int, default=3600)
 args = parser.parse_args()
 
+# Seen to fail on tests/signoff/scan/broken.v (a chain forks), gated.v (the
+# clock gate stops in shift mode, 64 of 64 bits wrong), unstitched.v (SI
+# tied) and on the synthesized and placed netlists, whose chains are not
+# stitched yet.
+
+# The kit models the RVT flavour only, and every flavour is simulated on it.
 MODEL_FLAVOUR = "R"
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -75,7 +67,7 @@ def signal_iterms(net):
 def fan_out(net, wanted):
     """(sink, inversions) reached from a net through buffers and inverters.
 
-    wanted(iterm) says whether a load is a sink; output ports are sinks too.
+    wanted(iterm) says whether a load is a sink; scan_out ports are sinks too.
     """
     found = []
     stack = [(net, 0)]
@@ -86,7 +78,7 @@ def fan_out(net, wanted):
             continue
         seen.add(net.getId())
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 found.append((bterm, inversions))
         for iterm in signal_iterms(net):
             if not iterm.isInputSignal():
@@ -176,7 +168,9 @@ def trace(block):
             output, inverts = flop_output(inst)
             inversions += inverts
             net = output.getNet()
-        if end is not None:
+        if end is not None and length == 0:
+            failures.append("%s reaches %s through no flop" % (port.getName(), end.getName()))
+        elif end is not None:
             chains.append((port.getName(), end.getName(), length, inversions % 2))
     missing = [inst.getName() for inst in flops if inst.getId() not in placed]
     if missing:
@@ -340,7 +334,6 @@ def simulate(block, chains):
         with open(path, "w") as out:
             out.write(text)
         files.append(path)
-    # Every flavour is simulated on the RVT model, the only one the kit ships.
     for index, netlist in enumerate(args.netlist):
         with open(netlist) as source:
             text = re.sub(r"^(\s*)(\w+_ASAP7_75t_(?:R|L|SL))(\s)", r"\1\2_shift\3", source.read(), flags=re.M)

@@ -1,12 +1,4 @@
 # SIGN-OFF SCRIPTS
-# The checks that the signoff command does not make. By default they read the
-# final layout: each level's signoff run (netlist and parasitics under
-# build/signoff/LEVEL) and the flow's 6_final.odb. SIGNOFF_STAGE=4_place reads
-# that stage's databases instead, and SIGNOFF_STAGE=1_synth the synthesized
-# netlists; neither has parasitics, so the timing checks then fail. Single
-# inputs can be given as SIGNOFF_NETLIST_LEVEL, SIGNOFF_SPEF_LEVEL_CORNER and
-# SIGNOFF_DB_LEVEL.
-
 SIGNOFF_STAGE ?= final
 SIGNOFF_OUT ?= $(BUILD)/signoff_scripts/$(SIGNOFF_STAGE)
 SIGNOFF_SCRIPTS := flow/signoff
@@ -21,12 +13,17 @@ TCLSH ?= tclsh
 STA ?= sta
 
 .PHONY: signoff-scripts signoff-flat-timing signoff-clock-slew signoff-clock-skew signoff-hold-buffers \
-  signoff-slvt signoff-floorplan-final signoff-scan-shift signoff-scripts-selftest signoff-inputs-missing
+  signoff-slvt signoff-floorplan-final signoff-scan-shift signoff-scripts-selftest
 
 # Leaves the tool's banner out of a command's output and keeps its status.
 signoff_quiet = 2>&1 | grep -vE '^(OpenROAD |Features included|This program is|Components of|swig/python detected|\[INFO ODB-0227\]|\[INFO ODB-0394\]|\[WARNING ORD-2011\]|\[INFO ORD-0030\]|\[WARNING ORD-0039\])'
 
 # INPUTS
+# The final stage reads each level's signoff run (netlist and parasitics) and
+# the flow's 6_final.odb. Another stage reads the flow's database of that
+# name, and 1_synth the synthesized netlists; neither has parasitics, so the
+# timing checks fail there. SIGNOFF_NETLIST_LEVEL, SIGNOFF_SPEF_LEVEL_CORNER
+# and SIGNOFF_DB_LEVEL name single inputs.
 ifeq ($(SIGNOFF_STAGE),final)
 signoff_default_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 signoff_default_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
@@ -45,16 +42,17 @@ signoff_spef = $(or $(SIGNOFF_SPEF_$(1)_$(2)),$(call signoff_default_spef,$(1),$
 signoff_db = $(or $(SIGNOFF_DB_$(1)),$(call signoff_default_db,$(1)))
 signoff_corner_name = $(if $(filter ss,$(1)),SS,FF)
 
-# The flow's files are never prerequisites, so that no check starts the flow.
-# Where one is missing, the file made from it is made again and comes out
-# missing too, rather than standing from an earlier run. Recipes that make
-# reports never stop make: the check that reads a missing report fails.
-signoff_inputs_missing = $(if $(filter-out $(wildcard $(1)),$(1)),signoff-inputs-missing)
-signoff-inputs-missing:
+# The flow's files are never prerequisites, so that no check starts the
+# flow. Their size and time go into stamps, rewritten only when they change,
+# and what the checks make from them depends on the stamps. A missing file
+# makes the session that reads it fail, and the check that reads the missing
+# report then fails too.
+signoff_state = $(foreach file,$(1),$(file) $(if $(wildcard $(file)),$(shell stat -c '%s %Y' $(file)),missing))
+signoff_stamp = $(shell mkdir -p $(dir $(1)) && (printf '%s\n' '$(2)' | cmp -s - $(1) || printf '%s\n' '$(2)' > $(1)))
+signoff_flow_files = $(filter-out $(SIGNOFF_OUT)/%,$(1))
 
 define signoff_netlist_rule
-$(SIGNOFF_OUT)/netlist/$(1).v: $(wildcard $(call signoff_db,$(1))) $(SIGNOFF_SCRIPTS)/write_netlist.tcl \
-    $(call signoff_inputs_missing,$(call signoff_db,$(1)))
+$(SIGNOFF_OUT)/netlist/$(1).v: $(SIGNOFF_OUT)/stamps/db_$(1) $(SIGNOFF_SCRIPTS)/write_netlist.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@DB=$(call signoff_db,$(1)) NETLIST=$$@ $(OPENROAD) -exit -no_init $(SIGNOFF_SCRIPTS)/write_netlist.tcl > $$(@:.v=.log) 2>&1 \
@@ -62,7 +60,6 @@ $(SIGNOFF_OUT)/netlist/$(1).v: $(wildcard $(call signoff_db,$(1))) $(SIGNOFF_SCR
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_netlist_rule,$(level))))
 SIGNOFF_STAGE_NETLIST = $(filter $(SIGNOFF_OUT)/netlist/%,$(call signoff_netlist,$(1)))
-signoff_flow_files = $(filter-out $(SIGNOFF_OUT)/%,$(1))
 
 # FLAT TIMING
 # One sta session a mode and corner on the top linked with the partitions'
@@ -76,10 +73,9 @@ signoff_flat_inputs = $(SIGNOFF_FLAT_NETLISTS) $(filter-out . u_%,$(call signoff
 SIGNOFF_FLAT_REPORTS = $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)/flat/$(mode).$(corner).rpt))
 
 define signoff_flat_rule
-$(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(wildcard $(call signoff_flat_inputs,$(2))) \
+$(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(SIGNOFF_OUT)/stamps/flat_$(2) \
     $(foreach level,$(LEVELS),$(call SIGNOFF_STAGE_NETLIST,$(level))) \
-    $(wildcard $(SDC_DIR)/*.sdc) $(SIGNOFF_SCRIPTS)/flat_sta.tcl \
-    $(call signoff_inputs_missing,$(call signoff_flow_files,$(call signoff_flat_inputs,$(2))))
+    $(wildcard $(SDC_DIR)/*.sdc) $(SIGNOFF_SCRIPTS)/flat_sta.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "flat timing $(1) $(2)"
@@ -98,6 +94,11 @@ $(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(wildcard $(call signoff_flat_inputs,$(2))) 
 	  || (grep -E '^Error' $$(@:.rpt=.log) | tail -3; rm -f $$@)
 endef
 $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(eval $(call signoff_flat_rule,$(mode),$(corner)))))
+
+ifneq ($(filter signoff-%,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS),$(call signoff_stamp,$(SIGNOFF_OUT)/stamps/db_$(level),$(call signoff_state,$(call signoff_db,$(level)))))
+$(foreach corner,$(SIGNOFF_CORNERS),$(call signoff_stamp,$(SIGNOFF_OUT)/stamps/flat_$(corner),$(call signoff_state,$(call signoff_flow_files,$(call signoff_flat_inputs,$(corner))))))
+endif
 
 SIGNOFF_FLAT_TIMING = $(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(SIGNOFF_FLAT_REPORTS)
 SIGNOFF_CLOCK_SLEW = $(TCLSH) $(SIGNOFF_SCRIPTS)/clock_slew.tcl $(SIGNOFF_FLAT_REPORTS)

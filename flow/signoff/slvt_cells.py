@@ -1,8 +1,3 @@
-"""Share of SLVT cells among a level's logic cells.
-
-Seen to fail on the database of tests/signoff/hold_case.tcl run with every
-cell in the SLVT flavour.
-"""
 import argparse
 import os
 import sys
@@ -10,6 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_cells
 
+# Seen to fail on crowded.odb of tests/signoff/outline_case.py (100%).
 LIMIT_PCT = 35.0
 SLVT_SUFFIX = "_SL"
 

@@ -1,14 +1,12 @@
-"""Utilization of a partition's final database; channels and outline of the top's.
-
-Seen to fail on the databases of tests/signoff/outline_case.py: a partition
-core at 63% and a square top whose two blocks stand 15 um apart.
-"""
 import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_cells
+
+# Seen to fail on crowded.odb (63.01%) and square_top.odb (a 15 um channel,
+# 1:1) of tests/signoff/outline_case.py.
 
 # Standard cells and taps plus macros over the core, fill and decap left out.
 # The tolerance covers rounding of the core to whole rows and sites.
@@ -100,8 +98,8 @@ def main():
             aspect = height / width if width else float("inf")
             failures = []
             if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-                failures.append("height over width not %.1f" % ASPECT)
-            results.append(("outline", failures, "%.1f x %.1f um, %.3f:1 north-south" % (width, height, aspect)))
+                failures.append("height over width not %.1f, long side north-south" % ASPECT)
+            results.append(("outline", failures, "%.1f um wide, %.1f um high, %.3f:1" % (width, height, aspect)))
     except Exception as error:
         results.append(("utilization" if args.level in UTILIZATION_PCT else "outline", [str(error)], "-"))
     status = 0

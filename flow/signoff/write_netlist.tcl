@@ -1,5 +1,5 @@
-# Writes the netlist of a database without its fill, decap and tap cells.
 read_db $::env(DB)
+# Fill, decap and tap cells have no logic.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

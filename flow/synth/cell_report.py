@@ -34,12 +34,12 @@ summary = {
     "flops": flops,
     "clock_gates": gates,
     "blocks": blocks,
-    "area_um2": area,
+    "cell_area_um2": area,
     "flavours": dict(flavours),
     "slvt_pct": round(slvt_pct, 1),
 }
 json.dump(summary, open(report, "w"), indent=2)
-print("cells %d  flops %d  clock gates %d  area %s um2  SLVT %.1f%%  blocks %s" % (
+print("cells %d  flops %d  clock gates %d  cell area %s um2  SLVT %.1f%%  blocks %s" % (
     cells, flops, gates, area, slvt_pct, blocks))
 
 if slvt_pct > slvt_max_pct:

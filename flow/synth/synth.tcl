@@ -7,8 +7,8 @@ set reports $out/reports
 file mkdir $reports
 
 # LIBRARIES
-set cell_libs $::env(SS_LIBS)
-foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
+set cell_libs $::env(SYNTH_LIBS)
+foreach lib [concat $cell_libs $::env(MACRO_SYNTH_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -34,6 +34,11 @@ setattr -unset init
 # GENERIC SYNTHESIS
 synth -top $level -flatten -noabc
 opt -purge
+
+# Enables and resets become logic ahead of plain flops, which then take the name
+# of the register they hold, so timing reports read like the RTL.
+dfflegalize -cell {$_DFF_P_} x
+yosys rename -wire -suffix _reg {t:$_DFF_P_}
 
 # FLOPS
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use
@@ -67,5 +72,5 @@ insbuf -buf {*}[list [lindex $::env(DRIVER_CELL) 0] A Y]
 # REPORTS AND NETLIST
 tee -o $reports/synth_check.txt check
 check -assert -mapped
-tee -o $reports/synth_stat.txt stat {*}$liberty -liberty [lindex $::env(MACRO_LIBS) 0]
+tee -o $reports/synth_stat.txt stat {*}$liberty 
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

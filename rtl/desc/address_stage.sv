@@ -46,13 +46,13 @@ module address_stage
   logic [16*TAG_W-1:0] line_tag;
   logic [16*7-1:0]     offset;
   logic [15:0]         active;
-  logic [15:0][15:0]   same;          // same[t][j]: texels t and j share a line
   logic [3:0][2:0]     pixel_count;   // first texels of each pixel
   logic [3:0][3:0]     pixel_base;    // first texels of the earlier pixels
   logic [15:0][3:0]    rank;          // first texels before texel t
   logic [16*4-1:0]     line;
   logic [4:0]          count;
   logic                stage_clock;
+  logic                clock_enable;
 
   function automatic int pair(input int a, input int b);
     int low;
@@ -83,32 +83,6 @@ module address_stage
     assign line_tag[TAG_W*texel +: TAG_W] = line_address[32:10];
     assign offset[7*texel +: 7] = {row_low[1], column_low[4], row_low[0], column_low[3:0]};
     assign active[texel] = s9_mask[texel/4] & ~s9_null;
-
-    for (genvar other = 0; other < 16; other++) begin : g_other
-      localparam int OTHER_ROW = 2 * (other / 4) + (other % 4) / 2;
-      localparam int OTHER_COLUMN = 2 * (other / 4) + other % 2;
-
-      if (other >= texel) begin : g_later
-        assign same[texel][other] = 1'b0;
-      end else begin : g_earlier
-        logic row_match;
-        logic column_match;
-
-        if (OTHER_ROW == ROW) begin : g_same_row
-          assign row_match = 1'b1;
-        end else begin : g_other_row
-          assign row_match = s9_row_equal[pair(ROW, OTHER_ROW)];
-        end
-
-        if (OTHER_COLUMN == COLUMN) begin : g_same_column
-          assign column_match = 1'b1;
-        end else begin : g_other_column
-          assign column_match = s9_column_equal[pair(COLUMN, OTHER_COLUMN)];
-        end
-
-        assign same[texel][other] = row_match & column_match;
-      end
-    end
   end
 
   // LINE NUMBERING
@@ -139,21 +113,56 @@ module address_stage
     assign rank[texel] = pixel_base[texel/4] + {2'd0, own_pixel};
   end
 
-  always_comb begin
-    for (int texel = 0; texel < 16; texel++) begin
-      logic [3:0] number;
-      number = {4{s9_first[texel]}} & rank[texel];
-      for (int other = 0; other < texel; other++) begin
-        number = number | ({4{s9_first[other] & same[texel][other]}} & rank[other]);
+  for (genvar texel = 0; texel < 16; texel++) begin : g_line
+    logic [16*4-1:0] candidate;    // rank of each earlier first texel on the same line
+    logic [3:0]      number;
+
+    for (genvar other = 0; other < 16; other++) begin : g_candidate
+      localparam int ROW = 2 * (texel / 4) + (texel % 4) / 2;
+      localparam int COLUMN = 2 * (texel / 4) + texel % 2;
+      localparam int OTHER_ROW = 2 * (other / 4) + (other % 4) / 2;
+      localparam int OTHER_COLUMN = 2 * (other / 4) + other % 2;
+
+      if (other < texel) begin : g_earlier
+        logic row_match;
+        logic column_match;
+
+        if (OTHER_ROW == ROW) begin : g_same_row
+          assign row_match = 1'b1;
+        end else begin : g_other_row
+          assign row_match = s9_row_equal[pair(ROW, OTHER_ROW)];
+        end
+
+        if (OTHER_COLUMN == COLUMN) begin : g_same_column
+          assign column_match = 1'b1;
+        end else begin : g_other_column
+          assign column_match = s9_column_equal[pair(COLUMN, OTHER_COLUMN)];
+        end
+
+        assign candidate[4*other +: 4] = {4{s9_first[other] & row_match & column_match}} & rank[other];
+      end else if (other == texel) begin : g_own
+        assign candidate[4*other +: 4] = {4{s9_first[texel]}} & rank[texel];
+      end else begin : g_later
+        assign candidate[4*other +: 4] = 4'd0;
       end
-      line[4*texel +: 4] = {4{active[texel]}} & number;
     end
+
+    always_comb begin
+      number = 4'd0;
+      for (int other = 0; other < 16; other++) begin
+        number = number | candidate[4*other +: 4];
+      end
+    end
+
+    assign line[4*texel +: 4] = {4{active[texel]}} & number;
   end
 
   // STAGE REGISTER
+  assign clock_enable = rst | advance;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );

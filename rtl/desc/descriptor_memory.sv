@@ -10,7 +10,7 @@ module descriptor_memory
   // CONFIGURATION
   input  logic            cfg_valid,
   input  logic [1:0]      cfg_target,
-  input  logic [8:0]      cfg_index,
+  input  logic [6:0]      cfg_index,
   input  logic [31:0]     cfg_data,
 
   // READ
@@ -22,12 +22,12 @@ module descriptor_memory
   // DESCRIPTOR FIELDS
   output logic [15:0]     width,
   output logic [15:0]     height,
-  output logic [3:0]      levels,
+  output logic [3:0]      levels,       // level count, at most 12
   output logic [2:0]      texel_size,
   output logic [1:0]      wrap_u,
   output logic [1:0]      wrap_v,
   output logic [2:0]      block_height,
-  output logic [11:0]     layers,
+  output logic [11:0]     last_layer,   // layer count - 1, 0 for a count of 0
   output logic [8:0]      table_base,
   output logic [11*16-1:0] level_offsets
 );
@@ -38,6 +38,13 @@ module descriptor_memory
   logic [7:0][31:0]  staged;
   logic [255:0]      write_word;
   logic              commit;
+  logic [5:0]        ram_address;
+  logic              hold_enable;
+  logic              commit_valid;
+  logic [3:0]        levels_staged;
+  logic [11:0]       layers_staged;
+  logic [3:0]        levels_limited;
+  logic [11:0]       last_layer_staged;
   logic [1:0][255:0] read_word;
   logic              read_bank;
   logic [2:0]        pick;           // one-hot: SRAM 0, SRAM 1, hold register
@@ -55,10 +62,13 @@ module descriptor_memory
   // STAGING WORDS
   for (genvar word = 0; word < 8; word++) begin : g_stage
     logic word_clock;
+    logic word_enable;
+
+    assign word_enable = rst | (cfg_valid & (cfg_target == CFG_DESC_WORD) & (cfg_index[2:0] == 3'(word)));
 
     clock_gate u_word_gate (
       .clk         (clk),
-      .enable      (rst | (cfg_valid & (cfg_target == CFG_DESC_WORD) & (cfg_index[2:0] == 3'(word)))),
+      .enable      (word_enable),
       .test_enable (scan_en),
       .gated_clk   (word_clock)
     );
@@ -92,17 +102,30 @@ module descriptor_memory
     end
   end
 
-  assign write_word = staged;
+  // COMMIT
+  // The commit stores the level count limited to 12 and the last layer instead of the layer count, and
+  // folds the zero checks into the valid bit, so stage 1 needs none of them after the SRAM.
+  assign levels_staged = staged[1][3:0];
+  assign layers_staged = staged[1][25:14];
+  assign levels_limited = (levels_staged > 4'd12) ? 4'd12 : levels_staged;
+  assign last_layer_staged = layers_staged - {11'd0, layers_staged != 12'd0};
+  assign write_word = {staged[7:2], staged[1][31:26], last_layer_staged, staged[1][13:4], levels_limited, staged[0]};
+  assign commit_valid = cfg_data[0] & (levels_staged != 4'd0) & (staged[0][15:0] != 16'd0) & (staged[0][31:16] != 16'd0);
 
   // SRAMS
   assign commit = cfg_valid & (cfg_target == CFG_DESC_COMMIT);
+  assign ram_address = commit ? cfg_index[5:0] : read_index[5:0];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_ram
+    logic ram_enable;
+
+    assign ram_enable = (commit & (cfg_index[6] == 1'(bank))) | (read_enable & (read_index[6] == 1'(bank)));
+
     sram_desc u_ram (
       .clk    (clk),
-      .enable ((commit & (cfg_index[6] == 1'(bank))) | (read_enable & (read_index[6] == 1'(bank)))),
+      .enable (ram_enable),
       .write  (commit),
-      .addr   (commit ? cfg_index[5:0] : read_index[5:0]),
+      .addr   (ram_address),
       .wdata  (write_word),
       .rdata  (read_word[bank])
     );
@@ -113,7 +136,7 @@ module descriptor_memory
     if (rst) begin
       enabled <= '0;
     end else if (commit) begin
-      enabled[cfg_index[6:0]] <= cfg_data[0];
+      enabled[cfg_index[6:0]] <= commit_valid;
     end
   end
 
@@ -136,16 +159,18 @@ module descriptor_memory
     pick <= {held_next, ~held_next & bank_next, ~held_next & ~bank_next};
   end
 
-  // The select is one-hot and registered, so the SRAM data passes one AND-OR gate.
+  // The select is registered and one-hot, so SRAM data passes a single AND-OR gate.
   for (genvar bank = 0; bank < 2; bank++) begin : g_used
     assign used_word[bank] = {read_word[bank][255:80], read_word[bank][72:64], read_word[bank][57:0]};
   end
 
   assign read_fields = ({USED_W{pick[0]}} & used_word[0]) | ({USED_W{pick[1]}} & used_word[1]);
 
+  assign hold_enable = rst | (fresh & ~advance & ~held);
+
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (rst | (fresh & ~advance & ~held)),
+    .enable      (hold_enable),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );
@@ -156,6 +181,6 @@ module descriptor_memory
 
   assign fields = read_fields | ({USED_W{pick[2]}} & held_fields);
 
-  assign {level_offsets, table_base, layers, block_height, wrap_v, wrap_u, texel_size, levels, height, width} = fields;
+  assign {level_offsets, table_base, last_layer, block_height, wrap_v, wrap_u, texel_size, levels, height, width} = fields;
 
 endmodule

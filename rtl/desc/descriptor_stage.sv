@@ -21,12 +21,12 @@ module descriptor_stage
   input  logic                 desc_enabled,
   input  logic [15:0]          width,
   input  logic [15:0]          height,
-  input  logic [3:0]           levels,
+  input  logic [3:0]           levels,        // at most 12
   input  logic [2:0]           texel_size,
   input  logic [1:0]           wrap_u,
   input  logic [1:0]           wrap_v,
   input  logic [2:0]           block_height,
-  input  logic [11:0]          layers,
+  input  logic [11:0]          last_layer,
   input  logic [8:0]           table_base,
   input  logic [11*16-1:0]     level_offsets,
 
@@ -54,37 +54,33 @@ module descriptor_stage
   output logic [3:0]           s1_mask
 );
 
-  logic        desc_valid;
-  logic [3:0]  level_count;
-  logic [3:0]  level;
-  logic [11:0] range;
-  logic [11:0] layer_sum;
-  logic        layer_over;
-  logic [8:0]  index_sum;
-  logic [8:0]  index_last;
-  logic [12:0] width_zero;
-  logic [12:0] height_zero;
+  logic [3:0]      level;
+  logic [11:0]     range;
+  logic [11:0]     layer_sum;
+  logic            layer_over;
+  logic [8:0]      index_sum;
+  logic [8:0]      index_last;
+  logic [12:0]     width_zero;
+  logic [12:0]     height_zero;
   logic [8*39-1:0] coord;
-  logic        stage_clock;
-
-  // DESCRIPTOR CHECK
-  assign desc_valid = desc_enabled & (levels != 4'd0) & (width != 16'd0) & (height != 16'd0);
-  assign level_count = (levels > 4'd12) ? 4'd12 : levels;
+  logic            stage_clock;
+  logic            clock_enable;
 
   // REQUESTED LEVEL
-  assign level = (in_level < level_count) ? in_level : level_count - 4'd1;
+  assign level = (in_level < levels) ? in_level : levels - 4'd1;
 
   for (genvar k = 0; k < 12; k++) begin : g_range
-    assign range[k] = (4'(k) >= level) & (4'(k) < level_count);
+    assign range[k] = (4'(k) >= level) & (4'(k) < levels);
   end
 
   // LAYER CLAMP AND TABLE INDEX
-  // Both candidate sums are formed beside the clamp compare, because the layer count arrives from the SRAM.
+  // Both candidate sums are formed beside the clamp compare, because the last layer arrives from the SRAM.
+  // The pick is written as AND-OR so that synthesis does not share one adder behind a late multiplexer.
   assign layer_sum = {1'b0, in_layer} + {10'd0, in_view};
-  assign layer_over = (layers == 12'd0) ? (layer_sum != 12'd0) : (layer_sum >= layers);
+  assign layer_over = layer_sum > last_layer;
   assign index_sum = table_base + layer_sum[8:0];
-  assign index_last = (layers == 12'd0) ? table_base : table_base + layers[8:0] - 9'd1;
-  assign layer_index = layer_over ? index_last : index_sum;
+  assign index_last = table_base + last_layer[8:0];
+  assign layer_index = ({9{layer_over}} & index_last) | ({9{~layer_over}} & index_sum);
   assign layer_read = advance & in_valid;
 
   // LEVEL SIZE FLAGS
@@ -94,8 +90,8 @@ module descriptor_stage
   end
 
   // COORDINATES
-  // The shift uses the quad's level, which is known early. When the level is clamped to the last one the
-  // final level equals it and stage 2 takes the unshifted coordinate back out.
+  // The shift uses the quad's level, which is known early. When that level is clamped to the last one,
+  // the final level equals the clamped one and the remainder unit takes the unshifted coordinate instead.
   for (genvar lane = 0; lane < 8; lane++) begin : g_coord
     logic [COORD_W-1:0] value;
 
@@ -109,9 +105,11 @@ module descriptor_stage
   end
 
   // STAGE REGISTER
+  assign clock_enable = rst | advance;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );
@@ -122,9 +120,9 @@ module descriptor_stage
     end else begin
       s1_valid <= in_valid;
     end
-    s1_null <= ~desc_valid | (in_mask == 4'd0);
+    s1_null <= ~desc_enabled | (in_mask == 4'd0);
     s1_coord <= coord;
-    s1_clamped <= in_level >= level_count;
+    s1_clamped <= in_level >= levels;
     s1_level <= in_level;
     s1_range <= range;
     s1_width <= width;

@@ -27,8 +27,13 @@ module layer_memory
   logic [31:0]       staged_low;
   logic [10:0]       staged_high;
   logic              low_clock;
+  logic              low_enable;
   logic              high_clock;
+  logic              high_enable;
   logic              commit;
+  logic [7:0]        ram_address;
+  logic [63:0]       ram_data;
+  logic              hold_enable;
   logic [1:0][63:0]  read_word;
   logic              read_bank;
   logic [2:0]        pick;           // one-hot: SRAM 0, SRAM 1, hold register
@@ -41,16 +46,19 @@ module layer_memory
   logic              hold_clock;
 
   // STAGING WORDS
+  assign low_enable = rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & ~cfg_index[0]);
+  assign high_enable = rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & cfg_index[0]);
+
   clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & ~cfg_index[0])),
+    .enable      (low_enable),
     .test_enable (scan_en),
     .gated_clk   (low_clock)
   );
 
   clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & cfg_index[0])),
+    .enable      (high_enable),
     .test_enable (scan_en),
     .gated_clk   (high_clock)
   );
@@ -66,19 +74,26 @@ module layer_memory
   // SRAMS
   // Both SRAMs read, so their enables wait for no part of the index sum.
   assign commit = cfg_valid & (cfg_target == CFG_LAYER_COMMIT);
+  assign ram_address = commit ? cfg_index[7:0] : read_index[7:0];
+  assign ram_data = {21'd0, staged_high, staged_low};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_ram
+    logic ram_enable;
+
+    assign ram_enable = (commit & (cfg_index[8] == 1'(bank))) | read_enable;
+
     sram_layer u_ram (
       .clk    (clk),
-      .enable ((commit & (cfg_index[8] == 1'(bank))) | read_enable),
+      .enable (ram_enable),
       .write  (commit),
-      .addr   (commit ? cfg_index[7:0] : read_index[7:0]),
-      .wdata  ({21'd0, staged_high, staged_low}),
+      .addr   (ram_address),
+      .wdata  (ram_data),
       .rdata  (read_word[bank])
     );
   end
 
   // READ HOLD
+  // Read data is held when the pipeline stops in the cycle after the read.
   assign held_next = ~advance & (held | fresh);
   assign bank_next = read_enable ? read_index[8] : read_bank;
 
@@ -94,9 +109,11 @@ module layer_memory
     pick <= {held_next, ~held_next & bank_next, ~held_next & ~bank_next};
   end
 
+  assign hold_enable = rst | (fresh & ~advance & ~held);
+
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (rst | (fresh & ~advance & ~held)),
+    .enable      (hold_enable),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );
@@ -105,7 +122,7 @@ module layer_memory
     held_fields <= read_fields;
   end
 
-  // The select is one-hot and registered, so the SRAM data passes one AND-OR gate.
+  // The select is registered and one-hot, so SRAM data passes a single AND-OR gate.
   assign read_fields = ({USED_W{pick[0]}} & read_word[0][USED_W-1:0]) | ({USED_W{pick[1]}} & read_word[1][USED_W-1:0]);
   assign {resident, layer_base} = read_fields | ({USED_W{pick[2]}} & held_fields);
 

@@ -58,23 +58,25 @@ module level_stage
   logic           unit_u;
   logic           unit_v;
   logic [15:0]    level_offset;
+  logic [11:0]    lower_1;
+  logic [11:0]    lower_2;
+  logic [11:0]    lower_4;
+  logic [11:0]    lower_8;
   logic [11:0]    lower;         // bit k: a candidate level below k
   logic           stage_clock;
+  logic           clock_enable;
 
   // FINAL LEVEL
   assign candidates = resident & s1_range;
 
   // The lowest candidate is found with a prefix OR four levels deep.
-  always_comb begin
-    lower = {candidates[10:0], 1'b0};
-    lower = lower | {lower[10:0], 1'b0};
-    lower = lower | {lower[9:0], 2'd0};
-    lower = lower | {lower[7:0], 4'd0};
-    lower = lower | {lower[3:0], 8'd0};
-  end
+  assign lower_1 = {candidates[10:0], 1'b0};
+  assign lower_2 = lower_1 | {lower_1[10:0], 1'b0};
+  assign lower_4 = lower_2 | {lower_2[9:0], 2'd0};
+  assign lower_8 = lower_4 | {lower_4[7:0], 4'd0};
+  assign lower = lower_8 | {lower_8[3:0], 8'd0};
 
   assign final_level = candidates & ~lower;
-
   assign none = candidates == 12'd0;
 
   // LEVEL SIZE AND OFFSET
@@ -98,13 +100,15 @@ module level_stage
 
   // COORDINATE POSITION
   // The coordinate at the final level is u >>> (F - L), which is bits F + 23 to F of u shifted left by
-  // the quad's level. The remainder unit takes it out, because this stage ends on the SRAM's data.
+  // the quad's level. Only the position is registered here, because this stage starts from SRAM data.
   assign position = s1_clamped ? (16'd1 << s1_level) : {4'd0, final_level};
 
   // STAGE REGISTER
+  assign clock_enable = rst | advance;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );

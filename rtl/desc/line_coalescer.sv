@@ -33,7 +33,6 @@ module line_coalescer
   output logic [SLOTS*SET_W-1:0]  group_set,
   output logic [SLOTS*TAG_W-1:0]  group_line_tag,
   output logic [SLOTS*MASK_W-1:0] group_mask,
-  output logic [27:0]             group_same,    // pairs of slots on one bank
   output logic                    group_null,
   output logic [QTAG_W-1:0]       group_tag,
 
@@ -49,6 +48,7 @@ module line_coalescer
   logic                 skid_valid;
   logic                 skid_second;
   logic                 skid_clock;
+  logic                 skid_enable;
   logic                 split;
   logic                 consumed;
 
@@ -66,7 +66,8 @@ module line_coalescer
   logic [3:0]           mask;
   logic [15:0]          active;
 
-  assign stage_word = {s10_null, s10_bank, s10_set, s10_line_tag, s10_offset, s10_line, s10_first, s10_count, s10_fraction, s10_texel_size, s10_tag, s10_mask};
+  assign stage_word = {s10_null, s10_bank, s10_set, s10_line_tag, s10_offset, s10_line, s10_first, s10_count,
+                       s10_fraction, s10_texel_size, s10_tag, s10_mask};
 
   // GROUP SKID
   // The stall is registered, so the stage-10 quad that fails to load in the cycle the stall forms waits here.
@@ -91,9 +92,11 @@ module line_coalescer
     end
   end
 
+  assign skid_enable = rst | ~skid_valid;
+
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (rst | ~skid_valid),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
@@ -102,7 +105,8 @@ module line_coalescer
     skid_word <= stage_word;
   end
 
-  assign {quad_null, bank, set, line_tag, offset, line, first, count, fraction, texel_size, quad_tag, mask} = offered_word;
+  assign {quad_null, bank, set, line_tag, offset, line, first, count, fraction, texel_size, quad_tag, mask}
+    = offered_word;
 
   for (genvar texel = 0; texel < 16; texel++) begin : g_active
     assign active[texel] = mask[texel/4] & ~quad_null;
@@ -147,16 +151,6 @@ module line_coalescer
     assign group_mask[MASK_W*slot +: MASK_W] = slot_mask;
   end
 
-  function automatic int pair(input int a, input int b);
-    return 7 * a - a * (a - 1) / 2 + b - a - 1;
-  endfunction
-
-  for (genvar one = 0; one < SLOTS - 1; one++) begin : g_pair_one
-    for (genvar two = one + 1; two < SLOTS; two++) begin : g_pair_two
-      assign group_same[pair(one, two)] = group_bank[4*one +: 4] == group_bank[4*two +: 4];
-    end
-  end
-
   assign group_null = quad_null;
   assign group_tag = quad_tag;
 
@@ -169,7 +163,8 @@ module line_coalescer
     record[REC_SIZE +: 3] = quad_null ? 3'd0 : texel_size;
     record[REC_COUNT +: 5] = quad_null ? 5'd1 : count;
     for (int texel = 0; texel < 16; texel++) begin
-      record[REC_TEXEL + REC_TEXEL_W*texel +: REC_TEXEL_W] = {REC_TEXEL_W{active[texel]}} & {line[4*texel +: 4], offset[7*texel +: 7]};
+      record[REC_TEXEL + REC_TEXEL_W*texel +: REC_TEXEL_W] = {REC_TEXEL_W{active[texel]}}
+                                                             & {line[4*texel +: 4], offset[7*texel +: 7]};
     end
     for (int pixel = 0; pixel < 4; pixel++) begin
       record[REC_FRAC + 16*pixel +: 16] = {16{active[4*pixel]}} & {fraction[8*(pixel+4) +: 8], fraction[8*pixel +: 8]};

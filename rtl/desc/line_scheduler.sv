@@ -14,7 +14,6 @@ module line_scheduler
   input  logic [SLOTS*SET_W-1:0]  group_set,
   input  logic [SLOTS*TAG_W-1:0]  group_line_tag,
   input  logic [SLOTS*MASK_W-1:0] group_mask,
-  input  logic [27:0]             group_same,
   input  logic                    group_null,
   input  logic [QTAG_W-1:0]       group_tag,
   input  logic [REC_W-1:0]        record,
@@ -44,7 +43,6 @@ module line_scheduler
   logic                          slot_null;
   logic                          slot_second;
   logic [QTAG_W-1:0]             slot_tag;
-  logic [27:0]                   slot_same;      // pairs of slots on one bank
   logic [SLOTS-1:0]              head;           // lowest valid slot of its bank
   logic [SLOTS-1:0]              granted;
   logic [BANKS-1:0]              waiting;
@@ -54,11 +52,8 @@ module line_scheduler
   logic                          record_loaded;
   logic                          rec_valid_q;
   logic                          record_clock;
+  logic                          record_enable;
   logic [3:0]                    grant_count;
-
-  function automatic int pair(input int a, input int b);
-    return 7 * a - a * (a - 1) / 2 + b - a - 1;
-  endfunction
 
   // GRANT
   // For every ready bank the lowest valid slot of that bank is granted, and the granted slots clear.
@@ -67,7 +62,7 @@ module line_scheduler
 
     for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
       if (lower < slot) begin : g_below
-        assign blocking[lower] = slot_valid[lower] & slot_same[pair(lower, slot)];
+        assign blocking[lower] = slot_valid[lower] & ((slot_bank[lower] & slot_bank[slot]) != '0);
       end else begin : g_above
         assign blocking[lower] = 1'b0;
       end
@@ -100,7 +95,6 @@ module line_scheduler
       slot_valid <= slot_valid & ~granted;
     end
     if (load) begin
-      slot_same <= group_same;
       slot_null <= group_null;
       slot_second <= offered_second;
       slot_tag <= group_tag;
@@ -108,40 +102,50 @@ module line_scheduler
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (offered_valid & (~slot_valid[slot] | granted[slot])) begin
         slot_bank[slot] <= BANKS'(1) << group_bank[4*slot +: 4];
-        slot_data[slot] <= {group_mask[MASK_W*slot +: MASK_W], group_line_tag[TAG_W*slot +: TAG_W], group_set[SET_W*slot +: SET_W]};
+        slot_data[slot] <= {group_mask[MASK_W*slot +: MASK_W], group_line_tag[TAG_W*slot +: TAG_W],
+                            group_set[SET_W*slot +: SET_W]};
       end
     end
   end
 
   // CROSSBAR
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [SLOT_W-1:0] data;
-      logic [2:0]        number;
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [SLOTS*SLOT_W-1:0] offered;
+    logic [SLOTS*3-1:0]      offered_number;
+    logic [SLOT_W-1:0]       data;
+    logic [2:0]              number;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign offered[SLOT_W*slot +: SLOT_W] = {SLOT_W{head[slot] & slot_bank[slot][bank]}} & slot_data[slot];
+      assign offered_number[3*slot +: 3] = {3{head[slot] & slot_bank[slot][bank]}} & 3'(slot);
+    end
+
+    always_comb begin
       data = '0;
       number = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        logic pick;
-        pick = head[slot] & slot_bank[slot][bank];
-        data = data | ({SLOT_W{pick}} & slot_data[slot]);
-        number = number | ({3{pick}} & 3'(slot));
+        data = data | offered[SLOT_W*slot +: SLOT_W];
+        number = number | offered_number[3*slot +: 3];
       end
-      req_data[REQ_W*bank + REQ_NULL] = slot_null;
-      req_data[REQ_W*bank + REQ_SET +: SET_W] = data[SET_W-1:0];
-      req_data[REQ_W*bank + REQ_TAG +: TAG_W] = data[SET_W +: TAG_W];
-      req_data[REQ_W*bank + REQ_QTAG +: QTAG_W] = slot_tag;
-      req_data[REQ_W*bank + REQ_LINE +: LINE_NUM_W] = {slot_second, number};
-      req_data[REQ_W*bank + REQ_MASK +: MASK_W] = data[SET_W+TAG_W +: MASK_W];
     end
+
+    assign req_data[REQ_W*bank + REQ_NULL] = slot_null;
+    assign req_data[REQ_W*bank + REQ_SET +: SET_W] = data[SET_W-1:0];
+    assign req_data[REQ_W*bank + REQ_TAG +: TAG_W] = data[SET_W +: TAG_W];
+    assign req_data[REQ_W*bank + REQ_QTAG +: QTAG_W] = slot_tag;
+    assign req_data[REQ_W*bank + REQ_LINE +: LINE_NUM_W] = {slot_second, number};
+    assign req_data[REQ_W*bank + REQ_MASK +: MASK_W] = data[SET_W+TAG_W +: MASK_W];
   end
 
   assign req_valid = {BANKS{~rst}} & req_ready & waiting;
 
   // TEXEL RECORD
   // The record register samples every first group on offer, and its valid pulse marks the one that loaded.
+  assign record_enable = rst | (offered_valid & ~offered_second);
+
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (rst | (offered_valid & ~offered_second)),
+    .enable      (record_enable),
     .test_enable (scan_en),
     .gated_clk   (record_clock)
   );

@@ -46,7 +46,9 @@ module quad_input
   logic              ready_q;
   logic              skid_next;
   logic              input_clock;
+  logic              input_enable;
   logic              skid_clock;
+  logic              skid_enable;
 
   assign port_word = {quad_mask, quad_tag, quad_view, quad_layer, quad_desc, quad_level, quad_v, quad_u};
 
@@ -71,9 +73,11 @@ module quad_input
 
   // SKID REGISTER
   // It samples the port in every stopped cycle until a quad is taken, so its enable never waits for quad_valid.
+  assign skid_enable = rst | (~advance & ~skid_valid);
+
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (rst | (~advance & ~skid_valid)),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
@@ -83,9 +87,11 @@ module quad_input
   end
 
   // INPUT REGISTER
+  assign input_enable = rst | advance;
+
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (input_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clock)
   );

@@ -1,4 +1,4 @@
-// One coordinate of the remainder unit: the footprint origin at the final level, modulo the level size, over five stages.
+// One coordinate of the remainder unit: the footprint origin modulo the level size, over five stages.
 module remainder_lane
   import pavia_pkg::*;
 (
@@ -13,7 +13,8 @@ module remainder_lane
 
   // DIVISOR OF EACH STAGE
   input  logic [4:0][15:0]      divisor,
-  input  logic [4:0][2:0][14:0] odd,           // 3, 5 and 7 times the divisor
+  input  logic [3:0][2:0][14:0] odd,           // 3, 5 and 7 times the divisor, stages 3 to 6
+  input  logic [14:0]           triple,        // 3 times the divisor, stage 7
   input  logic [4:0]            enable,
 
   // STAGE 7
@@ -39,6 +40,7 @@ module remainder_lane
   logic [14:0]        step_0;
   logic               quotient_0;
   logic               lane_clock;
+  logic               clock_enable;
 
   // FOOTPRINT ORIGIN
   // The coordinate at the final level is taken from the shifted coordinate at the registered position.
@@ -94,7 +96,7 @@ module remainder_lane
   remainder_step #(.LOW(0), .DIGITS(2)) u_step_0 (
     .value    (value[3]),
     .divisor  (divisor[4]),
-    .odd      (odd[4]),
+    .odd      (triple),
     .enable   (enable[4]),
     .result   (step_0),
     .quotient (quotient_0)
@@ -102,9 +104,11 @@ module remainder_lane
 
   // STAGE REGISTERS
   // In clamp mode no step subtracts, so the last stage compares the magnitude with the size for the wrap stage.
+  assign clock_enable = rst | advance;
+
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (lane_clock)
   );

@@ -1,11 +1,12 @@
-// One restoring step of the remainder unit, of radix 2, 4 or 8, on partial-remainder bits 14 down to LOW.
+// One restoring step of the remainder unit, of radix 4 or 8, on partial-remainder bits 14 down to LOW.
 module remainder_step #(
   parameter int LOW = 0,
-  parameter int DIGITS = 2        // quotient bits of the step
+  parameter int DIGITS = 2,       // quotient bits of the step, 2 or 3
+  parameter int ODD = (DIGITS == 3) ? 3 : 1
 ) (
   input  logic [14:0]     value,
   input  logic [15:0]     divisor,
-  input  logic [2:0][14:0] odd,   // 3, 5 and 7 times the divisor, where they are below 2^15
+  input  logic [ODD-1:0][14:0] odd,  // 3, 5 and 7 times the divisor, where they are below 2^15
   input  logic            enable,
   output logic [14:0]     result,
   output logic            quotient  // quotient bit LOW
@@ -16,17 +17,20 @@ module remainder_step #(
 
   logic [WIDTH-1:0]          window;
   logic [WIDTH-1:0]          reduced;
-  logic [7:1][14:0]          multiple;
+  logic [COUNT:1][14:0]      multiple;
   logic [COUNT+1:1]          take;           // take[COUNT + 1] stays 0
   logic [COUNT:1][WIDTH-1:0] difference;
 
   assign multiple[1] = divisor[14:0];
   assign multiple[2] = {divisor[13:0], 1'b0};
   assign multiple[3] = odd[0];
-  assign multiple[4] = {divisor[12:0], 2'd0};
-  assign multiple[5] = odd[1];
-  assign multiple[6] = {odd[0][13:0], 1'b0};
-  assign multiple[7] = odd[2];
+
+  if (DIGITS == 3) begin : g_eight
+    assign multiple[4] = {divisor[12:0], 2'd0};
+    assign multiple[5] = odd[1];
+    assign multiple[6] = {odd[0][13:0], 1'b0};
+    assign multiple[7] = odd[2];
+  end
 
   // CANDIDATES
   // The window holds the bits that a multiple of the divisor shifted to LOW can reach. A multiple that

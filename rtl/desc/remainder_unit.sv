@@ -54,15 +54,10 @@ module remainder_unit
   logic [1:0][14:0]           five_in;
   logic [1:0][14:0]           seven_in;
   logic [1:0][4:0][15:0]      divisor;
-  logic [1:0][4:0][2:0][14:0] odd;
+  logic [1:0][3:0][2:0][14:0] odd;
+  logic [1:0][14:0]           triple_last;
   logic [1:0][4:0]            enable;
-  logic [1:0][3:0][15:0]      size_q;
-  logic [1:0][3:0][14:0]      triple_q;
-  logic [1:0][2:0][14:0]      five_q;
-  logic [1:0][2:0][14:0]      seven_q;
-  logic [1:0][4:0]            unit_q;
-  logic [1:0][4:0][1:0]       wrap_q;
-  logic [22:0]                row_bytes;
+  logic [16:0]                gobs_per_row;
   logic [4:0]                 null_q;
   logic [4:0][2:0]            texel_size_q;
   logic [4:0][2:0]            block_height_q;
@@ -71,16 +66,26 @@ module remainder_unit
   logic [4:0][QTAG_W-1:0]     tag_q;
   logic [4:0][3:0]            mask_q;
   logic                       unit_clock;
+  logic                       clock_enable;
 
   assign size_in = {s2_size_v, s2_size_u};
   assign unit_in = {s2_unit_v, s2_unit_u};
   assign wrap_in = {s2_wrap_v, s2_wrap_u};
 
   // DIVISORS
-  // Stages 3 to 6 take three quotient bits a step and need 5 and 7 times the size as well. The odd
-  // multiples are kept modulo 2^15, which is exact wherever a step can take them. Clamp modes (1 and 3)
-  // take no remainder, so the magnitude reaches the last stage unchanged.
+  // Stages 3 to 6 take three quotient bits a step and need 5 and 7 times the size as well, and stage 7
+  // takes two. The odd multiples are kept modulo 2^15, which is exact wherever a step can take them.
+  // Clamp modes (1 and 3) take no remainder, so the magnitude reaches the last stage unchanged.
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    logic [3:0][15:0] size_q;
+    logic [3:0][14:0] triple_q;
+    logic [2:0][14:0] five_q;
+    logic [2:0][14:0] seven_q;
+    logic [4:0]       unit_q;
+    logic [4:0][1:0]  wrap_q;
+    logic [15:0]      size_out;
+    logic [15:0]      last_out;
+
     assign triple_in[axis] = size_in[axis][14:0] + {size_in[axis][13:0], 1'b0};
     assign five_in[axis] = size_in[axis][14:0] + {size_in[axis][12:0], 2'd0};
     assign seven_in[axis] = {size_in[axis][11:0], 3'd0} - size_in[axis][14:0];
@@ -90,31 +95,31 @@ module remainder_unit
     assign enable[axis][0] = ~wrap_in[axis][0];
 
     for (genvar stage = 1; stage < 5; stage++) begin : g_stage
-      assign divisor[axis][stage] = size_q[axis][stage-1];
-      assign enable[axis][stage] = ~wrap_q[axis][stage-1][0];
-
-      if (stage < 4) begin : g_eight
-        assign odd[axis][stage] = {seven_q[axis][stage-1], five_q[axis][stage-1], triple_q[axis][stage-1]};
-      end else begin : g_four
-        assign odd[axis][stage] = {15'd0, 15'd0, triple_q[axis][stage-1]};
-      end
+      assign divisor[axis][stage] = size_q[stage-1];
+      assign enable[axis][stage] = ~wrap_q[stage-1][0];
     end
 
-    assign s7_unit[axis] = unit_q[axis][4];
-    assign s7_wrap[axis] = wrap_q[axis][4];
-  end
-
-  always_ff @(posedge unit_clock) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      size_q[axis] <= {size_q[axis][2:0], size_in[axis]};
-      triple_q[axis] <= {triple_q[axis][2:0], triple_in[axis]};
-      five_q[axis] <= {five_q[axis][1:0], five_in[axis]};
-      seven_q[axis] <= {seven_q[axis][1:0], seven_in[axis]};
-      unit_q[axis] <= {unit_q[axis][3:0], unit_in[axis]};
-      wrap_q[axis] <= {wrap_q[axis][3:0], wrap_in[axis]};
-      s7_size[axis] <= size_q[axis][3];
-      s7_last[axis] <= size_q[axis][3] - 16'd1;
+    for (genvar stage = 1; stage < 4; stage++) begin : g_odd
+      assign odd[axis][stage] = {seven_q[stage-1], five_q[stage-1], triple_q[stage-1]};
     end
+
+    assign triple_last[axis] = triple_q[3];
+
+    always_ff @(posedge unit_clock) begin
+      size_q <= {size_q[2:0], size_in[axis]};
+      triple_q <= {triple_q[2:0], triple_in[axis]};
+      five_q <= {five_q[1:0], five_in[axis]};
+      seven_q <= {seven_q[1:0], seven_in[axis]};
+      unit_q <= {unit_q[3:0], unit_in[axis]};
+      wrap_q <= {wrap_q[3:0], wrap_in[axis]};
+      size_out <= size_q[3];
+      last_out <= size_q[3] - 16'd1;
+    end
+
+    assign s7_size[axis] = size_out;
+    assign s7_last[axis] = last_out;
+    assign s7_unit[axis] = unit_q[4];
+    assign s7_wrap[axis] = wrap_q[4];
   end
 
   // LANES
@@ -128,6 +133,7 @@ module remainder_unit
       .position   (s2_position),
       .divisor    (divisor[lane/4]),
       .odd        (odd[lane/4]),
+      .triple     (triple_last[lane/4]),
       .enable     (enable[lane/4]),
       .remainder  (s7_remainder[15*lane +: 15]),
       .quotient   (s7_quotient[lane]),
@@ -141,11 +147,13 @@ module remainder_unit
 
   // QUAD VALUES
   // GOBs per row are ((width << texel size) + 63) >> 6, at most 17 bits.
-  assign row_bytes = ({7'd0, s2_size_u} << s2_texel_size) + 23'd63;
+  assign gobs_per_row = 17'((({7'd0, s2_size_u} << s2_texel_size) + 23'd63) >> 6);
+
+  assign clock_enable = rst | advance;
 
   clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (unit_clock)
   );
@@ -159,7 +167,7 @@ module remainder_unit
     null_q <= {null_q[3:0], s2_null};
     texel_size_q <= {texel_size_q[3:0], s2_texel_size};
     block_height_q <= {block_height_q[3:0], s2_block_height};
-    gobs_per_row_q <= {gobs_per_row_q[3:0], row_bytes[22:6]};
+    gobs_per_row_q <= {gobs_per_row_q[3:0], gobs_per_row};
     base_q <= {base_q[3:0], s2_layer_base + {15'd0, s2_level_offset}};
     tag_q <= {tag_q[3:0], s2_tag};
     mask_q <= {mask_q[3:0], s2_mask};

@@ -17,10 +17,9 @@ module row_multiplier (
     return a ^ b ^ c;
   endfunction
 
-  function automatic logic [30:0] add_carry(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    logic [30:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    return {majority[29:0], 1'b0};
+  // The carry out of bit 30 is dropped, because the sum is taken modulo 2^31.
+  function automatic logic [30:0] add_carry(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    return {(a & b) | (a & c) | (b & c), 1'b0};
   endfunction
 
   // PARTIAL PRODUCTS
@@ -36,25 +35,25 @@ module row_multiplier (
   // CARRY-SAVE TREE
   for (genvar group = 0; group < 4; group++) begin : g_level_1
     assign level_1[2*group] = add_sum(partial[3*group], partial[3*group+1], partial[3*group+2]);
-    assign level_1[2*group+1] = add_carry(partial[3*group], partial[3*group+1], partial[3*group+2]);
+    assign level_1[2*group+1] = add_carry(partial[3*group][29:0], partial[3*group+1][29:0], partial[3*group+2][29:0]);
   end
   assign level_1[8] = partial[12];
 
   for (genvar group = 0; group < 3; group++) begin : g_level_2
     assign level_2[2*group] = add_sum(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
-    assign level_2[2*group+1] = add_carry(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
+    assign level_2[2*group+1] = add_carry(level_1[3*group][29:0], level_1[3*group+1][29:0], level_1[3*group+2][29:0]);
   end
 
   for (genvar group = 0; group < 2; group++) begin : g_level_3
     assign level_3[2*group] = add_sum(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
-    assign level_3[2*group+1] = add_carry(level_2[3*group], level_2[3*group+1], level_2[3*group+2]);
+    assign level_3[2*group+1] = add_carry(level_2[3*group][29:0], level_2[3*group+1][29:0], level_2[3*group+2][29:0]);
   end
 
   assign level_4[0] = add_sum(level_3[0], level_3[1], level_3[2]);
-  assign level_4[1] = add_carry(level_3[0], level_3[1], level_3[2]);
+  assign level_4[1] = add_carry(level_3[0][29:0], level_3[1][29:0], level_3[2][29:0]);
   assign level_4[2] = level_3[3];
 
   assign sum = add_sum(level_4[0], level_4[1], level_4[2]);
-  assign carry = add_carry(level_4[0], level_4[1], level_4[2]);
+  assign carry = add_carry(level_4[0][29:0], level_4[1][29:0], level_4[2][29:0]);
 
 endmodule

@@ -52,6 +52,31 @@ module tex_desc
 
   assign advance = ~stall;
 
+  // CONFIGURATION REGISTER
+  // Configuration words are registered before they reach the SRAMs, so the wires from the top end at a
+  // flop. The quad port stays closed in the cycle after a commit arrives, which keeps the delayed SRAM
+  // write away from the first read after the port reopens.
+  logic        cfg_valid_q;
+  logic [1:0]  cfg_target_q;
+  logic [8:0]  cfg_index_q;
+  logic [31:0] cfg_data_q;
+  logic        cfg_commit;
+  logic        port_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_valid_q <= 1'b0;
+    end else begin
+      cfg_valid_q <= cfg_valid;
+    end
+    cfg_target_q <= cfg_target;
+    cfg_index_q <= cfg_index;
+    cfg_data_q <= cfg_data;
+  end
+
+  assign cfg_commit = cfg_valid & ((cfg_target == CFG_DESC_COMMIT) | (cfg_target == CFG_LAYER_COMMIT));
+  assign port_hold = quad_hold | cfg_commit;
+
   // INPUT REGISTER
   logic                 accept;
   logic                 desc_read;
@@ -82,7 +107,7 @@ module tex_desc
     .quad_view   (quad_view),
     .quad_tag    (quad_tag),
     .quad_mask   (quad_mask),
-    .quad_hold   (quad_hold),
+    .quad_hold   (port_hold),
     .accept      (accept),
     .read_enable (desc_read),
     .read_index  (desc_read_index),
@@ -107,7 +132,7 @@ module tex_desc
   logic [1:0]       desc_wrap_u;
   logic [1:0]       desc_wrap_v;
   logic [2:0]       desc_block_height;
-  logic [11:0]      desc_layers;
+  logic [11:0]      desc_last_layer;
   logic [8:0]       desc_table_base;
   logic [11*16-1:0] desc_level_offsets;
 
@@ -116,10 +141,10 @@ module tex_desc
     .rst           (rst),
     .scan_en       (scan_en),
     .advance       (advance),
-    .cfg_valid     (cfg_valid),
-    .cfg_target    (cfg_target),
-    .cfg_index     (cfg_index),
-    .cfg_data      (cfg_data),
+    .cfg_valid     (cfg_valid_q),
+    .cfg_target    (cfg_target_q),
+    .cfg_index     (cfg_index_q[6:0]),
+    .cfg_data      (cfg_data_q),
     .read_enable   (desc_read),
     .read_index    (desc_read_index),
     .lookup_index  (in_desc),
@@ -131,7 +156,7 @@ module tex_desc
     .wrap_u        (desc_wrap_u),
     .wrap_v        (desc_wrap_v),
     .block_height  (desc_block_height),
-    .layers        (desc_layers),
+    .last_layer    (desc_last_layer),
     .table_base    (desc_table_base),
     .level_offsets (desc_level_offsets)
   );
@@ -178,7 +203,7 @@ module tex_desc
     .wrap_u           (desc_wrap_u),
     .wrap_v           (desc_wrap_v),
     .block_height     (desc_block_height),
-    .layers           (desc_layers),
+    .last_layer       (desc_last_layer),
     .table_base       (desc_table_base),
     .level_offsets    (desc_level_offsets),
     .layer_read       (layer_read),
@@ -211,10 +236,10 @@ module tex_desc
     .rst         (rst),
     .scan_en     (scan_en),
     .advance     (advance),
-    .cfg_valid   (cfg_valid),
-    .cfg_target  (cfg_target),
-    .cfg_index   (cfg_index),
-    .cfg_data    (cfg_data),
+    .cfg_valid   (cfg_valid_q),
+    .cfg_target  (cfg_target_q),
+    .cfg_index   (cfg_index_q),
+    .cfg_data    (cfg_data_q),
     .read_enable (layer_read),
     .read_index  (layer_index),
     .layer_base  (layer_base),
@@ -509,7 +534,6 @@ module tex_desc
   logic [SLOTS*SET_W-1:0]  group_set;
   logic [SLOTS*TAG_W-1:0]  group_line_tag;
   logic [SLOTS*MASK_W-1:0] group_mask;
-  logic [27:0]             group_same;
   logic                    group_null;
   logic [QTAG_W-1:0]       group_tag;
   logic [REC_W-1:0]        record;
@@ -540,7 +564,6 @@ module tex_desc
     .group_set      (group_set),
     .group_line_tag (group_line_tag),
     .group_mask     (group_mask),
-    .group_same     (group_same),
     .group_null     (group_null),
     .group_tag      (group_tag),
     .record         (record)
@@ -560,7 +583,6 @@ module tex_desc
     .group_set      (group_set),
     .group_line_tag (group_line_tag),
     .group_mask     (group_mask),
-    .group_same     (group_same),
     .group_null     (group_null),
     .group_tag      (group_tag),
     .record         (record),
@@ -579,7 +601,8 @@ module tex_desc
   // STATUS AND EVENTS
   logic pipeline_busy;
 
-  assign pipeline_busy = accept | in_skid_valid | in_valid | s1_valid | s2_valid | (remainder_valid != '0) | s8_valid | s9_valid | s10_valid | stall | scheduler_busy;
+  assign pipeline_busy = accept | in_skid_valid | in_valid | s1_valid | s2_valid | (remainder_valid != '0)
+                       | s8_valid | s9_valid | s10_valid | stall | scheduler_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin

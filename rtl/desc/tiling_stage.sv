@@ -42,6 +42,7 @@ module tiling_stage
 
   logic [7:0][15:0] row;
   logic [7:0][15:0] column;
+  logic [15:0]      column_low_bits;  // column bits below the line
   logic [15:0]      column_mask;
   logic [8*31-1:0]  row_sum;
   logic [8*31-1:0]  row_carry;
@@ -54,6 +55,7 @@ module tiling_stage
   logic [15:0]      first;
   logic [4*3-1:0]   first_count;
   logic             stage_clock;
+  logic             clock_enable;
 
   function automatic int pair(input int a, input int b);
     int low;
@@ -63,6 +65,7 @@ module tiling_stage
     return 7 * low - low * (low - 1) / 2 + high - low - 1;
   endfunction
 
+  // CORNERS
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_corner
     assign column[2*pixel] = s8_low[16*pixel +: 16];
     assign column[2*pixel+1] = s8_high[16*pixel +: 16];
@@ -74,13 +77,17 @@ module tiling_stage
   // The GOB row is split at the block height, so its product with the GOBs per row is already shifted.
   for (genvar index = 0; index < 8; index++) begin : g_row
     logic [12:0] gob_row;
+    logic [12:0] gob_block_row;
+    logic [6:0]  gob_in_block;
 
     assign gob_row = row[index][15:3];
+    assign gob_block_row = gob_row & ~{6'd0, s8_block_mask};
+    assign gob_in_block = gob_row[6:0] & s8_block_mask;
 
     row_multiplier u_multiplier (
-      .gob_row      (gob_row & ~{6'd0, s8_block_mask}),
+      .gob_row      (gob_block_row),
       .gobs_per_row (s8_gobs_per_row),
-      .gob_in_block (gob_row[6:0] & s8_block_mask),
+      .gob_in_block (gob_in_block),
       .sum          (row_sum[31*index +: 31]),
       .carry        (row_carry[31*index +: 31])
     );
@@ -101,8 +108,10 @@ module tiling_stage
 
   // SHARED LINES
   // Two texels share a line exactly when their rows agree above bit 1 and their byte columns above bit 4.
-  // The tiled offset stays below 2^40 and the GOB column below the GOBs per row, so no two GOBs alias.
-  assign column_mask = (s8_texel_size >= 3'd5) ? 16'hFFFF : ~16'((17'd1 << (3'd5 - s8_texel_size)) - 17'd1);
+  // This holds because the tiled offset over 512 stays below 2^31 and the GOB column below the GOBs per
+  // row, so adding the level base keeps distinct lines distinct.
+  assign column_low_bits = (s8_texel_size >= 3'd5) ? 16'd0 : 16'((17'd1 << (3'd5 - s8_texel_size)) - 17'd1);
+  assign column_mask = ~column_low_bits;
 
   for (genvar one = 0; one < 7; one++) begin : g_pair_one
     for (genvar two = one + 1; two < 8; two++) begin : g_pair_two
@@ -155,9 +164,11 @@ module tiling_stage
   end
 
   // STAGE REGISTER
+  assign clock_enable = rst | advance;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );

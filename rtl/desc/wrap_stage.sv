@@ -46,6 +46,7 @@ module wrap_stage
   logic [8*16-1:0] low;
   logic [8*16-1:0] high;
   logic            stage_clock;
+  logic            clock_enable;
 
   // LANES
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -66,9 +67,11 @@ module wrap_stage
   end
 
   // STAGE REGISTER
+  assign clock_enable = rst | advance;
+
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (rst | advance),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );

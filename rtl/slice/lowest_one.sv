@@ -7,15 +7,19 @@ module lowest_one #(
   output logic             any
 );
 
-  logic [WIDTH-1:0] below;                      // some lower bit is set
+  localparam int LEVELS = $clog2(WIDTH);
 
-  assign below[0] = 1'b0;
+  // PARALLEL PREFIX OR
+  // After level l, bit i holds the OR of request bits i down to i - 2^l + 1.
+  logic [WIDTH-1:0] prefix [LEVELS+1];
 
-  for (genvar i = 1; i < WIDTH; i++) begin : g_below
-    assign below[i] = below[i-1] | request[i-1];
+  assign prefix[0] = request;
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    assign prefix[l+1] = prefix[l] | (prefix[l] << (1 << l));
   end
 
-  assign grant = request & ~below;
-  assign any = below[WIDTH-1] | request[WIDTH-1];
+  assign grant = request & ~(prefix[LEVELS] << 1);
+  assign any = prefix[LEVELS][WIDTH-1];
 
 endmodule

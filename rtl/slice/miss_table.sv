@@ -38,8 +38,8 @@ module miss_table
 
   // WAITER RELEASE
   input  logic [MISS_ENTRIES-1:0] has_waiters,
-  output logic                    release_request,
-  output logic [MISS_ENTRIES-1:0] release_entry,
+  output logic [MISS_ENTRIES-1:0] release_ready,     // fill request has left
+  input  logic [MISS_ENTRIES-1:0] release_entry,
   output logic [SET_W-1:0]        release_set,
   output logic                    release_way,
 
@@ -84,17 +84,27 @@ module miss_table
     .any     (miss_request)
   );
 
+  // FILL CHOICE
+  // The entry whose fill request goes next is chosen one cycle ahead and held until it is sent.
+  logic [MISS_ENTRIES-1:0] fill_next;
+  logic                    fill_next_any;
+
   lowest_one #(.WIDTH(MISS_ENTRIES)) u_fill (
-    .request (busy & filled & ~fill_sent),
-    .grant   (fill_entry_hot),
-    .any     (fill_request)
+    .request (busy & filled & ~fill_sent & ~({MISS_ENTRIES{fill_send}} & fill_entry_hot)),
+    .grant   (fill_next),
+    .any     (fill_next_any)
   );
 
-  lowest_one #(.WIDTH(MISS_ENTRIES)) u_release (
-    .request (busy & fill_sent & has_waiters),
-    .grant   (release_entry),
-    .any     (release_request)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_request <= 1'b0;
+    end else if (!fill_request || fill_send) begin
+      fill_request <= fill_next_any;
+      fill_entry_hot <= fill_next;
+    end
+  end
+
+  assign release_ready = busy & fill_sent;
 
   lowest_one #(.WIDTH(MISS_ENTRIES)) u_retire (
     .request (busy & fill_credit & ~has_waiters),

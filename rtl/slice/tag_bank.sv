@@ -229,6 +229,7 @@ module tag_bank
   logic                    fill_request;
   logic [INDEX_W-1:0]      fill_index;
   logic [MISS_ENTRIES-1:0] has_waiters;
+  logic [MISS_ENTRIES-1:0] release_ready;
   logic                    release_request;
   logic [MISS_ENTRIES-1:0] release_entry;
   logic [SET_W-1:0]        release_set;
@@ -262,7 +263,7 @@ module tag_bank
     .fill_way        (fill_way),
     .fill_send       (fill_send),
     .has_waiters     (has_waiters),
-    .release_request (release_request),
+    .release_ready   (release_ready),
     .release_entry   (release_entry),
     .release_set     (release_set),
     .release_way     (release_way),
@@ -289,9 +290,11 @@ module tag_bank
     .append          (append),
     .park_payload    (s2_data[REQ_QTAG +: PAYLOAD_W]),
     .place_free      (place_free),
-    .release_send    (release_send),
+    .release_ready   (release_ready),
+    .release_request (release_request),
     .release_entry   (release_entry),
     .release_payload (release_payload),
+    .release_send    (release_send),
     .has_waiters     (has_waiters)
   );
 

@@ -19,9 +19,11 @@ module wait_buffer
   output logic                    place_free,
 
   // RELEASE
-  input  logic                    release_send,
-  input  logic [MISS_ENTRIES-1:0] release_entry,
+  input  logic [MISS_ENTRIES-1:0] release_ready,     // entries whose fill request has left
+  output logic                    release_request,
+  output logic [MISS_ENTRIES-1:0] release_entry,
   output logic [PAYLOAD_W-1:0]    release_payload,
+  input  logic                    release_send,
 
   output logic [MISS_ENTRIES-1:0] has_waiters
 );
@@ -76,22 +78,60 @@ module wait_buffer
     end
   end
 
-  // HEAD OF THE RELEASING ENTRY
-  logic [PLACE_W-1:0] release_place;
-  logic [PLACE_W-1:0] release_tail;
-  logic               release_last;
+  // RELEASE CHOICE
+  // The entry and the place to release are chosen one cycle ahead, so the output register
+  // reads the payload through a registered one-hot select. A chosen entry stays chosen until
+  // its list is empty and walks the list by the next pointers, so its head is read only when
+  // it is chosen. No park reaches a list whose fill request has left, so its tail is fixed
+  // and whether the chosen place is the last one is registered with the choice.
+  logic [WAIT_ENTRIES-1:0] release_place;
+  logic                    release_last;
+  logic [PLACE_W-1:0]      release_tail;
+  logic [PLACE_W-1:0]      release_next;
+  logic [MISS_ENTRIES-1:0] eligible;
+  logic [MISS_ENTRIES-1:0] new_entry;
+  logic                    new_any;
+  logic [PLACE_W-1:0]      new_head;
+  logic [PLACE_W-1:0]      new_tail;
 
   always_comb begin
-    release_place = '0;
     release_tail = '0;
+    new_head = '0;
+    new_tail = '0;
+    release_next = '0;
+    release_payload = '0;
     for (int e = 0; e < MISS_ENTRIES; e++) begin
-      release_place = release_place | ({PLACE_W{release_entry[e]}} & head[e]);
       release_tail = release_tail | ({PLACE_W{release_entry[e]}} & tail[e]);
+      new_head = new_head | ({PLACE_W{new_entry[e]}} & head[e]);
+      new_tail = new_tail | ({PLACE_W{new_entry[e]}} & tail[e]);
+    end
+    for (int p = 0; p < WAIT_ENTRIES; p++) begin
+      release_next = release_next | ({PLACE_W{release_place[p]}} & next[p]);
+      release_payload = release_payload | ({PAYLOAD_W{release_place[p]}} & payload[p]);
     end
   end
 
-  assign release_last = release_tail == release_place;
-  assign release_payload = payload[release_place];
+  assign eligible = release_ready & has_waiters & ~({MISS_ENTRIES{release_send & release_last}} & release_entry);
+
+  lowest_one #(.WIDTH(MISS_ENTRIES)) u_release (
+    .request (eligible),
+    .grant   (new_entry),
+    .any     (new_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_request <= 1'b0;
+    end else if (release_send && !release_last) begin
+      release_place <= WAIT_ENTRIES'(1) << release_next;
+      release_last <= release_next == release_tail;
+    end else if (!release_request || release_send) begin
+      release_request <= new_any;
+      release_entry <= new_entry;
+      release_place <= WAIT_ENTRIES'(1) << new_head;
+      release_last <= new_head == new_tail;
+    end
+  end
 
   // PLACE UPDATE
   // A park and a release never meet in one list: a request parks only while its line is not
@@ -105,7 +145,7 @@ module wait_buffer
         busy[p] <= 1'b0;
       end else if (park && free_place[p]) begin
         busy[p] <= 1'b1;
-      end else if (release_send && release_place == PLACE_W'(p)) begin
+      end else if (release_send && release_place[p]) begin
         busy[p] <= 1'b0;
       end
     end
@@ -155,8 +195,6 @@ module wait_buffer
       end
       if (park && park_entry[e] && !has_waiters[e]) begin
         head[e] <= free_index;
-      end else if (release_send && release_entry[e]) begin
-        head[e] <= next[release_place];
       end
     end
   end

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a two-level ASAP7 netlist with its parasitics and constraints for the flat timing scripts."""
 import argparse
 from pathlib import Path
 
@@ -119,7 +118,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="two-level netlist, parasitics and constraints for the flat timing checks")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--skewed", action="store_true")
     args = parser.parse_args()

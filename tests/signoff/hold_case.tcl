@@ -1,6 +1,4 @@
-# Places the skewed case of flat_case.py and lets the resizer repair its hold
-# paths at FF, which gives a database whose hold buffers exceed 10% of the
-# cell area. CASE is the folder of the case, DB the database to write.
+# LIBRARIES AND NETLIST
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -19,6 +17,8 @@ global_placement -density 0.5
 detailed_placement
 
 # HOLD REPAIR
+# The skewed case needs so many hold buffers that they exceed 10% of the
+# cell area.
 read_sdc $::env(CASE)/mini.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

@@ -1,8 +1,3 @@
-"""Writes two small databases that break the floorplan limits of the final layout.
-
-crowded.odb: 120 SLVT inverters and flops on a core filled to about 63%.
-square_top.odb: a square die with two blocks 15 um apart.
-"""
 import os
 import sys
 
@@ -33,6 +28,7 @@ def floorplan(tech, name, width, height):
 
 
 # CROWDED PARTITION
+# 120 SLVT inverters and flops on a core filled to 63%.
 tech, design = new_design(["asap7sc7p5t_28_SL_1x_220121a.lef"])
 db = tech.getDB()
 masters = [db.findMaster("INVx1_ASAP7_75t_SL" if index % 2 else "SDFHx1_ASAP7_75t_SL") for index in range(120)]
@@ -47,6 +43,7 @@ block.setCoreArea(odb.Rect(margin, margin, margin + int(side * dbu), margin + in
 odb.write_db(db, folder + "/crowded.odb")
 
 # SQUARE TOP
+# A square die with two blocks 15 um apart.
 tech, design = new_design(["fakeram7_64x256.lef"])
 db, block, dbu = floorplan(tech, "square_top", 200, 200)
 master = db.findMaster("fakeram7_64x256")
