@@ -31,7 +31,7 @@ sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/rtl,$(call sum,$(SRC_$(L)))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/synth,$(SYNTH_SETTINGS)))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/floorplan,$(call FLOORPLAN_SETTINGS,$(L))))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc)))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(strip $(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc))) $(if $(filter 0,$(PLACE_DRIVEN_$(L))),wire-length))))
 
 # LEVEL SETTINGS
 define level_env
@@ -76,6 +76,7 @@ CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) \
 PLACE_DENSITY=$(PLACE_DENSITY) \
 PLACE_PAD=$(PLACE_PAD) \
 PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
+PLACE_DRIVEN=$(PLACE_DRIVEN_$(1)) \
 SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 SLACK_TARGET_PS=$(SLACK_TARGET_PS) \
 PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
@@ -103,14 +104,17 @@ $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pnr/scan_swap.py
 	$(call run,$(1),3_scan,$(OPENROAD_PY) flow/pnr/scan_swap.py)
 	@grep "^scan swap" $(BUILD)/$(1)/logs/3_scan.log
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place flow/pnr/place.tcl flow/pnr/open.tcl flow/pnr/report.tcl
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place flow/pnr/place.tcl flow/pnr/open.tcl
 	$(call run,$(1),4_place,$(OPENROAD_TCL) flow/pnr/place.tcl)
-	@cat $(BUILD)/$(1)/reports/4_place.txt
+
+$(BUILD)/$(1)/reports/4_place.txt: $(BUILD)/$(1)/4_place.odb flow/pnr/report_place.tcl flow/pnr/report.tcl flow/pnr/open.tcl
+	$(call run,$(1),4_report,$(OPENROAD_TCL) flow/pnr/report_place.tcl)
+	@cat $$@
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 scan-$(1): $(BUILD)/$(1)/3_scan.odb
-place-$(1): $(BUILD)/$(1)/4_place.odb
+place-$(1): $(BUILD)/$(1)/reports/4_place.txt
 .PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1)
 endef
 
@@ -153,7 +157,7 @@ CHECK = $(OPENROAD_PY) flow/check/floorplan_check.py
 quiet = 2>&1 | grep -vE '^(OpenROAD |Features included|This program is|Components of|swig/python detected|\[INFO ORD-0030\]|\[WARNING ORD-0039\])'
 
 define check_rule
-floorplan-check-$(1): $(BUILD)/$(1)/4_place.odb
+floorplan-check-$(1): $(BUILD)/$(1)/reports/4_place.txt
 	@$(call level_env,$(1)) $(CHECK) --level $(1) --scanned --db $(BUILD)/$(1)/4_place.odb \
 	  --log $(BUILD)/$(1)/logs/4_place.log --report $(BUILD)/$(1)/reports/4_place.json $(quiet)
 .PHONY: floorplan-check-$(1)
@@ -176,5 +180,5 @@ floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb flow/check/turn_macr
 	@echo "selftest: the check failed on the turned macro, as it must"
 
 # CONTINUOUS INTEGRATION
-ci-flow: $(BUILD)/tex_desc/4_place.odb
+ci-flow: $(BUILD)/tex_desc/reports/4_place.txt
 	@$(MAKE) --no-print-directory floorplan-check-tex_desc

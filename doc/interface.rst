@@ -363,7 +363,7 @@ are acknowledged and ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50540110
+     - 0x5054010C
      - bits 31:8 are 0x505401, bits 7:0 give the miss entries a bank
    * - 0x0004
      - ``CTRL``
@@ -489,7 +489,9 @@ Descriptor
      - offset of level k (1 to 11) from the layer base, in 512-byte units
 
 Other bits are ignored. A descriptor is valid when its valid bit is 1 and
-its level count, width and height are not 0.
+its level count, width and height are not 0. Texel sizes above 16 bytes and
+block heights above 32 GOBs are not supported; for them the block computes
+the formulas below as written.
 
 .. list-table:: layer-table entry (64 bits)
    :header-rows: 1
@@ -561,7 +563,7 @@ where a hit or an allocation makes its way the most recently used. The
 choice does not change what the data bank sees beyond the way number, so a
 testbench checks the ways through the data-bank model and not by prediction.
 
-Each bank has 16 miss entries and a wait buffer of 32 places. When a fill
+Each bank has 12 miss entries and a wait buffer of 24 places. When a fill
 returns, the bank sends the fill request and then the requests that waited
 for that line, oldest first. ``INVALIDATE`` clears every valid bit; it is
 applied only when no miss is outstanding.

@@ -45,7 +45,7 @@ Levels
 
 The slice is one hardened block placed four times with no parameter
 override; its number comes from the tied input ``slice_id``. Shared sizes
-live in ``pavia_pkg``. ``MISS_ENTRIES`` is 16 and ``WAIT_ENTRIES`` is twice
+live in ``pavia_pkg``. ``MISS_ENTRIES`` is 12 and ``WAIT_ENTRIES`` is twice
 that.
 
 The scheduler and crossbar sit in ``tex_desc`` next to the line registers,
@@ -197,48 +197,52 @@ Edge 0 is the edge that accepts the quad.
      - stage
    * - 0
      - ``tex_desc``
-     - quad input register at the west edge
+     - quad input register at the west edge; descriptor SRAM read,
+       addressed straight from the port or the input skid
    * - 1
      - ``tex_desc``
-     - descriptor SRAM read, index from the input register; layer sum
+     - layer sum and clamp, table index, layer-table SRAM read; descriptor
+       data captured
    * - 2
-     - ``tex_desc``
-     - layer clamp, table index, layer-table SRAM read; descriptor data
-       captured
-   * - 3
      - ``tex_desc``
      - final level from the resident mask, level size, coordinate shift,
        footprint ``u0``, ``v0`` and fractions; layer entry captured
-   * - 4 to 7
+   * - 3 to 7
      - ``tex_desc``
-     - remainder of ``u0`` and ``v0`` by n or 2n, four stages; reflect,
-       clamp and ``u1``, ``v1`` in the last; level base
+     - remainder of ``u0`` and ``v0`` by n or 2n, five restoring steps of
+       radix 8, 8, 8, 8 and 4; level base
    * - 8
      - ``tex_desc``
-     - block-linear tiling: GOB and block coordinates, row-of-blocks
-       multiply
+     - wrap, mirror and clamp of ``u0``, ``u1``, ``v0``, ``v1``
    * - 9
      - ``tex_desc``
-     - add to the level base; line address, bank and byte offset of the 16
-       texels
+     - block-linear tiling: GOB and block coordinates, row-of-blocks
+       multiply, and the line compare of texel pairs
    * - 10
      - ``tex_desc``
-     - pairwise line compare, line numbering and compaction into the
-       coalesced group register; texel record
+     - add to the level base; line address, bank, set, tag and byte offset
+       of the 16 texels
    * - 11
-     - ``tex_desc``, ``tex_slice``
-     - line registers, grant and crossbar; bank input register in the slice
+     - ``tex_desc``
+     - line numbering and compaction into the line registers; texel record
    * - 12
+     - ``tex_desc``, ``tex_slice``
+     - grant and crossbar from the line registers; bank input register in
+       the slice
+   * - 13
      - ``tex_slice``
      - tag array read
-   * - 13
+   * - 14
      - ``tex_slice``
      - tag compare, pending and miss-entry match, credit check; data-bank
        request register at the slice's east edge
 
-The first request of a hit quad leaves after edge 13, one cycle inside the
-14-cycle bound. The remainder unit is the deepest logic. If its four stages
-cannot close at SS, a fifth stage takes the spare cycle.
+The first request of a hit quad leaves after edge 14, which is the bound.
+The remainder unit is the deepest logic. Radix-4 steps did not close in RVT
+at SS in four stages, so it takes five stages of mostly radix 8, and with it
+the cycle that the plan held in reserve. Two texels share a line exactly when
+``y >> 2`` and ``(x << ts) >> 5`` agree, so the pairwise compare runs on
+those short fields in the tiling stage instead of on 33-bit line addresses.
 
 Stall and skid in ``tex_desc``
 ------------------------------
@@ -350,12 +354,37 @@ Wait buffer
 By Little's law the places a bank needs equal the rate of waiting requests
 times their wait. The sustained workload's memory returns fills 200 cycles
 after the miss. One bank with one quad a cycle and 16 banks sees about one
-request in 16 cycles, which is 0.0625 a cycle. When a cold region makes about
-a fifth of those requests wait 200 cycles plus the 10-cycle return, the
+request in 16 cycles, which is 0.0625 a cycle. When a region makes about a
+fifth of those requests wait 200 cycles plus the 10-cycle return, the
 occupancy is 0.0625 x 0.2 x 210, about 2.6 places on average. Bursts on one
-bank in a cold region are eight to ten times the average, so a wait buffer
-of 16 places caps such a region at about 0.67 quads a cycle, and 32 places
-(``WAIT_ENTRIES`` = 2 x ``MISS_ENTRIES``) keep it above 0.75.
+bank are eight to ten times the average, so a bank needs some 20 to 26
+places, and ``WAIT_ENTRIES`` = 2 x ``MISS_ENTRIES`` gives the wait buffer
+twice the places of the miss queue.
+
+``MISS_ENTRIES`` is the sizing parameter (8 to 24 accepted). The first
+synthesis counted far more cells than the plan's estimates (see Size), so
+the count nearest 114,000 cells would be 8. We measured the sustained
+workload (testbench run ``case=workload``, at commit ff35ed4 with the RTL
+and vectors changed only in this parameter):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MISS_ENTRIES``
+     - ``WAIT_ENTRIES``
+     - quads a cycle
+   * - 8
+     - 16
+     - 0.643
+   * - 12
+     - 24
+     - 0.810
+   * - 16
+     - 32
+     - 0.909
+
+Eight misses the 0.75 target, so ``MISS_ENTRIES`` is 12, the smallest
+setting that meets it with margin, and ``WAIT_ENTRIES`` is 24.
 
 Register port and resets
 ------------------------

@@ -94,6 +94,13 @@ FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MAC
 PLACE_DENSITY := 0.62
 PLACE_PAD := 1
 PLACE_REPAIR_TIMING := 1
+# The top's blocks fill most of its die and their abstracts close M1 to M6, so
+# its timing pass buffers across them and its routability pass sees every tile
+# overflow; with either the placement diverged (GPL-0305). The top is placed for
+# wire length and repaired afterwards.
+PLACE_DRIVEN_tex_desc := 1
+PLACE_DRIVEN_tex_slice := 1
+PLACE_DRIVEN_pavia_tex := 0
 SETUP_MARGIN_PS := 0
 PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
 SLACK_TARGET_PS := -47

@@ -79,7 +79,7 @@ var
   way_data: array [way_t] of line_t;
   credit_messages: credit_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function other(w: way_t): way_t;
 begin

@@ -126,7 +126,7 @@ var
   in_flight: array [line_t] of flight_t;        -- accepted minus processed
   order: array [entry_t] of order_t;            -- park order of each entry's waiters
 
--- HELPERS
+-- FUNCTIONS
 
 function other(w: way_t): way_t;
 begin

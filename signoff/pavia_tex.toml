@@ -115,3 +115,15 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "Each reset pin enters a two-flop synchronizer in its own domain, and every flop resets synchronously from the synchronized copy."
+
+[[mutants.keep]]
+module = "fakeram7_64x256"
+reason = "behavioural model of a kit SRAM macro, not design RTL"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "behavioural model of a kit SRAM macro, not design RTL"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural model of a kit register-file macro, not design RTL"

@@ -66,3 +66,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched during placement, so the RTL has only the scan ports, with scan_out tied low."
+
+[[mutants.keep]]
+module = "fakeram7_64x256"
+reason = "behavioural model of a kit SRAM macro, not design RTL"
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "behavioural model of a kit SRAM macro, not design RTL"
+
+[[mutants.keep]]
+module = "fakeregfile_64x64"
+reason = "behavioural model of a kit register-file macro, not design RTL"

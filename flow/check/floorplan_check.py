@@ -1,9 +1,3 @@
-"""Holds a floorplanned or placed level to the floorplan targets of the flow's settings.
-
-Run by 'make floorplan-check' on every level and by 'make ci-flow' on tex_desc. The
-target 'floorplan-check-selftest' turns a macro of a copy of the tex_desc floorplan the
-wrong way and requires this check to fail on it.
-"""
 import argparse
 import json
 import os
@@ -261,6 +255,10 @@ if args.report:
     figures = json.load(open(args.report))
     if figures["unconstrained_endpoints"]:
         fail("%d unconstrained endpoints" % figures["unconstrained_endpoints"])
+    slvt_pct = 100.0 * figures["slvt_cells"] / max(figures["cells"], 1)
+    if slvt_pct > float(os.environ["SLVT_MAX_PCT"]):
+        fail("SLVT share %.1f%% over %s%%" % (slvt_pct, os.environ["SLVT_MAX_PCT"]))
+    notes.append("SLVT %.1f%%" % slvt_pct)
 
 for message in failures:
     print("FAIL %s: %s" % (level, message))

@@ -1,4 +1,3 @@
-"""Writes a copy of a database with its first macro turned to R0."""
 import sys
 
 from openroad import Design, Tech

@@ -1,9 +1,9 @@
-# Views of a placed partition for the top, one corner a session: with several
-# corners loaded the fast view takes the slow clock-to-output.
 set level $::env(LEVEL)
 set out $::env(OUT_DIR)
 set corner $::env(CORNER)
 
+# One corner a session, because with several loaded the fast view takes the
+# slow clock-to-output.
 if {$corner eq "ss"} {
   set libs [concat $::env(SS_LIBS) $::env(MACRO_SS_LIBS)]
 } else {

@@ -1,4 +1,3 @@
-"""Floorplan of one level: outline, tracks, macros, taps, power grid and pins."""
 import bisect
 import json
 import os
@@ -47,6 +46,8 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 cell_area = sum(to_um(i.getMaster().getWidth()) * to_um(i.getMaster().getHeight()) for i in cells)
 macro_area = sum(to_um(i.getMaster().getWidth()) * to_um(i.getMaster().getHeight()) for i in macros)
 margin = levels.MARGIN_UM
+if not cells:
+    raise RuntimeError("%s has no standard cells: its RTL has no body yet" % level)
 plan = {"level": level, "cells": len(cells), "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1)}
 
@@ -75,22 +76,6 @@ block.setMinRoutingLayer(db_tech.findLayer(low_layer).getRoutingLevel())
 block.setMaxRoutingLayer(db_tech.findLayer(high_layer).getRoutingLevel())
 
 # MACROS
-found = [{"name": inst.getName(), "master": inst.getMaster().getName(),
-          "width": to_um(inst.getMaster().getWidth()), "height": to_um(inst.getMaster().getHeight())}
-         for inst in macros]
-exact = ""
-if level == "pavia_tex":
-    # Block origins on a multiple of 0.192 um keep the blocks' M4 and M6 pins
-    # on the top's tracks.
-    exact = "-exact"
-    origins = {"tex_desc": [arrangement["desc"]], "tex_slice": arrangement["slices"]}
-    places = []
-    for master, points in origins.items():
-        names = sorted(inst.getName() for inst in macros if inst.getMaster().getName() == master)
-        places += [(name, x, levels.snap(y, 0.192), "R0") for name, (x, y) in zip(names, points)]
-else:
-    places = levels.macro_places(level, found, core)
-
 def inside(inst):
     """Moves a macro that the track snap pushed past the core edge back by whole pitches."""
     core_box = block.getCoreArea()
@@ -110,6 +95,22 @@ def inside(inst):
     inst.setPlacementStatus("PLACED")
     inst.setLocation(x + move_x, y + move_y)
 
+
+found = [{"name": inst.getName(), "master": inst.getMaster().getName(),
+          "width": to_um(inst.getMaster().getWidth()), "height": to_um(inst.getMaster().getHeight())}
+         for inst in macros]
+exact = ""
+if level == "pavia_tex":
+    # Block origins on a multiple of 0.192 um keep the blocks' M4 and M6 pins
+    # on the top's tracks.
+    exact = "-exact"
+    origins = {"tex_desc": [arrangement["desc"]], "tex_slice": arrangement["slices"]}
+    places = []
+    for master, points in origins.items():
+        names = sorted(inst.getName() for inst in macros if inst.getMaster().getName() == master)
+        places += [(name, x, levels.snap(y, 0.192), "R0") for name, (x, y) in zip(names, points)]
+else:
+    places = levels.macro_places(level, found, core)
 
 plan["macros"] = []
 for name, x, y, orientation in places:
@@ -240,9 +241,8 @@ def place_group(names, edge, layer_names, low, high, used):
         tracks += [(p, layer) for p in free_tracks(layer, edge, to_dbu(low), to_dbu(high), used)]
     tracks.sort(key=lambda track: track[0])
     if len(tracks) < len(names):
-        raise RuntimeError("%d pins on %s %s between %.3f and %.3f um, %d tracks free, %s used"
-                           % (len(names), edge, layer_names, low, high, len(tracks),
-                              sorted(to_um(u[2]) for u in used if low - 0.3 < to_um(u[2]) < high + 0.3)))
+        raise RuntimeError("%d pins on %s %s between %.3f and %.3f um, %d tracks free"
+                           % (len(names), edge, layer_names, low, high, len(tracks)))
     if len(names) > 1 and len(tracks) >= 2 * len(names):
         tracks = tracks[::2]
     centre = to_dbu((low + high) / 2)

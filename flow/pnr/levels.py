@@ -1,4 +1,3 @@
-"""Floorplan intent of each level: outline, macro places and pin groups."""
 import math
 import os
 
@@ -119,10 +118,6 @@ def pin_side(orientation):
 
 
 # PINS
-def bit_names(name, width):
-    return ["%s[%d]" % (name, bit) for bit in range(width)]
-
-
 def request_group(bank_first, banks, prefix):
     """Pins of the request ports of consecutive banks, bank by bank."""
     names = []

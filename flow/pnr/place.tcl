@@ -13,7 +13,8 @@ if {[[ord::get_db_block] findNet scan_tie_lo] ne "NULL"} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven \
+set drivers [expr {$::env(PLACE_DRIVEN) ? "-timing_driven -routability_driven" : ""}]
+global_placement {*}$drivers \
   -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
@@ -31,8 +32,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# REPORTS
-estimate_parasitics -placement
-set stage 4_place
-source [file dirname [info script]]/report.tcl
 write_db $out/4_place.odb

@@ -1,4 +1,3 @@
-# Figures of a stage: slack at SS and FF, cells, utilization, worst paths and a picture.
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -79,24 +78,20 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/$stage.hold_paths.rpt
 check_setup -verbose > $reports/$stage.check_setup.rpt
 
-# Logic depth counts the cells between the launching and the capturing pin.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+# Logic depth counts the cells between the launching and the capturing pin; a
+# path launched by a register starts at its clock pin, past any clock gate.
 set file [open $reports/$stage.worst_paths.txt w]
 puts $file [format "%9s  %5s  %-60s  %s" "slack ps" depth startpoint endpoint]
 foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
   set names {}
-  foreach pin [[$path_end path] pins] {
+  set launch 0
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[get_property $pin is_register_clock]} {
+      set launch [llength $names]
+    }
     lappend names [get_full_name $pin]
   }
-  set names [lreverse $names]
-  if {[lsearch -exact $clock_ports [lindex $names 0]] >= 0} {
-    set names [lrange $names 1 end]
-  }
+  set names [lrange $names $launch end]
   set start [lindex $names 0]
   set end [lindex $names end]
   set cells {}

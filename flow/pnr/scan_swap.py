@@ -1,4 +1,3 @@
-"""Scan swap: every DFFHQN flop becomes SDFHx1 of its own flavour, SE on scan_en and SI tied low."""
 import os
 
 import odb

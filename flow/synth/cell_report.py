@@ -1,4 +1,3 @@
-"""Cell counts of a synthesized netlist by kind and threshold flavour."""
 import collections
 import json
 import re

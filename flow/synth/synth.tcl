@@ -1,4 +1,3 @@
-# Yosys synthesis of one level, flattened, mapped for delay at the SS corner.
 yosys -import
 
 set level $::env(LEVEL)
@@ -35,12 +34,11 @@ setattr -unset init
 synth -top $level -flatten -noabc
 opt -purge
 
+# FLOPS
 # Enables and resets become logic ahead of plain flops, which then take the name
 # of the register they hold, so timing reports read like the RTL.
 dfflegalize -cell {$_DFF_P_} x
 yosys rename -wire -suffix _reg {t:$_DFF_P_}
-
-# FLOPS
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use
 opt
 
@@ -67,10 +65,10 @@ opt_clean -purge
 
 # TIES AND FEEDTHROUGHS
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
-insbuf -buf {*}[list [lindex $::env(DRIVER_CELL) 0] A Y]
+insbuf -buf $::env(DRIVER_CELL) A Y
 
 # REPORTS AND NETLIST
 tee -o $reports/synth_check.txt check
 check -assert -mapped
-tee -o $reports/synth_stat.txt stat {*}$liberty 
+tee -o $reports/synth_stat.txt stat {*}$liberty
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

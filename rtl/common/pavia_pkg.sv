@@ -2,7 +2,7 @@
 package pavia_pkg;
 
   // SIZING
-  localparam int MISS_ENTRIES = 16;                 // miss entries a bank, 8 to 24 accepted
+  localparam int MISS_ENTRIES = 12;                 // miss entries a bank, 8 to 24 accepted
   localparam int WAIT_ENTRIES = 2 * MISS_ENTRIES;   // wait-buffer entries a bank
   localparam int CREDITS = 12;                      // data-bank credits a bank at reset
   localparam int TEXEL_CREDITS = 12;                // texel-record credits at reset

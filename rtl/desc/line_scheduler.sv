@@ -137,7 +137,7 @@ module line_scheduler
     assign req_data[REQ_W*bank + REQ_MASK +: MASK_W] = data[SET_W+TAG_W +: MASK_W];
   end
 
-  assign req_valid = {BANKS{~rst}} & req_ready & waiting;
+  assign req_valid = req_ready & waiting;
 
   // TEXEL RECORD
   // The record register samples every first group on offer, and its valid pulse marks the one that loaded.
@@ -164,7 +164,7 @@ module line_scheduler
     end
   end
 
-  assign rec_valid = rec_valid_q & ~rst;
+  assign rec_valid = rec_valid_q;
 
   // EVENTS
   always_comb begin

@@ -54,8 +54,8 @@ module quad_input
 
   // HANDSHAKE
   // The descriptor SRAM reads at the edge that fills the input register, straight from the port or the skid.
-  // A transfer in a reset cycle is discarded by the reset itself, so the internal accept leaves out rst.
-  assign quad_ready = ready_q & ~rst;
+  // ready_q resets at edge R3, and a quad taken at R1 to R3 is discarded by the reset itself.
+  assign quad_ready = ready_q;
   assign accept = quad_valid & ready_q;
   assign read_enable = advance & (skid_valid | accept);
   assign read_index = skid_valid ? skid_word[8*COORD_W+4 +: 7] : quad_desc;

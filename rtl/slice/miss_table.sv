@@ -72,11 +72,25 @@ module miss_table
   logic [MISS_ENTRIES-1:0] fill_entry_hot;
   logic [MISS_ENTRIES-1:0] retire_entry;
 
+  // Whether an entry is free is registered from the next state, as for the wait places.
+  logic any_free;
+  logic two_free;
+
   lowest_one #(.WIDTH(MISS_ENTRIES)) u_free (
     .request (~busy),
     .grant   (free_entry),
-    .any     (entry_free)
+    .any     (any_free)
   );
+
+  assign two_free = |(~busy & ~free_entry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_free <= 1'b1;
+    end else begin
+      entry_free <= two_free | (any_free & ~allocate) | retire;
+    end
+  end
 
   lowest_one #(.WIDTH(MISS_ENTRIES)) u_miss (
     .request (busy & ~sent),

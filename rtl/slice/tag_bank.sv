@@ -55,7 +55,7 @@ module tag_bank
   // SKID BUFFER
   // The input register moves into the skid whenever stage 1 does not take it. Skid data are
   // written at the tail whenever the input register is valid, so only the count waits for the
-  // stage 2 decision.
+  // stage 2 decision. The skid is never full while the input register is valid.
   logic [REQ_W-1:0] skid_data [2];
   logic [1:0]       skid_count;
   logic             skid_read;
@@ -89,7 +89,7 @@ module tag_bank
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
     always_ff @(posedge clk) begin
-      if (in_valid && skid_count != 2'd2 && skid_write == i[0]) begin
+      if (in_valid && skid_write == i[0]) begin
         skid_data[i] <= in_data;
       end
     end

@@ -76,9 +76,8 @@ module tex_slice
     );
   end
 
-  // Ready and valid fall with the registered reset, one edge before the registers reset.
-  assign req_ready = ready & {BANKS_PER_SLICE{~rst}};
-  assign bank_valid = valid & {BANKS_PER_SLICE{~rst}};
+  assign req_ready = ready;
+  assign bank_valid = valid;
 
   // MISSES
   logic miss_valid_q;
@@ -97,7 +96,7 @@ module tex_slice
     .miss_ready (miss_ready)
   );
 
-  assign miss_valid = miss_valid_q & ~rst;
+  assign miss_valid = miss_valid_q;
 
   // STATUS AND EVENTS
   always_ff @(posedge clk) begin

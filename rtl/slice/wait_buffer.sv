@@ -37,21 +37,6 @@ module wait_buffer
   logic [PLACE_W-1:0]      head [MISS_ENTRIES];
   logic [PLACE_W-1:0]      tail [MISS_ENTRIES];
 
-  // FREE PLACE
-  logic [WAIT_ENTRIES-1:0] free_place;
-  logic [PLACE_W-1:0]      free_index;
-
-  lowest_one #(.WIDTH(WAIT_ENTRIES)) u_free (
-    .request (~busy),
-    .grant   (free_place),
-    .any     (place_free)
-  );
-
-  one_hot_index #(.WIDTH(WAIT_ENTRIES)) u_free_index (
-    .one_hot (free_place),
-    .index   (free_index)
-  );
-
   // LISTS OF THE CANDIDATES
   // The free entry has no waiters, so only the two owners can link a new place behind a tail.
   logic                    park;
@@ -77,6 +62,35 @@ module wait_buffer
       end
     end
   end
+
+  // FREE PLACE
+  // Whether a place is free is registered from the next state: two places free now, or one and
+  // no park, or a release at this edge. The wide OR then stays off the stage 2 decision.
+  logic [WAIT_ENTRIES-1:0] free_place;
+  logic [PLACE_W-1:0]      free_index;
+  logic                    any_free;
+  logic                    two_free;
+
+  lowest_one #(.WIDTH(WAIT_ENTRIES)) u_free (
+    .request (~busy),
+    .grant   (free_place),
+    .any     (any_free)
+  );
+
+  assign two_free = |(~busy & ~free_place);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_free <= 1'b1;
+    end else begin
+      place_free <= two_free | (any_free & ~park) | release_send;
+    end
+  end
+
+  one_hot_index #(.WIDTH(WAIT_ENTRIES)) u_free_index (
+    .one_hot (free_place),
+    .index   (free_index)
+  );
 
   // RELEASE CHOICE
   // The entry and the place to release are chosen one cycle ahead, so the output register

@@ -1,0 +1,181 @@
+Pavia-TEX floorplan
+===================
+
+Each partition's outline is sized from its own synthesized netlist, so it
+follows the RTL as it grows. The top is then built around the partitions'
+abstracts. The numbers below are those of the runs that this note records.
+The floorplan script recomputes them at every run from the same rules.
+
+Partition outlines
+------------------
+
+The core area of a partition is its synthesized standard-cell area plus its
+macro area, divided by the plan's utilization. The width and height keep the
+plan's aspect ratio (294/62 for ``tex_desc``, 66/141 for ``tex_slice``) and
+are rounded up to the site (0.054 um) and the row (0.270 um). The die adds a
+margin of 0.54 um on every side, so pins and supply straps stay clear of the
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - cell area (um2)
+     - macro area (um2)
+     - utilization
+     - die (um)
+     - plan (um)
+   * - ``tex_desc``
+     - 70,052
+     - 8,472
+     - 4,517
+     - 0.52
+     - 73.710 x 345.330
+     - 62 x 294
+   * - ``tex_slice``
+     - 47,136
+     - 6,364
+     - 936
+     - 0.54
+     - 171.072 x 80.730
+     - 141 x 66
+
+Both partitions hold far more cells than planned (22,000 and 20,000), but
+their cell area is only 1.3 to 1.5 times the planned area, because most of
+the extra cells are small gates around the flops of the wait buffers, miss
+entries and pipeline registers.
+
+Top arrangement
+---------------
+
+The top's die is the sum of its parts:
+
+- width: margin, ``tex_desc``, the 10 um spine, ``tex_slice``, margin,
+- height: margin, south strip, the column, north strip, margin, where the
+  column is the taller of ``tex_desc`` and four slices with three 10 um
+  channels,
+- strips: at least 8 um each, and high enough that the top's own cells fit
+  at 45% into the strips, the spine and the channels together.
+
+``u_desc`` stands in the west column and is centred on it. The slices are
+stacked against the east edge, slice 0 to the north. Slice s is centred on
+request window s of ``tex_desc``; slices taller than a window keep 10 um
+channels and spread about the column centre. Block origins are rounded to
+0.192 um, so the blocks' M4 and M6 pins fall on the top's tracks. Every block
+stands in R0, and the four slices share one abstract.
+
+Macros
+------
+
+- ``tex_desc``: the four SRAMs stand in one column flush with the west core
+  edge, descriptor arrays to the north of the layer-table arrays, 4 um apart,
+  centred on the partition's height. They are mirrored (MY), so their M4 pins
+  face east into the logic.
+- ``tex_slice``: the tag arrays of banks 0 and 1 are flush with the north
+  core edge, those of banks 2 and 3 with the south edge, at 28%, 58%, 43% and
+  73% of the width, so that no column holds two arrays. They stand in R0 with
+  their pins facing west, towards the request registers.
+- Every macro has a 2 um halo on all sides, in which the rows are cut. A soft
+  placement blockage 4 um wide lies beyond the halo on the pin side, so the
+  global placer leaves room there for the hold buffers of the macro inputs.
+- Macros are placed with the track snap of ``place_macro``. One that the snap
+  moves past the core edge is moved back by whole track pitches.
+
+Pins
+----
+
+Pins stand in order on free tracks, centred in their window, on every other
+track where the window allows. Pins on M6 avoid the supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - layer
+     - ports
+   * - ``tex_desc``
+     - west
+     - M6
+     - ``quad_*`` except ``quad_hold``, over the SRAM column
+   * - ``tex_desc``
+     - east
+     - M4
+     - ``req_*`` of banks 4s to 4s+3 in window s, opposite slice s
+   * - ``tex_desc``
+     - east
+     - M6
+     - ``rec_*`` in the north 30% of the edge
+   * - ``tex_desc``
+     - east
+     - M4, M6
+     - ``clk`` at mid height; ``cfg_*``, ``evt_*``, ``desc_idle``, ``rst``,
+       ``scan_*`` and ``quad_hold`` in the south 30%
+   * - ``tex_slice``
+     - west
+     - M4
+     - ``req_*``, centred, in the order of ``tex_desc``; ``clk`` below them
+   * - ``tex_slice``
+     - west
+     - M6
+     - ``miss_*`` and ``fill_*`` to the north; ``inv``, ``evt_*``,
+       ``slice_*``, ``rst`` and ``scan_*`` to the south
+   * - ``tex_slice``
+     - east
+     - M4
+     - ``bank_*``, centred
+   * - ``pavia_tex``
+     - west
+     - M6
+     - ``quad_*``, each at the height of its ``u_desc`` pin
+   * - ``pavia_tex``
+     - east
+     - M4
+     - ``bank_*``, each at the height of its slice pin
+   * - ``pavia_tex``
+     - east
+     - M4, M6
+     - ``texel_*`` beside the north strip
+   * - ``pavia_tex``
+     - north
+     - M5
+     - ``miss_*``, ``fill_*``
+   * - ``pavia_tex``
+     - south
+     - M5
+     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``
+
+``quad_hold`` leaves the quad group for the east edge of ``tex_desc``. It
+comes from the top's register block in the south strip, and the west edge of
+``u_desc`` faces the die edge, where no top wire can reach it.
+
+Power and taps
+--------------
+
+- Partitions: M1 and M2 rails on every row, M5 straps (0.12 um) and M6
+  straps (0.288 um) at a 5.4 um pitch, the M6 straps as the block's supply
+  pins. Each SRAM gets its own M5 straps at a 2.7 um pitch, joined to its M4
+  pins and to the M6 straps.
+- Top: the same rails and straps in the strips, spine and channels, with M7
+  straps (0.544 um, 10.8 um pitch) over the whole die. A grid over each
+  block joins the M7 straps to the block's M6 pins. The M6 to M7 vias use a
+  cut pitch of 78 nm.
+- Taps every 25 um, with taps as end caps. In the top a tap is placed and
+  locked at each end of every row in the spine.
+
+Routing layers
+--------------
+
+Partitions route signals on M2 to M6 and clocks on M4 to M6. The top routes
+on M2 to M7. The maximum layer is kept in each database.
+
+Checks
+------
+
+``make floorplan-check`` holds each placed level to these rules:
+utilization, macro count, orientation, edge and grid, keep-outs, pin sides
+and layers, routing layers, supply connections, tapped spine rows, scan flops,
+constraints that match nothing and unconstrained endpoints. ``make
+floorplan-check-selftest`` turns one SRAM of the ``tex_desc`` floorplan to
+R0, and the check then fails on it.
