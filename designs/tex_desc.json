@@ -51,7 +51,8 @@
       "+case=stress_b",
       "+case=reset_core",
       "+case=reset_register",
-      "+case=reset_both"
+      "+case=reset_both",
+      "+case=revisit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -160,7 +160,9 @@ the word), 1 a descriptor commit (``cfg_index[6:0]`` the descriptor,
    * - ``slice_idle``
      - out
      - 1
-     - registered; no request in any bank, no miss entry in use
+     - registered; every bank idle (no request in its pipeline, skid or
+       output, no miss entry in use); a request taken at an edge shows one
+       edge later, while ``desc_idle`` is still 0
    * - ``evt_hit``, ``evt_miss``
      - out
      - 4, 4
@@ -295,6 +297,11 @@ Each bank is a two-stage pipeline behind its input register:
   Its compare result is held in a register, which is enough because only
   stage 2 writes tags.
 
+The wait place that the next park takes is chosen one edge ahead and kept
+until a park takes it. It is then replaced by the lowest other free place or
+by the place released at that edge, so stage 2 parks into a registered place
+and index and a released place is usable at once.
+
 Valid, pending and LRU bits are flops, so ``inv`` and ``rst`` clear them in
 one cycle. Stage 2 decides late in its cycle, so the flag update of a hit or
 an allocation is registered and written one edge later. Until then it is
@@ -303,10 +310,12 @@ two back-to-back misses of one set take the same way.
 
 Each miss entry holds its set, way, tag, a sent flag, a filled flag, a
 fill-credit flag and its waiters. A primary miss writes the new tag into the
-way at once, sets pending and clears valid. The miss leaves through the
-slice's miss arbiter, which takes unsent entries of the four banks in turn
-and sets the sent flag when the miss enters its output register. Nothing in
-stage 2 waits for ``miss_ready``.
+way at once, sets pending and clears valid. Each bank offers the slice's
+miss arbiter one unsent entry, chosen one cycle ahead and held until it is
+taken, so the arbiter starts from flops. The arbiter takes the offers of the
+four banks in turn and sets the sent flag when the miss enters its output
+register. A miss therefore enters that register at the earliest two edges
+after the edge that allocates its entry. Nothing in stage 2 waits for ``miss_ready``.
 
 A fill return sets the entry's filled flag; fills are always taken, because
 each outstanding entry has its flag. The bank's single output register sends,

@@ -64,6 +64,8 @@ keeps, as the RTL does:
 - the output register priority, the credit counter with the credit
   returned last cycle, and the credit queue,
 - one entry retired a cycle, lowest first,
+- the unsent entry offered for the miss, chosen one cycle ahead and held
+  until it is taken,
 - the miss output register, which holds until ``miss_ready``.
 
 Properties
@@ -95,6 +97,9 @@ Properties
      - no unexpected miss, fill return or credit; no request without a
        credit; the data-bank queue never overruns; credits balance
      - both
+   * - miss choice
+     - the entry offered for the miss is busy and not yet sent
+     - pipeline model
    * - pipeline
      - no request is lost or sent twice; ``req_ready`` never overruns the
        skid; the tail of a chosen list does not move
@@ -128,18 +133,18 @@ Results
    * - messages
      - 1,883,068
      - 6,651,825
-     - 27 s
+     - 30 s
      - no error, every cover reached
    * - pipeline
-     - 629,651
-     - 4,247,473
-     - 82 s
+     - 692,069
+     - 4,606,085
+     - 85 s
      - no error, every cover reached
 
 Times are on four threads and most of the pipeline model's time goes to the
 liveness check. ``make model-mutants`` plants each fault listed in
 ``formal/mutants.txt`` into a copy of a model and requires the model to fail
-with the error that the fault should raise. There are 26 such faults, and
+with the error that the fault should raise. There are 27 such faults, and
 every check above is seen to fail at least once.
 
 What the models leave out
@@ -162,6 +167,10 @@ What the models leave out
   slice is drained.
 - Request payloads (quad tag, line number, texel mask) are reduced to the
   line.
+- The pipeline model parks into the lowest free wait place. The RTL keeps
+  its registered choice of a free place until a park takes it, which changes
+  only which place a waiter uses, because places are reached through the
+  list pointers.
 
 What the models found
 ---------------------

@@ -59,8 +59,11 @@ generator keeps the model in step with the script. Before a draining write
 that would change the outcome of a released quad, it makes the script wait
 until that quad has been accepted, so every quad sees exactly the state that
 the model gave it (interface note, section Drain). Quads that do not depend on
-the write keep flowing through the drain. Regenerate with
-``python3 tests/gen_cases.py`` after a change to the model or the generator.
+the write keep flowing through the drain. The staging registers are not
+reset, so after every core reset the script writes all staging words again
+before a commit, and no commit is in flight when ``rst_n`` asserts.
+Regenerate with ``python3 tests/gen_cases.py`` after a change to the model or
+the generator.
 
 Environment models
 ------------------
@@ -78,10 +81,11 @@ Environment models
    * - memory
      - answers each miss with a fill after a latency drawn from a set range,
        one fill a cycle, optional hold of every fill for a set time, optional
-       random ``miss_ready``
-     - miss fields and bank, entry below 16, entry not reused before the
-       credit of its fill request has returned, miss held until taken, the
-       line belongs to a quad in flight, ``fill_ready`` at 1 outside reset
+       random ``miss_ready``, optionally the newest miss first
+     - miss fields and bank, entry below 12 (``MISS_ENTRIES``), entry not
+       reused before the credit of its fill request has returned, miss held
+       until taken, the line belongs to a quad in flight, ``fill_ready`` at 1
+       outside reset
    * - data bank (one per bank)
      - in-order queue, one request a cycle, a credit 8 cycles after
        processing by default (range settable), processing paused or credits
@@ -90,7 +94,8 @@ Environment models
        returned lines, written to the line's own set; every hit reads a
        ``(set, way)`` that holds exactly the line of its quad tag and line
        number, filled after the last ``INVALIDATE`` acknowledged before the
-       quad; null and fill requests carry zeros where the interface note says
+       quad; a null request on bank ``quad_tag[3:0]``; null and fill
+       requests carry zeros where the interface note says
    * - texel filter
      - returns a credit 8 cycles after each record (settable), can hold them
      - at most 12 records without a credit, one record a quad, equal to the
@@ -116,12 +121,16 @@ Clocks and resets
 half period, so the two clocks slide through every relative phase and each
 crossing sees every timing.
 
-Both resets are applied at their minimum length in every run, from time 0.
-``rst_n`` stays low across 16 rising edges of ``clk`` and 4 of ``reg_clk``,
-``reg_rst_n`` across 8 of ``reg_clk`` and 4 of ``clk``. Nothing is judged
-before the first reset has acted, so the bench also serves netlists started
-from random states. The bench reads the edges of the interface note, section
-Resets, as follows:
+Both resets are applied at exactly their minimum length in every run, from
+time 0 and in traffic. ``rst_n`` is low for 16 ``clk`` periods plus 4
+``reg_clk`` periods of 5.0 ns (35.088 ns) and ``reg_rst_n`` for 8 ``reg_clk``
+periods plus 4 ``clk`` periods (43.772 ns). The ``clk`` half periods are
+whole picoseconds (471 and 472 ps). A pulse in traffic starts at a phase
+where neither of its edges comes within 40 ps of a rising edge of ``clk``,
+so the number of ``clk`` edges inside it does not depend on event order.
+Nothing is judged before the first reset has acted, so the bench also serves
+netlists started from random states. The bench reads the edges of the
+interface note, section Resets, as follows:
 
 - R1 is the first rising edge of ``clk`` that samples ``rst_n`` low. There the
   source, memory, data banks and filter drop everything in flight.
@@ -154,8 +163,11 @@ Runs
      - sustained rate (``FIGURE quads_per_cycle``); the activity for power
    * - ``peak``
      - warmed one-line quads: 320 rotating over the 16 banks, 320 identical
-       quads in one bank, 320 four-line quads in four distinct banks
-     - ``FIGURE peak_quads_per_cycle``, the lowest of the three windows
+       quads in one bank, 320 four-line quads in four distinct banks; then
+       3,700 more four-line quads outside the windows
+     - ``FIGURE peak_quads_per_cycle``, the lowest of the three windows;
+       ``COUNT_LINES`` exact at 16,736, so bit 14 of ``reg_rdata`` is read
+       as 1
    * - ``hits``
      - 40 warmed quads of 1 to 4 lines in distinct banks, one at a time;
        then credits of banks 3 and 12 held with 24 hit quads waiting, and
@@ -209,6 +221,84 @@ Runs
      - 24 resets of both pins together, each at its minimum length, swept
        over a write of ``CTRL``
      - as the two runs above
+   * - ``revisit``
+     - two lines in each of two sets of every bank; warmed, then touched
+       again after an ``INVALIDATE`` and after a ``rst_n`` in hit traffic;
+       four misses a bank with waiters on every entry and fills returned
+       newest first; three lookups of one line and a second line of the set
+       back to back, fills after 1 to 3 cycles; the credits of one bank
+       spent by hits and held (see Miss protocol cases); 400 sparse hit
+       quads with ``STATUS`` reads and writes of ``CTRL``; quads of two
+       descriptors behind held credits and paused banks
+     - every line misses again after ``INVALIDATE`` and after ``rst_n``
+       (``COUNT_MISSES`` exact), no stale way is hit, ``STATUS`` reads 0
+       while quads are only in the descriptor pipeline, drains wait for
+       them, each stalled quad keeps its descriptor
+
+Miss protocol cases
+-------------------
+
+The miss protocol models (the note Miss protocol models, section What the
+models found) give nine situations that the bench must reach. The table gives
+the runs that reach each one, and ``revisit`` reaches all of them by directed
+traffic. The counts come from a scratch build of the bench that counts, in
+every tag bank, the internal condition given in the last column. These
+monitors are not part of the committed bench, because they name internal
+signals and would not serve a netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+     - condition counted in ``revisit``
+   * - 1. three back-to-back lookups of one line into an empty set, one
+       miss and the others after its fill request
+     - ``revisit``, ``workload``, ``reset_core``
+     - a lookup that uses the tag bypass of the primary miss one cycle
+       before (106)
+   * - 2. back-to-back primary misses of two lines in one set take
+       different ways
+     - ``revisit``, ``stress_a``, ``stress_b``, ``workload``
+     - two allocations in one set on consecutive cycles (16)
+   * - 3. a missed line keeps waiters after its fill request with credits
+       held, and a miss of another line in the set does not take its way
+     - ``revisit``
+     - a miss held in stage 2 with both ways pending, waiters present and
+       no credit (214)
+   * - 4. an entry whose fill request waits at zero credits is not reused,
+       fill latency 1 to 3
+     - ``revisit``, ``stress_a``, ``stress_b``
+     - a fill request waiting with no credit (460)
+   * - 5. stage 2 held for credits while requests keep arriving, every
+       request leaves once
+     - ``revisit``, ``hits``, ``stress_a``, ``stress_b``
+     - stage 2 held with a request behind it and no credit (416)
+   * - 6. a credit returned in the cycle one is spent, never more than 12
+       outstanding
+     - ``revisit``, ``hits``, ``stress_a``, ``stress_b``
+     - a request sent on the credit returned in the cycle before, with the
+       counter at 0 (98)
+   * - 7. full wait buffer, credits withheld, a secondary miss held in
+       stage 2, drained once credits return
+     - ``revisit``
+     - a secondary miss held in stage 2 with the wait buffer full and no
+       credit (202)
+   * - 8. a lookup in the cycle its line's fill request leaves is sent
+       once, after the fill
+     - ``revisit``, ``workload``, ``stress_b``
+     - a secondary miss in stage 2 of the set whose fill request leaves
+       (4)
+   * - 9. waiters of one line leave in lookup order
+     - every run with misses
+     - a waiter released with more waiters behind it (445)
+
+The bench checks the outcome of each case at the ports: every read from
+the right way, no entry reused before its fill credit, at most 12 requests
+without a credit and every request exactly once. It does not see
+the order of waiters of one line against each other, which only the
+pipeline model checks. Cases 1 and 8 are counted through the nearest
+internal condition and not matched cycle for cycle.
 
 Each run is started as ``+case=NAME``, and the sign-off tool adds
 ``+period_ns=0.943``. A run passes when its last line is ``BENCH PASS``. An
@@ -255,8 +345,6 @@ Readings of the interface note
 Where the interface note leaves a choice open, the bench accepts every
 outcome that the note allows:
 
-- The bank that carries a null request is not stated. The bench takes it on
-  any bank.
 - Texel records may leave in any order against the requests. Records and
   requests are matched by quad tag.
 - ``COUNT_HITS`` depends on when lookups meet pending lines. The bench checks
@@ -264,9 +352,6 @@ outcome that the note allows:
   exact count only where every line is resident. ``COUNT_MISSES`` must equal
   the misses that the memory saw. ``COUNT_STALL`` is only checked to count
   when a bank is starved of credits.
-- The staging registers have no stated value after ``rst_n``. After each core
-  reset the script writes every staging word again before a commit, and no
-  commit is in flight when ``rst_n`` asserts.
 - An access acknowledged close to ``rst_n`` may have been applied before the
   reset or again after it. The accesses in flight at a core reset are chosen
   so that both give the same result.

@@ -107,7 +107,9 @@ var
   credit_queue: array [slot_t] of credit_rec_t;
   credit_count: credit_t;
 
-  -- MISS OUTPUT REGISTER
+  -- MISS CHOICE, MADE ONE CYCLE AHEAD, AND MISS OUTPUT REGISTER
+  miss_chosen: boolean;
+  miss_choice: entry_t;
   miss_valid: boolean;
   miss_entry: entry_t;
   miss_line: line_t;
@@ -205,10 +207,10 @@ begin
   return ENTRIES;
 end;
 
-function unsent_entry(): 0..ENTRIES;
+function unsent_entry(skip: 0..ENTRIES): 0..ENTRIES;
 begin
   for e: entry_t do
-    if entries[e].busy then
+    if entries[e].busy & e != skip then
       if !entries[e].sent then return e; end;
     end;
   end;
@@ -285,6 +287,7 @@ var
   new_place: 0..PLACES;
   new_entry: 0..ENTRIES;
   unsent: 0..ENTRIES;
+  miss_taken: boolean;
   spent: boolean;
   retired: boolean;
   p: place_t;
@@ -301,7 +304,11 @@ begin
   set_lru := merged_lru();
   new_place := free_place();
   new_entry := free_entry();
-  unsent := unsent_entry();
+  if miss_chosen then
+    unsent := unsent_entry(miss_choice);
+  else
+    unsent := unsent_entry(ENTRIES);
+  end;
   for e: entry_t do
     if entries[e].busy then
       old_has_waiters[e] := entries[e].has_waiters;
@@ -571,7 +578,7 @@ begin
     undefine memory_line[fill];
   end;
 
-  -- MISS OUTPUT REGISTER
+  -- MISS OUTPUT REGISTER AND MISS CHOICE
   if miss_valid & miss_ready then
     if memory_busy[miss_entry] then
       error "miss for an entry whose miss is outstanding";
@@ -579,16 +586,27 @@ begin
     memory_busy[miss_entry] := true;
     memory_line[miss_entry] := miss_line;
   end;
+  miss_taken := false;
   if !miss_valid | miss_ready then
-    if unsent < ENTRIES then
+    if miss_chosen then
       miss_valid := true;
-      miss_entry := unsent;
-      miss_line := entries[unsent].line;
-      entries[unsent].sent := true;
+      miss_entry := miss_choice;
+      miss_line := entries[miss_choice].line;
+      entries[miss_choice].sent := true;
+      miss_taken := true;
     else
       miss_valid := false;
       undefine miss_entry;
       undefine miss_line;
+    end;
+  end;
+  if !miss_chosen | miss_taken then
+    if unsent < ENTRIES then
+      miss_chosen := true;
+      miss_choice := unsent;
+    else
+      miss_chosen := false;
+      undefine miss_choice;
     end;
   end;
 
@@ -732,6 +750,8 @@ ruleset w: way_t do
     credit_in := false;
     undefine credit_queue;
     credit_count := 0;
+    miss_chosen := false;
+    undefine miss_choice;
     miss_valid := false;
     undefine miss_entry;
     undefine miss_line;
@@ -785,6 +805,9 @@ invariant "a queued fill belongs to a busy entry"
     -> (entries[bank_queue[s].entry].busy & entries[bank_queue[s].entry].fill_sent
         & entries[bank_queue[s].entry].line = bank_queue[s].line)
   end;
+
+invariant "the miss choice is an unsent entry"
+  miss_chosen -> (entries[miss_choice].busy & !entries[miss_choice].sent);
 
 invariant "credits balance"
   credits + credit_count = CREDITS;

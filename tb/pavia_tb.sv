@@ -139,6 +139,7 @@ module pavia_tb;
   logic [15:0] pause_mask;
   logic [15:0] hold_mask;
   longint  fill_hold_until;
+  bit      newest_first;                 // fills leave newest miss first
   int      texel_delay;
   bit      texel_hold;
   int      gap_percent;
@@ -477,7 +478,7 @@ module pavia_tb;
       if (tag != 0 || number != 0 || mask != 0) begin
         fail($sformatf("bank %0d fill request with nonzero quad fields: %h", bank, word));
       end
-      if (entry >= 16 || entry_state[slot] != ENTRY_FILLED) begin
+      if (entry >= MISS_ENTRIES || entry_state[slot] != ENTRY_FILLED) begin
         fail($sformatf("bank %0d fill request for entry %0d, whose line has not been returned", bank, entry));
         return;
       end
@@ -503,6 +504,9 @@ module pavia_tb;
     if (null_request) begin
       if (set != 0 || way != 0 || entry != 0 || number != 0 || mask != 0) begin
         fail($sformatf("quad %0d null request with nonzero fields: %h", index, word));
+      end
+      if (bank != int'(tag[3:0])) begin
+        fail($sformatf("quad %0d (tag %0d) null request on bank %0d, expected bank %0d", index, tag, bank, tag[3:0]));
       end
       if (!expected_null(index)) begin
         fail($sformatf("quad %0d got a null request but is not a null quad", index));
@@ -567,8 +571,8 @@ module pavia_tb;
       fail($sformatf("miss for line %h names bank %0d, the line belongs to bank %0d", line, bank, line_bank(line)));
       return;
     end
-    if (entry >= 16) begin
-      fail($sformatf("miss names entry %0d of bank %0d; the bank has 16", entry, bank));
+    if (entry >= MISS_ENTRIES) begin
+      fail($sformatf("miss names entry %0d of bank %0d; the bank has %0d", entry, bank, MISS_ENTRIES));
       return;
     end
     if (!line_refs.exists(line)) begin
@@ -733,14 +737,20 @@ module pavia_tb;
 
     if (edge_kind == EDGE_LIVE && !fill_offered && cycle >= fill_hold_until && entries_missed > 0) begin
       longint best;
+      longint newest;
       best = cycle + 2;
+      newest = -1;
       for (int slot = 0; slot < 256; slot++) begin
-        if (entry_state[slot] == ENTRY_MISSED && entry_due[slot] < best) begin
+        if (entry_state[slot] == ENTRY_MISSED && entry_due[slot] < best && !newest_first) begin
           best = entry_due[slot];
           fill_slot = slot;
         end
+        if (entry_state[slot] == ENTRY_MISSED && entry_due[slot] <= cycle + 1 && newest_first && entry_miss_number[slot] > newest) begin
+          newest = entry_miss_number[slot];
+          fill_slot = slot;
+        end
       end
-      fill_offered = best <= cycle + 1;
+      fill_offered = newest_first ? newest >= 0 : best <= cycle + 1;
     end
     fill_valid <= fill_offered && edge_kind == EDGE_LIVE;
     fill_bank <= 4'(fill_slot / 16);
@@ -815,18 +825,38 @@ module pavia_tb;
   bit reset_busy;
   int post_quads;
 
-  task automatic release_after(int clk_edges, int reg_edges);
-    fork
-      repeat (clk_edges) @(posedge clk);
-      repeat (reg_edges) @(posedge reg_clk);
-    join
+  // Interface note, Resets: rst_n low for 16 clk plus 4 reg_clk periods, reg_rst_n for 8 reg_clk plus 4 clk periods.
+  localparam int REG_PERIOD_PS = 5000;
+  int clk_period_ps;
+
+  function automatic int core_reset_ps();
+    return 16 * clk_period_ps + 4 * REG_PERIOD_PS;
+  endfunction
+
+  function automatic int register_reset_ps();
+    return 8 * REG_PERIOD_PS + 4 * clk_period_ps;
+  endfunction
+
+  // The pulses are exactly at their minimum, so the assertion is placed where neither edge of rst_n
+  // lands within 40 ps of a rising edge of clk, which would make the length depend on event order.
+  function automatic bit near_rise(int phase);
+    int offset;
+    offset = phase % clk_period_ps - clk_period_ps / 2;
+    return offset > -40 && offset < 40;
+  endfunction
+
+  task automatic reset_phase();
+    int start;
+    @(negedge clk);
+    do begin
+      start = pick(20, clk_period_ps / 2 - 40);
+    end while (near_rise(start + core_reset_ps()));
+    #(start * 1ps);
   endtask
 
-  // Interface note, Resets: rst_n at least 16 clk and 4 reg_clk cycles, reg_rst_n at least 8 reg_clk and 4 clk cycles.
   task automatic do_reset(int kind, int post);
     reset_busy = 1'b1;
-    @(negedge clk);
-    wait_ps(20, 350);
+    reset_phase();
     if (kind != RESET_REG) begin
       rst_n = 1'b0;
     end
@@ -837,15 +867,13 @@ module pavia_tb;
     end
     fork
       if (kind != RESET_REG) begin
-        release_after(16, 4);
-        @(negedge clk);
-        wait_ps(20, 350);
+        #(core_reset_ps() * 1ps);
         rst_n = 1'b1;
         release_limit = release_limit + post;
       end
       if (kind != RESET_CORE) begin
         fork
-          release_after(4, 8);
+          #(register_reset_ps() * 1ps);
           begin
             // reg_ack falls within three reg_clk edges and stays 0 while the front end is in reset
             repeat (3) @(posedge reg_clk);
@@ -858,8 +886,6 @@ module pavia_tb;
             end
           end
         join_any
-        @(negedge reg_clk);
-        wait_ps(20, 2000);
         reg_rst_n = 1'b1;
         reg_reset_active = 1'b0;
         reg_powered = 1'b1;
@@ -1118,6 +1144,7 @@ module pavia_tb;
           KNOB_TEXEL_HOLD: texel_hold = b[0];
           KNOB_GAP: gap_percent = int'(b);
           KNOB_HIT_LATENCY: hit_latency_on = b[0];
+          KNOB_FILL_ORDER: newest_first = b[0];
           default: fail($sformatf("unknown knob %0d", a));
         endcase
       end
@@ -1174,16 +1201,19 @@ module pavia_tb;
   endtask
 
   // START
+  // The halves are whole picoseconds, so the period is exact and the reset pulses can be placed against it.
   initial begin : clock_core
     real period;
-    period = 0.943;
     if (!$value$plusargs("period_ns=%f", period)) begin
       period = 0.943;
     end
+    clk_period_ps = int'(period * 1000.0);
     clk = 1'b0;
     forever begin
-      #(period * 0.5ns);
-      clk = ~clk;
+      #((clk_period_ps / 2) * 1ps);
+      clk = 1'b1;
+      #((clk_period_ps - clk_period_ps / 2) * 1ps);
+      clk = 1'b0;
     end
   end
 
@@ -1201,16 +1231,14 @@ module pavia_tb;
 
   // Power-up reset of both domains at the minimum length
   initial begin : power_up_core
-    release_after(16, 4);
-    @(negedge clk);
-    wait_ps(20, 350);
+    #1ps;
+    #(core_reset_ps() * 1ps - 1ps);
     rst_n = 1'b1;
   end
 
   initial begin : power_up_register
-    release_after(4, 8);
-    @(negedge reg_clk);
-    wait_ps(20, 2000);
+    #1ps;
+    #(register_reset_ps() * 1ps - 1ps);
     reg_rst_n = 1'b1;
     reg_reset_active = 1'b0;
     reg_powered = 1'b1;
@@ -1270,6 +1298,7 @@ module pavia_tb;
     pause_mask = '0;
     hold_mask = '0;
     fill_hold_until = 0;
+    newest_first = 1'b0;
     texel_delay = 8;
     texel_hold = 1'b0;
     gap_percent = 0;

@@ -41,6 +41,7 @@ package pavia_tb_pkg;
   localparam int KNOB_TEXEL_HOLD = 9;
   localparam int KNOB_GAP = 10;                      // percent of cycles in which the source idles
   localparam int KNOB_HIT_LATENCY = 11;
+  localparam int KNOB_FILL_ORDER = 12;               // 1: fills leave newest miss first
 
   // TALLIES
   localparam int TALLY_MISSES = 1;

@@ -45,6 +45,7 @@ KNOB_TEXEL_CREDIT = 8
 KNOB_TEXEL_HOLD = 9
 KNOB_GAP = 10
 KNOB_HIT_LATENCY = 11
+KNOB_FILL_ORDER = 12
 
 TALLY_MISSES = 1
 TALLY_HITS = 2
@@ -376,6 +377,13 @@ def case_peak(seed):
     window(lambda number: wide_quad(case, 1, [points[number % 16]] * 4), 320)
     window(lambda number: wide_quad(case, 1, [points[5]] * 4), 320)
     window(lambda number: wide_quad(case, 1, [points[(4 * number + k) % 16] for k in range(4)]), 320)
+
+    # COUNT_LINES past 16384, so bit 14 of the read data is 1
+    for number in range(3700):
+        wide_quad(case, 1, [points[(4 * number + k) % 16] for k in range(4)])
+    case.release()
+    case.wait_idle()
+    assert case.model.count_lines & 1 << 14
     case.check_counters(misses=0)
     return case
 
@@ -783,6 +791,130 @@ def case_reset_both(seed):
     return case
 
 
+def case_revisit(seed):
+    """Lines touched again after an invalidate, a core reset and out-of-order fills, and STATUS in a hit stream."""
+    case = Case("revisit", seed)
+    case.set(KNOB_FILL_MIN, 10)
+    case.set(KNOB_FILL_MAX, 40)
+    wide_texture(case, 12, 140, 0x0C0000)
+    case.wait_idle()
+
+    # Two lines in each of two sets of every bank
+    first, second, banks = [], [], []
+    taken = []
+    for bank in range(16):
+        lines = []
+        for set_ in (9, 46):
+            points = wide_points(case, 12, 2, bank=bank, set_=set_, exclude=taken)
+            taken += [wide_line(case, 12, *point) for point in points]
+            first.append(points[0])
+            second.append(points[1])
+            lines += points
+        banks.append(lines)
+
+    def touch(points):
+        for point in points:
+            wide_quad(case, 12, [point])
+        case.release()
+        case.wait_idle()
+
+    touch(first)
+    touch(second)
+
+    # A fill sets its own way only, so the stale second line misses after INVALIDATE
+    case.write(REG_INVALIDATE, 1)
+    case.clear_counters()
+    touch(first)
+    touch(first)
+    touch(second)
+    case.check_counters(misses=64)
+
+    # Core reset in hit traffic
+    for _ in range(2):
+        for point in first + second:
+            wide_quad(case, 12, [point])
+    case.release()
+    case.wait_cycles(40)
+    case.reset(RESET_CORE)
+    wide_texture(case, 12, 140, 0x0C0000)
+    touch(first)
+    touch(second)
+    case.check_counters(misses=64)
+
+    # Waiters on four entries a bank, fills newest first
+    case.write(REG_INVALIDATE, 1)
+    case.clear_counters()
+    case.set(KNOB_FILL_HOLD, 300)
+    case.set(KNOB_FILL_ORDER, 1)
+    for round_ in range(3):
+        for lines in banks:
+            for number in range(4):
+                wide_quad(case, 12, [lines[number], lines[(number + round_ + 1) % 4]])
+    case.release()
+    case.wait_idle()
+    case.set(KNOB_FILL_ORDER, 0)
+    case.check_counters(misses=64)
+
+    # Back-to-back lookups into empty sets
+    case.write(REG_INVALIDATE, 1)
+    case.clear_counters()
+    case.set(KNOB_FILL_MIN, 1)
+    case.set(KNOB_FILL_MAX, 3)
+    for lines in banks:
+        for number in (0, 0, 0, 1, 0, 1, 0, 1):
+            wide_quad(case, 12, [lines[number]])
+    case.release()
+    case.wait_idle()
+    case.check_counters(misses=32)
+
+    # The credits of one bank are spent by hits and held, so the fill request waits at zero credits. Then
+    # either waiters stay behind it while a third line of the set waits for a way, or the wait buffer fills.
+    case.write(REG_INVALIDATE, 1)
+    for bank in (0, 5, 10, 15):
+        warm = banks[bank][0]
+        trio = wide_points(case, 12, 3, bank=bank, set_=46)
+        touch([warm])
+        if bank % 10 == 0:
+            order = [warm] * 12 + [trio[0]] * 16 + [trio[1]] * 2 + [trio[2]] * 2
+        else:
+            order = [warm] * 12 + [trio[0]] * 4 + [trio[1]] * 30
+        case.set(KNOB_HOLD, 1 << bank)
+        for point in order:
+            wide_quad(case, 12, [point])
+        case.release()
+        case.wait_cycles(150)
+        case.set(KNOB_HOLD, 0)
+        case.wait_idle()
+    case.set(KNOB_FILL_MIN, 10)
+    case.set(KNOB_FILL_MAX, 40)
+
+    # Sparse hits keep the descriptor pipeline busy while the banks go idle between quads
+    for number in range(400):
+        wide_quad(case, 12, [banks[number % 16][number // 16 % 4]], gap=4 + number % 4)
+    case.release()
+    for _ in range(6):
+        case.read(REG_STATUS, 0, 1)
+        case.write(REG_CTRL, 3)
+    case.wait_idle()
+    case.read(REG_STATUS, 1, 1)
+
+    # Two descriptors stalled behind held credits and paused banks
+    case.descriptor(13, texture(WIDE, 64, 1, 3, WRAP, CLAMP, 1, 1, 141))
+    case.layer(141, 0x0D0000, 1)
+    for round_ in range(4):
+        for number in range(48):
+            index = 12 + number % 2
+            x, y = banks[number % 16][number % 4]
+            wide_quad(case, index, [(x, y), (x + 2, y)])
+        case.release()
+        held = (KNOB_HOLD, KNOB_PAUSE)[round_ % 2]
+        case.set(held, case.random.getrandbits(16))
+        case.wait_cycles(case.random.randint(30, 120))
+        case.set(held, 0)
+    case.check_counters()
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(1),
     "peak": lambda: case_peak(2),
@@ -794,6 +926,7 @@ CASES = {
     "reset_core": lambda: case_reset_core(8),
     "reset_register": lambda: case_reset_register(9),
     "reset_both": lambda: case_reset_both(10),
+    "revisit": lambda: case_revisit(11),
 }
 
 

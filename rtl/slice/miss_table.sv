@@ -92,11 +92,26 @@ module miss_table
     end
   end
 
+  // MISS CHOICE
+  // The entry offered to the slice's miss arbiter is chosen one cycle ahead and held until it is
+  // taken, so the arbiter and the miss register start from flops instead of the entry search.
+  logic [MISS_ENTRIES-1:0] miss_next;
+  logic                    miss_next_any;
+
   lowest_one #(.WIDTH(MISS_ENTRIES)) u_miss (
-    .request (busy & ~sent),
-    .grant   (miss_entry),
-    .any     (miss_request)
+    .request (busy & ~sent & ~({MISS_ENTRIES{miss_take}} & miss_entry)),
+    .grant   (miss_next),
+    .any     (miss_next_any)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_request <= 1'b0;
+    end else if (!miss_request || miss_take) begin
+      miss_request <= miss_next_any;
+      miss_entry <= miss_next;
+    end
+  end
 
   // FILL CHOICE
   // The entry whose fill request goes next is chosen one cycle ahead and held until it is sent.

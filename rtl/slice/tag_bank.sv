@@ -60,8 +60,9 @@ module tag_bank
   logic [1:0]       skid_count;
   logic             skid_read;
   logic             skid_write;
-  logic             skid_push;
   logic             skid_pop;
+  logic [1:0]       count_taken;   // skid count after the edge if stage 1 takes the head
+  logic [1:0]       count_kept;
   logic [1:0]       skid_count_next;
 
   logic             head_valid;
@@ -71,9 +72,12 @@ module tag_bank
   assign skid_write = skid_read ^ skid_count[0];
   assign head_valid = in_valid | (skid_count != 2'd0);
   assign head_data = (skid_count != 2'd0) ? skid_data[skid_read] : in_data;
-  assign skid_push = in_valid & ~(take & (skid_count == 2'd0));
   assign skid_pop = take & (skid_count != 2'd0);
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+
+  // The count for either value of take is formed early, because take settles late in the cycle.
+  assign count_taken = (skid_count == 2'd0) ? 2'd0 : skid_count - 2'd1 + 2'(in_valid);
+  assign count_kept = skid_count + 2'(in_valid);
+  assign skid_count_next = take ? count_taken : count_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,7 +87,7 @@ module tag_bank
     end else begin
       skid_count <= skid_count_next;
       skid_read <= skid_read ^ skid_pop;
-      req_ready <= skid_count_next == 2'd0;
+      req_ready <= take ? (count_taken == 2'd0) : (count_kept == 2'd0);
     end
   end
 
@@ -190,7 +194,25 @@ module tag_bank
   assign append[1] = lookup & secondary[1] & place_free;
   assign allocate = lookup & absent & place_free & entry_free & victim_free;
   assign append[2] = allocate;
-  assign s2_done = send | (|append);
+
+  // Whether stage 2 finishes is formed from early flags for each of the four compare results,
+  // so the late match only selects one.
+  logic [3:0] done_for;
+  logic [1:0] ways;
+
+  always_comb begin
+    ways = '0;
+    for (int m = 0; m < 4; m++) begin
+      ways = 2'(m);
+      done_for[m] = s2_valid & lookup_slot & (s2_null | |(ways & set_valid));
+      if (s2_valid && !s2_null && place_free) begin
+        done_for[m] = done_for[m] | |(ways & ~set_valid & set_pending);
+        done_for[m] = done_for[m] | (~|(ways & (set_valid | set_pending)) & entry_free & victim_free);
+      end
+    end
+  end
+
+  assign s2_done = done_for[match];
   assign take = head_valid & (~s2_valid | s2_done);
   assign tag_write = allocate;
 

@@ -99,13 +99,16 @@ module tex_slice
   assign miss_valid = miss_valid_q;
 
   // STATUS AND EVENTS
+  // Idle leaves out a request accepted at this edge, which keeps the late req_valid off the flag.
+  // The request shows in the flag one edge later, and desc_idle is 0 in the cycle between
+  // because it was registered while the granted slot was still valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       slice_idle <= 1'b0;
       evt_hit <= '0;
       evt_miss <= '0;
     end else begin
-      slice_idle <= (&idle) & ~|(req_valid & ready);
+      slice_idle <= &idle;
       evt_hit <= lookup_hit;
       evt_miss <= lookup_miss;
     end

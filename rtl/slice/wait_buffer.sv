@@ -36,6 +36,7 @@ module wait_buffer
   // LISTS
   logic [PLACE_W-1:0]      head [MISS_ENTRIES];
   logic [PLACE_W-1:0]      tail [MISS_ENTRIES];
+  logic [WAIT_ENTRIES-1:0] release_place;     // place chosen for the next release
 
   // LISTS OF THE CANDIDATES
   // The free entry has no waiters, so only the two owners can link a new place behind a tail.
@@ -64,33 +65,41 @@ module wait_buffer
   end
 
   // FREE PLACE
-  // Whether a place is free is registered from the next state: two places free now, or one and
-  // no park, or a release at this edge. The wide OR then stays off the stage 2 decision.
+  // The place that the next park takes is chosen at the edge before, from the next state. The
+  // choice is kept until a park takes it, and then the lowest other free place, or the place
+  // released at this edge, follows it. The wide search and the index encoding then stay off the
+  // late park decision, and a released place is usable at once as before.
   logic [WAIT_ENTRIES-1:0] free_place;
   logic [PLACE_W-1:0]      free_index;
-  logic                    any_free;
-  logic                    two_free;
+  logic [WAIT_ENTRIES-1:0] other_free;
+  logic [WAIT_ENTRIES-1:0] other_place;
+  logic [PLACE_W-1:0]      other_index;
+  logic                    other_any;
+
+  assign other_free = (~busy & ~free_place) | ({WAIT_ENTRIES{release_send}} & release_place);
 
   lowest_one #(.WIDTH(WAIT_ENTRIES)) u_free (
-    .request (~busy),
-    .grant   (free_place),
-    .any     (any_free)
+    .request (other_free),
+    .grant   (other_place),
+    .any     (other_any)
   );
 
-  assign two_free = |(~busy & ~free_place);
+  one_hot_index #(.WIDTH(WAIT_ENTRIES)) u_free_index (
+    .one_hot (other_place),
+    .index   (other_index)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       place_free <= 1'b1;
-    end else begin
-      place_free <= two_free | (any_free & ~park) | release_send;
+      free_place <= WAIT_ENTRIES'(1);
+      free_index <= '0;
+    end else if (park || !place_free) begin
+      place_free <= other_any;
+      free_place <= other_place;
+      free_index <= other_index;
     end
   end
-
-  one_hot_index #(.WIDTH(WAIT_ENTRIES)) u_free_index (
-    .one_hot (free_place),
-    .index   (free_index)
-  );
 
   // RELEASE CHOICE
   // The entry and the place to release are chosen one cycle ahead, so the output register
@@ -98,7 +107,6 @@ module wait_buffer
   // its list is empty and walks the list by the next pointers, so its head is read only when
   // it is chosen. No park reaches a list whose fill request has left, so its tail is fixed
   // and whether the chosen place is the last one is registered with the choice.
-  logic [WAIT_ENTRIES-1:0] release_place;
   logic                    release_last;
   logic [PLACE_W-1:0]      release_tail;
   logic [PLACE_W-1:0]      release_next;

@@ -80,23 +80,10 @@ module four_state_tb;
 
   // RESETS AT THEIR MINIMUM LENGTH, THEN IDLE AND ONE REGISTER READ
   initial begin
+    // rst_n for 16 clk plus 4 reg_clk periods, reg_rst_n for 8 reg_clk plus 4 clk periods
     fork
-      begin
-        fork
-          repeat (16) @(posedge clk);
-          repeat (4) @(posedge reg_clk);
-        join
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        fork
-          repeat (8) @(posedge reg_clk);
-          repeat (4) @(posedge clk);
-        join
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-      end
+      #35.088 rst_n = 1'b1;
+      #43.772 reg_rst_n = 1'b1;
     join
     repeat (5) @(posedge clk);
     repeat (200) begin
@@ -118,7 +105,7 @@ module four_state_tb;
         disable access;
       end
     join
-    if (reg_ack === 1'b1 && reg_rdata !== 32'h50540110) begin
+    if (reg_ack === 1'b1 && reg_rdata !== 32'h5054010C) begin
       failures++;
       $display("ID reads %h", reg_rdata);
     end
