@@ -56,7 +56,8 @@
       "+case=reset_core",
       "+case=reset_register",
       "+case=reset_both",
-      "+case=revisit"
+      "+case=revisit",
+      "+case=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -623,7 +623,7 @@ high again.
   core had already begun is applied again. Every access is idempotent, so
   this changes no outcome.
 - ``rst_n`` must stay low for at least 16 ``clk`` periods plus 4
-  ``reg_clk`` periods (35.1 ns).
+  ``reg_clk`` periods (35.088 ns).
 
 ``reg_rst_n`` resets the register-port front end only, and with it the
 port's master, which holds ``reg_req`` at 0 throughout and starts a new
@@ -633,7 +633,7 @@ front end takes no new ``reg_req`` until the core has finished it. Every
 access is then applied exactly once, with its own data, and acknowledged
 once. ``reg_ack`` is 0 at most three ``reg_clk`` edges after ``reg_rst_n``
 falls. ``reg_rst_n`` must stay low for at least 8
-``reg_clk`` periods plus 4 ``clk`` periods (43.8 ns).
+``reg_clk`` periods plus 4 ``clk`` periods (43.772 ns).
 
 Performance
 -----------

@@ -234,6 +234,13 @@ Runs
        (``COUNT_MISSES`` exact), no stale way is hit, ``STATUS`` reads 0
        while quads are only in the descriptor pipeline, drains wait for
        them, each stalled quad keeps its descriptor
+   * - ``sweep``
+     - two lines in every set of every bank (2,048 lines, two a quad),
+       filled into both ways, then a ``rst_n`` while idle and all lines
+       touched twice again
+     - no valid bit survives ``rst_n`` and a fill sets only its own set and
+       way (every line misses once after the reset, then hits;
+       ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048)
 
 Miss protocol cases
 -------------------
@@ -369,6 +376,11 @@ Not checked
   checks the fill credit part of that rule, and a waiter that left late would
   read a replaced line and fail the way check.
 - The exact values of ``COUNT_HITS`` under misses and of ``COUNT_STALL``.
+- The descriptor read-hold register. The SRAM model keeps its read data in
+  cycles without a read, and no read happens during a stall, so the register
+  changes nothing at the ports in simulation.
+- The number of free wait places. A place that is never freed again only
+  makes the wait buffer smaller, which no port rule fixes.
 
 Four-state check
 ----------------

@@ -77,6 +77,13 @@ UTIL_tex_desc := 0.52
 ASPECT_tex_desc := 4.742
 UTIL_tex_slice := 0.54
 ASPECT_tex_slice := 0.468
+
+# The utilization targets hold for the final database, so the core is sized for
+# the synthesized area times the growth measured from synthesis to placement
+# (scan flops, taps, repair buffers: 1.28 in tex_desc, 1.19 in tex_slice at
+# commit 64705dc) and 7% more for the clock tree and hold buffers.
+GROWTH_tex_desc := 1.37
+GROWTH_tex_slice := 1.28
 UTIL_pavia_tex := 0.45
 CHANNEL_UM := 10
 SPINE_UM := 10
@@ -88,7 +95,7 @@ ROUTING_LAYERS_tex_slice := M1-M6
 ROUTING_LAYERS_pavia_tex := M1-M7
 SIGNAL_MIN_LAYER := M2
 CLOCK_MIN_LAYER := M4
-FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MACRO_HALO_UM) $(MACRO_PIN_BAND_UM) $(TAP_DISTANCE_UM) $(ROUTING_LAYERS_$(1))
+FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(GROWTH_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(SPINE_UM) $(MACRO_HALO_UM) $(MACRO_PIN_BAND_UM) $(TAP_DISTANCE_UM) $(ROUTING_LAYERS_$(1))
 
 # PLACEMENT
 PLACE_DENSITY := 0.62

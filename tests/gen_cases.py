@@ -915,6 +915,46 @@ def case_revisit(seed):
     return case
 
 
+def case_sweep(seed):
+    """Both ways of every set of every bank filled, then touched again after a core reset."""
+    case = Case("sweep", seed)
+    case.set(KNOB_FILL_MIN, 10)
+    case.set(KNOB_FILL_MAX, 40)
+    wide_texture(case, 14, 150, 0x0E0000)
+    case.wait_idle()
+
+    # Two lines for every bank and set
+    pairs = {}
+    for y in range(0, 64, 4):
+        for x in range(0, WIDE - 2, 2):
+            line = wide_line(case, 14, x, y)
+            found = pairs.setdefault((line_bank(line), line_set(line)), {})
+            if len(found) < 2:
+                found[line] = (x, y)
+        if len(pairs) == 1024 and all(len(found) == 2 for found in pairs.values()):
+            break
+    assert len(pairs) == 1024 and all(len(found) == 2 for found in pairs.values())
+    ways = [[list(found.values())[way] for found in pairs.values()] for way in range(2)]
+
+    def touch(points):
+        for number in range(0, len(points), 2):
+            wide_quad(case, 14, points[number:number + 2])
+        case.release()
+        case.wait_idle()
+
+    touch(ways[0])
+    touch(ways[1])
+    case.reset(RESET_CORE)
+    wide_texture(case, 14, 150, 0x0E0000)
+    case.wait_idle()
+    case.clear_counters()
+    touch(ways[0])
+    touch(ways[1])
+    touch(ways[0] + ways[1])
+    case.check_counters(hits=2048, misses=2048)
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(1),
     "peak": lambda: case_peak(2),
@@ -927,6 +967,7 @@ CASES = {
     "reset_register": lambda: case_reset_register(9),
     "reset_both": lambda: case_reset_both(10),
     "revisit": lambda: case_revisit(11),
+    "sweep": lambda: case_sweep(12),
 }
 
 

@@ -61,7 +61,8 @@ if level == "pavia_tex":
     plan["arrangement"] = arrangement
 else:
     util = float(os.environ["UTIL"])
-    core_width, core_height = levels.partition_core(cell_area + macro_area, util, float(os.environ["ASPECT"]))
+    growth = float(os.environ["GROWTH"])
+    core_width, core_height = levels.partition_core(cell_area * growth + macro_area, util, float(os.environ["ASPECT"]))
     die_width, die_height = core_width + 2 * margin, core_height + 2 * margin
 core = (margin, margin, die_width - margin, die_height - margin)
 plan["die_um"] = [round(die_width, 3), round(die_height, 3)]
