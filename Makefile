@@ -31,7 +31,7 @@ sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/rtl,$(call sum,$(SRC_$(L)))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/synth,$(SYNTH_SETTINGS)))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/floorplan,$(call FLOORPLAN_SETTINGS,$(L))))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(strip $(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc))) $(if $(filter 0,$(PLACE_DRIVEN_$(L))),wire-length))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(strip $(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc))) $(if $(filter 0,$(PLACE_DRIVEN_$(L))),wire-length $(WIRE_PLACE_OVERFLOW) $(WIRE_PLACE_DISPLACEMENT_UM)))))
 
 # LEVEL SETTINGS
 define level_env
@@ -78,6 +78,8 @@ PLACE_DENSITY=$(PLACE_DENSITY) \
 PLACE_PAD=$(PLACE_PAD) \
 PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
 PLACE_DRIVEN=$(PLACE_DRIVEN_$(1)) \
+WIRE_PLACE_OVERFLOW=$(WIRE_PLACE_OVERFLOW) \
+WIRE_PLACE_DISPLACEMENT_UM="$(WIRE_PLACE_DISPLACEMENT_UM)" \
 SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 SLACK_TARGET_PS=$(SLACK_TARGET_PS) \
 PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \

@@ -9,12 +9,16 @@ The floorplan script recomputes them at every run from the same rules.
 Partition outlines
 ------------------
 
-The core area of a partition is its synthesized standard-cell area plus its
-macro area, divided by the plan's utilization. The width and height keep the
-plan's aspect ratio (294/62 for ``tex_desc``, 66/141 for ``tex_slice``) and
-are rounded up to the site (0.054 um) and the row (0.270 um). The die adds a
-margin of 0.54 um on every side, so pins and supply straps stay clear of the
-rows.
+The plan's utilization holds for the finished partition, standard cells and
+macros over the core. The core is therefore sized for the synthesized
+standard-cell area times the growth that the flow adds up to placement (scan
+flops, taps and repair buffers), plus the macro area, divided by the
+utilization. The growth factors are set in the flow's settings from measured
+runs and leave the placed partition about one point under its target, for
+the clock tree and the hold buffers. The width and height keep the plan's
+aspect ratio (294/62 for ``tex_desc``, 66/141 for ``tex_slice``) and are
+rounded up to the site (0.054 um) and the row (0.270 um). The die adds a
+margin of 0.54 um on every side.
 
 .. list-table::
    :header-rows: 1
@@ -22,29 +26,32 @@ rows.
    * - level
      - cells after synthesis
      - cell area (um2)
+     - growth
      - macro area (um2)
      - utilization
      - die (um)
      - plan (um)
    * - ``tex_desc``
-     - 70,052
-     - 8,472
+     - 69,886
+     - 8,458
+     - 1.31
      - 4,517
      - 0.52
-     - 73.710 x 345.330
+     - 80.622 x 378.270
      - 62 x 294
    * - ``tex_slice``
-     - 47,136
-     - 6,364
+     - 40,377
+     - 5,399
+     - 1.23
      - 936
      - 0.54
-     - 171.072 x 80.730
+     - 174.258 x 82.350
      - 141 x 66
 
 Both partitions hold far more cells than planned (22,000 and 20,000), but
-their cell area is only 1.3 to 1.5 times the planned area, because most of
-the extra cells are small gates around the flops of the wait buffers, miss
-entries and pipeline registers.
+their cell area is only 1.7 and 1.3 times the area that the plan's outlines
+leave for standard cells, because most of the extra cells are small gates
+around the flops of the wait buffers, miss entries and pipeline registers.
 
 Top arrangement
 ---------------
@@ -57,6 +64,11 @@ The top's die is the sum of its parts:
   channels,
 - strips: at least 8 um each, and high enough that the top's own cells fit
   at 45% into the strips, the spine and the channels together.
+
+In the recorded run the die is 266.004 x 395.550 um against the plan's 220 x
+310 um. The strips are 8.1 um high, the top's 12,557 synthesized cells
+needing less, and the channels between slices are 14.7 um, because a slice
+(82.35 um) is shorter than its request window (87.07 um).
 
 ``u_desc`` stands in the west column and is centred on it. The slices are
 stacked against the east edge, slice 0 to the north. Slice s is centred on
@@ -169,6 +181,15 @@ Routing layers
 
 Partitions route signals on M2 to M6 and clocks on M4 to M6. The top routes
 on M2 to M7. The maximum layer is kept in each database.
+
+Placement
+---------
+
+The partitions are placed timing- and routability-driven. The top's blocks
+cover most of its die and their abstracts close M1 to M6, so both modes
+failed there and even a plain placement diverged once the overflow fell
+under 0.4. The top is placed for wire length down to an overflow of 0.5 and
+legalized over a window of 2,000 by 400 um.
 
 Checks
 ------

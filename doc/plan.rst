@@ -48,6 +48,46 @@ override; its number comes from the tied input ``slice_id``. Shared sizes
 live in ``pavia_pkg``. ``MISS_ENTRIES`` is 12 and ``WAIT_ENTRIES`` is twice
 that.
 
+Size
+----
+
+The plan's cell counts were hand estimates. ASAP7 maps every flop to a
+``DFFHQNx1`` and an inverter, and its gates are small, so the measured counts
+are far higher, while the cell area is 1.3 to 1.5 times the planned area.
+The planned sizes are corrected to the measured ones; no function was cut or
+added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - placed cells
+     - flops
+   * - ``tex_desc``
+     - 22,000
+     - 70,052
+     - 88,111
+     - 7,500
+   * - ``tex_slice`` (each)
+     - 20,000
+     - 40,377
+     - 45,024
+     - 8,697
+   * - ``pavia_tex`` (own logic)
+     - 12,000
+     - 12,570
+     - not placed
+     - 4,114
+
+Synthesized counts are from the flow's synthesis (``build/LEVEL/reports``),
+placed counts from the placements recorded in runs/. The total is about
+265,000 placed cells against the 114,000 of the estimate. The remainder unit
+(about 25,000 cells) and the row multipliers of the tiling stage (about
+16,000) dominate ``tex_desc``; the wait buffers, miss entries and pipeline
+flops dominate the slice.
+
 The scheduler and crossbar sit in ``tex_desc`` next to the line registers,
 not in the top's spine. The line registers, the grant and the slot clearing
 then form a loop inside one partition, and only the per-bank requests (a

@@ -42,7 +42,7 @@ RTL_ROOT ?= rtl
 COMMON_SRC = $(RTL_ROOT)/common/pavia_pkg.sv $(filter-out %/pavia_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/common/*.sv)))
 SRC_tex_desc = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/desc/*.sv))
 SRC_tex_slice = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/slice/*.sv))
-SRC_pavia_tex = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/top/*.sv)) $(RTL_ROOT)/desc/tex_desc.sv $(RTL_ROOT)/slice/tex_slice.sv
+SRC_pavia_tex = $(COMMON_SRC) $(sort $(wildcard $(RTL_ROOT)/top/*.sv $(RTL_ROOT)/desc/*.sv $(RTL_ROOT)/slice/*.sv))
 BLACKBOX_tex_desc :=
 BLACKBOX_tex_slice :=
 BLACKBOX_pavia_tex := tex_desc tex_slice
@@ -79,11 +79,12 @@ UTIL_tex_slice := 0.54
 ASPECT_tex_slice := 0.468
 
 # The utilization targets hold for the final database, so the core is sized for
-# the synthesized area times the growth measured from synthesis to placement
-# (scan flops, taps, repair buffers: 1.28 in tex_desc, 1.19 in tex_slice at
-# commit 64705dc) and 7% more for the clock tree and hold buffers.
-GROWTH_tex_desc := 1.37
-GROWTH_tex_slice := 1.28
+# the synthesized area times its growth to the placed database (scan flops,
+# taps, repair buffers), which leaves the placed level about one point under
+# its target for the clock tree and hold buffers. At commit dfa5640 growths of
+# 1.37 and 1.28 placed tex_desc at 49.3% and tex_slice at 51.1%.
+GROWTH_tex_desc := 1.31
+GROWTH_tex_slice := 1.23
 UTIL_pavia_tex := 0.45
 CHANNEL_UM := 10
 SPINE_UM := 10
@@ -101,13 +102,16 @@ FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(GROWTH_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(
 PLACE_DENSITY := 0.62
 PLACE_PAD := 1
 PLACE_REPAIR_TIMING := 1
-# The top's blocks fill most of its die and their abstracts close M1 to M6, so
-# its timing pass buffers across them and its routability pass sees every tile
-# overflow; with either the placement diverged (GPL-0305). The top is placed for
-# wire length and repaired afterwards.
+# The top's blocks fill most of its die and their abstracts close M1 to M6. Its
+# timing pass buffered across them, its routability pass saw every tile
+# overflow, and even a plain placement diverged (GPL-0305) once the overflow
+# fell under 0.4. The top is therefore placed for wire length down to an
+# overflow of 0.5 and legalized over a wide window.
 PLACE_DRIVEN_tex_desc := 1
 PLACE_DRIVEN_tex_slice := 1
 PLACE_DRIVEN_pavia_tex := 0
+WIRE_PLACE_OVERFLOW := 0.5
+WIRE_PLACE_DISPLACEMENT_UM := 2000 400
 SETUP_MARGIN_PS := 0
 PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
 SLACK_TARGET_PS := -47

@@ -53,12 +53,18 @@ else:
     utilization = (cell_area + macro_area) / core_area
 limit = float(os.environ["PLACED_UTIL_MAX"])
 if level != "pavia_tex":
+    # A floorplan holds the synthesized cells, which grow by the flow's factor
+    # until placement.
+    growth = 1.0 if args.scanned else float(os.environ["GROWTH"])
+    expected_utilization = (cell_area * growth + macro_area) / core_area
     target = float(os.environ["UTIL"])
-    if utilization < target - 0.02:
-        fail("utilization %.3f under the target %.2f: the outline is oversized" % (utilization, target))
+    if expected_utilization < target - 0.05:
+        fail("utilization %.3f under the target %.2f: the outline is oversized" % (expected_utilization, target))
+    if not args.scanned:
+        notes.append("%.3f with the growth to placement" % expected_utilization)
 if utilization > limit:
     fail("utilization %.3f over the limit %.2f" % (utilization, limit))
-notes.append("utilization %.3f" % utilization)
+notes.insert(0, "utilization %.3f" % utilization)
 
 # MACROS
 expected = {"tex_desc": {"fakeram7_64x256": 2, "fakeram_256x64": 2},

@@ -200,13 +200,14 @@ def top_pin_groups(block, ports, width, height, arrangement):
     groups = []
     taken = set()
     for name in matching("quad_", "bank_"):
-        master = "tex_desc" if name.startswith("quad_") else "tex_slice"
-        edge = "west" if master == "tex_desc" else "east"
+        master, edge, layer = ("tex_desc", "west", "M6") if name.startswith("quad_") else ("tex_slice", "east", "M4")
         found = block_pin_centre(block, name, master)
         if found is None:
-            continue
-        layer, _, y = found
-        groups.append(([name], edge, layer, y / dbu - 0.2, y / dbu + 0.2))
+            # A buffered port no longer reaches its block pin directly.
+            groups.append(([name], edge, layer, 0.0, height if edge in ("east", "west") else width))
+        else:
+            layer, _, y = found
+            groups.append(([name], edge, layer, y / dbu - 0.2, y / dbu + 0.2))
         taken.add(name)
     north = height - (strip if strip else 8.0)
     groups.append((matching("texel_"), "east", "M4 M6", north, height))

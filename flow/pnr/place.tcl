@@ -13,8 +13,14 @@ if {[[ord::get_db_block] findNet scan_tie_lo] ne "NULL"} {
 }
 
 # GLOBAL PLACEMENT
-set drivers [expr {$::env(PLACE_DRIVEN) ? "-timing_driven -routability_driven" : ""}]
-global_placement {*}$drivers \
+if {$::env(PLACE_DRIVEN)} {
+  set placement_mode {-timing_driven -routability_driven}
+  set legal_window {}
+} else {
+  set placement_mode [list -overflow $::env(WIRE_PLACE_OVERFLOW)]
+  set legal_window [list -max_displacement $::env(WIRE_PLACE_DISPLACEMENT_UM)]
+}
+global_placement {*}$placement_mode \
   -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
@@ -28,7 +34,7 @@ global_connect
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-detailed_placement
+detailed_placement {*}$legal_window
 optimize_mirroring
 check_placement -verbose
 

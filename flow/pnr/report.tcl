@@ -108,4 +108,5 @@ foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count
 close $file
 
 # PICTURE
-save_image -resolution [expr {max([$core dx], [$core dy]) / $dbu / 1500.0}] $reports/$stage.png
+save_image -resolution [expr {max([$core dx], [$core dy]) / $dbu / 1500.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/$stage.png

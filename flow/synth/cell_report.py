@@ -6,7 +6,7 @@ import sys
 netlist, stat, report, slvt_max_pct = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
 
 masters = collections.Counter()
-instance = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+instance = re.compile(r"^\s+([A-Za-z_][\w$]*)\s+(#\(|(\\\S+|[A-Za-z_][\w$]*)\s*\()$")
 for line in open(netlist):
     match = instance.match(line)
     if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):

@@ -72,3 +72,19 @@ tee -o $reports/synth_check.txt check
 check -assert -mapped
 tee -o $reports/synth_stat.txt stat {*}$liberty
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# The frontend hands a black box the variable of the generate loop around its
+# instances as a parameter, which the netlist reader refuses, so black-box
+# instances lose their parameters.
+if {[llength $::env(BLACKBOXES)] > 0} {
+  set file [open $out/1_synth.v]
+  set netlist [read $file]
+  close $file
+  foreach module $::env(BLACKBOXES) {
+    set pattern [format {(\n\s+%s) #\((\n\s+\.[^\n]*)+\n\s+\) } $module]
+    regsub -all $pattern $netlist {\1 } netlist
+  }
+  set file [open $out/1_synth.v w]
+  puts -nonewline $file $netlist
+  close $file
+}

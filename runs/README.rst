@@ -1,0 +1,121 @@
+Pavia-TEX runs
+==============
+
+Each row is a run that decided something. Slack is at SS (setup) and FF
+(hold) with OCV 5% and 28/5 ps uncertainty, before the clock tree, so hold is
+not yet repaired. Utilization counts cells, taps and macros over the core.
+No level has been routed, so the overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - first placement (first_placement.rst)
+     - ``tex_slice``
+     - placed
+     - -446.4
+     - -5,377.8
+     - -6.0
+     -
+     -
+     - 51,498
+     - 63.9%
+   * - first placement (first_placement.rst)
+     - ``tex_desc``
+     - placed
+     - -348.8
+     - -560.7
+     - -14.3
+     -
+     -
+     - 85,414
+     - 60.7%
+   * - reset gates removed, commit 6f9c5c1 (slice_timing.rst)
+     - ``tex_slice``
+     - placed
+     - -63.3
+     - -103.9
+     - -8.2
+     -
+     -
+     - 43,730
+     - 62.7%
+   * - slice timing fixes, commit 64705dc (slice_timing.rst)
+     - ``tex_slice``
+     - placed
+     - -4.0
+     - -6.0
+     - -0.2
+     -
+     -
+     - 45,024
+     - 62.7%
+   * - growth allowance 1.37, commit dfa5640
+     - ``tex_desc``
+     - placed
+     - -12.2
+     - -68.0
+     - -14.1
+     -
+     -
+     - 87,059
+     - 49.3%
+   * - growth allowance 1.28, commit dfa5640
+     - ``tex_slice``
+     - placed
+     - -1.4
+     - -4.0
+     - -8.4
+     -
+     -
+     - 45,922
+     - 51.1%
+   * - growth allowance 1.23 (tex_slice_place.txt)
+     - ``tex_slice``
+     - placed
+     - -2.8
+     - -9.6
+     - -0.4
+     -
+     -
+     - 45,737
+     - 52.8%
+   * - growth allowance 1.31 (tex_desc_place.txt)
+     - ``tex_desc``
+     - placed
+     - -45.5
+     - -154.3
+     - -14.4
+     -
+     -
+     - 88,111
+     - 51.5%
+
+The top was floorplanned around the partitions' abstracts (die 255.9 x
+370.4 um from the abstracts of commit 6f9c5c1), but its global placement
+diverged (GPL-0305), so it has no placed figures yet.
+
+Function runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run --only design,bench``, commit dfa5640
+     - 12 runs pass; ``quads_per_cycle`` 0.808, ``peak_quads_per_cycle``
+       1.0, ``hit_latency_cycles`` 14, ``credit_latency_cycles`` 2
+   * - ``signoff run --only mutants``, commit dfa5640
+     - pass: 28 of 30 caught over all modules, 18 of 20 in control logic
+       (1,203 s at four jobs)
+   * - ``make model``
+     - both Murphi models pass, every cover reached (doc/protocol.rst)

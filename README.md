@@ -19,10 +19,29 @@ of a whole level has been made, and the figures below are from placement.
 
 ## Targets and measured results
 
-Figures are from commit FIGURE_COMMIT unless a row names another run. The run
-records are in runs/.
+Figures are from the RTL and testbench of commit dfa5640, which later
+commits leave unchanged, and from the placements of the two partitions with
+the flow settings of the commit that added this table (runs/README.rst,
+the last two rows). Run records are in runs/.
 
-TARGET_TABLE
+| target | limit | measured | status |
+|---|---|---|---|
+| sustained two-view workload | at least 0.75 quads a cycle | 0.808 | met (bench, `case=workload`) |
+| quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
+| hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
+| credit latency | at most 4 cycles | 2 | met (`case=hits`) |
+| setup at SS after placement, `tex_desc` | -47 ps (5% of 943) | -45.5 ps, TNS -154 ps | met at placement; not routed |
+| setup at SS after placement, `tex_slice` | -47 ps | -2.8 ps, TNS -9.6 ps | met at placement; not routed |
+| setup at SS after placement, `pavia_tex` | -47 ps | not placed | open: global placement diverged (GPL-0305) |
+| hold at FF (5 ps uncertainty) | 0 ps | -14.4 ps (`tex_desc`), -0.4 ps (`tex_slice`) before any hold repair | open: repaired after the clock tree |
+| utilization, `tex_slice` | 54% | 52.8% placed | on track; final database not built |
+| utilization, `tex_desc` | 52% | 51.5% placed | on track; final database not built |
+| SLVT cells | at most 35% | 4.8% (`tex_desc`), 2.5% (`tex_slice`) | met at placement |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met (commit dfa5640) |
+| cells | about 114,000 | about 265,000 (88,111 + 4 x 45,737 + 12,570 synthesized) | estimate corrected in the plan, section Size |
+| max transition, skew, clock slew, IR drop, DRC, LVS, antennas | see the limits files | not measured | open: no level has a clock tree or routing |
+| outline 1.4:1, channels 10 um | | top floorplan 255.9 x 370.4 um (1.45) from earlier abstracts | open: top not placed |
+| coverage 90% | from RTL freeze | not run | open: RTL not frozen |
 
 ## Layout of the repository
 
@@ -67,4 +86,31 @@ floorplan check, and ends with a line `N passed, N failed`.
 
 ## What is closed and what is open
 
-OPEN_LIST
+Closed:
+
+- Specification (doc/plan.rst, doc/interface.rst), design review table
+  (doc/design_review.rst), Murphi models of the miss protocol and the bank
+  pipeline (`make model`, both pass).
+- RTL of every level at full size; `MISS_ENTRIES` = 12, the smallest size
+  that meets the workload rate (runs/miss_entries.rst).
+- Testbench with twelve runs, all passing, with every figure printed;
+  mutants pass and run in CI.
+- Synthesis, floorplan, scan swap and placement of `tex_desc` and
+  `tex_slice` within 5% of the period at SS.
+
+Open (signoff/pending lists what the `signoff` runs see):
+
+- The top's placement: its global placement diverges (GPL-0305) with the
+  blocks filling most of the die.
+- Hold repair, scan stitching, clock trees, routing, GDS and every check
+  that needs them; no whole `signoff run` has been made, so nothing is
+  signed off. The project's own sign-off scripts exist (`make
+  signoff-scripts`) but have run only on placed databases and synthesized
+  netlists.
+- The four-state Icarus run (`make -C tests/four_state four-state`) passes
+  but is not yet part of CI or `make signoff`.
+- Two mutants survive that the tests should catch (`line_flags.sv` valid
+  reset in one bank, fill way compare); one (`descriptor_memory.sv` `fresh`)
+  has no test that can reach it; see doc/verification.rst.
+- The cell count is far above the 114,000 estimate, and the die will be
+  larger than the plan's 220 x 310 um.
