@@ -100,9 +100,12 @@ No level has been routed, so the overflow and DRC columns are empty.
      - 88,111
      - 51.5%
 
-The top was floorplanned around the partitions' abstracts (die 255.9 x
-370.4 um from the abstracts of commit 6f9c5c1), but its global placement
-diverged (GPL-0305), so it has no placed figures yet.
+The top was placed for wire length only (pavia_tex_place.txt, die 266.0 x
+395.6 um), because timing- and routability-driven global placement diverged
+(GPL-0305) with the blocks filling most of the die: -569.0 ps WNS, -62,238 ps
+TNS, hold +6.5 ps, 20,342 cells, 103 unconstrained endpoints. The worst paths
+are the 32-bit stall counters (20 to 21 gates) and the ``texel_data``
+outputs.
 
 Function runs:
 

@@ -32,7 +32,7 @@ the last two rows). Run records are in runs/.
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
 | setup at SS after placement, `tex_desc` | -47 ps (5% of 943) | -45.5 ps, TNS -154 ps | met at placement; not routed |
 | setup at SS after placement, `tex_slice` | -47 ps | -2.8 ps, TNS -9.6 ps | met at placement; not routed |
-| setup at SS after placement, `pavia_tex` | -47 ps | not placed | open: global placement diverged (GPL-0305) |
+| setup at SS after placement, `pavia_tex` | -47 ps | -569 ps, TNS -62,238 ps, 103 unconstrained endpoints | open: placed for wire length only, because timing- and routability-driven placement diverged (GPL-0305) |
 | hold at FF (5 ps uncertainty) | 0 ps | -14.4 ps (`tex_desc`), -0.4 ps (`tex_slice`) before any hold repair | open: repaired after the clock tree |
 | utilization, `tex_slice` | 54% | 52.8% placed | on track; final database not built |
 | utilization, `tex_desc` | 52% | 51.5% placed | on track; final database not built |
@@ -40,7 +40,7 @@ the last two rows). Run records are in runs/.
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met (commit dfa5640) |
 | cells | about 114,000 | about 265,000 (88,111 + 4 x 45,737 + 12,570 synthesized) | estimate corrected in the plan, section Size |
 | max transition, skew, clock slew, IR drop, DRC, LVS, antennas | see the limits files | not measured | open: no level has a clock tree or routing |
-| outline 1.4:1, channels 10 um | | top floorplan 255.9 x 370.4 um (1.45) from earlier abstracts | open: top not placed |
+| outline 1.4:1, channels 10 um | | top die 266.0 x 395.6 um (1.49) | open: outline not frozen |
 | coverage 90% | from RTL freeze | not run | open: RTL not frozen |
 
 ## Layout of the repository
@@ -100,8 +100,10 @@ Closed:
 
 Open (signoff/pending lists what the `signoff` runs see):
 
-- The top's placement: its global placement diverges (GPL-0305) with the
-  blocks filling most of the die.
+- The top: placed for wire length only (timing-driven placement diverged,
+  GPL-0305), -569 ps at SS on the 32-bit stall counters and the texel-record
+  outputs, and 103 unconstrained endpoints (register-port capture registers,
+  scan outputs, part of ``bank_data``) that its floorplan check fails on.
 - Hold repair, scan stitching, clock trees, routing, GDS and every check
   that needs them; no whole `signoff run` has been made, so nothing is
   signed off. The project's own sign-off scripts exist (`make
