@@ -4,6 +4,7 @@ SDC_DIR ?= flow/sdc
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 include flow/config.mk
 
@@ -17,21 +18,46 @@ SHELL := /bin/bash
 .PHONY: help synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow
 
 help:
-	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL floorplan-check-LEVEL"
-	@echo "make abstract-PARTITION"
-	@echo "make synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow"
+	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL stitch-LEVEL cts-LEVEL groute-LEVEL route-LEVEL final-LEVEL"
+	@echo "make floorplan-check-LEVEL floorplan-check-stitched-LEVEL abstract-PARTITION signoff-run-LEVEL"
+	@echo "make synth floorplan place final abstract floorplan-check floorplan-check-selftest ci-flow signoff"
+	@echo "make signoff-scripts signoff-scripts-selftest four-state four-state-selftest scan-stitch-selftest"
 	@echo "levels: $(LEVELS)"
 
 # CONTENT STAMPS
 # A stamp is rewritten only when its text changes, so a stage reruns when the
-# content of its sources or its settings change, not when a file is touched.
+# content of its scripts, sources or settings changes, not when a file is
+# touched or checked out again.
 stamp = $(shell mkdir -p $(dir $(1)) && (printf '%s\n' '$(2)' | cmp -s - $(1) || printf '%s\n' '$(2)' > $(1)))
 sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
+level_sdc = $(SDC_DIR)/common.sdc $(sort $(wildcard $(SDC_DIR)/$(1).*sdc))
+
+SCRIPTS_synth = flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
+SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl
+SCRIPTS_scan = flow/pnr/scan_swap.py
+SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl
+SCRIPTS_stitch = flow/pnr/scan_stitch.py
+SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl)
+SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl
+SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
+SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
+SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
+SCRIPTS_gds = $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+SCRIPTS_abstract = flow/pnr/abstract.tcl
 
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/rtl,$(call sum,$(SRC_$(L)))))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/synth,$(SYNTH_SETTINGS)))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/floorplan,$(call FLOORPLAN_SETTINGS,$(L))))
-$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(strip $(PLACE_SETTINGS) $(call sum,$(sort $(wildcard $(SDC_DIR)/*.sdc))) $(if $(filter 0,$(PLACE_DRIVEN_$(L))),wire-length $(WIRE_PLACE_OVERFLOW) $(WIRE_PLACE_DISPLACEMENT_UM)))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/synth,$(SYNTH_SETTINGS) $(call sum,$(SCRIPTS_synth))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/floorplan,$(call FLOORPLAN_SETTINGS,$(L)) $(call sum,$(SCRIPTS_floorplan) $(filter-out $(BUILD)/%,$(MACRO_LEFS_$(L))))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/scan,$(SCAN_FLOP) $(call sum,$(SCRIPTS_scan))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/place,$(strip $(PLACE_SETTINGS) $(call sum,$(call level_sdc,$(L)) $(SCRIPTS_place)) $(if $(filter 0,$(PLACE_DRIVEN_$(L))),wire-length $(WIRE_PLACE_OVERFLOW) $(WIRE_PLACE_DISPLACEMENT_UM)))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/stitch,$(call sum,$(SCRIPTS_stitch))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/cts,$(CTS_SETTINGS) $(call sum,$(SCRIPTS_cts))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/groute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_groute))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/droute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_droute))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/final,$(FINAL_SETTINGS) $(call sum,$(SCRIPTS_final))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/report,$(call sum,$(SCRIPTS_report))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/gds,$(GDS_ALLOW_EMPTY) $(call sum,$(SCRIPTS_gds))))
+$(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/abstract,$(call sum,$(SCRIPTS_abstract) $(call level_sdc,$(L)))))
 
 # LEVEL SETTINGS
 define level_env
@@ -42,8 +68,10 @@ BLACKBOXES="$(BLACKBOX_$(1))" \
 TECH_LEF=$(TECH_LEF) \
 SC_LEFS="$(SC_LEFS)" \
 MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+SRAMS="$(MACROS_$(1))" \
 SS_LIBS="$(SS_LIBS)" \
 FF_LIBS="$(FF_LIBS)" \
+TT_LIBS="$(TT_LIBS)" \
 SYNTH_LIBS="$(SYNTH_LIBS)" \
 DFF_LIB=$(DFF_LIB) \
 MACRO_SS_LIBS="$(MACRO_SS_LIBS_$(1))" \
@@ -83,7 +111,16 @@ WIRE_PLACE_DISPLACEMENT_UM="$(WIRE_PLACE_DISPLACEMENT_UM)" \
 SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) \
 SLACK_TARGET_PS=$(SLACK_TARGET_PS) \
 PLACED_UTIL_MAX=$(PLACED_UTIL_MAX) \
-SLVT_MAX_PCT=$(SLVT_MAX_PCT)
+SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+CTS_BUFFER_SIZES="$(CTS_BUFFER_SIZES)" \
+CLOCK_VT=$(PRIMARY_TAG) \
+HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
+HOLD_CELLS="$(HOLD_CELLS)" \
+GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
+FILL_CELLS="$(FILL_CELLS)" \
+FILL_VT=$(PRIMARY_TAG) \
+RCX_RULES=$(RCX_RULES)
 endef
 
 # Runs a tool on a level with its settings: level, stage, command.
@@ -94,58 +131,100 @@ OPENROAD_TCL = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init
 OPENROAD_PY = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python
 
 # STAGES
+# Every stage reads the database of the one before it and writes its own, so a
+# run restarts from the stage whose inputs changed.
 define level_rules
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/rtl $(BUILD)/$(1)/stamps/synth flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/rtl $(BUILD)/$(1)/stamps/synth
 	$(call run,$(1),1_synth,$(YOSYS) -c flow/synth/synth.tcl)
 	@$(PYTHON) flow/synth/cell_report.py $$@ $(BUILD)/$(1)/reports/synth_stat.txt $(BUILD)/$(1)/reports/synth_cells.json $(SLVT_MAX_PCT)
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/stamps/floorplan flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(MACRO_LEFS_$(1))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/stamps/floorplan
 	$(call run,$(1),2_floorplan,$(OPENROAD_PY) flow/pnr/floorplan.py)
 	@grep "^floorplan" $(BUILD)/$(1)/logs/2_floorplan.log
 
-$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb flow/pnr/scan_swap.py
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/stamps/scan
 	$(call run,$(1),3_scan,$(OPENROAD_PY) flow/pnr/scan_swap.py)
 	@grep "^scan swap" $(BUILD)/$(1)/logs/3_scan.log
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place flow/pnr/place.tcl flow/pnr/open.tcl
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place
 	$(call run,$(1),4_place,$(OPENROAD_TCL) flow/pnr/place.tcl)
 
-$(BUILD)/$(1)/reports/4_place.txt: $(BUILD)/$(1)/4_place.odb flow/pnr/report_place.tcl flow/pnr/report.tcl flow/pnr/open.tcl
-	$(call run,$(1),4_report,$(OPENROAD_TCL) flow/pnr/report_place.tcl)
+$(BUILD)/$(1)/4_stitch.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/stamps/stitch
+	$(call run,$(1),4_stitch,$(OPENROAD_PY) flow/pnr/scan_stitch.py)
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_stitch.odb $(BUILD)/$(1)/stamps/cts
+	$(call run,$(1),5_cts,$(OPENROAD_TCL) flow/pnr/cts.tcl)
+
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/stamps/groute
+	$(call run,$(1),6_groute,$(OPENROAD_TCL) flow/pnr/groute.tcl)
+	@cat $(BUILD)/$(1)/reports/6_groute.txt
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/droute
+	$(call run,$(1),6_route,$(OPENROAD_TCL) flow/pnr/droute.tcl)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/final
+	$(call run,$(1),6_final,$(OPENROAD_TCL) flow/pnr/final.tcl)
+
+# One report a stage, from the saved database; routed stages are extracted.
+$(BUILD)/$(1)/reports/%.txt: $(BUILD)/$(1)/%.odb $(BUILD)/$(1)/stamps/report
+	$(call run,$(1),$$*_report,STAGE=$$* $(OPENROAD_TCL) flow/pnr/report_stage.tcl)
 	@cat $$@
+
+# GDS
+$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/stamps/gds
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$@ --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS_$(1)) --reference-dir $(BUILD)/$(1)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/klayout.lyt $(GDS_PARTITIONS_$(1))
+	$(call run,$(1),6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/6_final.def -rd in_files="$(GDS_FILES) $(GDS_PARTITIONS_$(1))" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
 
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 scan-$(1): $(BUILD)/$(1)/3_scan.odb
 place-$(1): $(BUILD)/$(1)/reports/4_place.txt
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1)
+stitch-$(1): $(BUILD)/$(1)/4_stitch.odb
+cts-$(1): $(BUILD)/$(1)/reports/5_cts.txt
+groute-$(1): $(BUILD)/$(1)/6_groute.odb
+route-$(1): $(BUILD)/$(1)/reports/6_route.txt
+final-$(1): $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/6_final.gds
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
 endef
 
 $(foreach L,$(LEVELS),$(eval $(call level_rules,$(L))))
 
-# The top is floorplanned around the partitions' abstracts.
+# The top is floorplanned around the partitions' abstracts and merges their GDS.
 $(BUILD)/pavia_tex/2_floorplan.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).lef)
 $(BUILD)/pavia_tex/4_place.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).ss.lib $(BUILD)/$(P)/$(P).ff.lib)
+GDS_PARTITIONS_pavia_tex = $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/6_final.gds)
 
 synth: $(foreach L,$(LEVELS),synth-$(L))
 floorplan: $(foreach L,$(LEVELS),floorplan-$(L))
 place: $(foreach L,$(LEVELS),place-$(L))
+final: $(foreach L,$(LEVELS),final-$(L))
 
 # ABSTRACTS
-# The timing models are written from a copy of the constraints without
-# set_driving_cell, one corner a session.
+# The hand-off views come from the final database and its extracted
+# parasitics. The timing models are written from a copy of the constraints
+# without set_driving_cell, one corner a session, since with several loaded
+# the fast model takes the slow clock-to-output.
 define abstract_rules
-$(BUILD)/$(1)/model_sdc/$(1).func.sdc: $(wildcard $(SDC_DIR)/*.sdc)
+$(BUILD)/$(1)/model_sdc/$(1).func.sdc: $(BUILD)/$(1)/stamps/abstract
 	@mkdir -p $$(@D)
-	@for file in $(SDC_DIR)/*.sdc; do grep -v set_driving_cell $$$$file > $$(@D)/$$$$(basename $$$$file); done
+	@for file in $(call level_sdc,$(1)); do grep -v set_driving_cell $$$$file > $$(@D)/$$$$(basename $$$$file); done
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib &: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/model_sdc/$(1).func.sdc flow/pnr/abstract.tcl
-	$(call run,$(1),5_abstract_ss,CORNER=ss MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib &: $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/model_sdc/$(1).func.sdc
+	$(call run,$(1),7_abstract_ss,CORNER=ss MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
 
-$(BUILD)/$(1)/$(1).ff.lib: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/model_sdc/$(1).func.sdc flow/pnr/abstract.tcl
-	$(call run,$(1),5_abstract_ff,CORNER=ff MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
+$(BUILD)/$(1)/$(1).tt.lib: $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/model_sdc/$(1).func.sdc
+	$(call run,$(1),7_abstract_tt,CORNER=tt MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
 
-abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib $(BUILD)/$(1)/$(1).ff.lib
+$(BUILD)/$(1)/$(1).ff.lib: $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/model_sdc/$(1).func.sdc
+	$(call run,$(1),7_abstract_ff,CORNER=ff MODEL_SDC=$(BUILD)/$(1)/model_sdc/$(1).func.sdc $(OPENROAD_TCL) flow/pnr/abstract.tcl)
+
+abstract-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1).ss.lib $(BUILD)/$(1)/$(1).tt.lib $(BUILD)/$(1)/$(1).ff.lib
 .PHONY: abstract-$(1)
 endef
 
@@ -172,7 +251,7 @@ floorplan-check: $(foreach L,$(LEVELS),floorplan-check-$(L))
 
 # The check must pass the tex_desc floorplan and fail on a copy of it with one
 # SRAM turned to R0, its pins facing the west edge.
-floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb flow/check/turn_macro.py
+floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb
 	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $< $(quiet)
 	@$(OPENROAD_PY) flow/check/turn_macro.py $< $(BUILD)/tex_desc/turned_macro.odb > /dev/null 2>&1
 	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $(BUILD)/tex_desc/turned_macro.odb \
@@ -183,5 +262,29 @@ floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb flow/check/turn_macr
 	@echo "selftest: the check failed on the turned macro, as it must"
 
 # CONTINUOUS INTEGRATION
-ci-flow: $(BUILD)/tex_desc/reports/4_place.txt
-	@$(MAKE) --no-print-directory floorplan-check-tex_desc
+ci-flow: $(BUILD)/tex_desc/reports/4_place.txt $(BUILD)/tex_desc/4_stitch.odb
+	@$(MAKE) --no-print-directory floorplan-check-tex_desc floorplan-check-stitched-tex_desc
+
+# SIGN-OFF
+# Every level is built to GDS and judged by the sign-off command, the
+# partitions first, since the top's check of its levels reads their runs.
+# The project's own scripts then cover what the command does not measure.
+SIGNOFF ?= signoff
+include flow/signoff/signoff.mk
+include flow/signoff/four_state.mk
+include flow/pnr/scan.mk
+
+define signoff_run_rule
+signoff-run-$(1): final-$(1) $(if $(filter pavia_tex,$(1)),$(foreach P,$(PARTITIONS),signoff-run-$(P)))
+	$(SIGNOFF) run signoff/$(1).toml
+.PHONY: signoff-run-$(1)
+endef
+$(foreach L,$(LEVELS),$(eval $(call signoff_run_rule,$(L))))
+
+.PHONY: signoff
+signoff: final abstract
+	@status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status

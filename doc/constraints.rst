@@ -92,6 +92,15 @@ Top ports
 The first three rows are the specification's budgets. In ``shift`` the scan
 budget gives the tester 40% of the shift period at each end.
 
+A pin that a partition ties has no arc in the partition's timing model, so
+the top pin behind it would have no arrival. The top's RTL therefore ties
+the ``bank_data`` entry bits that no miss-entry number reaches, and drops the
+texel-record line bits that no line number reaches, so that the timer sees
+the constants. The partitions also tie ``scan_out`` until their chains are
+stitched. ``scan_out[19:0]`` of the top then have no arrival and are listed as
+unconstrained, and they take the scan budget once the partitions' models
+come from stitched databases.
+
 Case analysis on ``scan_en`` does not stop the timer from checking ``scan_in``
 in ``func``. The ``SDFHx1`` Liberty gives the SI pin a setup arc without a
 ``when`` condition beside its conditional ones, and OpenSTA keeps that arc
@@ -103,13 +112,42 @@ and the partitions.
 Asynchronous pins and crossings
 -------------------------------
 
-The register port and both reset pins are asynchronous to both clocks. Their
-paths get ``set_max_delay -ignore_clock_latency 943`` with
-``set_false_path -hold``. Paths between the core clock and the register
-clock inside the top get the same pair, in both directions and in both
-modes. The bound of one ``clk`` period keeps the bits of a qualified word
-close enough to each other for the two-flop handshake, and there is no
-blanket false path.
+The register port and both reset pins are asynchronous to both clocks. Each
+of these pins carries a zero delay against the clock of the domain that it
+enters, so that the timer starts or ends a path there. The exceptions below
+replace that clock's cycle with a bound of one ``clk`` period and drop the
+hold check. Paths between the core clock and the register clock inside the
+top are excepted one crossing at a time, in both modes. The bound keeps the
+bits of a qualified word within one sample of each other, well ahead of the
+synchronizer edge that releases them. A path between the clocks that no row
+names is timed as if the clocks were related, so it fails and shows. There
+is no blanket false path.
+
+.. list-table:: exceptions, each a ``set_max_delay -ignore_clock_latency 943`` with ``set_false_path -hold``
+   :header-rows: 1
+
+   * - paths
+     - reason
+   * - from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - The master is asynchronous. ``reg_req`` enters a synchronizer, and the
+       master holds the other pins while ``reg_req`` is 1.
+   * - to ``reg_ack``, ``reg_rdata``
+     - Both leave registers, and the master takes ``reg_rdata`` only after it
+       has seen ``reg_ack`` at 1.
+   * - from ``rst_n``, ``reg_rst_n``
+     - Each enters the reset synchronizer of its own domain.
+   * - ``reg_clk`` to ``u_reg_core.u_request_sync.stage1``
+     - First stage of the ``core_req`` synchronizer.
+   * - ``reg_clk`` to ``u_reg_core.command_*``
+     - The front end holds the access word while ``core_req`` is 1, and the
+       core copies it only after its synchronized request has risen.
+   * - ``clk`` to ``u_reg_frontend.u_ack_sync.stage1`` and
+       ``u_reg_frontend.u_busy_sync.stage1``
+     - First stages of the ``core_ack`` and ``core_busy`` synchronizers.
+   * - ``clk`` to the ``reg_rdata`` registers
+     - The core loads ``core_rdata`` with ``core_ack`` and holds it until
+       ``core_ack`` falls, and the front end loads it only after the
+       synchronized acknowledge has risen.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +177,8 @@ blanket false path.
      - own domain
      - reset synchronizer, ``func`` only
 
-The sign-off configuration of the top finds the inner registers by these
-names, so a renamed register must be renamed there too. The crossings check
+The top's SDC and its sign-off configuration find the inner registers by
+these names, so a renamed register must be renamed in both. The crossings check
 searches ``func`` only. In ``shift`` every scan flop has its enable held at
 1, and the tool does not search a mode that only shifts, so an entry for
 ``shift`` alone would match nothing.
@@ -360,7 +398,17 @@ drives nothing, which holds for both partitions and for the top's own three
 chains, so a cut ``func`` scan budget on the slice passed. The lock, design
 and bench checks pass on all three levels.
 
+We placed the top with the exceptions above (the run record of the top's
+placement). OpenSTA's setup check then lists only ``scan_out[19:0]``. The
+early run on that database stops at the partitions' typical views, which the
+placed abstracts do not include. With the slow view standing in for the
+typical one, constrained and exceptions pass in both modes, and sdc fails
+only on the derate that the stand-in makes it expect. Without the exception
+on the ``reg_rdata`` registers, that crossing fails setup by 126 ps, as it
+must.
+
 Not run yet: any whole sign-off run, the crossings check (it needs the final
-netlist), reference pins on a real clock tree, placement of the slice and
-the top (the top's share of the reset net is an estimate), and flat timing
-across the levels, which is the check on the sums above.
+netlist), reference pins on a real clock tree, the top's reset net after the
+clock tree (at placement it reaches the partition ``rst`` pins with 56 ps to
+spare), and flat timing across the levels, which is the check on the sums
+above.

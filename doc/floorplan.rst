@@ -191,6 +191,77 @@ failed there and even a plain placement diverged once the overflow fell
 under 0.4. The top is placed for wire length down to an overflow of 0.5 and
 legalized over a window of 2,000 by 400 um.
 
+Scan chains
+-----------
+
+The scan swap ties every scan input to one tie cell. After placement we
+stitch the chains by location, without adding a cell, so the placement stays
+legal and only the changed nets need new parasitics at the clock tree stage.
+
+- Each flop is assigned to the clock port that its clock pin reaches back
+  through buffers, inverters and clock gates. Each domain gets the chains of
+  the interface note, section Scan: four on ``clk`` in a partition, two on
+  ``clk`` and one on ``reg_clk`` in the top.
+- A domain is cut into lanes along its long side, one lane a chain and equal
+  in flop count. A chain runs out through one half of its lane and back
+  through the other in serpentine bands. The loop is opened where it passes
+  closest to the scan pins, so the chain starts and ends near them. A last
+  pass reverses short stretches of the chain where that shortens it.
+- The flops of each synchronizer are moved to the head of their chain. The
+  first stage is the flop named ``stage1`` inside a ``sync_2ff`` or
+  ``reset_sync`` instance, and the second stage is the flop that it feeds.
+  No chain then ends on a first stage, and neither stage stands in the last
+  two places of a chain.
+- ``scan_in[k]`` drives the first scan input, each ``QN`` the next one, and
+  the last ``QN`` drives ``scan_out[k]``. The buffer and tie cell that held
+  ``scan_out`` at 0 and the shared scan tie are removed. The chains invert
+  at every flop.
+
+The stitch fails when a flop is left on the tie, a chain holds flops of two
+domains, or a synchronizer flop stands at a chain's end. Wire lengths are
+Manhattan distances between cell centres, pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - domain
+     - flops a chain
+     - chain wire (um)
+   * - ``tex_desc``
+     - 3:0
+     - ``clk``
+     - 1,875
+     - 12,121
+   * - ``tex_slice``
+     - 3:0
+     - ``clk``
+     - 2,174 to 2,175
+     - 11,021
+   * - ``pavia_tex``
+     - 21:20
+     - ``clk``
+     - 2,011
+     - 5,995
+   * - ``pavia_tex``
+     - 22
+     - ``reg_clk``
+     - 91
+     - 136
+
+The top's ``reg_clk`` chain is short because its domain holds only 91
+flops. The shift simulation of the sign-off scripts passes on netlists
+written from these stitched databases, the top together with both
+partitions, so all 23 chains shift end to end.
+
+``make floorplan-check-stitched`` traces every chain of a stitched level
+from ``scan_in[k]`` to ``scan_out[k]``. It fails when a scan flop is on no
+chain or on two, when a chain crosses domains or ends on a synchronizer's
+first stage, and when the chains of a domain differ in length by more than
+10%. ``make scan-stitch-selftest`` shows the stitch and this check failing
+on small bad cases and the check failing on the unstitched ``tex_slice``.
+
 Checks
 ------
 

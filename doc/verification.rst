@@ -180,8 +180,11 @@ Runs
        heights 0 to 5, level counts 0 to 15, layer counts 0 to 4095, table
        bases near the end of the table, random level offsets; coordinates at
        both ends of the 16.8 range; layer entries with holes in the resident
-       levels; a descriptor committed invalid and one never written
-     - texel addresses, fallback and null quads against the model; fills
+       levels; a descriptor committed invalid and one never written; four
+       descriptors with texels of 32 to 128 bytes and blocks of 1 to 128
+       GOBs
+     - texel addresses, fallback and null quads against the model, also for
+       the unsupported sizes, which the block computes as written; fills
        after 1 to 60 cycles
    * - ``registers``
      - register map at reset, unlisted addresses, ``CTRL`` write-back,
@@ -237,10 +240,15 @@ Runs
    * - ``sweep``
      - two lines in every set of every bank (2,048 lines, two a quad),
        filled into both ways, then a ``rst_n`` while idle and all lines
-       touched twice again
+       touched twice again; then, six sets a bank at a time, a third line
+       of each set takes way 0 with a fill after 330 cycles, the line that
+       it displaced comes back into way 1 with a fill after 1 cycle, and the
+       third line is looked up again before its own fill
      - no valid bit survives ``rst_n`` and a fill sets only its own set and
        way (every line misses once after the reset, then hits;
-       ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048)
+       ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048); a fill into
+       way 1 does not validate a pending way 0 (``COUNT_HITS`` exact at 0
+       and ``COUNT_MISSES`` at 2,048 over the third-line rounds)
 
 Miss protocol cases
 -------------------
@@ -356,18 +364,135 @@ outcome that the note allows:
   requests are matched by quad tag.
 - ``COUNT_HITS`` depends on when lookups meet pending lines. The bench checks
   that hits and misses together do not exceed the lookups, and checks the
-  exact count only where every line is resident. ``COUNT_MISSES`` must equal
-  the misses that the memory saw. ``COUNT_STALL`` is only checked to count
-  when a bank is starved of credits.
+  exact count only where every line is resident, or where every repeated
+  lookup must meet its line pending (the third-line rounds of ``sweep``).
+  ``COUNT_MISSES`` must equal the misses that the memory saw.
+  ``COUNT_STALL`` is only checked to count when a bank is starved of
+  credits.
+- The third-line rounds rely on the repeated lookups reaching their bank
+  within 330 cycles of the line's miss. This RTL leaves about 50 cycles to
+  spare (the count stays 0 with fills after 280 cycles and not with 250), so
+  a count above 0 there can also mean that a slower pipeline has moved the
+  lookups out of their window.
 - An access acknowledged close to ``rst_n`` may have been applied before the
   reset or again after it. The accesses in flight at a core reset are chosen
   so that both give the same result.
 - Reads of write-only registers are not checked.
 
+Coverage
+--------
+
+We measure line and branch coverage of the RTL over all twelve runs with the
+sign-off tool. The partition levels run the same bench and count the
+instances ``dut.u_desc`` and ``dut.u_slice0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - command
+     - lines
+     - branches
+     - run time
+   * - ``pavia_tex``
+     - ``signoff run signoff/pavia_tex.toml -j 4 --only coverage``
+     - 99.79% (949 of 951)
+     - 99.40% (334 of 336)
+     - 87 s
+   * - ``tex_desc``
+     - ``signoff run signoff/tex_desc.toml -j 4 --only coverage``
+     - 100% (387 of 387)
+     - 100% (111 of 111)
+     - 66 s
+   * - ``tex_slice``
+     - ``signoff run signoff/tex_slice.toml -j 4 --only coverage``
+     - 100% (295 of 295)
+     - 100% (121 of 121)
+     - 62 s
+
+The bar is 90% of lines and of branches at every level. The descriptors
+with texels above 16 bytes in ``edges`` reach the clamp of the line compare
+in the tiling stage, which no other run does.
+
+Two points of the top stay uncovered. Both belong to the saturation of the
+event counters (``perf_event_counter.sv``), which is reachable but needs
+2^32 events, far more than any run makes. One point is excluded in
+``signoff/pavia_tex.toml``, the ``default`` item of the access sequence in
+``reg_core``. That sequence resets to ``IDLE`` and moves only between its five
+named states, so no input reaches the three unused codes of its 3-bit state.
+
+Mutants
+-------
+
+``signoff run signoff/pavia_tex.toml -j 4 --only mutants`` draws 30 mutants
+over all modules and 20 in control logic and runs the twelve runs against
+each. It takes about 20 minutes with four cores. The bars are 26 of 30 and
+14 of 20, and the runs catch 27 of 30 (one more proved equivalent) and 19 of
+20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - result
+   * - ``line_flags.sv:75``, ``fill_way == w[0]`` stuck at 1 (bank 5,
+       set 8, way 0)
+     - a fill request into way 1 of set 8 also sets the valid bit of way 0
+     - caught by ``sweep`` in its third-line rounds
+   * - ``line_flags.sv:67``, ``rst`` stuck at 0 in the valid bit of bank 11,
+       set 63, way 0
+     - a fill request that leaves at an edge with ``rst`` at 1 still sets
+       the valid bit
+     - survives, no legal input shows it (see below)
+   * - ``descriptor_memory.sv:150``, ``fresh`` stuck at 0
+     - the read-hold register is never selected
+     - survives, no input shows it (see below)
+   * - ``wait_buffer.sv:79``, the released place dropped from the free-place
+       search
+     - a place released at an edge can be chosen one cycle later
+     - survives, it only delays a park when every other place is busy
+   * - ``perf_event_counter.sv:40``, ``clear`` inverted in the reset of the
+       carry of ``COUNT_STALL[15]``
+     - the carry into the upper half of that counter is held at 0
+     - survives, no run stalls bank 15 for 65,536 cycles
+
+The valid bits of the tag banks need their stimulus in every bank, set and
+way, because a mutant of ``line_flags.sv`` sits in one of them. The reset
+part of ``sweep`` fills both ways of every set before ``rst_n`` and then
+misses on every line, which catches a valid bit that keeps its value through
+the reset and a fill into way 0 that validates way 1. After a reset or an
+``INVALIDATE`` the first allocation of a set always takes way 0, so a fill
+into way 1 while way 0 is not valid needs way 0 pending. The third-line
+rounds make that case in every set. We checked them on a copy of the RTL in
+which any fill into one chosen set also validates one chosen way, in every
+bank. ``sweep`` failed for each of the 128 choices (64 sets, two ways), and
+it fails on the drawn mutant too (``quad 3201 line 1 reads bank 5 set 8 way
+0 holding line 00038008d, expected line 00038088d``).
+
+The reset mutant of ``line_flags.sv:67`` changes the valid bit only when a
+fill request leaves at the last edge at which ``rst`` is 1. The same reset
+clears the fill-request register at its first edge, so from the second
+reset edge on no fill request leaves, and the reset then clears the bit.
+``rst`` follows ``rst_n``, which stays low for at least 35.088 ns, some 37
+``clk`` periods. Only a one-edge reset, which the interface note does not
+allow, would show this mutant. We ran all twelve runs on a copy of the RTL
+with this change in every bank, and all passed.
+
+The ``fresh`` mutant turns the read-hold register off, so the descriptor
+fields always come from the SRAM outputs. The SRAM keeps its read data in
+every cycle without a read, and a write leaves its read port unchanged.
+Reads happen only at an advancing edge, and descriptor commits only while
+the pipeline is drained, so the SRAM output never changes while a stalled
+stage waits for it. No input makes this mutant visible at the ports, in
+simulation or in the netlist, with a macro that holds its read data.
+
 Not checked
 -----------
 
 - Counter saturation at 0xFFFFFFFF, which no run of this length reaches.
+- The carry into the upper 16 bits of the counters. No counter passes
+  65,535 in any run (the largest exact count is ``COUNT_LINES`` at 16,736).
 - ``bank_data``, ``texel_data``, ``miss_data`` and ``reg_rdata`` in cycles
   where their valid or acknowledge is 0, because the interface note does not
   fix them there.
@@ -385,9 +510,34 @@ Not checked
 Four-state check
 ----------------
 
-``tests/four_state`` holds a short Icarus run (``make -C tests/four_state
-four-state``). It applies both resets at their minimum length and then
-requires ``quad_ready``, ``miss_valid``, ``fill_ready``, ``bank_valid``,
+``tests/four_state`` holds a short Icarus run, which starts every flop
+unknown. It applies both resets at their minimum length and then requires
+``quad_ready``, ``miss_valid``, ``fill_ready``, ``bank_valid``,
 ``texel_valid`` and ``reg_ack`` to be known for 200 cycles, reads ``ID`` and
 requires them known for 200 cycles more. The clock gate is simulated by the
-ASAP7 cell model, read in place from the platform.
+ASAP7 cell model, read in place from the platform. The run passes only on
+its last line ``FOUR STATE PASS``, so a build error or a crash fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+     - run time
+   * - ``make four-state``
+     - the run on the RTL of the tree
+     - 7 s
+   * - ``make four-state-selftest``
+     - the run above, then the run on a copy of the RTL patched by
+       ``tests/four_state/fill_request_reset.patch``, which removes the
+       reset of the fill-request register of the miss entries; it passes
+       only when that copy fails with ``bank_valid`` unknown
+     - 12 s
+
+Icarus takes an unknown ``if`` condition as false, so an unknown that only
+reaches a control output through an ``if`` is not seen. The same removal
+applied to the miss-request register, for example, stays hidden behind the
+``if`` of the slice's miss arbiter and the run passes. The check therefore
+finds missing resets on paths built from assignments. Missing resets behind
+an ``if`` are left to the gate-level runs, which start from random states
+and from all ones.

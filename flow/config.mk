@@ -21,6 +21,7 @@ lib_set = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
 SS_LIBS := $(foreach t,$(VT_TAGS),$(call lib_set,$(t),SS))
 FF_LIBS := $(foreach t,$(VT_TAGS),$(call lib_set,$(t),FF))
+TT_LIBS := $(foreach t,$(VT_TAGS),$(call lib_set,$(t),TT))
 DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_TAG)VT_SS_nldm_220123.lib
 SC_LEFS := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
 
@@ -102,17 +103,40 @@ FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(GROWTH_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(
 PLACE_DENSITY := 0.62
 PLACE_PAD := 1
 PLACE_REPAIR_TIMING := 1
-# The top's blocks fill most of its die and their abstracts close M1 to M6. Its
-# timing pass buffered across them, its routability pass saw every tile
-# overflow, and even a plain placement diverged (GPL-0305) once the overflow
-# fell under 0.4. The top is therefore placed for wire length down to an
-# overflow of 0.5 and legalized over a wide window.
+# The top is placed timing-driven like the partitions since its floorplan keeps
+# the resizer off the nets that join only block and top pins. Buffers on the
+# quad nets could only stand in the spine, 80 um from both ends, and made the
+# top's placement diverge. The two settings below serve a level placed for
+# wire length, which no level is at present.
 PLACE_DRIVEN_tex_desc := 1
 PLACE_DRIVEN_tex_slice := 1
-PLACE_DRIVEN_pavia_tex := 0
+PLACE_DRIVEN_pavia_tex := 1
 WIRE_PLACE_OVERFLOW := 0.5
 WIRE_PLACE_DISPLACEMENT_UM := 2000 400
 SETUP_MARGIN_PS := 0
 PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
 SLACK_TARGET_PS := -47
 PLACED_UTIL_MAX := 0.72
+
+# CLOCK TREE
+# Clock buffers are of the flops' flavour.
+CTS_BUFFER_SIZES := 4 8 12
+# Hold is repaired with 8 ps to spare, since flat timing across the levels
+# reads a few ps worse than a block alone. Hold buffers must stay under 10% of
+# the cell area; the count limit is looser, since a hold buffer is small.
+HOLD_MARGIN_PS := 8
+HOLD_BUFFER_PERCENT := 15
+HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
+CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
+
+# ROUTING
+GRT_ADJUSTMENT := 0.25
+ROUTE_SETTINGS = $(HOLD_CELLS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
+
+# FINISHING
+FILL_CELLS := FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_SETTINGS = $(FILL_CELLS)
+GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
+# The fakeram and fakeregfile views have no layout.
+GDS_ALLOW_EMPTY := fake.*

@@ -127,3 +127,8 @@ reason = "behavioural model of a kit SRAM macro, not design RTL"
 [[mutants.keep]]
 module = "fakeregfile_64x64"
 reason = "behavioural model of a kit register-file macro, not design RTL"
+
+[[coverage.exclude]]
+module = "reg_core"
+text = ["default: begin"]
+reason = "The access sequence resets to IDLE and moves only between its five named states, so no input reaches the three unused codes."

@@ -499,6 +499,15 @@ def case_edges(seed):
     for _ in range(4):
         edge_quad(case, 100, rng)
     case.release()
+
+    # Texel sizes of 32 to 128 bytes and blocks of up to 128 GOBs, which the block computes as written
+    large = ((5, 6, 300, 70, 504), (6, 7, WIDE, 3, 510), (7, 4, 3, WIDE, 0), (5, 0, 1, 1, 511))
+    for texel_size, block_height, width, height, table_base in large:
+        bits = texture(width, height, 12, texel_size, rng.randint(0, 3), rng.randint(0, 3), block_height, 2, table_base)
+        case.descriptor(10, bits)
+        for _ in range(14):
+            edge_quad(case, 10, rng)
+        case.release()
     case.wait_idle()
     case.read(REG_STATUS, 1, 1)
     return case
@@ -916,25 +925,26 @@ def case_revisit(seed):
 
 
 def case_sweep(seed):
-    """Both ways of every set of every bank filled, then touched again after a core reset."""
+    """Both ways of every set filled and touched again after a core reset, then way 0 pending beside a fill into way 1."""
     case = Case("sweep", seed)
     case.set(KNOB_FILL_MIN, 10)
     case.set(KNOB_FILL_MAX, 40)
     wide_texture(case, 14, 150, 0x0E0000)
     case.wait_idle()
 
-    # Two lines for every bank and set
+    # Three lines for every bank and set
     pairs = {}
     for y in range(0, 64, 4):
         for x in range(0, WIDE - 2, 2):
             line = wide_line(case, 14, x, y)
             found = pairs.setdefault((line_bank(line), line_set(line)), {})
-            if len(found) < 2:
+            if len(found) < 3:
                 found[line] = (x, y)
-        if len(pairs) == 1024 and all(len(found) == 2 for found in pairs.values()):
+        if len(pairs) == 1024 and all(len(found) == 3 for found in pairs.values()):
             break
-    assert len(pairs) == 1024 and all(len(found) == 2 for found in pairs.values())
+    assert len(pairs) == 1024 and all(len(found) == 3 for found in pairs.values())
     ways = [[list(found.values())[way] for found in pairs.values()] for way in range(2)]
+    third = [list(found.values())[2] for found in pairs.values()]
 
     def touch(points):
         for number in range(0, len(points), 2):
@@ -952,6 +962,34 @@ def case_sweep(seed):
     touch(ways[1])
     touch(ways[0] + ways[1])
     case.check_counters(hits=2048, misses=2048)
+
+    # A fill into way 1 leaves way 0 alone while way 0 waits for its own fill. In each round the third
+    # line of six sets a bank takes way 0 with a slow fill, the line that it displaced comes back into
+    # way 1 with a fast one, and the third line is looked up again before its own fill returns.
+    # The fill latency is drawn when the memory takes the miss, so each change waits for the misses
+    # before it. COUNT_HITS stays 0, so every repeated lookup has met its line pending.
+    def send(points):
+        for start in range(0, len(points), 4):
+            wide_quad(case, 14, points[start:start + 4])
+        case.release()
+
+    case.clear_counters()
+    number = {key: index for index, key in enumerate(pairs)}
+    for first_set in range(0, 64, 6):
+        keys = sorted((key for key in pairs if first_set <= key[1] < first_set + 6), key=lambda key: (key[1], key[0]))
+        slow = [third[number[key]] for key in keys]
+        fast = [ways[0][number[key]] for key in keys]
+        case.set(KNOB_FILL_MIN, 330)
+        case.set(KNOB_FILL_MAX, 330)
+        send(slow)
+        case.wait_cycles(130)
+        case.set(KNOB_FILL_MIN, 1)
+        case.set(KNOB_FILL_MAX, 1)
+        send(fast)
+        case.wait_cycles(130)
+        send(slow)
+        case.wait_idle()
+    case.check_counters(hits=0, misses=2048)
     return case
 
 

@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--level", required=True)
 parser.add_argument("--scanned", action="store_true", help="the flops must be scan flops by now")
+parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched by now")
 parser.add_argument("--log", help="stage log, searched for constraints that matched nothing")
 parser.add_argument("--report", help="stage figures, held to the constrained endpoints")
 args = parser.parse_args()
@@ -116,6 +117,38 @@ for inst in macros:
             fail("%s is not in the west column" % name)
         if inst.getMaster().getName() == "tex_slice" and core.xMax() - box.xMax() > tolerance:
             fail("%s is not against the east edge" % name)
+
+# OUTLINE AND CHANNELS
+if level == "pavia_tex":
+    # Blocks stand on a 0.192 um grid, so a channel can read 0.2 um over its width.
+    channel_limit = float(os.environ["CHANNEL_UM"]) + 0.2
+    aspect = die.dy() / die.dx()
+    if abs(aspect - 1.4) > 0.1:
+        fail("outline %.3f:1 (height over width), expected 1.4:1 within 0.1, long side north-south" % aspect)
+    boxes = [(inst.getName(), inst.getBBox()) for inst in macros]
+    widest = 0.0
+    for index, (name, box) in enumerate(boxes):
+        for other, near in boxes[index + 1:]:
+            for side_by_side in (True, False):
+                if side_by_side:
+                    low, high = max(box.yMin(), near.yMin()), min(box.yMax(), near.yMax())
+                    west, east = sorted([box, near], key=lambda b: b.xMin())
+                    gap = (west.xMax(), low, east.xMin(), high)
+                else:
+                    low, high = max(box.xMin(), near.xMin()), min(box.xMax(), near.xMax())
+                    south, north = sorted([box, near], key=lambda b: b.yMin())
+                    gap = (low, south.yMax(), high, north.yMin())
+                if high <= low:
+                    continue
+                x1, y1, x2, y2 = gap
+                if any(third not in (name, other) and b.xMin() < x2 and b.xMax() > x1 and b.yMin() < y2 and b.yMax() > y1
+                       for third, b in boxes):
+                    continue
+                width = um(x2 - x1 if side_by_side else y2 - y1)
+                widest = max(widest, width)
+                if width > channel_limit:
+                    fail("%.2f um channel between %s and %s, at most %s um" % (width, name, other, os.environ["CHANNEL_UM"]))
+    notes.append("outline %.3f:1, channels up to %.2f um" % (aspect, widest))
 
 # KEEP-OUTS
 keepouts = []
@@ -244,8 +277,113 @@ if level == "pavia_tex":
 
 # SCAN
 plain = [i for i in cells if i.getMaster().getName().startswith("DFF")]
-if args.scanned and plain:
+if (args.scanned or args.stitched) and plain:
     fail("%d flops are not scan flops, %s first" % (len(plain), plain[0].getName()))
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().findMTerm("SI") is not None and inst.getMaster().findMTerm("SE") is not None
+
+
+def passes_signal(inst):
+    return re.match(r"^(BUF|HB|CKBUF|INV|CKINV)", inst.getMaster().getName()) is not None
+
+
+def signal_iterms(net):
+    return [iterm for iterm in net.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def clock_port(net):
+    while net is not None:
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm.getInst() for iterm in signal_iterms(net) if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        if drivers[0].getMaster().findMTerm("GCLK") is not None:
+            net = drivers[0].findITerm("CLK").getNet()
+        elif passes_signal(drivers[0]):
+            net = [iterm for iterm in drivers[0].getITerms() if iterm.isInputSignal()][0].getNet()
+        else:
+            return None
+    return None
+
+
+def chain_sinks(net):
+    """Scan inputs, block pins and scan_out ports that a net reaches through buffers and inverters."""
+    found = []
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net is None:
+            continue
+        found += [bterm for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in signal_iterms(net):
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if (inst.getMaster().isBlock() and pin.startswith("scan_in")) or (is_scan_flop(inst) and pin == "SI"):
+                found.append(iterm)
+            elif passes_signal(inst):
+                stack.append([o for o in inst.getITerms() if o.isOutputSignal()][0].getNet())
+    return found
+
+
+if args.stitched:
+    # A chain runs from scan_in[k] to scan_out[k] on one clock. Those that
+    # enter a block are the partition's own and are checked there.
+    scan_flops = [i for i in cells if is_scan_flop(i)]
+    first_stage = re.compile(r"(^|\.)[^.]+\.stage1(\\\[\d+\\\])?_reg$")  # first flop of sync_2ff and reset_sync
+    on_chain = {}
+    lengths = {}
+    inputs = sorted((b for b in block.getBTerms() if b.getName().startswith("scan_in[")),
+                    key=lambda b: int(re.search(r"\[(\d+)\]", b.getName()).group(1)))
+    for port in inputs:
+        name = port.getName()
+        net = port.getNet()
+        members = []
+        end = None
+        while end is None:
+            sinks = chain_sinks(net)
+            if not sinks:
+                fail("%s is open after %d flops" % (name, len(members)))
+                break
+            if len(sinks) > 1:
+                fail("%s forks after %d flops" % (name, len(members)))
+                break
+            sink = sinks[0]
+            if isinstance(sink, odb.dbBTerm) or sink.getInst().getMaster().isBlock():
+                end = sink
+                break
+            inst = sink.getInst()
+            if inst.getId() in on_chain:
+                fail("%s: %s is already on %s" % (name, inst.getName(), on_chain[inst.getId()]))
+                break
+            on_chain[inst.getId()] = name
+            members.append(inst)
+            net = inst.findITerm("QN").getNet()
+        if end is None or (members == [] and not isinstance(end, odb.dbBTerm)):
+            continue
+        if not members:
+            fail("%s reaches %s through no flop" % (name, end.getName()))
+            continue
+        if not isinstance(end, odb.dbBTerm) or end.getName() != name.replace("scan_in", "scan_out"):
+            fail("%s ends at %s" % (name, end.getName() if isinstance(end, odb.dbBTerm) else end.getInst().getName()))
+        roots = {clock_port(inst.findITerm("CLK").getNet()) for inst in members}
+        if len(roots) != 1:
+            fail("%s crosses clock domains %s" % (name, sorted(str(root) for root in roots)))
+        if first_stage.search(members[-1].getName()):
+            fail("%s ends on the synchronizer first stage %s" % (name, members[-1].getName()))
+        lengths.setdefault(min(str(root) for root in roots), []).append(len(members))
+    off_chain = [i.getName() for i in scan_flops if i.getId() not in on_chain]
+    if off_chain:
+        fail("%d of %d scan flops on no chain, %s first" % (len(off_chain), len(scan_flops), off_chain[0]))
+    for root, counts in sorted(lengths.items()):
+        if max(counts) > 1.1 * min(counts):
+            fail("chains on %s differ by more than 10%% (%d to %d flops)" % (root, min(counts), max(counts)))
+        notes.append("%s chains %s" % (root, "/".join(str(count) for count in counts)))
 
 # STAGE LOG AND FIGURES
 if args.log:
@@ -257,10 +395,57 @@ if args.log:
         for line in match.group(1).splitlines():
             if "WARNING" in line or "ERROR" in line:
                 fail("constraint: %s" % line.strip())
+
+
+def arcless_scan_outs(names):
+    """Top scan_out ports driven straight by a block pin that the block's timing model leaves without an arc."""
+    models = {}
+    for path in os.environ["MACRO_SS_LIBS"].split():
+        text = open(path).read()
+        cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
+        if cell:
+            models[cell.group(1)] = text
+    found = []
+    for name in names:
+        bterm = block.findBTerm(name)
+        if bterm is None or not re.match(r"scan_out\[\d+\]$", name) or bterm.getNet() is None:
+            continue
+        drivers = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().isBlock():
+            continue
+        text = models.get(drivers[0].getInst().getMaster().getName(), "")
+        start = text.find('pin("%s")' % drivers[0].getMTerm().getName())
+        if start < 0:
+            continue
+        depth = 0
+        for end in range(text.index("{", start), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        if "timing" not in text[start:end]:
+            found.append(name)
+    return found
+
+
 if args.report:
     figures = json.load(open(args.report))
-    if figures["unconstrained_endpoints"]:
-        fail("%d unconstrained endpoints" % figures["unconstrained_endpoints"])
+    unconstrained = figures["unconstrained_endpoints"]
+    if unconstrained and level == "pavia_tex":
+        # A partition ties its scan_out pins until its chains are stitched, and
+        # its timing model then has no arc to them, so the top's scan_out pins
+        # that they drive have no arrival. These wait for the partition's
+        # stitched view and are not counted here.
+        listing = open(args.report.replace(".json", ".check_setup.rpt")).read()
+        match = re.search(r"There are (\d+) unconstrained endpoints\.\n((?:[ \t]+\S+\n?)*)", listing)
+        names = match.group(2).split() if match else []
+        if len(names) != unconstrained:
+            fail("the setup check lists %d unconstrained endpoints, the figures %d" % (len(names), unconstrained))
+        waiting = arcless_scan_outs(names)
+        if waiting:
+            notes.append("%d scan_out pins wait for the partitions' stitched chains" % len(waiting))
+        unconstrained -= len(waiting)
+    if unconstrained:
+        fail("%d unconstrained endpoints" % unconstrained)
     slvt_pct = 100.0 * figures["slvt_cells"] / max(figures["cells"], 1)
     if slvt_pct > float(os.environ["SLVT_MAX_PCT"]):
         fail("SLVT share %.1f%% over %s%%" % (slvt_pct, os.environ["SLVT_MAX_PCT"]))

@@ -109,7 +109,7 @@ if level == "pavia_tex":
     places = []
     for master, points in origins.items():
         names = sorted(inst.getName() for inst in macros if inst.getMaster().getName() == master)
-        places += [(name, x, levels.snap(y, 0.192), "R0") for name, (x, y) in zip(names, points)]
+        places += [(name, x, levels.snap(y, levels.BLOCK_GRID_UM), "R0") for name, (x, y) in zip(names, points)]
 else:
     places = levels.macro_places(level, found, core)
 
@@ -132,6 +132,18 @@ for name, x, y, orientation in places:
         blockage.setSoft()
     plan["macros"].append({"name": name, "master": inst.getMaster().getName(), "orient": inst.getOrient(),
                            "box_um": [to_um(box.xMin()), to_um(box.yMin()), to_um(box.xMax()), to_um(box.yMax())]})
+
+if level == "pavia_tex":
+    # A cell in a channel between slices reaches the strips only over a slice,
+    # where the blocks close M1 to M6. Soft blockages keep the global placer
+    # out of the channels except near the spine, where the slices' miss and
+    # event pins are. The legalizer may still use them.
+    reach = levels.CHANNEL_CELL_REACH_UM
+    slice_boxes = sorted((m["box_um"] for m in plan["macros"] if m["master"] == "tex_slice"), key=lambda b: b[1])
+    for south, north in zip(slice_boxes, slice_boxes[1:]):
+        blockage = odb.dbBlockage_create(block, to_dbu(south[0] + reach), to_dbu(south[3]), to_dbu(north[2]), to_dbu(north[1]))
+        blockage.setSoft()
+    plan["channel_cell_reach_um"] = reach
 
 # TAPS
 tap = os.environ["TAP_CELL"]
@@ -272,6 +284,19 @@ for names, edge, layer_name, low, high in groups:
 unplaced = [b.getName() for b in block.getBTerms() if not b.getBPins() and b.getSigType() not in ("POWER", "GROUND")]
 if unplaced:
     raise RuntimeError("pins without a place: %s" % " ".join(unplaced[:10]))
+
+# PLAIN WIRES
+if level == "pavia_tex":
+    # A net that joins only block pins and top pins has no top cell on it. A
+    # buffer on it could only stand in the spine or a strip, far off its
+    # straight route, so the resizer leaves these nets alone.
+    wires = 0
+    for net in block.getNets():
+        iterms = net.getITerms()
+        if iterms and not net.isSpecial() and all(iterm.getInst().getMaster().isBlock() for iterm in iterms):
+            net.setDoNotTouch(True)
+            wires += 1
+    plan["plain_wires"] = wires
 
 # DATABASE
 json.dump(plan, open(out + "/reports/floorplan.json", "w"), indent=2)

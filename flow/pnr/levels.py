@@ -4,6 +4,8 @@ import os
 ROW_UM = 0.270
 SITE_UM = 0.054
 MARGIN_UM = 0.540
+BLOCK_GRID_UM = 0.192
+CHANNEL_CELL_REACH_UM = 20.0
 SLICES = 4
 BANKS_PER_SLICE = 4
 REQ_W = 58
@@ -50,12 +52,17 @@ def top_arrangement(desc_size, slice_size, top_cell_area):
     desc_width, desc_height = desc_size
     slice_width, slice_height = slice_size
 
-    pitch = max(slice_height + channel, (desc_height + channel) / SLICES)
-    column = max(desc_height, SLICES * pitch - channel)
+    # The slices stack with channels of at most CHANNEL_UM. Their pitch is a
+    # whole number of block grid steps, so every channel keeps that width once
+    # the origins are on the grid.
+    pitch = math.floor(round((slice_height + channel) / BLOCK_GRID_UM, 6)) * BLOCK_GRID_UM
+    stack = (SLICES - 1) * pitch + slice_height
+    column = max(desc_height, stack)
     width = snap_up(2 * MARGIN_UM + desc_width + spine + slice_width, SITE_UM)
 
-    # The strips take what the spine and channels cannot hold, 8 um at least.
-    inner = spine * column + (SLICES - 1) * (pitch - slice_height) * slice_width
+    # The strips take what the spine, the ends of the slice column and the
+    # open part of the channels cannot hold, 8 um at least.
+    inner = spine * column + (column - stack) * slice_width + (SLICES - 1) * (pitch - slice_height) * CHANNEL_CELL_REACH_UM
     strip = max(8.0, (top_cell_area / util - inner) / (2 * width))
     strip = snap_up(strip, ROW_UM)
     height = snap_up(2 * MARGIN_UM + 2 * strip + column, ROW_UM)
@@ -63,17 +70,18 @@ def top_arrangement(desc_size, slice_size, top_cell_area):
     column_bottom = MARGIN_UM + strip
     desc_origin = (MARGIN_UM, column_bottom + (column - desc_height) / 2)
 
-    # Slice s is centred on request window s of tex_desc; slices taller than a
-    # window spread about the column centre at their own pitch.
+    # The stack is centred on the column, so slice s lies within a few microns
+    # of request window s of tex_desc, and the space that the stack leaves
+    # widens the strips over the slices.
     slice_x = width - MARGIN_UM - slice_width
-    centre = column_bottom + column / 2
+    stack_bottom = snap(column_bottom + (column - stack) / 2, BLOCK_GRID_UM)
     slices = []
     for index in range(SLICES):
-        y = centre + (SLICES / 2 - 0.5 - index) * pitch
-        slices.append((slice_x, y - slice_height / 2))
+        slices.append((slice_x, stack_bottom + (SLICES - 1 - index) * pitch))
     return {
         "die": (width, height),
         "strip": strip,
+        "north_free": slices[0][1] + slice_height,
         "column": (column_bottom, column_bottom + column),
         "spine": (MARGIN_UM + desc_width, MARGIN_UM + desc_width + spine),
         "desc": desc_origin,
@@ -192,7 +200,6 @@ def block_pin_centre(block, bterm_name, master):
 def top_pin_groups(block, ports, width, height, arrangement):
     """Pin groups of the top; the quad and data-bank pins face the block pins they feed."""
     dbu = block.getDbUnitsPerMicron()
-    strip = arrangement["strip"] if arrangement else None
 
     def matching(*prefixes):
         return [p for p in ports if p.split("[")[0].startswith(prefixes)]
@@ -209,7 +216,8 @@ def top_pin_groups(block, ports, width, height, arrangement):
             layer, _, y = found
             groups.append(([name], edge, layer, y / dbu - 0.2, y / dbu + 0.2))
         taken.add(name)
-    north = height - (strip if strip else 8.0)
+    # The texel pins take the east edge above slice 0.
+    north = arrangement["north_free"] if arrangement else height - 8.0
     groups.append((matching("texel_"), "east", "M4 M6", north, height))
     groups.append((matching("miss_", "fill_"), "north", "M5", 0.0, width))
     groups.append((matching("reg_", "clk", "rst_n", "scan_"), "south", "M5", 0.0, width))

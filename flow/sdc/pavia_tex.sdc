@@ -47,24 +47,50 @@ set_output_delay {*}$register_outside -max $scan_budget [get_ports {scan_out[22]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[22]}]
 
 # REGISTER PORT (SOUTH)
-# The register port is asynchronous to both clocks and passes synchronizers, so its pins get a one-period bound and no hold check.
+# The master is asynchronous to both clocks, and reg_req passes a synchronizer. The pins carry a zero
+# delay against the register clock so that their paths start and end at the pins, where a one-period
+# bound replaces the register clock's cycle and no hold check is made.
 set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata}]
 set register_outputs [get_ports {reg_ack reg_rdata}]
+set_input_delay -clock $register_clock 0 $register_inputs
+set_output_delay -clock $register_clock 0 $register_outputs
 set_max_delay -ignore_clock_latency 943 -from $register_inputs
 set_false_path -hold -from $register_inputs
 set_max_delay -ignore_clock_latency 943 -to $register_outputs
 set_false_path -hold -to $register_outputs
 
 # RESETS
-# Both reset pins are asynchronous and enter two-flop synchronizers, so they are bounded like the register port.
+# Each reset pin is asynchronous and enters the two-flop synchronizer of its own domain, bounded like the register port.
+set_input_delay -clock $core_clock 0 [get_ports rst_n]
+set_input_delay -clock $register_clock 0 [get_ports reg_rst_n]
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency 943 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK CROSSINGS
-# Every path between the two clocks ends at a synchronizer or at data held under a synchronized handshake.
-# One clk period bounds the skew between such bits, and hold is not checked between unrelated clocks.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks $core_clock] -to [get_clocks $register_clock]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks $register_clock] -to [get_clocks $core_clock]
-set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks $register_clock]
-set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks $core_clock]
+# Every path between the two clocks ends at a synchronizer or at a word that a synchronized four-phase
+# handshake holds still. One clk period bounds each, which keeps the bits of a word within one sample
+# of each other and well ahead of the second synchronizer edge that releases them. Hold is not checked
+# between unrelated clocks. Any other path between the clocks is timed as if they were related and fails.
+
+# core_req enters a two-flop synchronizer on the core clock.
+set core_request_sync [get_cells u_reg_core.u_request_sync.stage1_reg]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks $register_clock] -to $core_request_sync
+set_false_path -hold -from [get_clocks $register_clock] -to $core_request_sync
+
+# The front end holds the access word while core_req is 1, and the core copies it only after its
+# synchronized request has risen.
+set access_copy [get_cells u_reg_core.command_*_reg]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks $register_clock] -to $access_copy
+set_false_path -hold -from [get_clocks $register_clock] -to $access_copy
+
+# core_ack and core_busy enter two-flop synchronizers on the register clock.
+set front_end_sync [get_cells {u_reg_frontend.u_ack_sync.stage1_reg u_reg_frontend.u_busy_sync.stage1_reg}]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks $core_clock] -to $front_end_sync
+set_false_path -hold -from [get_clocks $core_clock] -to $front_end_sync
+
+# The core loads the read data with core_ack and holds it until core_ack falls, and the front end
+# loads it only after the synchronized acknowledge has risen.
+set read_copy [get_cells reg_rdata*_reg]
+set_max_delay -ignore_clock_latency 943 -from [get_clocks $core_clock] -to $read_copy
+set_false_path -hold -from [get_clocks $core_clock] -to $read_copy

@@ -19,8 +19,9 @@ module north_miss_arbiter
   output logic                      empty
 );
 
-  // Bits 47:42 of a miss are 0, so they are neither stored nor taken from the slices.
-  localparam int USED_W = MISS_ENTRY + ENTRY_W;
+  // Bits 47:42 of a miss are 0, and so are the entry bits that no entry number
+  // reaches, so they are neither stored nor taken from the slices.
+  localparam int USED_W = MISS_ENTRY + $clog2(MISS_ENTRIES);
 
   logic [SLICES-1:0] capture;
   logic [SLICES-1:0] slot_valid;

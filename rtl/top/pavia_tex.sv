@@ -92,6 +92,7 @@ module pavia_tex
   logic [SLICES-1:0] slice_idle;
   logic [BANKS-1:0] evt_hit;
   logic [BANKS-1:0] evt_miss;
+  logic [BANKS*BANK_W-1:0] slice_bank_data;
 
   // DESCRIPTOR AND ADDRESS PARTITION
   tex_desc u_desc (
@@ -145,7 +146,7 @@ module pavia_tex
     .miss_data   (slice_miss_data[0*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[0]),
     .bank_valid  (bank_valid[3:0]),
-    .bank_data   (bank_data[0*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
+    .bank_data   (slice_bank_data[0*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
     .bank_credit (bank_credit[3:0]),
     .inv         (inv),
     .slice_idle  (slice_idle[0]),
@@ -170,7 +171,7 @@ module pavia_tex
     .miss_data   (slice_miss_data[1*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[1]),
     .bank_valid  (bank_valid[7:4]),
-    .bank_data   (bank_data[1*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
+    .bank_data   (slice_bank_data[1*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
     .bank_credit (bank_credit[7:4]),
     .inv         (inv),
     .slice_idle  (slice_idle[1]),
@@ -195,7 +196,7 @@ module pavia_tex
     .miss_data   (slice_miss_data[2*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[2]),
     .bank_valid  (bank_valid[11:8]),
-    .bank_data   (bank_data[2*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
+    .bank_data   (slice_bank_data[2*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
     .bank_credit (bank_credit[11:8]),
     .inv         (inv),
     .slice_idle  (slice_idle[2]),
@@ -220,13 +221,32 @@ module pavia_tex
     .miss_data   (slice_miss_data[3*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[3]),
     .bank_valid  (bank_valid[15:12]),
-    .bank_data   (bank_data[3*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
+    .bank_data   (slice_bank_data[3*BANKS_PER_SLICE*BANK_W +: BANKS_PER_SLICE*BANK_W]),
     .bank_credit (bank_credit[15:12]),
     .inv         (inv),
     .slice_idle  (slice_idle[3]),
     .evt_hit     (evt_hit[15:12]),
     .evt_miss    (evt_miss[15:12])
   );
+
+  // DATA-BANK PORT
+  // The entry field's bits that no entry number reaches are tied inside the
+  // slices, whose timing models then give those pins no arc. They are tied
+  // here again so that the timer sees the constant at the east pins.
+  function automatic logic [BANKS*BANK_W-1:0] bank_live_bits();
+    logic [BANKS*BANK_W-1:0] live;
+    live = '1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry_bit = $clog2(MISS_ENTRIES); entry_bit < ENTRY_W; entry_bit++) begin
+        live[bank * BANK_W + BANK_ENTRY + entry_bit] = 1'b0;
+      end
+    end
+    return live;
+  endfunction
+
+  localparam logic [BANKS*BANK_W-1:0] BANK_LIVE = bank_live_bits();
+
+  assign bank_data = slice_bank_data & BANK_LIVE;
 
   // TOP SCAN CHAINS
   // The top's own chains are stitched in the flow, so their pins are open in the RTL.

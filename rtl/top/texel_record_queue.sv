@@ -23,6 +23,22 @@ module texel_record_queue
   localparam int LEVEL_W = $clog2(REC_FIFO_DEPTH + 1);
   localparam int CREDIT_W = $clog2(TEXEL_CREDITS + 1);
 
+  // Lines are numbered in the order in which the texels first touch them, so
+  // the line number of texel t is at most t. Its bits above the width of t are
+  // always 0 and are neither taken from tex_desc nor stored.
+  function automatic logic [REC_W-1:0] live_bits();
+    logic [REC_W-1:0] live;
+    live = '1;
+    for (int texel = 0; texel < MASK_W; texel++) begin
+      for (int line_bit = $clog2(texel + 1); line_bit < LINE_NUM_W; line_bit++) begin
+        live[REC_TEXEL + REC_TEXEL_W * texel + REC_TEXEL_W - LINE_NUM_W + line_bit] = 1'b0;
+      end
+    end
+    return live;
+  endfunction
+
+  localparam logic [REC_W-1:0] REC_LIVE = live_bits();
+
   logic spine_valid;
   logic [REC_W-1:0] spine_data;
   logic spine_clk;
@@ -59,7 +75,7 @@ module texel_record_queue
   );
 
   always_ff @(posedge spine_clk) begin
-    spine_data <= rec_data;
+    spine_data <= rec_data & REC_LIVE;
   end
 
   // EAST-EDGE REGISTER

@@ -1,0 +1,20 @@
+set stage_input 6_route.odb
+set clock_tree_built 1
+set free_scan_enable 1
+source [file dirname [info script]]/open.tcl
+
+set out $::env(OUT_DIR)
+
+# FILL
+set fillers {}
+foreach cell $::env(FILL_CELLS) {
+  lappend fillers ${cell}$::env(FILL_VT)
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# OUTPUTS
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
