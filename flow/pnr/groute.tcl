@@ -13,7 +13,12 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(SIGNAL_MIN_LAYER)-$max_layer $::env(GRT_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/6_congestion.rpt -verbose
+# The route goes on with any overflow left after its iterations, so that the
+# congestion map and report can be read; the report states the overflow.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/6_congestion.rpt -verbose
+save_image -resolution [expr {max([[[ord::get_db_block] getCoreArea] dx], [[[ord::get_db_block] getCoreArea] dy]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1500.0}] \
+  -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock false} -display_option [list "Heat Maps/Routing Congestion" true] $reports/6_congestion.png
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES
@@ -25,7 +30,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 write_db $out/6_groute.odb
