@@ -262,6 +262,48 @@ first stage, and when the chains of a domain differ in length by more than
 10%. ``make scan-stitch-selftest`` shows the stitch and this check failing
 on small bad cases and the check failing on the unstitched ``tex_slice``.
 
+Clock trees of the partitions
+-----------------------------
+
+Each partition builds its tree from its clock pin on the spine side with
+LVT buffers of sizes 4, 8 and 12, estimated on M5 and routed on M4 to M6.
+
+- The SRAM clock pins come off the clock net before the tree and are then
+  connected to the leaf net of the nearest register that is clocked from the
+  port through buffers alone. Otherwise the tree builder puts them on a macro
+  tree of their own, clocked well before the registers around them.
+- The clock gates are sinks of their own branch, and the builder balances
+  that branch against the register tree with delay buffers. Their subtrees
+  are built behind them.
+- A BUFx4 is placed at the clock pin after the tree. Without it the pin's
+  driver saw the whole wire to the root and gave 200 ps of slew at SS.
+- Every other port gets a buffer, so that hold repair has a cell to work on
+  at inputs whose minimum delay is 0 from the registers' mean arrival.
+- ``scan_en`` is under case analysis in sign-off. The flow frees it from the
+  tree on, with only a minimum delay, so that its net of about 8,800 pins is
+  buffered for slew and load and its hold is repaired.
+- Hold is repaired with 8 ps of margin, and may use the kit's hold buffers
+  (``HB*``), which carry the ``xp`` tag that the platform otherwise bars.
+
+The SS model of the routed ``tex_slice`` gives its clock pin an insertion
+delay of 259 to 353 ps on a rising edge (shortest and longest branch). The 5% OCV on a tree that long
+costs about 15 ps at each end of every port path, and the input registers
+that are clocked late against the mean still miss hold (runs/slice_route.rst).
+
+Routing and finishing
+---------------------
+
+Global routing uses a capacity reduction of 0.25 on M2 to M6, then timing is
+repaired on the routed estimates, and detailed routing runs up to 64
+iterations. Fill cells of every threshold flavour, without decap, are placed
+after detailed routing, since decap cells there can break the spacing to the
+wires. The final database is extracted with the platform's RCX rules, once
+for each corner, and the hand-off views (LEF, Liberty at SS, TT and FF) are
+written from it, one corner a session and from the constraints without
+``set_driving_cell``. The GDS is merged by KLayout from the DEF and the
+kit's cell GDS. The fakeram and fakeregfile views have no layout, so their
+cells are allowed to stay empty.
+
 Checks
 ------
 

@@ -545,3 +545,48 @@ checks the block at its ports:
 
 The miss protocol and the bank pipeline are model-checked in Murphi before
 the slice RTL (``make model``).
+
+RTL freeze
+----------
+
+The RTL of every level is frozen from the commit that adds this section.
+The bench passes on it, coverage (99.8% of lines and 99.4% of branches at
+the top, 100% in both partitions) and mutants are in CI, and each level has
+been synthesized and placed from it. From now on an RTL change needs a
+reason from a report, a review or a failing test, and the record of the run
+that gave it.
+
+The measured areas for the outline are these. Only ``tex_slice`` has a
+final database so far, so the other figures are from placement and are
+marked so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area (um2)
+     - macro area (um2)
+     - core area (um2)
+     - stage
+   * - ``tex_slice``
+     - 7,260
+     - 936
+     - 14,074
+     - routed, without fill
+   * - ``tex_desc``
+     - 8,458 synthesized, 1.31 growth assumed
+     - 4,517
+     - die 80.6 x 378.3 um
+     - placed
+   * - ``pavia_tex``
+     - 2,659 outside the blocks
+     - 87,898 (the five blocks)
+     - 104,505 (die 266.0 x 395.6 um)
+     - placed
+
+At 54% the slice needs a core of 15,180 um2, about 180 x 84 um at the
+plan's aspect ratio, against the 174 x 82 um of its die now. Either the
+outline grows to that, or the tree and the hold buffers shrink by the
+difference (runs/slice_route.rst). The die outline
+joins the locked limits when every level has a final database.
+

@@ -50,7 +50,9 @@ BLACKBOX_pavia_tex := tex_desc tex_slice
 
 MACROS_tex_desc := fakeram7_64x256 fakeram_256x64
 MACROS_tex_slice := fakeregfile_64x64
-MACROS_pavia_tex :=
+# The top's blocks stand in its macro list so that their clock pins leave the
+# net before the tree as the SRAMs' do, and top_clock.tcl gives them a trunk.
+MACROS_pavia_tex := $(PARTITIONS)
 MACRO_LEFS_tex_desc = $(foreach m,$(MACROS_tex_desc),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LEFS_tex_slice = $(foreach m,$(MACROS_tex_slice),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LEFS_pavia_tex = $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
@@ -134,7 +136,9 @@ GRT_ADJUSTMENT := 0.25
 ROUTE_SETTINGS = $(HOLD_CELLS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
 
 # FINISHING
-FILL_CELLS := FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
+# Fill comes after detailed routing, so it holds no metal: decap cells placed
+# there can break spacing to the wires.
+FILL_CELLS := FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_SETTINGS = $(FILL_CELLS)
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)

@@ -2,9 +2,11 @@ Pavia-TEX runs
 ==============
 
 Each row is a run that decided something. Slack is at SS (setup) and FF
-(hold) with OCV 5% and 28/5 ps uncertainty, before the clock tree, so hold is
-not yet repaired. Utilization counts cells, taps and macros over the core.
-No level has been routed, so the overflow and DRC columns are empty.
+(hold) with OCV 5% and 28/5 ps uncertainty. Placed rows are before the clock
+tree, so hold is not yet repaired there. Utilization counts cells, taps and
+macros over the core (for the top, its cells outside the blocks), without
+fill. The tree row of ``tex_desc`` is from the repair log of its clock-tree
+stage; it has no report of its own.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +101,49 @@ No level has been routed, so the overflow and DRC columns are empty.
      -
      - 88,111
      - 51.5%
+   * - top timing-driven placement, commit c4f66cb (top_placement.rst)
+     - ``pavia_tex``
+     - placed
+     - +26.4
+     - 0
+     - +19.7
+     - 0
+     -
+     - 19,038
+     - 16.0%
+   * - tree and repair, commit c4f66cb (slice_route.rst)
+     - ``tex_desc``
+     - clock tree
+     - -71.6
+     - -1,607.0
+     - +8.0
+     -
+     -
+     -
+     -
+   * - first route, commit c4f66cb (slice_route.rst)
+     - ``tex_slice``
+     - global route
+     - -20.9
+     - -1,134.5
+     - -23.0
+     - 0
+     -
+     - 51,787
+     - 58.2%
+   * - first route, commit c4f66cb (slice_route.rst, tex_slice_route.txt)
+     - ``tex_slice``
+     - routed, extracted
+     - -14.8
+     - -185.2
+     - -19.0
+     - 0
+     - 0
+     - 51,787
+     - 58.2%
 
-The top was placed for wire length only (pavia_tex_place.txt, die 266.0 x
-395.6 um), because timing- and routability-driven global placement diverged
+The top's first placement, at commit ea2c330, was for wire length only
+(pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged
 (GPL-0305) with the blocks filling most of the die: -569.0 ps WNS, -62,238 ps
 TNS, hold +6.5 ps, 20,342 cells, 103 unconstrained endpoints. The worst paths
 are the 32-bit stall counters (20 to 21 gates) and the ``texel_data``

@@ -79,6 +79,3 @@ reason = "behavioural model of a kit SRAM macro, not design RTL"
 module = "fakeram_256x64"
 reason = "behavioural model of a kit SRAM macro, not design RTL"
 
-[[mutants.keep]]
-module = "fakeregfile_64x64"
-reason = "behavioural model of a kit register-file macro, not design RTL"

@@ -60,20 +60,18 @@ output_ns = [0.0, 0.4]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["bank_data[13]", "bank_data[55]", "bank_data[97]", "bank_data[139]", "miss_data[41]", "miss_data[42]", "miss_data[43]", "miss_data[44]", "miss_data[45]", "miss_data[46]", "miss_data[47]"]
+reason = "The entry fields are five bits wide for up to 24 miss entries, and the 12 entries built use four, so their top bit is 0; miss_data bits 47 to 42 are spare in the interface note."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched during placement, so the RTL has only the scan ports, with scan_out tied low."
-
-[[mutants.keep]]
-module = "fakeram7_64x256"
-reason = "behavioural model of a kit SRAM macro, not design RTL"
-
-[[mutants.keep]]
-module = "fakeram_256x64"
-reason = "behavioural model of a kit SRAM macro, not design RTL"
 
 [[mutants.keep]]
 module = "fakeregfile_64x64"

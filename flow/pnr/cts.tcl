@@ -11,6 +11,14 @@ set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$max_layer -clock $::env(CLO
 # on M4 and up, so it is estimated on M5.
 set_wire_rc -clock -layer M5
 
+# TIE CELLS
+# Synthesis leaves one tie cell for many constant pins (spare tag bits, the
+# unused entry bit), and its long net breaks the slew limit. Each load gets a
+# tie of its own beside it.
+foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
+  repair_tie_fanout -separation 0.5 [lindex $tie 0]/[lindex $tie 1]
+}
+
 # PORT BUFFERS
 # A buffer at every input and output gives hold repair a cell to work on at
 # the ports, whose minimum delay counts from the registers' mean clock arrival.

@@ -6,9 +6,12 @@ source [file dirname [info script]]/open.tcl
 set out $::env(OUT_DIR)
 
 # FILL
+# Each threshold flavour has its own implant, so each gets its own fillers.
 set fillers {}
-foreach cell $::env(FILL_CELLS) {
-  lappend fillers ${cell}$::env(FILL_VT)
+foreach vt $::env(FILL_VTS) {
+  foreach cell $::env(FILL_CELLS) {
+    lappend fillers ${cell}$vt
+  }
 }
 filler_placement $fillers
 global_connect

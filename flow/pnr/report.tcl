@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # Fill is left out, as the utilization targets are read without it.
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* [$master getName]]} {

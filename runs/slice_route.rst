@@ -1,0 +1,137 @@
+First route of the partitions
+=============================
+
+This run took ``tex_slice`` from its placed database through scan
+stitching, the clock tree, global and detailed routing, fill, extraction and
+GDS, and then through one whole ``signoff run``. ``tex_desc`` went through
+the same stages up to global routing, where it is still congested. Both runs
+used the flow of commit c4f66cb with the global-route change that follows
+it, four threads for the slice and six for ``tex_desc``.
+
+Clock tree
+----------
+
+The first tree put every clock-gate pin on a separate macro tree and
+inserted delay buffers on the register tree to balance it. Three faults
+showed up before the tree was usable, each fixed in the next run:
+
+- The clock pin's driver saw the whole wire to the root, 201 ps of slew and
+  107 to 127 ps of delay at SS before the first buffer. A BUFx4 is now placed
+  at the pin.
+
+  ::
+
+         2   24.7  201.1  127.2  127.2 ^ clk (in)
+         4   14.0   35.0   67.2  194.4 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+
+- ``scan_en`` was under case analysis, so repair left its 8,842 pins on one
+  net. Freeing it with the scan ports' maximum delay then timed every scan
+  enable at the core clock (-297 ps in the slice, -504 ps in ``tex_desc``).
+  The flow now frees it with a minimum delay only.
+- Hold repair stopped at its buffer limit (RSZ-0060) with -55 ps left on
+  scan inputs. The kit's HB cells, allowed for hold repair only, and a margin
+  of 8 ps in place of 15 took it through.
+
+SRAM clock pins were first hung on the nearest register's net, which was a
+gated net of a miss entry. They now go onto the nearest net that reaches the
+port through buffers alone.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - placed
+     - -2.8
+     - -9.6
+     - -0.4
+     -
+     -
+     - 45,737
+     - 52.8%
+   * - global route
+     - -20.9
+     - -1,134.5
+     - -23.0
+     - 0
+     -
+     - 51,787
+     - 58.2%
+   * - routed, extracted
+     - -14.8
+     - -185.2
+     - -19.0
+     - 0
+     - 0
+     - 51,787
+     - 58.2%
+
+Detailed routing took 93 minutes on four threads, with violations falling
+13,707, 1,635, 984, 20, 3, 3 and 0 over its iterations. The global route
+used 47% of M2 and 40% of M3. The own scripts read 3,187 hold buffers
+(3.2% of the cell area) and 4.1% SLVT cells, both within their limits.
+
+The sign-off run on the routed slice (``signoff run
+signoff/tex_slice.toml``) passed placement, grid, macros, equivalence,
+crossings, LVS, parasitics, routing, DRC, power, bench, coverage, gate
+simulation and the constraint checks, and failed these:
+
+::
+
+  FAIL  structure    5 of 6 items passed
+          fail constant_output: 11 constant outputs not listed under [[allow]] ...
+  FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 244 pins over; worst _70941_/A 1.247 ns (at most 0.1)
+  FAIL  slack        28 of 36 items passed
+          fail output_setup/func/SS: -0.017032 ns (at least 0), g_bank[2].u_bank.req_ready_reg/QN to req_ready[2]
+          fail setup/func/SS: -0.011439 ns (at least 0), req_data[15] to g_bank[0].u_bank.in_data[15]_reg/D
+          fail hold/func/FF: -0.021404 ns (at least 0), req_data[100] to g_bank[1].u_bank.in_data[42]_reg/D
+  FAIL  clocks       8 of 10 items passed
+          fail slew/func/TT: 78.03 ps (at most 60), g_bank[0].u_bank.u_waiters.head[0][4]_reg/CLK
+  FAIL  mutants      3 of 5 items passed
+          fail keep/fakeram7_64x256: the design has 0 instances of this module
+
+Diagnosis and what followed:
+
+- The constant outputs are the unused top bit of every entry field and the
+  spare miss bits 47 to 42. They are listed under ``[[allow]]`` with that
+  reason.
+- The slew misses are the nets of one synthesis tie cell that drives every
+  spare tag bit and unused entry bit of the slice. The clock-tree stage now
+  gives each load its own tie (``repair_tie_fanout``). This is not rerun yet.
+- The setup and hold misses are all at the request ports. The input budget
+  is 785 ps with a minimum of 0, both from the registers' mean clock
+  arrival, and the 5% OCV on a tree of 260 to 370 ps moves the capturing
+  register by about 15 ps each way. The window closes at registers clocked
+  away from the mean. A shorter tree, or the bank input registers on one
+  leaf group, is the next step.
+- The ``mutants.keep`` entries of the other partition's SRAMs were removed
+  from each partition's configuration.
+
+Each remaining miss stands in signoff/pending with its figure. The final
+utilization of 58.2% is over the 54% target, because the tree, the port
+buffers and the hold buffers added 764 um2 of cells where the core was sized
+for about one point of growth.
+
+``tex_desc``
+------------
+
+Its tree and repair finished at -71.6 ps of setup on the clock-gate enable
+of the remainder unit, with 8,028 hold buffers and hold met. Global routing
+did not clear its overflow in 100 iterations. With the route allowed to
+finish past leftover overflow, it ran three rounds of 50 iterations in 80
+minutes without ending, and it was stopped. The estimated congestion map
+(RUDY) of the database after the tree shows the hot spots at the east face of the
+descriptor SRAMs, between the two of them, and in vertical bands through the
+logic column. Detailed routing of ``tex_desc`` was not started. The next run places
+soft blockages at the SRAM faces, as the top does in its channels, and is
+judged on its global-route congestion map before anything else.

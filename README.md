@@ -11,18 +11,22 @@ hardened levels: `pavia_tex` (top), `tex_desc` (descriptor and address
 partition, four SRAMs) and `tex_slice` (four tag banks, four register files,
 placed four times).
 
-![tex_desc placed](runs/tex_desc_place.png)
+![tex_slice routed](runs/tex_slice_route.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow to
-placement exist for every level. No level is routed yet, so no `signoff run`
-of a whole level has been made, and the figures below are from placement.
+**Status: not signed off.** `tex_slice` is routed with zero DRC markers and
+has been through one whole `signoff run` (SIGNOFF FAIL; its misses stand in
+signoff/pending). `tex_desc` has its clock tree and stops at global routing,
+which is still congested. The top is placed and closed at placement, but
+not yet routed. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and measured results
 
-Figures are from the RTL and testbench of commit dfa5640, which later
-commits leave unchanged, and from the placements of the two partitions with
-the flow settings of the commit that added this table (runs/README.rst,
-the last two rows). Run records are in runs/.
+Function figures are from the bench on the RTL of commit c4f66cb. Layout
+figures name their run; the run records are in runs/ and the table of runs
+in runs/README.rst. Figures of `tex_slice` are from its routed, extracted
+database and the sign-off run recorded in runs/signoff.csv (flow of commit
+c4f66cb with the changes of the commit that added this table, before the
+tie-cell fix, which is not yet rerun).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -30,18 +34,23 @@ the last two rows). Run records are in runs/.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS after placement, `tex_desc` | -47 ps (5% of 943) | -45.5 ps, TNS -154 ps | met at placement; not routed |
-| setup at SS after placement, `tex_slice` | -47 ps | -2.8 ps, TNS -9.6 ps | met at placement; not routed |
-| setup at SS after placement, `pavia_tex` | -47 ps | -569 ps, TNS -62,238 ps, 103 unconstrained endpoints | open: placed for wire length only, because timing- and routability-driven placement diverged (GPL-0305) |
-| hold at FF (5 ps uncertainty) | 0 ps | -14.4 ps (`tex_desc`), -0.4 ps (`tex_slice`) before any hold repair | open: repaired after the clock tree |
-| utilization, `tex_slice` | 54% | 52.8% placed | on track; final database not built |
-| utilization, `tex_desc` | 52% | 51.5% placed | on track; final database not built |
-| SLVT cells | at most 35% | 4.8% (`tex_desc`), 2.5% (`tex_slice`) | met at placement |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met (commit dfa5640) |
-| cells | about 114,000 | about 265,000 (88,111 + 4 x 45,737 + 12,570 synthesized) | estimate corrected in the plan, section Size |
-| max transition, skew, clock slew, IR drop, DRC, LVS, antennas | see the limits files | not measured | open: no level has a clock tree or routing |
-| outline 1.4:1, channels 10 um | | top die 266.0 x 395.6 um (1.49) | open: outline not frozen |
-| coverage 90% | from RTL freeze | not run | open: RTL not frozen |
+| setup at SS, `tex_slice` routed | 0 ps | -17.0 ps (sign-off), 22 of 17,962 endpoints | open: port paths (runs/slice_route.rst) |
+| hold at SS, TT, FF, `tex_slice` routed | 0 ps | -21.4 ps at FF, 238 endpoints | open: input-port window under OCV |
+| setup at SS, `tex_desc` after its tree | 0 ps | -71.6 ps (clock-gate enable of the remainder unit) | open: not routed |
+| setup at SS, `pavia_tex` placed | -47 ps at placement | +26.4 ps, TNS 0 | met at placement (runs/top_placement.rst) |
+| max transition, data | 100 ps | 1.247 ns on 244 pins of one tie net, `tex_slice` | open: tie fan-out fixed in the flow, not rerun |
+| clock slew | 60 ps | 78.0 ps at TT on 33 clock pins, `tex_slice`; SS and FF met | open |
+| DRC, LVS, routing, antennas | no marker | 0, `tex_slice` | met for `tex_slice` |
+| static IR drop | 1.5% a partition | `tex_slice` passes (sign-off `ir`) | met for `tex_slice` |
+| hold buffers | under 10% of cell area | 3.2%, `tex_slice` | met for `tex_slice` |
+| SLVT cells | at most 35% | 4.1%, `tex_slice` | met for `tex_slice` |
+| utilization, `tex_slice` | 54% | 58.2% routed | open: tree, port and hold buffers |
+| utilization, `tex_desc` | 52% | 51.5% placed | open: not routed |
+| mutants | 26 of 30, 14 of 20 in control | top: 27 of 30, 19 of 20 | met |
+| coverage | 90% of lines and branches | 99.8% and 99.4% (top), 100% and 100% (partitions) | met, in CI |
+| cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
+| skew, flat timing | 80 ps in a partition, 100 ps across levels | not measured | open: needs every level routed |
+| outline 1.4:1, channels 10 um | | top die 266.0 x 395.6 um (1.49:1), channels 9.8 um | placed; outline not locked |
 
 ## Layout of the repository
 
@@ -69,50 +78,48 @@ Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 ```
 make synth              # every level, build/LEVEL/1_synth.v
 make place              # floorplan, scan swap and placement of every level
+make final              # stitch, clock tree, routing, fill, extraction and GDS of every level
+make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
 make floorplan-check    # the floorplan and scan targets on the placed levels
 make model              # Murphi models of the miss protocol
-make signoff-scripts    # the project's own checks (flat timing, clock slew, skew, hold buffers, SLVT, utilization, scan shift)
+make signoff            # everything above, then `signoff run` on every level and the project's own scripts
 ```
 
-Build output goes to build/. A level restarts from the stage whose inputs
-changed in content.
+Single stages go by `STAGE-LEVEL` (`cts-tex_slice`, `route-tex_desc`,
+...). Build output goes to build/. A stage reruns when the content of its
+inputs, scripts or settings changes, not their dates.
 
 ## Test
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench` on every level, the mutants of the top, the flow through
-global placement of `tex_desc`, `signoff run --early` on every level and the
-floorplan check, and ends with a line `N passed, N failed`.
+lock,design,bench` and `--only coverage` on every level, the mutants of the
+top, the four-state run and its self-test, the flow through global
+placement and scan stitching of `tex_desc` with its floorplan and chain
+checks, the stitcher's self-test, `signoff run --early` on every level, and
+ends with a line `N passed, N failed`.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst), design review table
-  (doc/design_review.rst), Murphi models of the miss protocol and the bank
-  pipeline (`make model`, both pass).
-- RTL of every level at full size; `MISS_ENTRIES` = 12, the smallest size
-  that meets the workload rate (runs/miss_entries.rst).
-- Testbench with twelve runs, all passing, with every figure printed;
-  mutants pass and run in CI.
-- Synthesis, floorplan, scan swap and placement of `tex_desc` and
-  `tex_slice` within 5% of the period at SS.
+  (doc/design_review.rst), Murphi models (`make model`, both pass).
+- RTL of every level at full size, frozen; `MISS_ENTRIES` = 12.
+- Testbench with twelve runs, all passing; mutants and coverage pass and run
+  in CI; the four-state run is in CI and `make signoff`.
+- Every level synthesized and placed within 5% of the period at SS on its
+  designed floorplan (the top at +26.4 ps, timing-driven).
+- Scan chains stitched by location at every level; the shift simulation
+  passes through all 23 chains.
+- `tex_slice` through the whole flow to GDS, and one whole `signoff run`.
 
-Open (signoff/pending lists what the `signoff` runs see):
+Open (signoff/pending lists each miss with its figure):
 
-- The top: placed for wire length only (timing-driven placement diverged,
-  GPL-0305), -569 ps at SS on the 32-bit stall counters and the texel-record
-  outputs, and 103 unconstrained endpoints (register-port capture registers,
-  scan outputs, part of ``bank_data``) that its floorplan check fails on.
-- Hold repair, scan stitching, clock trees, routing, GDS and every check
-  that needs them; no whole `signoff run` has been made, so nothing is
-  signed off. The project's own sign-off scripts exist (`make
-  signoff-scripts`) but have run only on placed databases and synthesized
-  netlists.
-- The four-state Icarus run (`make -C tests/four_state four-state`) passes
-  but is not yet part of CI or `make signoff`.
-- Two mutants survive that the tests should catch (`line_flags.sv` valid
-  reset in one bank, fill way compare); one (`descriptor_memory.sv` `fresh`)
-  has no test that can reach it; see doc/verification.rst.
-- The cell count is far above the 114,000 estimate, and the die will be
-  larger than the plan's 220 x 310 um.
+- `tex_slice`: port setup and hold under OCV, the tie-net slew (fixed in
+  the flow, not rerun), 33 clock pins over 60 ps at TT, utilization 58.2%.
+- `tex_desc`: global routing does not clear its overflow (congestion at
+  the SRAM faces and in the logic column), and its tree leaves -71.6 ps on
+  clock-gate enables. Not routed, so no GDS, views or sign-off run.
+- The top: not routed, because it needs the final views of both partitions.
+  No `signoff run` of the top, and no flat timing or skew across levels.
+- B0 is not started.
