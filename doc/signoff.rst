@@ -215,9 +215,10 @@ The balanced case of ``flat_case.py``, ``scan/good.v`` and
 What was run
 ------------
 
-No level has been routed, so no check has read a final layout or
-parasitics. We ran the scripts on the synthesized netlists and on the
-placed databases of the partitions.
+Only ``tex_slice`` has a final database so far. Flat timing, clock slew and
+skew need the final netlists and parasitics of every level, so they have
+not run on a layout yet. The earlier runs on synthesized netlists and
+placed databases are in the table too.
 
 .. list-table::
    :header-rows: 1
@@ -225,25 +226,20 @@ placed databases of the partitions.
    * - input
      - check
      - result
+   * - ``tex_slice`` 6_final (runs/slice_route.rst)
+     - hold buffers, SLVT, utilization
+     - PASS 3.24% (3,187 buffers), PASS 4.13%, FAIL 58.24%
+   * - stitched ``tex_desc``, ``tex_slice`` and the top with both
+       partitions (4_stitch)
+     - scan shift
+     - PASS, all 23 chains, 46,401 flops at the top, 1,620 s for the top
    * - synthesized netlists of all levels
      - flat timing, slew, skew (no parasitics, no clock tree)
      - FAIL, setup -33180 ps and hold -22694 ps at SS, slew 81611 ps,
        52107 registers timed
-   * - synthesized netlists of all levels
-     - scan shift
-     - FAIL, no scan flop yet
-   * - ``tex_desc`` 4_place
-     - hold buffers, SLVT, utilization
-     - PASS 0.00%, PASS 3.77%, FAIL 60.74%
-   * - ``tex_slice`` 4_place
-     - hold buffers, SLVT, utilization
-     - PASS 0.00%, PASS 4.54%, FAIL 63.95%
    * - ``tex_desc``, ``tex_slice`` 4_place
      - scan shift
      - FAIL, chains not stitched (7472 and 10141 scan flops)
-   * - ``pavia_tex`` 4_place
-     - every check
-     - FAIL, no database yet
 
 Not checked
 -----------
@@ -255,5 +251,6 @@ Not checked
   extraction of the whole die.
 - The flow's chain-order file is not compared with the chains found in the
   netlist.
-- The shift simulation has not yet run on stitched chains of the design,
-  so its run time at full size is not known.
+- The shift simulation has run on the stitched placed databases, not yet
+  on routed ones, whose clock trees and hold buffers it has not seen.
+- Flat timing, clock slew and skew have not read any routed level.
