@@ -121,5 +121,8 @@ Open (signoff/pending lists each miss with its figure):
   the SRAM faces and in the logic column), and its tree leaves -71.6 ps on
   clock-gate enables. Not routed, so no GDS, views or sign-off run.
 - The top: not routed, because it needs the final views of both partitions.
-  No `signoff run` of the top, and no flat timing or skew across levels.
+  Its clock-tree script (flow/pnr/top_clock.tcl, sourced by the tree stage
+  for the top only) is not in the repository yet, so `make final` and `make
+  signoff` stop at the top's tree stage. No `signoff run` of the top, and no
+  flat timing or skew across levels.
 - B0 is not started.
