@@ -224,7 +224,10 @@ The paths fall into five groups:
 
 - West port. The quad pins enter ``tex_desc`` through the top's port buffer
   and a few microns of wire. We give the top 50 ps, so ``tex_desc`` sees
-  377 + 50 = 427 ps on ``quad_*`` in and out, and keeps 488 ps.
+  377 + 50 = 427 ps on ``quad_*`` in and out, and keeps 488 ps. In the
+  banded top at global route the port buffer (``BUFx2``) takes 60 ps at SS
+  into the 13 fF of a ``tex_desc`` quad pin, and the worst quad input meets
+  setup by 1.5 ps.
 - Spine. ``req_valid`` and ``req_data`` leave ``tex_desc`` late in the grant
   cycle and are captured by the slice's bank input register across the 10 um
   spine. The slice needs its port buffer, a load-enable gate and setup (about
@@ -232,6 +235,14 @@ The paths fall into five groups:
   ``req_ready`` leaves a slice register (clock to output and port buffer,
   95 ps, given 110 ps) and crosses the spine in 15 ps, leaving ``tex_desc``
   790 ps for the grant loop.
+  The requests must also hold for 30 ps after the mean clock arrival in
+  ``tex_desc``, and the slice takes them with a minimum input delay of
+  30 ps. The slice's bank input registers sit on its ungated tree, which
+  scales less from SS to FF than the gated branches that set the mean. In the
+  first routed slice they were clocked 38 ps before the mean at SS and 36 ps
+  after it at FF, so with a minimum of 0 no hold buffer fitted both checks
+  (runs/slice_route.rst). The 30 ps are about the clock to output and port
+  buffer of a ``tex_desc`` register at FF, and flat timing checks the pair.
 - East port. ``bank_*`` leave the slice's east-edge registers and reach the
   die edge through 7 um of wire and the top's port buffer. We give the top
   50 ps of the 302 ps that the 613 ps budget leaves, so the slice sees
@@ -254,7 +265,7 @@ see 400 ps, which is the tester's 90 ps and 304 ps for the top's port buffer
 and 300 um of wire. The partition then keeps 515 ps between a scan port and
 the first or last flop of its chain.
 
-.. list-table:: ``tex_desc`` budgets (maximum in ps, every minimum 0)
+.. list-table:: ``tex_desc`` budgets (maximum in ps, minimum 0 except ``req_valid`` and ``req_data`` out, -30)
    :header-rows: 1
 
    * - ports
@@ -285,7 +296,7 @@ the first or last flop of its chain.
      - 400
      - 400
 
-.. list-table:: ``tex_slice`` budgets (maximum in ps, every minimum 0)
+.. list-table:: ``tex_slice`` budgets (maximum in ps, minimum 0 except ``req_valid`` and ``req_data`` in, 30)
    :header-rows: 1
 
    * - ports

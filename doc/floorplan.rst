@@ -58,32 +58,60 @@ Top arrangement
 
 The top's die is the sum of its parts:
 
-- width: margin, ``tex_desc``, the 10 um spine, ``tex_slice``, margin,
+- width: margin, port band, ``tex_desc``, the 10 um spine, ``tex_slice``,
+  port band, margin,
 - height: margin, south strip, the column, north strip, margin, where the
   column is the taller of ``tex_desc`` and four slices with three 10 um
   channels,
 - strips: at least 8 um each, and high enough that the top's own cells fit
   at 45% into the strips, the spine and the channels together.
 
-In the recorded run the die is 266.004 x 395.550 um against the plan's 220 x
-310 um. The strips are 8.1 um high, the top's 12,557 synthesized cells
-needing less, and the channels between slices are 14.7 um, because a slice
-(82.35 um) is shorter than its request window (87.07 um).
+The die is 275.292 x 395.550 um against the plan's 220 x 310 um, an outline
+of 1.437:1. The strips are 8.1 um high, since the top's own cells (about
+13,400 after synthesis) need less.
+
+Every switching port of the top needs a buffer of its own, and the quad and
+bank pins face a block edge. A port band of rows therefore stands between
+``u_desc`` and the west edge and between the slices and the east edge. We
+size its rows for the densest pins, the 44 bank pins of each of the four
+banks of a slice, which stand 0.096 um apart:
+
+- a row (0.27 um) faces 2.8 bank pins,
+- a port buffer of up to BUFx4 (0.378 um) with one site of placement padding
+  on each side takes 0.486 um, so 2.8 of them take 1.37 um,
+- the taps at both ends of the row take 0.216 um,
+- at the placement density of 0.62 this needs 2.55 um of row, which rounds
+  up to 48 sites (2.592 um).
+
+The band adds the 2 um halo of the block and is rounded up to the site, so
+it is 4.644 um wide. Band rows more than 3 um from every quad or bank pin of
+their block are removed with their taps, since nothing else is placed there.
+This leaves 487 band rows. The quad and bank pins stand within 1 um of the
+height of their block pin, since the supply straps over the band take some
+tracks.
 
 ``u_desc`` stands in the west column and is centred on it. The slices are
-stacked against the east edge, slice 0 to the north. Slice s is centred on
-request window s of ``tex_desc``; slices taller than a window keep 10 um
-channels and spread about the column centre. Block origins are rounded to
-0.192 um, so the blocks' M4 and M6 pins fall on the top's tracks. Every block
-stands in R0, and the four slices share one abstract.
+stacked against the east edge, slice 0 to the north, at a pitch of 92.16 um,
+a whole number of block grid steps, and the stack is centred on the column.
+The channels between slices are then 9.81 um and the spine 10.04 um, and each
+slice lies within 7.5 um of its request window of ``tex_desc``. The stack
+leaves about 17.8 um above slice 0 and below slice 3, which widens the north
+and south strips there. The texel pins take the east edge above slice 0.
+Block origins are rounded to 0.192 um, so the blocks' M4 and M6 pins fall on
+the top's tracks. Every block stands in R0, and the four slices share one
+abstract.
 
 Macros
 ------
 
-- ``tex_desc``: the four SRAMs stand in one column flush with the west core
-  edge, descriptor arrays to the north of the layer-table arrays, 4 um apart,
-  centred on the partition's height. They are mirrored (MY), so their M4 pins
-  face east into the logic.
+- ``tex_desc``: the four SRAMs stand flush with the west core edge, the two
+  descriptor arrays stacked in the north corner and the two layer-table
+  arrays in the south corner, 4 um apart. They are mirrored (MY), so their
+  M4 pins face east into the logic. In one column at mid-height they took
+  the middle band's M3 and left it only M5 over 34 of its 80 um, and every
+  net between the north and south halves crosses that band. Global routing
+  of the placed partition then overflowed by 27,181 there, against 17,750
+  with the SRAMs in the corners (runs/desc_route.rst).
 - ``tex_slice``: the tag arrays of banks 0 and 1 are flush with the north
   core edge, those of banks 2 and 3 with the south edge, at 28%, 58%, 43% and
   73% of the width, so that no column holds two arrays. They stand in R0 with
@@ -140,11 +168,11 @@ track where the window allows. Pins on M6 avoid the supply straps.
    * - ``pavia_tex``
      - west
      - M6
-     - ``quad_*``, each at the height of its ``u_desc`` pin
+     - ``quad_*``, each within 1 um of the height of its ``u_desc`` pin
    * - ``pavia_tex``
      - east
      - M4
-     - ``bank_*``, each at the height of its slice pin
+     - ``bank_*``, each within 1 um of the height of its slice pin
    * - ``pavia_tex``
      - east
      - M4, M6
@@ -152,11 +180,13 @@ track where the window allows. Pins on M6 avoid the supply straps.
    * - ``pavia_tex``
      - north
      - M5
-     - ``miss_*``, ``fill_*``
+     - ``miss_*``, ``fill_*``; ``scan_in[21]`` and ``scan_out[21]`` above the
+       spine
    * - ``pavia_tex``
      - south
      - M5
-     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``
+     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the other
+       ``scan_*``
 
 ``quad_hold`` leaves the quad group for the east edge of ``tex_desc``. It
 comes from the top's register block in the south strip, and the west edge of
@@ -174,7 +204,7 @@ Power and taps
   block joins the M7 straps to the block's M6 pins. The M6 to M7 vias use a
   cut pitch of 78 nm.
 - Taps every 25 um, with taps as end caps. In the top a tap is placed and
-  locked at each end of every row in the spine.
+  locked at each end of every row in the spine and in the port bands.
 
 Routing layers
 --------------
@@ -185,11 +215,14 @@ on M2 to M7. The maximum layer is kept in each database.
 Placement
 ---------
 
-The partitions are placed timing- and routability-driven. The top's blocks
-cover most of its die and their abstracts close M1 to M6, so both modes
-failed there and even a plain placement diverged once the overflow fell
-under 0.4. The top is placed for wire length down to an overflow of 0.5 and
-legalized over a window of 2,000 by 400 um.
+Every level is placed timing- and routability-driven. At the top the
+floorplan marks the 1,977 nets that join only block pins and top pins as
+do-not-touch, so the resizer leaves them as plain wires. A buffer on a net
+between two blocks could only stand in the spine or a strip, far off its
+straight route, and a net at a port gets its port buffer after the clock
+tree. Soft placement blockages keep the global placer out of the channels
+beyond 20 um from the spine, so the record path stays in the region over
+slice 0 and the counters under slice 3.
 
 Scan chains
 -----------
@@ -207,6 +240,12 @@ legal and only the changed nets need new parasitics at the clock tree stage.
   through the other in serpentine bands. The loop is opened where it passes
   closest to the scan pins, so the chain starts and ends near them. A last
   pass reverses short stretches of the chain where that shortens it.
+- The top's flops stand in the strips and the spine, so lanes side by side
+  would step from the north strip to the south strip around the blocks. Its
+  ``clk`` lanes are stacked along the long side instead: chain 20 takes the
+  south strip, the spine and the foot of the north strip from the south
+  pins, and chain 21 the rest of the north strip from its pins on the north
+  edge. Each starts and ends at its own pins.
 - The flops of each synchronizer are moved to the head of their chain. The
   first stage is the flop named ``stage1`` inside a ``sync_2ff`` or
   ``reset_sync`` instance, and the second stage is the flop that it feeds.
@@ -242,13 +281,13 @@ Manhattan distances between cell centres, pins included.
    * - ``pavia_tex``
      - 21:20
      - ``clk``
-     - 2,011
-     - 5,995
+     - 2,115 to 2,116
+     - 6,457
    * - ``pavia_tex``
      - 22
      - ``reg_clk``
      - 91
-     - 136
+     - 150
 
 The top's ``reg_clk`` chain is short because its domain holds only 91
 flops. The shift simulation of the sign-off scripts passes on netlists
@@ -268,13 +307,23 @@ Clock trees of the partitions
 Each partition builds its tree from its clock pin on the spine side with
 LVT buffers of sizes 4, 8 and 12, estimated on M5 and routed on M4 to M6.
 
-- The SRAM clock pins come off the clock net before the tree and are then
-  connected to the leaf net of the nearest register that is clocked from the
-  port through buffers alone. Otherwise the tree builder puts them on a macro
-  tree of their own, clocked well before the registers around them.
+- The SRAM clock pins come off the clock net before the tree, since the
+  tree builder would put them on a macro tree of their own, clocked well
+  before the registers around them. After the tree each SRAM clock pin gets
+  a BUFx4 beside it, fed from a net of the tree that reaches the port
+  through buffers alone. The net is chosen so that its sinks' arrival plus
+  30 ps for the buffer comes closest to the registers' median arrival at
+  SS, less 1 ps for each micron of distance. Hung straight on the nearest
+  ungated leaf net, the descriptor arrays in the corners of ``tex_desc`` were
+  clocked 170 ps after the registers around them, because nearly every
+  register there is behind a stage gate.
 - The clock gates are sinks of their own branch, and the builder balances
   that branch against the register tree with delay buffers. Their subtrees
   are built behind them.
+- Every clock gate is swapped to the LVT flavour of the tree before it is
+  built. The wrapper names the RVT gate, which slows more from FF to SS than
+  the buffers around it, so gated branches were late against the plain
+  register tree at SS and early at FF.
 - A BUFx4 is placed at the clock pin after the tree. Without it the pin's
   driver saw the whole wire to the root and gave 200 ps of slew at SS.
 - Every other port gets a buffer, so that hold repair has a cell to work on
@@ -285,17 +334,26 @@ LVT buffers of sizes 4, 8 and 12, estimated on M5 and routed on M4 to M6.
 - Hold is repaired with 8 ps of margin, and may use the kit's hold buffers
   (``HB*``), which carry the ``xp`` tag that the platform otherwise bars.
 
-The SS model of the routed ``tex_slice`` gives its clock pin an insertion
-delay of 259 to 353 ps on a rising edge (shortest and longest branch). The 5% OCV on a tree that long
-costs about 15 ps at each end of every port path, and the input registers
-that are clocked late against the mean still miss hold (runs/slice_route.rst).
+The SS model of the first routed ``tex_slice`` gave its clock pin an
+insertion delay of 259 to 353 ps on a rising edge (shortest and longest
+branch). Its bank input registers, on the plain register tree, were clocked
+38 ps before the mean at SS and 36 ps after it at FF, so no delay on the
+request inputs met both setup and hold with a minimum input delay of 0. The
+request inputs now carry the 30 ps minimum that ``tex_desc`` holds them for
+(see the constraints note, section Partition budgets).
 
 Routing and finishing
 ---------------------
 
 Global routing uses a capacity reduction of 0.25 on M2 to M6, then timing is
 repaired on the routed estimates, and detailed routing runs up to 64
-iterations. Fill cells of every threshold flavour, without decap, are placed
+iterations. ``tex_desc`` is 80 um wide and 378 um tall, so its nets run
+north-south on M3 and M5 while M4 and M6 stay nearly idle. It takes
+reductions by layer instead: 0.5 on M2, whose tracks serve the pin access
+of the M1 pins, 0.15 on M3 and M4, 0.05 on M5 and 0.1 on M6. Its setup
+repair on the global routes is left out, since it ran for over 40 minutes
+without ending its first pass (runs/desc_route.rst); its hold is still
+repaired there. Fill cells of every threshold flavour, without decap, are placed
 after detailed routing, since decap cells there can break the spacing to the
 wires. The final database is extracted with the platform's RCX rules, once
 for each corner, and the hand-off views (LEF, Liberty at SS, TT and FF) are
@@ -304,12 +362,58 @@ written from it, one corner a session and from the constraints without
 kit's cell GDS. The fakeram and fakeregfile views have no layout, so their
 cells are allowed to stay empty.
 
+Clock tree
+----------
+
+Each partition builds its own tree from its clock pin on the spine side. The
+top's tree serves its own registers and clock gates, and a trunk of its own
+serves the five block clock pins.
+
+- The block clock pins leave the clock net before the tree builder runs, as
+  the SRAMs' pins do in a partition. Given the blocks, the tree builder
+  balances them by the maximum insertion of their timing models, which
+  clocks the top's registers 50 to 130 ps after the blocks' registers.
+- The global router gives M7 over a block no capacity, so a clock wire between
+  two of the horizontal bands (the strips, the channels and the stretches of
+  spine beside the slices) detours through the spine, unseen by the tree's
+  estimates. The tree builder's buffers above the registers and clock gates
+  are taken out again, and the tree is rebuilt along the bands: a branch
+  buffer in the spine for each band over runs of at most 12 sinks, and a
+  trunk up the spine from the middle of the branches' span, with a node
+  every 70 um. A clock gate's registers in another band than the gate hang
+  on a buffer in the spine at their band.
+- The long band wires are repeated with LVT buffers only, the tree's own
+  flavour. SLVT repeaters scale less from FF to SS than the LVT buffers, and
+  the wire delay of a long band does not scale at all, so a register at the
+  far end of a band is clocked early against the mean at SS and late at FF.
+- Delay buffers in front of early branches, then in front of early leaves,
+  bring the top's registers within about 50 ps of each other at SS.
+- The block pins have their own trunk beside it. A block's registers are
+  taken to meet at its pin's arrival plus the midpoint of the minimum and
+  maximum clock tree paths of its timing model. Delay buffers in front of the
+  register trunk or a block pin then make the top's registers and every
+  block's registers meet, judged on the mean of SS and FF, since the blocks'
+  insertion shrinks less from SS to FF than the top's tree does.
+
+On the routed ``tex_slice`` the midpoint reads 306.3 ps at SS and 186.1 ps at
+FF against its registers' mean of 302.8 and 183.5 ps. The ``reg_clk`` tree
+serves 91 registers in the south strip and is left as the tree builder made
+it.
+
+After the tree every port whose net joins only block pins gets a BUFx2 in
+the nearest row, the port band for the quad and bank pins and the south
+strip for the partitions' scan pins. Both halves of such a net stay closed
+to the resizer. The stage stops when such a port has no row within 10 um.
+
 Checks
 ------
 
 ``make floorplan-check`` holds each placed level to these rules:
 utilization, macro count, orientation, edge and grid, keep-outs, pin sides
 and layers, routing layers, supply connections, tapped spine rows, scan flops,
-constraints that match nothing and unconstrained endpoints. ``make
+constraints that match nothing and unconstrained endpoints. At the top it
+also holds the outline to 1.4:1 within 0.1 and every channel to 10 um, 0.2 um
+more for the block grid. It does not count a ``scan_out`` pin whose partition
+pin has no arc in the partition's timing model. ``make
 floorplan-check-selftest`` turns one SRAM of the ``tex_desc`` floorplan to
 R0, and the check then fails on it.

@@ -590,3 +590,20 @@ outline grows to that, or the tree and the hold buffers shrink by the
 difference (runs/slice_route.rst). The die outline
 joins the locked limits when every level has a final database.
 
+RTL changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+     - reason
+   * - rtl/top/north_miss_arbiter.sv
+     - the skid register's clock gate is enabled by ``push`` alone, without
+       ``~out_free``
+     - ``miss_ready`` reached the gate's enable through two gates and missed
+       setup by 110.7 ps at the top's global route (runs/top_route.rst). The
+       skid register is read only while ``skid_valid`` is 1, so loading it
+       on every push changes no output. Bench, coverage and mutants were run
+       again on it.
+

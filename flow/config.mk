@@ -133,7 +133,18 @@ CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER
 
 # ROUTING
 GRT_ADJUSTMENT := 0.25
-ROUTE_SETTINGS = $(HOLD_CELLS) $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
+# tex_desc is tall and narrow, and its nets run north-south on M3 and M5.
+# M2 keeps half its tracks for the pin access of the M1 pins, and the layers
+# above M3, which hold few pins, keep little. With 0.25 on every layer its
+# placed nets overflowed M3 and M5 by about 80,000 and never cleared.
+GRT_ADJUSTMENT_tex_desc := M2 0.5 M3 0.15 M4 0.15 M5 0.05 M6 0.1
+# Setup repair on global-route parasitics ran over 40 minutes in tex_desc
+# without ending its first pass (1,119 endpoints, most on the stall's gate
+# enables and the request outputs), so tex_desc goes to detailed routing
+# with the repair of its tree stage and the slack read there.
+GROUTE_SETUP_REPAIR := 1
+GROUTE_SETUP_REPAIR_tex_desc := 0
+ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
 
 # FINISHING
 # Fill comes after detailed routing, so it holds no metal: decap cells placed

@@ -18,7 +18,7 @@ sdc = ["flow/sdc/tex_slice.shift.sdc"]
 # PORT BUDGETS
 [[timing.port]]
 name = ["req_*"]
-input_ns = [0.0, 0.785]             # grant and crossbar in tex_desc, and spine
+input_ns = [0.030, 0.785]           # grant and crossbar in tex_desc, and spine; tex_desc holds 30 ps
 output_ns = [0.0, 0.805]            # spine and grant loop in tex_desc
 
 [[timing.port]]

@@ -111,11 +111,16 @@ for inst in macros:
         if box.yMin() - core.yMin() > tolerance and core.yMax() - box.yMax() > tolerance:
             fail("%s is flush with neither the north nor the south core edge" % name)
     elif level == "pavia_tex":
+        # The blocks stand against the port-buffer bands along the west and
+        # east edges.
+        bands = json.load(open(os.path.join(os.path.dirname(args.db), "reports", "floorplan.json")))["arrangement"]["bands"]
+        west_edge = round(bands[0][1] * dbu)
+        east_edge = round(bands[1][0] * dbu)
         if orient != "R0":
             fail("%s is %s, every block stands R0" % (name, orient))
-        if inst.getMaster().getName() == "tex_desc" and box.xMin() - core.xMin() > tolerance:
+        if inst.getMaster().getName() == "tex_desc" and box.xMin() - west_edge > tolerance:
             fail("%s is not in the west column" % name)
-        if inst.getMaster().getName() == "tex_slice" and core.xMax() - box.xMax() > tolerance:
+        if inst.getMaster().getName() == "tex_slice" and east_edge - box.xMax() > tolerance:
             fail("%s is not against the east edge" % name)
 
 # OUTLINE AND CHANNELS

@@ -24,6 +24,21 @@ foreach tie [list $::env(TIE_LO) $::env(TIE_HI)] {
 # the ports, whose minimum delay counts from the registers' mean clock arrival.
 buffer_ports -inputs -outputs
 
+# CLOCK GATE FLAVOUR
+# The clock gate wrapper names the RVT gate, while the tree is built of the
+# flops' flavour. An RVT gate slows more from FF to SS than the buffers
+# around it, which skews the gated branches against the plain ones in
+# opposite directions at the two corners. Every gate takes the tree's flavour.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_$::env(CLOCK_VT)]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr swapped_gates
+  }
+}
+puts "cts: $swapped_gates clock gates in the tree's flavour"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well before the registers that talk to them. Their clock pins come off the
@@ -72,8 +87,22 @@ foreach port_name {clk reg_clk} {
     -location [list $pin_x $pin_y] -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port_tree
 }
 
-# Each SRAM clock pin joins the leaf net of the closest register that is
-# clocked from the port through buffers alone, never behind a clock gate.
+# TIMING AFTER THE TREE
+set clock_tree_built 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file dirname [info script]]/scan_enable.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK BUFFERS
+# Each SRAM clock pin gets a buffer of its own beside it, fed from a net of
+# the tree that reaches the port through buffers alone, never behind a clock
+# gate. Of those nets, the one whose sinks plus the new buffer's 30 ps come
+# closest to the registers' median arrival at SS is taken, less 1 ps for
+# each micron between the pin and the net's nearest sink. Hung straight on
+# the nearest leaf net of ungated registers, an SRAM in a corner of tex_desc
+# was clocked 170 ps after the registers around it.
 proc ungated_clock_net {net} {
   global ungated
   if {[info exists ungated($net)]} {
@@ -98,41 +127,80 @@ proc ungated_clock_net {net} {
   return $result
 }
 
+set register_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match *DF* [[$inst getMaster] getName]]} {
+    lappend register_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+puts "cts: registers' median clock arrival $target ps at SS"
+
+set tree_sinks [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![ungated_clock_net $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      dict lappend tree_sinks $net [list $x $y $arrival]
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set halo_dbu [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(CLOCK_VT)]
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best_net NULL
-  set best_distance -1
-  foreach inst [$block getInsts] {
-    if {![string match *DF* [[$inst getMaster] getName]]} {
-      continue
+  set best_cost -1
+  dict for {net sinks} $tree_sinks {
+    set distance -1
+    set arrival 0
+    foreach sink $sinks {
+      lassign $sink x y sink_arrival
+      set arrival [expr {max($arrival, $sink_arrival)}]
+      set sink_distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance < 0 || $sink_distance < $distance} {
+        set distance $sink_distance
+      }
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || ![ungated_clock_net $net]} {
-      continue
-    }
-    set location [$inst getLocation]
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
+    set cost [expr {abs($arrival + 30 - $target) + $distance}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best_cost $cost
       set best_net $net
     }
   }
   if {$best_net eq "NULL"} {
-    error "no ungated register clock net for [[$iterm getInst] getName]"
+    error "no ungated clock net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best_net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName]"
+  set sram_name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${sram_name}_clock_buffer]
+  set sram_net [odb::dbNet_create $block ${sram_name}_clock]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + $halo_dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $halo_dbu - [$sram_buffer_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $sram_name fed from [$best_net getName]"
 }
-
-# TIMING AFTER THE TREE
-set clock_tree_built 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source [file dirname [info script]]/scan_enable.tcl
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach iterm $sram_clock_pins {
+  puts "cts: [[$iterm getInst] getName] clocked at [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise] ps at SS"
+}
 report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 

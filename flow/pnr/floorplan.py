@@ -151,29 +151,52 @@ tcl("tapcell -distance %s -tapcell_master %s -endcap_master %s -halo_width_x %.3
     % (os.environ["TAP_DISTANCE_UM"], tap, tap, halo, halo))
 
 if level == "pavia_tex":
-    # The stock tap insertion leaves short spine rows untapped, so a tap is
-    # placed and locked at each end of every row segment in the spine.
-    spine_low, spine_high = arrangement["spine"]
+    # The stock tap insertion leaves short rows untapped, so a tap is placed
+    # and locked at each end of every row segment in the spine and in the
+    # port bands.
     tap_master = db_tech.getDb().findMaster(tap)
     taps = {}
     for inst in block.getInsts():
         if inst.getMaster().getName() == tap:
             taps[(inst.getLocation()[0], inst.getLocation()[1])] = inst
-    count = 0
-    for row in block.getRows():
-        box = row.getBBox()
-        if to_um(box.xMin()) < spine_low - 0.01 or to_um(box.xMax()) > spine_high + 0.01:
-            continue
-        for end, x in (("west", box.xMin()), ("east", box.xMax() - tap_master.getWidth())):
-            inst = taps.get((x, box.yMin()))
-            if inst is None:
-                inst = odb.dbInst_create(block, tap_master, "SPINE_TAP_%d_%s" % (count, end))
-            inst.setPlacementStatus("PLACED")
-            inst.setOrient(row.getOrient())
-            inst.setLocation(x, box.yMin())
-            inst.setPlacementStatus("LOCKED")
-        count += 1
-    plan["spine_rows"] = count
+
+    # The band rows serve only the port buffers, so a band row more than 3 um
+    # from every quad or bank pin of its block is removed with its taps.
+    port_heights = ([], [])
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if name.startswith(("quad_", "bank_")):
+            found = levels.block_pin_centre(block, name, "tex_desc" if name.startswith("quad_") else "tex_slice")
+            if found is not None:
+                port_heights[0 if name.startswith("quad_") else 1].append(to_um(found[2]))
+    for side, (low, high) in enumerate(arrangement["bands"]):
+        for row in list(block.getRows()):
+            box = row.getBBox()
+            middle = to_um(box.yMin() + box.yMax()) / 2
+            if to_um(box.xMin()) < low - 0.01 or to_um(box.xMax()) > high + 0.01:
+                continue
+            if any(abs(middle - height) < 3.0 for height in port_heights[side]):
+                continue
+            for x, y in [key for key in taps if key[1] == box.yMin() and box.xMin() <= key[0] < box.xMax()]:
+                odb.dbInst_destroy(taps.pop((x, y)))
+            odb.dbRow_destroy(row)
+
+    for region, spans in (("spine", [arrangement["spine"]]), ("band", arrangement["bands"])):
+        count = 0
+        for row in block.getRows():
+            box = row.getBBox()
+            if not any(to_um(box.xMin()) > low - 0.01 and to_um(box.xMax()) < high + 0.01 for low, high in spans):
+                continue
+            for end, x in (("west", box.xMin()), ("east", box.xMax() - tap_master.getWidth())):
+                inst = taps.get((x, box.yMin()))
+                if inst is None:
+                    inst = odb.dbInst_create(block, tap_master, "%s_TAP_%d_%s" % (region.upper(), count, end))
+                inst.setPlacementStatus("PLACED")
+                inst.setOrient(row.getOrient())
+                inst.setLocation(x, box.yMin())
+                inst.setPlacementStatus("LOCKED")
+            count += 1
+        plan[region + "_rows"] = count
 
 # POWER GRID
 tcl("source %s" % os.environ["PDN_TCL"])

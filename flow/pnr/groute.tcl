@@ -11,7 +11,13 @@ set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$max_layer -clock $::env(CLO
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $::env(SIGNAL_MIN_LAYER)-$max_layer $::env(GRT_ADJUSTMENT)
+if {[llength $::env(GRT_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment $::env(SIGNAL_MIN_LAYER)-$max_layer $::env(GRT_ADJUSTMENT)
+} else {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 # The route goes on with any overflow left after its iterations, so that the
 # congestion map and report can be read; the report states the overflow.
@@ -23,7 +29,9 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED ESTIMATES
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+if {$::env(GROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+}
 # The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
 # give the most delay for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

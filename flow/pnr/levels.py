@@ -6,6 +6,7 @@ SITE_UM = 0.054
 MARGIN_UM = 0.540
 BLOCK_GRID_UM = 0.192
 CHANNEL_CELL_REACH_UM = 20.0
+PORT_ROW_UM = 2.592            # port buffer rows between a block and the die edge
 SLICES = 4
 BANKS_PER_SLICE = 4
 REQ_W = 58
@@ -52,13 +53,17 @@ def top_arrangement(desc_size, slice_size, top_cell_area):
     desc_width, desc_height = desc_size
     slice_width, slice_height = slice_size
 
+    # The quad and bank pins take the west and east edges, so a band of rows
+    # beside the halo of each block holds their port buffers.
+    band = snap_up(env_float("MACRO_HALO_UM") + PORT_ROW_UM, SITE_UM)
+
     # The slices stack with channels of at most CHANNEL_UM. Their pitch is a
     # whole number of block grid steps, so every channel keeps that width once
     # the origins are on the grid.
     pitch = math.floor(round((slice_height + channel) / BLOCK_GRID_UM, 6)) * BLOCK_GRID_UM
     stack = (SLICES - 1) * pitch + slice_height
     column = max(desc_height, stack)
-    width = snap_up(2 * MARGIN_UM + desc_width + spine + slice_width, SITE_UM)
+    width = snap_up(2 * MARGIN_UM + 2 * band + desc_width + spine + slice_width, SITE_UM)
 
     # The strips take what the spine, the ends of the slice column and the
     # open part of the channels cannot hold, 8 um at least.
@@ -68,12 +73,12 @@ def top_arrangement(desc_size, slice_size, top_cell_area):
     height = snap_up(2 * MARGIN_UM + 2 * strip + column, ROW_UM)
 
     column_bottom = MARGIN_UM + strip
-    desc_origin = (MARGIN_UM, column_bottom + (column - desc_height) / 2)
+    desc_origin = (MARGIN_UM + band, column_bottom + (column - desc_height) / 2)
 
     # The stack is centred on the column, so slice s lies within a few microns
     # of request window s of tex_desc, and the space that the stack leaves
     # widens the strips over the slices.
-    slice_x = width - MARGIN_UM - slice_width
+    slice_x = width - MARGIN_UM - band - slice_width
     stack_bottom = snap(column_bottom + (column - stack) / 2, BLOCK_GRID_UM)
     slices = []
     for index in range(SLICES):
@@ -83,7 +88,8 @@ def top_arrangement(desc_size, slice_size, top_cell_area):
         "strip": strip,
         "north_free": slices[0][1] + slice_height,
         "column": (column_bottom, column_bottom + column),
-        "spine": (MARGIN_UM + desc_width, MARGIN_UM + desc_width + spine),
+        "spine": (desc_origin[0] + desc_width, desc_origin[0] + desc_width + spine),
+        "bands": [(MARGIN_UM, MARGIN_UM + band), (width - MARGIN_UM - band, width - MARGIN_UM)],
         "desc": desc_origin,
         "slices": slices,
     }
@@ -96,16 +102,22 @@ def macro_places(level, macros, core):
     halo = env_float("MACRO_HALO_UM")
     places = []
     if level == "tex_desc":
-        # One column flush with the west edge, mirrored so the pins face east,
-        # descriptor arrays north of the layer-table arrays.
-        order = sorted(macros, key=lambda m: (m["master"] != "fakeram7_64x256", m["name"]))
+        # Flush with the west edge and mirrored so the pins face east, the
+        # descriptor arrays in the north corner and the layer-table arrays in
+        # the south one. In one column at mid-height they left the middle
+        # band, which every north-south net crosses, half its vertical tracks.
         gap = 2 * halo
-        column = sum(m["height"] for m in order) + gap * (len(order) - 1)
-        y = (y0 + y1) / 2 + column / 2
-        for macro in order:
+        descriptors = sorted((m for m in macros if m["master"] == "fakeram7_64x256"), key=lambda m: m["name"])
+        layers = sorted((m for m in macros if m["master"] != "fakeram7_64x256"), key=lambda m: m["name"])
+        y = y1
+        for macro in descriptors:
             y -= macro["height"]
             places.append((macro["name"], x0, y, "MY"))
             y -= gap
+        y = y0
+        for macro in layers:
+            places.append((macro["name"], x0, y, "MY"))
+            y += macro["height"] + gap
     elif level == "tex_slice":
         # Banks 0 and 1 flush with the north edge, 2 and 3 with the south edge,
         # staggered so no column holds two arrays; pins face west to the
@@ -213,14 +225,21 @@ def top_pin_groups(block, ports, width, height, arrangement):
             # A buffered port no longer reaches its block pin directly.
             groups.append(([name], edge, layer, 0.0, height if edge in ("east", "west") else width))
         else:
+            # The supply straps over the port band block some tracks, so a pin
+            # may stand up to 1 um off the height of its block pin.
             layer, _, y = found
-            groups.append(([name], edge, layer, y / dbu - 0.2, y / dbu + 0.2))
+            groups.append(([name], edge, layer, y / dbu - 1.0, y / dbu + 1.0))
         taken.add(name)
     # The texel pins take the east edge above slice 0.
     north = arrangement["north_free"] if arrangement else height - 8.0
     groups.append((matching("texel_"), "east", "M4 M6", north, height))
     groups.append((matching("miss_", "fill_"), "north", "M5", 0.0, width))
-    groups.append((matching("reg_", "clk", "rst_n", "scan_"), "south", "M5", 0.0, width))
+    # Chain 21 holds the north half of the top's flops, so its pins stand on
+    # the north edge above the spine.
+    spine = arrangement["spine"] if arrangement else (0.0, width)
+    groups.append((["scan_in[21]", "scan_out[21]"], "north", "M5", *spine))
+    taken.update(["scan_in[21]", "scan_out[21]"])
+    groups.append(([p for p in matching("reg_", "clk", "rst_n", "scan_") if p not in taken], "south", "M5", 0.0, width))
     for names, *_ in groups:
         taken.update(names)
     rest = [p for p in ports if p not in taken]

@@ -240,8 +240,21 @@ for root, bits in CHAINS.items():
     sign = -1 if abs(home[axis] - high) < abs(home[axis] - low) else 1
     points = sorted(((sign * position[inst.getId()][axis], position[inst.getId()][1 - axis], inst.getId()) for inst in members),
                     key=lambda point: point[1])
+    if level == "pavia_tex":
+        # The top's flops stand in the strips and the spine, so lanes side by
+        # side would run from strip to strip around the blocks. Its lanes are
+        # stacked along the long side in the order of their scan pins instead,
+        # and each chain starts and ends at its own pins.
+        bits = sorted(bits, key=lambda bit: port_centre(ports_in[bit])[axis])
+        points.sort(key=lambda point: sign * point[0])
     for index, bit in enumerate(bits):
         lane = points[index * len(points) // len(bits):(index + 1) * len(points) // len(bits)]
+        if level == "pavia_tex":
+            ends = (port_centre(ports_in[bit]), port_centre(ports_out[bit]))
+            home = ((ends[0][0] + ends[1][0]) / 2, (ends[0][1] + ends[1][1]) / 2)
+            along = [sign * point[0] for point in lane]
+            turn = -1 if abs(home[axis] - max(along)) < abs(home[axis] - min(along)) else 1
+            lane = [(turn * sign * u, v, flop) for u, v, flop in lane]
         order = untangle(hairpin(lane, home), home)
 
         # Synchronizer flops lead the chain, away from its scan_out end.

@@ -20,7 +20,9 @@ set_output_delay {*}$outside -min 0 [get_ports quad_ready]
 # BANK REQUESTS
 set request_outputs [get_ports {req_valid req_data}]
 set_output_delay {*}$outside -max 145 $request_outputs
-set_output_delay {*}$outside -min 0 $request_outputs
+# The requests must hold for 30 ps after the mean arrival, which the slice's
+# input minimum counts on.
+set_output_delay {*}$outside -min -30 $request_outputs
 set_input_delay {*}$outside -max 125 [get_ports req_ready]
 set_input_delay {*}$outside -min 0 [get_ports req_ready]
 

@@ -13,7 +13,11 @@ set outside [at_mean_arrival $core_clock]
 # BANK REQUESTS
 set request_inputs [get_ports {req_valid req_data}]
 set_input_delay {*}$outside -max 785 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+# tex_desc holds req_valid and req_data for 30 ps after its registers' mean
+# arrival. The slice's port registers sit on the ungated tree, whose latency
+# scales less from SS to FF than the gated majority that sets the mean, so
+# with a minimum of 0 no delay fits both the setup and the hold check.
+set_input_delay {*}$outside -min 30 $request_inputs
 set_output_delay {*}$outside -max 805 [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 

@@ -146,9 +146,11 @@ module north_miss_arbiter
     end
   end
 
+  // The skid register loads on every push and is read only while skid_valid
+  // is 1, so its gate needs no miss_ready, which would reach it late.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (~out_free & push),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
