@@ -226,9 +226,16 @@ placed databases are in the table too.
    * - input
      - check
      - result
-   * - ``tex_slice`` 6_final (runs/slice_route.rst)
+   * - ``tex_slice`` 6_final, second route (runs/slice_route.rst)
+     - hold buffers, SLVT, utilization
+     - PASS 2.90% (2,851 buffers), PASS 4.09%, FAIL 58.14%
+   * - ``tex_slice`` 6_final, first route
      - hold buffers, SLVT, utilization
      - PASS 3.24% (3,187 buffers), PASS 4.13%, FAIL 58.24%
+   * - stitched top after the port bands and stacked lanes, with both
+       partitions (runs/top_route.rst)
+     - scan shift
+     - PASS, all 23 chains, 46,610 flops
    * - stitched ``tex_desc``, ``tex_slice`` and the top with both
        partitions (4_stitch)
      - scan shift

@@ -6,7 +6,8 @@ Each row is a run that decided something. Slack is at SS (setup) and FF
 tree, so hold is not yet repaired there. Utilization counts cells, taps and
 macros over the core (for the top, its cells outside the blocks), without
 fill. The tree row of ``tex_desc`` is from the repair log of its clock-tree
-stage; it has no report of its own.
+stage; it has no report of its own. The top's tree row is read in the same
+way, since the stage report estimates the clock wires differently.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +112,92 @@ stage; it has no report of its own.
      -
      - 19,038
      - 16.0%
+   * - tree along the bands, clock-tree models of the partitions (top_route.rst)
+     - ``pavia_tex``
+     - clock tree
+     - -63.5
+     - -122.0
+     - -8.3
+     -
+     -
+     - 24,332
+     - 19.3%
+   * - tree along the bands, clock-tree models of the partitions (top_route.rst)
+     - ``pavia_tex``
+     - global route
+     - -517.4
+     - -1,417.3
+     - -17.5
+     - 209
+     -
+     - 25,640
+     - 19.9%
+   * - tree along the bands through make, routed ``tex_slice`` views
+       (top_route.rst)
+     - ``pavia_tex``
+     - clock tree
+     - -48.4
+     - -48.4
+     - -11.8
+     -
+     -
+     - 24,411
+     - 19.3%
+   * - tree along the bands through make, routed ``tex_slice`` views
+       (top_route.rst)
+     - ``pavia_tex``
+     - global route
+     - -539.5
+     - -809.6
+     - -10.6
+     - 0
+     -
+     - 24,728
+     - 19.5%
+   * - port bands and stacked scan chains, SLVT branch repeaters
+       (top_route.rst)
+     - ``pavia_tex``
+     - global route
+     - -29.8
+     - -30.5
+     - -36.3
+     - 0
+     -
+     - 26,037
+     - 16.2%
+   * - port bands and stacked scan chains, LVT branch repeaters
+       (top_route.rst)
+     - ``pavia_tex``
+     - clock tree
+     - -9.8
+     - -9.8
+     - -7.7
+     -
+     -
+     - 26,017
+     - 16.1%
+   * - port bands and stacked scan chains, LVT branch repeaters
+       (top_route.rst)
+     - ``pavia_tex``
+     - global route
+     - -0.4
+     - -0.4
+     - -29.2
+     - 0
+     -
+     - 26,552
+     - 16.3%
+   * - port bands and stacked scan chains, LVT branch repeaters
+       (top_route.rst)
+     - ``pavia_tex``
+     - detailed route, stopped in its second pass
+     -
+     -
+     -
+     - 0
+     - 14,929
+     - 26,552
+     - 16.3%
    * - tree and repair, commit c4f66cb (slice_route.rst)
      - ``tex_desc``
      - clock tree
@@ -141,6 +228,68 @@ stage; it has no report of its own.
      - 0
      - 51,787
      - 58.2%
+   * - second route: LVT clock gates, SRAM clock buffers, 30 ps request
+       minimum (slice_route.rst)
+     - ``tex_slice``
+     - clock tree
+     - -17.5
+     - -76.6
+     - +8.0
+     -
+     -
+     -
+     -
+   * - second route (slice_route.rst)
+     - ``tex_slice``
+     - global route
+     - -19.5
+     - -630.1
+     - -6.0
+     - 0
+     -
+     - 51,618
+     - 58.1%
+   * - second route (slice_route.rst, tex_slice_route.txt)
+     - ``tex_slice``
+     - routed, extracted
+     - -18.2
+     - -186.7
+     - -3.5
+     - 0
+     - 0
+     - 51,618
+     - 58.1%
+   * - SRAMs in the west corners, LVT clock gates (desc_route.rst)
+     - ``tex_desc``
+     - placed, global route without extra iterations
+     -
+     -
+     -
+     - 17,750
+     -
+     -
+     - 49.8%
+   * - SRAMs in the west corners (desc_route.rst)
+     - ``tex_desc``
+     - clock tree
+     - -12.4
+     - -18.3
+     - +8.0
+     -
+     -
+     -
+     -
+   * - SRAMs in the west corners, no setup repair at global route
+       (desc_route.rst, tex_desc_groute.txt)
+     - ``tex_desc``
+     - global route
+     - -127.4
+     - -32,874.2
+     - -14.4
+     - 0
+     -
+     - 95,692
+     - 53.8%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged
@@ -159,6 +308,16 @@ Function runs:
    * - ``signoff run --only design,bench``, commit dfa5640
      - 12 runs pass; ``quads_per_cycle`` 0.808, ``peak_quads_per_cycle``
        1.0, ``hit_latency_cycles`` 14, ``credit_latency_cycles`` 2
+   * - ``signoff run --only design,bench``, skid gate of the miss arbiter
+       on every push (top_route.rst)
+     - 16 items pass; ``quads_per_cycle`` 0.808, ``peak_quads_per_cycle``
+       1.0, ``hit_latency_cycles`` 14, ``credit_latency_cycles`` 2
+   * - ``signoff run --only bench,coverage,mutants``, skid gate of the miss
+       arbiter on every push (top_route.rst)
+     - pass: 16 bench items (``quads_per_cycle`` 0.808, ``hit_latency_cycles``
+       14, ``credit_latency_cycles`` 2); 2 of 481 line and branch points
+       uncovered; 27 of 30 mutants caught over all modules and 19 of 20 in
+       control logic (1,836 s at two jobs)
    * - ``signoff run --only mutants``, commit dfa5640
      - pass: 28 of 30 caught over all modules, 18 of 20 in control logic
        (1,203 s at four jobs)

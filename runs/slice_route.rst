@@ -122,6 +122,89 @@ utilization of 58.2% is over the 54% target, because the tree, the port
 buffers and the hold buffers added 764 um2 of cells where the core was sized
 for about one point of growth.
 
+Second route of ``tex_slice``
+-----------------------------
+
+The slice was taken again from its stitched placement through the tree,
+both routes, fill, extraction, GDS and its views, with four to five
+threads, and through a whole ``signoff run``. Changes since the first route:
+
+- The tie cells are split per load in the tree stage (``repair_tie_fanout``).
+- The clock gates are swapped to the LVT flavour of the tree. Hold repair
+  at the tree stage then met its 8 ps margin with 2,497 buffers. With the
+  RVT gates, on the same placement and constraints, it stopped at +4.6 ps
+  with 2,751 (RSZ-0064), and setup repair ended at -26.3 ps against
+  -17.5 ps.
+- Each SRAM clock pin has its own BUFx4, fed from the tree net whose
+  arrival suits the registers' median. The tag arrays are clocked 26 to
+  52 ps after the median of 353 ps at SS.
+- The request inputs carry a minimum input delay of 30 ps, which
+  ``tex_desc`` holds its request outputs for (doc/constraints.rst, section
+  Partition budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - tree and repair (repair log)
+     - -17.5
+     - -76.6
+     - +8.0
+     -
+     -
+     -
+     -
+   * - global route
+     - -19.5
+     - -630.1
+     - -6.0
+     - 0
+     -
+     - 51,618
+     - 58.1%
+   * - routed, extracted
+     - -18.2
+     - -186.7
+     - -3.5
+     - 0
+     - 0
+     - 51,618
+     - 58.1%
+
+Detailed routing took 78 minutes on five threads, with violations falling
+from 13,549 after the first pass to 0.
+
+The sign-off run (``signoff run signoff/tex_slice.toml --record``,
+runs/tex_slice_signoff.txt) gives SIGNOFF OPEN with 25 checks passed. A
+first run on the same database gave SIGNOFF FAIL on two entries of our own:
+the record had no row for the new figures, and the pending row for clock
+slew had nothing left under it. Both were corrected before the recorded
+run. The clocks check now passes at every corner, the clock slew at TT
+included, and the port-path hold window is gone. What stays open:
+
+::
+
+  fail setup/func/SS: -0.015746 ns (at least 0), req_valid[2] to g_bank[2].u_bank.in_valid_reg/D; 19 of 17962 endpoints miss
+  fail output_setup/func/SS: -0.012146 ns (at least 0), g_bank[3].u_bank.req_ready_reg/QN to req_ready[3]; 3 of 227 endpoints miss
+  fail hold/func/FF: -0.003523 ns (at least 0), g_bank[2].u_bank.u_entries.entry_tag[76]_reg/QN to g_bank[2].u_bank.u_entries.entry_tag[53]_reg/SI; 8 of 17962 endpoints miss
+  fail slew/func/SS: 57 pins over; worst _44159_/A1 0.1647 ns (at most 0.1)
+
+- The request input registers stand on the plain register tree, which at
+  SS clocks them before the mean arrival that the budget counts from. The
+  path is only the port buffer and the wire, so the fix is in the tree: a
+  delay on their leaf nets, or the registers moved onto a later leaf.
+- The slew misses are data nets that detailed routing made longer than
+  their global routes. Hold and slew were last repaired on global-route
+  parasitics. A repair stage on the routed, extracted database is the next
+  step, as an ECO of the routed slice.
+
 ``tex_desc``
 ------------
 

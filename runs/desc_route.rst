@@ -1,0 +1,141 @@
+Routing tex_desc
+================
+
+The first clock tree of ``tex_desc`` went to global routing with 0.25 of
+capacity reduction on every layer, and three rounds of 50 extra iterations
+did not clear its overflow in 80 minutes. We read the congestion report of
+the placed partition, moved the SRAMs, and gave the global router capacities
+by layer. The runs below used four threads each, scripts of the working
+tree between commits a22524e and the commit that records this run.
+
+Cause
+-----
+
+Global routing of the placed and stitched partition with no extra iteration
+gives the overflow in one pass, in 11 seconds. Almost all of it is vertical
+(M3 and M5). The horizontal layers are nearly idle (M4 19%, M6 2%), since
+the partition is 80 um wide and 378 um tall and its nets run north-south.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M3              828545        614663           74.19%             0 / 26 / 43726
+  M5              800489        403151           50.36%             0 / 28 / 14199
+  M6              635040         12310            1.94%             1 /  0 /  1
+
+Binned by location, the overflow lay in the middle band, between 100 and
+260 um of height: along the east face of the descriptor arrays, where their
+256 data pins leave, and along the east edge between the request windows of
+slices 1 and 3. The four SRAMs stood in one column at mid-height, so over
+34 of the band's 80 um only M5 was free for vertical wires, and every net
+between the north and south halves had to cross that band.
+
+Fix
+---
+
+- The descriptor arrays now stand in the north-west corner and the
+  layer-table arrays in the south-west corner (``macro_places`` in
+  flow/pnr/levels.py), which frees the whole width of the middle band.
+- Global routing reduces M2 by half for the pin access of the M1 pins, M3
+  and M4 by 0.15, M5 by 0.05 and M6 by 0.1 (``GRT_ADJUSTMENT_tex_desc``).
+
+A wider partition (100.7 um at the same height, 42% utilization) was placed
+alongside as a check, and gave less: the overflow moved to the east edge.
+
+.. list-table:: placed ``tex_desc``, global route without extra iterations,
+   capacities by layer as above
+   :header-rows: 1
+
+   * - floorplan
+     - overflow M3
+     - overflow M5
+     - total
+     - wire length (um)
+   * - SRAM column at mid-height
+     - 19,336
+     - 7,840
+     - 27,181
+     - 942,854
+   * - column at mid-height, 100.7 um wide
+     - 16,618
+     - 6,211
+     - 22,839
+     - 813,029
+   * - SRAMs in the west corners
+     - 14,558
+     - 3,190
+     - 17,750
+     - 785,744
+
+With its 30 extra iterations the global router cleared the corner
+placement after three of them, at 822,143 um of wire. The same placement
+through the router's CUGR mode kept 1,150 of overflow; it was not used
+further.
+
+Clock tree
+----------
+
+The tree stage now swaps every clock gate to the LVT flavour of the tree
+and feeds each SRAM clock pin from its own buffer (doc/floorplan.rst,
+section Clock trees of the partitions). With the SRAMs in the corners, the
+nearest leaf of ungated registers lay up to 40 um from the descriptor
+arrays and was itself a late one, so hung on it they were clocked at
+612 ps against a median of 401 ps at SS. Fed by the new rule they are
+clocked at 421 and 423 ps, the layer-table arrays at 455 and 447 ps.
+
+We also tried copying every clock gate with more than 64 sinks, one copy
+for each group of sinks by location, since a stage gate clocks up to 892
+flops over 270 um and its clock pin came 310 ps before them. The copies put
+the stall on 139 gate enables across the partition instead of 30, and
+repair started from -311 ps at a copied gate's enable, against -148 ps
+without copies. The copies were dropped.
+
+.. list-table:: ``tex_desc`` after the tree and its repair (repair log, SS setup, FF hold)
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+     - hold buffers
+   * - SRAM column, RVT gates (first clock tree)
+     - -71.6
+     -
+     - remainder unit gate enable
+     - 8,028
+   * - SRAMs in the corners, LVT gates
+     - -12.4
+     - -18.3
+     - ``rec_valid`` output
+     - 6,368
+
+The stage gates' enables were the worst endpoints before repair. The stall
+register drives every stage gate's enable through a chain of placement
+buffers over the partition's height, and a gate's clock pin comes about
+130 ps before the registers. Setup repair took them above the ``rec_valid``
+output, but ran for about half an hour on four threads, most of the stage.
+
+Global route
+------------
+
+With the corner SRAMs, the tree of the run above and the capacities by
+layer, global routing cleared its overflow after four extra iterations.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M3              983360        544727           55.39%             0 /  0 /  0
+  M5              868128        329956           38.01%             0 /  0 /  0
+  Total          3683815       1276181           34.64%             0 /  0 /  0
+
+Setup repair on the global routes then started from -152.8 ps at the
+request outputs with 1,119 violating endpoints, and had not ended its first
+pass after 40 minutes. It was stopped, and the stage was run again without
+it (``GROUTE_SETUP_REPAIR_tex_desc``). The stage report (tex_desc_groute.txt)
+reads -127.4 ps of setup and -32,874 ps of TNS at SS and -14.4 ps of hold
+at FF, at 95,692 cells and 53.8% utilization. The worst paths run from the
+scheduler's slot registers through 20 to 22 gates of grant and crossbar to
+``req_data``, whose budget leaves ``tex_desc`` 798 ps after the mean
+arrival. After the tree, on placement estimates, no path was worse than
+-12.4 ps, so the global routes of these nets are longer than the placer
+saw. Detailed routing was started on eight threads from this database.

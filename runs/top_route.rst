@@ -1,0 +1,236 @@
+Top route
+=========
+
+We took ``pavia_tex`` from synthesis through global route with the make flow
+in a build folder of its own, against the routed views of ``tex_slice`` and
+models of ``tex_desc`` written from its clock-tree database. Setup is read at
+SS and hold at FF, with 5% OCV and 28/5 ps uncertainty. The slack in the
+tables below is that of the global route stage report, read on the global
+routes.
+
+The run before this one had reached global route without overflow, but with
+-539.5 ps of setup on the scan chains and a first detailed-route pass of
+15,277 violations. Runs of the same tree against the clock-tree models of
+both partitions had read -517.4 ps at global route with 209 of overflow.
+
+Cause
+-----
+
+- Port buffers. The 704 bank pins and 214 quad pins stood half a micron
+  from a block edge, with no row between, so their nets stayed plain wires,
+  against the port buffer that every switching port needs. The bank pins of
+  a slice stand 0.096 um apart, and no row within 10 um could take 176
+  buffers.
+- Scan chains. The stitch cut the top's ``clk`` flops into two lanes side by
+  side, each running the length of the die. A lane steps from the record
+  queue in the north strip to the counters in the south strip, and that wire
+  detours around the blocks (-539.5 ps at global route).
+- Clock repeaters. The long branches along the strips were repeated with
+  SLVT buffers, which scale less from FF to SS than the tree's LVT buffers.
+  With the wire delay, which does not scale, the register behind
+  ``texel_credit`` at the far end of the north band was clocked 114 ps
+  before the mean at SS and 100 ps after it at FF (placement estimate).
+  Hold repair at that input then broke setup, and -36.3 ps of hold stayed.
+- Clock gate enable. ``miss_ready`` reaches the enable of the miss arbiter's
+  skid gate through two gates, while the gate's clock comes a gate and a
+  root buffer before its registers.
+
+Fix
+---
+
+- Floorplan. A port band of rows, 4.644 um wide, stands between ``u_desc``
+  and the west edge and between the slices and the east edge (the floorplan
+  note, section Top arrangement). Band rows more than 3 um from every quad
+  or bank pin are removed. The die grows from 266.004 to 275.292 um wide, an
+  outline of 1.437:1. Each of the 958 ports on block nets gets a BUFx2 in
+  the nearest row after the tree.
+- Scan. The top's ``clk`` lanes are stacked along the long side. Chain 20
+  starts and ends at the south pins and chain 21 at its pins on the north
+  edge above the spine.
+- Clock. The branch repeaters are LVT, the tree's own flavour.
+- RTL. The skid register of the miss arbiter loads on every push and is
+  read only while ``skid_valid`` is 1, so its gate enable is ``push`` alone.
+  ``signoff run --only bench,coverage,mutants`` passes on it: 16 bench items
+  (0.808 quads a cycle, hit latency 14, credit latency 2), 2 of 481 line
+  and branch points uncovered, and 27 of 30 mutants caught over all modules
+  and 19 of 20 in control logic.
+
+Results
+-------
+
+.. list-table:: make flow, global route
+   :header-rows: 1
+
+   * - figure
+     - before
+     - bands and stacked chains
+     - and LVT repeaters
+   * - die (um)
+     - 266.004 x 395.550
+     - 275.292 x 395.550
+     - 275.292 x 395.550
+   * - setup WNS / TNS at SS (ps)
+     - -539.5 / -809.6
+     - -29.8 / -30.5
+     - -0.4 / -0.4
+   * - hold WNS / TNS at FF (ps)
+     - -10.6 / -752.5
+     - -36.3 / -51.8
+     - -29.2 / -47.0
+   * - overflow
+     - 0
+     - 0, after 10 extra iterations
+     - 0, after 11 extra iterations
+   * - hold buffers, clock tree and global route
+     - 3,002 and 243
+     - 2,256 and 129
+     - 2,816 and 3
+   * - cells
+     - 24,728
+     - 26,037
+     - 26,552
+
+With LVT repeaters the tree's latency grows by about 60 ps at SS. The one
+setup path left is ``miss_ready`` into the enable of the miss arbiter's
+output gate (-0.4 ps, three gates), followed by ``quad_v[85]`` into
+``u_desc`` (+1.5 ps, through the port buffer). The register behind
+``texel_credit`` still comes 73 ps before the mean at SS and 107 ps after it
+at FF (placement estimate), and its hold (-29.2 ps) is the one left above
+3 ps. Three record-queue paths read -2.0 to -2.9 ps. The congestion map
+(runs/pavia_tex_route.png) is hot only in the north strip over ``u_slice0``,
+in the spine beside it and in the south strip under ``u_slice3``, and every
+layer is under 17% used.
+
+The clock balance of the tree stage, on its own estimate of the clock wires
+on M5 (registers' mean, block pin plus the midpoint of the model's clock tree
+paths):
+
+.. list-table:: clock arrival, registers' mean (ps)
+   :header-rows: 1
+
+   * - sinks
+     - SS
+     - FF
+   * - top registers
+     - 760.5
+     - 438.8
+   * - ``u_desc`` registers
+     - 750.5
+     - 451.2
+   * - ``u_slice0`` registers
+     - 758.8
+     - 442.4
+   * - ``u_slice1`` registers
+     - 761.9
+     - 440.7
+   * - ``u_slice2`` registers
+     - 756.3
+     - 435.8
+   * - ``u_slice3`` registers
+     - 753.2
+     - 437.6
+
+A block's registers are its pin arrival plus the midpoint of its model's
+clock tree paths. The blocks meet the top's registers within 10 ps at SS and
+13 ps at FF. The tree stage's own repair read -109.9 ps of setup on the
+output gate enable before repair and -9.8 ps after, and -7.7 ps of hold
+after 2,816 hold buffers.
+
+Two other netlists were tried for the gate enable and not kept. With the
+output register loading through an enable instead of its gate, ``miss_ready``
+reached 40 register inputs through 11 gates and buffers, and those registers
+were clocked 120 ps before the mean at SS, so global route read -48.0 ps over
+40 endpoints. With the enable written as a late select, synthesis folded it
+back into the same enable, and that placement left a 601 ps wire on the path
+and 291 of overflow on M5 and M7 (-522.4 ps). Both passed the bench and
+coverage.
+
+The shift simulation of the sign-off scripts passes on the netlist written
+from the stitched top together with stitched netlists of both partitions,
+so all 23 chains shift end to end. The floorplan check of the stitched top
+passes its chain rules (2,115 and 2,116 flops on ``clk``, 91 on
+``reg_clk``) and fails only where it still wants ``u_desc`` flush with the
+west core edge and the slices flush with the east one.
+
+Tool lines:
+
+::
+
+   floorplan pavia_tex: die 275.292 x 395.550 um, 13353 cells 2019 um2, macros 87897 um2
+   scan stitch pavia_tex: 4322 flops in 3 chains of 91 to 2116, 6 synchronizers, 6607 um of chain wire
+   port buffers on block nets: 958
+   CHECK scan_shift PASS pavia_tex 23 chains, 46610 flops, longest 2175
+
+Detailed route
+--------------
+
+The first pass of the detailed route took 54 minutes at four threads and
+left 14,929 violations, nearly all on M2 and M3 (metal spacing 5,112,
+end-of-line keep-out 2,470, shorts 1,932), much as before the bands. The
+second pass had brought them to 13,157 after 20% of its work and 20
+minutes, so it was stopped, and the top has no routed database.
+
+.. list-table:: first pass of the detailed route
+   :header-rows: 1
+
+   * - violation
+     - M2
+     - M3
+     - M4
+     - other layers
+   * - metal spacing
+     - 2,423
+     - 2,689
+     - 762
+     - 326
+   * - end-of-line keep-out
+     - 1,929
+     - 541
+     - 483
+     - 88
+   * - short
+     - 1,104
+     - 828
+     - 265
+     - 232
+   * - end of line
+     - 243
+     - 107
+     - 291
+     - 42
+   * - cut spacing
+     - 0
+     - 0
+     - 0
+     - 468
+   * - recheck
+     - 973
+     - 774
+     - 294
+     - 67
+
+The violations lie where the cells crowd. In bins of 5 x 5 um the cell area
+over the row area reaches 0.88 in the spine beside ``u_slice0`` and 0.81 in
+the north strip over it, and 116 of 686 bins exceed 0.6, against a
+placement density of 0.62. Of the 3,311 hold buffers at global route, 3,109
+drive only scan inputs, where a chain steps between two leaves of the tree,
+and they add 227 um2 mostly to the record queue.
+
+Commands
+--------
+
+The partitions' views stand in ``build/h_top/tex_desc`` and
+``build/h_top/tex_slice`` and are held as they are::
+
+   views="tex_desc/tex_desc.lef tex_desc/tex_desc.ss.lib tex_desc/tex_desc.ff.lib \
+     tex_slice/tex_slice.lef tex_slice/tex_slice.ss.lib tex_slice/tex_slice.ff.lib"
+   make BUILD=build/h_top NUM_CORES=4 $(for f in $views; do echo -o build/h_top/$f; done) \
+     groute-pavia_tex route-pavia_tex
+   make BUILD=build/h_top SIGNOFF_STAGE=4_stitch \
+     SIGNOFF_NETLIST_tex_desc=<stitched tex_desc netlist> \
+     SIGNOFF_NETLIST_tex_slice=<stitched tex_slice netlist> signoff-scan-shift-pavia_tex
+   signoff run signoff/pavia_tex.toml --only bench,coverage,mutants --out build/h_top/verif
+
+The detailed route was stopped in its second pass, so the final stage did
+not run. Its GDS merge also needs a ``tex_desc`` GDS, which ``tex_desc`` has
+not written yet.

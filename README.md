@@ -14,19 +14,22 @@ placed four times).
 ![tex_slice routed](runs/tex_slice_route.png)
 
 **Status: not signed off.** `tex_slice` is routed with zero DRC markers and
-has been through one whole `signoff run` (SIGNOFF FAIL; its misses stand in
-signoff/pending). `tex_desc` has its clock tree and stops at global routing,
-which is still congested. The top is placed and closed at placement, but
-not yet routed. The RTL is frozen (doc/plan.rst, section RTL freeze).
+its second whole `signoff run` gives SIGNOFF OPEN (slack, electrical; each
+miss stands in signoff/pending). `tex_desc` is globally routed with no
+overflow after its SRAMs moved to the west corners, and its detailed route
+was running when these figures were taken. The top reaches global routing
+with no overflow and -0.4 ps of setup, but its detailed route does not
+converge yet. The RTL is frozen (doc/plan.rst, section RTL freeze), with one
+change since, listed there.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit c4f66cb. Layout
+Function figures are from the bench on the RTL of commit a2bc030. Layout
 figures name their run; the run records are in runs/ and the table of runs
-in runs/README.rst. Figures of `tex_slice` are from its routed, extracted
-database and the sign-off run recorded in runs/signoff.csv (flow of commit
-c4f66cb with the changes of the commit that added this table, before the
-tie-cell fix, which is not yet rerun).
+in runs/README.rst. All layout figures below come from the scripts of
+commit a2bc030. `tex_slice` figures are from its routed, extracted database
+and the sign-off run recorded in runs/signoff.csv; `tex_desc` and top
+figures from the global-route stage reports.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -34,23 +37,23 @@ tie-cell fix, which is not yet rerun).
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` routed | 0 ps | -17.0 ps (sign-off), 22 of 17,962 endpoints | open: port paths (runs/slice_route.rst) |
-| hold at SS, TT, FF, `tex_slice` routed | 0 ps | -21.4 ps at FF, 238 endpoints | open: input-port window under OCV |
-| setup at SS, `tex_desc` after its tree | 0 ps | -71.6 ps (clock-gate enable of the remainder unit) | open: not routed |
-| setup at SS, `pavia_tex` placed | -47 ps at placement | +26.4 ps, TNS 0 | met at placement (runs/top_placement.rst) |
-| max transition, data | 100 ps | 1.247 ns on 244 pins of one tie net, `tex_slice` | open: tie fan-out fixed in the flow, not rerun |
-| clock slew | 60 ps | 78.0 ps at TT on 33 clock pins, `tex_slice`; SS and FF met | open |
+| setup at SS, `tex_slice` routed | 0 ps | -15.7 ps (sign-off), 19 request inputs; -12.1 ps on 3 `req_ready` outputs | open (runs/slice_route.rst) |
+| hold at FF, `tex_slice` routed | 0 ps | -3.5 ps, 8 scan-shift endpoints | open: no repair on the routed database yet |
+| setup at SS, `tex_desc` global route | 0 ps | -127.4 ps, TNS -32,874 ps (grant to `req_data`) | open (runs/desc_route.rst) |
+| setup at SS, `pavia_tex` global route | 0 ps | -0.4 ps; hold -29.2 ps at FF on `texel_credit` | open (runs/top_route.rst) |
+| max transition, data | 100 ps | 164.7 ps on 57 pins at SS, `tex_slice` routed | open: no repair on the routed database yet |
+| clock slew | 60 ps | `tex_slice` passes at SS, TT and FF (sign-off `clocks`) | met for `tex_slice` |
 | DRC, LVS, routing, antennas | no marker | 0, `tex_slice` | met for `tex_slice` |
 | static IR drop | 1.5% a partition | `tex_slice` passes (sign-off `ir`) | met for `tex_slice` |
-| hold buffers | under 10% of cell area | 3.2%, `tex_slice` | met for `tex_slice` |
-| SLVT cells | at most 35% | 4.1%, `tex_slice` | met for `tex_slice` |
-| utilization, `tex_slice` | 54% | 58.2% routed | open: tree, port and hold buffers |
-| utilization, `tex_desc` | 52% | 51.5% placed | open: not routed |
+| hold buffers | under 10% of cell area | 2.90% in `tex_slice` (2,851 buffers, own script on the routed slice); 6,368 inserted at the tree of `tex_desc` | met for `tex_slice` |
+| SLVT cells | at most 35% | 4.09% `tex_slice` (own script), 3.9% `tex_desc` at global route (stage report) | met where measured |
+| utilization, `tex_slice` | 54% | 58.14% routed (own script) | open: tree, port and hold buffers |
+| utilization, `tex_desc` | 52% | 53.8% at global route | open |
 | mutants | 26 of 30, 14 of 20 in control | top: 27 of 30, 19 of 20 | met |
-| coverage | 90% of lines and branches | 99.8% and 99.4% (top), 100% and 100% (partitions) | met, in CI |
+| coverage | 90% of lines and branches | top 2 of 481 points uncovered; partitions 100% | met, in CI |
 | cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
 | skew, flat timing | 80 ps in a partition, 100 ps across levels | not measured | open: needs every level routed |
-| outline 1.4:1, channels 10 um | | top die 266.0 x 395.6 um (1.49:1), channels 9.8 um | placed; outline not locked |
+| outline 1.4:1, channels 10 um | | top die 275.3 x 395.6 um (1.437:1), channels 9.8 um | placed; outline not locked |
 
 ## Layout of the repository
 
@@ -108,21 +111,24 @@ Closed:
 - Testbench with twelve runs, all passing; mutants and coverage pass and run
   in CI; the four-state run is in CI and `make signoff`.
 - Every level synthesized and placed within 5% of the period at SS on its
-  designed floorplan (the top at +26.4 ps, timing-driven).
+  designed floorplan.
 - Scan chains stitched by location at every level; the shift simulation
-  passes through all 23 chains.
-- `tex_slice` through the whole flow to GDS, and one whole `signoff run`.
+  passes through all 23 chains, on the top's latest stitch too.
+- `tex_slice` through the whole flow to GDS and its views, and a whole
+  `signoff run` recorded (SIGNOFF OPEN).
+- Global routing of every level without overflow.
 
-Open (signoff/pending lists each miss with its figure):
+Open (signoff/pending lists each miss of a sign-off run with its figure):
 
-- `tex_slice`: port setup and hold under OCV, the tie-net slew (fixed in
-  the flow, not rerun), 33 clock pins over 60 ps at TT, utilization 58.2%.
-- `tex_desc`: global routing does not clear its overflow (congestion at
-  the SRAM faces and in the logic column), and its tree leaves -71.6 ps on
-  clock-gate enables. Not routed, so no GDS, views or sign-off run.
-- The top: not routed, because it needs the final views of both partitions.
-  Its clock-tree script (flow/pnr/top_clock.tcl, sourced by the tree stage
-  for the top only) is not in the repository yet, so `make final` and `make
-  signoff` stop at the top's tree stage. No `signoff run` of the top, and no
-  flat timing or skew across levels.
+- `tex_slice`: 19 request inputs and 3 `req_ready` outputs miss setup by up
+  to 15.7 ps, 8 scan-shift paths miss hold by 3.5 ps, 57 pins exceed the
+  data slew limit after detailed routing, utilization 58.1%. The next step
+  is a repair stage on the routed, extracted database.
+- `tex_desc`: detailed routing had not finished when these figures were
+  taken, so there is no routed database, GDS, views or sign-off run yet. Its
+  global route reads -127.4 ps on the grant-to-request paths.
+- The top: detailed routing stopped in its second pass with 13,157
+  violations (cells crowd to 0.81 to 0.88 in the spine beside `u_slice0` and
+  in the north strip, and 3,109 of 3,311 hold buffers sit on scan paths). No
+  `signoff run` of the top, and no flat timing or skew across levels.
 - B0 is not started.
