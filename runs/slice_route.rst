@@ -205,6 +205,17 @@ included, and the port-path hold window is gone. What stays open:
   parasitics. A repair stage on the routed, extracted database is the next
   step, as an ECO of the routed slice.
 
+We tried such a stage once on the routed slice, outside the flow: the
+routes extracted and read for each corner, ``repair_design``, hold and
+setup repair inside ``global_route -start_incremental``, the untouched
+cells locked while the new ones were legalized, the wires of the 336 nets
+whose pins changed or moved destroyed, then ``global_route
+-end_incremental`` and ``detailed_route``. The repair fixed 10 slew nets
+and took hold to +8.0 ps with 148 buffers, and left setup at -17.2 ps on
+the request inputs. The detailed route then read 571,066 violations at 30%
+of its first pass, far more than a route from scratch, and was stopped.
+The stage is not part of the flow yet.
+
 ``tex_desc``
 ------------
 
