@@ -199,7 +199,11 @@ included, and the port-path hold window is gone. What stays open:
 - The request input registers stand on the plain register tree, which at
   SS clocks them before the mean arrival that the budget counts from. The
   path is only the port buffer and the wire, so the fix is in the tree: a
-  delay on their leaf nets, or the registers moved onto a later leaf.
+  delay on their leaf nets, or the registers moved onto a later leaf. On
+  the routed slice the five worst of them (setup -18.2 to -10.7 ps at SS)
+  have +26.3 to +33.1 ps of hold at FF, clocked at 322 to 332 ps (SS) and
+  168 to 174 ps (FF), so a leaf delay of about 25 ps at SS, some 12 ps at
+  FF, meets both.
 - The slew misses are data nets that detailed routing made longer than
   their global routes. Hold and slew were last repaired on global-route
   parasitics. A repair stage on the routed, extracted database is the next

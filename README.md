@@ -126,7 +126,9 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   is a repair stage on the routed, extracted database.
 - `tex_desc`: detailed routing had not finished when these figures were
   taken, so there is no routed database, GDS, views or sign-off run yet. Its
-  global route reads -127.4 ps on the grant-to-request paths.
+  global route reads -127.4 ps on the grant-to-request paths. It
+  synthesizes to 70,052 cells, over sign-off's bound of 1.5 times the
+  locked 44,000, so its `size` check will fail.
 - The top: detailed routing stopped in its second pass with 13,157
   violations (cells crowd to 0.81 to 0.88 in the spine beside `u_slice0` and
   in the north strip, and 3,109 of 3,311 hold buffers sit on scan paths). No
