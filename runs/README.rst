@@ -290,6 +290,17 @@ way, since the stage report estimates the clock wires differently.
      -
      - 95,692
      - 53.8%
+   * - SRAMs in the west corners, detailed route after three passes,
+       not finished (desc_route.rst)
+     - ``tex_desc``
+     - detailed route, running
+     -
+     -
+     -
+     - 0
+     - 8,952
+     - 95,692
+     - 53.8%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

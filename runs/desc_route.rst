@@ -138,4 +138,33 @@ scheduler's slot registers through 20 to 22 gates of grant and crossbar to
 ``req_data``, whose budget leaves ``tex_desc`` 798 ps after the mean
 arrival. After the tree, on placement estimates, no path was worse than
 -12.4 ps, so the global routes of these nets are longer than the placer
-saw. Detailed routing was started on eight threads from this database.
+saw.
+
+Detailed route
+--------------
+
+Detailed routing was started on eight threads from this database. The first
+attempt was ended by the kernel's out-of-memory killer at 23.6 GB, while
+the slice's sign-off run and a CI run shared the machine. The second one
+ended its first three passes with 24,489, 9,296 and 8,952 violations, in
+12, 18 and 11 minutes at about 27 GB, and was still running when this
+record was written, so ``tex_desc`` has no routed database yet. The slice
+fell from 8,852 to 1,160 in its second pass. That ``tex_desc`` barely moved
+in its third points at hot spots that global routing does not show; the
+violation report of a finished or stopped route is the next thing to read.
+
+.. list-table:: detailed route of ``tex_desc``, violations after each pass
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - 1
+     - 24,489
+     - 12
+   * - 2
+     - 9,296
+     - 18
+   * - 3
+     - 8,952
+     - 11

@@ -16,8 +16,9 @@ placed four times).
 **Status: not signed off.** `tex_slice` is routed with zero DRC markers and
 its second whole `signoff run` gives SIGNOFF OPEN (slack, electrical; each
 miss stands in signoff/pending). `tex_desc` is globally routed with no
-overflow after its SRAMs moved to the west corners, and its detailed route
-was running when these figures were taken. The top reaches global routing
+overflow after its SRAMs moved to the west corners; its detailed route was
+at 8,952 violations after three passes and still running when these
+figures were taken, so it has no routed database yet. The top reaches global routing
 with no overflow and -0.4 ps of setup, but its detailed route does not
 converge yet. The RTL is frozen (doc/plan.rst, section RTL freeze), with one
 change since, listed there.
@@ -124,8 +125,9 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   to 15.7 ps, 8 scan-shift paths miss hold by 3.5 ps, 57 pins exceed the
   data slew limit after detailed routing, utilization 58.1%. The next step
   is a repair stage on the routed, extracted database.
-- `tex_desc`: detailed routing had not finished when these figures were
-  taken, so there is no routed database, GDS, views or sign-off run yet. Its
+- `tex_desc`: detailed routing stood at 8,952 violations after three
+  passes and had not finished when these figures were taken, so there is no
+  routed database, GDS, views or sign-off run yet (runs/desc_route.rst). Its
   global route reads -127.4 ps on the grant-to-request paths. It
   synthesizes to 70,052 cells, over sign-off's bound of 1.5 times the
   locked 44,000, so its `size` check will fail.
