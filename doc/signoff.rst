@@ -215,9 +215,9 @@ The balanced case of ``flat_case.py``, ``scan/good.v`` and
 What was run
 ------------
 
-Only ``tex_slice`` has a final database so far. Flat timing, clock slew and
-skew need the final netlists and parasitics of every level, so they have
-not run on a layout yet. The earlier runs on synthesized netlists and
+Both partitions have final databases, and the top has none yet. Flat timing,
+clock slew and skew need the final netlists and parasitics of every level,
+so they have not run on a layout yet. The earlier runs on synthesized netlists and
 placed databases are in the table too.
 
 .. list-table::
@@ -229,6 +229,9 @@ placed databases are in the table too.
    * - ``tex_slice`` 6_final, second route (runs/slice_route.rst)
      - hold buffers, SLVT, utilization
      - PASS 2.90% (2,851 buffers), PASS 4.09%, FAIL 58.14%
+   * - ``tex_desc`` 6_final (runs/desc_route.rst)
+     - hold buffers, SLVT, utilization
+     - PASS 4.83% (7,592 buffers), PASS 4.10%, FAIL 53.76%
    * - ``tex_slice`` 6_final, first route
      - hold buffers, SLVT, utilization
      - PASS 3.24% (3,187 buffers), PASS 4.13%, FAIL 58.24%

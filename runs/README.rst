@@ -290,15 +290,14 @@ way, since the stage report estimates the clock wires differently.
      -
      - 95,692
      - 53.8%
-   * - SRAMs in the west corners, detailed route after three passes,
-       not finished (desc_route.rst)
+   * - SRAMs in the west corners (desc_route.rst, tex_desc_route.txt)
      - ``tex_desc``
-     - detailed route, running
-     -
-     -
-     -
+     - routed, extracted
+     - -189.5
+     - -70,305.5
+     - -15.9
      - 0
-     - 8,952
+     - 0
      - 95,692
      - 53.8%
 

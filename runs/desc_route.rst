@@ -146,25 +146,52 @@ Detailed route
 Detailed routing was started on eight threads from this database. The first
 attempt was ended by the kernel's out-of-memory killer at 23.6 GB, while
 the slice's sign-off run and a CI run shared the machine. The second one
-ended its first three passes with 24,489, 9,296 and 8,952 violations, in
-12, 18 and 11 minutes at about 27 GB, and was still running when this
-record was written, so ``tex_desc`` has no routed database yet. The slice
-fell from 8,852 to 1,160 in its second pass. That ``tex_desc`` barely moved
-in its third points at hot spots that global routing does not show; the
-violation report of a finished or stopped route is the next thing to read.
+ran alone with the flow and finished with no violation after 17 passes in
+about 72 minutes, at a peak of about 27 GB. It stalled in its third pass
+(9,296 to 8,952) and then fell quickly. ``check_antennas`` found no
+violation.
 
-.. list-table:: detailed route of ``tex_desc``, violations after each pass
+::
+
+  violations after each pass: 24489 9296 8952 1356 643 418 332 304 139 73 22 10 10 2 2 2 0
+
+Fill, extraction and GDS followed with the flow's final stage
+(``make final-tex_desc``). The routed, extracted partition (stage report,
+tex_desc_route.txt) reads -189.5 ps of setup and -70,306 ps of TNS at SS,
+and -15.9 ps of hold at FF, at 95,692 cells and 53.8% utilization. The
+worst paths are the grant-to-``req_data`` paths of the global route, 62 ps
+worse on the detailed routes. No ``signoff run`` of ``tex_desc`` has been
+made yet, and no timing views were written from it.
+
+.. list-table:: ``tex_desc``, this run
    :header-rows: 1
 
-   * - pass
-     - violations
-     - minutes
-   * - 1
-     - 24,489
-     - 12
-   * - 2
-     - 9,296
-     - 18
-   * - 3
-     - 8,952
-     - 11
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+   * - tree and repair (repair log)
+     - -12.4
+     - -18.3
+     - +8.0
+     -
+     -
+   * - global route, no setup repair
+     - -127.4
+     - -32,874.2
+     - -14.4
+     - 0
+     -
+   * - routed, extracted
+     - -189.5
+     - -70,305.5
+     - -15.9
+     - 0
+     - 0
+
+The next ``tex_desc`` run must close the grant loop to ``req_data`` on real
+wires: the worst paths run 20 to 22 gates from the scheduler's slot
+registers to the request outputs, whose budget leaves 798 ps after the mean
+arrival.

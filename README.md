@@ -15,10 +15,9 @@ placed four times).
 
 **Status: not signed off.** `tex_slice` is routed with zero DRC markers and
 its second whole `signoff run` gives SIGNOFF OPEN (slack, electrical; each
-miss stands in signoff/pending). `tex_desc` is globally routed with no
-overflow after its SRAMs moved to the west corners; its detailed route was
-at 8,952 violations after three passes and still running when these
-figures were taken, so it has no routed database yet. The top reaches global routing
+miss stands in signoff/pending). `tex_desc` is routed to GDS with zero DRC
+markers after its SRAMs moved to the west corners, at -189.5 ps of setup,
+but has had no `signoff run` yet. The top reaches global routing
 with no overflow and -0.4 ps of setup, but its detailed route does not
 converge yet. The RTL is frozen (doc/plan.rst, section RTL freeze), with one
 change since, listed there.
@@ -29,8 +28,9 @@ Function figures are from the bench on the RTL of commit a2bc030. Layout
 figures name their run; the run records are in runs/ and the table of runs
 in runs/README.rst. All layout figures below come from the scripts of
 commit a2bc030. `tex_slice` figures are from its routed, extracted database
-and the sign-off run recorded in runs/signoff.csv; `tex_desc` and top
-figures from the global-route stage reports.
+and the sign-off run recorded in runs/signoff.csv; `tex_desc` figures from
+its routed database and the flow's extracted stage report; top figures from
+its global-route stage report.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -40,16 +40,16 @@ figures from the global-route stage reports.
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
 | setup at SS, `tex_slice` routed | 0 ps | -15.7 ps (sign-off), 19 request inputs; -12.1 ps on 3 `req_ready` outputs | open (runs/slice_route.rst) |
 | hold at FF, `tex_slice` routed | 0 ps | -3.5 ps, 8 scan-shift endpoints | open: no repair on the routed database yet |
-| setup at SS, `tex_desc` global route | 0 ps | -127.4 ps, TNS -32,874 ps (grant to `req_data`) | open (runs/desc_route.rst) |
+| setup at SS, `tex_desc` routed | 0 ps | -189.5 ps, TNS -70,306 ps (grant to `req_data`, flow's extracted report); hold -15.9 ps at FF | open (runs/desc_route.rst) |
 | setup at SS, `pavia_tex` global route | 0 ps | -0.4 ps; hold -29.2 ps at FF on `texel_credit` | open (runs/top_route.rst) |
 | max transition, data | 100 ps | 164.7 ps on 57 pins at SS, `tex_slice` routed | open: no repair on the routed database yet |
 | clock slew | 60 ps | `tex_slice` passes at SS, TT and FF (sign-off `clocks`) | met for `tex_slice` |
-| DRC, LVS, routing, antennas | no marker | 0, `tex_slice` | met for `tex_slice` |
+| DRC, LVS, routing, antennas | no marker | 0, `tex_slice` (sign-off); `tex_desc` routed with 0 router violations and 0 antenna violations, not yet through sign-off | met for `tex_slice` |
 | static IR drop | 1.5% a partition | `tex_slice` passes (sign-off `ir`) | met for `tex_slice` |
-| hold buffers | under 10% of cell area | 2.90% in `tex_slice` (2,851 buffers, own script on the routed slice); 6,368 inserted at the tree of `tex_desc` | met for `tex_slice` |
-| SLVT cells | at most 35% | 4.09% `tex_slice` (own script), 3.9% `tex_desc` at global route (stage report) | met where measured |
+| hold buffers | under 10% of cell area | 2.90% `tex_slice` (2,851 buffers), 4.83% `tex_desc` (7,592), own script on the final databases | met for both partitions |
+| SLVT cells | at most 35% | 4.09% `tex_slice`, 4.10% `tex_desc` (own script) | met for both partitions |
 | utilization, `tex_slice` | 54% | 58.14% routed (own script) | open: tree, port and hold buffers |
-| utilization, `tex_desc` | 52% | 53.8% at global route | open |
+| utilization, `tex_desc` | 52% | 53.76% routed (own script) | open: hold, tree and port buffers |
 | mutants | 26 of 30, 14 of 20 in control | top: 27 of 30, 19 of 20 | met |
 | coverage | 90% of lines and branches | top 2 of 481 points uncovered; partitions 100% | met, in CI |
 | cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
@@ -117,6 +117,8 @@ Closed:
   passes through all 23 chains, on the top's latest stitch too.
 - `tex_slice` through the whole flow to GDS and its views, and a whole
   `signoff run` recorded (SIGNOFF OPEN).
+- `tex_desc` through the whole flow to GDS with zero DRC markers from the
+  router.
 - Global routing of every level without overflow.
 
 Open (signoff/pending lists each miss of a sign-off run with its figure):
@@ -125,9 +127,10 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   to 15.7 ps, 8 scan-shift paths miss hold by 3.5 ps, 57 pins exceed the
   data slew limit after detailed routing, utilization 58.1%. The next step
   is a repair stage on the routed, extracted database.
-- `tex_desc`: detailed routing stood at 8,952 violations after three
-  passes and had not finished when these figures were taken, so there is no
-  routed database, GDS, views or sign-off run yet (runs/desc_route.rst). Its
+- `tex_desc`: routed with 0 router violations and GDS written, but no
+  timing views and no `signoff run` yet. The flow's extracted report reads
+  -189.5 ps of setup on the grant-to-request paths and -15.9 ps of hold;
+  utilization 53.76% against 52% (runs/desc_route.rst). Its
   global route reads -127.4 ps on the grant-to-request paths. It
   synthesizes to 70,052 cells, over sign-off's bound of 1.5 times the
   locked 44,000, so its `size` check will fail.
