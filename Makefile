@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .PHONY: help synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow
 
 help:
-	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL stitch-LEVEL cts-LEVEL groute-LEVEL route-LEVEL final-LEVEL"
+	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL stitch-LEVEL cts-LEVEL groute-LEVEL route-LEVEL eco-LEVEL final-LEVEL"
 	@echo "make floorplan-check-LEVEL floorplan-check-stitched-LEVEL abstract-PARTITION signoff-run-LEVEL"
 	@echo "make synth floorplan place final abstract floorplan-check floorplan-check-selftest ci-flow signoff"
 	@echo "make signoff-scripts signoff-scripts-selftest four-state four-state-selftest scan-stitch-selftest"
@@ -40,6 +40,7 @@ SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
+SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_gds = $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
@@ -54,6 +55,7 @@ $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/stitch,$(call sum,$(SCRI
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/cts,$(CTS_SETTINGS) $(call sum,$(SCRIPTS_cts))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/groute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_groute))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/droute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_droute))))
+$(foreach L,$(ECO_LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/eco,$(ECO_SETTINGS) $(call sum,$(SCRIPTS_eco))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/final,$(FINAL_SETTINGS) $(call sum,$(SCRIPTS_final))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/report,$(call sum,$(SCRIPTS_report))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/gds,$(GDS_ALLOW_EMPTY) $(call sum,$(SCRIPTS_gds))))
@@ -102,7 +104,7 @@ TAP_DISTANCE_UM=$(TAP_DISTANCE_UM) \
 ROUTING_LAYERS=$(ROUTING_LAYERS_$(1)) \
 SIGNAL_MIN_LAYER=$(SIGNAL_MIN_LAYER) \
 CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER) \
-PLACE_DENSITY=$(PLACE_DENSITY) \
+PLACE_DENSITY=$(or $(PLACE_DENSITY_$(1)),$(PLACE_DENSITY)) \
 PLACE_PAD=$(PLACE_PAD) \
 PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING) \
 PLACE_DRIVEN=$(PLACE_DRIVEN_$(1)) \
@@ -115,11 +117,12 @@ SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 CTS_BUFFER_SIZES="$(CTS_BUFFER_SIZES)" \
 CLOCK_VT=$(PRIMARY_TAG) \
 HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
+HOLD_BUFFER_PERCENT=$(or $(HOLD_BUFFER_PERCENT_$(1)),$(HOLD_BUFFER_PERCENT)) \
 HOLD_CELLS="$(HOLD_CELLS)" \
 GRT_ADJUSTMENT="$(or $(GRT_ADJUSTMENT_$(1)),$(GRT_ADJUSTMENT))" \
 GROUTE_SETUP_REPAIR=$(or $(GROUTE_SETUP_REPAIR_$(1)),$(GROUTE_SETUP_REPAIR)) \
 FILL_CELLS="$(FILL_CELLS)" \
+FINAL_INPUT=$(call final_input,$(1)) \
 FILL_VTS="$(VT_TAGS)" \
 RCX_RULES=$(RCX_RULES)
 endef
@@ -163,7 +166,10 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/stamps/groute
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/droute
 	$(call run,$(1),6_route,$(OPENROAD_TCL) flow/pnr/droute.tcl)
 
-$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/final
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
+	$(call run,$(1),6_eco,$(OPENROAD_TCL) flow/pnr/eco.tcl)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/$(call final_input,$(1)).odb $(BUILD)/$(1)/stamps/final
 	$(call run,$(1),6_final,$(OPENROAD_TCL) flow/pnr/final.tcl)
 
 # One report a stage, from the saved database; routed stages are extracted.
@@ -190,8 +196,9 @@ stitch-$(1): $(BUILD)/$(1)/4_stitch.odb
 cts-$(1): $(BUILD)/$(1)/reports/5_cts.txt
 groute-$(1): $(BUILD)/$(1)/6_groute.odb
 route-$(1): $(BUILD)/$(1)/reports/6_route.txt
+eco-$(1): $(BUILD)/$(1)/reports/6_eco.txt
 final-$(1): $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/6_final.gds
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
 $(foreach L,$(LEVELS),$(eval $(call level_rules,$(L))))

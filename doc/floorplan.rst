@@ -88,7 +88,11 @@ it is 4.644 um wide. Band rows more than 3 um from every quad or bank pin of
 their block are removed with their taps, since nothing else is placed there.
 This leaves 487 band rows. The quad and bank pins stand within 1 um of the
 height of their block pin, since the supply straps over the band take some
-tracks.
+tracks. The top is placed at a density of 0.45, so that the texel record
+queue takes the whole height of the north strip (runs/top_route.rst). The
+placer then puts a few of its flops into the east band, and the port buffers
+of the tree stage push them beyond the slices, so the tree stage legalizes
+the top with a window of 1,000 sites and 200 rows.
 
 ``u_desc`` stands in the west column and is centred on it. The slices are
 stacked against the east edge, slice 0 to the north, at a pitch of 92.16 um,
@@ -290,7 +294,17 @@ Manhattan distances between cell centres, pins included.
      - 150
 
 The top's ``reg_clk`` chain is short because its domain holds only 91
-flops. The shift simulation of the sign-off scripts passes on netlists
+flops.
+
+Once the top's tree is built, each of its chains is walked again leaf by
+leaf. The flops of one leaf net follow one another, nearest first, and the
+chain moves on to the leaf whose nearest flop is closest. The first and last
+flop of each chain keep their places, so a chain still starts and ends at
+its pins and never ends on a synchronizer. The stitch by location had the
+chains step between two leaves at nearly every flop, often between a gated
+and an ungated branch, and the tree stage's hold repair ran out of buffers
+on those hops (3,263 endpoints). The partitions keep their stitch by
+location. The shift simulation of the sign-off scripts passes on netlists
 written from these stitched databases, the top together with both
 partitions, so all 23 chains shift end to end.
 

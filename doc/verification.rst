@@ -106,7 +106,8 @@ Environment models
      - read data against the model, ``reg_rdata`` held while ``reg_ack`` is 1,
        one ``reg_ack`` an access, a draining write acknowledged only after
        every quad accepted before it has sent all its requests and every miss
-       taken before it has had its fill credit returned
+       taken before it has had its fill credit returned, ``STATUS`` at 0
+       while a quad or a miss entry is inside the block
 
 Every quad must receive exactly its N line requests (line numbers 0 to N-1,
 each once) or one null request, and one record. A quad is finished when all
@@ -171,9 +172,11 @@ Runs
    * - ``hits``
      - 40 warmed quads of 1 to 4 lines in distinct banks, one at a time;
        then credits of banks 3 and 12 held with 24 hit quads waiting, and
-       released one at a time
+       released one at a time; a null quad (``quad_mask`` 0) after every
+       second hit quad, with a tag that sends its request to the held bank
      - ``FIGURE hit_latency_cycles``, ``FIGURE credit_latency_cycles``,
-       ``COUNT_HITS`` exact, ``COUNT_STALL`` of the starved bank counts
+       ``COUNT_HITS`` exact, ``COUNT_STALL`` of the starved bank counts, a
+       null request that waits for its bank still leaves marked null
    * - ``edges``
      - 26 descriptor variants: width and height each 1, 2, 3 or 65535 and
        random, every wrap mode in u and v, texel sizes 1 to 16 bytes, block
@@ -191,20 +194,27 @@ Runs
        counters with counting on and off, ``INVALIDATE`` and rewrites of a
        descriptor and a layer entry with quads in flight, a descriptor
        committed invalid, the port closed by ``CTRL.enable``, ``STATUS``
-       while the memory holds a fill
+       while the memory holds a fill; descriptors 20 and 84 with layer
+       entries 16 to 23 and 80 to 87, each staging word followed by a
+       ``LAYER_COMMIT`` to an index that ends in the word's number, then
+       quads at every level of both
      - drain semantics, read-back, ``INVALIDATE`` (every line misses again,
        no hit on a line filled before it), counters exact where timing does
-       not decide them
+       not decide them; layer-table writes leave the descriptor staging
+       words alone; a commit into one half of the descriptor cache or the
+       layer table leaves the entry at the same offset in the other half
+       unchanged
    * - ``stress_a``, ``stress_b``
      - five lines of one set of one bank (both ways pending), twenty lines of
        one bank with two lines a quad (full miss entries and wait buffer),
        credits of eight banks held across fills, data banks paused, quads of
-       up to 16 lines, random traffic; fills after 1 to 400 cycles,
-       ``miss_ready`` at 1 in 40% of cycles, credits after 8 to 24 cycles,
-       record credits held
+       up to 16 lines, random traffic with one null quad in ten (no active
+       pixel, a descriptor never committed, no resident level); fills after
+       1 to 400 cycles, ``miss_ready`` at 1 in 40% of cycles, credits after
+       8 to 24 cycles, record credits held
      - no request lost, duplicated or reordered against its fill; entries
        reused only after their fill credit; every line read from the right
-       way
+       way; null requests marked null when their bank holds them back
    * - ``reset_core``
      - 27 ``rst_n`` resets in traffic at minimum length, 24 of them fired
        during a register access at 0 to 1.125 of the length of the ``ID``
@@ -231,12 +241,14 @@ Runs
        newest first; three lookups of one line and a second line of the set
        back to back, fills after 1 to 3 cycles; the credits of one bank
        spent by hits and held (see Miss protocol cases); 400 sparse hit
-       quads with ``STATUS`` reads and writes of ``CTRL``; quads of two
-       descriptors behind held credits and paused banks
+       quads with ``STATUS`` reads and writes of ``CTRL``; 192 single hit
+       quads offered 10 to 17 cycles apart with 110 ``STATUS`` reads; quads
+       of two descriptors behind held credits and paused banks
      - every line misses again after ``INVALIDATE`` and after ``rst_n``
        (``COUNT_MISSES`` exact), no stale way is hit, ``STATUS`` reads 0
-       while quads are only in the descriptor pipeline, drains wait for
-       them, each stalled quad keeps its descriptor
+       while quads are only in the descriptor pipeline and at every step
+       of a lone quad's passage, drains wait for them, each stalled quad
+       keeps its descriptor
    * - ``sweep``
      - two lines in every set of every bank (2,048 lines, two a quad),
        filled into both ways, then a ``rst_n`` while idle and all lines
@@ -378,6 +390,12 @@ outcome that the note allows:
   reset or again after it. The accesses in flight at a core reset are chosen
   so that both give the same result.
 - Reads of write-only registers are not checked.
+- ``STATUS`` may follow the block a few cycles late. A ``STATUS`` read must
+  return bit 0 at 0 when a quad (from its acceptance until its record and
+  every request have left) or a miss entry (from its miss until its fill
+  credit) was inside the block from four ``clk`` cycles before ``reg_req``
+  rose until ``reg_ack`` rose. Other reads are checked only where the script
+  gives a value.
 
 Coverage
 --------
@@ -486,6 +504,80 @@ Reads happen only at an advancing edge, and descriptor commits only while
 the pipeline is drained, so the SRAM output never changes while a stalled
 stage waits for it. No input makes this mutant visible at the ports, in
 simulation or in the netlist, with a macro that holds its read data.
+
+Mutants of tex_desc
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tex_desc.toml -j 4 --only mutants`` draws 30 and 20
+mutants inside ``tex_desc`` and judges them through the same twelve runs in
+about 5 minutes. The runs catch 29 of 30 and 18 of 20, against bars of 26
+and 14. The table gives the mutants that need the directed parts of
+``registers``, ``hits`` and ``stress_a``/``stress_b``, and the three that
+survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - result
+   * - ``sram_layer.sv:11``, address bit 6 of layer-table SRAM 0 stuck at 1
+     - entries 0 to 63 share their words with entries 64 to 127
+     - caught by ``registers`` (entries 16 to 23 and 80 to 87)
+   * - ``sram_desc.sv:11``, clock of descriptor SRAM 1 stuck at 0
+     - descriptors 64 to 127 are never written or read
+     - caught by ``registers`` (descriptor 84)
+   * - ``descriptor_memory.sv:122``, read enable of descriptor SRAM 0 stuck
+       at 1
+     - a commit to descriptor 64 + k also writes descriptor k
+     - caught by ``registers`` (descriptor 20 read after the commit of 84)
+   * - ``descriptor_memory.sv:67``, target test of staging word 7 stuck at 1
+     - a commit whose index ends in 7 also loads staging word 7
+     - caught by ``registers`` (levels 10 and 11)
+   * - ``line_scheduler.sv:97``, the null flag of the line registers not
+       held
+     - a null request that waits for its bank leaves as a lookup
+     - caught by ``hits`` and ``stress_b``
+   * - ``remainder_step.sv:44``, ``enable`` stuck at 1 in the fits test of
+       multiple 6 of lane 7, step 5
+     - in clamp mode in v, step 5 may subtract six times the height
+     - survives, equivalent at the ports (see below)
+   * - ``tex_desc.sv:604``, ``u_scheduler.busy`` left out of the idle flag
+     - ``desc_idle`` rises one cycle early while a group waits in the line
+       registers
+     - survives, the other idle flags cover that cycle (see below)
+   * - ``descriptor_memory.sv:150``, ``held`` stuck at 0
+     - the read-hold register is selected only in the first stalled cycle
+     - survives, as the ``fresh`` mutant above
+
+The remainder mutant changes nothing in wrap and mirror mode, where
+``enable`` is already 1. In clamp mode no step subtracts, and the mutant
+can subtract six times the height at step 5 only when the upper bits hold at
+least that much. The difference is ORed into those bits, so the value stays
+above the height, ``saturated`` and ``beyond`` stay 1 and the clamp takes
+the last row without the remainder. ``edges`` reaches the changed multiple
+with live quads in 46 cycles and passes. We also ran a SAT proof in Yosys
+on one lane, its five steps with and without the change and its wrap lane,
+in clamp mode: the row outputs are equal for every height and every 15-bit
+magnitude. The same proof on the step's own result finds a difference
+(height 44, magnitude 16,640), so the proof does see the change.
+
+The scheduler mutant lets ``desc_idle`` rise in the cycle after a group
+loads into the line registers, one cycle before its lines are inside the
+tag banks. For a quad's first group, the texel record enters the top's
+record queue at the same edge and keeps that queue's empty flag at 0
+through the cycle. A second group loads at the edge at which the last line
+of the first group enters its tag bank, so the slice flags are 0. A scratch
+monitor on a copy of the RTL with this change counted no cycle, over all
+twelve runs, in which the early ``desc_idle`` met every other idle flag of
+the register core at 1. Neither ``STATUS`` nor a drain can see it.
+The ``STATUS`` check of ``revisit``, which reads the register throughout
+the passage of single quads, would catch an early flag that reached the
+register core.
+
+All eight were checked on patched copies of the RTL in a scratch build: the
+five caught ones fail the runs named above, and the three survivors pass all
+twelve runs.
 
 Not checked
 -----------

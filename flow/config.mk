@@ -103,6 +103,12 @@ FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(GROWTH_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
+# The top's cells fill a fifth of its free rows, but at 0.62 the placer packed
+# the texel record queue into the upper half of the north strip, where bins of
+# 5 um reached 0.77 to 0.88 after the tree and hold repair and the detailed
+# route left 14,929 violations on M2 and M3. At 0.45 the strip's whole height
+# takes the queue.
+PLACE_DENSITY_pavia_tex := 0.45
 PLACE_PAD := 1
 PLACE_REPAIR_TIMING := 1
 # The top is placed timing-driven like the partitions since its floorplan keeps
@@ -116,7 +122,7 @@ PLACE_DRIVEN_pavia_tex := 1
 WIRE_PLACE_OVERFLOW := 0.5
 WIRE_PLACE_DISPLACEMENT_UM := 2000 400
 SETUP_MARGIN_PS := 0
-PLACE_SETTINGS = $(PLACE_DENSITY) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
+PLACE_SETTINGS = $(or $(PLACE_DENSITY_$(L)),$(PLACE_DENSITY)) $(PLACE_PAD) $(PLACE_REPAIR_TIMING) $(SETUP_MARGIN_PS)
 SLACK_TARGET_PS := -47
 PLACED_UTIL_MAX := 0.72
 
@@ -128,8 +134,12 @@ CTS_BUFFER_SIZES := 4 8 12
 # the cell area; the count limit is looser, since a hold buffer is small.
 HOLD_MARGIN_PS := 8
 HOLD_BUFFER_PERCENT := 15
+# At the top most hold buffers sit on scan hops between two leaves of the
+# tree, about 3,700 of them at the tree stage, against 15% of 24,000 cells.
+# At 0.073 um2 a buffer, 20% of the count stays under 10% of the cell area.
+HOLD_BUFFER_PERCENT_pavia_tex := 20
 HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
-CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
+CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # ROUTING
 GRT_ADJUSTMENT := 0.25
@@ -138,20 +148,34 @@ GRT_ADJUSTMENT := 0.25
 # above M3, which hold few pins, keep little. With 0.25 on every layer its
 # placed nets overflowed M3 and M5 by about 80,000 and never cleared.
 GRT_ADJUSTMENT_tex_desc := M2 0.5 M3 0.15 M4 0.15 M5 0.05 M6 0.1
+# The top's detailed route failed on M2 and M3 in its dense strips, so M2 keeps
+# half its tracks for pin access there too.
+GRT_ADJUSTMENT_pavia_tex := M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Setup repair on global-route parasitics ran over 40 minutes in tex_desc
 # without ending its first pass (1,119 endpoints, most on the stall's gate
 # enables and the request outputs), so tex_desc goes to detailed routing
 # with the repair of its tree stage and the slack read there.
 GROUTE_SETUP_REPAIR := 1
 GROUTE_SETUP_REPAIR_tex_desc := 0
-ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(SETUP_MARGIN_PS)
+ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # FINISHING
 # Fill comes after detailed routing, so it holds no metal: decap cells placed
 # there can break spacing to the wires.
 FILL_CELLS := FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-FINAL_SETTINGS = $(FILL_CELLS)
+# REPAIR ON THE ROUTED DATABASE
+# Hold, slew and setup are repaired on global-route parasitics, and the
+# detailed routes change them by a few ps and a few nets. The ECO stage
+# repairs them again on the extracted routes of tex_slice and routes the
+# changed nets and their neighbours again. tex_desc is left out, since its
+# misses are 130 to 180 ps of wire, beyond what sizing and buffering reach,
+# and the top until it routes clean.
+ECO_LEVELS := tex_slice
+ECO_SETTINGS = $(HOLD_CELLS) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+final_input = $(if $(filter $(1),$(ECO_LEVELS)),6_eco,6_route)
+
+FINAL_SETTINGS = $(FILL_CELLS) $(call final_input,$(L))
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
 # The fakeram and fakeregfile views have no layout.
 GDS_ALLOW_EMPTY := fake.*

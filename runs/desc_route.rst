@@ -160,8 +160,8 @@ Fill, extraction and GDS followed with the flow's final stage
 tex_desc_route.txt) reads -189.5 ps of setup and -70,306 ps of TNS at SS,
 and -15.9 ps of hold at FF, at 95,692 cells and 53.8% utilization. The
 worst paths are the grant-to-``req_data`` paths of the global route, 62 ps
-worse on the detailed routes. No ``signoff run`` of ``tex_desc`` has been
-made yet, and no timing views were written from it.
+worse on the detailed routes. The timing views were written from the final
+database, one corner a session (``make abstract-tex_desc``).
 
 .. list-table:: ``tex_desc``, this run
    :header-rows: 1
@@ -195,3 +195,58 @@ The next ``tex_desc`` run must close the grant loop to ``req_data`` on real
 wires: the worst paths run 20 to 22 gates from the scheduler's slot
 registers to the request outputs, whose budget leaves 798 ps after the mean
 arrival.
+
+Sign-off run
+------------
+
+``signoff run signoff/tex_desc.toml --record`` on this database (flow of
+commit a2bc030) gave SIGNOFF FAIL with 22 checks passed. Its failures:
+
+::
+
+   FAIL  structure    5 of 6 items passed, 40 s
+           fail constant_output: 12 constant outputs not listed under [[allow]] what = "constant_output": rec_data[28], rec_data[29], rec_data[30], rec_data[31], rec_data[40] and 7 more
+   FAIL  mutants      3 of 4 items passed, 320 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   FAIL  electrical   7 of 13 items passed, 462 s
+           fail slew/func/SS: 1244 pins over; worst clkbuf_leaf_24_u_coalescer.skid_clock/A 0.1736 ns (at most 0.1)
+   FAIL  slack        29 of 36 items passed, 464 s
+           fail output_setup/func/SS: -0.18199 ns (at least 0), u_scheduler.slot_bank[25]_reg/QN to req_data[197]; 558 of 1221 endpoints miss, by 39.95 ns in all
+           fail setup/func/SS: -0.12853 ns (at least 0), stall_reg/QN to u_scheduler.slot_bank[27]_reg/D; 675 of 15638 endpoints miss, by 27.13 ns in all
+           fail hold/func/FF: -0.015904 ns (at least 0), u_coalescer.skid_word[136]_reg/QN to u_coalescer.skid_word[145]_reg/SI; 33 of 15638 endpoints miss, by 0.175 ns in all
+   FAIL  clocks       5 of 10 items passed, 826 s
+           fail port_skew/func/SS/clk: 0.12892 ns (at most 0.04715), cfg_data_q[0]_reg/CLK at 0.5243, mean 0.3954; 34 of 1357 port registers over
+           fail slew/func/TT: 83.041 ps (at most 60), s10_offset[64]_reg/CLK; 1 of 7500 pins over
+
+Everything else passed: bench (15 items), coverage, equivalence, gate-level
+simulation, crossings, LVS, DRC, routing, IR drop, power, parasitics,
+constraints and size (69,886 cells after synthesis, within the bound). The
+figures went to runs/signoff.csv.
+
+- The constant outputs are bits of the texel record. The coalescer numbers
+  lines in the order in which the texels first name them, so texel k's line
+  slot is at most k, and the upper slot bits of texels 0 to 4 are always 0.
+  They are now listed under ``[[allow]]`` with that reason, so the structure
+  check will pass on the next run. It was not run again.
+- The two setup misses are the known ones (above). The stall path is new
+  on the routed database. The registered stall reaches the scheduler's
+  slot registers and every stage gate's enable across the partition.
+- The electrical miss is led by the coalescer's skid clock gate. Its ICGx1
+  drives the gated net to two leaf buffers alone, at 174 ps of slew. The
+  tree stage does not yet size clock gates for the slew limit.
+- Five mutants survived at first, and three others were in control logic:
+  the second descriptor SRAM's clock, a layer-table address bit above 63,
+  the read enable of the first descriptor SRAM, the null flag of the
+  scheduler's slots, the descriptor word enable's target test, a remainder
+  step's range test, the scheduler's busy in the drain condition and the
+  descriptor read-data hold register. The bench now writes descriptors and
+  layer entries in both halves of each SRAM, interleaves layer commits with
+  descriptor staging words, sends null quads in the hit and stress runs and
+  reads ``STATUS`` at every step of a lone quad's passage
+  (doc/verification.rst). ``signoff run signoff/tex_desc.toml --only
+  bench,coverage,mutants`` then caught 29 of 30 mutants, and 18 of 20 in
+  control logic, with 100% line and branch coverage. The three left
+  (remainder step range test, scheduler busy, read-data hold) change no
+  port behaviour, for the reasons in doc/verification.rst.
+
+The other misses stand in signoff/pending.

@@ -1,4 +1,21 @@
 name,figure,value
+tex_desc,bench_credit_latency_cycles,2
+tex_desc,bench_cycles,3801
+tex_desc,bench_hit_latency_cycles,14
+tex_desc,bench_peak_quads_per_cycle,1
+tex_desc,bench_quads_per_cycle,0.808
+tex_desc,cell_area_um2,11484.4
+tex_desc,core_area_um2,30002.4
+tex_desc,die_area_um2,30496.9
+tex_desc,excepted_endpoints,0
+tex_desc,exceptions,2
+tex_desc,hold_slack_ns,-0.015904
+tex_desc,period_ns,0.943
+tex_desc,power_mw,41.5121
+tex_desc,setup_slack_ns,-0.181992
+tex_desc,synth_cells,69886
+tex_desc,timed_endpoints,33718
+tex_desc,wire_length_um,745637
 tex_slice,bench_credit_latency_cycles,2
 tex_slice,bench_cycles,3801
 tex_slice,bench_hit_latency_cycles,14

@@ -64,6 +64,12 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["rec_data[28]", "rec_data[29]", "rec_data[30]", "rec_data[31]", "rec_data[40]", "rec_data[41]", "rec_data[42]", "rec_data[52]", "rec_data[53]", "rec_data[63]", "rec_data[64]", "rec_data[75]"]
+reason = "The coalescer numbers lines in the order in which the texels first name them, so texel k's line slot is at most k, and the upper bits of the slots of texels 0 to 4 are always 0."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -160,10 +160,13 @@ module pavia_tb;
   logic [15:0] tag_lines_seen [256];
   bit      tag_null_seen [256];
   int      tag_arrived [256];
+  bit      tag_sent [256];              // record and every request have left the block
   int      tag_epoch [256];
   longint  tag_accept_cycle [256];
   bit      tag_latency_armed [256];
   int      busy_tags;
+  int      quads_inside;
+  longint  last_empty;                   // last edge with no quad and no miss entry inside the block
   int      line_refs [logic [32:0]];
 
   // DATA BANKS
@@ -250,6 +253,7 @@ module pavia_tb;
     presenting = 1'b0;
     port_closed = 1'b0;
     busy_tags = 0;
+    quads_inside = 0;
     for (int tag = 0; tag < 256; tag++) begin
       tag_busy[tag] = 1'b0;
       tag_latency_armed[tag] = 1'b0;
@@ -304,6 +308,8 @@ module pavia_tb;
     tag_lines_seen[tag] = '0;
     tag_null_seen[tag] = 1'b0;
     tag_arrived[tag] = 0;
+    tag_sent[tag] = 1'b0;
+    quads_inside++;
     tag_epoch[tag] = epoch;
     tag_accept_cycle[tag] = cycle;
     tag_latency_armed[tag] = hit_latency_on;
@@ -328,6 +334,15 @@ module pavia_tb;
       end
     end
     last_progress = cycle;
+  endfunction
+
+  function automatic void note_sent(logic [7:0] tag);
+    int needed;
+    needed = expected_null(tag_quad[tag]) ? 1 : expected_count(tag_quad[tag]);
+    if (!tag_sent[tag] && tag_record_done[tag] && tag_arrived[tag] >= needed) begin
+      tag_sent[tag] = 1'b1;
+      quads_inside--;
+    end
   endfunction
 
   function automatic void finish_if_done(logic [7:0] tag);
@@ -404,6 +419,7 @@ module pavia_tb;
       return;
     end
     tag_record_done[tag] = 1'b1;
+    note_sent(tag);
     if (data != record_mem[index][REC_W-1:0]) begin
       fail($sformatf("quad %0d (tag %0d) texel record: %s", index, tag, record_difference(data, record_mem[index][REC_W-1:0])));
     end
@@ -425,6 +441,7 @@ module pavia_tb;
     tag = word[BANK_QTAG +: 8];
     if (!word[BANK_FILL] && tag_busy[tag]) begin
       tag_arrived[tag]++;
+      note_sent(tag);
     end
     if (!word[BANK_FILL] && tag_busy[tag] && tag_latency_armed[tag]) begin
       int latency;
@@ -779,6 +796,11 @@ module pavia_tb;
     end
     quad_valid <= presenting;
 
+    // Block contents seen at the ports
+    if (edge_kind != EDGE_LIVE || (quads_inside == 0 && entries_busy == 0)) begin
+      last_empty = cycle;
+    end
+
     // Watchdog
     if (!finishing && powered && cycle - last_progress > 30000) begin
       fail($sformatf("no progress for 30000 cycles: quad %0d of %0d released, %0d quads in flight, %0d misses unanswered",
@@ -941,6 +963,10 @@ module pavia_tb;
     end
   endfunction
 
+  // STATUS may follow the block a few cycles late, so a STATUS read must show it busy only when a quad
+  // or a miss entry was inside from STATUS_LAG cycles before reg_req rose until reg_ack rose.
+  localparam int STATUS_LAG = 4;
+
   function automatic bit draining(logic [15:0] address);
     return address == REG_CTRL || address == REG_INVALIDATE || address == 16'h0040 || address == 16'h004C;
   endfunction
@@ -952,6 +978,7 @@ module pavia_tb;
     longint started;
     longint misses_before;
     int resets_before;
+    bit status_busy;
     aborted = 1'b0;
     read_data = '0;
     // The master starts only outside its own reset, a reg_clk cycle after it has seen reg_ack at 0
@@ -998,6 +1025,7 @@ module pavia_tb;
     if (write && draining(address) && core_resets == resets_before) begin
       check_drained(address, started, misses_before);
     end
+    status_busy = !write && address == REG_STATUS && last_empty < started - STATUS_LAG && core_resets == resets_before;
 
     // The access has been applied when reg_ack rises
     if (write && address == REG_CTRL) begin
@@ -1015,6 +1043,9 @@ module pavia_tb;
 
     wait_ps(50, 400);
     read_data = reg_rdata;
+    if (status_busy && read_data[0]) begin
+      fail($sformatf("STATUS reads idle, but a quad or a miss entry has been inside the block since cycle %0d", started - STATUS_LAG));
+    end
     @(posedge reg_clk);
     wait_ps(200, 1800);
     second = reg_rdata;

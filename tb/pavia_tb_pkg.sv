@@ -54,6 +54,7 @@ package pavia_tb_pkg;
 
   // REGISTERS
   localparam logic [15:0] REG_CTRL = 16'h0004;
+  localparam logic [15:0] REG_STATUS = 16'h0008;
   localparam logic [15:0] REG_INVALIDATE = 16'h000C;
   localparam logic [15:0] REG_COUNT_CLEAR = 16'h0010;
 

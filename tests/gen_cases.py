@@ -418,12 +418,16 @@ def case_hits(seed):
     case.set(KNOB_HIT_LATENCY, 0)
     case.check_counters(hits=lines, misses=0)
 
-    # Credit latency: a bank whose credits are held has requests waiting only for a credit
+    # Credit latency: a bank whose credits are held has requests waiting only for a credit. Null quads
+    # whose request goes to the same bank wait behind them.
     for bank in (3, 12):
         case.clear_counters()
         case.set(KNOB_HOLD, 1 << bank)
-        for _ in range(24):
+        for number in range(24):
             wide_quad(case, 2, [points[2 * bank]])
+            if number % 2:
+                case.next_tag = (case.next_tag + (bank - case.next_tag) % 16) % 256
+                wide_quad(case, 2, [points[2 * bank]], mask=0)
         case.release()
         case.wait_cycles(120)
         for _ in range(4):
@@ -632,6 +636,28 @@ def case_registers(seed):
     case.write(REG_CTRL, 3)
     case.wait_idle()
     case.read(REG_STATUS, 1, 1)
+
+    # Descriptors 20 and 84, and layer entries 16 to 23 and 80 to 87, differ only in index bit 6, and
+    # each is read after the other has been written. Each staging word is followed by a layer commit
+    # whose index ends in the word's number, and the quads read every level of both descriptors.
+    for index, table_base in ((20, 16), (84, 80)):
+        bits = texture(700, 300, 12, 2, WRAP, MIRROR, 2, 8, table_base)
+        for level in range(1, 12):
+            bits &= ~(0xFFFF << (80 + 16 * (level - 1)))
+            bits |= rng.getrandbits(16) << (80 + 16 * (level - 1))
+        for word in range(8):
+            case.write(REG_DESC_WORD + 4 * word, bits >> 32 * word & 0xFFFFFFFF)
+            case.layer(table_base + word, rng.getrandbits(31), 0xFFF)
+        case.write(REG_DESC_COMMIT, index | 1 << 8)
+    for index in (20, 84):
+        for level in range(12):
+            for layer in range(0, 8, 2):
+                u = [fixed(rng.uniform(-40, 740)) for _ in range(4)]
+                v = [fixed(rng.uniform(-40, 340)) for _ in range(4)]
+                case.add(u, v, level=level, desc=index, layer=layer, view=rng.randint(0, 1))
+    case.release()
+    case.wait_idle()
+    case.read(REG_STATUS, 1, 1)
     return case
 
 
@@ -649,6 +675,8 @@ def case_stress(seed, name, cold):
     case.descriptor(6, texture(300, 200, 6, 3, MIRROR, WRAP, 3, 2, 90))
     case.layer(90, 0x070000 + seed * 0x100, 0xFFF)
     case.layer(91, 0x078000 + seed * 0x100, 0b111010)
+    case.descriptor(15, texture(64, 64, 6, 2, CLAMP, WRAP, 0, 1, 92))
+    case.layer(92, 0x07C000 + seed * 0x100, 0b000011)
 
     # Five lines in one set of one bank: both ways pending
     same_set = wide_points(case, 5, 5, bank=cold % 16, set_=17)
@@ -681,7 +709,8 @@ def case_stress(seed, name, cold):
     case.set(KNOB_FILL_MIN, 1)
     case.set(KNOB_FILL_MAX, 400)
 
-    # Random quads over a small texture and many-line quads, with pauses and held credits in between
+    # Random quads over a small texture and many-line quads, with pauses and held credits in between.
+    # Null quads (no active pixel, a descriptor never committed, no resident level) wait with the rest.
     case.set(KNOB_GAP, 10)
     for round_ in range(4):
         for _ in range(60):
@@ -689,6 +718,12 @@ def case_stress(seed, name, cold):
             if kind < 0.2:
                 points = [(2 * rng.randint(0, 6000) + 1, 4 * rng.randint(0, 12) + 3) for _ in range(4)]
                 wide_quad(case, 5, points)
+            elif kind < 0.3:
+                u = [fixed(rng.uniform(0, 64)) for _ in range(4)]
+                v = [fixed(rng.uniform(0, 64)) for _ in range(4)]
+                desc, level, mask = rng.choice(((6, 0, 0), (127, 0, 0xF), (15, rng.randint(2, 5), 0xF)))
+                index = case.add(u, v, level=level, desc=desc, mask=mask)
+                assert case.results[index].null
             else:
                 u = [fixed(rng.uniform(-50, 350)) for _ in range(4)]
                 v = [fixed(rng.uniform(-50, 250)) for _ in range(4)]
@@ -906,6 +941,16 @@ def case_revisit(seed):
         case.write(REG_CTRL, 3)
     case.wait_idle()
     case.read(REG_STATUS, 1, 1)
+
+    # Single hit quads, each offered about when the one before it leaves, with STATUS read throughout.
+    # The bench judges every read during which a quad was inside the block.
+    for gap in range(9, 17):
+        for number in range(24):
+            wide_quad(case, 12, [banks[number % 16][number // 16 % 4]], gap=gap)
+    case.release()
+    for _ in range(110):
+        case.read(REG_STATUS, 0, 0)
+    case.wait_idle()
 
     # Two descriptors stalled behind held credits and paused banks
     case.descriptor(13, texture(WIDE, 64, 1, 3, WRAP, CLAMP, 1, 1, 141))

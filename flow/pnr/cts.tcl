@@ -213,7 +213,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::e
 
 # LEGALIZATION
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-detailed_placement
+if {![info exists legal_window]} {
+  set legal_window {}
+}
+detailed_placement {*}$legal_window
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,4 +1,4 @@
-set stage_input 6_route.odb
+set stage_input $::env(FINAL_INPUT).odb
 set clock_tree_built 1
 set free_scan_enable 1
 source [file dirname [info script]]/open.tcl

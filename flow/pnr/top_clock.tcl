@@ -703,3 +703,137 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "port buffers on block nets: $port_buffers"
+
+# The port buffers fill the band rows near their pins. A cell that the
+# placer had put there must move beyond the blocks beside the band, up to
+# 35 um away, so the legalizer gets a wider window.
+set legal_window {-max_displacement {1000 200}}
+
+# SCAN ORDER
+# The chains were stitched by place before the tree existed, so a chain
+# stepped between leaves of different gated branches at nearly every flop.
+# Those hops carry the skew between the leaves, up to 88 ps at FF in the
+# record queue, and hold repair ran out of buffers on them. Each chain is
+# now walked leaf by leaf, nearest leaf first, with its first and last flop
+# kept, so that its ends stay at their ports and off a synchronizer.
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc flop_place {inst} {
+  return [$inst getLocation]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc chain_wire {order} {
+  set length 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set length [expr {$length + [distance [flop_place [lindex $order [expr {$i - 1}]]] [flop_place [lindex $order $i]]]}]
+  }
+  return $length
+}
+
+proc leaf_hops {order} {
+  set hops 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet] ne [[[lindex $order $i] findITerm CLK] getNet]} {
+      incr hops
+    }
+  }
+  return $hops
+}
+
+set scan_chains {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  # The scan input's port buffer stands between the pin and the chain.
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set chain {}
+  set flop [scan_next $net]
+  while {$flop ne "NULL"} {
+    lappend chain $flop
+    set flop [scan_next [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $chain] > 2} {
+    lappend scan_chains $chain
+  }
+}
+
+set hops_before 0
+set hops_after 0
+set wire_before 0
+set wire_after 0
+foreach chain $scan_chains {
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set leaves [dict create]
+  foreach flop [lrange $chain 1 end-1] {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+
+  set order [list $first]
+  set here [flop_place $first]
+  set leaf [[$first findITerm CLK] getNet]
+  while {[dict size $leaves] > 0} {
+    if {![dict exists $leaves $leaf]} {
+      set best_distance -1
+      dict for {candidate members} $leaves {
+        foreach flop $members {
+          set d [distance $here [flop_place $flop]]
+          if {$best_distance < 0 || $d < $best_distance} {
+            set best_distance $d
+            set leaf $candidate
+          }
+        }
+      }
+    }
+    set members [dict get $leaves $leaf]
+    dict unset leaves $leaf
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance -1
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        set d [distance $here [flop_place [lindex $members $i]]]
+        if {$best_distance < 0 || $d < $best_distance} {
+          set best_distance $d
+          set best $i
+        }
+      }
+      set flop [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order $flop
+      set here [flop_place $flop]
+    }
+  }
+  lappend order $last
+
+  incr hops_before [leaf_hops $chain]
+  incr hops_after [leaf_hops $order]
+  set wire_before [expr {$wire_before + [chain_wire $chain]}]
+  set wire_after [expr {$wire_after + [chain_wire $order]}]
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set scan_input [[lindex $order $i] findITerm SI]
+    set previous [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+    if {[$scan_input getNet] ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+    }
+  }
+}
+puts [format "scan order: %d chains, hops between leaves %d before and %d after, chain wire %.0f um before and %.0f um after" \
+  [llength $scan_chains] $hops_before $hops_after [expr {$wire_before / double($dbu)}] [expr {$wire_after / double($dbu)}]]

@@ -1,0 +1,210 @@
+set stage_input 6_route.odb
+set clock_tree_built 1
+set free_scan_enable 1
+source [file dirname [info script]]/open.tcl
+
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set max_layer [lindex [split $::env(ROUTING_LAYERS) -] 1]
+set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$max_layer -clock $::env(CLOCK_MIN_LAYER)-$max_layer
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The placement estimate comes first so that the nets the repair changes are
+# estimated again from their pins. Every other net keeps its extracted route.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/6_eco_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_eco_input.spef
+}
+
+# NETS BEFORE THE REPAIR
+# A net is routed again when a pin of it is added, removed, moved or given
+# another master, since its wire may then end off the pin.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# SLEW
+repair_design
+
+# REQUEST REGISTER CLOCKS
+# The request input registers sit on the plain register tree, and at SS the
+# setup check takes their early clock against the late clock of the budget's
+# reference register. A register that misses setup from its port, is clocked
+# before the reference and has slack to spare on its hold and on the paths it
+# launches gets a delay buffer in front of its clock pin. One buffer serves the
+# chosen pins of each leaf net. The delays below are those of the buffer on
+# the routed slice. The reference registers themselves are left alone, since
+# a delay on them moves every port budget of the session.
+set delay_cell BUFx2_ASAP7_75t_$::env(CLOCK_VT)
+set delay_ss_ps 23
+set delay_ff_ps 16
+set reference_pins {}
+set reference_arrival 0
+foreach key [array names ::clock_arrival::chosen] {
+  lappend reference_pins [string range $key [expr {[string first , $key] + 1}] end]
+  set reference_arrival [expr {max($reference_arrival, [get_property $::clock_arrival::chosen($key) arrival_max_rise])}]
+}
+
+# The path ends are read to names first, because a slack query searches the
+# graph again and frees the paths they point to.
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  lappend misses [list [get_full_name [lindex [[$path_end path] pins] end]] [get_full_name [$path_end pin]]]
+}
+set delayed_pins [dict create]
+foreach miss $misses {
+  lassign $miss start end
+  if {[string first / $start] >= 0 || [string first / $end] < 0} {
+    continue
+  }
+  set data_pin [sta::find_pin $end]
+  set clock_pin [sta::find_pin [file dirname $end]/CLK]
+  set output_pin [sta::find_pin [file dirname $end]/QN]
+  if {$clock_pin eq "NULL" || $output_pin eq "NULL" || [get_full_name $clock_pin] in $reference_pins} {
+    continue
+  }
+  if {[get_property $clock_pin arrival_max_rise] >= $reference_arrival
+      || [get_property $data_pin slack_min] < $delay_ff_ps + $::env(HOLD_MARGIN_PS)
+      || [get_property $output_pin slack_max] < $delay_ss_ps + $::env(SETUP_MARGIN_PS)} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$data_pin instance]]
+  dict lappend delayed_pins [[[$inst findITerm CLK] getNet] getName] [list $inst $clock_pin]
+}
+set dbu [$block getDbUnitsPerMicron]
+
+dict for {net_name pins} $delayed_pins {
+  set x 0.0
+  set y 0.0
+  set load_pins {}
+  foreach pin $pins {
+    lassign $pin inst clock_pin
+    lassign [$inst getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+    lappend load_pins $clock_pin
+  }
+  insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] -load_pins $load_pins \
+    -location [list $x $y] -buffer_name request_clock_delay -net_name request_clock_delay
+  set delayed_net [[$inst findITerm CLK] getNet]
+  $delayed_net setSigType CLOCK
+  puts "eco: [llength $pins] clock pins of $net_name behind [[[$delayed_net getFirstOutput] getInst] getName]"
+}
+
+# SETUP AND HOLD
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+# The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
+# give the most delay for their area, so hold repair may use them.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other cell is locked while
+# the placement is legalized. The routed cells keep their places, so no
+# padding is asked of them.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+
+# REROUTE
+# In a new session the detailed router routes every net that has guides from
+# scratch, over any wire the net still has, and it never moves a wire that has
+# no guides, not even to clear a violation. The routed database keeps the
+# guides of every net. So the changed nets lose their wires, and so does every
+# net with a pin box in a gcell that their guides cross, to give the router
+# room around them. Both keep their guides. Every other net keeps its wire and
+# loses its guides.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell_size [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set changed_nets {}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend changed_nets $net
+  } else {
+    lappend kept_nets $net
+  }
+}
+set changed_gcells [dict create]
+foreach net $changed_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $gcell_size}]} {$x <= [$box xMax] / $gcell_size} {incr x} {
+      for {set y [expr {[$box yMin] / $gcell_size}]} {$y <= [$box yMax] / $gcell_size} {incr y} {
+        dict set changed_gcells $x,$y 1
+      }
+    }
+  }
+}
+set neighbours 0
+foreach net $kept_nets {
+  set box [$net getTermBBox]
+  set near 0
+  for {set x [expr {[$box xMin] / $gcell_size}]} {$x <= [$box xMax] / $gcell_size && !$near} {incr x} {
+    for {set y [expr {[$box yMin] / $gcell_size}]} {$y <= [$box yMax] / $gcell_size && !$near} {incr y} {
+      set near [dict exists $changed_gcells $x,$y]
+    }
+  }
+  if {$near && [$net getWire] ne "NULL"} {
+    lappend changed_nets $net
+    incr neighbours
+  } else {
+    $net clearGuides
+  }
+}
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength $changed_nets] - $neighbours}] changed nets and $neighbours nets beside them to route again"
+detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+check_antennas -report_file $reports/6_eco_antennas.rpt
+global_connect
+write_db $out/6_eco.odb
