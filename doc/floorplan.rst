@@ -88,10 +88,8 @@ it is 4.644 um wide. Band rows more than 3 um from every quad or bank pin of
 their block are removed with their taps, since nothing else is placed there.
 This leaves 487 band rows. The quad and bank pins stand within 1 um of the
 height of their block pin, since the supply straps over the band take some
-tracks. The top is placed at a density of 0.45, so that the texel record
-queue takes the whole height of the north strip (runs/top_route.rst). The
-placer then puts a few of its flops into the east band, and the port buffers
-of the tree stage push them beyond the slices, so the tree stage legalizes
+tracks. A cell that the placer puts into a band can be pushed beyond the
+slices by the port buffers of the tree stage, so the tree stage legalizes
 the top with a window of 1,000 sites and 200 rows.
 
 ``u_desc`` stands in the west column and is centred on it. The slices are

@@ -103,12 +103,6 @@ FLOORPLAN_SETTINGS = $(UTIL_$(1)) $(GROWTH_$(1)) $(ASPECT_$(1)) $(CHANNEL_UM) $(
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
-# The top's cells fill a fifth of its free rows, but at 0.62 the placer packed
-# the texel record queue into the upper half of the north strip, where bins of
-# 5 um reached 0.77 to 0.88 after the tree and hold repair and the detailed
-# route left 14,929 violations on M2 and M3. At 0.45 the strip's whole height
-# takes the queue.
-PLACE_DENSITY_pavia_tex := 0.45
 PLACE_PAD := 1
 PLACE_REPAIR_TIMING := 1
 # The top is placed timing-driven like the partitions since its floorplan keeps
@@ -134,10 +128,6 @@ CTS_BUFFER_SIZES := 4 8 12
 # the cell area; the count limit is looser, since a hold buffer is small.
 HOLD_MARGIN_PS := 8
 HOLD_BUFFER_PERCENT := 15
-# At the top most hold buffers sit on scan hops between two leaves of the
-# tree, about 3,700 of them at the tree stage, against 15% of 24,000 cells.
-# At 0.073 um2 a buffer, 20% of the count stays under 10% of the cell area.
-HOLD_BUFFER_PERCENT_pavia_tex := 20
 HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
 CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
@@ -148,16 +138,22 @@ GRT_ADJUSTMENT := 0.25
 # above M3, which hold few pins, keep little. With 0.25 on every layer its
 # placed nets overflowed M3 and M5 by about 80,000 and never cleared.
 GRT_ADJUSTMENT_tex_desc := M2 0.5 M3 0.15 M4 0.15 M5 0.05 M6 0.1
-# The top's detailed route failed on M2 and M3 in its dense strips, so M2 keeps
-# half its tracks for pin access there too.
-GRT_ADJUSTMENT_pavia_tex := M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 # Setup repair on global-route parasitics ran over 40 minutes in tex_desc
 # without ending its first pass (1,119 endpoints, most on the stall's gate
 # enables and the request outputs), so tex_desc goes to detailed routing
 # with the repair of its tree stage and the slack read there.
 GROUTE_SETUP_REPAIR := 1
 GROUTE_SETUP_REPAIR_tex_desc := 0
-ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+# At the top, the global routes of the tree detour around the blocks, whose
+# abstracts close M1 to M6, and read up to 258 ps of skew that the tree stage
+# did not see. Hold repair on them ran 20 minutes on 557 endpoints without
+# ending an iteration, and setup repair ended at -198 ps on scan hops. The top
+# goes to detailed routing with the repair of its tree stage, and what misses
+# stands in the pending list.
+GROUTE_SETUP_REPAIR_pavia_tex := 0
+GROUTE_HOLD_REPAIR := 1
+GROUTE_HOLD_REPAIR_pavia_tex := 0
+ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(or $(GROUTE_HOLD_REPAIR_$(L)),$(GROUTE_HOLD_REPAIR)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # FINISHING
 # Fill comes after detailed routing, so it holds no metal: decap cells placed

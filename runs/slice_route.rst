@@ -233,3 +233,53 @@ descriptor SRAMs, between the two of them, and in vertical bands through the
 logic column. Detailed routing of ``tex_desc`` was not started. The next run places
 soft blockages at the SRAM faces, as the top does in its channels, and is
 judged on its global-route congestion map before anything else.
+
+Repair on the routed ``tex_slice``
+----------------------------------
+
+The ECO stage (flow/pnr/eco.tcl, ``make eco-tex_slice``) now stands between
+the detailed route and fill for ``tex_slice``. It reads the routed database,
+extracts it and reads the parasitics for each corner, and repairs inside
+``global_route -start_incremental``:
+
+- slew: 14 buffers on 10 nets, 2 cells resized;
+- the request input registers that miss setup from their port, are clocked
+  before the budget's reference register and have hold slack to spare get a
+  BUFx2 in front of their clock pins, one buffer a leaf net (16 buffers for
+  30 registers, about +23 ps at SS and +16 ps at FF). The reference
+  registers are left alone, since a delay on them moves every port budget;
+- setup: 3 cells resized, 1 buffer; hold: 152 buffers.
+
+Only the new and resized cells were legalized. The first reroute kept the
+wires of every net but the changed ones and their neighbours, and cleared
+the other nets' guides. It read 427,512 violations at 70% of its first
+pass, against 5,547 in the slice's own detailed route at that point, and
+was stopped. The router routes every net that has guides from scratch, over
+any wire the net still has, so the stage now destroys every signal wire and
+routes from the guides of the incremental global route: 49,018 nets, 0
+violations after 5 passes, 54 minutes on six threads, 17.6 GB peak.
+
+.. list-table:: ``tex_slice``, flow's extracted report (flow of this commit)
+   :header-rows: 1
+
+   * - figure
+     - second route
+     - after the ECO stage
+   * - setup WNS / TNS at SS (ps)
+     - -18.2 / -186.7
+     - -6.8 / -25.9
+   * - hold WNS at FF (ps)
+     - -3.5
+     - +4.4
+   * - cells
+     - 51,618
+     - 51,801
+   * - cell area (um2)
+     - 7,246.4
+     - 7,261.0
+   * - utilization
+     - 58.1%
+     - 58.2%
+   * - router violations
+     - 0
+     - 0

@@ -22,28 +22,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out/6_eco_input.spef
 }
 
-# NETS BEFORE THE REPAIR
-# A net is routed again when a pin of it is added, removed, moved or given
-# another master, since its wire may then end off the pin.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set pins_before [$net getName] [net_pins $net]
-}
+# MASTERS BEFORE THE REPAIR
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -149,60 +128,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # REROUTE
 # In a new session the detailed router routes every net that has guides from
-# scratch, over any wire the net still has, and it never moves a wire that has
-# no guides, not even to clear a violation. The routed database keeps the
-# guides of every net. So the changed nets lose their wires, and so does every
-# net with a pin box in a gcell that their guides cross, to give the router
-# room around them. Both keep their guides. Every other net keeps its wire and
-# loses its guides.
-set grid_x [[$block getGCellGrid] getGridX]
-set gcell_size [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set changed_nets {}
-set kept_nets {}
+# scratch, over any wire the net still has. Rerouting only the changed nets
+# and their neighbours, with the other nets' guides cleared, reached 427,512
+# violations at 70% of the first pass on tex_slice, against 5,547 in its full
+# route. So every signal wire goes, and the router works from the guides of
+# the incremental global route, as in the flow's own detailed route.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend changed_nets $net
-  } else {
-    lappend kept_nets $net
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-set changed_gcells [dict create]
-foreach net $changed_nets {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $gcell_size}]} {$x <= [$box xMax] / $gcell_size} {incr x} {
-      for {set y [expr {[$box yMin] / $gcell_size}]} {$y <= [$box yMax] / $gcell_size} {incr y} {
-        dict set changed_gcells $x,$y 1
-      }
-    }
-  }
-}
-set neighbours 0
-foreach net $kept_nets {
-  set box [$net getTermBBox]
-  set near 0
-  for {set x [expr {[$box xMin] / $gcell_size}]} {$x <= [$box xMax] / $gcell_size && !$near} {incr x} {
-    for {set y [expr {[$box yMin] / $gcell_size}]} {$y <= [$box yMax] / $gcell_size && !$near} {incr y} {
-      set near [dict exists $changed_gcells $x,$y]
-    }
-  }
-  if {$near && [$net getWire] ne "NULL"} {
-    lappend changed_nets $net
-    incr neighbours
-  } else {
-    $net clearGuides
-  }
-}
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength $changed_nets] - $neighbours}] changed nets and $neighbours nets beside them to route again"
+puts "eco: $rerouted nets to route again"
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $reports/6_eco_antennas.rpt

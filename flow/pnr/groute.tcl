@@ -35,7 +35,9 @@ if {$::env(GROUTE_SETUP_REPAIR)} {
 # The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
 # give the most delay for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {$::env(GROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_repair.rpt
