@@ -226,6 +226,9 @@ placed databases are in the table too.
    * - input
      - check
      - result
+   * - ``tex_slice`` 6_final after the ECO stage (runs/slice_route.rst)
+     - hold buffers, SLVT, utilization
+     - PASS 3.05% (3,007 buffers), PASS 4.14%, FAIL 58.30%
    * - ``tex_slice`` 6_final, second route (runs/slice_route.rst)
      - hold buffers, SLVT, utilization
      - PASS 2.90% (2,851 buffers), PASS 4.09%, FAIL 58.14%

@@ -300,6 +300,26 @@ way, since the stage report estimates the clock wires differently.
      - 0
      - 95,692
      - 53.8%
+   * - ECO stage on the routed slice, commit cb71368 (slice_route.rst)
+     - ``tex_slice``
+     - routed, extracted
+     - -6.8
+     - -25.9
+     - +4.4
+     - 0
+     - 0
+     - 51,801
+     - 58.2%
+   * - partitions' final views, scan order by leaf, commit cb71368 (top_route.rst)
+     - ``pavia_tex``
+     - global route
+     - -404.3
+     - -6,110.2
+     - -27.6
+     - 0
+     -
+     - 24,278
+     - 15.6%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged
@@ -331,5 +351,10 @@ Function runs:
    * - ``signoff run --only mutants``, commit dfa5640
      - pass: 28 of 30 caught over all modules, 18 of 20 in control logic
        (1,203 s at four jobs)
+   * - ``signoff run signoff/tex_desc.toml --only bench,coverage,mutants``,
+       bench with both SRAM halves, null quads and ``STATUS`` steps
+       (desc_route.rst)
+     - pass: 15 bench items; 100% of lines and branches; 29 of 30 mutants
+       caught over all modules and 18 of 20 in control logic
    * - ``make model``
      - both Murphi models pass, every cover reached (doc/protocol.rst)

@@ -250,3 +250,9 @@ figures went to runs/signoff.csv.
   port behaviour, for the reasons in doc/verification.rst.
 
 The other misses stand in signoff/pending.
+
+A second ``signoff run signoff/tex_desc.toml --record`` on the same
+database, after the constant record bits were listed and the bench was
+extended, gave SIGNOFF OPEN with 24 checks passed: structure and mutants
+pass, and slack, clocks and electrical are open with the figures above,
+each a row in signoff/pending.

@@ -259,27 +259,91 @@ any wire the net still has, so the stage now destroys every signal wire and
 routes from the guides of the incremental global route: 49,018 nets, 0
 violations after 5 passes, 54 minutes on six threads, 17.6 GB peak.
 
-.. list-table:: ``tex_slice``, flow's extracted report (flow of this commit)
+``signoff run --record`` on that first ECO result gave SIGNOFF FAIL. Its
+slack was nearly met (-7.7 ps on the 3 ``req_ready`` outputs, -4.9 ps on 3
+request inputs, hold met), 15 pins were up to 1.7 ps over the slew limit,
+and most other checks failed because the netlist could not be read:
+
+::
+
+   ERROR: Cannot add cell `\request_clock_delay18504' because a signal with the same name was already created
+
+``insert_buffer`` numbers buffers and nets from one counter, so a delay
+buffer took the name of another one's net. The stage now names those nets
+``request_clock_late``, and the final stage renames any net that carries an
+instance's name (1,303 of them at the top, 0 in ``tex_desc``). The stage
+also repairs slew with a 10 ps margin and setup with a 10 ps margin, and
+it ran again: 0 violations after 5 passes.
+
+.. list-table:: ``tex_slice``, flow's extracted report
+   :header-rows: 1
+
+   * - figure
+     - second route
+     - first ECO
+     - ECO with margins
+   * - setup WNS / TNS at SS (ps)
+     - -18.2 / -186.7
+     - -6.8 / -25.9
+     - -8.9 / -49.8
+   * - hold WNS at FF (ps)
+     - -3.5
+     - +4.4
+     - +5.9
+   * - cells
+     - 51,618
+     - 51,801
+     - 51,843
+   * - cell area (um2)
+     - 7,246.4
+     - 7,261.0
+     - 7,269.4
+   * - utilization
+     - 58.1%
+     - 58.2%
+     - 58.3%
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+``signoff run signoff/tex_slice.toml --record`` on this result gave SIGNOFF
+FAIL with 25 checks passed, and the failures are pending rows under which
+nothing fails any more (hold and slew), which were then removed. What is
+left is open:
+
+::
+
+   PASS  clocks       10 of 10 items passed, 733 s
+   FAIL  electrical   13 of 14 items passed, 216 s
+           fail pending/slew/*: nothing fails under the pending row tex_slice:electrical:slew/*: remove the row
+   FAIL  slack        34 of 37 items passed, 227 s
+           fail pending/hold/*: nothing fails under the pending row tex_slice:slack:hold/*: remove the row
+           fail output_setup/func/SS: -0.006954 ns (at least 0), g_bank[3].u_bank.req_ready_reg/QN to req_ready[3]; 3 of 227 endpoints miss, by 0.01224 ns in all
+           fail setup/func/SS: -0.005707 ns (at least 0), req_data[8] to g_bank[0].u_bank.in_data[8]_reg/D; 6 of 17962 endpoints miss, by 0.01024 ns in all
+
+.. list-table:: ``tex_slice`` sign-off runs
    :header-rows: 1
 
    * - figure
      - second route
      - after the ECO stage
-   * - setup WNS / TNS at SS (ps)
-     - -18.2 / -186.7
-     - -6.8 / -25.9
-   * - hold WNS at FF (ps)
-     - -3.5
-     - +4.4
-   * - cells
-     - 51,618
-     - 51,801
-   * - cell area (um2)
-     - 7,246.4
-     - 7,261.0
-   * - utilization
-     - 58.1%
-     - 58.2%
-   * - router violations
-     - 0
-     - 0
+   * - setup at SS (ps)
+     - -15.7, 19 endpoints
+     - -5.7, 6 endpoints
+   * - output setup at SS (ps)
+     - -12.1, 3 endpoints
+     - -7.0, 3 endpoints
+   * - hold (ps)
+     - -3.5, 8 endpoints
+     - +3.9, met
+   * - data slew over 100 ps
+     - 57 pins, 164.7 ps
+     - none
+   * - clocks (slew, skew, port skew)
+     - pass
+     - pass
+
+The clock delay buffers of the request registers pass the port-skew check.
+The six request inputs left are the ones the stage could not delay. The
+three ``req_ready`` outputs miss by 7 ps on the 805 ps budget.

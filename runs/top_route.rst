@@ -234,3 +234,75 @@ The partitions' views stand in ``build/h_top/tex_desc`` and
 The detailed route was stopped in its second pass, so the final stage did
 not run. Its GDS merge also needs a ``tex_desc`` GDS, which ``tex_desc`` has
 not written yet.
+
+Route against the partitions' final views
+-----------------------------------------
+
+The top ran again against the views written from the partitions' final
+databases (``tex_desc`` routed, ``tex_slice`` after its second route, one
+corner a session). Eight threads, flow of commit cb71368.
+
+Placement density 0.45, tried and dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To spread the record queue over the whole north strip, the top was placed
+at a density of 0.45. The placement itself reached a worst 5 um bin of 0.63
+before the tree, against 0.88 at global route before. Three things then
+went wrong:
+
+- The tree stage's hold repair ran out of buffers (``RSZ-0060``) with 3,263
+  endpoints failing at first, -87.6 ps worst, nearly all scan inputs of the
+  record queue. The chains were stitched by place, and the spread queue put
+  neighbouring flops on different leaves, often gated and ungated ones.
+- The placer put record-queue flops into the east port band beside
+  ``u_slice0``. The port buffers of the tree stage then filled those rows,
+  and six flops found no legal site within the legalizer's window.
+- Global routing did not converge. The report without extra iterations
+  showed 801,000 of overflow over ``u_slice0``, from nets and clock nets
+  between the spine, the east band and the north strip that have no
+  horizontal capacity over a block. Blockages over the bands during
+  placement, hard and then soft, left two repair buffers without a legal
+  site, and with the soft ones the global placer reported divergence.
+
+The density went back to 0.62. Two fixes from this attempt stayed:
+
+- Scan order by leaf. Once the tree is built, each top chain is walked
+  again leaf net by leaf net, nearest first, with its first and last flop
+  kept (doc/floorplan.rst, Scan chains). Hops between leaves fell from 3,157
+  to 568, and the chain wire grew from 6.5 to 13.4 mm. The tree stage then
+  needed 822 hold buffers for 733 failing endpoints and met hold at +8.0
+  ps, against 2,816 buffers at -7.7 ps in the run before.
+- The tree stage legalizes the top with a window of 1,000 sites and 200
+  rows, so that a cell pushed out of a port band can reach the strips.
+
+Global route
+~~~~~~~~~~~~
+
+Global routing needed 37 extra iterations to reach zero overflow, against
+11 before. The final abstract of ``tex_desc`` closes M1 to M6 over the
+whole block, where the clock-tree view used before closed less, so the
+spine and the north strip carry what used to cross ``u_desc``.
+
+The repair at global route read -343.2 ps of setup on two scan hops between
+the strips (scan inputs are timed at the core clock in the flow, since
+``scan_en`` is free there) and 557 hold endpoints at up to -258.4 ps. The
+global routes of the tree detour around the blocks, and the hold repair ran
+20 minutes without ending an iteration. Both repairs are now off for the
+top at global route (flow/config.mk), and it goes to detailed routing with
+the repair of its tree stage.
+
+::
+
+   level                  pavia_tex
+   setup worst (ss)       -404.3 ps
+   setup TNS (ss)         -6110.2 ps
+   hold worst (ff)        -27.6 ps
+   hold TNS (ff)          -867.6 ps
+   unconstrained ends     0
+   cells                  24278
+   cell area              3157.9 um2
+
+The two worst setup paths are the scan hops; sign-off times scan inputs
+only in the ``shift`` mode. The rest are the request inputs of
+``u_slice0`` (-89.6 ps), whose arrival the routed ``tex_desc`` sets, and
+three ``quad_desc`` inputs of ``u_desc``.

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW
-repair_design
+# The reroute after the repair moves slews by a few ps, and at no margin 15
+# pins ended up to 1.7 ps over the limit.
+repair_design -slew_margin 10
 
 # REQUEST REGISTER CLOCKS
 # The request input registers sit on the plain register tree, and at SS the
@@ -92,14 +94,15 @@ dict for {net_name pins} $delayed_pins {
     lappend load_pins $clock_pin
   }
   insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] -load_pins $load_pins \
-    -location [list $x $y] -buffer_name request_clock_delay -net_name request_clock_delay
+    -location [list $x $y] -buffer_name request_clock_delay -net_name request_clock_late
   set delayed_net [[$inst findITerm CLK] getNet]
   $delayed_net setSigType CLOCK
   puts "eco: [llength $pins] clock pins of $net_name behind [[[$delayed_net getFirstOutput] getInst] getName]"
 }
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+# The reroute moved setup by up to 5 ps, so the repair keeps 10 ps in hand.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 # The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
 # give the most delay for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

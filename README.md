@@ -13,24 +13,27 @@ placed four times).
 
 ![tex_slice routed](runs/tex_slice_route.png)
 
-**Status: not signed off.** `tex_slice` is routed with zero DRC markers and
-its second whole `signoff run` gives SIGNOFF OPEN (slack, electrical; each
-miss stands in signoff/pending). `tex_desc` is routed to GDS with zero DRC
-markers after its SRAMs moved to the west corners, at -189.5 ps of setup,
-but has had no `signoff run` yet. The top reaches global routing
-with no overflow and -0.4 ps of setup, but its detailed route does not
-converge yet. The RTL is frozen (doc/plan.rst, section RTL freeze), with one
-change since, listed there.
+**Status: not signed off.** Both partitions are routed to GDS with zero DRC
+markers and judged by whole `signoff run`s. `tex_slice`, repaired on its
+routed database by the ECO stage, misses only setup on 6 request inputs
+(-5.7 ps) and 3 `req_ready` outputs (-7.0 ps). `tex_desc` gives SIGNOFF
+OPEN with -182.0 ps of setup on its grant-to-request paths, port skew,
+clock and data slew open. The top reaches global routing with no overflow
+against the partitions' final views, but its detailed route has not
+finished, so it has no GDS, no `signoff run` and no flat timing yet. The
+RTL is frozen (doc/plan.rst, section RTL freeze), with one change since,
+listed there.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit a2bc030. Layout
-figures name their run; the run records are in runs/ and the table of runs
-in runs/README.rst. All layout figures below come from the scripts of
-commit a2bc030. `tex_slice` figures are from its routed, extracted database
-and the sign-off run recorded in runs/signoff.csv; `tex_desc` figures from
-its routed database and the flow's extracted stage report; top figures from
-its global-route stage report.
+Function figures are from the bench on the RTL of commit a2bc030, whose
+RTL is unchanged since. Layout figures name their run; the run records are
+in runs/ and the table of runs in runs/README.rst. Partition figures come
+from the `signoff run --record` of each partition (runs/signoff.csv) on
+databases built by the scripts of this commit, `tex_desc` with the flow of
+commit a2bc030 before the final stage's net renaming, which renamed none
+of its nets. Top figures come from its global-route stage report (scripts
+of commit cb71368 with repair at global route off).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -38,22 +41,25 @@ its global-route stage report.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` routed | 0 ps | -15.7 ps (sign-off), 19 request inputs; -12.1 ps on 3 `req_ready` outputs | open (runs/slice_route.rst) |
-| hold at FF, `tex_slice` routed | 0 ps | -3.5 ps, 8 scan-shift endpoints | open: no repair on the routed database yet |
-| setup at SS, `tex_desc` routed | 0 ps | -189.5 ps, TNS -70,306 ps (grant to `req_data`, flow's extracted report); hold -15.9 ps at FF | open (runs/desc_route.rst) |
-| setup at SS, `pavia_tex` global route | 0 ps | -0.4 ps; hold -29.2 ps at FF on `texel_credit` | open (runs/top_route.rst) |
-| max transition, data | 100 ps | 164.7 ps on 57 pins at SS, `tex_slice` routed | open: no repair on the routed database yet |
-| clock slew | 60 ps | `tex_slice` passes at SS, TT and FF (sign-off `clocks`) | met for `tex_slice` |
-| DRC, LVS, routing, antennas | no marker | 0, `tex_slice` (sign-off); `tex_desc` routed with 0 router violations and 0 antenna violations, not yet through sign-off | met for `tex_slice` |
-| static IR drop | 1.5% a partition | `tex_slice` passes (sign-off `ir`) | met for `tex_slice` |
-| hold buffers | under 10% of cell area | 2.90% `tex_slice` (2,851 buffers), 4.83% `tex_desc` (7,592), own script on the final databases | met for both partitions |
-| SLVT cells | at most 35% | 4.09% `tex_slice`, 4.10% `tex_desc` (own script) | met for both partitions |
-| utilization, `tex_slice` | 54% | 58.14% routed (own script) | open: tree, port and hold buffers |
+| setup at SS, `tex_slice` | 0 ps | -5.7 ps on 6 request inputs; -7.0 ps on 3 `req_ready` outputs (sign-off) | open (runs/slice_route.rst) |
+| hold, `tex_slice` | 0 ps | +3.9 ps (sign-off) | met |
+| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off) | open (runs/desc_route.rst) |
+| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off) | open |
+| setup at SS, `pavia_tex` global route | 0 ps | -89.6 ps on `u_slice0` request inputs that `tex_desc` drives late; -404.3 ps on two scan hops, timed at the core clock only in the flow | open (runs/top_route.rst) |
+| hold at FF, `pavia_tex` global route | 0 ps | -27.6 ps | open |
+| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins (sign-off) | open for `tex_desc` |
+| clock slew | 60 ps | `tex_slice` passes at SS, TT and FF; `tex_desc` 83.0 ps at TT on one pin (sign-off `clocks`) | open for `tex_desc` |
+| port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
+| DRC, LVS, routing, antennas | no marker | 0 in both partitions (sign-off) | met for the partitions |
+| static IR drop | 1.5% a partition | both partitions pass (sign-off `ir`) | met for the partitions |
+| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), own script on the final databases | met for both partitions |
+| SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc` (own script) | met for both partitions |
+| utilization, `tex_slice` | 54% | 58.30% routed (own script) | open: tree, port and hold buffers |
 | utilization, `tex_desc` | 52% | 53.76% routed (own script) | open: hold, tree and port buffers |
-| mutants | 26 of 30, 14 of 20 in control | top: 27 of 30, 19 of 20 | met |
+| mutants | 85% of all, 70% in control (sign-off's bars) | top: 27 of 30, 19 of 20; `tex_desc`: 29 of 30, 18 of 20; `tex_slice` passes | met |
 | coverage | 90% of lines and branches | top 2 of 481 points uncovered; partitions 100% | met, in CI |
 | cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
-| skew, flat timing | 80 ps in a partition, 100 ps across levels | not measured | open: needs every level routed |
+| skew, flat timing | 80 ps in a partition, 100 ps across levels | not measured | open: needs the top routed |
 | outline 1.4:1, channels 10 um | | top die 275.3 x 395.6 um (1.437:1), channels 9.8 um | placed; outline not locked |
 
 ## Layout of the repository
@@ -82,7 +88,7 @@ Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 ```
 make synth              # every level, build/LEVEL/1_synth.v
 make place              # floorplan, scan swap and placement of every level
-make final              # stitch, clock tree, routing, fill, extraction and GDS of every level
+make final              # stitch, clock tree, routing, ECO stage (tex_slice), fill, extraction and GDS of every level
 make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
 make floorplan-check    # the floorplan and scan targets on the placed levels
 make model              # Murphi models of the miss protocol
@@ -113,29 +119,29 @@ Closed:
   in CI; the four-state run is in CI and `make signoff`.
 - Every level synthesized and placed within 5% of the period at SS on its
   designed floorplan.
-- Scan chains stitched by location at every level; the shift simulation
-  passes through all 23 chains, on the top's latest stitch too.
-- `tex_slice` through the whole flow to GDS and its views, and a whole
-  `signoff run` recorded (SIGNOFF OPEN).
-- `tex_desc` through the whole flow to GDS with zero DRC markers from the
-  router.
+- Scan chains stitched by location at every level, and the top's chains
+  reordered by clock leaf after its tree; the shift simulation passes
+  through all 23 chains on the stitched netlists.
+- Both partitions through the whole flow to GDS and their views, each with
+  whole `signoff run`s recorded: `tex_slice` after the ECO stage (only
+  setup open, by 7 ps at most), `tex_desc` SIGNOFF OPEN.
+- An ECO stage that repairs slew, hold and setup on the extracted routes of
+  `tex_slice` and routes it again (runs/slice_route.rst).
 - Global routing of every level without overflow.
 
 Open (signoff/pending lists each miss of a sign-off run with its figure):
 
-- `tex_slice`: 19 request inputs and 3 `req_ready` outputs miss setup by up
-  to 15.7 ps, 8 scan-shift paths miss hold by 3.5 ps, 57 pins exceed the
-  data slew limit after detailed routing, utilization 58.1%. The next step
-  is a repair stage on the routed, extracted database.
-- `tex_desc`: routed with 0 router violations and GDS written, but no
-  timing views and no `signoff run` yet. The flow's extracted report reads
-  -189.5 ps of setup on the grant-to-request paths and -15.9 ps of hold;
-  utilization 53.76% against 52% (runs/desc_route.rst). Its
-  global route reads -127.4 ps on the grant-to-request paths. It
-  synthesizes to 70,052 cells, over sign-off's bound of 1.5 times the
-  locked 44,000, so its `size` check will fail.
-- The top: detailed routing stopped in its second pass with 13,157
-  violations (cells crowd to 0.81 to 0.88 in the spine beside `u_slice0` and
-  in the north strip, and 3,109 of 3,311 hold buffers sit on scan paths). No
-  `signoff run` of the top, and no flat timing or skew across levels.
+- `tex_slice`: 6 request inputs and 3 `req_ready` outputs miss setup by up
+  to 7.0 ps; utilization 58.3%.
+- `tex_desc`: the grant-to-request paths miss by 182 ps, since the
+  crossbar muxes sit by the scheduler at the south end and their outputs
+  cross up to 265 um to the request pins, and the registered stall misses
+  by 129 ps across the partition. The coalescer's skid clock gate drives
+  its gated net alone (174 ps of slew), the `cfg_data_q` port registers
+  are clocked 129 ps after the mean, 33 scan-shift paths miss hold by up
+  to 15.9 ps, and utilization is 53.76%. `tex_desc` has no ECO stage.
+- The top: its detailed route was still running (2,880 violations after
+  its second pass) when this commit was made, so the top has no GDS, no
+  `signoff run` and no flat timing. Its request inputs of `u_slice0` carry
+  the late arrivals of `tex_desc`.
 - B0 is not started.
