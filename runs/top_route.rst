@@ -306,3 +306,14 @@ The two worst setup paths are the scan hops; sign-off times scan inputs
 only in the ``shift`` mode. The rest are the request inputs of
 ``u_slice0`` (-89.6 ps), whose arrival the routed ``tex_desc`` sets, and
 three ``quad_desc`` inputs of ``u_desc``.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+On eight threads the first pass ended at 15,638 violations in 27 minutes
+(mostly metal spacing and end-of-line keep-out on M2 and M3, as before),
+and the second at 2,880, where the run before this one had 13,157 at 20%
+of its second pass. The third pass was at 2,772 after 30% when the
+kernel's out-of-memory killer ended it (9.1 GB), as two partition sign-off
+runs had started beside it. The route was started again from the global
+route on 14 threads.

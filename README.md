@@ -140,8 +140,9 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   its gated net alone (174 ps of slew), the `cfg_data_q` port registers
   are clocked 129 ps after the mean, 33 scan-shift paths miss hold by up
   to 15.9 ps, and utilization is 53.76%. `tex_desc` has no ECO stage.
-- The top: its detailed route was still running (2,880 violations after
-  its second pass) when this commit was made, so the top has no GDS, no
-  `signoff run` and no flat timing. Its request inputs of `u_slice0` carry
-  the late arrivals of `tex_desc`.
+- The top: its detailed route reached 2,880 violations after its second
+  pass and was then killed for memory (runs/top_route.rst). It was running
+  again when this commit was made, so the top has no GDS, no `signoff run`
+  and no flat timing. Its request inputs of `u_slice0` carry the late
+  arrivals of `tex_desc`.
 - B0 is not started.
