@@ -320,6 +320,16 @@ way, since the stage report estimates the clock wires differently.
      -
      - 24,278
      - 15.6%
+   * - detailed route, 14 threads, not finished (top_route.rst)
+     - ``pavia_tex``
+     - 7 passes of detailed route
+     -
+     -
+     -
+     - 0
+     - 37
+     - 24,278
+     - 15.6%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -316,4 +316,32 @@ and the second at 2,880, where the run before this one had 13,157 at 20%
 of its second pass. The third pass was at 2,772 after 30% when the
 kernel's out-of-memory killer ended it (9.1 GB), as two partition sign-off
 runs had started beside it. The route was started again from the global
-route on 14 threads.
+route on 14 threads. The passes then read the same counts as on eight
+threads, and went on:
+
+.. list-table:: top detailed route, violations after each pass (14 threads)
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 15,638
+     - 2,880
+     - 2,471
+     - 319
+     - 67
+     - 39
+     - 37
+     - 37
+
+The eighth pass had not ended 20 minutes after the seventh, when this
+record was written at the end of the session, so the top has no routed
+database, no GDS and no sign-off run yet. Flat timing, the skew across
+levels and the flat clock slew wait for it.

@@ -19,8 +19,9 @@ routed database by the ECO stage, misses only setup on 6 request inputs
 (-5.7 ps) and 3 `req_ready` outputs (-7.0 ps). `tex_desc` gives SIGNOFF
 OPEN with -182.0 ps of setup on its grant-to-request paths, port skew,
 clock and data slew open. The top reaches global routing with no overflow
-against the partitions' final views, but its detailed route has not
-finished, so it has no GDS, no `signoff run` and no flat timing yet. The
+against the partitions' final views, and its detailed route came down to
+37 violations, but had not finished, so it has no GDS, no `signoff run`
+and no flat timing yet. The
 RTL is frozen (doc/plan.rst, section RTL freeze), with one change since,
 listed there.
 
@@ -140,9 +141,10 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   its gated net alone (174 ps of slew), the `cfg_data_q` port registers
   are clocked 129 ps after the mean, 33 scan-shift paths miss hold by up
   to 15.9 ps, and utilization is 53.76%. `tex_desc` has no ECO stage.
-- The top: its detailed route reached 2,880 violations after its second
-  pass and was then killed for memory (runs/top_route.rst). It was running
-  again when this commit was made, so the top has no GDS, no `signoff run`
-  and no flat timing. Its request inputs of `u_slice0` carry the late
-  arrivals of `tex_desc`.
+- The top: its detailed route was killed for memory once and started
+  again. It came down to 37 violations after seven passes and was still
+  running when this commit was made (runs/top_route.rst), so the top has
+  no GDS, no `signoff run` and no flat timing, skew or clock slew across
+  levels. Its request inputs of `u_slice0` carry the late arrivals of
+  `tex_desc`.
 - B0 is not started.
