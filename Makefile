@@ -202,12 +202,14 @@ final-$(1): $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/6_final.gds
 .PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
+# The top is floorplanned around the partitions' abstracts and merges their
+# GDS. The list is set ahead of the stage rules, which expand it.
+GDS_PARTITIONS_pavia_tex = $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/6_final.gds)
+
 $(foreach L,$(LEVELS),$(eval $(call level_rules,$(L))))
 
-# The top is floorplanned around the partitions' abstracts and merges their GDS.
 $(BUILD)/pavia_tex/2_floorplan.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).lef)
 $(BUILD)/pavia_tex/4_place.odb: $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/$(P).ss.lib $(BUILD)/$(P)/$(P).ff.lib)
-GDS_PARTITIONS_pavia_tex = $(foreach P,$(PARTITIONS),$(BUILD)/$(P)/6_final.gds)
 
 synth: $(foreach L,$(LEVELS),synth-$(L))
 floorplan: $(foreach L,$(LEVELS),floorplan-$(L))

@@ -320,14 +320,14 @@ way, since the stage report estimates the clock wires differently.
      -
      - 24,278
      - 15.6%
-   * - detailed route, 14 threads, not finished (top_route.rst)
+   * - detailed route, 14 threads, commit eb5d720 (top_route.rst)
      - ``pavia_tex``
-     - 7 passes of detailed route
-     -
-     -
-     -
+     - final, extracted
+     - -260.4
+     - -7,762.6
+     - -3.4
      - 0
-     - 37
+     - 0
      - 24,278
      - 15.6%
 

@@ -339,9 +339,27 @@ threads, and went on:
      - 67
      - 39
      - 37
-     - 37
+     - 0
 
-The eighth pass had not ended 20 minutes after the seventh, when this
-record was written at the end of the session, so the top has no routed
-database, no GDS and no sign-off run yet. Flat timing, the skew across
-levels and the flat clock slew wait for it.
+The eighth pass ended at 0 violations: 2 hours 10 minutes on 14 threads,
+26.6 GB at peak. Fill and the GDS, with the partitions' GDS merged,
+followed (``make final-pavia_tex``). The final stage renamed 1,303 nets
+that carried a buffer's name, and the GDS rule now lists the partitions'
+GDS ahead of the stage rules, since the first merge left both blocks empty.
+Extracted (final stage report, pavia_tex_route.txt):
+
+::
+
+   level                  pavia_tex
+   setup worst (ss)       -260.4 ps
+   setup TNS (ss)         -7762.6 ps
+   hold worst (ff)        -3.4 ps
+   hold TNS (ff)          -3.4 ps
+   unconstrained ends     0
+   cells                  24278
+
+The two worst setup paths are the scan hops between the strips, timed at
+the core clock only in the flow. The functional misses are the request
+inputs of ``u_slice0``, to -108.3 ps, which the late request outputs of
+``tex_desc`` set. No ``signoff run`` of the top was made in this session,
+so flat timing, the skew across levels and the flat clock slew still wait.

@@ -19,9 +19,10 @@ routed database by the ECO stage, misses only setup on 6 request inputs
 (-5.7 ps) and 3 `req_ready` outputs (-7.0 ps). `tex_desc` gives SIGNOFF
 OPEN with -182.0 ps of setup on its grant-to-request paths, port skew,
 clock and data slew open. The top reaches global routing with no overflow
-against the partitions' final views, and its detailed route came down to
-37 violations, but had not finished, so it has no GDS, no `signoff run`
-and no flat timing yet. The
+against the partitions' final views, and is routed with zero router
+violations and written to GDS (-108.3 ps of setup on the `u_slice0`
+request inputs that `tex_desc` drives late, -3.4 ps of hold), but it has
+had no `signoff run` and no flat timing yet. The
 RTL is frozen (doc/plan.rst, section RTL freeze), with one change since,
 listed there.
 
@@ -33,8 +34,8 @@ in runs/ and the table of runs in runs/README.rst. Partition figures come
 from the `signoff run --record` of each partition (runs/signoff.csv) on
 databases built by the scripts of this commit, `tex_desc` with the flow of
 commit a2bc030 before the final stage's net renaming, which renamed none
-of its nets. Top figures come from its global-route stage report (scripts
-of commit cb71368 with repair at global route off).
+of its nets. Top figures come from its final, extracted stage report (scripts of
+this commit).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -46,8 +47,8 @@ of commit cb71368 with repair at global route off).
 | hold, `tex_slice` | 0 ps | +3.9 ps (sign-off) | met |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off) | open (runs/desc_route.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off) | open |
-| setup at SS, `pavia_tex` global route | 0 ps | -89.6 ps on `u_slice0` request inputs that `tex_desc` drives late; -404.3 ps on two scan hops, timed at the core clock only in the flow | open (runs/top_route.rst) |
-| hold at FF, `pavia_tex` global route | 0 ps | -27.6 ps | open |
+| setup at SS, `pavia_tex` routed | 0 ps | -108.3 ps on `u_slice0` request inputs that `tex_desc` drives late; -260.4 ps on two scan hops, timed at the core clock only in the flow (flow's extracted final report) | open (runs/top_route.rst) |
+| hold at FF, `pavia_tex` routed | 0 ps | -3.4 ps (flow's extracted final report) | open |
 | max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins (sign-off) | open for `tex_desc` |
 | clock slew | 60 ps | `tex_slice` passes at SS, TT and FF; `tex_desc` 83.0 ps at TT on one pin (sign-off `clocks`) | open for `tex_desc` |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
@@ -128,7 +129,8 @@ Closed:
   setup open, by 7 ps at most), `tex_desc` SIGNOFF OPEN.
 - An ECO stage that repairs slew, hold and setup on the extracted routes of
   `tex_slice` and routes it again (runs/slice_route.rst).
-- Global routing of every level without overflow.
+- Global routing of every level without overflow, and detailed routing of
+  every level with zero router violations.
 
 Open (signoff/pending lists each miss of a sign-off run with its figure):
 
@@ -141,10 +143,9 @@ Open (signoff/pending lists each miss of a sign-off run with its figure):
   its gated net alone (174 ps of slew), the `cfg_data_q` port registers
   are clocked 129 ps after the mean, 33 scan-shift paths miss hold by up
   to 15.9 ps, and utilization is 53.76%. `tex_desc` has no ECO stage.
-- The top: its detailed route was killed for memory once and started
-  again. It came down to 37 violations after seven passes and was still
-  running when this commit was made (runs/top_route.rst), so the top has
-  no GDS, no `signoff run` and no flat timing, skew or clock slew across
-  levels. Its request inputs of `u_slice0` carry the late arrivals of
-  `tex_desc`.
+- The top: routed with 0 router violations after eight passes (2 hours 10
+  minutes on 14 threads, runs/top_route.rst) and written to GDS, but no
+  `signoff run` and no flat timing, skew or clock slew across levels yet.
+  Its request inputs of `u_slice0` carry the late arrivals of `tex_desc`
+  (-108.3 ps), and the flow's final report reads -3.4 ps of hold.
 - B0 is not started.
