@@ -202,9 +202,13 @@ Power and taps
   pins. Each SRAM gets its own M5 straps at a 2.7 um pitch, joined to its M4
   pins and to the M6 straps.
 - Top: the same rails and straps in the strips, spine and channels, with M7
-  straps (0.544 um, 10.8 um pitch) over the whole die. A grid over each
-  block joins the M7 straps to the block's M6 pins. The M6 to M7 vias use a
-  cut pitch of 78 nm.
+  straps (0.544 um, 10.8 um pitch) of the core grid over the whole die,
+  blocks included. The M7 straps are the top's supply pins. The grid over
+  each block only places the vias from the block's M6 pins up to those
+  straps, with a cut pitch of 78 nm. An earlier grid gave each block M7
+  straps of its own, which ended inside the block, so every block was an
+  island (runs/top_route.rst). The top's routed database still has that
+  grid.
 - Taps every 25 um, with taps as end caps. In the top a tap is placed and
   locked at each end of every row in the spine and in the port bands.
 
@@ -373,6 +377,28 @@ written from it, one corner a session and from the constraints without
 ``set_driving_cell``. The GDS is merged by KLayout from the DEF and the
 kit's cell GDS. The fakeram and fakeregfile views have no layout, so their
 cells are allowed to stay empty.
+
+Repair on the routed database
+-----------------------------
+
+Every level then goes through an ECO stage on its routed database, before
+fill. It extracts the routes and reads them for both corners, and then:
+
+- takes out the buffers on scan hops that miss setup, so that the repair
+  below buffers those hops afresh (at the top, strings of up to 40 small
+  wire buffers between distant clock leaves);
+- repairs slew with a 10 ps margin;
+- delays the clock of request input registers that miss setup from their
+  port and have hold to spare (one BUFx2 a leaf net);
+- repairs setup with a 10 ps margin, and hold;
+- legalizes only the new and resized cells;
+- removes every signal wire, builds the top's supply grid again where the
+  database predates its M7 pins, routes globally from scratch and routes
+  in detail from the new guides.
+
+Rerouting only the changed nets left the router with hundreds of thousands
+of violations, and an incremental global route stopped on GRT-0703, so the
+stage routes everything again (runs/slice_route.rst, runs/top_route.rst).
 
 Clock tree
 ----------

@@ -163,12 +163,11 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # REPAIR ON THE ROUTED DATABASE
 # Hold, slew and setup are repaired on global-route parasitics, and the
 # detailed routes change them by a few ps and a few nets. The ECO stage
-# repairs them again on the extracted routes of tex_slice and routes the
-# changed nets and their neighbours again. tex_desc is left out, since its
-# misses are 130 to 180 ps of wire, beyond what sizing and buffering reach,
-# and the top until it routes clean.
-ECO_LEVELS := tex_slice
-ECO_SETTINGS = $(HOLD_CELLS) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+# repairs them again on the extracted routes and routes the level again from
+# a new global route. At the top it also repairs the long scan hops and
+# scan nets, which the top's global route leaves alone.
+ECO_LEVELS := tex_slice tex_desc pavia_tex
+ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 final_input = $(if $(filter $(1),$(ECO_LEVELS)),6_eco,6_route)
 
 FINAL_SETTINGS = $(FILL_CELLS) $(call final_input,$(L))

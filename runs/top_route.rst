@@ -363,3 +363,64 @@ the core clock only in the flow. The functional misses are the request
 inputs of ``u_slice0``, to -108.3 ps, which the late request outputs of
 ``tex_desc`` set. No ``signoff run`` of the top was made in this session,
 so flat timing, the skew across levels and the flat clock slew still wait.
+
+Sign-off run
+------------
+
+``signoff run signoff/pavia_tex.toml --record`` on this database (flow of
+commit 6c82c72, partitions as in their own last runs) gave SIGNOFF FAIL:
+20 checks passed, among them equivalence, bench, coverage, mutants, gate
+simulation, clocks, power (215.6 mW), routing and DRC (3,470 s, 224 of
+1,120 windows). Failed:
+
+::
+
+   FAIL  structure    fail constant_output: 38 constant outputs not listed under [[allow]]
+   FAIL  electrical   fail slew/func/SS: 183 pins over; worst port_buffer11833/A 1.13 ns
+   FAIL  slack        fail setup/func/SS: -0.26038 ns, u_counters.gen_stall[8].u_stall.low[11]_reg/QN
+                      to u_record_queue.entries[905]_reg/SI; 231 of 10002 endpoints miss
+                      fail output_setup/func/SS: -0.003242 ns, miss_data[2]_reg/QN to miss_data[2]
+                      fail hold/func/FF: -0.003372 ns, u_record_queue.spine_data[122]_reg/QN
+                      to u_record_queue.edge_data[122]_reg/D
+   FAIL  grid         fail fed/VDD: has no block pin (define_pdn_grid -pins) and no power.sources
+                      fail connected/VDD: 207 pins and shapes are cut off: u_desc/VDD, u_slice3/VDD, ...
+   ERROR ir           error drop/VDD: VDD is not in one piece; see the check grid
+   FAIL  crossings    fail unlisted/func: 84 crossings with no [[crossing]] entry:
+                      access_addr[9]_reg (reg_clk) to u_reg_core.command_addr[9]_reg (clk), ...
+   FAIL  macros       fail supply/tex_desc: u_desc/VSS does not reach the grid of VSS, ...
+   FAIL  lvs          fail opens: 2 of 22014 nets open: VDD (u_desc/VDD on M6 at 45.495 10.077 um
+                      does not reach place6807/VDD), VSS (...)
+   FAIL  levels       fail tex_slice: build/signoff/tex_slice/report.json says FAIL
+                      fail tex_desc: build/signoff/tex_desc/report.json says OPEN
+
+The causes, one by one:
+
+- Constant outputs. The 38 bits are bit 13 of each of the 16 bank requests
+  and ``miss_data`` bits 41 to 47 (the top bit of the four-bit miss entry
+  number, and the spare bits), as in ``tex_slice``, and the 15 line-slot
+  bits of texels 0 to 7 that the record queue does not store. They are now
+  listed under ``[[allow]]`` with these reasons.
+- Crossings. Synthesis names the register front end's registers after the
+  top's nets (``access_addr[9]_reg``), which the RTL patterns
+  (``*access_addr``) do not match. Each entry now lists both names.
+- Supply grid. The top's grid gave each partition its own M7 straps, which
+  ended inside the partition's outline, and the core grid's M7 straps
+  stopped at the partitions' halos. Every partition with its straps was an
+  island, and no level pin fed the top. ``check_power_grid`` on the
+  floorplan with M7 pins showed the same: all five partitions unconnected.
+  The fix is in the floorplan's grid script: the top's M7 straps belong to
+  the core grid and run over the whole die as its supply pins, and the
+  partitions' grid only places the M6 to M7 vias. On the top's floorplan
+  this gives 26 full-height straps a net, and ``check_power_grid`` finds no
+  unconnected shape or instance. The top's database was placed and routed
+  on the first grid, so the ECO stage builds the new grid on it before it
+  routes the top again (below).
+- Slack and slew at the top. Repair at global route is off for the top, so
+  its long scan nets (183 pins over the slew limit, worst behind the
+  ``scan_in`` port buffers) and two scan hops between distant clock leaves
+  (-260 ps and -196 ps, through 40 small wire buffers) stay as placed. The
+  u_slice0 request inputs miss by up to -108 ps, set by ``tex_desc``'s
+  late request outputs.
+- Levels. The slice's last whole run said FAIL only because two pending
+  rows had nothing left under them; those rows are removed, and the slice
+  needs a new run to say OPEN.

@@ -71,6 +71,17 @@ lef = "build/tex_slice/tex_slice.lef"
 gds = "build/tex_slice/6_final.gds"
 lib = { slow = "build/tex_slice/tex_slice.ss.lib", typical = "build/tex_slice/tex_slice.tt.lib", fast = "build/tex_slice/tex_slice.ff.lib" }
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["bank_data[13]", "bank_data[55]", "bank_data[97]", "bank_data[139]", "bank_data[181]", "bank_data[223]", "bank_data[265]", "bank_data[307]", "bank_data[349]", "bank_data[391]", "bank_data[433]", "bank_data[475]", "bank_data[517]", "bank_data[559]", "bank_data[601]", "bank_data[643]", "miss_data[41]", "miss_data[42]", "miss_data[43]", "miss_data[44]", "miss_data[45]", "miss_data[46]", "miss_data[47]"]
+reason = "The entry fields are five bits wide for up to 24 miss entries, and the 12 entries built use four, so their top bit is 0 in every bank's request and in the miss port; miss_data bits 47 to 42 are spare in the interface note."
+
+[[allow]]
+what = "constant_output"
+names = ["texel_data[28]", "texel_data[29]", "texel_data[30]", "texel_data[31]", "texel_data[40]", "texel_data[41]", "texel_data[42]", "texel_data[52]", "texel_data[53]", "texel_data[63]", "texel_data[64]", "texel_data[75]", "texel_data[86]", "texel_data[97]", "texel_data[108]"]
+reason = "The coalescer numbers lines in the order in which the texels first name them, so texel k's line slot is at most k; the record queue stores none of the slot bits that this leaves at 0 for texels 0 to 7."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -79,6 +90,8 @@ stage = "layout"
 reason = "Scan flops are swapped in and stitched during placement, so the RTL has only the scan ports, with scan_out tied low."
 
 # REGISTER PORT CROSSINGS
+# Synthesis names the front end's and the core's registers after the top's
+# nets (access_addr[9]_reg), and the entries use those names.
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
@@ -91,22 +104,22 @@ reason = "The master holds them while reg_req is 1, and the front end captures t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_req"]
+from = ["core_req_reg"]
 reason = "The front end's request to the core enters a two-flop synchronizer on clk."
 
 [[crossing]]
 scheme = "qualified"
-from = ["*access_write", "*access_addr", "*access_wdata"]
+from = ["access_write_reg", "access_addr[*]_reg", "access_wdata[*]_reg"]
 reason = "The front end holds the captured access while core_req is 1, and the core copies it only after the synchronized request has risen."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_ack", "*core_busy"]
+from = ["core_ack_reg", "core_busy_reg"]
 reason = "The core's acknowledge and busy levels enter two-flop synchronizers on reg_clk."
 
 [[crossing]]
 scheme = "qualified"
-from = ["*core_rdata"]
+from = ["core_rdata[*]_reg"]
 reason = "The core holds the read data from before core_ack rises until it falls, and the front end loads it only after the synchronized acknowledge."
 
 # RESETS

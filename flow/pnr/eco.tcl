@@ -28,7 +28,34 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# LONG SCAN HOPS
+# At the top a scan hop between distant clock leaves came out of the tree
+# stage as a string of up to 40 small wire buffers, 260 ps over its budget at
+# SS, and setup repair could not improve it. The buffers on scan hops that
+# miss setup are removed here, so that slew and setup repair buffer the hop
+# afresh.
+set hop_buffers {}
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  if {[file tail [get_full_name [$path_end pin]]] ne "SI"} {
+    continue
+  }
+  set pins [[$path_end path] pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name [$path_end pin]]} {
+    set pins [lreverse $pins]
+  }
+  foreach pin [lrange $pins 1 end] {
+    if {[catch {[sta::sta_to_db_inst [$pin instance]] getMaster} master]
+        || ![string match BUFx* [$master getName]]} {
+      break
+    }
+    lappend hop_buffers [[sta::sta_to_db_inst [$pin instance]] getName]
+  }
+}
+set hop_buffers [lsort -unique $hop_buffers]
+puts "eco: [llength $hop_buffers] buffers removed from scan hops that miss setup"
+if {[llength $hop_buffers] > 0} {
+  remove_buffers {*}$hop_buffers
+}
 
 # SLEW
 # The reroute after the repair moves slews by a few ps, and at no margin 15
@@ -127,15 +154,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # REROUTE
-# In a new session the detailed router routes every net that has guides from
-# scratch, over any wire the net still has. Rerouting only the changed nets
-# and their neighbours, with the other nets' guides cleared, reached 427,512
-# violations at 70% of the first pass on tex_slice, against 5,547 in its full
-# route. So every signal wire goes, and the router works from the guides of
-# the incremental global route, as in the flow's own detailed route.
+# Rerouting only the changed nets and their neighbours, with the other nets'
+# guides cleared, reached 427,512 violations at 70% of the first pass on
+# tex_slice, against 5,547 in its full route. An incremental global route,
+# started before the repair, stopped on tex_desc and the top with GRT-0703 (a
+# pin that its old route does not reach) at the first setup move. So every
+# signal wire goes first, the level is routed globally from scratch with the
+# flow's settings (the global router skips a net that still has wires), and
+# the detailed router works from the new guides, as in the flow's own route.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -145,6 +173,31 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+
+# SUPPLY GRID
+# A level without supply pins comes from the flow before the top's grid got
+# its M7 pins and its straps over the partitions, where each partition's own
+# straps were an island. Its grid is built again here from the flow's script,
+# while no signal wire is in the way.
+if {[$block findBTerm VDD] eq "NULL"} {
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  source $::env(PDN_TCL)
+  puts "eco: supply grid built again"
+}
+
+if {[llength $::env(GRT_ADJUSTMENT)] == 1} {
+  set_global_routing_layer_adjustment $::env(SIGNAL_MIN_LAYER)-$max_layer $::env(GRT_ADJUSTMENT)
+} else {
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $reports/6_eco_antennas.rpt

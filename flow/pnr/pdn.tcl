@@ -15,8 +15,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set macro_masters [lsort -unique $macro_masters]
 
 # CORE GRID
+# Each level is fed over its top straps, which become its supply pins.
 if {$level eq "pavia_tex"} {
-  define_pdn_grid -name core -voltage_domains CORE
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
 } else {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
 }
@@ -39,15 +40,16 @@ if {$level ne "pavia_tex" && [llength $macro_masters] > 0} {
 }
 
 # TOP GRID
-# M7 straps run over the whole die and land on the partitions' M6 pins. The via
-# arrays between M6 and M7 need a cut pitch of 78 nm, since the default 34 nm
-# spacing breaks the V6 rule.
+# M7 straps run over the whole die and land on the partitions' M6 pins. The
+# partitions' grid has no straps of its own: with M7 straps there, each
+# partition and its straps formed an island that the core grid's straps did
+# not reach. The via arrays between M6 and M7 need a cut pitch of 78 nm, since
+# the default 34 nm spacing breaks the V6 rule.
 if {$level eq "pavia_tex"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   define_pdn_grid -macro -name blocks -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.078 0.078}
 }
 
