@@ -256,3 +256,52 @@ database, after the constant record bits were listed and the bench was
 extended, gave SIGNOFF OPEN with 24 checks passed: structure and mutants
 pass, and slack, clocks and electrical are open with the figures above,
 each a row in signoff/pending.
+
+ECO stage
+---------
+
+``tex_desc`` now goes through the ECO stage as well (``make
+eco-tex_desc``), on the routed database above. Three attempts stopped
+before the run that landed:
+
+- The stage's incremental global route stopped at the first setup move
+  with ``[ERROR GRT-0703] No segment was found in the routing that
+  connects to the pin position``, on ``tex_desc`` and on the top alike.
+  The stage now removes every signal wire and routes globally from
+  scratch, since it routes every net again in any case. A global route
+  on the database with its wires still in place routed only 242 of the
+  top's nets, so the wires go first.
+- A first try at splitting the clock nets whose sinks see over 50 ps
+  (54 nets, up to three buffers each) made the setup repair start from
+  -237.7 ps instead of -194.8 ps, because the launch branches became
+  later, and it stopped on GRT-0703 as well. It was dropped; the slew of
+  the tree is a matter for the tree stage (below).
+- The run after that reached 0 router violations and then stopped on
+  ``invalid command name "al_routing_layer_adjustment"``. OpenROAD reads
+  its script piece by piece as the run goes on, and the stage's script had
+  been edited during the run. Scripts are no longer edited
+  while a stage that reads them runs.
+
+The repair on the extracted routes (from the stage's log):
+
+::
+
+   [INFO RSZ-0034] Found 872 slew violations.
+   [INFO RSZ-0038] Inserted 856 buffers in 855 nets.
+   [INFO RSZ-0094] Found 1373 endpoints with setup violations.
+          0* |  ... |  -194.822 |   -25173.7 |   -66105.6 |   1373 | req_data[197]
+       final |  ... |   -24.123 |      -24.1 |      -24.1 |      4 | rec_valid
+   [INFO RSZ-0051] Resized 2308 instances: 517 up, 0 up match, 0 down, 1791 VT
+   [INFO RSZ-0032] Inserted 512 hold buffers.
+
+The setup figures after the repair are estimates: the changed nets are
+timed from their pins' places until the reroute.
+
+The clock tree of ``tex_desc`` is the cause of its slew misses, not the
+skid clock gate as read before. Each gated branch ends in a BUFx12 that
+drives ten to twenty BUFx8 leaf buffers spread over 20 x 70 um, up to 70 um
+away, on 100 to 130 um of M3 to M5. The tree builder estimates clock wire
+at M5's resistance; on M3 and M4 the leaf buffers' inputs see up to 174 ps
+at SS. 44 clock nets are over 50 ps on the flow's extraction. The ECO
+stage repairs no clock net, so these stay until the tree stage limits the
+spread of a branch or keeps the clock on M5 and M6.

@@ -347,3 +347,12 @@ left is open:
 The clock delay buffers of the request registers pass the port-skew check.
 The six request inputs left are the ones the stage could not delay. The
 three ``req_ready`` outputs miss by 7 ps on the 805 ps budget.
+
+A third ``signoff run signoff/tex_slice.toml --record`` on the same
+database, with the two pending rows that had nothing left under them
+removed, gave SIGNOFF OPEN: 26 checks pass and only slack is open, with the
+same two rows (-5.7 ps on six request inputs, -7.0 ps on three
+``req_ready`` outputs). The slice's ECO database is from the stage as it
+was then, with an incremental global route; the stage now routes globally
+from scratch (runs/desc_route.rst, section ECO stage), and a build from a
+clean checkout would give a slightly different slice.

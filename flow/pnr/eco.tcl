@@ -197,7 +197,19 @@ if {[llength $::env(GRT_ADJUSTMENT)] == 1} {
   }
 }
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt -verbose
+# At the top the global router stopped with GRT-0183 (heap underflow in the
+# maze route) on a root clock net with the tree's double-spacing rule. The
+# rule is then taken off the clock nets and the level is routed once more.
+set route_options [list -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt -verbose]
+if {[catch {global_route {*}$route_options} message]} {
+  puts "eco: global route stopped ($message), clock nets routed again without their rule"
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route {*}$route_options
+}
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 check_antennas -report_file $reports/6_eco_antennas.rpt
