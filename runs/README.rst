@@ -330,6 +330,36 @@ way, since the stage report estimates the clock wires differently.
      - 0
      - 24,278
      - 15.6%
+   * - sign-off run of the routed top, grid with islands (top_route.rst)
+     - ``pavia_tex``
+     - sign-off
+     - -260.4
+     -
+     - -3.4
+     - 0
+     - 0 (LVS: 2 open supply nets)
+     - 24,278
+     - 15.6%
+   * - third sign-off run of the ECO database (slice_route.rst)
+     - ``tex_slice``
+     - sign-off
+     - -7.0
+     -
+     - +3.9
+     - 0
+     - 0
+     - 51,801
+     - 58.3%
+   * - ECO stage with the grid rebuilt, 8 threads (top_route.rst)
+     - ``pavia_tex``
+     - ECO repair, estimated; detailed route at 12 violations
+     - -108.3
+     -
+     - +8.1
+     - 0
+     - 12
+     -
+     -
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -424,3 +424,66 @@ The causes, one by one:
 - Levels. The slice's last whole run said FAIL only because two pending
   rows had nothing left under them; those rows are removed, and the slice
   needs a new run to say OPEN.
+
+ECO stage
+---------
+
+The top now goes through the ECO stage as well, on its routed database
+(``make -o build/pavia_tex/6_route.odb eco-pavia_tex``, 8 threads, so that
+the partitions' new views do not start the top again from its
+floorplan). The first tries stopped in global routing: the incremental
+route on GRT-0703, then a full route on the old grid on GRT-0183 (heap
+underflow on ``clock_branch9410``) in its 28th congestion iteration. The
+run that went on, from the stage's log:
+
+::
+
+   eco: 67 buffers removed from scan hops that miss setup
+   [INFO RSZ-0034] Found 151 slew violations.
+   [INFO RSZ-0038] Inserted 272 buffers in 150 nets.
+          0* |  ... |  -345.950 |  ... |    275 | u_record_queue.entries\[905\]_reg/SI
+       final |  ... |  -108.258 |  ... |    272 | u_slice0/req_data[197]
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco: 21885 nets to route again
+   eco: supply grid built again
+   Total          3141671        398813           12.69%             0 /  0 /  0
+   [INFO GRT-0014] Routed nets: 22173
+
+With the buffer strings gone, slew repair and setup repair buffered the
+two scan hops again, and the worst setup path is the ``u_slice0`` request
+input that ``tex_desc``'s view sets. The new grid was built on the routed
+top and global routing found no overflow. A global route of the same top
+with the new grid but before the repair (a probe, not a flow run) ended
+with 178 of overflow on M5 and M7 in the spine beside ``u_slice0`` after
+50 iterations, where the old grid had reached 0 after 37 in the flow's own
+global route. The probe and the run differ by the repair, so what the new
+grid costs in the spine is not settled.
+
+Detailed route, violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 13,609
+     - 2,884
+     - 2,347
+     - 327
+     - 95
+     - 54
+     - 24
+     - 12
+     - 12
+
+The 12 left are metal spacing on M2 (10) and M3 (2). The router then went
+on to its stubborn-tile passes, each over 30 minutes.

@@ -13,29 +13,33 @@ placed four times).
 
 ![tex_slice routed](runs/tex_slice_route.png)
 
-**Status: not signed off.** Both partitions are routed to GDS with zero DRC
-markers and judged by whole `signoff run`s. `tex_slice`, repaired on its
-routed database by the ECO stage, misses only setup on 6 request inputs
-(-5.7 ps) and 3 `req_ready` outputs (-7.0 ps). `tex_desc` gives SIGNOFF
-OPEN with -182.0 ps of setup on its grant-to-request paths, port skew,
-clock and data slew open. The top reaches global routing with no overflow
-against the partitions' final views, and is routed with zero router
-violations and written to GDS (-108.3 ps of setup on the `u_slice0`
-request inputs that `tex_desc` drives late, -3.4 ps of hold), but it has
-had no `signoff run` and no flat timing yet. The
-RTL is frozen (doc/plan.rst, section RTL freeze), with one change since,
+**Status: not signed off.** Every level is routed to GDS and judged by
+whole `signoff run`s. `tex_slice` gives SIGNOFF OPEN with only setup open
+(-5.7 ps on 6 request inputs, -7.0 ps on 3 `req_ready` outputs).
+`tex_desc` gives SIGNOFF OPEN with -182.0 ps of setup on its
+grant-to-request paths, hold, port skew, clock and data slew open; its
+ECO stage repaired the estimate from -194.8 to -24.1 ps but has not yet
+written a database. The top's first `signoff run` gives SIGNOFF FAIL:
+DRC, routing, equivalence, bench and clocks pass, while its supply grid
+left every partition an island (grid, IR, macros, LVS), its scan hops and
+scan nets were never repaired (slack, slew) and the partitions are OPEN.
+The grid script now joins the top's grid (no unconnected shape on its
+floorplan), and the top's ECO stage rebuilds the grid and repairs the scan
+hops on the routed top. Flat timing, clock slew and skew run and fail on
+`tex_desc`'s tree and the top's scan hops (runs/flat_timing.rst). The RTL
+is frozen (doc/plan.rst, section RTL freeze), with one change since,
 listed there.
 
 ## Targets and measured results
 
 Function figures are from the bench on the RTL of commit a2bc030, whose
 RTL is unchanged since. Layout figures name their run; the run records are
-in runs/ and the table of runs in runs/README.rst. Partition figures come
-from the `signoff run --record` of each partition (runs/signoff.csv) on
-databases built by the scripts of this commit, `tex_desc` with the flow of
-commit a2bc030 before the final stage's net renaming, which renamed none
-of its nets. Top figures come from its final, extracted stage report (scripts of
-this commit).
+in runs/ and the table of runs in runs/README.rst. Sign-off figures come
+from the `signoff run --record` of each level (runs/signoff.csv):
+`tex_slice` on its ECO database of commit 4933aeb, `tex_desc` on its
+routed database of the flow of commit a2bc030, and the top on its routed
+database of commit 6c82c72. Scripts changed since then (the ECO stage
+and the top's grid) have not yet given a database that was judged.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -47,22 +51,22 @@ this commit).
 | hold, `tex_slice` | 0 ps | +3.9 ps (sign-off) | met |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off) | open (runs/desc_route.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off) | open |
-| setup at SS, `pavia_tex` routed | 0 ps | -108.3 ps on `u_slice0` request inputs that `tex_desc` drives late; -260.4 ps on two scan hops, timed at the core clock only in the flow (flow's extracted final report) | open (runs/top_route.rst) |
-| hold at FF, `pavia_tex` routed | 0 ps | -3.4 ps (flow's extracted final report) | open |
-| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins (sign-off) | open for `tex_desc` |
+| setup at SS, `pavia_tex` | 0 ps | -260.4 ps on two scan hops between distant clock leaves; -108.3 ps on `u_slice0` request inputs that `tex_desc` drives late (sign-off) | open (runs/top_route.rst) |
+| hold at FF, `pavia_tex` | 0 ps | -3.4 ps on one record queue register (sign-off) | open |
+| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins; top 1.13 ns on 183 scan-net pins (sign-off) | open for `tex_desc` and the top |
 | clock slew | 60 ps | `tex_slice` passes at SS, TT and FF; `tex_desc` 83.0 ps at TT on one pin (sign-off `clocks`) | open for `tex_desc` |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
-| DRC, LVS, routing, antennas | no marker | 0 in both partitions (sign-off) | met for the partitions |
-| static IR drop | 1.5% a partition | both partitions pass (sign-off `ir`) | met for the partitions |
-| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), own script on the final databases | met for both partitions |
-| SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc` (own script) | met for both partitions |
+| DRC, LVS, routing, antennas | no marker | DRC and routing 0 at every level; LVS clean in the partitions, 2 open supply nets at the top (sign-off) | open at the top: grid islands |
+| static IR drop | 1.5% a level | both partitions pass; the top's supply is not in one piece (sign-off `ir`) | open at the top |
+| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), 1.98% top (822), own script on the final databases | met at every level |
+| SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc`, 1.33% top (own script) | met at every level |
 | utilization, `tex_slice` | 54% | 58.30% routed (own script) | open: tree, port and hold buffers |
 | utilization, `tex_desc` | 52% | 53.76% routed (own script) | open: hold, tree and port buffers |
 | mutants | 85% of all, 70% in control (sign-off's bars) | top: 27 of 30, 19 of 20; `tex_desc`: 29 of 30, 18 of 20; `tex_slice` passes | met |
 | coverage | 90% of lines and branches | top 2 of 481 points uncovered; partitions 100% | met, in CI |
 | cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
-| skew, flat timing | 80 ps in a partition, 100 ps across levels | not measured | open: needs the top routed |
-| outline 1.4:1, channels 10 um | | top die 275.3 x 395.6 um (1.437:1), channels 9.8 um | placed; outline not locked |
+| skew, flat timing | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` and across levels at SS; slices 66.6 ps, top 53.9 ps (runs/flat_timing.rst) | open: `tex_desc`'s tree |
+| outline 1.4:1, channels 10 um | | top die 275.3 x 395.6 um (1.437:1), 7 channels at most 10.04 um (own script, final top) | met; outline not locked |
 
 ## Layout of the repository
 
@@ -124,28 +128,38 @@ Closed:
 - Scan chains stitched by location at every level, and the top's chains
   reordered by clock leaf after its tree; the shift simulation passes
   through all 23 chains on the stitched netlists.
-- Both partitions through the whole flow to GDS and their views, each with
-  whole `signoff run`s recorded: `tex_slice` after the ECO stage (only
-  setup open, by 7 ps at most), `tex_desc` SIGNOFF OPEN.
-- An ECO stage that repairs slew, hold and setup on the extracted routes of
-  `tex_slice` and routes it again (runs/slice_route.rst).
-- Global routing of every level without overflow, and detailed routing of
-  every level with zero router violations.
+- Every level through the whole flow to GDS, each with a whole `signoff
+  run` recorded: `tex_slice` OPEN (only setup, by 7 ps at most),
+  `tex_desc` OPEN, the top FAIL (runs/top_route.rst, section Sign-off
+  run). DRC and routing pass at every level.
+- An ECO stage that repairs slew, hold and setup on the extracted routes
+  and routes the level again (doc/floorplan.rst, section Repair on the
+  routed database); it gave `tex_slice` its database.
+- The top's constant outputs and register-port crossings are listed by
+  their netlist names; structure and crossings pass at the top.
+- Flat timing, clock slew and skew across the levels run under
+  `make signoff` (runs/flat_timing.rst).
 
-Open (signoff/pending lists each miss of a sign-off run with its figure):
+Open (signoff/pending lists each miss of a sign-off run and of the own
+scripts with its figure):
 
 - `tex_slice`: 6 request inputs and 3 `req_ready` outputs miss setup by up
   to 7.0 ps; utilization 58.3%.
 - `tex_desc`: the grant-to-request paths miss by 182 ps, since the
   crossbar muxes sit by the scheduler at the south end and their outputs
   cross up to 265 um to the request pins, and the registered stall misses
-  by 129 ps across the partition. The coalescer's skid clock gate drives
-  its gated net alone (174 ps of slew), the `cfg_data_q` port registers
-  are clocked 129 ps after the mean, 33 scan-shift paths miss hold by up
-  to 15.9 ps, and utilization is 53.76%. `tex_desc` has no ECO stage.
-- The top: routed with 0 router violations after eight passes (2 hours 10
-  minutes on 14 threads, runs/top_route.rst) and written to GDS, but no
-  `signoff run` and no flat timing, skew or clock slew across levels yet.
-  Its request inputs of `u_slice0` carry the late arrivals of `tex_desc`
-  (-108.3 ps), and the flow's final report reads -3.4 ps of hold.
+  by 129 ps across the partition. Its tree hangs each gated branch's leaf
+  buffers on 100 to 130 um of M3 to M5, which gives 174 ps of slew and
+  169 ps of skew. The `cfg_data_q` port registers are clocked 129 ps after
+  the mean, 33 scan-shift paths miss hold by up to 15.9 ps, and
+  utilization is 53.76%. Its ECO stage repaired setup to an estimated
+  -24.1 ps and routed to 0 violations, but the run stopped before writing
+  its database (the script was edited while it ran), and the next one was
+  ended by the machine running out of memory (runs/desc_route.rst).
+- The top: its database has the first supply grid, with each partition an
+  island, so grid, IR, macros and LVS fail; the scan hops (-260.4 ps) and
+  scan nets (1.13 ns of slew) are not repaired, and the `u_slice0` request
+  inputs carry `tex_desc`'s late outputs (-108.3 ps). The ECO stage, which
+  rebuilds the grid and repairs these, was still routing at the end of
+  the session (runs/top_route.rst).
 - B0 is not started.
