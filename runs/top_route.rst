@@ -461,29 +461,71 @@ grid costs in the spine is not settled.
 
 Detailed route, violations after each pass:
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - pass
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - violations
-     - 13,609
-     - 2,884
-     - 2,347
-     - 327
-     - 95
-     - 54
-     - 24
-     - 12
-     - 12
+   15,858  3,030  2,500  337  104  54  24  12  12  then 2 for 15 passes, 0 in the 25th
 
-The 12 left are metal spacing on M2 (10) and M3 (2). The router then went
-on to its stubborn-tile passes, each over 30 minutes.
+The last two were metal spacing on M2. The route took 4 hours 9 minutes on
+8 threads, 22.3 GB at peak, beside the other runs of the session. Fill and
+the GDS with both partitions merged followed (the final stage and the GDS
+rule run by hand, since make wanted the partitions' ECO stages first).
+The stage's extracted report (pavia_tex_route.txt):
+
+::
+
+   setup worst (ss)       -151.4 ps
+   setup TNS (ss)         -7592.9 ps
+   hold worst (ff)        -2.5 ps
+   cells                  24498
+   u_record_queue.entries[905]_reg/SI  -151.41 (VIOLATED)
+   u_counters.gen_stall[1].u_stall.high[11]_reg/SI  -131.82 (VIOLATED)
+   u_slice0/req_data[197] (tex_slice)  -108.13 (VIOLATED)
+
+The two scan hops improved from -260.4 and -196 ps but still miss. On the
+wire estimates of the repair they were better than -108 ps; routed and
+extracted they read -151.4 and -131.8 ps. Why the routes lost 25 to 45 ps
+was not looked into. The ``u_slice0`` request inputs are unchanged, since they are
+``tex_desc``'s.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/pavia_tex.toml -j 14 --record`` on the top's ECO
+database, with the constant outputs and crossings listed and the pending
+rows of the first run:
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   FAIL  grid         fail pending/*: nothing fails under the pending row pavia_tex:grid:*: remove the row
+   FAIL  macros       fail pending/supply/*: nothing fails under the pending row pavia_tex:macros:supply/*
+   FAIL  lvs          fail pending/opens: nothing fails under the pending row pavia_tex:lvs:opens
+   OPEN  electrical   fail slew/func/SS: 133 pins over; worst u_slice0/scan_in[3] 1.061 ns
+   OPEN  slack        fail setup/func/SS: -0.14007 ns, u_counters.gen_stall[8].u_stall.low[11]_reg/QN
+                      to u_record_queue.entries[905]_reg/SI; 232 of 10002 endpoints miss
+                      fail output_setup/func/SS: -0.023002 ns, miss_data[1]_reg/QN to miss_data[1]
+                      fail hold/func/FF: -0.006629 ns, u_record_queue.spine_data[138]_reg/QN
+                      to u_record_queue.edge_data[138]_reg/D; 4 of 9902 endpoints miss
+   FAIL  clocks       fail slew/func/TT: 63.376 ps (at most 60), u_counters.quad_event_reg/CLK
+   OPEN  ir           fail drop/VDD: 2.0047 % (at most 1.5), 14 mV at u_slice3 (182.979, 57.669)
+                      fail drop/VSS: 1.8047 % (at most 1.5), 12.6 mV at u_slice3 (182.979, 57.285)
+                      note: static, with ideal supplies: VDD over its 26 pin shapes on M7
+
+The rebuilt grid is one piece: grid, macros and LVS now pass but for the
+rows that the first run needed, which are removed. Equivalence, bench,
+gate simulation, mutants, coverage, routing and power pass as before.
+What is left:
+
+- Static drop of 2.00% against the top's 1.5% share, at ``u_slice3``. The
+  slices' current reaches their M6 pins only through the 0.544 um M7
+  straps at a 10.8 um pitch, fed at the die's edges in this check. Wider
+  or denser M7 straps over the slices are the next change to the grid.
+- The scan hops (-140.1 ps), the ``u_slice0`` request inputs (-108.1 ps,
+  set by ``tex_desc``), two ``miss_data`` outputs (-23.0 ps) and four
+  record queue registers on hold (-6.6 ps), all after the reroute.
+- The partitions' ``scan_in`` nets are the top's do-not-touch block nets,
+  so slew repair leaves them at up to 1.06 ns.
+- One clock pin at 63.4 ps at TT, ``u_counters.quad_event_reg/CLK``.
+
+Each stands in signoff/pending with its figure.

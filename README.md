@@ -19,16 +19,15 @@ whole `signoff run`s. `tex_slice` gives SIGNOFF OPEN with only setup open
 `tex_desc` gives SIGNOFF OPEN with -182.0 ps of setup on its
 grant-to-request paths, hold, port skew, clock and data slew open; its
 ECO stage repaired the estimate from -194.8 to -24.1 ps but has not yet
-written a database. The top's first `signoff run` gives SIGNOFF FAIL:
-DRC, routing, equivalence, bench and clocks pass, while its supply grid
-left every partition an island (grid, IR, macros, LVS), its scan hops and
-scan nets were never repaired (slack, slew) and the partitions are OPEN.
-The grid script now joins the top's grid (no unconnected shape on its
-floorplan), and the top's ECO stage rebuilds the grid and repairs the scan
-hops on the routed top. Flat timing, clock slew and skew run and fail on
-`tex_desc`'s tree and the top's scan hops (runs/flat_timing.rst). The RTL
-is frozen (doc/plan.rst, section RTL freeze), with one change since,
-listed there.
+written a database. The top went through its ECO stage, which built its
+supply grid again as one piece fed over 26 M7 pin straps a net and
+repaired its scan hops from -260.4 to -140.1 ps; its second `signoff run`
+passes grid, macros, structure, crossings, equivalence, bench, routing
+and power, and leaves setup, hold, scan-net slew, IR drop (2.00% for its
+1.5% share) and one clock pin open (runs/top_route.rst). Flat timing,
+clock slew and skew run and fail on `tex_desc`'s tree and the top's scan
+hops (runs/flat_timing.rst). The RTL is frozen (doc/plan.rst, section RTL
+freeze), with one change since, listed there.
 
 ## Targets and measured results
 
@@ -37,9 +36,10 @@ RTL is unchanged since. Layout figures name their run; the run records are
 in runs/ and the table of runs in runs/README.rst. Sign-off figures come
 from the `signoff run --record` of each level (runs/signoff.csv):
 `tex_slice` on its ECO database of commit 4933aeb, `tex_desc` on its
-routed database of the flow of commit a2bc030, and the top on its routed
-database of commit 6c82c72. Scripts changed since then (the ECO stage
-and the top's grid) have not yet given a database that was judged.
+routed database of the flow of commit a2bc030, and the top on its ECO
+database made by the scripts of this commit from its routed database of
+commit 6c82c72. Flat figures are from the levels' databases before the
+top's ECO stage.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -51,14 +51,14 @@ and the top's grid) have not yet given a database that was judged.
 | hold, `tex_slice` | 0 ps | +3.9 ps (sign-off) | met |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off) | open (runs/desc_route.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off) | open |
-| setup at SS, `pavia_tex` | 0 ps | -260.4 ps on two scan hops between distant clock leaves; -108.3 ps on `u_slice0` request inputs that `tex_desc` drives late (sign-off) | open (runs/top_route.rst) |
-| hold at FF, `pavia_tex` | 0 ps | -3.4 ps on one record queue register (sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins; top 1.13 ns on 183 scan-net pins (sign-off) | open for `tex_desc` and the top |
-| clock slew | 60 ps | `tex_slice` passes at SS, TT and FF; `tex_desc` 83.0 ps at TT on one pin (sign-off `clocks`) | open for `tex_desc` |
+| setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops between distant clock leaves; -108.1 ps on `u_slice0` request inputs that `tex_desc` drives late; -23.0 ps on two `miss_data` outputs (second sign-off) | open (runs/top_route.rst) |
+| hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
+| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins; top 1.06 ns on 133 partition `scan_in` pins (sign-off) | open for `tex_desc` and the top |
+| clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT on one pin; top 63.4 ps at TT on one pin (sign-off `clocks`); flat 173.6 ps in `tex_desc`'s tree (runs/flat_timing.rst) | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
-| DRC, LVS, routing, antennas | no marker | DRC and routing 0 at every level; LVS clean in the partitions, 2 open supply nets at the top (sign-off) | open at the top: grid islands |
-| static IR drop | 1.5% a level | both partitions pass; the top's supply is not in one piece (sign-off `ir`) | open at the top |
-| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), 1.98% top (822), own script on the final databases | met at every level |
+| DRC, LVS, routing, antennas | no marker | routing 0 and LVS clean at every level (the top after its grid was rebuilt); DRC 0 in the partitions and on the top's first database (sign-off) | see runs/top_route.rst for the DRC of the top's ECO database |
+| static IR drop | 1.5% a level | both partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off) | open at the top |
+| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), 1.98% top before its ECO stage (822), own script on the final databases | met at every level |
 | SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc`, 1.33% top (own script) | met at every level |
 | utilization, `tex_slice` | 54% | 58.30% routed (own script) | open: tree, port and hold buffers |
 | utilization, `tex_desc` | 52% | 53.76% routed (own script) | open: hold, tree and port buffers |
@@ -134,7 +134,7 @@ Closed:
   run). DRC and routing pass at every level.
 - An ECO stage that repairs slew, hold and setup on the extracted routes
   and routes the level again (doc/floorplan.rst, section Repair on the
-  routed database); it gave `tex_slice` its database.
+  routed database); it gave `tex_slice` and the top their databases.
 - The top's constant outputs and register-port crossings are listed by
   their netlist names; structure and crossings pass at the top.
 - Flat timing, clock slew and skew across the levels run under
@@ -156,10 +156,12 @@ scripts with its figure):
   -24.1 ps and routed to 0 violations, but the run stopped before writing
   its database (the script was edited while it ran), and the next one was
   ended by the machine running out of memory (runs/desc_route.rst).
-- The top: its database has the first supply grid, with each partition an
-  island, so grid, IR, macros and LVS fail; the scan hops (-260.4 ps) and
-  scan nets (1.13 ns of slew) are not repaired, and the `u_slice0` request
-  inputs carry `tex_desc`'s late outputs (-108.3 ps). The ECO stage, which
-  rebuilds the grid and repairs these, was still routing at the end of
-  the session (runs/top_route.rst).
+- The top: after its ECO stage (0 router violations after 25 passes, 4
+  hours 9 minutes on 8 threads) the scan hops still miss by 140.1 ps and
+  the `u_slice0` request inputs by 108.1 ps (`tex_desc`'s outputs), two
+  `miss_data` outputs by 23.0 ps and 4 registers hold by 6.6 ps. The
+  partitions' `scan_in` nets are do-not-touch block nets and keep up to
+  1.06 ns of slew. The static drop is 2.00% against its 1.5% share, so
+  the M7 straps over the slices need more metal. The new grid's effect on
+  the spine's congestion at a full rebuild is not settled.
 - B0 is not started.
