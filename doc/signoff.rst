@@ -215,10 +215,10 @@ The balanced case of ``flat_case.py``, ``scan/good.v`` and
 What was run
 ------------
 
-Both partitions have final databases, and the top has none yet. Flat timing,
-clock slew and skew need the final netlists and parasitics of every level,
-so they have not run on a layout yet. The earlier runs on synthesized netlists and
-placed databases are in the table too.
+Every level has a final database. Flat timing, clock slew and skew ran on
+the netlists and parasitics of the levels' last sign-off runs, with the top
+and ``tex_desc`` before their ECO stage (runs/flat_timing.rst). The earlier
+runs on synthesized netlists and placed databases are in the table too.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +226,14 @@ placed databases are in the table too.
    * - input
      - check
      - result
+   * - last sign-off netlists and SPEF of every level, top and
+       ``tex_desc`` before their ECO stage (runs/flat_timing.rst)
+     - flat timing, clock slew, clock skew
+     - FAIL setup -260.4 ps, hold -15.9 ps; FAIL 173.6 ps; FAIL 169.2 ps
+       in ``u_desc`` and across levels
+   * - top 6_final before its ECO stage (runs/flat_timing.rst)
+     - hold buffers, SLVT, channels and outline
+     - PASS 1.98% (822 buffers), PASS 1.33%, PASS 10.04 um, PASS 1.437:1
    * - ``tex_slice`` 6_final after the ECO stage (runs/slice_route.rst)
      - hold buffers, SLVT, utilization
      - PASS 3.05% (3,007 buffers), PASS 4.14%, FAIL 58.30%

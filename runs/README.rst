@@ -350,16 +350,27 @@ way, since the stage report estimates the clock wires differently.
      - 0
      - 51,801
      - 58.3%
-   * - ECO stage with the grid rebuilt, 8 threads (top_route.rst)
+   * - ECO stage with the grid rebuilt, 8 threads (top_route.rst,
+       pavia_tex_route.txt)
      - ``pavia_tex``
-     - ECO repair, estimated; detailed route at 12 violations
-     - -108.3
-     -
-     - +8.1
+     - ECO stage, routed, extracted
+     - -151.4
+     - -7,592.9
+     - -2.5
      - 0
-     - 12
+     - 0
+     - 24,498
+     - 15.7%
+   * - second sign-off run, ECO database (top_route.rst)
+     - ``pavia_tex``
+     - sign-off
+     - -140.1
      -
-     -
+     - -6.6
+     - 0
+     - routing 0, LVS clean
+     - 24,498
+     - 15.7%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -517,10 +517,10 @@ rows that the first run needed, which are removed. Equivalence, bench,
 gate simulation, mutants, coverage, routing and power pass as before.
 What is left:
 
-- Static drop of 2.00% against the top's 1.5% share, at ``u_slice3``. The
-  slices' current reaches their M6 pins only through the 0.544 um M7
-  straps at a 10.8 um pitch, fed at the die's edges in this check. Wider
-  or denser M7 straps over the slices are the next change to the grid.
+- Static drop of 2.00% against the top's 1.5% share, at ``u_slice3``,
+  with every M7 strap fed as a pin along its length. The slices' current
+  reaches their M6 pins through the vias under the 0.544 um M7 straps at a
+  10.8 um pitch. Where on that path the 14 mV arise was not examined.
 - The scan hops (-140.1 ps), the ``u_slice0`` request inputs (-108.1 ps,
   set by ``tex_desc``), two ``miss_data`` outputs (-23.0 ps) and four
   record queue registers on hold (-6.6 ps), all after the reroute.

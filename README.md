@@ -161,7 +161,7 @@ scripts with its figure):
   the `u_slice0` request inputs by 108.1 ps (`tex_desc`'s outputs), two
   `miss_data` outputs by 23.0 ps and 4 registers hold by 6.6 ps. The
   partitions' `scan_in` nets are do-not-touch block nets and keep up to
-  1.06 ns of slew. The static drop is 2.00% against its 1.5% share, so
-  the M7 straps over the slices need more metal. The new grid's effect on
+  1.06 ns of slew. The static drop is 2.00% against its 1.5% share, at
+  `u_slice3`, not yet traced along its path. The new grid's effect on
   the spine's congestion at a full rebuild is not settled.
 - B0 is not started.
