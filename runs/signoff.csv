@@ -4,19 +4,19 @@ pavia_tex,bench_cycles,3801
 pavia_tex,bench_hit_latency_cycles,14
 pavia_tex,bench_peak_quads_per_cycle,1
 pavia_tex,bench_quads_per_cycle,0.808
-pavia_tex,cell_area_um2,3022.86
+pavia_tex,cell_area_um2,3042.22
 pavia_tex,core_area_um2,108168
 pavia_tex,die_area_um2,108892
 pavia_tex,excepted_endpoints,676
 pavia_tex,exceptions,16
-pavia_tex,hold_slack_ns,-0.003372
+pavia_tex,hold_slack_ns,-0.006629
 pavia_tex,max_delays_ns,0.943
 pavia_tex,period_ns,0.943
-pavia_tex,power_mw,215.574
-pavia_tex,setup_slack_ns,-0.260383
+pavia_tex,power_mw,215.588
+pavia_tex,setup_slack_ns,-0.140071
 pavia_tex,synth_cells,13353
 pavia_tex,timed_endpoints,22042
-pavia_tex,wire_length_um,216364
+pavia_tex,wire_length_um,216089
 tex_desc,bench_credit_latency_cycles,2
 tex_desc,bench_cycles,3801
 tex_desc,bench_hit_latency_cycles,14

@@ -528,4 +528,8 @@ What is left:
   so slew repair leaves them at up to 1.06 ns.
 - One clock pin at 63.4 ps at TT, ``u_counters.quad_event_reg/CLK``.
 
-Each stands in signoff/pending with its figure.
+Each stands in signoff/pending with its figure. DRC passes on the rebuilt
+grid (2,295 s, 224 of 1,120 windows), and the levels check is open since
+both partitions are OPEN. Verdict: SIGNOFF FAIL, 21 passed; failed:
+macros, grid, lvs (the three stale rows) and clocks (the TT pin, now
+pending); open: ir, slack, electrical, levels.

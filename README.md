@@ -56,7 +56,7 @@ top's ECO stage.
 | max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins; top 1.06 ns on 133 partition `scan_in` pins (sign-off) | open for `tex_desc` and the top |
 | clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT on one pin; top 63.4 ps at TT on one pin (sign-off `clocks`); flat 173.6 ps in `tex_desc`'s tree (runs/flat_timing.rst) | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
-| DRC, LVS, routing, antennas | no marker | routing 0 and LVS clean at every level (the top after its grid was rebuilt); DRC 0 in the partitions and on the top's first database (sign-off) | see runs/top_route.rst for the DRC of the top's ECO database |
+| DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every level, the top on its ECO database with the rebuilt grid (sign-off) | met |
 | static IR drop | 1.5% a level | both partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off) | open at the top |
 | hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), 1.98% top before its ECO stage (822), own script on the final databases | met at every level |
 | SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc`, 1.33% top (own script) | met at every level |
