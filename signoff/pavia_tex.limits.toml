@@ -70,3 +70,7 @@ max = 4
 [[goal]]
 figure = "bench_peak_quads_per_cycle"   # FIGURE peak_quads_per_cycle: quads whose lines fall in distinct banks, steady state
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"             # partitions at their utilization, 10 um spine and channels, strips and port bands, 1.42:1, 5% for closure
+max = 118700

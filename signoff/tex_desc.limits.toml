@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                       # twice the planned 22000
+cells = 70000                       # the planned size after the first synthesis (22,000 estimated by hand)
 
 [timing]
 max_slew_ns = 0.100                 # data nets; clock nets are held to 60 ps
@@ -34,3 +34,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 4.0           # descriptor cache, two instances
 macro_mw.fakeram_256x64 = 2.5            # layer table, two instances
+
+[[goal]]
+figure = "die_area_um2"             # outline at 52% utilization: (11,484 cells + 4,517 macros) / 0.52 um2 of core, die margin, 5% for closure
+max = 32800

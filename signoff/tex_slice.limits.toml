@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000                       # twice the planned 20000
+cells = 40400                       # the planned size after the first synthesis (20,000 estimated by hand)
 
 [timing]
 max_slew_ns = 0.100                 # data nets; clock nets are held to 60 ps
@@ -33,3 +33,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5         # tag arrays, four instances
+
+[[goal]]
+figure = "die_area_um2"             # outline at 54% utilization: (7,206 cells + 936 macros) / 0.54 um2 of core, die margin, 5% for closure
+max = 16100
