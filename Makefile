@@ -33,14 +33,14 @@ sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 level_sdc = $(SDC_DIR)/common.sdc $(sort $(wildcard $(SDC_DIR)/$(1).*sdc))
 
 SCRIPTS_synth = flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
-SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl
+SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
 SCRIPTS_scan = flow/pnr/scan_swap.py
 SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl
 SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
-SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl
+SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_gds = $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
@@ -284,6 +284,8 @@ SIGNOFF ?= signoff
 include flow/signoff/signoff.mk
 include flow/signoff/four_state.mk
 include flow/pnr/scan.mk
+-include eco/eco.mk
+-include flow/views.mk
 
 define signoff_run_rule
 signoff-run-$(1): final-$(1) $(if $(filter pavia_tex,$(1)),$(foreach P,$(PARTITIONS),signoff-run-$(P)))
