@@ -1161,6 +1161,12 @@ module pavia_tb;
           endcase
         end
       end
+      OP_READ_RANGE: begin
+        reg_access(1'b0, a, '0, read_data, aborted);
+        if (!aborted && (read_data < b || read_data > c)) begin
+          fail($sformatf("read of %h returned %0d, expected %0d to %0d", a, read_data, b, c));
+        end
+      end
       OP_SET: begin
         case (int'(a))
           KNOB_FILL_MIN: fill_min = int'(b);

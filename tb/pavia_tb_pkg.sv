@@ -22,6 +22,7 @@ package pavia_tb_pkg;
   localparam logic [7:0] OP_FIGURE_START = 8'h0C;    // a figure
   localparam logic [7:0] OP_FIGURE_STOP = 8'h0D;     // a figure
   localparam logic [7:0] OP_CREDIT_STEP = 8'h0E;     // a bank
+  localparam logic [7:0] OP_READ_RANGE = 8'h0F;      // a address, b lowest, c highest
 
   // RESET KINDS
   localparam int RESET_CORE = 1;

@@ -28,6 +28,7 @@ OP_ARM_RESET = 0x0B
 OP_FIGURE_START = 0x0C
 OP_FIGURE_STOP = 0x0D
 OP_CREDIT_STEP = 0x0E
+OP_READ_RANGE = 0x0F
 
 RESET_CORE = 1
 RESET_REG = 2
@@ -144,6 +145,9 @@ class Case:
 
     def read_tally(self, address, kind):
         self.command(OP_READ_TALLY, address, kind)
+
+    def read_range(self, address, lowest, highest):
+        self.command(OP_READ_RANGE, address, lowest, highest)
 
     def descriptor(self, index, bits, valid=True):
         for word in range(8):
@@ -388,6 +392,14 @@ def case_peak(seed):
     return case
 
 
+# The watchdog needs progress every 30,000 cycles, so the starved bank is held over several waits.
+# The stall starts once the bank has spent its credits and filled its skid, and ends a few cycles
+# after they return, so COUNT_STALL lies within STARVE_SLACK of the held cycles.
+STARVE_WAIT = 16640
+STARVE_WAITS = 4
+STARVE_SLACK = 64
+
+
 def case_hits(seed):
     """Hit latency of quads with lines in distinct banks, and the credit latency of a bank starved of credits."""
     case = Case("hits", seed)
@@ -437,6 +449,23 @@ def case_hits(seed):
         case.wait_idle()
         case.read_tally(REG_COUNT_STALL + 4 * bank, TALLY_NONZERO)
         case.check_counters(hits=24, misses=0)
+
+    # Bank 15 starved for longer than the low half of COUNT_STALL[15] can count
+    wide_quad(case, 2, [points[30]])
+    case.release()
+    case.clear_counters()
+    case.set(KNOB_HOLD, 1 << 15)
+    for _ in range(24):
+        wide_quad(case, 2, [points[30]])
+    case.release()
+    held = 0
+    for _ in range(STARVE_WAITS):
+        case.wait_cycles(STARVE_WAIT)
+        held += STARVE_WAIT
+    case.set(KNOB_HOLD, 0)
+    case.wait_idle()
+    case.read_range(REG_COUNT_STALL + 4 * 15, held - STARVE_SLACK, held + STARVE_SLACK)
+    case.check_counters(hits=24, misses=0)
     return case
 
 
