@@ -5,7 +5,7 @@ module address_stage
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // STAGE 9
   input  logic                 s9_valid,
@@ -41,6 +41,11 @@ module address_stage
   output logic [3:0]           s10_mask
 );
 
+  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4;
+  localparam int FIELD_W = 1 + 16 + 5 + 64 + 3 + QTAG_W + 4;
+
+  logic                stall;
+  logic                advance;
   logic [16*4-1:0]     bank;
   logic [16*SET_W-1:0] set;
   logic [16*TAG_W-1:0] line_tag;
@@ -51,8 +56,20 @@ module address_stage
   logic [15:0][3:0]    rank;          // first texels before texel t
   logic [16*4-1:0]     line;
   logic [4:0]          count;
-  logic                stage_clock;
+  logic [FIELD_W-1:0]  fields;
   logic                clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   function automatic int pair(input int a, input int b);
     int low;
@@ -158,33 +175,46 @@ module address_stage
   end
 
   // STAGE REGISTER
+  // Two texels share a gate, and the quad's fields take one more.
   assign clock_enable = rst | advance;
+  assign fields = {s9_null, s9_first, count, s9_fraction, s9_texel_size, s9_tag, s9_mask};
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       s10_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       s10_valid <= s9_valid;
     end
-    s10_null <= s9_null;
-    s10_bank <= bank;
-    s10_set <= set;
-    s10_line_tag <= line_tag;
-    s10_offset <= offset;
-    s10_line <= line;
-    s10_first <= s9_first;
-    s10_count <= count;
-    s10_fraction <= s9_fraction;
-    s10_texel_size <= s9_texel_size;
-    s10_tag <= s9_tag;
-    s10_mask <= s9_mask;
   end
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic [1:0][TEXEL_W-1:0] texel_next;
+    logic [1:0][TEXEL_W-1:0] texel_word;
+
+    for (genvar index = 0; index < 2; index++) begin : g_texel
+      localparam int TEXEL = 2 * group + index;
+
+      assign texel_next[index] = {bank[4*TEXEL +: 4], set[SET_W*TEXEL +: SET_W], line_tag[TAG_W*TEXEL +: TAG_W],
+                                  offset[7*TEXEL +: 7], line[4*TEXEL +: 4]};
+      assign {s10_bank[4*TEXEL +: 4], s10_set[SET_W*TEXEL +: SET_W], s10_line_tag[TAG_W*TEXEL +: TAG_W],
+              s10_offset[7*TEXEL +: 7], s10_line[4*TEXEL +: 4]} = texel_word[index];
+    end
+
+    gated_register #(.WIDTH(2*TEXEL_W), .GROUP(2*TEXEL_W)) u_texel_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       (texel_next),
+      .q       (texel_word)
+    );
+  end
+
+  gated_register #(.WIDTH(FIELD_W), .GROUP(FIELD_W)) u_field_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (fields),
+    .q       ({s10_null, s10_first, s10_count, s10_fraction, s10_texel_size, s10_tag, s10_mask})
+  );
 
 endmodule

@@ -5,7 +5,7 @@ module descriptor_memory
   input  logic            clk,
   input  logic            rst,
   input  logic            scan_en,
-  input  logic            advance,
+  input  logic            stall_next,
 
   // CONFIGURATION
   input  logic            cfg_valid,
@@ -35,6 +35,8 @@ module descriptor_memory
   // Bits 63:58 and 79:73 are ignored, so they are neither staged nor held.
   localparam int USED_W = 58 + 9 + 176;
 
+  logic              stall;
+  logic              advance;
   logic [7:0][31:0]  staged;
   logic [255:0]      write_word;
   logic              commit;
@@ -57,7 +59,18 @@ module descriptor_memory
   logic [USED_W-1:0] read_fields;
   logic [USED_W-1:0] fields;
   logic [127:0]      enabled;
-  logic              hold_clock;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // STAGING WORDS
   for (genvar word = 0; word < 8; word++) begin : g_stage
@@ -168,16 +181,13 @@ module descriptor_memory
 
   assign hold_enable = rst | (fresh & ~advance & ~held);
 
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_enable),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clock)
+  gated_register #(.WIDTH(USED_W), .GROUP(81)) u_hold_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (hold_enable),
+    .d       (read_fields),
+    .q       (held_fields)
   );
-
-  always_ff @(posedge hold_clock) begin
-    held_fields <= read_fields;
-  end
 
   assign fields = read_fields | ({USED_W{pick[2]}} & held_fields);
 

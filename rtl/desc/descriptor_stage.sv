@@ -5,7 +5,7 @@ module descriptor_stage
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // INPUT REGISTER
   input  logic                 in_valid,
@@ -54,6 +54,10 @@ module descriptor_stage
   output logic [3:0]           s1_mask
 );
 
+  localparam int FIELD_W = 2 + 4 + 12 + 16 + 16 + 13 + 13 + 3 + 2 + 2 + 3 + 11 * 16 + QTAG_W + 4;
+
+  logic            stall;
+  logic            advance;
   logic [3:0]      level;
   logic [11:0]     range;
   logic [11:0]     layer_sum;
@@ -63,8 +67,20 @@ module descriptor_stage
   logic [12:0]     width_zero;
   logic [12:0]     height_zero;
   logic [8*39-1:0] coord;
-  logic            stage_clock;
+  logic [FIELD_W-1:0] fields;
   logic            clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // REQUESTED LEVEL
   assign level = (in_level < levels) ? in_level : levels - 4'd1;
@@ -105,37 +121,34 @@ module descriptor_stage
   end
 
   // STAGE REGISTER
+  // The coordinates take a gate for every two lanes, the other fields three gates.
   assign clock_enable = rst | advance;
+  assign fields = {~desc_enabled | (in_mask == 4'd0), in_level >= levels, in_level, range, width, height,
+                   width_zero, height_zero, texel_size, wrap_u, wrap_v, block_height, level_offsets, in_tag, in_mask};
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       s1_valid <= in_valid;
     end
-    s1_null <= ~desc_enabled | (in_mask == 4'd0);
-    s1_coord <= coord;
-    s1_clamped <= in_level >= levels;
-    s1_level <= in_level;
-    s1_range <= range;
-    s1_width <= width;
-    s1_height <= height;
-    s1_width_zero <= width_zero;
-    s1_height_zero <= height_zero;
-    s1_texel_size <= texel_size;
-    s1_wrap_u <= wrap_u;
-    s1_wrap_v <= wrap_v;
-    s1_block_height <= block_height;
-    s1_level_offsets <= level_offsets;
-    s1_tag <= in_tag;
-    s1_mask <= in_mask;
   end
+
+  gated_register #(.WIDTH(8*39), .GROUP(2*39)) u_coord_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (coord),
+    .q       (s1_coord)
+  );
+
+  gated_register #(.WIDTH(FIELD_W), .GROUP(92)) u_field_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (fields),
+    .q       ({s1_null, s1_clamped, s1_level, s1_range, s1_width, s1_height, s1_width_zero, s1_height_zero,
+               s1_texel_size, s1_wrap_u, s1_wrap_v, s1_block_height, s1_level_offsets, s1_tag, s1_mask})
+  );
 
 endmodule

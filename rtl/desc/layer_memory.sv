@@ -5,7 +5,7 @@ module layer_memory
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        advance,
+  input  logic        stall_next,
 
   // CONFIGURATION
   input  logic        cfg_valid,
@@ -24,6 +24,8 @@ module layer_memory
 
   localparam int USED_W = 43;
 
+  logic              stall;
+  logic              advance;
   logic [31:0]       staged_low;
   logic [10:0]       staged_high;
   logic              low_clock;
@@ -44,6 +46,18 @@ module layer_memory
   logic [USED_W-1:0] held_fields;
   logic [USED_W-1:0] read_fields;
   logic              hold_clock;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // STAGING WORDS
   assign low_enable = rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & ~cfg_index[0]);

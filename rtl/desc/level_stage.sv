@@ -5,7 +5,7 @@ module level_stage
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // STAGE 1
   input  logic                 s1_valid,
@@ -49,6 +49,10 @@ module level_stage
   output logic [3:0]           s2_mask
 );
 
+  localparam int FIELD_W = 1 + 16 + 16 + 16 + 1 + 1 + 2 + 2 + 3 + 3 + 31 + 16 + QTAG_W + 4;
+
+  logic           stall;
+  logic           advance;
   logic [11:0]    candidates;
   logic [11:0]    final_level;   // one-hot
   logic [15:0]    position;      // one-hot bit of the shifted coordinate where the final level starts
@@ -63,8 +67,20 @@ module level_stage
   logic [11:0]    lower_4;
   logic [11:0]    lower_8;
   logic [11:0]    lower;         // bit k: a candidate level below k
-  logic           stage_clock;
+  logic [FIELD_W-1:0] fields;
   logic           clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // FINAL LEVEL
   assign candidates = resident & s1_range;
@@ -104,36 +120,34 @@ module level_stage
   assign position = s1_clamped ? (16'd1 << s1_level) : {4'd0, final_level};
 
   // STAGE REGISTER
+  // The coordinates take a gate for every two lanes, the other fields two gates.
   assign clock_enable = rst | advance;
+  assign fields = {s1_null | none, position, size_u, size_v, unit_u, unit_v, s1_wrap_u, s1_wrap_v, s1_texel_size,
+                   s1_block_height, layer_base, level_offset, s1_tag, s1_mask};
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       s2_valid <= s1_valid;
     end
-    s2_null <= s1_null | none;
-    s2_coord <= s1_coord;
-    s2_position <= position;
-    s2_size_u <= size_u;
-    s2_size_v <= size_v;
-    s2_unit_u <= unit_u;
-    s2_unit_v <= unit_v;
-    s2_wrap_u <= s1_wrap_u;
-    s2_wrap_v <= s1_wrap_v;
-    s2_texel_size <= s1_texel_size;
-    s2_block_height <= s1_block_height;
-    s2_layer_base <= layer_base;
-    s2_level_offset <= level_offset;
-    s2_tag <= s1_tag;
-    s2_mask <= s1_mask;
   end
+
+  gated_register #(.WIDTH(8*39), .GROUP(2*39)) u_coord_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (s1_coord),
+    .q       (s2_coord)
+  );
+
+  gated_register #(.WIDTH(FIELD_W), .GROUP(60)) u_field_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (fields),
+    .q       ({s2_null, s2_position, s2_size_u, s2_size_v, s2_unit_u, s2_unit_v, s2_wrap_u, s2_wrap_v, s2_texel_size,
+               s2_block_height, s2_layer_base, s2_level_offset, s2_tag, s2_mask})
+  );
 
 endmodule

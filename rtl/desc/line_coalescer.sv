@@ -24,6 +24,7 @@ module line_coalescer
   // LOAD
   input  logic                    load,          // the offered group enters the line registers at this edge
   output logic                    stall,         // skid in use, the stages up to 10 hold
+  output logic                    stall_next,    // for the copies of the stall in every stage
   output logic                    offered_valid,
   output logic                    offered_second,// lines 8 to 15 of a quad whose first group has loaded
 
@@ -40,14 +41,15 @@ module line_coalescer
   output logic [REC_W-1:0]        record
 );
 
-  localparam int WORD_W = 1 + 16 * (4 + SET_W + TAG_W + 7 + 4 + 1) + 5 + 64 + 3 + QTAG_W + 4;
+  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4 + 1;
+  localparam int QUAD_W = 1 + 5 + 64 + 3 + QTAG_W + 4;
+  localparam int WORD_W = 16 * TEXEL_W + QUAD_W;
 
-  logic [WORD_W-1:0]    stage_word;
+  logic [WORD_W-1:0]    stage_word;    // texels 0 to 15, then the quad's fields
   logic [WORD_W-1:0]    skid_word;
   logic [WORD_W-1:0]    offered_word;
   logic                 skid_valid;
   logic                 skid_second;
-  logic                 skid_clock;
   logic                 skid_enable;
   logic                 split;
   logic                 consumed;
@@ -66,8 +68,16 @@ module line_coalescer
   logic [3:0]           mask;
   logic [15:0]          active;
 
-  assign stage_word = {s10_null, s10_bank, s10_set, s10_line_tag, s10_offset, s10_line, s10_first, s10_count,
-                       s10_fraction, s10_texel_size, s10_tag, s10_mask};
+  for (genvar texel = 0; texel < 16; texel++) begin : g_word
+    assign stage_word[TEXEL_W*texel +: TEXEL_W] = {s10_bank[4*texel +: 4], s10_set[SET_W*texel +: SET_W],
+                                                   s10_line_tag[TAG_W*texel +: TAG_W], s10_offset[7*texel +: 7],
+                                                   s10_line[4*texel +: 4], s10_first[texel]};
+    assign {bank[4*texel +: 4], set[SET_W*texel +: SET_W], line_tag[TAG_W*texel +: TAG_W], offset[7*texel +: 7],
+            line[4*texel +: 4], first[texel]} = offered_word[TEXEL_W*texel +: TEXEL_W];
+  end
+
+  assign stage_word[16*TEXEL_W +: QUAD_W] = {s10_null, s10_count, s10_fraction, s10_texel_size, s10_tag, s10_mask};
+  assign {quad_null, count, fraction, texel_size, quad_tag, mask} = offered_word[16*TEXEL_W +: QUAD_W];
 
   // GROUP SKID
   // The stall is registered, so the stage-10 quad that fails to load in the cycle the stall forms waits here.
@@ -78,35 +88,40 @@ module line_coalescer
   assign split = (count > 5'd8) & ~quad_null;
   assign consumed = load & (offered_second | ~split);
   assign stall = skid_valid;
+  assign stall_next = offered_valid & ~consumed;
 
+  // The skid valid is the stall itself. Every stage and scheduler window registers its own copy from
+  // stall_next, placed beside the gates and multiplexers that it drives, and the keep attribute stops
+  // synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= stall_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       skid_second <= 1'b0;
     end else if (skid_valid) begin
-      skid_valid <= ~consumed;
       skid_second <= skid_second | load;
     end else begin
-      skid_valid <= s10_valid & ~consumed;
       skid_second <= load;
     end
   end
 
+  // Two texels share a gate, and the quad's fields take one more.
   assign skid_enable = rst | ~skid_valid;
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
+  gated_register #(.WIDTH(WORD_W), .GROUP(2*TEXEL_W)) u_skid_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (skid_enable),
+    .d       (stage_word),
+    .q       (skid_word)
   );
-
-  always_ff @(posedge skid_clock) begin
-    skid_word <= stage_word;
-  end
-
-  assign {quad_null, bank, set, line_tag, offset, line, first, count, fraction, texel_size, quad_tag, mask}
-    = offered_word;
 
   for (genvar texel = 0; texel < 16; texel++) begin : g_active
     assign active[texel] = mask[texel/4] & ~quad_null;

@@ -5,7 +5,7 @@ module quad_input
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
-  input  logic                   advance,
+  input  logic                   stall_next,
 
   // QUAD PORT
   input  logic                   quad_valid,
@@ -40,17 +40,30 @@ module quad_input
 
   localparam int WORD_W = 8 * COORD_W + 4 + 7 + 11 + 2 + QTAG_W + 4;
 
+  logic              stall;
+  logic              advance;
   logic [WORD_W-1:0] port_word;
   logic [WORD_W-1:0] skid_word;
+  logic [WORD_W-1:0] input_next;
   logic [WORD_W-1:0] input_word;
   logic              ready_q;
   logic              skid_next;
-  logic              input_clock;
   logic              input_enable;
-  logic              skid_clock;
   logic              skid_enable;
 
   assign port_word = {quad_mask, quad_tag, quad_view, quad_layer, quad_desc, quad_level, quad_v, quad_u};
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // HANDSHAKE
   // The descriptor SRAM reads at the edge that fills the input register, straight from the port or the skid.
@@ -73,37 +86,36 @@ module quad_input
 
   // SKID REGISTER
   // It samples the port in every stopped cycle until a quad is taken, so its enable never waits for quad_valid.
+  // Groups of 96 bits: the u coordinates, the v coordinates and the remaining fields.
   assign skid_enable = rst | (~advance & ~skid_valid);
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
+  gated_register #(.WIDTH(WORD_W), .GROUP(96)) u_skid_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (skid_enable),
+    .d       (port_word),
+    .q       (skid_word)
   );
-
-  always_ff @(posedge skid_clock) begin
-    skid_word <= port_word;
-  end
 
   // INPUT REGISTER
   assign input_enable = rst | advance;
+  assign input_next = skid_valid ? skid_word : port_word;
 
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (input_enable),
-    .test_enable (scan_en),
-    .gated_clk   (input_clock)
-  );
-
-  always_ff @(posedge input_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       in_valid <= skid_valid | accept;
     end
-    input_word <= skid_valid ? skid_word : port_word;
   end
+
+  gated_register #(.WIDTH(WORD_W), .GROUP(96)) u_input_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (input_enable),
+    .d       (input_next),
+    .q       (input_word)
+  );
 
   assign {in_mask, in_tag, in_view, in_layer, in_desc, in_level, in_v, in_u} = input_word;
 

@@ -5,7 +5,7 @@ module remainder_lane
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
-  input  logic                  advance,
+  input  logic                  stall_next,
 
   // STAGE 2
   input  logic [38:0]           coordinate,    // shifted left by the quad's level
@@ -27,6 +27,8 @@ module remainder_lane
   output logic [7:0]            fraction
 );
 
+  logic               stall;
+  logic               advance;
   logic [COORD_W-1:0] shifted;
   logic [14:0]        magnitude;
   logic [4:0][14:0]   value;
@@ -39,8 +41,23 @@ module remainder_lane
   logic [14:0]        step_2;
   logic [14:0]        step_0;
   logic               quotient_0;
-  logic               lane_clock;
+  logic               saturated_next;
+  logic               beyond_next;
+  logic [4:0][24:0]   stage_next;    // value, sign, below and fraction of stages 3 to 7
+  logic [4:0][24:0]   stage_word;
   logic               clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // FOOTPRINT ORIGIN
   // The coordinate at the final level is taken from the shifted coordinate at the registered position.
@@ -104,27 +121,38 @@ module remainder_lane
 
   // STAGE REGISTERS
   // In clamp mode no step subtracts, so the last stage compares the magnitude with the size for the wrap stage.
+  // One gate serves stages 3 to 5, another stages 6 and 7.
   assign clock_enable = rst | advance;
+  assign saturated_next = {1'b0, value[3]} >= divisor[4] - 16'd1;
+  assign beyond_next = {1'b0, value[3]} >= divisor[4];
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clock)
+  assign stage_next[0] = {step_11, shifted[23], ~shifted[7], shifted[7:0] ^ 8'h80};
+  assign stage_next[1] = {step_8, stage_word[0][9:0]};
+  assign stage_next[2] = {step_5, stage_word[1][9:0]};
+  assign stage_next[3] = {step_2, stage_word[2][9:0]};
+  assign stage_next[4] = {step_0, stage_word[3][9:0]};
+
+  gated_register #(.WIDTH(75), .GROUP(75)) u_early_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (stage_next[2:0]),
+    .q       (stage_word[2:0])
   );
 
-  always_ff @(posedge lane_clock) begin
-    value[0] <= step_11;
-    value[1] <= step_8;
-    value[2] <= step_5;
-    value[3] <= step_2;
-    value[4] <= step_0;
-    value_negative <= {value_negative[3:0], shifted[23]};
-    value_below <= {value_below[3:0], ~shifted[7]};
-    value_fraction <= {value_fraction[3:0], shifted[7:0] ^ 8'h80};
-    quotient <= quotient_0;
-    saturated <= {1'b0, value[3]} >= divisor[4] - 16'd1;
-    beyond <= {1'b0, value[3]} >= divisor[4];
+  gated_register #(.WIDTH(53), .GROUP(53)) u_late_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       ({quotient_0, saturated_next, beyond_next, stage_next[4:3]}),
+    .q       ({quotient, saturated, beyond, stage_word[4:3]})
+  );
+
+  for (genvar stage = 0; stage < 5; stage++) begin : g_stage
+    assign value[stage] = stage_word[stage][24:10];
+    assign value_negative[stage] = stage_word[stage][9];
+    assign value_below[stage] = stage_word[stage][8];
+    assign value_fraction[stage] = stage_word[stage][7:0];
   end
 
   assign remainder = value[4];

@@ -5,7 +5,7 @@ module remainder_unit
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // STAGE 2
   input  logic                 s2_valid,
@@ -47,6 +47,10 @@ module remainder_unit
   output logic [3:0]           s7_mask
 );
 
+  localparam int QUAD_W = 1 + 3 + 3 + 17 + 31 + QTAG_W + 4;
+
+  logic                       stall;
+  logic                       advance;
   logic [1:0][15:0]           size_in;
   logic [1:0]                 unit_in;
   logic [1:0][1:0]            wrap_in;
@@ -58,15 +62,21 @@ module remainder_unit
   logic [1:0][14:0]           triple_last;
   logic [1:0][4:0]            enable;
   logic [16:0]                gobs_per_row;
-  logic [4:0]                 null_q;
-  logic [4:0][2:0]            texel_size_q;
-  logic [4:0][2:0]            block_height_q;
-  logic [4:0][16:0]           gobs_per_row_q;
-  logic [4:0][30:0]           base_q;
-  logic [4:0][QTAG_W-1:0]     tag_q;
-  logic [4:0][3:0]            mask_q;
-  logic                       unit_clock;
+  logic [5:0][QUAD_W-1:0]     quad_word;     // stage 2, then stages 3 to 7
   logic                       clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
+  assign clock_enable = rst | advance;
 
   assign size_in = {s2_size_v, s2_size_u};
   assign unit_in = {s2_unit_v, s2_unit_u};
@@ -105,16 +115,33 @@ module remainder_unit
 
     assign triple_last[axis] = triple_q[3];
 
-    always_ff @(posedge unit_clock) begin
-      size_q <= {size_q[2:0], size_in[axis]};
-      triple_q <= {triple_q[2:0], triple_in[axis]};
-      five_q <= {five_q[1:0], five_in[axis]};
-      seven_q <= {seven_q[1:0], seven_in[axis]};
-      unit_q <= {unit_q[3:0], unit_in[axis]};
-      wrap_q <= {wrap_q[3:0], wrap_in[axis]};
-      size_out <= size_q[3];
-      last_out <= size_q[3] - 16'd1;
+    // One gate for each of stages 3 to 5, and one for stages 6 and 7.
+    gated_register #(.WIDTH(64), .GROUP(64)) u_stage_3 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       ({wrap_in[axis], unit_in[axis], seven_in[axis], five_in[axis], triple_in[axis], size_in[axis]}),
+      .q       ({wrap_q[0], unit_q[0], seven_q[0], five_q[0], triple_q[0], size_q[0]})
+    );
+
+    for (genvar stage = 1; stage < 3; stage++) begin : g_middle
+      gated_register #(.WIDTH(64), .GROUP(64)) u_stage (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (clock_enable),
+        .d       ({wrap_q[stage-1], unit_q[stage-1], seven_q[stage-1], five_q[stage-1], triple_q[stage-1],
+                   size_q[stage-1]}),
+        .q       ({wrap_q[stage], unit_q[stage], seven_q[stage], five_q[stage], triple_q[stage], size_q[stage]})
+      );
     end
+
+    gated_register #(.WIDTH(69), .GROUP(69)) u_stage_6 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       ({wrap_q[3], unit_q[3], size_q[3], size_q[3] - 16'd1, wrap_q[2], unit_q[2], triple_q[2], size_q[2]}),
+      .q       ({wrap_q[4], unit_q[4], size_out, last_out, wrap_q[3], unit_q[3], triple_q[3], size_q[3]})
+    );
 
     assign s7_size[axis] = size_out;
     assign s7_last[axis] = last_out;
@@ -128,7 +155,7 @@ module remainder_unit
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),
-      .advance    (advance),
+      .stall_next (stall_next),
       .coordinate (s2_coord[39*lane +: 39]),
       .position   (s2_position),
       .divisor    (divisor[lane/4]),
@@ -149,36 +176,27 @@ module remainder_unit
   // GOBs per row are ((width << texel size) + 63) >> 6, at most 17 bits.
   assign gobs_per_row = 17'((({7'd0, s2_size_u} << s2_texel_size) + 23'd63) >> 6);
 
-  assign clock_enable = rst | advance;
+  assign quad_word[0] = {s2_null, s2_texel_size, s2_block_height, gobs_per_row, s2_layer_base + {15'd0, s2_level_offset},
+                        s2_tag, s2_mask};
 
-  clock_gate u_unit_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (unit_clock)
-  );
-
-  always_ff @(posedge unit_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
-    end else begin
+    end else if (advance) begin
       valid <= {valid[3:0], s2_valid};
     end
-    null_q <= {null_q[3:0], s2_null};
-    texel_size_q <= {texel_size_q[3:0], s2_texel_size};
-    block_height_q <= {block_height_q[3:0], s2_block_height};
-    gobs_per_row_q <= {gobs_per_row_q[3:0], gobs_per_row};
-    base_q <= {base_q[3:0], s2_layer_base + {15'd0, s2_level_offset}};
-    tag_q <= {tag_q[3:0], s2_tag};
-    mask_q <= {mask_q[3:0], s2_mask};
   end
 
-  assign s7_null = null_q[4];
-  assign s7_texel_size = texel_size_q[4];
-  assign s7_block_height = block_height_q[4];
-  assign s7_gobs_per_row = gobs_per_row_q[4];
-  assign s7_base = base_q[4];
-  assign s7_tag = tag_q[4];
-  assign s7_mask = mask_q[4];
+  for (genvar stage = 0; stage < 5; stage++) begin : g_quad
+    gated_register #(.WIDTH(QUAD_W), .GROUP(QUAD_W)) u_stage (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       (quad_word[stage]),
+      .q       (quad_word[stage+1])
+    );
+  end
+
+  assign {s7_null, s7_texel_size, s7_block_height, s7_gobs_per_row, s7_base, s7_tag, s7_mask} = quad_word[5];
 
 endmodule

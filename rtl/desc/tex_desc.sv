@@ -46,11 +46,9 @@ module tex_desc
 
   // PIPELINE CONTROL
   // The stall is the group skid's valid bit, a register, so every stage up to 10 sees it one cycle
-  // after a group first failed to load.
+  // after a group first failed to load. Each stage registers its own copy of it from stall_next.
   logic stall;
-  logic advance;
-
-  assign advance = ~stall;
+  logic stall_next;
 
   // CONFIGURATION REGISTER
   // Configuration words are registered before they reach the SRAMs, so the wires from the top end at a
@@ -96,7 +94,7 @@ module tex_desc
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .advance     (advance),
+    .stall_next  (stall_next),
     .quad_valid  (quad_valid),
     .quad_ready  (quad_ready),
     .quad_u      (quad_u),
@@ -140,7 +138,7 @@ module tex_desc
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .advance       (advance),
+    .stall_next    (stall_next),
     .cfg_valid     (cfg_valid_q),
     .cfg_target    (cfg_target_q),
     .cfg_index     (cfg_index_q[6:0]),
@@ -186,7 +184,7 @@ module tex_desc
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .advance          (advance),
+    .stall_next       (stall_next),
     .in_valid         (in_valid),
     .in_u             (in_u),
     .in_v             (in_v),
@@ -235,7 +233,7 @@ module tex_desc
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .advance     (advance),
+    .stall_next  (stall_next),
     .cfg_valid   (cfg_valid_q),
     .cfg_target  (cfg_target_q),
     .cfg_index   (cfg_index_q),
@@ -268,7 +266,7 @@ module tex_desc
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .advance          (advance),
+    .stall_next       (stall_next),
     .s1_valid         (s1_valid),
     .s1_null          (s1_null),
     .s1_coord         (s1_coord),
@@ -331,7 +329,7 @@ module tex_desc
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .advance         (advance),
+    .stall_next      (stall_next),
     .s2_valid        (s2_valid),
     .s2_null         (s2_null),
     .s2_coord        (s2_coord),
@@ -387,7 +385,7 @@ module tex_desc
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .advance         (advance),
+    .stall_next      (stall_next),
     .s7_valid        (remainder_valid[4]),
     .s7_null         (s7_null),
     .s7_remainder    (s7_remainder),
@@ -443,7 +441,7 @@ module tex_desc
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .advance         (advance),
+    .stall_next      (stall_next),
     .s8_valid        (s8_valid),
     .s8_null         (s8_null),
     .s8_low          (s8_low),
@@ -493,7 +491,7 @@ module tex_desc
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
-    .advance         (advance),
+    .stall_next      (stall_next),
     .s9_valid        (s9_valid),
     .s9_null         (s9_null),
     .s9_row_sum      (s9_row_sum),
@@ -557,6 +555,7 @@ module tex_desc
     .s10_mask       (s10_mask),
     .load           (group_load),
     .stall          (stall),
+    .stall_next     (stall_next),
     .offered_valid  (offered_valid),
     .offered_second (offered_second),
     .group_valid    (group_valid),
@@ -576,6 +575,8 @@ module tex_desc
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
+    .stall_next     (stall_next),
+    .stage_valid    (s10_valid),
     .offered_valid  (offered_valid),
     .offered_second (offered_second),
     .group_valid    (group_valid),

@@ -5,7 +5,7 @@ module tiling_stage
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // STAGE 8
   input  logic                 s8_valid,
@@ -40,6 +40,10 @@ module tiling_stage
   output logic [3:0]           s9_mask
 );
 
+  localparam int FIELD_W = 1 + 31 + 28 + 28 + 16 + 12 + 64 + 3 + QTAG_W + 4;
+
+  logic             stall;
+  logic             advance;
   logic [7:0][15:0] row;
   logic [7:0][15:0] column;
   logic [15:0]      column_low_bits;  // column bits below the line
@@ -54,8 +58,20 @@ module tiling_stage
   logic [15:0]      active;
   logic [15:0]      first;
   logic [4*3-1:0]   first_count;
-  logic             stage_clock;
+  logic [FIELD_W-1:0] fields;
   logic             clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   function automatic int pair(input int a, input int b);
     int low;
@@ -164,36 +180,38 @@ module tiling_stage
   end
 
   // STAGE REGISTER
+  // Row and column k share a gate, and the remaining fields take two.
   assign clock_enable = rst | advance;
+  assign fields = {s8_null, s8_base, row_equal, column_equal, first, first_count, s8_fraction, s8_texel_size, s8_tag,
+                   s8_mask};
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       s9_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       s9_valid <= s8_valid;
     end
-    s9_null <= s8_null;
-    s9_row_sum <= row_sum;
-    s9_row_carry <= row_carry;
-    s9_row_low <= row_low;
-    s9_column <= column_term;
-    s9_base <= s8_base;
-    s9_column_low <= column_low;
-    s9_row_equal <= row_equal;
-    s9_column_equal <= column_equal;
-    s9_first <= first;
-    s9_first_count <= first_count;
-    s9_fraction <= s8_fraction;
-    s9_texel_size <= s8_texel_size;
-    s9_tag <= s8_tag;
-    s9_mask <= s8_mask;
   end
+
+  for (genvar index = 0; index < 8; index++) begin : g_register
+    gated_register #(.WIDTH(95), .GROUP(95)) u_corner_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       ({row_sum[31*index +: 31], row_carry[31*index +: 31], row_low[3*index +: 3], column_term[24*index +: 24],
+                 column_low[6*index +: 6]}),
+      .q       ({s9_row_sum[31*index +: 31], s9_row_carry[31*index +: 31], s9_row_low[3*index +: 3],
+                 s9_column[24*index +: 24], s9_column_low[6*index +: 6]})
+    );
+  end
+
+  gated_register #(.WIDTH(FIELD_W), .GROUP(98)) u_field_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (fields),
+    .q       ({s9_null, s9_base, s9_row_equal, s9_column_equal, s9_first, s9_first_count, s9_fraction, s9_texel_size,
+               s9_tag, s9_mask})
+  );
 
 endmodule

@@ -5,7 +5,7 @@ module wrap_stage
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
-  input  logic                 advance,
+  input  logic                 stall_next,
 
   // STAGE 7
   input  logic                 s7_valid,
@@ -43,10 +43,26 @@ module wrap_stage
   output logic [3:0]           s8_mask
 );
 
-  logic [8*16-1:0] low;
-  logic [8*16-1:0] high;
-  logic            stage_clock;
-  logic            clock_enable;
+  localparam int FIELD_W = 1 + 3 + 3 + 7 + 17 + 31 + QTAG_W + 4;
+
+  logic               stall;
+  logic               advance;
+  logic [8*16-1:0]    low;
+  logic [8*16-1:0]    high;
+  logic [FIELD_W-1:0] fields;
+  logic               clock_enable;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign advance = ~stall;
 
   // LANES
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -67,32 +83,35 @@ module wrap_stage
   end
 
   // STAGE REGISTER
+  // Each lane's corners and fraction go with the lane next to it behind one gate.
   assign clock_enable = rst | advance;
+  assign fields = {s7_null, s7_texel_size, s7_block_height, 7'((8'd1 << s7_block_height) - 8'd1), s7_gobs_per_row,
+                   s7_base, s7_tag, s7_mask};
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       s8_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       s8_valid <= s7_valid;
     end
-    s8_null <= s7_null;
-    s8_low <= low;
-    s8_high <= high;
-    s8_fraction <= s7_fraction;
-    s8_texel_size <= s7_texel_size;
-    s8_block_height <= s7_block_height;
-    s8_block_mask <= 7'((8'd1 << s7_block_height) - 8'd1);
-    s8_gobs_per_row <= s7_gobs_per_row;
-    s8_base <= s7_base;
-    s8_tag <= s7_tag;
-    s8_mask <= s7_mask;
   end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    gated_register #(.WIDTH(80), .GROUP(80)) u_lane_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (clock_enable),
+      .d       ({low[32*pair +: 32], high[32*pair +: 32], s7_fraction[16*pair +: 16]}),
+      .q       ({s8_low[32*pair +: 32], s8_high[32*pair +: 32], s8_fraction[16*pair +: 16]})
+    );
+  end
+
+  gated_register #(.WIDTH(FIELD_W), .GROUP(FIELD_W)) u_field_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (clock_enable),
+    .d       (fields),
+    .q       ({s8_null, s8_texel_size, s8_block_height, s8_block_mask, s8_gobs_per_row, s8_base, s8_tag, s8_mask})
+  );
 
 endmodule

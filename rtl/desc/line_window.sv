@@ -1,0 +1,186 @@
+// Request window of one slice: its own copy of the line registers, with grant and crossbar for its four banks.
+module line_window
+  import pavia_pkg::*;
+#(
+  parameter int WINDOW = 0
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          stall_next,
+  input  logic                          stage_valid,   // stage 10 holds a quad
+
+  // OFFERED GROUP
+  input  logic                          load,
+  input  logic                          offered_second,
+  input  logic [SLOTS-1:0]              group_valid,
+  input  logic [SLOTS*4-1:0]            group_bank,
+  input  logic [SLOTS*SET_W-1:0]        group_set,
+  input  logic [SLOTS*TAG_W-1:0]        group_line_tag,
+  input  logic [SLOTS*MASK_W-1:0]       group_mask,
+  input  logic                          group_null,
+  input  logic [QTAG_W-1:0]             group_tag,
+
+  // BANK REQUESTS
+  output logic [BANKS_PER_SLICE-1:0]    req_valid,
+  output logic [BANKS_PER_SLICE*REQ_W-1:0] req_data,
+  input  logic [BANKS_PER_SLICE-1:0]    req_ready,
+
+  // GROUP STATE
+  output logic                          clear,         // every slot of the window empty or granted
+  output logic                          occupied,
+  output logic [2:0]                    grant_count,
+  output logic [BANKS_PER_SLICE-1:0]    evt_stall
+);
+
+  localparam int SLOT_W = SET_W + TAG_W + MASK_W;
+  localparam int LOCAL_W = BANKS_PER_SLICE + SLOT_W;
+
+  logic                                    stall;
+  logic                                    offered_valid;
+  logic                                    data_enable;
+  logic [SLOTS-1:0]                        slot_valid;     // the slot's line is in this window
+  logic [SLOTS-1:0][BANKS_PER_SLICE-1:0]   slot_bank;      // one-hot, local bank
+  logic [SLOTS-1:0][SLOT_W-1:0]            slot_data;      // texel mask, tag, set
+  logic [SLOTS-1:0]                        slot_here;
+  logic [SLOTS-1:0][BANKS_PER_SLICE-1:0]   offered_bank;
+  logic                                    slot_null;
+  logic                                    slot_second;
+  logic [QTAG_W-1:0]                       slot_tag;
+  logic [SLOTS-1:0]                        head;           // lowest valid slot of its bank
+  logic [SLOTS-1:0]                        granted;
+  logic [BANKS_PER_SLICE-1:0]              waiting;
+
+  // STALL COPY
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  assign offered_valid = stall | stage_valid;
+
+  // GRANT
+  // Only slots whose bank lies in this window are valid here, so the head of a bank needs no other window.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_head
+    logic [SLOTS-1:0] blocking;
+
+    for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
+      if (lower < slot) begin : g_below
+        assign blocking[lower] = slot_valid[lower] & ((slot_bank[lower] & slot_bank[slot]) != '0);
+      end else begin : g_above
+        assign blocking[lower] = 1'b0;
+      end
+    end
+
+    assign head[slot] = slot_valid[slot] & (blocking == '0);
+    assign granted[slot] = head[slot] & ((req_ready & slot_bank[slot]) != '0);
+  end
+
+  always_comb begin
+    waiting = '0;
+    grant_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      waiting = waiting | ({BANKS_PER_SLICE{slot_valid[slot]}} & slot_bank[slot]);
+      grant_count = grant_count + {2'd0, granted[slot]};
+    end
+  end
+
+  assign clear = (slot_valid & ~granted) == '0;
+  assign occupied = slot_valid != '0;
+
+  // LINE REGISTERS
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_offered
+    assign slot_here[slot] = group_bank[4*slot+2 +: 2] == 2'(WINDOW);
+    assign offered_bank[slot] = {BANKS_PER_SLICE{slot_here[slot]}} & (BANKS_PER_SLICE'(1) << group_bank[4*slot +: 2]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else if (load) begin
+      slot_valid <= group_valid & slot_here;
+    end else begin
+      slot_valid <= slot_valid & ~granted;
+    end
+    if (load) begin
+      slot_null <= group_null;
+      slot_second <= offered_second;
+      slot_tag <= group_tag;
+    end
+  end
+
+  // A slot's bank and data are written whenever the slot is free or granted here, and only its valid bit
+  // waits for the load. Two slots share a clock gate.
+  assign data_enable = rst | offered_valid;
+
+  for (genvar pair = 0; pair < SLOTS / 2; pair++) begin : g_pair
+    logic pair_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock)
+    );
+
+    for (genvar index = 0; index < 2; index++) begin : g_slot
+      localparam int SLOT = 2 * pair + index;
+
+      logic [LOCAL_W-1:0] word;
+
+      always_ff @(posedge pair_clock) begin
+        if (~slot_valid[SLOT] | granted[SLOT]) begin
+          word <= {offered_bank[SLOT], group_mask[MASK_W*SLOT +: MASK_W], group_line_tag[TAG_W*SLOT +: TAG_W],
+                   group_set[SET_W*SLOT +: SET_W]};
+        end
+      end
+
+      assign {slot_bank[SLOT], slot_data[SLOT]} = word;
+    end
+  end
+
+  // CROSSBAR
+  for (genvar bank = 0; bank < BANKS_PER_SLICE; bank++) begin : g_bank
+    logic [SLOTS*SLOT_W-1:0] offered;
+    logic [SLOTS*3-1:0]      offered_number;
+    logic [SLOT_W-1:0]       data;
+    logic [2:0]              number;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign offered[SLOT_W*slot +: SLOT_W] = {SLOT_W{head[slot] & slot_bank[slot][bank]}} & slot_data[slot];
+      assign offered_number[3*slot +: 3] = {3{head[slot] & slot_bank[slot][bank]}} & 3'(slot);
+    end
+
+    always_comb begin
+      data = '0;
+      number = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        data = data | offered[SLOT_W*slot +: SLOT_W];
+        number = number | offered_number[3*slot +: 3];
+      end
+    end
+
+    assign req_data[REQ_W*bank + REQ_NULL] = slot_null;
+    assign req_data[REQ_W*bank + REQ_SET +: SET_W] = data[SET_W-1:0];
+    assign req_data[REQ_W*bank + REQ_TAG +: TAG_W] = data[SET_W +: TAG_W];
+    assign req_data[REQ_W*bank + REQ_QTAG +: QTAG_W] = slot_tag;
+    assign req_data[REQ_W*bank + REQ_LINE +: LINE_NUM_W] = {slot_second, number};
+    assign req_data[REQ_W*bank + REQ_MASK +: MASK_W] = data[SET_W+TAG_W +: MASK_W];
+  end
+
+  assign req_valid = req_ready & waiting;
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evt_stall <= '0;
+    end else begin
+      evt_stall <= waiting & ~req_ready;
+    end
+  end
+
+endmodule
