@@ -129,7 +129,16 @@ CTS_BUFFER_SIZES := 4 8 12
 HOLD_MARGIN_PS := 8
 HOLD_BUFFER_PERCENT := 15
 HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
-CTS_SETTINGS = $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+# tex_desc's gated branches hang 10 to 20 leaf buffers on 100 to 130 um of
+# wire, and its leaf inputs reached 123 ps at SS. Tree buffers every 35 um and
+# clock wires cut at 50 um bring its worst clock pin to 49 ps in the tree
+# stage's estimate. The SRAM clock pins' load needs a BUFx8 there, since a
+# BUFx4 drove them at 85 ps.
+CLOCK_BUFFER_DISTANCE_UM_tex_desc := 35
+CLOCK_WIRE_MAX_UM_tex_desc := 50
+SRAM_CLOCK_BUFFER := 4
+SRAM_CLOCK_BUFFER_tex_desc := 8
+CTS_SETTINGS = $(CLOCK_BUFFER_DISTANCE_UM_$(L)) $(CLOCK_WIRE_MAX_UM_$(L)) $(or $(SRAM_CLOCK_BUFFER_$(L)),$(SRAM_CLOCK_BUFFER)) $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # ROUTING
 GRT_ADJUSTMENT := 0.25

@@ -62,8 +62,15 @@ set clock_buffers {}
 foreach size $::env(CTS_BUFFER_SIZES) {
   lappend clock_buffers BUFx${size}_ASAP7_75t_$::env(CLOCK_VT)
 }
+set tree_options {}
+if {$::env(CLOCK_BUFFER_DISTANCE_UM) > 0} {
+  lappend tree_options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE_UM)
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$tree_options
+if {$::env(CLOCK_WIRE_MAX_UM) > 0} {
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_MAX_UM)
+}
 
 # The top balances its own registers against the partitions' insertion
 # delays, which their timing models carry.
@@ -153,7 +160,7 @@ foreach net [$block getNets] {
 
 set dbu [$block getDbUnitsPerMicron]
 set halo_dbu [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(CLOCK_VT)]
+set sram_buffer_master [[ord::get_db] findMaster BUFx$::env(SRAM_CLOCK_BUFFER)_ASAP7_75t_$::env(CLOCK_VT)]
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
