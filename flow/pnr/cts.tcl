@@ -208,6 +208,12 @@ estimate_parasitics -placement
 foreach iterm $sram_clock_pins {
   puts "cts: [[$iterm getInst] getName] clocked at [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise] ps at SS"
 }
+
+# LEAF BALANCING
+if {$::env(CLOCK_SKEW_TARGET_PS) > 0} {
+  source [file dirname [info script]]/clock_balance.tcl
+}
+
 report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 
