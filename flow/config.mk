@@ -137,6 +137,12 @@ HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
 CLOCK_BUFFER_DISTANCE_UM_tex_desc := 35
 CLOCK_WIRE_MAX_UM_tex_desc := 50
 SRAM_CLOCK_BUFFER := 4
+# The tree builder balances each gated net on its own, so tex_desc's registers
+# on short ungated branches arrived 140 ps before those behind its gates.
+# Its early leaves get delay buffers until every leaf's mean arrival is within
+# 50 ps of the latest, which left 53 ps between its registers in the tree
+# stage's estimate.
+CLOCK_SKEW_TARGET_PS_tex_desc := 50
 SRAM_CLOCK_BUFFER_tex_desc := 8
 CTS_SETTINGS = $(CLOCK_SKEW_TARGET_PS_$(L)) $(CLOCK_BUFFER_DISTANCE_UM_$(L)) $(CLOCK_WIRE_MAX_UM_$(L)) $(or $(SRAM_CLOCK_BUFFER_$(L)),$(SRAM_CLOCK_BUFFER)) $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
