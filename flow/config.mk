@@ -87,7 +87,7 @@ ASPECT_tex_slice := 0.468
 # its target for the clock tree and hold buffers. At commit dfa5640 growths of
 # 1.37 and 1.28 placed tex_desc at 49.3% and tex_slice at 51.1%.
 GROWTH_tex_desc := 1.36
-GROWTH_tex_slice := 1.33
+GROWTH_tex_slice := 1.36
 UTIL_pavia_tex := 0.45
 CHANNEL_UM := 10
 SPINE_UM := 10
