@@ -2,11 +2,12 @@ Pavia-TEX design review
 =======================
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time after the ports were fixed.
-Each finding below came with a failing case worked through the plan. The
-plan was changed for each, and the last column names the test or run that
-covers it. Run names are the testbench's plusargs, described in the verification
-note.
+requirements and the plan, and a second time after the ports were fixed. A
+third round reviewed the restructured scheduler of ``tex_desc``. Each
+finding below came with a failing case worked through the plan or the RTL.
+The plan was changed for each finding of the first two rounds, and the last
+column names the test or run that covers it. Run names are the testbench's
+plusargs, described in the verification note.
 
 First review
 ------------
@@ -174,3 +175,169 @@ Second review
      - ``reg_rst_n`` resets the port's master too, which drives ``reg_req``
        to 0 in reset and starts a new access only after release.
      - ``case=reset_core``, ``case=reset_register``, ``case=reset_both``
+
+Third review
+------------
+
+This round reviewed commit 8de9b0a, which splits the scheduler into four
+request windows, gives every stage module, remainder lane and window a copy
+of the stall, and puts the stage registers behind 114 clock gates. It
+also covered the move of the scheduler and crossbar from the top's spine
+into ``tex_desc``, which no earlier round had seen. None of its fixes is
+made yet, and the last column names the run that must show each one, or
+says that none exists yet.
+
+The timing figures are from our own OpenSTA reports at SS with the flow's
+constraints. We read three databases of ``tex_desc``: the last placement and
+the last routed, extracted database before the change, and the flow's
+placement of commit 85c8929 (RTL of 8de9b0a), which finished during the
+review. Placements are timed with ideal clocks and placement parasitics. On
+the routed database our reports repeat the flow's -189.5 ps and
+-70,305.5 ps of TNS. No routed database of 8de9b0a exists yet, so where a
+row gives a routed figure for 8de9b0a, it is the placement figure less what
+the same path lost between placement and routing before the change. We
+also ran:
+
+- ``signoff run signoff/tex_desc.toml --only lock,design,bench`` on commit
+  85c8929. Every run passes, with 0.808 quads a cycle, peak 1.0, hit
+  latency 14 and credit latency 2.
+- A lockstep simulation of ``tex_desc`` at 8de9b0a beside its parent in one
+  Verilator model, not kept in the repository. Both get the same random
+  inputs (descriptor and layer-table writes, ``req_ready`` by bank and by
+  window, withheld record credits, port holds, resets of 1 to 20 cycles in
+  traffic), and every output is compared in every cycle. Ten seeds of
+  1,000,000 cycles gave no difference. They loaded 2,478,540 groups, among
+  them 59,931 with lines in all four windows, 2,418,609 that left a window
+  without a slot, 43,025 of eight lines, 53,481 with every line in one
+  bank, 8,611 second groups and 570,948 null groups, and 1,397,176 loads
+  followed a load in the cycle before. The runs also held a first group at
+  zero record credits for 2,469,924 cycles, stalled for 3,217,690 cycles
+  with every stage and both skids full, and reset 3,190 times.
+- The same model with the stall copy of ``wrap_stage`` one cycle late. It
+  differed in 21,500 of 50,000 cycles, and the bench on a scratch copy with
+  that change failed 11 of its 12 runs (a second texel record for a quad,
+  requests for tags with no quad in flight, no progress in ``revisit``).
+  Only ``peak`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A group offered from the group skid after a stall. On the routed database 317 of
+       the 335 endpoints that miss from the stall register are line
+       registers (worst ``u_scheduler.slot_bank[27]_reg``, -128.5 ps). The
+       path runs through five buffers (fanout up to 33, 203 ps) to the
+       skid valid's select of the offered word, and then through the
+       compaction. Eight endpoints are gate enables (worst -22.9 ps) and
+       ten are record bits. The same compaction from ``s10_line`` missed
+       by 82.7 ps. In 8de9b0a the coalescer's skid valid still drives that
+       select alone, and the copies reach only the stages' valid bits,
+       skids and gates. On the placement of 8de9b0a the worst path into
+       the line registers is still this one (``stall_reg`` to a slot word
+       of window 1) at -3.1 ps, against +2.1 ps on the last placement
+       before the change, which became -128.5 ps when routed. That puts
+       8de9b0a near -134 ps routed.
+     - high
+     - Give the select of the offered word separate copies of the skid
+       valid, one beside each texel pair's skid gate, registered from
+       ``stall_next`` like the others. Take the compaction's slot selects
+       from registers (a one-hot slot for each texel, decoded before the
+       stage-10 register if that stage has the slack). The hit latency is
+       14 of 14 cycles, so the path cannot take a register.
+     - None yet. Routed setup from ``*stall_reg`` and ``s10_*`` into the
+       windows' slot words.
+   * - R18
+     - A group waits for bank 2 (window 0) and loads in the cycle its
+       ``req_ready`` rises. On the placement of 8de9b0a the windows do not
+       stand by their pins. Window 0's ``slot_valid`` registers lay at
+       y = 153 to 164 um, 180 to 200 um from its pins (y = 340 to
+       357 um). Nothing in the floorplan holds a window there, and we take
+       it that the load, the clear bits and the offered group pull the
+       windows together. Its ``req_data`` had 13.3 ps at placement
+       (windows 1 to 3 had 70.3 to 133.8 ps), where the worst request
+       before the change had -0.1 ps at placement and -189.5 ps routed. A window held at its pins moves the
+       same height into the load instead, which is the AND of four clear
+       bits and must reach every window, and through ``stall_next`` all 22
+       copies. On the same placement ``req_ready`` reached the windows'
+       ``slot_valid`` with 7.9 ps, the record credits with -0.5 ps and the
+       stall copies with 30.0 ps. Before the change the first and last had
+       70.1 and 124.3 ps at placement and lost 116 and 115 ps when routed,
+       which puts 8de9b0a near -108 and -85 ps, and window 0's requests
+       near -176 ps.
+     - high
+     - Hold each window in a region beside its pins in the floorplan
+       script, and take the other windows out of the load. Each window
+       gets a one-group register and loads from it by its clear bit alone,
+       and a group passes straight through when the window is
+       clear, which keeps 14 cycles. The coalescer writes a group into all
+       four only when their registers were free a cycle before, so
+       ``stall_next`` no longer waits for the grant. A second group waits,
+       by the same registered flags, until every window has sent its first
+       group, which keeps the order of the interface note.
+     - None yet. A floorplan check that each window's registers lie beside
+       its pins. Routed setup of ``req_data`` and into the windows'
+       ``slot_valid``, the credits and ``*stall_reg``. Lockstep or bench
+       runs for the new load.
+   * - R19
+     - Every gate enable in ``tex_desc`` is the OR of ``rst`` and the
+       gate's own term, now on 114 gates. ``rst`` arrives 400 ps after the
+       mean clock, and a gate's clock and its setup (54 to 63 ps at SS)
+       come before a flop's. On the routed database, with 30 gates, ``rst``
+       missed the texel-record gate's enable by 26.9 ps and a descriptor
+       staging gate's by 3.6 ps. On the placement of 8de9b0a the worst
+       ``rst`` path to a gate enable had 30.4 ps, against 82.4 ps on the
+       last placement before the change. No flop behind a gate of
+       ``tex_desc`` has a reset, so the term does nothing there.
+     - medium
+     - Leave ``rst`` out of the enables of gates whose flops have no
+       reset, which is every gate of ``tex_desc``, and state the rule in
+       the plan for gates whose flops are reset. Gated data then keeps its
+       start value until its stage first moves, so the four-state run and
+       the bench must pass again.
+     - Four-state run and bench after the change. Setup from ``rst`` to
+       the gates' enables after the tree stage, none yet.
+
+Checked and found sound in this round:
+
+- Port behaviour of 8de9b0a against its parent, cycle for cycle, over the
+  cases counted above: a group of eight lines across four windows, a
+  window with no slot, every line in one bank, back-to-back and null
+  quads, the second group of a quad, zero record credits, a stall with
+  every stage full and resets in traffic.
+- The windows' logic. A window without a slot reports clear. A window's
+  slot bank bits name only its own banks, so the head of a bank needs no
+  other window. Lines 8 to 15 load only after every window has cleared
+  lines 0 to 7, and only first groups wait for a record credit.
+- Clock-gate enables in reset and scan. Every enable holds ``rst`` and
+  every test enable is ``scan_en``. The 22 copies share one reset and leave
+  it together. After a scan shift they hold the shifted values, which may
+  differ, until the next reset.
+- Copies that disagree. A copy one cycle late breaks 11 of the 12 bench
+  runs, so the bench sees it at RTL. In silicon only timing keeps the
+  copies equal (R18).
+- Hold of the copies. The shortest path into a copy is two gates from the
+  skid valid or stage 10's valid, which hold repair treats like any other
+  path. A copy drives gate enables whose clocks come before its own.
+- Paths from the copies to their gates. On the placement of 8de9b0a,
+  before the tree, the worst had 205.4 ps, and the windows' gates, which
+  take stage 10's valid from one register, had 516.8 ps.
+- Paths that the windows make local. On the routed database ``req_ready``
+  ran to the scheduler at the south end and back, and missed by 108.9 ps
+  into ``req_valid`` and into the slot write enables. On the placement of
+  8de9b0a these paths had 179.0 and 49.1 ps.
+- The move into ``tex_desc``. The grant still falls in the cycle before
+  the slice's bank input register, as it would in the spine, so it costs
+  no cycle. The port budgets meet across the channel: ``req_data`` must
+  leave ``tex_desc`` by 770 ps and the slice takes it at 785 ps,
+  ``req_ready`` leaves the slice by 110 ps and ``tex_desc`` takes it at
+  125 ps, and both sides count the 30 ps hold. In any place of the
+  windows, though, the grant cycle holds about one height of the
+  partition's east edge (R18).
+- Latency. The hit latency is 14 cycles against a bound of 14, so no fix
+  may add a register between the quad port and the data-bank request.
