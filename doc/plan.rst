@@ -67,9 +67,9 @@ added to reach a size.
      - flops
    * - ``tex_desc``
      - 22,000
-     - 70,052
+     - 73,125
      - 88,111
-     - 7,500
+     - 8,682
    * - ``tex_slice`` (each)
      - 20,000
      - 40,377
@@ -82,18 +82,23 @@ added to reach a size.
      - 4,114
 
 Synthesized counts are from the flow's synthesis (``build/LEVEL/reports``),
-placed counts from the placements recorded in runs/. The total is about
+placed counts from the placements recorded in runs/. The ``tex_desc`` row
+is from the synthesis of commit 8de9b0a, with the request windows, stall
+copies and clock-gate groups described below. It was 69,886 cells and 7,500
+flops before that change, and its placed count is still from the earlier
+RTL. The total is about
 265,000 placed cells against the 114,000 of the estimate. The remainder unit
 (about 25,000 cells) and the row multipliers of the tiling stage (about
 16,000) dominate ``tex_desc``; the wait buffers, miss entries and pipeline
 flops dominate the slice.
 
-The scheduler and crossbar sit in ``tex_desc`` next to the line registers,
-not in the top's spine. The line registers, the grant and the slot clearing
-then form a loop inside one partition, and only the per-bank requests (a
-58-bit bus and a valid each) cross the 10 um channel, straight east into the
-slice that owns the bank. The spine no longer carries eight slot buses north
-and south, which its vertical tracks could not hold.
+The scheduler and crossbar sit in ``tex_desc``, not in the top's spine. The
+line registers, the grant and the slot clearing then form a loop inside one
+partition, and only the per-bank requests (a 58-bit bus and a valid each)
+cross the 10 um channel, straight east into the slice that owns the bank.
+The spine no longer carries eight slot buses north and south, which its
+vertical tracks could not hold. Inside ``tex_desc`` the scheduler is split
+into four request windows, one for each slice (see below).
 
 Partition ports
 ---------------
@@ -286,8 +291,8 @@ the cycle that the plan held in reserve. Two texels share a line exactly when
 ``y >> 2`` and ``(x << ts) >> 5`` agree, so the pairwise compare runs on
 those short fields in the tiling stage instead of on 33-bit line addresses.
 
-Stall and skid in ``tex_desc``
-------------------------------
+Line registers, stall and skid in ``tex_desc``
+----------------------------------------------
 
 The line registers hold eight slots. A slot is a line with its bank, set,
 tag, line number and texel mask. Each cycle the scheduler grants, for every
@@ -297,6 +302,55 @@ slot, and clears the granted slots. When every slot is empty or granted, the
 next group loads in the same cycle, so a quad whose lines fall in distinct
 ready banks passes in one cycle. A quad of more than eight lines loads lines
 0 to 7 first and 8 to 15 as the next group.
+
+Request windows
+~~~~~~~~~~~~~~~
+
+The request pins of slice s (banks 4s to 4s+3) stand in a window of about
+87 um of the east edge of ``tex_desc``, opposite that slice, with slice 0 to
+the north. From a single set of line registers with one crossbar, a request
+travelled up to 265 um inside the grant cycle (runs/desc_route.rst). The
+scheduler is therefore built as four windows (``line_window``), one for
+each slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - instance
+     - banks
+   * - 0
+     - ``u_scheduler/g_window[0].u_window``
+     - 0 to 3
+   * - 1
+     - ``u_scheduler/g_window[1].u_window``
+     - 4 to 7
+   * - 2
+     - ``u_scheduler/g_window[2].u_window``
+     - 8 to 11
+   * - 3
+     - ``u_scheduler/g_window[3].u_window``
+     - 12 to 15
+
+Every window keeps its own copy of the eight slots, written from the same
+offered group at the same edge. In a window a slot is valid only when its
+bank belongs to that window, and the window keeps the bank bits of its own
+four banks, the slot data, and the group's null flag, second-group flag and
+quad tag. Head, grant, crossbar, ``req_valid`` (``req_ready`` and a line
+waiting, as before) and the stall events are formed from that copy alone,
+so a window can be placed beside its request pins. Each window reports one
+clear bit (every slot empty or granted there), an occupied bit and its grant
+count. The load, the AND of the four clear bits with the offer and the
+record credit, is the only signal that goes back to the windows in the
+grant cycle. The texel record and its credits stay in ``line_scheduler``.
+
+A window holds 8 x (1 + 4 + 45) + 10 = 410 bits of line state, so the four
+hold 1,640 against 506 for the single set. Synthesis removes the 28 mask
+bits of each window that the line numbering keeps at 0, because slot s
+never holds a texel below s.
+
+Stall
+~~~~~
 
 When a group is not fully granted, the line registers keep it. The rest of
 the pipeline stops by a registered stall, one cycle after the group first
@@ -308,6 +362,28 @@ cycle into a skid register behind the input register. ``quad_ready`` is a
 register that falls when the input skid is used or the port is held, and it
 never depends on the grant. SRAM read data is captured into a register in the
 cycle after the read, so a stall never needs the SRAM again.
+
+The stall is the coalescer's skid valid. One register for the whole
+partition drove every stage's clock-gate enables and the slot registers
+over 378 um, and missed setup by 128.5 ps (runs/desc_route.rst). The
+coalescer now exports the register's next state (``stall_next``), and each
+of these modules registers its own copy from it, with the same reset:
+
+- ``quad_input``, ``descriptor_memory``, ``layer_memory``,
+  ``descriptor_stage``, ``level_stage``, ``remainder_unit``, each of the
+  eight ``remainder_lane`` instances, ``wrap_stage``, ``tiling_stage`` and
+  ``address_stage``,
+- each of the four request windows, which forms its own offer valid (its
+  copy or a quad in stage 10) for its clock gates,
+- the coalescer, whose copy is the skid valid itself.
+
+The 22 copies are equal in every cycle, so each can be placed with its own
+loads. Yosys merges registers with the same inputs, so each copy's
+``always_ff`` carries ``(* keep *)``. The netlist of commit 8de9b0a holds
+all 22 (the coalescer's is named ``stall_reg`` after the partition's net,
+the others ``MODULE.stall_reg``). Through the same synthesis steps, a test
+module with three such copies kept one register without the attribute and
+all three with it.
 
 The texel record of a quad is made when its first group loads and waits in
 the same way for a record credit. ``tex_desc`` starts with 8 record credits,
@@ -467,6 +543,69 @@ written rarely: the wait-buffer places and miss entries of each bank, the
 descriptor and layer staging registers in ``tex_desc``, and the counters and
 registers of the top.
 
+In ``tex_desc`` every pipeline stage is gated as well, by the inverse of its
+own stall copy. With one gate for a whole stage, a gate clocked up to 892
+flops over 270 um, and its branches, whose leaf buffers hang on 100 to
+130 um of wire, reached 173.6 ps of slew at SS against the 60 ps limit
+(runs/desc_route.rst). Each gate now serves one group of 36 to 101 flops
+that belong together: two lanes, two texels, one row and column, one
+pipeline step of the divisor, or a slice of the remaining fields.
+``gated_register`` builds a register from such groups, each with its own
+``clock_gate`` and the stage's enable.
+
+.. list-table:: clock gates in ``tex_desc`` (commit 8de9b0a)
+   :header-rows: 1
+
+   * - module
+     - gates
+     - flops a gate
+   * - ``quad_input`` (input register, skid)
+     - 3, 3
+     - 96, 96, 36
+   * - ``descriptor_memory`` (staging words, read hold)
+     - 8, 3
+     - 25 to 32, 81
+   * - ``layer_memory`` (staging words, read hold)
+     - 2, 1
+     - 32 and 11, 43
+   * - ``descriptor_stage``
+     - 7
+     - 78 (two coordinate lanes), 90 to 92
+   * - ``level_stage``
+     - 6
+     - 78 (two coordinate lanes), 60
+   * - ``remainder_unit``
+     - 13
+     - 64 or 69 (an axis's divisors of one or two steps), 67 (a step's
+       quad fields)
+   * - ``remainder_lane`` (each of 8)
+     - 2
+     - 75 (stages 3 to 5), 53 (stages 6 and 7)
+   * - ``wrap_stage``
+     - 5
+     - 80 (two lanes), 74
+   * - ``tiling_stage``
+     - 10
+     - 95 (row and column k), 97 and 98
+   * - ``address_stage``
+     - 9
+     - 88 (two texels), 101
+   * - ``line_coalescer`` (group skid)
+     - 9
+     - 90 (two texels), 85
+   * - ``line_scheduler`` (texel record)
+     - 3
+     - 87
+   * - ``line_window`` (each of 4)
+     - 4
+     - 98 (two slots)
+
+That is 114 gates against 30 before. Flops that held equal values behind
+one gate were merged by synthesis, and some such pairs now sit behind
+different gates (texel offsets, record and skid bits), which adds 120
+flops. The gates of a window are enabled by the window's offer valid, and
+a slot inside them is still written only while it is free or granted.
+
 Floorplan
 ---------
 
@@ -493,9 +632,9 @@ from the measured areas.
 - ``tex_desc`` (about 62 x 294 um) takes the west column. Its four SRAMs
   stand in a column flush with its west edge, mirrored so that their pins,
   all on the left edge in M4, face east into the logic. The quad pins use M6
-  over them. The coalescer, line registers and scheduler sit at its east
-  edge. The request pins of the banks of slice s are on the east edge
-  opposite slice s.
+  over them. The coalescer sits at its east edge. The request pins of the
+  banks of slice s are on the east edge opposite slice s, and request window
+  s of the scheduler is placed beside them.
 - The spine is the 10 um channel between ``tex_desc`` and the slices. It
   carries the requests straight east, ``req_ready`` straight west, and the
   record bus and the events north and south. A tap is placed and locked at
@@ -606,4 +745,15 @@ RTL changes after the freeze:
        skid register is read only while ``skid_valid`` is 1, so loading it
        on every push changes no output. Bench, coverage and mutants were run
        again on it.
+   * - rtl/desc/
+     - four request windows in the scheduler (``line_window``), a stall
+       copy in every stage module, lane and window, clock gates by groups of
+       36 to 101 flops (``gated_register``)
+     - the routed ``tex_desc`` missed setup by 182.0 ps on ``req_data`` and
+       by 128.5 ps from the stall, and its gated clock nets reached 173.6 ps
+       of slew (runs/desc_route.rst). The ports behave as before, cycle for
+       cycle: both benches give the same figures and cycle count, coverage
+       of ``tex_desc`` stays at 100% of lines and branches, and the mutant
+       runs catch 27 of 30 and 19 of 20 at the top, 30 of 30 and 19 of 20
+       in ``tex_desc``.
 
