@@ -77,11 +77,24 @@ corner the fast one, and both read the SRAMs' typical views, which the
 session derates by 10% early and late. The constraints are the top's SDC of
 the mode, read with ``clock_tree_built`` set and every clock propagated.
 
-The session writes the worst setup and hold slack, the clock slew and the
-skew into one report a mode and corner. ``flat_timing.tcl`` fails on a
-negative slack, on a mode and corner without a constrained path, and on any
-driver that the parasitics leave out. Its figures rest on the typical-only
-SRAM views and are estimates at the SRAM pins.
+The session writes the worst and total negative setup and hold slack, the
+clock slew and the skew into one report a mode and corner.
+``flat_timing.tcl`` fails on a negative slack, on a mode and corner without
+a constrained path, and on any driver that the parasitics leave out or reach
+only in part. Its figures rest on the typical-only SRAM views and are
+estimates at the SRAM pins.
+
+OpenSTA lists every driver pin without parasitics, including pins that have
+no wire. The clock tree leaves the output of each ``clkload`` cell open, and
+some SRAM read-data bits drive a net that nothing reads. Neither is routed,
+so the extractor writes no net for them. The session counts a driver as
+unloaded when its net has no load pin and no output port, and every other
+driver without parasitics as unannotated. The report gives both counts, and
+``flat/MODE.CORNER.unannotated.txt`` in the output folder lists every such
+driver with its class. Unloaded drivers are printed beside the slack but do
+not fail the check, because no timing path passes through a net without a
+load. Note that a driver with a load and no wire, such as two pins that
+abut, is counted as unannotated and fails.
 
 An ICG whose SE is held at 1 passes no rising edge in OpenSTA, because the
 condition of its falling arc disables the default arc. The session therefore
@@ -186,6 +199,18 @@ signoff-scripts-selftest`` repeats this.
        clock)
      - hold -442.51 ps at FF
    * - ``flat_timing.tcl``
+     - dropped case of ``flat_case.py`` (net ``p3_qn`` left out of the
+       partition's SPEF)
+     - 1 driver unannotated at SS and FF
+   * - ``flat_timing.tcl``
+     - boundary case of ``flat_case.py`` (the top's half of net ``part_q``
+       left out of the top's SPEF)
+     - 1 driver partially annotated at SS and FF
+   * - ``flat_timing.tcl``
+     - top SPEF of the last sign-off run with net ``_00000_`` removed, on
+       the inputs of the run record Flat timing parasitic annotation
+     - 1 driver unannotated
+   * - ``flat_timing.tcl``
      - ``reports/negative_hold.rpt``, ``no_slack_section.rpt``,
        ``no_parasitics.rpt``
      - FAIL on each
@@ -209,16 +234,20 @@ signoff-scripts-selftest`` repeats this.
      - ``scan/broken.v``, ``gated.v``, ``unstitched.v``
      - chain forks; 64 of 64 bits wrong; SI tied
 
-The balanced case of ``flat_case.py``, ``scan/good.v`` and
-``scan/deep_clock.v`` pass.
+The balanced case of ``flat_case.py`` (with one open ``clkload`` output and
+one net without a load), ``scan/good.v`` and ``scan/deep_clock.v`` pass.
+The SPEF with a net removed was run once by hand, because the self-test
+does not read the layout.
 
 What was run
 ------------
 
 Every level has a final database. Flat timing, clock slew and skew ran on
-the netlists and parasitics of the levels' last sign-off runs, with the top
-and ``tex_desc`` before their ECO stage (runs/flat_timing.rst). The earlier
-runs on synthesized netlists and placed databases are in the table too.
+the netlists and parasitics of the levels' last sign-off runs, first with
+the top and ``tex_desc`` before their ECO stage (runs/flat_timing.rst),
+then with the top after it (run record Flat timing parasitic annotation).
+The earlier runs on synthesized netlists and placed databases are in the
+table too.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +255,13 @@ runs on synthesized netlists and placed databases are in the table too.
    * - input
      - check
      - result
+   * - last sign-off netlists and SPEF of every level, top after and
+       ``tex_desc`` before its ECO stage (run record Flat timing parasitic
+       annotation)
+     - flat timing, clock slew, clock skew
+     - FAIL setup -143.5 ps, hold -15.9 ps, 0 unannotated and 3,801
+       unloaded drivers; FAIL 173.6 ps; FAIL 169.2 ps in ``u_desc`` and
+       across levels
    * - last sign-off netlists and SPEF of every level, top and
        ``tex_desc`` before their ECO stage (runs/flat_timing.rst)
      - flat timing, clock slew, clock skew
@@ -268,10 +304,10 @@ Not checked
 - Pulse-width slack is not judged here. ``signoff`` judges it at each
   level.
 - Parasitics that meet at a partition's pins are joined by OpenSTA from the
-  top's and the partition's SPEF. We have not compared that with an
-  extraction of the whole die.
+  top's and the partition's SPEF. No driver is partially annotated, so each
+  joined network reaches all its loads, but the values have not been
+  compared with an extraction of the whole die.
 - The flow's chain-order file is not compared with the chains found in the
   netlist.
 - The shift simulation has run on the stitched placed databases, not yet
   on routed ones, whose clock trees and hold buffers it has not seen.
-- Flat timing, clock slew and skew have not read any routed level.

@@ -38,30 +38,40 @@ proc read_report {path sections} {
   return $found
 }
 
-# The report's mode and corner, and what is wrong with its parasitics.
+# The report's mode and corner, what is wrong with its parasitics, and the
+# number of drivers without a load. Every line of the section must be there.
 proc read_inputs {path report} {
   set label {}
   set problems {}
+  set seen {}
   foreach line [dict get $report INPUTS] {
     if {[regexp {^(mode|corner) (\S+)$} $line -> key value]} {
       lappend label $value
-    } elseif {[regexp {^parasitics (\S+)$} $line -> value]} {
+    } elseif {[regexp {^(parasitics) (\S+)$} $line -> key value]} {
       if {$value ne "extracted"} {
         lappend problems "no parasitics"
       }
-    } elseif {[regexp {^(unannotated|partially_annotated)_drivers (\d+)$} $line -> kind count]} {
+    } elseif {[regexp {^(unannotated|partially_annotated)_drivers (\d+)$} $line -> key count]} {
       if {$count > 0} {
-        lappend problems "$count drivers $kind"
+        lappend problems "$count drivers [string map {_ " "} $key]"
       }
+    } elseif {[regexp {^(unloaded)_drivers (\d+)$} $line -> key count]} {
+      set unloaded $count
     } else {
       error "[file tail $path]: unparsed line '$line'"
     }
+    lappend seen $key
+  }
+  foreach key {mode corner parasitics unannotated partially_annotated unloaded} {
+    if {$key ni $seen} {
+      error "[file tail $path]: no $key line"
+    }
   }
   if {[llength $label] != 2} {
-    error "[file tail $path]: mode or corner missing"
+    error "[file tail $path]: mode or corner given twice"
   }
   set label [join $label /]
-  return [list $label [lmap problem $problems { string cat "$label: " $problem }]]
+  return [list $label [lmap problem $problems { string cat "$label: " $problem }] $unloaded]
 }
 
 # Prints the check's verdict and leaves with its status.

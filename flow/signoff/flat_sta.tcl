@@ -51,9 +51,81 @@ foreach {path spef} $::env(FLAT_SPEFS) {
   sta::set_path_divider /
   set parasitics extracted
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+# ANNOTATION
+# report_parasitic_annotation counts every driver pin, so an output left open
+# (the clock tree's clkload cells) and a net without loads (memory outputs
+# that nothing reads) have no parasitics. Neither is routed, so the extractor
+# writes no net for them. They are listed and counted apart as unloaded, and
+# every other driver without parasitics fails the checks.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set counts {}
+set drivers {unannotated {} partial {}}
+set missed {}
+set kind ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set kind unannotated
+    dict set counts $kind $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set kind partial
+    dict set counts $kind $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+    dict lappend drivers $kind $name
+  } elseif {$kind eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+    # A partially annotated driver is followed by the loads it misses.
+    lappend missed "[lindex [dict get $drivers partial] end] $load"
+  } else {
+    error "report_parasitic_annotation: unparsed line '$line'"
+  }
+}
+foreach kind {unannotated partial} {
+  if {![dict exists $counts $kind] || [dict get $counts $kind] != [llength [dict get $drivers $kind]]} {
+    error "report_parasitic_annotation: $kind drivers not listed as counted"
+  }
+}
+
+set unloaded {}
+set missing {}
+foreach name [dict get $drivers unannotated] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "report_parasitic_annotation: no pin $name"
+  }
+  # A top port's net is found through its terminal.
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin is_top_level_port]} {
+    set net [[$pin term] net]
+  }
+  set loads 0
+  if {$net ne "NULL"} {
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} {
+        incr loads
+      }
+    }
+    $pins finish
+  }
+  if {$loads} {
+    lappend missing $name
+  } else {
+    lappend unloaded $name
+  }
+}
+set listing [open $work/$session.unannotated.txt w]
+foreach name $missing {
+  puts $listing "missing $name"
+}
+foreach entry $missed {
+  puts $listing "partial $entry"
+}
+foreach name $unloaded {
+  puts $listing "unloaded $name"
+}
+close $listing
 
 # CONSTRAINTS
 # The SDC counts port delays from the registers' mean clock arrival once the
@@ -77,8 +149,9 @@ puts $report "INPUTS"
 puts $report "mode $::env(FLAT_MODE)"
 puts $report "corner $::env(FLAT_CORNER)"
 puts $report "parasitics $parasitics"
-puts $report "unannotated_drivers $unannotated"
-puts $report "partially_annotated_drivers $partial"
+puts $report "unannotated_drivers [llength $missing]"
+puts $report "partially_annotated_drivers [llength [dict get $drivers partial]]"
+puts $report "unloaded_drivers [llength $unloaded]"
 puts $report "END"
 
 # SLACK
@@ -87,6 +160,8 @@ set hold [worst_slack -min]
 puts $report "SLACK"
 puts $report [format "setup_ps %.2f" $setup]
 puts $report [format "hold_ps %.2f" $hold]
+puts $report [format "setup_total_ps %.2f" [total_negative_slack -max]]
+puts $report [format "hold_total_ps %.2f" [total_negative_slack -min]]
 puts $report "setup_failing [sta::endpoint_violation_count max]"
 puts $report "hold_failing [sta::endpoint_violation_count min]"
 puts $report "END"

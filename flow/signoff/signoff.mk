@@ -179,11 +179,13 @@ define signoff_expect
 	else echo "selftest $(2): $$result, expected $(1); see $(SIGNOFF_SELFTEST)/$(2).log"; exit 1; fi
 endef
 
-SIGNOFF_FLAT_CASES := balanced skewed
+# The dropped case leaves a net inside the partition out of its SPEF, the
+# boundary case the top's half of the partition's output net.
+SIGNOFF_FLAT_CASES := balanced skewed dropped boundary
 SIGNOFF_FLAT_CASE_REPORTS = $(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_SELFTEST)/$(1)/func.$(corner).rpt)
 
 $(SIGNOFF_SELFTEST)/%/mini_top.v: $(SIGNOFF_TESTS)/flat_case.py
-	$(PYTHON) $< $(@D) $(if $(filter skewed,$*),--skewed)
+	$(PYTHON) $< $(@D) $(if $(filter skewed,$*),--skewed) $(if $(filter dropped,$*),--drop-net p3_qn) $(if $(filter boundary,$*),--drop-net part_q)
 
 define signoff_case_rule
 $(SIGNOFF_SELFTEST)/$(1)/func.$(2).rpt: $(SIGNOFF_SELFTEST)/$(1)/mini_top.v $(SIGNOFF_SCRIPTS)/flat_sta.tcl
@@ -220,6 +222,8 @@ signoff-scripts-selftest: $(foreach case,$(SIGNOFF_FLAT_CASES),$(call SIGNOFF_FL
     $(SIGNOFF_SELFTEST)/hold_case.odb $(SIGNOFF_SELFTEST)/outline/crowded.odb $(SIGNOFF_SELFTEST)/outline/square_top.odb
 	$(call signoff_expect,PASS,flat_timing_balanced,$(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,balanced))
 	$(call signoff_expect,FAIL,flat_timing_skewed,$(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,skewed))
+	$(call signoff_expect,FAIL,flat_timing_dropped,$(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,dropped))
+	$(call signoff_expect,FAIL,flat_timing_boundary,$(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,boundary))
 	$(call signoff_expect,FAIL,flat_timing_negative_hold,$(call SIGNOFF_REPORT_CASE,flat_timing,negative_hold))
 	$(call signoff_expect,FAIL,flat_timing_no_slack_section,$(call SIGNOFF_REPORT_CASE,flat_timing,no_slack_section))
 	$(call signoff_expect,FAIL,flat_timing_no_parasitics,$(call SIGNOFF_REPORT_CASE,flat_timing,no_parasitics))

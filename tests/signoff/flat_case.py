@@ -5,6 +5,7 @@ from pathlib import Path
 FLOP = "SDFHx1_ASAP7_75t_R"
 BUFFER = "BUFx2_ASAP7_75t_R"
 CLOCK_BUFFER = "BUFx12f_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 TIE = "TIELOx1_ASAP7_75t_R"
 
 
@@ -30,7 +31,7 @@ class Module:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
-    def spef(self):
+    def spef(self, dropped=None):
         """Every net gets 0.5 fF a pin and 10 ohm from its driver to each load."""
         outputs = {"QN", "Y", "L", "H", "q"}
         port_direction = {name: direction for direction, name in self.ports}
@@ -47,7 +48,7 @@ class Module:
         for net, pins in sorted(nets.items()):
             drivers = [p for p in pins if p[1] == "I" and p[0].startswith("*P")] + \
                       [p for p in pins if p[1] == "O" and p[0].startswith("*I")]
-            if not drivers or len(pins) < 2:
+            if not drivers or len(pins) < 2 or net == dropped:
                 continue
             driver = drivers[0]
             loads = [p for p in pins if p is not driver]
@@ -85,6 +86,14 @@ def build(skewed):
         data = "p%d_qn" % index
     part.add(BUFFER, "u_out", {"A": data, "Y": "q"})
 
+    # UNLOADED DRIVERS
+    # An inverter with its output open, as the clock tree leaves its clkload
+    # cells, and a buffer whose net has no load, as an unread memory bit. The
+    # skewed case goes without them, so that the figures recorded for it hold.
+    if not skewed:
+        part.add(INVERTER, "clkload0", {"A": "clock_near"})
+        part.add(BUFFER, "u_spare", {"A": "p0_qn", "Y": "spare"})
+
     top = Module("mini_top", [("input", "clk"), ("input", "scan_en"), ("input", "din"), ("output", "dout")])
     top.add(TIE, "u_tie", {"L": "tie_lo"})
 
@@ -121,12 +130,13 @@ def main():
     parser = argparse.ArgumentParser(description="two-level netlist, parasitics and constraints for the flat timing checks")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--skewed", action="store_true")
+    parser.add_argument("--drop-net", help="net left out of the SPEF of its module")
     args = parser.parse_args()
     args.folder.mkdir(parents=True, exist_ok=True)
     top, part = build(args.skewed)
     for module in (top, part):
         (args.folder / (module.name + ".v")).write_text(module.verilog())
-        (args.folder / (module.name + ".spef")).write_text(module.spef())
+        (args.folder / (module.name + ".spef")).write_text(module.spef(args.drop_net))
     (args.folder / "mini.sdc").write_text(SDC)
 
 
