@@ -33,6 +33,7 @@ module address_stage
   output logic [16*TAG_W-1:0]  s10_line_tag,
   output logic [16*7-1:0]      s10_offset,
   output logic [16*4-1:0]      s10_line,
+  output logic [16*SLOTS-1:0]  s10_slot,      // one-hot line[2:0] of each active texel
   output logic [15:0]          s10_first,
   output logic [4:0]           s10_count,
   output logic [8*8-1:0]       s10_fraction,
@@ -41,7 +42,7 @@ module address_stage
   output logic [3:0]           s10_mask
 );
 
-  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4;
+  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4 + SLOTS;
   localparam int FIELD_W = 1 + 16 + 5 + 64 + 3 + QTAG_W + 4;
 
   logic                stall;
@@ -55,6 +56,7 @@ module address_stage
   logic [3:0][3:0]     pixel_base;    // first texels of the earlier pixels
   logic [15:0][3:0]    rank;          // first texels before texel t
   logic [16*4-1:0]     line;
+  logic [16*SLOTS-1:0] slot;
   logic [4:0]          count;
   logic [FIELD_W-1:0]  fields;
   logic                clock_enable;
@@ -172,11 +174,12 @@ module address_stage
     end
 
     assign line[4*texel +: 4] = {4{active[texel]}} & number;
+    assign slot[SLOTS*texel +: SLOTS] = {SLOTS{active[texel]}} & (SLOTS'(1) << number[2:0]);
   end
 
   // STAGE REGISTER
   // Two texels share a gate, and the quad's fields take one more.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign fields = {s9_null, s9_first, count, s9_fraction, s9_texel_size, s9_tag, s9_mask};
 
   always_ff @(posedge clk) begin
@@ -195,9 +198,9 @@ module address_stage
       localparam int TEXEL = 2 * group + index;
 
       assign texel_next[index] = {bank[4*TEXEL +: 4], set[SET_W*TEXEL +: SET_W], line_tag[TAG_W*TEXEL +: TAG_W],
-                                  offset[7*TEXEL +: 7], line[4*TEXEL +: 4]};
+                                  offset[7*TEXEL +: 7], line[4*TEXEL +: 4], slot[SLOTS*TEXEL +: SLOTS]};
       assign {s10_bank[4*TEXEL +: 4], s10_set[SET_W*TEXEL +: SET_W], s10_line_tag[TAG_W*TEXEL +: TAG_W],
-              s10_offset[7*TEXEL +: 7], s10_line[4*TEXEL +: 4]} = texel_word[index];
+              s10_offset[7*TEXEL +: 7], s10_line[4*TEXEL +: 4], s10_slot[SLOTS*TEXEL +: SLOTS]} = texel_word[index];
     end
 
     gated_register #(.WIDTH(2*TEXEL_W), .GROUP(2*TEXEL_W)) u_texel_register (

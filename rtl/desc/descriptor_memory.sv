@@ -77,7 +77,7 @@ module descriptor_memory
     logic word_clock;
     logic word_enable;
 
-    assign word_enable = rst | (cfg_valid & (cfg_target == CFG_DESC_WORD) & (cfg_index[2:0] == 3'(word)));
+    assign word_enable = cfg_valid & (cfg_target == CFG_DESC_WORD) & (cfg_index[2:0] == 3'(word));
 
     clock_gate u_word_gate (
       .clk         (clk),
@@ -179,7 +179,7 @@ module descriptor_memory
 
   assign read_fields = ({USED_W{pick[0]}} & used_word[0]) | ({USED_W{pick[1]}} & used_word[1]);
 
-  assign hold_enable = rst | (fresh & ~advance & ~held);
+  assign hold_enable = fresh & ~advance & ~held;
 
   gated_register #(.WIDTH(USED_W), .GROUP(81)) u_hold_register (
     .clk     (clk),

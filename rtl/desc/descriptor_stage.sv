@@ -122,7 +122,7 @@ module descriptor_stage
 
   // STAGE REGISTER
   // The coordinates take a gate for every two lanes, the other fields three gates.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign fields = {~desc_enabled | (in_mask == 4'd0), in_level >= levels, in_level, range, width, height,
                    width_zero, height_zero, texel_size, wrap_u, wrap_v, block_height, level_offsets, in_tag, in_mask};
 

@@ -60,8 +60,8 @@ module layer_memory
   assign advance = ~stall;
 
   // STAGING WORDS
-  assign low_enable = rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & ~cfg_index[0]);
-  assign high_enable = rst | (cfg_valid & (cfg_target == CFG_LAYER_WORD) & cfg_index[0]);
+  assign low_enable = cfg_valid & (cfg_target == CFG_LAYER_WORD) & ~cfg_index[0];
+  assign high_enable = cfg_valid & (cfg_target == CFG_LAYER_WORD) & cfg_index[0];
 
   clock_gate u_low_gate (
     .clk         (clk),
@@ -123,7 +123,7 @@ module layer_memory
     pick <= {held_next, ~held_next & bank_next, ~held_next & ~bank_next};
   end
 
-  assign hold_enable = rst | (fresh & ~advance & ~held);
+  assign hold_enable = fresh & ~advance & ~held;
 
   clock_gate u_hold_gate (
     .clk         (clk),

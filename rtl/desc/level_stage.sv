@@ -121,7 +121,7 @@ module level_stage
 
   // STAGE REGISTER
   // The coordinates take a gate for every two lanes, the other fields two gates.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign fields = {s1_null | none, position, size_u, size_v, unit_u, unit_v, s1_wrap_u, s1_wrap_v, s1_texel_size,
                    s1_block_height, layer_base, level_offset, s1_tag, s1_mask};
 

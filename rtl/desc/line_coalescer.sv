@@ -14,6 +14,7 @@ module line_coalescer
   input  logic [16*TAG_W-1:0]     s10_line_tag,
   input  logic [16*7-1:0]         s10_offset,
   input  logic [16*4-1:0]         s10_line,
+  input  logic [16*SLOTS-1:0]     s10_slot,
   input  logic [15:0]             s10_first,
   input  logic [4:0]              s10_count,
   input  logic [8*8-1:0]          s10_fraction,
@@ -22,11 +23,11 @@ module line_coalescer
   input  logic [3:0]              s10_mask,
 
   // LOAD
-  input  logic                    load,          // the offered group enters the line registers at this edge
+  input  logic                    accept,        // the offered group is taken by the windows at this edge
   output logic                    stall,         // skid in use, the stages up to 10 hold
   output logic                    stall_next,    // for the copies of the stall in every stage
   output logic                    offered_valid,
-  output logic                    offered_second,// lines 8 to 15 of a quad whose first group has loaded
+  output logic                    offered_second,// lines 8 to 15 of a quad whose first group was taken
 
   // OFFERED GROUP
   output logic [SLOTS-1:0]        group_valid,
@@ -41,16 +42,15 @@ module line_coalescer
   output logic [REC_W-1:0]        record
 );
 
-  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4 + 1;
+  localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4 + SLOTS + 1;
   localparam int QUAD_W = 1 + 5 + 64 + 3 + QTAG_W + 4;
+  localparam int PAIR_W = 2 * TEXEL_W;
   localparam int WORD_W = 16 * TEXEL_W + QUAD_W;
 
   logic [WORD_W-1:0]    stage_word;    // texels 0 to 15, then the quad's fields
-  logic [WORD_W-1:0]    skid_word;
   logic [WORD_W-1:0]    offered_word;
   logic                 skid_valid;
   logic                 skid_second;
-  logic                 skid_enable;
   logic                 split;
   logic                 consumed;
 
@@ -60,6 +60,7 @@ module line_coalescer
   logic [16*TAG_W-1:0]  line_tag;
   logic [16*7-1:0]      offset;
   logic [16*4-1:0]      line;
+  logic [16*SLOTS-1:0]  slot_select;
   logic [15:0]          first;
   logic [4:0]           count;
   logic [8*8-1:0]       fraction;
@@ -67,32 +68,32 @@ module line_coalescer
   logic [QTAG_W-1:0]    quad_tag;
   logic [3:0]           mask;
   logic [15:0]          active;
+  logic [15:0]          in_group;      // the texel's line belongs to the offered group
 
   for (genvar texel = 0; texel < 16; texel++) begin : g_word
     assign stage_word[TEXEL_W*texel +: TEXEL_W] = {s10_bank[4*texel +: 4], s10_set[SET_W*texel +: SET_W],
                                                    s10_line_tag[TAG_W*texel +: TAG_W], s10_offset[7*texel +: 7],
-                                                   s10_line[4*texel +: 4], s10_first[texel]};
+                                                   s10_line[4*texel +: 4], s10_slot[SLOTS*texel +: SLOTS],
+                                                   s10_first[texel]};
     assign {bank[4*texel +: 4], set[SET_W*texel +: SET_W], line_tag[TAG_W*texel +: TAG_W], offset[7*texel +: 7],
-            line[4*texel +: 4], first[texel]} = offered_word[TEXEL_W*texel +: TEXEL_W];
+            line[4*texel +: 4], slot_select[SLOTS*texel +: SLOTS], first[texel]} = offered_word[TEXEL_W*texel +: TEXEL_W];
   end
 
   assign stage_word[16*TEXEL_W +: QUAD_W] = {s10_null, s10_count, s10_fraction, s10_texel_size, s10_tag, s10_mask};
   assign {quad_null, count, fraction, texel_size, quad_tag, mask} = offered_word[16*TEXEL_W +: QUAD_W];
 
   // GROUP SKID
-  // The stall is registered, so the stage-10 quad that fails to load in the cycle the stall forms waits here.
-  // A quad of more than eight lines also waits here after its first group has loaded.
+  // The stall is registered, so the stage-10 quad that is not taken in the cycle the stall forms waits here.
+  // A quad of more than eight lines also waits here after its first group has been taken.
   assign offered_valid = skid_valid | s10_valid;
   assign offered_second = skid_valid & skid_second;
-  assign offered_word = skid_valid ? skid_word : stage_word;
   assign split = (count > 5'd8) & ~quad_null;
-  assign consumed = load & (offered_second | ~split);
+  assign consumed = accept & (offered_second | ~split);
   assign stall = skid_valid;
   assign stall_next = offered_valid & ~consumed;
 
   // The skid valid is the stall itself. Every stage and scheduler window registers its own copy from
-  // stall_next, placed beside the gates and multiplexers that it drives, and the keep attribute stops
-  // synthesis from merging the copies.
+  // stall_next, and the keep attribute stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,29 +107,56 @@ module line_coalescer
     if (rst) begin
       skid_second <= 1'b0;
     end else if (skid_valid) begin
-      skid_second <= skid_second | load;
+      skid_second <= skid_second | accept;
     end else begin
-      skid_second <= load;
+      skid_second <= accept;
     end
   end
 
-  // Two texels share a gate, and the quad's fields take one more.
-  assign skid_enable = rst | ~skid_valid;
+  // Each texel pair, and the quad's fields, has its own gate, skid and copy of the skid valid. The copy
+  // selects the offered word of its group only, so no single register drives the whole word.
+  for (genvar group = 0; group < 9; group++) begin : g_skid
+    localparam int LOW = group * PAIR_W;
+    localparam int SIZE = (group < 8) ? PAIR_W : QUAD_W;
 
-  gated_register #(.WIDTH(WORD_W), .GROUP(2*TEXEL_W)) u_skid_register (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (skid_enable),
-    .d       (stage_word),
-    .q       (skid_word)
-  );
+    logic            held;
+    logic            group_clock;
+    logic [SIZE-1:0] skid_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held <= 1'b0;
+      end else begin
+        held <= stall_next;
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~held),
+      .test_enable (scan_en),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      skid_word <= stage_word[LOW +: SIZE];
+    end
+
+    assign offered_word[LOW +: SIZE] = held ? skid_word : stage_word[LOW +: SIZE];
+  end
 
   for (genvar texel = 0; texel < 16; texel++) begin : g_active
     assign active[texel] = mask[texel/4] & ~quad_null;
   end
 
   // COMPACTION
-  // Slot s of the group takes line s, or line 8 + s once the first group has loaded.
+  // Slot s of the group takes line s, or line 8 + s once the first group has been taken. The one-hot slot
+  // of each texel comes decoded from stage 10, so only the group bit is compared here.
+  for (genvar texel = 0; texel < 16; texel++) begin : g_group
+    assign in_group[texel] = line[4*texel+3] == offered_second;
+  end
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [3:0]        number;
     logic [3:0]        slot_bank;
@@ -143,12 +171,14 @@ module line_coalescer
       slot_set = '0;
       slot_tag = '0;
       for (int texel = 0; texel < 16; texel++) begin
+        logic here;
         logic pick;
-        pick = first[texel] & (line[4*texel +: 4] == number);
+        here = slot_select[SLOTS*texel + slot] & in_group[texel];
+        pick = first[texel] & here;
         slot_bank = slot_bank | ({4{pick}} & bank[4*texel +: 4]);
         slot_set = slot_set | ({SET_W{pick}} & set[SET_W*texel +: SET_W]);
         slot_tag = slot_tag | ({TAG_W{pick}} & line_tag[TAG_W*texel +: TAG_W]);
-        slot_mask[texel] = active[texel] & (line[4*texel +: 4] == number);
+        slot_mask[texel] = here;
       end
     end
 

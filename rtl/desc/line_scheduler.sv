@@ -1,4 +1,4 @@
-// Four request windows with their line registers, grant and crossbar, the shared load, and the texel record.
+// Four request windows with their holding and line registers, grant and crossbar, the accept, and the texel record.
 module line_scheduler
   import pavia_pkg::*;
 (
@@ -19,7 +19,7 @@ module line_scheduler
   input  logic                    group_null,
   input  logic [QTAG_W-1:0]       group_tag,
   input  logic [REC_W-1:0]        record,
-  output logic                    load,
+  output logic                    accept,
 
   // BANK REQUESTS
   output logic [BANKS-1:0]        req_valid,
@@ -37,20 +37,22 @@ module line_scheduler
   output logic [BANKS-1:0]        evt_stall
 );
 
-  logic [SLICES-1:0]             window_clear;
+  logic [SLICES-1:0]             window_free;
+  logic [SLICES-1:0]             window_sent;
   logic [SLICES-1:0]             window_occupied;
   logic [SLICES-1:0][2:0]        window_grants;
-  logic                          all_clear;
+  logic                          all_free;
+  logic                          all_sent;
   logic [3:0]                    credits;
   logic                          credit_ok;
-  logic                          record_loaded;
+  logic                          record_taken;
   logic                          rec_valid_q;
   logic                          record_enable;
   logic [3:0]                    grant_count;
 
   // WINDOWS
-  // Each slice's banks have their own copy of the line registers next to their request pins, so no slot
-  // bus crosses the partition between the grant and req_data. Only the clear bits and the load are shared.
+  // Each slice's banks have their own holding and line registers next to their request pins, and a window
+  // loads by its own clear bit. Nothing that depends on req_ready leaves a window in the grant cycle.
   for (genvar window = 0; window < SLICES; window++) begin : g_window
     line_window #(.WINDOW(window)) u_window (
       .clk            (clk),
@@ -58,7 +60,7 @@ module line_scheduler
       .scan_en        (scan_en),
       .stall_next     (stall_next),
       .stage_valid    (stage_valid),
-      .load           (load),
+      .accept         (accept),
       .offered_second (offered_second),
       .group_valid    (group_valid),
       .group_bank     (group_bank),
@@ -70,22 +72,26 @@ module line_scheduler
       .req_valid      (req_valid[BANKS_PER_SLICE*window +: BANKS_PER_SLICE]),
       .req_data       (req_data[REQ_W*BANKS_PER_SLICE*window +: REQ_W*BANKS_PER_SLICE]),
       .req_ready      (req_ready[BANKS_PER_SLICE*window +: BANKS_PER_SLICE]),
-      .clear          (window_clear[window]),
+      .hold_free      (window_free[window]),
+      .first_sent     (window_sent[window]),
       .occupied       (window_occupied[window]),
       .grant_count    (window_grants[window]),
       .evt_stall      (evt_stall[BANKS_PER_SLICE*window +: BANKS_PER_SLICE])
     );
   end
 
-  // LOAD
-  assign all_clear = window_clear == '1;
+  // ACCEPT
+  // Every term is a register or comes from registers, so the stall and the record credits never wait for
+  // a grant. A second group also waits until every window has sent the lines of the first.
+  assign all_free = window_free == '1;
+  assign all_sent = window_sent == '1;
   assign credit_ok = credits != 4'd0;
-  assign load = all_clear & offered_valid & (offered_second | credit_ok);
-  assign record_loaded = load & ~offered_second;
+  assign accept = offered_valid & all_free & (offered_second ? all_sent : credit_ok);
+  assign record_taken = accept & ~offered_second;
 
   // TEXEL RECORD
-  // The record register samples every first group on offer, and its valid pulse marks the one that loaded.
-  assign record_enable = rst | (offered_valid & ~offered_second);
+  // The record register samples every first group on offer, and its valid pulse marks the one taken.
+  assign record_enable = offered_valid & ~offered_second;
 
   gated_register #(.WIDTH(REC_W), .GROUP(87)) u_record_register (
     .clk     (clk),
@@ -100,8 +106,8 @@ module line_scheduler
       rec_valid_q <= 1'b0;
       credits <= 4'(REC_FIFO_DEPTH);
     end else begin
-      rec_valid_q <= record_loaded;
-      credits <= credits - {3'd0, record_loaded} + {3'd0, rec_credit};
+      rec_valid_q <= record_taken;
+      credits <= credits - {3'd0, record_taken} + {3'd0, rec_credit};
     end
   end
 

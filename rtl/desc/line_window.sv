@@ -1,4 +1,4 @@
-// Request window of one slice: its own copy of the line registers, with grant and crossbar for its four banks.
+// Request window of one slice: a holding register and line registers, with grant and crossbar for its four banks.
 module line_window
   import pavia_pkg::*;
 #(
@@ -11,7 +11,7 @@ module line_window
   input  logic                          stage_valid,   // stage 10 holds a quad
 
   // OFFERED GROUP
-  input  logic                          load,
+  input  logic                          accept,        // the group is taken into every window at this edge
   input  logic                          offered_second,
   input  logic [SLOTS-1:0]              group_valid,
   input  logic [SLOTS*4-1:0]            group_bank,
@@ -27,7 +27,8 @@ module line_window
   input  logic [BANKS_PER_SLICE-1:0]    req_ready,
 
   // GROUP STATE
-  output logic                          clear,         // every slot of the window empty or granted
+  output logic                          hold_free,     // register, the holding register is empty
+  output logic                          first_sent,    // from registers, no line of a first group is left here
   output logic                          occupied,
   output logic [2:0]                    grant_count,
   output logic [BANKS_PER_SLICE-1:0]    evt_stall
@@ -38,12 +39,25 @@ module line_window
 
   logic                                    stall;
   logic                                    offered_valid;
-  logic                                    data_enable;
+  logic                                    clear;          // every slot empty or granted
+  logic                                    take;
+  logic                                    hold_enable;
+  logic                                    line_enable;
+  logic [SLOTS-1:0]                        slot_here;
+  logic [SLOTS-1:0][LOCAL_W-1:0]           offered_word;   // local bank one-hot, texel mask, tag, set
+  logic                                    offered_lines;
+
+  logic                                    hold_valid;
+  logic [SLOTS-1:0]                        hold_slot_valid;
+  logic [SLOTS-1:0][LOCAL_W-1:0]           hold_word;
+  logic                                    hold_null;
+  logic                                    hold_second;
+  logic [QTAG_W-1:0]                       hold_tag;
+
+  logic [SLOTS-1:0]                        source_valid;
   logic [SLOTS-1:0]                        slot_valid;     // the slot's line is in this window
   logic [SLOTS-1:0][BANKS_PER_SLICE-1:0]   slot_bank;      // one-hot, local bank
   logic [SLOTS-1:0][SLOT_W-1:0]            slot_data;      // texel mask, tag, set
-  logic [SLOTS-1:0]                        slot_here;
-  logic [SLOTS-1:0][BANKS_PER_SLICE-1:0]   offered_bank;
   logic                                    slot_null;
   logic                                    slot_second;
   logic [QTAG_W-1:0]                       slot_tag;
@@ -90,39 +104,92 @@ module line_window
   end
 
   assign clear = (slot_valid & ~granted) == '0;
-  assign occupied = slot_valid != '0;
+  assign occupied = (slot_valid != '0) | hold_valid;
+  assign hold_free = ~hold_valid;
+  assign first_sent = (slot_valid == '0) | slot_second;
+
+  // OFFERED GROUP
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_offered
+    logic [BANKS_PER_SLICE-1:0] bank;
+
+    assign slot_here[slot] = group_valid[slot] & (group_bank[4*slot+2 +: 2] == 2'(WINDOW));
+    assign bank = {BANKS_PER_SLICE{slot_here[slot]}} & (BANKS_PER_SLICE'(1) << group_bank[4*slot +: 2]);
+    assign offered_word[slot] = {bank, group_mask[MASK_W*slot +: MASK_W], group_line_tag[TAG_W*slot +: TAG_W],
+                                 group_set[SET_W*slot +: SET_W]};
+  end
+
+  assign offered_lines = slot_here != '0;
+
+  // HOLDING REGISTER
+  // A group that arrives while the line registers are still busy waits here, and the coalescer offers no
+  // other group until every window's holding register is empty again. A group with no line in this window
+  // is not held, so a busy window holds back only the groups that it serves.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid | (accept & offered_lines)) & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~hold_valid) begin
+      hold_slot_valid <= slot_here;
+      hold_null <= group_null;
+      hold_second <= offered_second;
+      hold_tag <= group_tag;
+    end
+  end
+
+  // The holding register samples every offered group while it is empty. Two slots share a clock gate.
+  assign hold_enable = offered_valid & ~hold_valid;
+
+  for (genvar pair = 0; pair < SLOTS / 2; pair++) begin : g_hold
+    logic pair_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clock)
+    );
+
+    always_ff @(posedge pair_clock) begin
+      hold_word[2*pair] <= offered_word[2*pair];
+      hold_word[2*pair+1] <= offered_word[2*pair+1];
+    end
+  end
 
   // LINE REGISTERS
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_offered
-    assign slot_here[slot] = group_bank[4*slot+2 +: 2] == 2'(WINDOW);
-    assign offered_bank[slot] = {BANKS_PER_SLICE{slot_here[slot]}} & (BANKS_PER_SLICE'(1) << group_bank[4*slot +: 2]);
-  end
+  // The window loads by its own clear bit, from the holding register or straight from the coalescer.
+  assign take = clear & (hold_valid | accept);
+  assign source_valid = hold_valid ? hold_slot_valid : slot_here;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
-    end else if (load) begin
-      slot_valid <= group_valid & slot_here;
+    end else if (take) begin
+      slot_valid <= source_valid;
     end else begin
       slot_valid <= slot_valid & ~granted;
     end
-    if (load) begin
-      slot_null <= group_null;
-      slot_second <= offered_second;
-      slot_tag <= group_tag;
+    if (take) begin
+      slot_null <= hold_valid ? hold_null : group_null;
+      slot_second <= hold_valid ? hold_second : offered_second;
+      slot_tag <= hold_valid ? hold_tag : group_tag;
     end
   end
 
   // A slot's bank and data are written whenever the slot is free or granted here, and only its valid bit
   // waits for the load. Two slots share a clock gate.
-  assign data_enable = rst | offered_valid;
+  assign line_enable = offered_valid | hold_valid;
 
   for (genvar pair = 0; pair < SLOTS / 2; pair++) begin : g_pair
     logic pair_clock;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (data_enable),
+      .enable      (line_enable),
       .test_enable (scan_en),
       .gated_clk   (pair_clock)
     );
@@ -134,8 +201,7 @@ module line_window
 
       always_ff @(posedge pair_clock) begin
         if (~slot_valid[SLOT] | granted[SLOT]) begin
-          word <= {offered_bank[SLOT], group_mask[MASK_W*SLOT +: MASK_W], group_line_tag[TAG_W*SLOT +: TAG_W],
-                   group_set[SET_W*SLOT +: SET_W]};
+          word <= hold_valid ? hold_word[SLOT] : offered_word[SLOT];
         end
       end
 

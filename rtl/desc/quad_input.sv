@@ -87,7 +87,7 @@ module quad_input
   // SKID REGISTER
   // It samples the port in every stopped cycle until a quad is taken, so its enable never waits for quad_valid.
   // Groups of 96 bits: the u coordinates, the v coordinates and the remaining fields.
-  assign skid_enable = rst | (~advance & ~skid_valid);
+  assign skid_enable = ~advance & ~skid_valid;
 
   gated_register #(.WIDTH(WORD_W), .GROUP(96)) u_skid_register (
     .clk     (clk),
@@ -98,7 +98,7 @@ module quad_input
   );
 
   // INPUT REGISTER
-  assign input_enable = rst | advance;
+  assign input_enable = advance;
   assign input_next = skid_valid ? skid_word : port_word;
 
   always_ff @(posedge clk) begin

@@ -122,7 +122,7 @@ module remainder_lane
   // STAGE REGISTERS
   // In clamp mode no step subtracts, so the last stage compares the magnitude with the size for the wrap stage.
   // One gate serves stages 3 to 5, another stages 6 and 7.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign saturated_next = {1'b0, value[3]} >= divisor[4] - 16'd1;
   assign beyond_next = {1'b0, value[3]} >= divisor[4];
 

@@ -76,7 +76,7 @@ module remainder_unit
   end
 
   assign advance = ~stall;
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
 
   assign size_in = {s2_size_v, s2_size_u};
   assign unit_in = {s2_unit_v, s2_unit_u};

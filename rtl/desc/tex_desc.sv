@@ -46,7 +46,7 @@ module tex_desc
 
   // PIPELINE CONTROL
   // The stall is the group skid's valid bit, a register, so every stage up to 10 sees it one cycle
-  // after a group first failed to load. Each stage registers its own copy of it from stall_next.
+  // after a group was first not taken. Each stage registers its own copy of it from stall_next.
   logic stall;
   logic stall_next;
 
@@ -480,6 +480,7 @@ module tex_desc
   logic [16*TAG_W-1:0] s10_line_tag;
   logic [16*7-1:0]     s10_offset;
   logic [16*4-1:0]     s10_line;
+  logic [16*SLOTS-1:0] s10_slot;
   logic [15:0]         s10_first;
   logic [4:0]          s10_count;
   logic [8*8-1:0]      s10_fraction;
@@ -515,6 +516,7 @@ module tex_desc
     .s10_line_tag    (s10_line_tag),
     .s10_offset      (s10_offset),
     .s10_line        (s10_line),
+    .s10_slot        (s10_slot),
     .s10_first       (s10_first),
     .s10_count       (s10_count),
     .s10_fraction    (s10_fraction),
@@ -524,7 +526,7 @@ module tex_desc
   );
 
   // GROUPS AND RECORD
-  logic                    group_load;
+  logic                    group_accept;
   logic                    offered_valid;
   logic                    offered_second;
   logic [SLOTS-1:0]        group_valid;
@@ -547,13 +549,14 @@ module tex_desc
     .s10_line_tag   (s10_line_tag),
     .s10_offset     (s10_offset),
     .s10_line       (s10_line),
+    .s10_slot       (s10_slot),
     .s10_first      (s10_first),
     .s10_count      (s10_count),
     .s10_fraction   (s10_fraction),
     .s10_texel_size (s10_texel_size),
     .s10_tag        (s10_tag),
     .s10_mask       (s10_mask),
-    .load           (group_load),
+    .accept         (group_accept),
     .stall          (stall),
     .stall_next     (stall_next),
     .offered_valid  (offered_valid),
@@ -587,7 +590,7 @@ module tex_desc
     .group_null     (group_null),
     .group_tag      (group_tag),
     .record         (record),
-    .load           (group_load),
+    .accept         (group_accept),
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_ready      (req_ready),

@@ -181,7 +181,7 @@ module tiling_stage
 
   // STAGE REGISTER
   // Row and column k share a gate, and the remaining fields take two.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign fields = {s8_null, s8_base, row_equal, column_equal, first, first_count, s8_fraction, s8_texel_size, s8_tag,
                    s8_mask};
 

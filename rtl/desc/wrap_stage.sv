@@ -84,7 +84,7 @@ module wrap_stage
 
   // STAGE REGISTER
   // Each lane's corners and fraction go with the lane next to it behind one gate.
-  assign clock_enable = rst | advance;
+  assign clock_enable = advance;
   assign fields = {s7_null, s7_texel_size, s7_block_height, 7'((8'd1 << s7_block_height) - 8'd1), s7_gobs_per_row,
                    s7_base, s7_tag, s7_mask};
 
