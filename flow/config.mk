@@ -86,7 +86,12 @@ ASPECT_tex_slice := 0.468
 # taps, repair buffers), which leaves the placed level about one point under
 # its target for the clock tree and hold buffers. At commit dfa5640 growths of
 # 1.37 and 1.28 placed tex_desc at 49.3% and tex_slice at 51.1%.
-GROWTH_tex_desc := 1.36
+# tex_desc's core is capped by its die goal of 32,800 um2. After the request
+# windows took their own holding registers, the synthesized area times the
+# growth that the last placement showed (1.44) needs a core of about 35,000
+# um2 at 52%, so the core is sized to the die goal instead, and the final
+# utilization stands over 52%.
+GROWTH_tex_desc := 1.26
 GROWTH_tex_slice := 1.36
 UTIL_pavia_tex := 0.45
 CHANNEL_UM := 10

@@ -13,6 +13,8 @@ proc leaf_arrivals {block} {
     }
     set arrivals {}
     set pins {}
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -25,10 +27,14 @@ proc leaf_arrivals {block} {
         lappend arrivals [get_property $sta_pin arrival_max_rise]
         lappend pins $sta_pin
         set register_pin $iterm
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
     if {[llength $arrivals] > 0} {
-      dict set leaves [$net getName] [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $pins $register_pin]
+      dict set leaves [$net getName] [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $pins $register_pin \
+        [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
     }
   }
   return $leaves
@@ -46,20 +52,27 @@ proc leaf_driver {net} {
 set skew_target $::env(CLOCK_SKEW_TARGET_PS)
 set balance_buffers 0
 set default_delay_master BUFx4_ASAP7_75t_$::env(CLOCK_VT)
-for {set pass 1} {$pass <= 8} {incr pass} {
+for {set pass 1} {$pass <= 10} {incr pass} {
   set leaves [leaf_arrivals $block]
   set means [lsort -real [lmap leaf [dict values $leaves] {lindex $leaf 0}]]
   set latest [lindex $means end]
   set earliest [lindex $means 0]
   set floor [expr {$latest - $skew_target}]
   puts [format "clock balance pass %d: %d leaf nets, mean arrivals %.1f to %.1f ps" $pass [llength $means] $earliest $latest]
+  if {$pass == 1} {
+    dict for {name leaf} $leaves {
+      if {[lindex $leaf 0] > $latest - 20} {
+        puts [format "clock balance: late leaf %s, %d pins, %.1f ps" $name [llength [lindex $leaf 1]] [lindex $leaf 0]]
+      }
+    }
+  }
   if {$earliest >= $floor} {
     break
   }
 
   set inserted 0
   dict for {name leaf} $leaves {
-    lassign $leaf mean pins register_pin
+    lassign $leaf mean pins register_pin x y
     if {$mean >= $floor} {
       continue
     }
@@ -72,10 +85,9 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     if {![string match BUFx*_ASAP7_75t_* $master]} {
       set master $default_delay_master
     }
-    lassign [$driver getLocation] x y
     set buffer_name clock_balance_${pass}_$inserted
     # Only the register pins move behind the new buffer, so a clock gate on
-    # the same net keeps its arrival.
+    # the same net keeps its arrival. The buffer stands at their centre.
     insert_buffer -buffer_cell $master -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_clock
