@@ -33,8 +33,8 @@ sum = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 level_sdc = $(SDC_DIR)/common.sdc $(sort $(wildcard $(SDC_DIR)/$(1).*sdc))
 
 SCRIPTS_synth = flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
-SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl) $(wildcard flow/pnr/regions_$(L).py)
-SCRIPTS_scan = flow/pnr/scan_swap.py
+SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
+SCRIPTS_scan = flow/pnr/scan_swap.py $(wildcard flow/pnr/regions_$(L).py)
 SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl
 SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
@@ -149,12 +149,12 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/rtl $(BUILD)/$(1)/stamps/synth
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/stamps/floorplan
 	$(call run,$(1),2_floorplan,$(OPENROAD_PY) flow/pnr/floorplan.py)
-	$(if $(wildcard flow/pnr/regions_$(1).py),$(call run,$(1),2_regions,$(OPENROAD_PY) flow/pnr/regions_$(1).py))
 	@grep "^floorplan" $(BUILD)/$(1)/logs/2_floorplan.log
 
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/stamps/scan
 	$(call run,$(1),3_scan,$(OPENROAD_PY) flow/pnr/scan_swap.py)
 	@grep "^scan swap" $(BUILD)/$(1)/logs/3_scan.log
+	$(if $(wildcard flow/pnr/regions_$(1).py),$(call run,$(1),3_regions,$(OPENROAD_PY) flow/pnr/regions_$(1).py))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place
 	$(call run,$(1),4_place,$(OPENROAD_TCL) flow/pnr/place.tcl)

@@ -10,22 +10,23 @@ from levels import slice_windows  # noqa: E402
 
 out = os.environ["OUT_DIR"]
 WIDTH_UM = 22.0                # from the east edge of the core
-AREA_FACTOR = 3.0              # region area over the window's synthesized cell area
+AREA_FACTOR = 3.0              # area given to a window over its cells' area
 MIN_HEIGHT_UM = 20.0
 WINDOW = re.compile(r"^u_scheduler\.g_window\\?\[(\d+)\\?\]\.u_window\.")
 
 tech = Tech()
 design = Design(tech)
-design.readDb(out + "/2_floorplan.odb")
+design.readDb(out + "/3_scan.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# WINDOW CELLS
+# REQUEST WINDOWS
 # Each request window's line registers, grant and crossbar drive its own
-# request pins within the cycle, so its cells are held in a region beside the
-# middle of those pins. Placed freely, window 0 sat 180 to 200 um from its
-# pins. A region keeps other cells out, so it is sized from the window's own
-# cell area.
+# request pins within the cycle, so its cells stand in a box beside the middle
+# of those pins. Placed freely, window 0 sat 180 to 200 um from its pins, and
+# global placement diverged with the windows as placement regions. The cells
+# are laid in the box row by row in name order, which keeps each slot's bits
+# together, with even gaps for the buffers that repair adds, and are fixed.
 members = {}
 for inst in block.getInsts():
     match = WINDOW.match(inst.getName())
@@ -35,22 +36,63 @@ if sorted(members) != [0, 1, 2, 3]:
     sys.exit("regions: request windows found: %s" % sorted(members))
 
 core = block.getCoreArea()
+rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
+site_width = rows[0].getSite().getWidth()
+row_height = rows[0].getSite().getHeight()
+fixed = [inst for inst in block.getInsts() if inst.isPlaced()]
+
+
+def width(inst):
+    return inst.getMaster().getWidth()
+
+
+def free_spans(row, x0, x1):
+    """Site ranges of a row between x0 and x1 that no placed cell takes."""
+    y = row.getOrigin()[1]
+    taken = []
+    for inst in fixed:
+        box = inst.getBBox()
+        if box.yMin() < y + row_height and box.yMax() > y and box.xMin() < x1 and box.xMax() > x0:
+            taken.append((box.xMin(), box.xMax()))
+    spans = []
+    start = x0
+    for low, high in sorted(taken):
+        if low > start:
+            spans.append((start, low))
+        start = max(start, high)
+    if start < x1:
+        spans.append((start, x1))
+    return spans
+
+
 height = block.getDieArea().yMax() / dbu
 for index, (low, high) in enumerate(slice_windows(height)):
-    cells = members[index]
+    cells = sorted(members[index], key=lambda inst: inst.getName())
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
-    region_height = max(MIN_HEIGHT_UM, AREA_FACTOR * area / WIDTH_UM)
+    box_height = max(MIN_HEIGHT_UM, AREA_FACTOR * area / WIDTH_UM)
     middle = (low + high) / 2
-    x1 = core.xMax()
-    x0 = x1 - int(WIDTH_UM * dbu)
-    y0 = max(core.yMin(), int((middle - region_height / 2) * dbu))
-    y1 = min(core.yMax(), int((middle + region_height / 2) * dbu))
-    region = odb.dbRegion_create(block, "request_window_%d" % index)
-    odb.dbBox_create(region, x0, y0, x1, y1)
-    group = odb.dbGroup_create(region, "request_window_%d_cells" % index)
-    for inst in cells:
-        group.addInst(inst)
-    print("regions: window %d, %d cells of %.1f um2 in x %.1f to %.1f, y %.1f to %.1f um"
-          % (index, len(cells), area, x0 / dbu, x1 / dbu, y0 / dbu, y1 / dbu))
+    x1 = core.xMax() - core.xMax() % site_width
+    x0 = x1 - int(WIDTH_UM * dbu) // site_width * site_width
+    box_rows = [row for row in rows
+                if (middle - box_height / 2) * dbu <= row.getOrigin()[1] <= (middle + box_height / 2) * dbu - row_height]
+    spans = [(row, span) for row in box_rows for span in free_spans(row, x0, x1)]
+    free = sum(span[1] - span[0] for _, span in spans)
+    used = sum(width(inst) for inst in cells)
+    gap = max(0, int(0.9 * (free - used) / len(cells)) // site_width * site_width)
 
-design.writeDb(out + "/2_floorplan.odb")
+    # Fill the spans in turn, each cell followed by its gap.
+    queue = list(cells)
+    for row, (start, end) in spans:
+        x = start
+        while queue and x + width(queue[0]) <= end:
+            inst = queue.pop(0)
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x, row.getOrigin()[1])
+            inst.setPlacementStatus("FIRM")
+            x += width(inst) + gap
+    if queue:
+        sys.exit("regions: window %d has no room for %d of its %d cells" % (index, len(queue), len(cells)))
+    print("regions: window %d, %d cells of %.1f um2 in x %.1f to %.1f, %d rows from y %.1f um"
+          % (index, len(cells), area, x0 / dbu, x1 / dbu, len(box_rows), box_rows[0].getOrigin()[1] / dbu))
+
+design.writeDb(out + "/3_scan.odb")
