@@ -207,8 +207,20 @@ Power and taps
   each block only places the vias from the block's M6 pins up to those
   straps, with a cut pitch of 78 nm. An earlier grid gave each block M7
   straps of its own, which ended inside the block, so every block was an
-  island (runs/top_route.rst). The top's routed database still has that
-  grid.
+  island (runs/top_route.rst). The ECO stage builds the present grid on a
+  database that was routed on that one.
+- Over the middle of each block the top places one more pair of M7 straps,
+  unless a regular pair already lies within 1 um of it. The static drop
+  analysis of sign-off takes a block's whole current at the middle of each
+  of its M6 pin straps, so the drop at a block is that of the M6 run from
+  there to the nearest M7 via. The slices' middle lay 4.0 and 6.8 um from
+  the nearest vias, and at their 42.5 mW that run alone dropped 13.5 mV, 1.9%
+  of the supply against the top's share of 1.5%. The pair over the middle
+  leaves about 0.4 um of M6, and the top's worst drop falls to 0.57% (run
+  record Top scan order, scan nets and supply drop, section Supply drop).
+  The pair is kept 1.6 um from a regular pair (two straps and their
+  0.256 um spacing), moved out where it would come closer. The middle of
+  ``u_desc`` lies 0.6 um from a regular pair and gets none.
 - Taps every 25 um, with taps as end caps. In the top a tap is placed and
   locked at each end of every row in the spine and in the port bands.
 
@@ -298,17 +310,33 @@ Manhattan distances between cell centres, pins included.
 The top's ``reg_clk`` chain is short because its domain holds only 91
 flops.
 
-Once the top's tree is built, each of its chains is walked again leaf by
-leaf. The flops of one leaf net follow one another, nearest first, and the
-chain moves on to the leaf whose nearest flop is closest. The first and last
-flop of each chain keep their places, so a chain still starts and ends at
-its pins and never ends on a synchronizer. The stitch by location had the
-chains step between two leaves at nearly every flop, often between a gated
-and an ungated branch, and the tree stage's hold repair ran out of buffers
-on those hops (3,263 endpoints). The partitions keep their stitch by
-location. The shift simulation of the sign-off scripts passes on netlists
-written from these stitched databases, the top together with both
-partitions, so all 23 chains shift end to end.
+Once the top's tree is built, each of its chains is ordered again, leaf by
+leaf. The stitch by location had the chains step between two leaves at
+nearly every flop, often between a gated and an ungated branch, and the
+tree stage's hold repair ran out of buffers on those hops (3,263
+endpoints).
+
+- The flops of one leaf net follow one another. The chain enters a leaf at
+  the flop nearest to the one before and leaves it from the flop nearest to
+  the next leaf.
+- The leaves follow a path from the chain's first flop to its last two,
+  which keep their places, so a chain still starts and ends at its pins and
+  no synchronizer flop comes near its end.
+- The path starts with the nearest leaf next and is then shortened by 2-opt
+  and by moving runs of up to three leaves elsewhere. A hop is measured
+  around the blocks, through the spine or a port band, and one over 50 um
+  costs five times what it has over 50 um.
+
+With the nearest leaf next alone, chain 20 jumped from the south strip to
+the north strip and, at its end, back. The kit's scan flop times SI
+whatever SE holds, so these two hops of over 500 um missed setup by 140 ps
+in the functional mode. Ordered as above, no hop between two
+leaves is longer than 40 um, and the longest hop of all, 92 um, joins two
+flops of one leaf (run record Top scan order, scan nets and supply drop,
+section Scan hops). The partitions keep their stitch by location. The shift
+simulation of the sign-off scripts passes on netlists written from the
+top's tree-stage database and the partitions' final databases, so all 23
+chains shift end to end.
 
 ``make floorplan-check-stitched`` traces every chain of a stitched level
 from ``scan_in[k]`` to ``scan_out[k]``. It fails when a scan flop is on no
@@ -442,6 +470,18 @@ After the tree every port whose net joins only block pins gets a BUFx2 in
 the nearest row, the port band for the quad and bank pins and the south
 strip for the partitions' scan pins. Both halves of such a net stay closed
 to the resizer. The stage stops when such a port has no row within 10 um.
+
+The partitions' scan nets are the exception. Between their port buffers in
+the south strip and the block pins on the spine side they run up to 400 um,
+and as plain wires they reached 1.06 ns of slew. The tree stage opens them
+to the resizer again and repeats them with BUFx4f cells at most 50 um apart,
+along the south strip to the spine and up the spine, with the first
+repeater beside the block pin, since a slice's scan output drives 5.8 ps
+more slew for every fF of load. Left to ``repair_design`` these nets came to
+95 ps at placement and 100 ps on the global routes, at the limit, and BUFx2
+repeaters took most of the setup slack of the scan inputs of ``u_slice0``
+in the functional mode (run record Top scan order, scan nets and supply
+drop, section Partition scan nets).
 
 Checks
 ------
