@@ -67,9 +67,9 @@ added to reach a size.
      - flops
    * - ``tex_desc``
      - 22,000
-     - 73,125
+     - 76,567
      - 88,111
-     - 8,682
+     - 10,493
    * - ``tex_slice`` (each)
      - 20,000
      - 40,377
@@ -83,10 +83,11 @@ added to reach a size.
 
 Synthesized counts are from the flow's synthesis (``build/LEVEL/reports``),
 placed counts from the placements recorded in runs/. The ``tex_desc`` row
-is from the synthesis of commit 8de9b0a, with the request windows, stall
-copies and clock-gate groups described below. It was 69,886 cells and 7,500
-flops before that change, and its placed count is still from the earlier
-RTL. The total is about
+is from the synthesis of commit efaf9f9 (``make synth-tex_desc``), with the
+request windows, holding registers, stall copies and clock-gate groups
+described below, at 9,674.6 um2 of cells. Commit 8de9b0a gave 73,125 cells,
+8,682 flops and 8,936.5 um2, and the RTL before it 69,886 cells and 7,500
+flops. The placed count is still from the earlier RTL. The total is about
 265,000 placed cells against the 114,000 of the estimate. The remainder unit
 (about 25,000 cells) and the row multipliers of the tiling stage (about
 16,000) dominate ``tex_desc``; the wait buffers, miss entries and pipeline
@@ -298,10 +299,11 @@ The line registers hold eight slots. A slot is a line with its bank, set,
 tag, line number and texel mask. Each cycle the scheduler grants, for every
 bank whose ``req_ready`` is 1, the lowest-numbered valid slot for that bank,
 drives the crossbar so that each bank's request input carries its granted
-slot, and clears the granted slots. When every slot is empty or granted, the
-next group loads in the same cycle, so a quad whose lines fall in distinct
-ready banks passes in one cycle. A quad of more than eight lines loads lines
-0 to 7 first and 8 to 15 as the next group.
+slot, and clears the granted slots. When every slot of a window is empty or
+granted, the window takes its part of the next group in the same cycle, so a
+quad whose lines fall in distinct ready banks passes in one cycle. A quad of
+more than eight lines is offered as lines 0 to 7 first and 8 to 15 as the
+next group.
 
 Request windows
 ~~~~~~~~~~~~~~~
@@ -332,29 +334,189 @@ each slice:
      - ``u_scheduler/g_window[3].u_window``
      - 12 to 15
 
-Every window keeps its own copy of the eight slots, written from the same
-offered group at the same edge. In a window a slot is valid only when its
-bank belongs to that window, and the window keeps the bank bits of its own
-four banks, the slot data, and the group's null flag, second-group flag and
-quad tag. Head, grant, crossbar, ``req_valid`` (``req_ready`` and a line
-waiting, as before) and the stall events are formed from that copy alone,
-so a window can be placed beside its request pins. Each window reports one
-clear bit (every slot empty or granted there), an occupied bit and its grant
-count. The load, the AND of the four clear bits with the offer and the
-record credit, is the only signal that goes back to the windows in the
-grant cycle. The texel record and its credits stay in ``line_scheduler``.
+Every window keeps its own line registers for the eight slots. In a window
+a slot is valid only when its bank belongs to that window, and the window
+keeps the bank bits of its own four banks, the slot data, and the group's
+null flag, second-group flag and quad tag. Head, grant, crossbar,
+``req_valid`` (``req_ready`` and a line waiting, as before) and the stall
+events are formed from those registers alone, so a window can be placed
+beside its request pins. The floorplan holds the cells of each window
+(``u_scheduler.g_window[s].u_window.*``) in a region beside its pins. The
+texel record and its credits stay in ``line_scheduler``.
 
-A window holds 8 x (1 + 4 + 45) + 10 = 410 bits of line state, so the four
-hold 1,640 against 506 for the single set. Synthesis removes the 28 mask
-bits of each window that the line numbering keeps at 0, because slot s
-never holds a texel below s.
+Holding registers
+~~~~~~~~~~~~~~~~~
+
+With a window held at its pins, a load formed as the AND of the four clear
+bits would carry ``req_ready`` of one window into the slot registers of the
+other three, the record credits and every stall copy within the grant cycle,
+across up to 300 um. No signal that depends on ``req_ready`` therefore leaves
+its window in that cycle:
+
+- Each window has a holding register for one group (slot valid bits, slot
+  words, null flag, second-group flag and quad tag).
+- The coalescer's accept is formed from registers only. A group is accepted
+  when it is on offer, every window's holding register is empty, and either
+  a record credit is left (first group) or every window has sent the lines
+  of the first group (second group).
+- An accepted group goes into every window at the same edge. A window whose
+  slots are all empty or granted in that cycle takes it straight into its
+  line registers. Any other window keeps it in its holding register, unless
+  the group has no line there, and moves it into its line registers in the
+  first cycle in which it is clear.
+- ``stall_next``, the skid's second-group flag and the record credits
+  depend on the accept, never on a grant.
+
+One path still joins the four windows' grants in their cycle. It is the sum
+of their grant counts into the 4-bit ``evt_lines`` register, which ends
+there and loads nothing else.
+
+A window flags that it has sent the first group when its line registers are
+empty or hold a second group, both read from registers. A second group can
+thus leave no earlier than the cycle after the last line of the first group,
+which is the order that the interface note requires. The check is
+conservative, because lines of an earlier quad's first group in one window
+hold back the next quad's second group too.
+
+A window holds 8 x (1 + 4 + 45) + 10 = 410 bits in its line registers and as
+many in its holding register. Synthesis removes the 28 mask bits of each that
+the line numbering keeps at 0, because slot s never holds a texel below s.
+Each window of commit efaf9f9 has 772 flops, against 380 at 8de9b0a.
+
+The hit latency stays at 14 edges. A hit quad without bank conflicts finds
+every holding register empty, because nothing ahead of it waits, so it is
+accepted in the cycle after edge 10. Every window is then clear and takes the
+group straight into its line registers at edge 11, as the single load did
+before. No register is added between the coalescer and the line registers,
+only a 2:1 select whose select is the window's own holding valid bit.
+
+Throughput does not drop for groups of up to eight lines. Take the same
+quads and ``req_ready``. Before the change group k loaded into every window
+at the first cycle in which all four were clear. Now each window takes group
+k at the first cycle at or after its accept in which it is clear, and a
+window whose lines of group k - 1 arrived no later is clear no later. Group
+k + 1 can be accepted in the cycle after every window has taken group k,
+which is no later than the old load of group k + 1. Every window therefore
+takes every first group no later than before. When one window is busy, the
+others go on sending, and the coalescer stops only once that window's
+holding register is in use.
+
+A second group is the one case that costs a cycle. Its accept waits for the
+registered flags, so it is taken one cycle after the last line of the first
+group leaves, where the old load took it in that cycle. A quad of more than
+eight lines with every bank ready therefore holds the coalescer for three
+cycles instead of two. This is the price of keeping ``req_ready`` inside
+its window, because a second group that leaves in the cycle after the last
+first line needs every window's grant of that cycle.
+
+The bench figures are the same before and after the change. They are from
+``signoff run signoff/tex_desc.toml --only lock,design,bench`` on the RTL of
+8de9b0a and on commit efaf9f9, and the same run of ``pavia_tex`` gave the
+same figures on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8de9b0a
+     - efaf9f9
+   * - ``quads_per_cycle`` (``case=workload``)
+     - 0.808
+     - 0.808
+   * - ``peak_quads_per_cycle``
+     - 1.000
+     - 1.000
+   * - ``hit_latency_cycles``
+     - 14
+     - 14
+   * - ``credit_latency_cycles``
+     - 2
+     - 2
+   * - ``cycles`` (workload figure)
+     - 3,801
+     - 3,801
+
+The cycles that each run takes to check all its quads moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 8de9b0a
+     - efaf9f9
+   * - ``case=workload``
+     - 9,356
+     - 9,297
+   * - ``case=peak``
+     - 5,980
+     - 5,980
+   * - ``case=hits``
+     - 70,838
+     - 70,838
+   * - ``case=edges`` (quads of up to 16 lines)
+     - 17,617
+     - 17,618
+   * - ``case=stress_a``
+     - 11,159
+     - 10,921
+   * - ``case=stress_b``
+     - 10,088
+     - 10,119
+   * - ``case=sweep``
+     - 12,918
+     - 12,882
+   * - ``case=revisit``
+     - 15,784
+     - 15,763
+   * - ``case=registers``
+     - 15,561
+     - 15,533
+
+The ``edges`` run loses one cycle to its quads of more than eight lines.
+``stress_b`` takes 31 cycles more, which we have not traced further. A reset
+in traffic drops whatever is in flight, and two of the three reset runs now
+check 3 and 5 quads fewer. All of them pass.
+
+Where the interface fixes the order, we also compared the new RTL with that
+of 8de9b0a in one Verilator model, which is not kept in the repository.
+Both get the same random quads, descriptor and layer-table writes while
+drained, ``req_ready`` by bank (all ready, mostly ready, one bank of each
+slice starved, half ready), record credits from a model of the top's queue,
+and resets of 1 to 20 cycles in traffic. The requests of every bank and the
+texel records must come out in the same order and with the same contents,
+and in the new RTL lines 8 to 15 of a quad must leave after all of its lines
+0 to 7, and the lines of one quad on one bank in increasing order. Ten seeds
+of 1,000,000 cycles gave no difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count over the ten seeds
+     - 8de9b0a
+     - efaf9f9
+   * - quads accepted
+     - 4,238,234
+     - 4,825,413
+   * - requests (compared in order, by bank)
+     - 7,914,173
+     - 9,023,288
+   * - texel records
+     - 4,233,475
+     - 4,821,031
+
+The runs held 9,188 quads of more than eight lines, 511 resets and 935
+drained table writes, and a window held a group in 2,617,795 cycles. The new
+RTL takes 14% more quads in the same cycles. With a second group accepted
+without waiting for the flags, or with a held group's quad tag lost, the same
+model reports differences within the first 1,000 cycles.
 
 Stall
 ~~~~~
 
-When a group is not fully granted, the line registers keep it. The rest of
-the pipeline stops by a registered stall, one cycle after the group first
-failed to clear. A stall across some 4,000 flops cannot be formed and
+When a group is not accepted, because a holding register is in use, no
+record credit is left, or a second group waits for its first, the coalescer
+keeps it. The rest of the pipeline stops by a registered stall, one cycle
+after the group was first refused. A stall across some 4,000 flops cannot be formed and
 distributed inside the grant cycle, which is why it is registered. The quad
 that arrives in the cycle the stall is formed goes into a skid register at
 the input of the coalesced group register, and the quad accepted in that
@@ -385,8 +547,31 @@ the others ``MODULE.stall_reg``). Through the same synthesis steps, a test
 module with three such copies kept one register without the attribute and
 all three with it.
 
-The texel record of a quad is made when its first group loads and waits in
-the same way for a record credit. ``tex_desc`` starts with 8 record credits,
+The skid valid also selected the offered word, skid or stage 10, for all 805
+bits of the word. That select ran from the one register through five
+buffers to the compaction and the slot registers, and missed by 128.5 ps on
+the routed database before 8de9b0a. The group skid is therefore split into
+nine groups, one for each texel pair and one for the quad's fields. Each has
+its own clock gate, its own skid register and its own copy of the skid valid,
+which selects that group's part of the offered word and enables its gate. The
+netlist of commit efaf9f9 holds the nine copies as
+``u_coalescer.g_skid[i].held_reg`` beside the 22 above, so 31 registers are
+written from ``stall_next``.
+
+The compaction from stage 10 missed by 82.7 ps on the same database, with
+no stall in the path, and the windows at their pins lengthen the wires of
+the group. Stage 10 therefore also registers a one-hot slot for each texel
+(the low three bits of its line number, 0 for an inactive texel), decoded
+after the line numbering. The numbering adds 3- and 4-bit counts while the
+same stage sums 31-bit addresses, so we expect the decode to fit. The
+compaction then compares only the group bit of each texel with the
+second-group flag and takes the slot select from a register. This costs 8
+flops a texel in stage 10 and in the skid, 256 in all.
+Routed timing of stage 10 and of the paths into the slot words has not been
+run on this RTL yet.
+
+The texel record of a quad is made when its first group is accepted, which
+waits in the same way for a record credit. ``tex_desc`` starts with 8 record credits,
 one for each place in the top's record queue, and gets one back on
 ``rec_credit`` for each record that leaves the queue.
 
@@ -531,8 +716,15 @@ has an asynchronous reset. Ready and valid outputs come from registers that
 reset to 0, so they are 0 from the output of R3 without a gate after the
 register. A gate there would put the reset net into the port budgets. The
 reset net has a whole cycle to reach every flop of the die, and the flow
-buffers it like any other net. Every clock-gate enable is forced on during reset, so that the
-gated flops see the reset.
+buffers it like any other net.
+
+A clock-gate enable holds ``rst`` only when a flop behind that gate has a
+reset, so that the reset edge reaches the flop. No gated flop of
+``tex_desc`` has a reset, so none of its 130 enables holds ``rst``. The term
+would do nothing there, and ``rst`` arrives some 400 ps after the clock at a
+gate whose setup comes before a flop's. A gated register of ``tex_desc``
+keeps its power-up value until its stage first moves, and the valid bits
+that qualify it are reset. ``make four-state`` passes on this RTL.
 
 Clock gates
 -----------
@@ -547,13 +739,13 @@ In ``tex_desc`` every pipeline stage is gated as well, by the inverse of its
 own stall copy. With one gate for a whole stage, a gate clocked up to 892
 flops over 270 um, and its branches, whose leaf buffers hang on 100 to
 130 um of wire, reached 173.6 ps of slew at SS against the 60 ps limit
-(runs/desc_route.rst). Each gate now serves one group of 36 to 101 flops
+(runs/desc_route.rst). Each gate now serves one group of 36 to 106 flops
 that belong together: two lanes, two texels, one row and column, one
 pipeline step of the divisor, or a slice of the remaining fields.
 ``gated_register`` builds a register from such groups, each with its own
 ``clock_gate`` and the stage's enable.
 
-.. list-table:: clock gates in ``tex_desc`` (commit 8de9b0a)
+.. list-table:: clock gates in ``tex_desc`` (commit efaf9f9)
    :header-rows: 1
 
    * - module
@@ -589,22 +781,25 @@ pipeline step of the divisor, or a slice of the remaining fields.
      - 95 (row and column k), 97 and 98
    * - ``address_stage``
      - 9
-     - 88 (two texels), 101
+     - 104 (two texels), 101
    * - ``line_coalescer`` (group skid)
      - 9
-     - 90 (two texels), 85
+     - 106 (two texels), 85
    * - ``line_scheduler`` (texel record)
      - 3
      - 87
-   * - ``line_window`` (each of 4)
-     - 4
+   * - ``line_window`` (each of 4, holding and line registers)
+     - 4, 4
      - 98 (two slots)
 
-That is 114 gates against 30 before. Flops that held equal values behind
-one gate were merged by synthesis, and some such pairs now sit behind
-different gates (texel offsets, record and skid bits), which adds 120
-flops. The gates of a window are enabled by the window's offer valid, and
-a slot inside them is still written only while it is free or granted.
+That is 130 gates, against 114 at commit 8de9b0a and 30 before it. Flops
+that held equal values behind one gate were merged by synthesis, and some
+such pairs now sit behind different gates (texel offsets, record and skid
+bits), which adds 120 flops. The line-register gates of a window are enabled
+by its offer valid or a group in its holding register, and a slot inside
+them is still written only while it is free or granted. The holding-register
+gates are enabled by the offer valid while the holding register is empty,
+so it samples every group on offer until one stays.
 
 Floorplan
 ---------
@@ -756,4 +951,40 @@ RTL changes after the freeze:
        of ``tex_desc`` stays at 100% of lines and branches, and the mutant
        runs catch 27 of 30 and 19 of 20 at the top, 30 of 30 and 19 of 20
        in ``tex_desc``.
+   * - rtl/desc/line_window.sv, line_scheduler.sv, line_coalescer.sv
+     - a one-group holding register with a pass-through in every request
+       window, which loads by its own clear bit. The accept,
+       ``stall_next`` and the record credits are formed from registers
+       only, and a second group waits for every window's registered
+       first-group flag.
+     - design review R18. A window at its pins would carry its ``req_ready``
+       through the AND of the four clear bits into the other windows, the
+       record credits and the 22 stall copies, across up to 300 um. Both
+       benches give the same figures, and ``edges`` takes one cycle more
+       for its quads of more than eight lines. The lockstep model above found no
+       difference in 10 million cycles.
+   * - rtl/desc/line_coalescer.sv, address_stage.sv
+     - nine copies of the skid valid, each of which selects its texel
+       pair's or the quad fields' part of the offered word and enables that
+       part's skid gate, and a one-hot slot for each texel registered in
+       stage 10
+     - design review R17. The single skid valid drove the select of the
+       whole word through five buffers (-128.5 ps routed before 8de9b0a),
+       and the compaction from ``s10_line`` missed by 82.7 ps. Routed timing
+       of this RTL is not yet run.
+   * - rtl/desc/ (every module with a clock gate)
+     - ``rst`` left out of all 130 gate enables
+     - design review R19. No gated flop of ``tex_desc`` has a reset, and
+       ``rst`` missed the record gate's enable by 26.9 ps routed. The top's
+       mutant run on 8de9b0a had a survivor that held this term at 0 in
+       ``remainder_unit``. ``make four-state`` passes.
 
+For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
+flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and
+160 branches, and 99.78% of lines and 99.48% of branches at the top, where
+the misses are in ``perf_event_counter``. The mutant runs catch 30 of 30 and
+20 of 20 in ``tex_desc``, and 28 of 30 and 18 of 20 at the top. One survivor
+at the top is new. It removes the reset of one skid select copy
+(``g_skid[6].held``), which then takes ``stall_next``. That is 0 after the
+first reset edge, so the copy is 0 from the second, and no reset of the
+length that the interface note requires can tell the two apart.
