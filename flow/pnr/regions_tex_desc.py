@@ -27,6 +27,8 @@ dbu = block.getDbUnitsPerMicron()
 # global placement diverged with the windows as placement regions. The cells
 # are laid in the box row by row in name order, which keeps each slot's bits
 # together, with even gaps for the buffers that repair adds, and are fixed.
+# A placement blockage over each box keeps the other cells out, so that
+# repair puts the windows' buffers beside the box.
 members = {}
 for inst in block.getInsts():
     match = WINDOW.match(inst.getName())
@@ -75,10 +77,14 @@ for index, (low, high) in enumerate(slice_windows(height)):
     x0 = x1 - int(WIDTH_UM * dbu) // site_width * site_width
     box_rows = [row for row in rows
                 if (middle - box_height / 2) * dbu <= row.getOrigin()[1] <= (middle + box_height / 2) * dbu - row_height]
-    spans = [(row, span) for row in box_rows for span in free_spans(row, x0, x1)]
+    # Each span keeps a site free at both ends for the placement padding.
+    spans = [(row, (start + site_width, end - site_width)) for row in box_rows
+             for start, end in free_spans(row, x0, x1) if end - start > 2 * site_width]
     free = sum(span[1] - span[0] for _, span in spans)
     used = sum(width(inst) for inst in cells)
-    gap = max(0, int(0.9 * (free - used) / len(cells)) // site_width * site_width)
+    gap = int(0.9 * (free - used) / len(cells)) // site_width * site_width
+    if gap < 2 * site_width:
+        sys.exit("regions: window %d leaves %d sites between cells, the padding needs 2" % (index, gap // site_width))
 
     # Fill the spans in turn, each cell followed by its gap.
     queue = list(cells)
@@ -90,6 +96,8 @@ for index, (low, high) in enumerate(slice_windows(height)):
             inst.setLocation(x, row.getOrigin()[1])
             inst.setPlacementStatus("FIRM")
             x += width(inst) + gap
+    # Other cells stay out of the box, so none abuts a fixed window cell.
+    odb.dbBlockage_create(block, x0, box_rows[0].getOrigin()[1], x1, box_rows[-1].getOrigin()[1] + row_height)
     if queue:
         sys.exit("regions: window %d has no room for %d of its %d cells" % (index, len(queue), len(cells)))
     print("regions: window %d, %d cells of %.1f um2 in x %.1f to %.1f, %d rows from y %.1f um"
