@@ -32,21 +32,29 @@ margin of 0.54 um on every side.
      - die (um)
      - plan (um)
    * - ``tex_desc``
-     - 69,886
-     - 8,458
-     - 1.31
+     - 76,567
+     - 9,675
+     - 1.26
      - 4,517
      - 0.52
-     - 80.622 x 378.270
+     - 83.430 x 391.500
      - 62 x 294
    * - ``tex_slice``
      - 40,377
      - 5,399
-     - 1.23
+     - 1.36
      - 936
      - 0.54
-     - 174.258 x 82.350
+     - 182.088 x 85.860
      - 141 x 66
+
+The growth factors come from the last routed runs. ``tex_slice`` read 58.3%
+at 1.23 and 54.3% before its repair stage at 1.33, so it now takes 1.36.
+``tex_desc`` is capped by its die goal of 32,800 um2 instead. Its request
+windows took holding registers of their own (see the plan), and the
+synthesized area times the growth of its last placement (1.44) would need a
+core of about 35,000 um2 at 52%. Its core is therefore sized to the die
+goal, at a growth of 1.26, and its final utilization stands over 52%.
 
 Both partitions hold far more cells than planned (22,000 and 20,000), but
 their cell area is only 1.7 and 1.3 times the area that the plan's outlines
@@ -242,6 +250,25 @@ tree. Soft placement blockages keep the global placer out of the channels
 beyond 20 um from the spine, so the record path stays in the region over
 slice 0 and the counters under slice 3.
 
+Request windows of tex_desc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four request windows of ``tex_desc`` drives the request pins of
+one slice within the grant cycle, from its line registers through its grant
+and crossbar. Placed freely, window 0 stood 180 to 200 um from its pins, and
+with the windows as placement regions the global placer diverged
+(GPL-0307). After the scan stage, ``flow/pnr/regions_tex_desc.py`` therefore
+lays each window's cells row by row in a box 22 um wide at the east edge,
+centred on the window's pins and three times the window's cell area in
+size, and fixes them there. Cells go in name order, which keeps each slot's
+bits together, with even gaps for the buffers that repair adds and a free
+site beside every cell for the placement padding. The resizer leaves them as
+they are (do-not-touch), since a cell grown in place overlapped its
+neighbour's padding, and a placement blockage over the boxes failed the
+placement check's rows test. Inside a box no wire is longer than
+about 50 um, and the path from the coalescer into a window's holding
+register has a whole cycle.
+
 Scan chains
 -----------
 
@@ -377,6 +404,20 @@ LVT buffers of sizes 4, 8 and 12, estimated on M5 and routed on M4 to M6.
   buffered for slew and load and its hold is repaired.
 - Hold is repaired with 8 ps of margin, and may use the kit's hold buffers
   (``HB*``), which carry the ``xp`` tag that the platform otherwise bars.
+- ``tex_desc`` hangs the leaves of its gated branches on long north-south
+  wires, and its leaf buffer inputs reached 123 ps at SS in the tree stage.
+  Its tree takes buffers every 35 um, clock wires are cut at 50 um, and its
+  SRAM clock buffers are BUFx8, since a BUFx4 drove the SRAM clock pins at
+  85 ps. On its last placed netlist before the request windows this brought
+  the worst clock pin to 49 ps in the stage's estimate. A probe of the
+  options on that netlist is recorded in runs/desc_windows.rst.
+- The builder balances each gated net on its own, so ``tex_desc``'s
+  registers on short ungated branches arrived up to 140 ps before those
+  behind its gates. ``flow/pnr/clock_balance.tcl`` then puts a delay buffer
+  of the driver's size in front of the register pins of every leaf whose
+  mean arrival is more than 50 ps before the latest leaf, one a pass, until
+  every leaf is inside. The buffer stands at its registers' centre, and a
+  clock gate on the same net keeps its arrival.
 
 The SS model of the first routed ``tex_slice`` gave its clock pin an
 insertion delay of 259 to 353 ps on a rising edge (shortest and longest

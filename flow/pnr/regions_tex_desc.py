@@ -27,8 +27,8 @@ dbu = block.getDbUnitsPerMicron()
 # global placement diverged with the windows as placement regions. The cells
 # are laid in the box row by row in name order, which keeps each slot's bits
 # together, with even gaps for the buffers that repair adds, and are fixed.
-# A placement blockage over each box keeps the other cells out, so that
-# repair puts the windows' buffers beside the box.
+# The resizer leaves them as they are, since a cell that grew in place would
+# overlap its neighbour or its padding.
 members = {}
 for inst in block.getInsts():
     match = WINDOW.match(inst.getName())
@@ -95,9 +95,8 @@ for index, (low, high) in enumerate(slice_windows(height)):
             inst.setOrient(row.getOrient())
             inst.setLocation(x, row.getOrigin()[1])
             inst.setPlacementStatus("FIRM")
+            inst.setDoNotTouch(True)
             x += width(inst) + gap
-    # Other cells stay out of the box, so none abuts a fixed window cell.
-    odb.dbBlockage_create(block, x0, box_rows[0].getOrigin()[1], x1, box_rows[-1].getOrigin()[1] + row_height)
     if queue:
         sys.exit("regions: window %d has no room for %d of its %d cells" % (index, len(queue), len(cells)))
     print("regions: window %d, %d cells of %.1f um2 in x %.1f to %.1f, %d rows from y %.1f um"
