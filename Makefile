@@ -35,7 +35,7 @@ level_sdc = $(SDC_DIR)/common.sdc $(sort $(wildcard $(SDC_DIR)/$(1).*sdc))
 SCRIPTS_synth = flow/synth/synth.tcl flow/synth/cell_report.py $(ABC_SCRIPT)
 SCRIPTS_floorplan = flow/pnr/floorplan.py flow/pnr/levels.py flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
 SCRIPTS_scan = flow/pnr/scan_swap.py $(wildcard flow/pnr/regions_$(L).py)
-SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl
+SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl $(wildcard flow/pnr/place_$(L).tcl)
 SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl
@@ -157,7 +157,7 @@ $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/stamps/sca
 	$(if $(wildcard flow/pnr/regions_$(1).py),$(call run,$(1),3_regions,$(OPENROAD_PY) flow/pnr/regions_$(1).py))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/place
-	$(call run,$(1),4_place,$(OPENROAD_TCL) flow/pnr/place.tcl)
+	$(call run,$(1),4_place,$(OPENROAD_TCL) $(or $(wildcard flow/pnr/place_$(1).tcl),flow/pnr/place.tcl))
 
 $(BUILD)/$(1)/4_stitch.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/stamps/stitch
 	$(call run,$(1),4_stitch,$(OPENROAD_PY) flow/pnr/scan_stitch.py)

@@ -262,10 +262,12 @@ lays each window's cells row by row in a box 22 um wide at the east edge,
 centred on the window's pins and three times the window's cell area in
 size, and fixes them there. Cells go in name order, which keeps each slot's
 bits together, with even gaps for the buffers that repair adds and a free
-site beside every cell for the placement padding. The resizer leaves them as
-they are (do-not-touch), since a cell grown in place overlapped its
-neighbour's padding, and a placement blockage over the boxes failed the
-placement check's rows test. Inside a box no wire is longer than
+site beside every cell for the placement padding. They stay fixed through
+global placement and repair and are freed just before legalization
+(``flow/pnr/place_tex_desc.tcl``), so that the legalizer fits them to the
+cells that repair resized or added. Kept fixed to the end, 195 of them
+failed the padding check, and a placement blockage over the boxes failed
+its rows test. Inside a box no wire is longer than
 about 50 um, and the path from the coalescer into a window's holding
 register has a whole cycle.
 

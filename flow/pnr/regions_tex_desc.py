@@ -26,9 +26,8 @@ dbu = block.getDbUnitsPerMicron()
 # of those pins. Placed freely, window 0 sat 180 to 200 um from its pins, and
 # global placement diverged with the windows as placement regions. The cells
 # are laid in the box row by row in name order, which keeps each slot's bits
-# together, with even gaps for the buffers that repair adds, and are fixed.
-# The resizer leaves them as they are, since a cell that grew in place would
-# overlap its neighbour or its padding.
+# together, with even gaps for the buffers that repair adds, and are fixed
+# until legalization (place_tex_desc.tcl).
 members = {}
 for inst in block.getInsts():
     match = WINDOW.match(inst.getName())
@@ -95,7 +94,6 @@ for index, (low, high) in enumerate(slice_windows(height)):
             inst.setOrient(row.getOrient())
             inst.setLocation(x, row.getOrigin()[1])
             inst.setPlacementStatus("FIRM")
-            inst.setDoNotTouch(True)
             x += width(inst) + gap
     if queue:
         sys.exit("regions: window %d has no room for %d of its %d cells" % (index, len(queue), len(cells)))
