@@ -127,6 +127,41 @@ dict for {net_name pins} $delayed_pins {
   puts "eco: [llength $pins] clock pins of $net_name behind [[[$delayed_net getFirstOutput] getInst] getName]"
 }
 
+# OUTPUT REGISTER CLOCKS
+# A register that launches straight to an output port has its clock-to-Q, an
+# inverter and the port buffer inside the budget, which left the slice's
+# req_ready 14.5 ps short at SS with every cell at its best size. A register
+# that misses at its port moves from its leaf net to the net in front of the
+# leaf buffer, which clocks it earlier by that buffer, when the paths into it
+# and the port's hold keep slack for the change.
+foreach miss $misses {
+  lassign $miss start end
+  if {[string first / $start] < 0 || [string first / $end] >= 0 || [file tail $start] ne "CLK"} {
+    continue
+  }
+  set clock_pin [sta::find_pin $start]
+  if {[get_full_name $clock_pin] in $reference_pins} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$clock_pin instance]]
+  set leaf_net [[$inst findITerm CLK] getNet]
+  set leaf_driver [$leaf_net getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer_input [[$leaf_driver getInst] findITerm A]
+  set gain [expr {[get_property $clock_pin arrival_max_rise]
+                  - [get_property [sta::find_pin [[$leaf_driver getInst] getName]/A] arrival_max_rise]}]
+  set port [get_ports $end]
+  if {[get_property [sta::find_pin [$inst getName]/D] slack_max] < $gain + 10
+      || [get_property $port slack_min] < $gain + $::env(HOLD_MARGIN_PS)} {
+    continue
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect [$buffer_input getNet]
+  puts [format "eco: %s clocked %.1f ps earlier for %s" [$inst getName] $gain $end]
+}
+
 # SETUP AND HOLD
 # The reroute moved setup by up to 5 ps, so the repair keeps 10 ps in hand.
 repair_timing -setup -setup_margin 10 -skip_last_gasp
