@@ -58,9 +58,10 @@ if {[llength $hop_buffers] > 0} {
 }
 
 # SLEW
-# The reroute after the repair moves slews by a few ps, and at no margin 15
-# pins ended up to 1.7 ps over the limit.
-repair_design -slew_margin 10
+# The reroute after the repair moves slews by a few ps. At no margin 15 pins
+# ended up to 1.7 ps over the limit, and at 10 ps four pins of tex_slice up
+# to 6.7 ps over.
+repair_design -slew_margin 20
 
 # REQUEST REGISTER CLOCKS
 # The request input registers sit on the plain register tree, and at SS the
@@ -135,15 +136,28 @@ dict for {net_name pins} $delayed_pins {
 # leaf buffer, which clocks it earlier by that buffer, when the paths into it
 # and the port's hold keep slack for the change.
 foreach miss $misses {
-  lassign $miss start end
-  if {[string first / $start] < 0 || [string first / $end] >= 0 || [file tail $start] ne "CLK"} {
+  set end [lindex $miss 1]
+  if {[string first / $end] >= 0} {
     continue
   }
-  set clock_pin [sta::find_pin $start]
+  # Walk back from the port through its buffers and inverters to a register.
+  set net [[$block findBTerm $end] getNet]
+  set inst NULL
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+    continue
+  }
+  set clock_pin [get_pins [$inst getName]/CLK]
   if {[get_full_name $clock_pin] in $reference_pins} {
     continue
   }
-  set inst [sta::sta_to_db_inst [$clock_pin instance]]
   set leaf_net [[$inst findITerm CLK] getNet]
   set leaf_driver [$leaf_net getFirstOutput]
   if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
@@ -151,9 +165,9 @@ foreach miss $misses {
   }
   set buffer_input [[$leaf_driver getInst] findITerm A]
   set gain [expr {[get_property $clock_pin arrival_max_rise]
-                  - [get_property [sta::find_pin [[$leaf_driver getInst] getName]/A] arrival_max_rise]}]
+                  - [get_property [get_pins [[$leaf_driver getInst] getName]/A] arrival_max_rise]}]
   set port [get_ports $end]
-  if {[get_property [sta::find_pin [$inst getName]/D] slack_max] < $gain + 10
+  if {[get_property [get_pins [$inst getName]/D] slack_max] < $gain + 10
       || [get_property $port slack_min] < $gain + $::env(HOLD_MARGIN_PS)} {
     continue
   }
@@ -162,13 +176,39 @@ foreach miss $misses {
   puts [format "eco: %s clocked %.1f ps earlier for %s" [$inst getName] $gain $end]
 }
 
+# OUTPUT PORT BUFFERS
+# Where the register could not move, the port buffer of an output that still
+# misses is removed when the port's hold keeps slack for its delay, and
+# setup repair then sizes the cell that drives the port.
+set port_buffers {}
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set end [get_full_name [$path_end pin]]
+  if {[string first / $end] >= 0} {
+    continue
+  }
+  set driver [[[$block findBTerm $end] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer_name [[$driver getInst] getName]
+  set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+  if {[get_property [get_ports $end] slack_min] >= $delay + $::env(HOLD_MARGIN_PS)} {
+    lappend port_buffers $buffer_name
+  }
+}
+puts "eco: [llength $port_buffers] port buffers removed from outputs that miss setup"
+if {[llength $port_buffers] > 0} {
+  remove_buffers {*}$port_buffers
+}
+
 # SETUP AND HOLD
-# The reroute moved setup by up to 5 ps, so the repair keeps 10 ps in hand.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# The reroute moved setup by up to 15 ps and hold by up to 9 ps, so the repair
+# keeps 15 ps in hand for setup and 4 ps more than the flow's for hold.
+repair_timing -setup -setup_margin 15 -skip_last_gasp
 # The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
 # give the most delay for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) + 4}] -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while
