@@ -183,9 +183,11 @@ This round reviewed commit 8de9b0a, which splits the scheduler into four
 request windows, gives every stage module, remainder lane and window a copy
 of the stall, and puts the stage registers behind 114 clock gates. It
 also covered the move of the scheduler and crossbar from the top's spine
-into ``tex_desc``, which no earlier round had seen. None of its fixes is
-made yet, and the last column names the run that must show each one, or
-says that none exists yet.
+into ``tex_desc``, which no earlier round had seen. The fixes were made in
+commit efaf9f9 (RTL, all three findings) and in the floorplan (each window's
+cells in a box beside its pins, doc/floorplan.rst, section Request windows
+of tex_desc). The last column names the runs that cover each one, and what
+is still open.
 
 The timing figures are from our own OpenSTA reports at SS with the flow's
 constraints. We read three databases of ``tex_desc``: the last placement and
@@ -250,8 +252,12 @@ also ran:
        from registers (a one-hot slot for each texel, decoded before the
        stage-10 register if that stage has the slack). The hit latency is
        14 of 14 cycles, so the path cannot take a register.
-     - None yet. Routed setup from ``*stall_reg`` and ``s10_*`` into the
-       windows' slot words.
+     - Bench runs ``stress_a``, ``stress_b`` and ``edges`` on efaf9f9, and
+       a lockstep simulation against 8de9b0a (10 seeds of 1,000,000 cycles,
+       request order by bank and the record stream equal, not kept in the
+       repository). Timing at placement of efaf9f9: worst path from a skid
+       select copy into a window's slot word -14.0 ps, ideal clocks
+       (runs/desc_windows.rst). Routed setup is not yet read.
    * - R18
      - A group waits for bank 2 (window 0) and loads in the cycle its
        ``req_ready`` rises. On the placement of 8de9b0a the windows do not
@@ -280,10 +286,12 @@ also ran:
        ``stall_next`` no longer waits for the grant. A second group waits,
        by the same registered flags, until every window has sent its first
        group, which keeps the order of the interface note.
-     - None yet. A floorplan check that each window's registers lie beside
-       its pins. Routed setup of ``req_data`` and into the windows'
-       ``slot_valid``, the credits and ``*stall_reg``. Lockstep or bench
-       runs for the new load.
+     - Bench run ``stress_b`` (catches every mutant of the holding
+       registers), ``edges`` and the lockstep run above. The windows are
+       fixed in their boxes by the flow (``regions_tex_desc.py``), and no
+       request output is among the worst paths at placement
+       (runs/desc_windows.rst). Routed setup of ``req_data``, into
+       ``slot_valid``, the credits and ``*stall_reg`` is not yet read.
    * - R19
      - Every gate enable in ``tex_desc`` is the OR of ``rst`` and the
        gate's own term, now on 114 gates. ``rst`` arrives 400 ps after the
@@ -300,8 +308,10 @@ also ran:
        the plan for gates whose flops are reset. Gated data then keeps its
        start value until its stage first moves, so the four-state run and
        the bench must pass again.
-     - Four-state run and bench after the change. Setup from ``rst`` to
-       the gates' enables after the tree stage, none yet.
+     - ``make four-state`` and both benches pass on efaf9f9, and the
+       ``remainder_unit`` reset mutant that needed the term is gone from
+       the draw. No gate enable holds ``rst`` any more, so no ``rst`` path
+       ends at a gate.
 
 Checked and found sound in this round:
 
