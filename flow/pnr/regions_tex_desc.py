@@ -20,7 +20,7 @@ design.readDb(out + "/3_scan.odb")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# REQUEST WINDOWS
+# REQUEST WINDOWS AND COALESCER
 # Each request window's line registers, grant and crossbar drive its own
 # request pins within the cycle, so its cells stand in a box beside the middle
 # of those pins. Placed freely, window 0 sat 180 to 200 um from its pins, and
@@ -66,14 +66,9 @@ def free_spans(row, x0, x1):
     return spans
 
 
-height = block.getDieArea().yMax() / dbu
-for index, (low, high) in enumerate(slice_windows(height)):
-    cells = sorted(members[index], key=lambda inst: inst.getName())
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
-    box_height = max(MIN_HEIGHT_UM, AREA_FACTOR * area / WIDTH_UM)
-    middle = (low + high) / 2
-    x1 = core.xMax() - core.xMax() % site_width
-    x0 = x1 - int(WIDTH_UM * dbu) // site_width * site_width
+def lay_out(name, cells, x0, x1, middle, box_height):
+    """Lays the cells row by row in the box, each followed by an even gap, and fixes them."""
+    cells = sorted(cells, key=lambda inst: inst.getName())
     box_rows = [row for row in rows
                 if (middle - box_height / 2) * dbu <= row.getOrigin()[1] <= (middle + box_height / 2) * dbu - row_height]
     # Each span keeps a site free at both ends for the placement padding.
@@ -83,9 +78,7 @@ for index, (low, high) in enumerate(slice_windows(height)):
     used = sum(width(inst) for inst in cells)
     gap = int(0.9 * (free - used) / len(cells)) // site_width * site_width
     if gap < 2 * site_width:
-        sys.exit("regions: window %d leaves %d sites between cells, the padding needs 2" % (index, gap // site_width))
-
-    # Fill the spans in turn, each cell followed by its gap.
+        sys.exit("regions: %s leaves %d sites between cells, the padding needs 2" % (name, gap // site_width))
     queue = list(cells)
     for row, (start, end) in spans:
         x = start
@@ -96,8 +89,29 @@ for index, (low, high) in enumerate(slice_windows(height)):
             inst.setPlacementStatus("FIRM")
             x += width(inst) + gap
     if queue:
-        sys.exit("regions: window %d has no room for %d of its %d cells" % (index, len(queue), len(cells)))
-    print("regions: window %d, %d cells of %.1f um2 in x %.1f to %.1f, %d rows from y %.1f um"
-          % (index, len(cells), area, x0 / dbu, x1 / dbu, len(box_rows), box_rows[0].getOrigin()[1] / dbu))
+        sys.exit("regions: %s has no room for %d of its %d cells" % (name, len(queue), len(cells)))
+    print("regions: %s, %d cells in x %.1f to %.1f, %d rows from y %.1f um"
+          % (name, len(cells), x0 / dbu, x1 / dbu, len(box_rows), box_rows[0].getOrigin()[1] / dbu))
+
+
+def cell_area(cells):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
+
+
+height = block.getDieArea().yMax() / dbu
+window_x1 = core.xMax() - core.xMax() % site_width
+window_x0 = window_x1 - int(WIDTH_UM * dbu) // site_width * site_width
+for index, (low, high) in enumerate(slice_windows(height)):
+    box_height = max(MIN_HEIGHT_UM, AREA_FACTOR * cell_area(members[index]) / WIDTH_UM)
+    lay_out("window %d" % index, members[index], window_x0, window_x1, (low + high) / 2, box_height)
+
+# COALESCER
+# The coalescer offers each group to all four windows through their
+# pass-through within one cycle. At the partition's middle height, west of
+# the windows, its farthest window is half the height away.
+coalescer = [inst for inst in block.getInsts() if inst.getName().startswith("u_coalescer.")]
+x0 = core.xMin() + (site_width - core.xMin() % site_width) % site_width
+box_width = (window_x0 - x0) / dbu
+lay_out("coalescer", coalescer, x0, window_x0, height / 2, AREA_FACTOR * cell_area(coalescer) / box_width)
 
 design.writeDb(out + "/3_scan.odb")
