@@ -153,7 +153,8 @@ signoff-floorplan-final: $(foreach level,$(LEVELS),signoff-floorplan-final-$(lev
 signoff-scan-shift: $(foreach level,$(LEVELS),signoff-scan-shift-$(level))
 
 # ALL
-# Every check runs, and the target fails if one of them failed.
+# Every check runs, and the target fails if one of them failed. The stitcher's self-test runs here
+# rather than in CI, since only a change to the stitcher can change its outcome.
 signoff-scripts: $(SIGNOFF_FLAT_REPORTS) $(SIGNOFF_ALL_STAGE_NETLISTS)
 	@status=0; \
 	$(SIGNOFF_FLAT_TIMING) || status=1; \
@@ -163,6 +164,7 @@ signoff-scripts: $(SIGNOFF_FLAT_REPORTS) $(SIGNOFF_ALL_STAGE_NETLISTS)
 	$(foreach level,$(LEVELS),$(call signoff_slvt,$(level)) || status=1;) \
 	$(foreach level,$(LEVELS),$(call signoff_floorplan_final,$(level)) || status=1;) \
 	$(foreach level,$(LEVELS),$(call signoff_scan_shift,$(level)) || status=1;) \
+	$(MAKE) --no-print-directory scan-stitch-selftest || status=1; \
 	exit $$status
 
 # SELF-TEST
@@ -247,3 +249,7 @@ signoff-scripts-selftest: $(foreach case,$(SIGNOFF_FLAT_CASES),$(call SIGNOFF_FL
 	$(call signoff_expect,FAIL,scan_shift_broken,$(call SIGNOFF_SCAN_CASE,broken))
 	$(call signoff_expect,FAIL,scan_shift_unstitched,$(call SIGNOFF_SCAN_CASE,unstitched))
 	@echo "selftest: every script failed on its bad inputs and passed on the good ones"
+
+# PROOFS AND PROTOCOL MODELS
+include formal/proofs.mk
+include formal/model.mk

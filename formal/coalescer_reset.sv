@@ -1,0 +1,103 @@
+// The line coalescer beside a copy in which no group skid's held flag is reset, on the same inputs.
+module coalescer_reset
+  import pavia_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                s10_valid,
+  input  logic                s10_null,
+  input  logic [16*4-1:0]     s10_bank,
+  input  logic [16*SET_W-1:0] s10_set,
+  input  logic [16*TAG_W-1:0] s10_line_tag,
+  input  logic [16*7-1:0]     s10_offset,
+  input  logic [16*4-1:0]     s10_line,
+  input  logic [16*SLOTS-1:0] s10_slot,
+  input  logic [15:0]         s10_first,
+  input  logic [4:0]          s10_count,
+  input  logic [8*8-1:0]      s10_fraction,
+  input  logic [2:0]          s10_texel_size,
+  input  logic [QTAG_W-1:0]   s10_tag,
+  input  logic [3:0]          s10_mask,
+  input  logic                accept
+);
+
+  logic [1:0] stall;
+  logic [1:0] stall_next;
+  logic [1:0] offered_valid;
+  logic [1:0] offered_second;
+
+  `define COALESCER_COPY(MODULE, NAME, COPY) \
+    MODULE NAME ( \
+      .clk (clk), .rst (rst), .scan_en (1'b0), \
+      .s10_valid (s10_valid), .s10_null (s10_null), .s10_bank (s10_bank), .s10_set (s10_set), \
+      .s10_line_tag (s10_line_tag), .s10_offset (s10_offset), .s10_line (s10_line), .s10_slot (s10_slot), \
+      .s10_first (s10_first), .s10_count (s10_count), .s10_fraction (s10_fraction), \
+      .s10_texel_size (s10_texel_size), .s10_tag (s10_tag), .s10_mask (s10_mask), \
+      .accept (accept), .stall (stall[COPY]), .stall_next (stall_next[COPY]), \
+      .offered_valid (offered_valid[COPY]), .offered_second (offered_second[COPY]), \
+      .group_valid (), .group_bank (), .group_set (), .group_line_tag (), .group_mask (), \
+      .group_null (), .group_tag (), .record () \
+    );
+
+  `COALESCER_COPY(line_coalescer, u_built, 0)
+  `COALESCER_COPY(line_coalescer_changed, u_changed, 1)
+
+  // RESET
+  // A reset lasts at least two edges; the interface note asks for far more. Every rule is judged from
+  // the second edge of the first reset on. After a reset edge stage 10 is empty, which
+  // tex_desc_reset shows.
+  logic       first = 1'b1;
+  logic       reset_done = 1'b0;
+  logic [1:0] rst_before = 2'b00;
+  logic       after_first_edge;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+    rst_before <= {rst_before[0], rst};
+    if (rst && rst_before[0]) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  assign after_first_edge = rst_before[0] && !rst_before[1];
+
+  always_comb begin
+    if (first || after_first_edge) begin
+      assume (rst);
+    end
+    if (rst_before[0]) begin
+      assume (!s10_valid);
+    end
+  end
+
+  // GROUPS
+  // The group fields and the record are formed from the offered word alone, so the copies may differ
+  // only where their offered words do: between the first and the second edge of a reset, when neither
+  // offers a group. Their skids and handshakes agree at all times. Outside that cycle the held flags
+  // agree, and so do the skid words that a held flag selects.
+  for (genvar group = 0; group < 9; group++) begin : g_check
+    always_comb begin
+      if (rst_before[0]) begin
+        assert (!u_built.g_skid[group].held);
+      end
+      if (reset_done && !after_first_edge) begin
+        assert (u_built.g_skid[group].held == u_changed.g_skid[group].held);
+        if (u_built.g_skid[group].held) begin
+          assert (u_built.g_skid[group].skid_word == u_changed.g_skid[group].skid_word);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (rst_before[0]) begin
+      assert (!stall[0] && !stall[1]);
+    end
+    if (reset_done) begin
+      assert (stall[0] == stall[1] && stall_next[0] == stall_next[1]);
+      assert (offered_valid[0] == offered_valid[1] && offered_second[0] == offered_second[1]);
+      assert (u_built.offered_word == u_changed.offered_word || (after_first_edge && !offered_valid[0]));
+    end
+  end
+
+endmodule

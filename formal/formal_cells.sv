@@ -1,0 +1,19 @@
+// Clock-gate cell of the kit for formal runs: the enable is latched while the clock is low.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
