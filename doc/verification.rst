@@ -173,10 +173,14 @@ Runs
      - 40 warmed quads of 1 to 4 lines in distinct banks, one at a time;
        then credits of banks 3 and 12 held with 24 hit quads waiting, and
        released one at a time; a null quad (``quad_mask`` 0) after every
-       second hit quad, with a tag that sends its request to the held bank
+       second hit quad, with a tag that sends its request to the held bank;
+       last, the credits of bank 15 held for 66,560 cycles with 24 hit
+       quads waiting
      - ``FIGURE hit_latency_cycles``, ``FIGURE credit_latency_cycles``,
        ``COUNT_HITS`` exact, ``COUNT_STALL`` of the starved bank counts, a
-       null request that waits for its bank still leaves marked null
+       null request that waits for its bank still leaves marked null;
+       ``COUNT_STALL[15]`` within 64 of the held cycles, so the carry into
+       its upper half is read
    * - ``edges``
      - 26 descriptor variants: width and height each 1, 2, 3 or 65535 and
        random, every wrap mode in u and v, texel sizes 1 to 16 bytes, block
@@ -402,7 +406,8 @@ Coverage
 
 We measure line and branch coverage of the RTL over all twelve runs with the
 sign-off tool. The partition levels run the same bench and count the
-instances ``dut.u_desc`` and ``dut.u_slice0``.
+instances ``dut.u_desc`` and ``dut.u_slice0``. The figures come from the CI
+run on commit ``cd432d4`` (see Continuous integration), one core each.
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +418,20 @@ instances ``dut.u_desc`` and ``dut.u_slice0``.
      - branches
      - run time
    * - ``pavia_tex``
-     - ``signoff run signoff/pavia_tex.toml -j 4 --only coverage``
-     - 99.79% (949 of 951)
-     - 99.40% (334 of 336)
-     - 87 s
+     - ``signoff run signoff/pavia_tex.toml -j 1 --only coverage``
+     - 99.78% (926 of 928)
+     - 99.48% (383 of 385)
+     - 177 s
    * - ``tex_desc``
-     - ``signoff run signoff/tex_desc.toml -j 4 --only coverage``
-     - 100% (387 of 387)
-     - 100% (111 of 111)
-     - 66 s
+     - ``signoff run signoff/tex_desc.toml -j 1 --only coverage``
+     - 100% (364 of 364)
+     - 100% (160 of 160)
+     - 159 s
    * - ``tex_slice``
-     - ``signoff run signoff/tex_slice.toml -j 4 --only coverage``
+     - ``signoff run signoff/tex_slice.toml -j 1 --only coverage``
      - 100% (295 of 295)
      - 100% (121 of 121)
-     - 62 s
+     - 122 s
 
 The bar is 90% of lines and of branches at every level. The descriptors
 with texels above 16 bytes in ``edges`` reach the clamp of the line compare
@@ -442,11 +447,13 @@ named states, so no input reaches the three unused codes of its 3-bit state.
 Mutants
 -------
 
-``signoff run signoff/pavia_tex.toml -j 4 --only mutants`` draws 30 mutants
+``signoff run signoff/pavia_tex.toml -j 3 --only mutants`` draws 30 mutants
 over all modules and 20 in control logic and runs the twelve runs against
-each. It takes about 20 minutes with four cores. The bars are 26 of 30 and
-14 of 20, and the runs catch 27 of 30 (one more proved equivalent) and 19 of
-20.
+each. On commit ``f601bb4`` it took 1,472 s with three cores, and in the CI
+run on ``cd432d4`` 1,138 s with six. Both drew the same mutants. The bars
+are 26 of 30 and 14 of 20, and the runs catch 28 of 30 (one more proved
+equivalent) and 18 of 20. The draw follows the text of each expression, so
+the table below changes when the RTL around a mutant does.
 
 .. list-table::
    :header-rows: 1
@@ -454,26 +461,31 @@ each. It takes about 20 minutes with four cores. The bars are 26 of 30 and
    * - mutant
      - what it changes
      - result
-   * - ``line_flags.sv:75``, ``fill_way == w[0]`` stuck at 1 (bank 5,
-       set 8, way 0)
-     - a fill request into way 1 of set 8 also sets the valid bit of way 0
-     - caught by ``sweep`` in its third-line rounds
-   * - ``line_flags.sv:67``, ``rst`` stuck at 0 in the valid bit of bank 11,
-       set 63, way 0
-     - a fill request that leaves at an edge with ``rst`` at 1 still sets
-       the valid bit
-     - survives, no legal input shows it (see below)
-   * - ``descriptor_memory.sv:150``, ``fresh`` stuck at 0
-     - the read-hold register is never selected
-     - survives, no input shows it (see below)
-   * - ``wait_buffer.sv:79``, the released place dropped from the free-place
-       search
-     - a place released at an edge can be chosen one cycle later
-     - survives, it only delays a park when every other place is busy
    * - ``perf_event_counter.sv:40``, ``clear`` inverted in the reset of the
        carry of ``COUNT_STALL[15]``
      - the carry into the upper half of that counter is held at 0
-     - survives, no run stalls bank 15 for 65,536 cycles
+     - caught by ``hits`` (``read of 017c returned 0, expected 66496 to
+       66624``)
+   * - ``line_flags.sv:75``, ``fill_way == w[0]`` stuck at 1
+     - a fill request into way 1 also sets the valid bit of way 0
+     - caught by ``sweep`` in its third-line rounds
+   * - ``line_flags.sv:67``, ``rst`` stuck at 0 in the valid bits of bank 11
+     - a fill request that leaves at a reset edge still sets its valid bit
+     - survives, unreachable with the reset length of the interface note
+       (``make formal-line_flags_reset``)
+   * - ``descriptor_memory.sv:163``, ``fresh`` stuck at 0
+     - the read-hold register is never selected
+     - survives, equivalent at the ports (``make formal-descriptor_hold``)
+   * - ``line_coalescer.sv:129``, ``rst`` stuck at 0 in the ``held`` flag of
+       group skid 6
+     - the flag that selects the skid word of texels 12 and 13 is not reset
+     - survives, equivalent at the ports (``make formal-coalescer_reset``)
+   * - ``wait_buffer.sv:79``, the released place dropped from the free-place
+       search
+     - a place released at an edge can be taken one cycle later
+     - survives, it delays a park only when every other place is busy, and
+       the interface note leaves that cycle free
+       (``make formal-wait_buffer_free``)
 
 The valid bits of the tag banks need their stimulus in every bank, set and
 way, because a mutant of ``line_flags.sv`` sits in one of them. The reset
@@ -488,32 +500,116 @@ bank. ``sweep`` failed for each of the 128 choices (64 sets, two ways), and
 it fails on the drawn mutant too (``quad 3201 line 1 reads bank 5 set 8 way
 0 holding line 00038008d, expected line 00038088d``).
 
-The reset mutant of ``line_flags.sv:67`` changes the valid bit only when a
-fill request leaves at the last edge at which ``rst`` is 1. The same reset
-clears the fill-request register at its first edge, so from the second
-reset edge on no fill request leaves, and the reset then clears the bit.
-``rst`` follows ``rst_n``, which stays low for at least 35.088 ns, some 37
-``clk`` periods. Only a one-edge reset, which the interface note does not
-allow, would show this mutant. We ran all twelve runs on a copy of the RTL
-with this change in every bank, and all passed.
+The carry of ``COUNT_STALL[15]`` is read at the end of ``hits``, where bank
+15 is held for four waits of 16,640 cycles. The waits keep the watchdog
+quiet. The stall starts once the bank has spent its 12 credits and filled
+its skid, and ends a few cycles after the credits return, so the count must
+lie within 64 of 66,560. It read 66,535. A copy of the RTL whose carries are
+held at 0 reads 999 there and fails the run.
 
-The ``fresh`` mutant turns the read-hold register off, so the descriptor
-fields always come from the SRAM outputs. The SRAM keeps its read data in
-every cycle without a read, and a write leaves its read port unchanged.
-Reads happen only at an advancing edge, and descriptor commits only while
-the pipeline is drained, so the SRAM output never changes while a stalled
-stage waits for it. No input makes this mutant visible at the ports, in
-simulation or in the netlist, with a macro that holds its read data.
+Proofs
+~~~~~~
+
+Every survivor that we call equivalent or unreachable has a proof, and
+``make formal`` runs all of them, in 2.5 minutes alone and in 233 s in the
+CI run. Each proof
+is an SBY run on the RTL as built. Where it compares a changed module, the
+copy is written into ``build/formal/changed`` by ``formal/changed_rtl.py``,
+whose edit must match the RTL exactly once, so a proof never runs on an
+unchanged copy. Clock gates are simulated by a latch model of the kit cell.
+In the proofs over time a reset lasts at least two ``clk`` edges, far less
+than the interface note asks, and nothing is judged before the first reset
+has ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it proves
+     - bad input that fails it
+   * - ``formal-remainder_clamp``
+     - one lane's five remainder steps and its wrap lane in clamp mode,
+       built and with the sixth multiple of step 5 enabled, give equal
+       rows for every size (1 to 65,535), magnitude, sign and half-texel
+       flag
+     - a wrap lane that takes the remainder when ``beyond`` is 1 (rows
+       8,192 and 10,240 at size 32, magnitude 8,192)
+   * - ``formal-descriptor_hold``
+     - with the quad input and the descriptor memory joined as in
+       ``tex_desc``, the fields equal the SRAM word last read in every
+       cycle, as built and with ``fresh`` or ``held`` stuck at 0
+     - a quad input that reads the SRAM while stalled (counterexample at
+       step 9)
+   * - ``formal-line_flags_reset``
+     - the line flags as built and with a fill request setting its valid
+       bit at a reset edge, in every set and way, differ only between the
+       first and the second edge of a reset; in the cycle after any reset
+       edge the tag bank sends no fill request and its input register,
+       skid and stage 2 are empty
+     - a miss table whose fill-request register is not reset (bank task,
+       step 1); with resets of one edge allowed the flags task fails too
+   * - ``formal-coalescer_reset``
+     - the line coalescer as built and without the reset of any group
+       skid's ``held`` flag offer the same word except in the cycle after
+       a first reset edge, when neither offers a group, and their skids
+       and handshakes always agree; in the cycle after any reset edge
+       stage 10 and the skid are empty
+     - an address stage without the reset of ``s10_valid`` (step 1), and a
+       coalescer whose ``stall_next`` also follows ``s10_null`` (step 3)
+   * - ``formal-wait_buffer_free``
+     - the wait buffer, with the inputs that a tag bank can give it,
+       offers a place in every cycle in which one is free, from the cycle
+       after its release on
+     - the drawn ``wait_buffer.sv:79`` mutant (a park takes the last free
+       place at the edge that releases place 23, and the buffer then
+       offers none)
+
+The remainder change does nothing in wrap and mirror mode, where
+``enable`` is already 1, so the proof covers clamp mode, with both codes.
+
+The read-hold register of ``descriptor_memory.sv`` changes no output with
+the SRAM model, which keeps its read data in every cycle without a read and
+leaves its read port unchanged by a write. The quad input reads only at an
+advancing edge, so the SRAM output stays put for as long as a stalled stage
+waits on it. The proof holds for any stall and configuration sequence.
+
+The two lost resets are closed in two parts, because the changed copy
+differs from the built one only in a cycle in which the tag bank or the
+coalescer ignores it. The line-flags proof assumes that no fill request
+leaves in the cycle after a reset edge, and the bank task proves it. A tag
+bank that used the changed flags would see different lookup results in
+that one cycle, but its input and stage 2 are empty then, and the two
+registers that load from them at every edge (``bypass_way`` and
+``update_way``) are read only with ``bypass_valid`` and ``update_valid``,
+which the second reset edge clears. The coalescer proof assumes an empty
+stage 10 after a reset edge, and its desc task proves it. In the cycle
+where the offered words differ no group is offered, and the windows'
+holding registers, which load the offered fields whenever they are empty,
+use them only after they accept a group. Those two steps are read from the
+RTL and not proved. The coalescer's change stays hidden even with resets
+of one edge, and the line-flags change only with resets of two edges or
+more.
+
+The wait-buffer mutant is not equivalent. A lookup that finds no free place
+waits, and the interface note (section Tag banks) fixes no cycle at which it
+proceeds, so a test at the ports can not tell the two apart. The proof
+holds the buffer to the rule that the change breaks instead. It assumes
+that a release is sent only from a place that holds a parked request,
+which the bench checks through every request leaving exactly once.
+
+Every bad input above but the one-edge reset was a patched copy of the RTL
+in a scratch build, and each run failed as listed. The one-edge reset was a
+copy of the proof with that assumption removed.
 
 Mutants of tex_desc
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/tex_desc.toml -j 4 --only mutants`` draws 30 and 20
-mutants inside ``tex_desc`` and judges them through the same twelve runs in
-about 5 minutes. The runs catch 29 of 30 and 18 of 20, against bars of 26
-and 14. The table gives the mutants that need the directed parts of
-``registers``, ``hits`` and ``stress_a``/``stress_b``, and the three that
-survive.
+mutants inside ``tex_desc`` and judges them through the same twelve runs.
+On commit ``cd432d4`` it took 203 s, and the runs catch 30 of 30 and 20 of
+20, against bars of 26 and 14. One more, a stall copy of a request window
+stuck at 1, was proved equivalent by the tool. The table gives the mutants
+that need the directed parts of ``registers``.
 
 .. list-table::
    :header-rows: 1
@@ -527,64 +623,37 @@ survive.
    * - ``sram_desc.sv:11``, clock of descriptor SRAM 1 stuck at 0
      - descriptors 64 to 127 are never written or read
      - caught by ``registers`` (descriptor 84)
-   * - ``descriptor_memory.sv:122``, read enable of descriptor SRAM 0 stuck
+   * - ``descriptor_memory.sv:135``, read enable of descriptor SRAM 0 stuck
        at 1
      - a commit to descriptor 64 + k also writes descriptor k
      - caught by ``registers`` (descriptor 20 read after the commit of 84)
-   * - ``descriptor_memory.sv:67``, target test of staging word 7 stuck at 1
-     - a commit whose index ends in 7 also loads staging word 7
+   * - ``descriptor_memory.sv:80``, valid and target test of staging word 7
+       stuck at 1
+     - any configuration word whose index ends in 7 also loads staging
+       word 7
      - caught by ``registers`` (levels 10 and 11)
-   * - ``line_scheduler.sv:97``, the null flag of the line registers not
-       held
-     - a null request that waits for its bank leaves as a lookup
-     - caught by ``hits`` and ``stress_b``
-   * - ``remainder_step.sv:44``, ``enable`` stuck at 1 in the fits test of
-       multiple 6 of lane 7, step 5
-     - in clamp mode in v, step 5 may subtract six times the height
-     - survives, equivalent at the ports (see below)
-   * - ``tex_desc.sv:604``, ``u_scheduler.busy`` left out of the idle flag
-     - ``desc_idle`` rises one cycle early while a group waits in the line
-       registers
-     - survives, the other idle flags cover that cycle (see below)
-   * - ``descriptor_memory.sv:150``, ``held`` stuck at 0
-     - the read-hold register is selected only in the first stalled cycle
-     - survives, as the ``fresh`` mutant above
 
-The remainder mutant changes nothing in wrap and mirror mode, where
-``enable`` is already 1. In clamp mode no step subtracts, and the mutant
-can subtract six times the height at step 5 only when the upper bits hold at
-least that much. The difference is ORed into those bits, so the value stays
-above the height, ``saturated`` and ``beyond`` stay 1 and the clamp takes
-the last row without the remainder. ``edges`` reaches the changed multiple
-with live quads in 46 cycles and passes. We also ran a SAT proof in Yosys
-on one lane, its five steps with and without the change and its wrap lane,
-in clamp mode: the row outputs are equal for every height and every 15-bit
-magnitude. The same proof on the step's own result finds a difference
-(height 44, magnitude 16,640), so the proof does see the change.
-
-The scheduler mutant lets ``desc_idle`` rise in the cycle after a group
-loads into the line registers, one cycle before its lines are inside the
-tag banks. For a quad's first group, the texel record enters the top's
-record queue at the same edge and keeps that queue's empty flag at 0
-through the cycle. A second group loads at the edge at which the last line
-of the first group enters its tag bank, so the slice flags are 0. A scratch
-monitor on a copy of the RTL with this change counted no cycle, over all
-twelve runs, in which the early ``desc_idle`` met every other idle flag of
-the register core at 1. Neither ``STATUS`` nor a drain can see it.
-The ``STATUS`` check of ``revisit``, which reads the register throughout
-the passage of single quads, would catch an early flag that reached the
-register core.
-
-All eight were checked on patched copies of the RTL in a scratch build: the
-five caught ones fail the runs named above, and the three survivors pass all
-twelve runs.
+Three survivors of the draw before the request windows are not drawn now.
+Two keep their proofs in ``make formal``, because a later draw can pick
+them again: ``enable`` stuck at 1 in the sixth multiple of step 5 of
+``remainder_step.sv`` (``formal-remainder_clamp``) and ``held`` stuck at 0
+in ``descriptor_memory.sv`` (``formal-descriptor_hold``). The third,
+``u_scheduler.busy`` left out of the idle flag in ``tex_desc.sv``, has no
+proof. It lets ``desc_idle`` rise one cycle early while a group waits to
+be sent, and the claim that the record queue or a slice is busy in that
+cycle rests only on a scratch monitor over the twelve runs, made on the
+line registers that the request windows have since replaced.
 
 Not checked
 -----------
 
 - Counter saturation at 0xFFFFFFFF, which no run of this length reaches.
-- The carry into the upper 16 bits of the counters. No counter passes
-  65,535 in any run (the largest exact count is ``COUNT_LINES`` at 16,736).
+- The carry into the upper 16 bits of every counter but ``COUNT_STALL[15]``.
+  The 20 counters are instances of ``perf_event_counter.sv``, so ``hits``
+  checks the carry logic that they share (three of them with a wider
+  increment), but a fault that sits in one other instance alone, as the
+  mutants are drawn, would pass. The largest count read exactly elsewhere
+  is ``COUNT_LINES`` at 16,736.
 - ``bank_data``, ``texel_data``, ``miss_data`` and ``reg_rdata`` in cycles
   where their valid or acknowledge is 0, because the interface note does not
   fix them there.
@@ -592,12 +661,13 @@ Not checked
 - That a miss entry is reused only after its waiters have left. The bench
   checks the fill credit part of that rule, and a waiter that left late would
   read a replaced line and fail the way check.
-- The exact values of ``COUNT_HITS`` under misses and of ``COUNT_STALL``.
-- The descriptor read-hold register. The SRAM model keeps its read data in
-  cycles without a read, and no read happens during a stall, so the register
-  changes nothing at the ports in simulation.
-- The number of free wait places. A place that is never freed again only
-  makes the wait buffer smaller, which no port rule fixes.
+- The exact values of ``COUNT_HITS`` under misses, and of ``COUNT_STALL``
+  except the window of ``COUNT_STALL[15]`` in ``hits``.
+- That the wait buffer releases only places that hold a parked request. Its
+  proof assumes this, and the bench sees a wrong release as a lost or
+  repeated request.
+- The steps of the two reset proofs that are read from the RTL (see
+  Proofs).
 
 Four-state check
 ----------------
@@ -633,3 +703,79 @@ applied to the miss-request register, for example, stays hidden behind the
 finds missing resets on paths built from assignments. Missing resets behind
 an ``if`` are left to the gate-level runs, which start from random states
 and from all ones.
+
+Continuous integration
+----------------------
+
+``.ci/run`` runs on every landing. Its steps run side by side in lanes, in
+order within each lane, and the script ends with ``N passed, N failed``.
+Every step has its own time-out and its log in ``build/ci/logs``, and a step
+that fails, times out or is skipped because the step it needs failed counts
+as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps
+     - threads
+   * - flow
+     - synthesis, floorplan, scan swap and placement of ``tex_desc``, then
+       its ``signoff run --early`` on the placed database beside scan
+       stitching with the floorplan and chain checks
+     - 6, then 2 and 2
+   * - mutants
+     - ``signoff run --only mutants`` of the top
+     - 6
+   * - function
+     - ``--only lock,design,bench`` of every level, then ``make
+       four-state-selftest``
+     - 1
+   * - coverage
+     - ``--only coverage`` of every level
+     - 1
+   * - netlists
+     - synthesis of ``tex_slice`` and of the top, each followed by its
+       ``--early`` run on the netlist
+     - 2
+   * - proofs
+     - ``make formal``
+     - 1 or 2
+
+CI places ``tex_desc`` without the setup repair that follows global
+placement (``PLACE_REPAIR_TIMING=0``). Nothing that CI judges depends on
+it, and it is about a third of the stage: at commit ``86c05aa`` the stage
+took 1,353 s with four threads and 912 s without the repair. The
+stitcher's self-test runs in ``make signoff``, as part of
+``signoff-scripts``.
+
+On a clean clone of commit ``cd432d4`` the script gave ``16 passed, 0
+failed`` in 22 min 20 s (1,340 s). Other place-and-route runs shared the
+machine throughout, with a load average of 10 to 23 on its 15 cores, so
+this is longer than CI alone. We have no run of CI alone. The placement of
+``tex_desc`` and its early run form the longest lane (1,177 s and 162 s),
+and the mutants the next (1,138 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - placement of ``tex_desc``
+     - 1,177
+   * - mutants of the top
+     - 1,138
+   * - ``make formal``
+     - 233
+   * - coverage of the top, ``tex_desc``, ``tex_slice``
+     - 177, 159, 122
+   * - early runs of ``tex_desc``, ``tex_slice``, the top
+     - 162, 148, 81
+   * - function runs of the top, ``tex_desc``, ``tex_slice``
+     - 108, 144, 100
+   * - synthesis of ``tex_slice``, the top
+     - 103, 12
+   * - stitching and floorplan checks of ``tex_desc``
+     - 12
+   * - four-state self-test
+     - 11
