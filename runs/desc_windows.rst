@@ -183,3 +183,48 @@ paths run from the coalescer's skid select copies through the pass-through
 of windows 2 and 3 into their slot words, 18 to 27 cells deep, at -174.5 ps.
 The coalescer stood in the north half (median y = 283 um), 140 and 240 um
 from those windows. The partition was not routed.
+
+Coalescer at the middle height
+------------------------------
+
+The coalescer's cells (902 at synthesis) now stand in a box across the
+partition west of the windows at its middle height, laid out like the
+windows. Its farthest window is half the height away.
+
+.. list-table:: ``tex_desc`` at global route, efaf9f9
+   :header-rows: 1
+
+   * - figure
+     - coalescer placed freely
+     - coalescer at the middle
+   * - worst setup (ps)
+     - -174.5
+     - -128.7
+   * - setup TNS (ps)
+     - -33,221.6
+     - -30,169.1
+   * - worst hold (ps)
+     - -1.1
+     - -0.1
+   * - utilization
+     - 56.2%
+     - 55.9%
+   * - leaf balancing buffers, hold buffers
+     - 1,046, 6,184
+     - 967, 5,097
+   * - worst clock pin (ps)
+     - 57.5
+     - 65.8 (SRAM clock buffer input), 5 pins over 60
+   * - register clock arrivals (ps)
+     - 500.9 to 558.9
+     - 424.7 to 483.4
+
+The worst paths now are the sum of the four windows' grant counts into
+``evt_lines`` (-128.7 ps, 34 cells deep, from window 0), the coalescer's
+skid selects through window 0's pass-through (-109.4 ps) and window 0's head
+into its requests (-84.7 ps). Window 0 is the farthest from the middle.
+What is left to do, judged from these paths, is to register each window's
+grant count before the sum, to shorten the pass-through's select, and to
+place the coalescer's registers for window 0 nearer to it. The partition
+was not routed in this session, so its sign-off figures are still those of
+the routed database of a2bc030, whose RTL the restructure replaced.
