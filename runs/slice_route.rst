@@ -356,3 +356,91 @@ same two rows (-5.7 ps on six request inputs, -7.0 ps on three
 was then, with an incremental global route; the stage now routes globally
 from scratch (runs/desc_route.rst, section ECO stage), and a build from a
 clean checkout would give a slightly different slice.
+
+Outline for 54%
+---------------
+
+The routed slice stood at 58.3% of its core against 54%, since the core was
+sized for one point of growth and the tree, hold and port buffers took the
+cell area from 6,496 to 7,269 um2. We sized the core from the final cell
+area. At a growth of 1.33 the slice read 54.3% at global route, before its
+repair stage, so the run was restarted at 1.36: die 182.088 x 85.860 um
+(15,634 um2 against a goal of 16,100), core 15,345.9 um2. The run used six
+threads up to routing and five for the ECO stage.
+
+The fourth ``signoff run signoff/tex_slice.toml --record`` on that database
+gave SIGNOFF FAIL, with slack and electrical failed:
+
+::
+
+  fail slew/func/SS: 4 pins over; worst place13456/A 0.1067 ns (at most 0.1)
+  fail hold/func/FF: -0.000728 ns (at least 0), g_bank[0].u_bank.u_entries.entry_set[27]_reg/QN to ...entry_set[45]_reg/SI
+  fail output_setup/func/SS: -0.017255 ns (at least 0), g_bank[3].u_bank.req_ready_reg/QN to req_ready[3]
+  fail setup/func/SS: -0.004976 ns (at least 0), _70915_/QN to g_bank[0].u_bank.s2_data[46]_reg/D
+
+The ``req_ready`` path holds clock-to-Q (72.3 ps), an inverter (26.5 ps) and
+the port buffer (25.2 ps) in the 110 ps that the 805 ps budget leaves, so
+no sizing meets it. The ECO stage now moves such a register from its leaf
+net to the net in front of the leaf buffer when its input paths and the
+port's hold keep slack for the change, and otherwise removes the port
+buffer when the port's hold allows. Its slew, setup and hold margins were
+raised to 20, 15 and 12 ps from what the reroute moved in this run. The
+stage then logged::
+
+  eco: g_bank\[3\].u_bank.req_ready_reg clocked 34.7 ps earlier for req_ready[3]
+  eco: 2 port buffers removed from outputs that miss setup
+
+The fifth run, on the database of that stage, gave SIGNOFF FAIL again, with
+26 checks passing (DRC, LVS, IR, power, gatesim, equivalence, crossings,
+coverage, mutants and the die goal among them):
+
+::
+
+  fail slew/func/SS: 1 pins over; worst clkbuf_0_clk/A 0.1009 ns (at most 0.1)
+  fail hold/func/SS: -0.00212 ns (at least 0), req_data[202] to g_bank[3].u_bank.in_data[28]_reg/D
+  fail setup/func/SS: -0.003148 ns (at least 0), req_data[13] to g_bank[0].u_bank.in_data[13]_reg/D
+  fail output_setup/func/SS: -0.001571 ns (at least 0), g_bank[0].u_bank.req_ready_reg/QN to req_ready[0]
+
+.. list-table:: ``tex_slice`` sign-off runs on the new outline
+   :header-rows: 1
+
+   * - figure
+     - third run (old outline)
+     - fourth run
+     - fifth run
+   * - setup at SS (ps)
+     - -5.7, 6 endpoints
+     - -5.0, 13 endpoints
+     - -3.1, 4 endpoints
+   * - output setup at SS (ps)
+     - -7.0, 3 endpoints
+     - -17.3, 4 endpoints
+     - -1.6, 1 endpoint
+   * - hold (ps)
+     - +3.9
+     - -0.7 at FF, 3 endpoints
+     - -2.1 at SS, 2 endpoints
+   * - data slew over 100 ps
+     - none
+     - 4 pins, 106.7 ps
+     - 1 pin, 100.9 ps
+   * - utilization (own script)
+     - 58.30%
+     - 53.5% (flow report)
+     - 54.11%
+   * - hold buffers, SLVT (own scripts)
+     - 3.05%, 4.14%
+     - not run
+     - 3.96%, 3.93%
+
+The hold miss at SS is a request input register behind one of the stage's
+clock delay buffers, chosen by its FF delay (16 ps) while it delays 23 ps at
+SS. The pin over 100 ps is the tree root's input, driven by the clock port
+buffer (BUFx4) over the wire from the clock pin of the new outline; the
+tree stage places that buffer. The request inputs have 130 ps inside the
+period after their 785 ps budget, less the spread of their registers' clock
+arrivals, so the window between setup and hold is tight on both sides. The
+slice's utilization own check had a 0.5 point tolerance, which we removed,
+since the floorplan only rounds the core up; it now reads 54.11% as over
+54%. Not rerun: the tree stage with a larger clock port buffer, and the ECO
+stage with the SS delay in its hold test.

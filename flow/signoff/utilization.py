@@ -9,9 +9,10 @@ import layout_cells
 # 1:1) of tests/signoff/outline_case.py.
 
 # Standard cells and taps plus macros over the core, fill and decap left out.
-# The tolerance covers rounding of the core to whole rows and sites.
+# The floorplan rounds the core up to whole rows and sites, which only lowers
+# the figure, so the targets take no tolerance.
 UTILIZATION_PCT = {"tex_slice": 54.0, "tex_desc": 52.0}
-UTILIZATION_TOLERANCE_PCT = 0.5
+UTILIZATION_TOLERANCE_PCT = 0.0
 
 # Blocks are placed on a 0.192 um grid, so a 10 um channel can read 10.19.
 CHANNEL_UM = 10.0
