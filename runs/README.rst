@@ -371,6 +371,95 @@ way, since the stage report estimates the clock wires differently.
      - routing 0, LVS clean
      - 24,498
      - 15.7%
+   * - ``tex_desc`` of 8de9b0a, windows placed freely, leaf balancing
+       (desc_windows.rst)
+     - ``tex_desc``
+     - global route
+     - -229.1
+     - -140,311.4
+     - -7.8
+     - not read
+     -
+     - 103,712
+     - 54.1%
+   * - ``tex_desc`` of efaf9f9, window boxes, core at the die goal
+       (desc_windows.rst)
+     - ``tex_desc``
+     - global route
+     - -174.5
+     - -33,221.6
+     - -1.1
+     - 0
+     -
+     - 105,711
+     - 56.2%
+   * - ``tex_desc`` of efaf9f9, coalescer at the middle height
+       (desc_windows.rst, tex_desc_groute.txt)
+     - ``tex_desc``
+     - global route
+     - -128.7
+     - -30,169.1
+     - -0.1
+     - 0
+     -
+     - 104,594
+     - 55.9%
+   * - ``tex_slice`` on its outline for 54%, growth 1.36 (slice_route.rst,
+       section Outline for 54%)
+     - ``tex_slice``
+     - routed, extracted
+     - -14.5
+     - -88.3
+     - -0.7
+     - 0
+     - 0
+     - 51,834
+     - 53.5%
+   * - fourth sign-off run (slice_route.rst)
+     - ``tex_slice``
+     - sign-off
+     - -17.3
+     -
+     - -0.7
+     - 0
+     - routing 0, LVS clean
+     - 51,834
+     - 53.5%
+   * - ECO stage with output register clocks and port buffers, fifth
+       sign-off run (slice_route.rst, tex_slice_route.txt,
+       tex_slice_signoff.txt)
+     - ``tex_slice``
+     - sign-off
+     - -3.1
+     -
+     - -2.1
+     - 0
+     - DRC passes, LVS clean
+     - 53,135
+     - 54.11%
+   * - top with chains ordered through their leaves, partition scan nets
+       repeated, an M7 pair over block middles, old partition views
+       (top_scan_ir.rst)
+     - ``pavia_tex``
+     - global route
+     - -99.1
+     - not read
+     - -30.0 (SI, before repair)
+     - 0
+     -
+     - not read
+     - not read
+   * - flat timing with the unloaded drivers counted apart, levels' last
+       sign-off inputs (flat_annotation.rst)
+     - all
+     - flat, func at SS and FF
+     - -143.5
+     - -46,373.7
+     - -15.9
+     -
+     -
+     -
+     -
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged
