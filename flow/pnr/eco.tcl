@@ -82,6 +82,8 @@ foreach key [array names ::clock_arrival::chosen] {
   set reference_arrival [expr {max($reference_arrival, [get_property $::clock_arrival::chosen($key) arrival_max_rise])}]
 }
 
+# The hold test takes the buffer's SS delay, since hold is checked at SS too
+# and a register chosen by the FF delay missed hold by 2.1 ps at SS.
 # The path ends are read to names first, because a slack query searches the
 # graph again and frees the paths they point to.
 set misses {}
@@ -101,7 +103,7 @@ foreach miss $misses {
     continue
   }
   if {[get_property $clock_pin arrival_max_rise] >= $reference_arrival
-      || [get_property $data_pin slack_min] < $delay_ff_ps + $::env(HOLD_MARGIN_PS)
+      || [get_property $data_pin slack_min] < $delay_ss_ps + $::env(HOLD_MARGIN_PS)
       || [get_property $output_pin slack_max] < $delay_ss_ps + $::env(SETUP_MARGIN_PS)} {
     continue
   }
@@ -126,6 +128,34 @@ dict for {net_name pins} $delayed_pins {
   set delayed_net [[$inst findITerm CLK] getNet]
   $delayed_net setSigType CLOCK
   puts "eco: [llength $pins] clock pins of $net_name behind [[[$delayed_net getFirstOutput] getInst] getName]"
+}
+
+# CLOCK PORT BUFFER
+# The tree stage puts a BUFx4 at each clock pin. On the slice's outline for
+# 54% it drove the wire to the tree's root at 100.9 ps, so a port buffer
+# whose loads see more than 80 ps at SS takes the next size.
+foreach port_name {clk reg_clk} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUFx4_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set slew 0.0
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew > 80} {
+      $buffer swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(CLOCK_VT)]
+      puts [format "eco: %s to BUFx8, its loads at %.1f ps" [$buffer getName] $slew]
+    }
+  }
 }
 
 # OUTPUT REGISTER CLOCKS
