@@ -267,6 +267,12 @@ table too.
      - flat timing, clock slew, clock skew
      - FAIL setup -260.4 ps, hold -15.9 ps; FAIL 173.6 ps; FAIL 169.2 ps
        in ``u_desc`` and across levels
+   * - ``tex_slice`` 6_final on its outline for 54%, after the ECO stage of
+       the fifth sign-off run (runs/slice_route.rst, section Outline for
+       54%)
+     - hold buffers, SLVT, utilization
+     - PASS 3.96% (3,965 buffers), PASS 3.93%, FAIL 54.11% (the check's 0.5
+       point tolerance removed)
    * - top 6_final before its ECO stage (runs/flat_timing.rst)
      - hold buffers, SLVT, channels and outline
      - PASS 1.98% (822 buffers), PASS 1.33%, PASS 10.04 um, PASS 1.437:1

@@ -13,33 +13,30 @@ placed four times).
 
 ![tex_slice routed](runs/tex_slice_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by
-whole `signoff run`s. `tex_slice` gives SIGNOFF OPEN with only setup open
-(-5.7 ps on 6 request inputs, -7.0 ps on 3 `req_ready` outputs).
-`tex_desc` gives SIGNOFF OPEN with -182.0 ps of setup on its
-grant-to-request paths, hold, port skew, clock and data slew open; its
-ECO stage repaired the estimate from -194.8 to -24.1 ps but has not yet
-written a database. The top went through its ECO stage, which built its
-supply grid again as one piece fed over 26 M7 pin straps a net and
-repaired its scan hops from -260.4 to -140.1 ps; its second `signoff run`
-passes grid, macros, structure, crossings, equivalence, bench, routing
-and power, and leaves setup, hold, scan-net slew, IR drop (2.00% for its
-1.5% share) and one clock pin open (runs/top_route.rst). Flat timing,
-clock slew and skew run and fail on `tex_desc`'s tree and the top's scan
-hops (runs/flat_timing.rst). The RTL is frozen (doc/plan.rst, section RTL
-freeze), with one change since, listed there.
+**Status: not signed off.** No level passes sign-off yet. `tex_slice` is
+routed on its outline for 54% and its last `signoff run` fails by a few
+picoseconds (SLICE_SUMMARY). `tex_desc` was restructured in its RTL
+(four request windows with their own holding registers, stall copies,
+clock gates by register group, all reviewed) and in its floorplan and tree;
+at global route it reads -128.7 ps against -182.0 ps before, with its
+tree inside 60 ps and 80 ps in the estimate, and it was not routed in this
+round (runs/desc_windows.rst). Its sign-off figures below are still those of
+the routed database of the RTL that the restructure replaced. The top was
+not rebuilt, since it needs both partitions' final views; its scan order,
+scan nets and supply grid are fixed in the flow and judged at global route
+(runs/top_scan_ir.rst), and its sign-off figures are those of its second
+run, on the old partitions. B0 is started (doc/eco.rst).
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit a2bc030, whose
-RTL is unchanged since. Layout figures name their run; the run records are
-in runs/ and the table of runs in runs/README.rst. Sign-off figures come
-from the `signoff run --record` of each level (runs/signoff.csv):
-`tex_slice` on its ECO database of commit 4933aeb, `tex_desc` on its
-routed database of the flow of commit a2bc030, and the top on its ECO
-database made by the scripts of this commit from its routed database of
-commit 6c82c72. Flat figures are from the levels' databases before the
-top's ECO stage.
+Function figures are from the bench on the RTL of commit efaf9f9. Layout
+figures name their run; the records are in runs/ and the table of runs in
+runs/README.rst. Sign-off figures come from `signoff run --record`
+(runs/signoff.csv): `tex_slice` on its ECO database made by the flow of
+commit SLICE_COMMIT, `tex_desc` on its routed database of the flow and RTL
+of commit a2bc030, the top on its ECO database of commit 4973c05 with the
+partitions of that time. Probe figures (global route, no detailed route)
+are marked so.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -47,26 +44,28 @@ top's ECO stage.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | -5.7 ps on 6 request inputs; -7.0 ps on 3 `req_ready` outputs (sign-off) | open (runs/slice_route.rst) |
-| hold, `tex_slice` | 0 ps | +3.9 ps (sign-off) | met |
-| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off) | open (runs/desc_route.rst) |
-| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off) | open |
-| setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops between distant clock leaves; -108.1 ps on `u_slice0` request inputs that `tex_desc` drives late; -23.0 ps on two `miss_data` outputs (second sign-off) | open (runs/top_route.rst) |
+| setup at SS, `tex_slice` | 0 ps | SLICE_SETUP | open (runs/slice_route.rst, section Outline for 54%) |
+| hold, `tex_slice` | 0 ps | SLICE_HOLD | SLICE_HOLD_STATUS |
+| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route on the new RTL (probe) | open (runs/desc_windows.rst) |
+| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -0.1 ps at global route (probe) | open |
+| setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` passes; `tex_desc` 173.6 ps on 1,244 pins; top 1.06 ns on 133 partition `scan_in` pins (sign-off) | open for `tex_desc` and the top |
-| clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT on one pin; top 63.4 ps at TT on one pin (sign-off `clocks`); flat 173.6 ps in `tex_desc`'s tree (runs/flat_timing.rst) | open for `tex_desc` and the top |
-| port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers | open for `tex_desc` |
-| DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every level, the top on its ECO database with the rebuilt grid (sign-off) | met |
-| static IR drop | 1.5% a level | both partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off) | open at the top |
-| hold buffers | under 10% of cell area | 3.05% `tex_slice` (3,007 buffers), 4.83% `tex_desc` (7,592), 1.98% top before its ECO stage (822), own script on the final databases | met at every level |
-| SLVT cells | at most 35% | 4.14% `tex_slice`, 4.10% `tex_desc`, 1.33% top (own script) | met at every level |
-| utilization, `tex_slice` | 54% | 58.30% routed (own script) | open: tree, port and hold buffers |
-| utilization, `tex_desc` | 52% | 53.76% routed (own script) | open: hold, tree and port buffers |
-| mutants | 85% of all, 70% in control (sign-off's bars) | top: 27 of 30, 19 of 20; `tex_desc`: 29 of 30, 18 of 20; `tex_slice` passes | met |
-| coverage | 90% of lines and branches | top 2 of 481 points uncovered; partitions 100% | met, in CI |
-| cells | about 114,000 | about 265,000 synthesized | estimate corrected in the plan, section Size |
-| skew, flat timing | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` and across levels at SS; slices 66.6 ps, top 53.9 ps (runs/flat_timing.rst) | open: `tex_desc`'s tree |
-| outline 1.4:1, channels 10 um | | top die 275.3 x 395.6 um (1.437:1), 7 channels at most 10.04 um (own script, final top) | met; outline not locked |
+| max transition, data | 100 ps | SLICE_SLEW; `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
+| port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
+| DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
+| static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
+| hold buffers | under 10% of cell area | SLICE_HB `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | SLICE_SLVT `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| utilization, `tex_slice` | 54% | SLICE_UTIL (own script) | open |
+| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 55.9% at global route on the new RTL, whose core is capped by the die goal | open |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,634 (sign-off); `tex_desc` 32,663 on the new outline (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
+| mutants | sign-off's bars | top 28 of 30 and 18 of 20; `tex_desc` 30 of 30 and 20 of 20; every survivor has a test or a proof (doc/verification.rst) | met |
+| coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
+| cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
+| skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
+| flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
+| CI wall time | 20 minutes | 22 min 20 s on commit cd432d4 with place-and-route runs beside it (doc/verification.rst) | open |
 
 ## Layout of the repository
 
@@ -94,10 +93,12 @@ Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 ```
 make synth              # every level, build/LEVEL/1_synth.v
 make place              # floorplan, scan swap and placement of every level
-make final              # stitch, clock tree, routing, ECO stage (tex_slice), fill, extraction and GDS of every level
+make final              # stitch, clock tree, routing, ECO stage, fill, extraction and GDS of every level
 make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
+make views              # hand-off views of every level under build/views/a0 (doc/integration.rst)
 make floorplan-check    # the floorplan and scan targets on the placed levels
 make model              # Murphi models of the miss protocol
+make formal             # SBY proofs of the mutants that no port shows
 make signoff            # everything above, then `signoff run` on every level and the project's own scripts
 ```
 
@@ -107,61 +108,57 @@ inputs, scripts or settings changes, not their dates.
 
 ## Test
 
-The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench` and `--only coverage` on every level, the mutants of the
-top, the four-state run and its self-test, the flow through global
-placement and scan stitching of `tex_desc` with its floorplan and chain
-checks, the stitcher's self-test, `signoff run --early` on every level, and
-ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`. It runs, in six lanes side by side,
+`signoff run --only lock,design,bench` and `--only coverage` on every
+level, the mutants of the top, the four-state run and its self-test, the
+SBY proofs (`make formal`), the placement of `tex_desc` (without setup
+repair after global placement) with its floorplan and chain checks, the
+synthesis of the other levels, and `signoff run --early` on every level.
+It ends with a line `N passed, N failed`.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/plan.rst, doc/interface.rst), design review table
-  (doc/design_review.rst), Murphi models (`make model`, both pass).
-- RTL of every level at full size, frozen; `MISS_ENTRIES` = 12.
-- Testbench with twelve runs, all passing; mutants and coverage pass and run
-  in CI; the four-state run is in CI and `make signoff`.
-- Every level synthesized and placed within 5% of the period at SS on its
-  designed floorplan.
-- Scan chains stitched by location at every level, and the top's chains
-  reordered by clock leaf after its tree; the shift simulation passes
-  through all 23 chains on the stitched netlists.
-- Every level through the whole flow to GDS, each with a whole `signoff
-  run` recorded: `tex_slice` OPEN (only setup, by 7 ps at most),
-  `tex_desc` OPEN, the top FAIL (runs/top_route.rst, section Sign-off
-  run). DRC and routing pass at every level.
-- An ECO stage that repairs slew, hold and setup on the extracted routes
-  and routes the level again (doc/floorplan.rst, section Repair on the
-  routed database); it gave `tex_slice` and the top their databases.
-- The top's constant outputs and register-port crossings are listed by
-  their netlist names; structure and crossings pass at the top.
-- Flat timing, clock slew and skew across the levels run under
-  `make signoff` (runs/flat_timing.rst).
+- Specification (doc/plan.rst, doc/interface.rst), design review table with
+  three rounds (doc/design_review.rst), Murphi models (`make model`).
+- RTL of every level at full size; `tex_desc` restructured after the RTL
+  freeze (request windows, stall copies, clock gates by register group,
+  listed in doc/plan.rst, section RTL freeze), both benches with the same
+  figures, mutants and coverage passing.
+- Every survivor of the mutant draws has a test or an SBY proof
+  (`make formal`, doc/verification.rst).
+- Every level through the whole flow to GDS at least once, with whole
+  `signoff run`s recorded; DRC, LVS and routing pass on every routed
+  database.
+- The partitions' outlines sized from their final cell areas within the die
+  goals; `tex_desc`'s tree meets 60 ps of slew and 80 ps of skew in the
+  estimate at global route, with tree buffers every 35 um and leaf
+  balancing (doc/floorplan.rst, section Clock trees of the partitions).
+- The top's scan chains ordered through their clock leaves after the tree,
+  its partition scan nets repeated, and an M7 pair over block middles, all
+  in the flow and judged at global route (runs/top_scan_ir.rst).
+- Flat timing reads parasitics on every driver with a load
+  (runs/flat_annotation.rst).
+- Hand-off views of every level by `make views` (doc/integration.rst).
+- CI runs in six lanes side by side.
 
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: 6 request inputs and 3 `req_ready` outputs miss setup by up
-  to 7.0 ps; utilization 58.3%.
-- `tex_desc`: the grant-to-request paths miss by 182 ps, since the
-  crossbar muxes sit by the scheduler at the south end and their outputs
-  cross up to 265 um to the request pins, and the registered stall misses
-  by 129 ps across the partition. Its tree hangs each gated branch's leaf
-  buffers on 100 to 130 um of M3 to M5, which gives 174 ps of slew and
-  169 ps of skew. The `cfg_data_q` port registers are clocked 129 ps after
-  the mean, 33 scan-shift paths miss hold by up to 15.9 ps, and
-  utilization is 53.76%. Its ECO stage repaired setup to an estimated
-  -24.1 ps and routed to 0 violations, but the run stopped before writing
-  its database (the script was edited while it ran), and the next one was
-  ended by the machine running out of memory (runs/desc_route.rst).
-- The top: after its ECO stage (0 router violations after 25 passes, 4
-  hours 9 minutes on 8 threads) the scan hops still miss by 140.1 ps and
-  the `u_slice0` request inputs by 108.1 ps (`tex_desc`'s outputs), two
-  `miss_data` outputs by 23.0 ps and 4 registers hold by 6.6 ps. The
-  partitions' `scan_in` nets are do-not-touch block nets and keep up to
-  1.06 ns of slew. The static drop is 2.00% against its 1.5% share, at
-  `u_slice3`, not yet traced along its path. The new grid's effect on
-  the spine's congestion at a full rebuild is not settled.
-- B0 is not started.
+- `tex_slice`: SLICE_OPEN
+- `tex_desc`: the new RTL reads -128.7 ps at global route. The worst paths
+  are the sum of the windows' grant counts into `evt_lines`, the
+  coalescer's skid selects through window 0's pass-through, and window 0's
+  head into its requests (runs/desc_windows.rst). Its utilization is 55.9%,
+  since the die goal caps its core. It is not routed on the new RTL, so its
+  sign-off figures are those of the old routed database.
+- The top: not rebuilt around the new partitions. Its second sign-off run
+  leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
+  fixes of the scan order, scan nets and grid wait for that rebuild.
+- Flat timing, clock slew and skew across levels have read only the old
+  databases.
+- B0: the ECO stage, its change count and sign-off configurations are in
+  eco/ and signoff/b0/ (doc/eco.rst), tried on `tex_slice` only.
+- CI takes 22 min 20 s against 20 minutes when place-and-route runs share
+  the machine; it was not timed alone.
