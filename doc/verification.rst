@@ -754,7 +754,12 @@ failed`` in 22 min 20 s (1,340 s). Other place-and-route runs shared the
 machine throughout, with a load average of 10 to 23 on its 15 cores, so
 this is longer than CI alone. We have no run of CI alone. The placement of
 ``tex_desc`` and its early run form the longest lane (1,177 s and 162 s),
-and the mutants the next (1,138 s).
+and the mutants the next (1,138 s). A second clean clone, of commit
+``78388d4`` (with the request-window boxes and the placement wrapper of
+``tex_desc``), gave ``16 passed, 0 failed`` in 23 min 34 s, with an ECO
+stage of ``tex_slice`` (six threads) and a B0 routing trial (four threads)
+running beside it. Its placement of ``tex_desc`` took 1,254 s and the
+mutants 1,157 s.
 
 .. list-table::
    :header-rows: 1

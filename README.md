@@ -65,7 +65,7 @@ are marked so.
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 22 min 20 s on commit cd432d4 with place-and-route runs beside it (doc/verification.rst) | open |
+| CI wall time | 20 minutes | 22 min 20 s on commit cd432d4 and 23 min 34 s on commit 78388d4, each with place-and-route runs beside it (doc/verification.rst) | open: not timed alone |
 
 ## Layout of the repository
 
