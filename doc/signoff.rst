@@ -268,8 +268,11 @@ table too.
      - FAIL setup -260.4 ps, hold -15.9 ps; FAIL 173.6 ps; FAIL 169.2 ps
        in ``u_desc`` and across levels
    * - ``tex_slice`` 6_final on its outline for 54%, after the ECO stage of
-       the fifth sign-off run (runs/slice_route.rst, section Outline for
+       the sixth sign-off run (runs/slice_route.rst, section Outline for
        54%)
+     - hold buffers, SLVT, utilization
+     - PASS 3.95% (3,956 buffers), PASS 3.95%, FAIL 54.10%
+   * - ``tex_slice`` 6_final of the fifth sign-off run
      - hold buffers, SLVT, utilization
      - PASS 3.96% (3,965 buffers), PASS 3.93%, FAIL 54.11% (the check's 0.5
        point tolerance removed)

@@ -437,6 +437,18 @@ way, since the stage report estimates the clock wires differently.
      - DRC passes, LVS clean
      - 53,135
      - 54.11%
+   * - ECO stage with the clock port buffer sized and the SS delay in the
+       hold test, sixth sign-off run (slice_route.rst, tex_slice_route.txt,
+       tex_slice_signoff.txt)
+     - ``tex_slice``
+     - sign-off
+     - -2.6
+     -
+     - met
+     - 0
+     - DRC passes, LVS clean
+     - 53,119
+     - 54.10%
    * - top with chains ordered through their leaves, partition scan nets
        repeated, an M7 pair over block middles, old partition views
        (top_scan_ir.rst)

@@ -442,5 +442,18 @@ period after their 785 ps budget, less the spread of their registers' clock
 arrivals, so the window between setup and hold is tight on both sides. The
 slice's utilization own check had a 0.5 point tolerance, which we removed,
 since the floorplan only rounds the core up; it now reads 54.11% as over
-54%. Not rerun: the tree stage with a larger clock port buffer, and the ECO
-stage with the SS delay in its hold test.
+54%. The ECO stage then took the SS delay in its hold test and gave the clock
+port buffer the next size when its loads read over 80 ps::
+
+  eco: clk_port_buffer15198 to BUFx8, its loads at 100.4 ps
+  eco: g_bank\[3\].u_bank.req_ready_reg clocked 35.1 ps earlier for req_ready[3]
+  eco: 2 port buffers removed from outputs that miss setup
+
+The sixth run, on that database, gave SIGNOFF FAIL with 26 checks passing.
+Hold, DRC, LVS, routing and IR pass. What is left is setup on three request
+inputs (-2.6 ps, worst ``req_valid[1]``), ``req_ready[0]`` (-0.9 ps), two
+data pins at 106.0 ps after the reroute (``place11335/A``,
+``_69181_/A``), and utilization at 54.10% (own script). The slack group
+failed also because the pending row for hold had nothing left under it; the
+row is removed. Hold buffers are 3.95% (3,956) and SLVT cells 3.95% (own
+scripts). This run used the flow of commit 536fb0b.

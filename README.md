@@ -15,7 +15,7 @@ placed four times).
 
 **Status: not signed off.** No level passes sign-off yet. `tex_slice` is
 routed on its outline for 54% and its last `signoff run` fails by a few
-picoseconds (SLICE_SUMMARY). `tex_desc` was restructured in its RTL
+picoseconds (setup by 2.6 ps on 3 request inputs and 0.9 ps on `req_ready[0]`, 2 data pins at 106.0 ps of slew, and a pending row for hold that no longer has a miss; utilization 54.10%). `tex_desc` was restructured in its RTL
 (four request windows with their own holding registers, stall copies,
 clock gates by register group, all reviewed) and in its floorplan and tree;
 at global route it reads -128.7 ps against -182.0 ps before, with its
@@ -33,7 +33,7 @@ Function figures are from the bench on the RTL of commit efaf9f9. Layout
 figures name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its ECO database made by the flow of
-commit SLICE_COMMIT, `tex_desc` on its routed database of the flow and RTL
+commit 536fb0b, `tex_desc` on its routed database of the flow and RTL
 of commit a2bc030, the top on its ECO database of commit 4973c05 with the
 partitions of that time. Probe figures (global route, no detailed route)
 are marked so.
@@ -44,20 +44,20 @@ are marked so.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | SLICE_SETUP | open (runs/slice_route.rst, section Outline for 54%) |
-| hold, `tex_slice` | 0 ps | SLICE_HOLD | SLICE_HOLD_STATUS |
+| setup at SS, `tex_slice` | 0 ps | -2.6 ps on 3 request inputs; -0.9 ps on `req_ready[0]` (sixth sign-off) | open (runs/slice_route.rst, section Outline for 54%) |
+| hold, `tex_slice` | 0 ps | passes (sixth sign-off; -2.1 ps at SS in the fifth) | met |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route on the new RTL (probe) | open (runs/desc_windows.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -0.1 ps at global route (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | SLICE_SLEW; `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| max transition, data | 100 ps | `tex_slice` 106.0 ps on 2 pins after the ECO stage's reroute (sixth sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
 | clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
 | DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
 | static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
-| hold buffers | under 10% of cell area | SLICE_HB `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
-| SLVT cells | at most 35% | SLICE_SLVT `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
-| utilization, `tex_slice` | 54% | SLICE_UTIL (own script) | open |
+| hold buffers | under 10% of cell area | 3.95% `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | 3.95% `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| utilization, `tex_slice` | 54% | 54.10% routed (own script) | open |
 | utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 55.9% at global route on the new RTL, whose core is capped by the die goal | open |
 | die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,634 (sign-off); `tex_desc` 32,663 on the new outline (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
 | mutants | sign-off's bars | top 28 of 30 and 18 of 20; `tex_desc` 30 of 30 and 20 of 20; every survivor has a test or a proof (doc/verification.rst) | met |
@@ -146,7 +146,7 @@ Closed:
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: SLICE_OPEN
+- `tex_slice`: setup misses by 2.6 ps on 3 request inputs and by 0.9 ps on `req_ready[0]`, 2 data pins reach 106.0 ps after the ECO stage's reroute, and utilization is 54.10%. The request inputs have 130 ps after their 785 ps budget, which leaves a narrow window between setup and hold at registers clocked off the mean (runs/slice_route.rst, section Outline for 54%). Its last run also fails on a pending row for hold that no longer has a miss; the row is removed.
 - `tex_desc`: the new RTL reads -128.7 ps at global route. The worst paths
   are the sum of the windows' grant counts into `evt_lines`, the
   coalescer's skid selects through window 0's pass-through, and window 0's
@@ -160,5 +160,5 @@ scripts with its figure):
   databases.
 - B0: the ECO stage, its change count and sign-off configurations are in
   eco/ and signoff/b0/ (doc/eco.rst), tried on `tex_slice` only.
-- CI takes 22 min 20 s against 20 minutes when place-and-route runs share
-  the machine; it was not timed alone.
+- CI takes 22 min 20 s and 23 min 34 s against 20 minutes when
+  place-and-route runs share the machine; it was not timed alone.
