@@ -25,7 +25,8 @@ the routed database of the RTL that the restructure replaced. The top was
 not rebuilt, since it needs both partitions' final views; its scan order,
 scan nets and supply grid are fixed in the flow and judged at global route
 (runs/top_scan_ir.rst), and its sign-off figures are those of its second
-run, on the old partitions. B0 is started (doc/eco.rst).
+run, on the old partitions. B0 is not landed: its ECO stage was being tried
+on a copy of `tex_slice` and is not in the repository yet.
 
 ## Targets and measured results
 
@@ -158,7 +159,11 @@ scripts with its figure):
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0: the ECO stage, its change count and sign-off configurations are in
-  eco/ and signoff/b0/ (doc/eco.rst), tried on `tex_slice` only.
+- B0: its ECO stage (repair of slew to 80 ps and hold with 10 ps of
+  uncertainty on the routed A0 database, routing of the changed nets only),
+  the count of changed cells and its sign-off configurations were written
+  and tried on a copy of `tex_slice`, but the trial had not finished and
+  none of it is in the repository yet. No B0 database, sign-off run,
+  release or hand-off view of B0 exists.
 - CI takes 22 min 20 s and 23 min 34 s against 20 minutes when
   place-and-route runs share the machine; it was not timed alone.
