@@ -11,16 +11,17 @@ hardened levels: `pavia_tex` (top), `tex_desc` (descriptor and address
 partition, four SRAMs) and `tex_slice` (four tag banks, four register files,
 placed four times).
 
-![tex_slice routed](runs/tex_slice_route.png)
+![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
 **Status: not signed off.** No level passes sign-off yet. `tex_slice` is
 routed on its outline for 54% and its last `signoff run` fails by a few
 picoseconds (setup by 2.6 ps on 3 request inputs and 0.9 ps on `req_ready[0]`, 2 data pins at 106.0 ps of slew, and a pending row for hold that no longer has a miss; utilization 54.10%). `tex_desc` was restructured in its RTL
 (four request windows with their own holding registers, stall copies,
 clock gates by register group, all reviewed) and in its floorplan and tree;
-at global route it reads -128.7 ps against -182.0 ps before, with its
-tree inside 60 ps and 80 ps in the estimate, and it was not routed in this
-round (runs/desc_windows.rst). Its sign-off figures below are still those of
+at global route it reads -128.7 ps against -182.0 ps before, with 58.7 ps
+between its registers' clock arrivals and every clock pin within 60 ps but
+five SRAM clock buffer inputs at up to 65.8 ps (estimates), and it was not
+routed in this round (runs/desc_windows.rst). Its sign-off figures below are still those of
 the routed database of the RTL that the restructure replaced. The top was
 not rebuilt, since it needs both partitions' final views; its scan order,
 scan nets and supply grid are fixed in the flow and judged at global route
@@ -76,7 +77,7 @@ are marked so.
 | models/ | behavioural models of the SRAM macros with their LEF pins |
 | model/ | Python reference model |
 | tb/, tests/ | self-checking top-level testbench, vectors written by tests/gen_cases.py, four-state run, bad inputs of the own checks |
-| formal/ | Murphi models of the miss protocol and the bank pipeline (`make model`) |
+| formal/ | Murphi models of the miss protocol and the bank pipeline (`make model`), SBY proofs of the mutants that no port shows (`make formal`) |
 | flow/ | synthesis, SDC by level and mode, floorplan, scan swap, placement and abstract scripts; own checks in flow/check and flow/signoff |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | doc/ | plan, interface, design review, constraints, floorplan, protocol models, verification, own checks, integration notes |
