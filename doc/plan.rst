@@ -157,8 +157,9 @@ Partition ports
    * - ``evt_quad``, ``evt_lines``, ``evt_stall``
      - out
      - 1, 4, 16
-     - registered events for the counters: quad accepted, requests sent this
-       cycle (0 to 8), a line waiting for bank b while ``req_ready[b]`` is 0
+     - registered events for the counters: quad accepted, requests sent
+       (0 to 8, registered twice, so one edge later than the other events), a
+       line waiting for bank b while ``req_ready[b]`` is 0
 
 ``cfg_target`` selects: 0 a descriptor staging word (``cfg_index[2:0]`` is
 the word), 1 a descriptor commit (``cfg_index[6:0]`` the descriptor,
@@ -367,9 +368,13 @@ its window in that cycle:
 - ``stall_next``, the skid's second-group flag and the record credits
   depend on the accept, never on a grant.
 
-One path still joins the four windows' grants in their cycle. It is the sum
-of their grant counts into the 4-bit ``evt_lines`` register, which ends
-there and loads nothing else.
+No path joins the four windows' grants in their cycle. Each window
+registers its own grant count (3 bits) beside its pins, and the 4-bit
+``evt_lines`` register takes the sum of those four registers at the next
+edge. ``evt_lines`` therefore gives the lines granted two edges before it,
+one edge later than ``evt_quad`` and ``evt_stall`` give theirs. A counter
+differs from a one-edge count only when ``count_enable`` changes while lines
+are granted, by the lines of that one cycle.
 
 A window flags that it has sent the first group when its line registers are
 empty or hold a second group, both read from registers. A second group can

@@ -75,7 +75,7 @@ module coalescer_reset
   // only where their offered words do: between the first and the second edge of a reset, when neither
   // offers a group. Their skids and handshakes agree at all times. Outside that cycle the held flags
   // agree, and so do the skid words that a held flag selects.
-  for (genvar group = 0; group < 9; group++) begin : g_check
+  for (genvar group = 0; group < 35; group++) begin : g_check   // SKID_GROUPS of line_coalescer
     always_comb begin
       if (rst_before[0]) begin
         assert (!u_built.g_skid[group].held);

@@ -44,8 +44,9 @@ module line_coalescer
 
   localparam int TEXEL_W = 4 + SET_W + TAG_W + 7 + 4 + SLOTS + 1;
   localparam int QUAD_W = 1 + 5 + 64 + 3 + QTAG_W + 4;
-  localparam int PAIR_W = 2 * TEXEL_W;
   localparam int WORD_W = 16 * TEXEL_W + QUAD_W;
+  localparam int SKID_GROUP_W = 27;
+  localparam int SKID_GROUPS = (WORD_W + SKID_GROUP_W - 1) / SKID_GROUP_W;
 
   logic [WORD_W-1:0]    stage_word;    // texels 0 to 15, then the quad's fields
   logic [WORD_W-1:0]    offered_word;
@@ -113,11 +114,12 @@ module line_coalescer
     end
   end
 
-  // Each texel pair, and the quad's fields, has its own gate, skid and copy of the skid valid. The copy
-  // selects the offered word of its group only, so no single register drives the whole word.
-  for (genvar group = 0; group < 9; group++) begin : g_skid
-    localparam int LOW = group * PAIR_W;
-    localparam int SIZE = (group < 8) ? PAIR_W : QUAD_W;
+  // The word is cut into groups of at most SKID_GROUP_W bits, and each group has its own gate, skid and copy
+  // of the skid valid. A copy selects the offered word of its group only, so no register drives more than
+  // SKID_GROUP_W selects and the select needs no buffer tree on its way to the compaction.
+  for (genvar group = 0; group < SKID_GROUPS; group++) begin : g_skid
+    localparam int LOW = group * SKID_GROUP_W;
+    localparam int SIZE = (LOW + SKID_GROUP_W <= WORD_W) ? SKID_GROUP_W : WORD_W - LOW;
 
     logic            held;
     logic            group_clock;

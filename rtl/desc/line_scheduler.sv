@@ -114,6 +114,7 @@ module line_scheduler
   assign rec_valid = rec_valid_q;
 
   // EVENTS
+  // Each window registers its own count, so evt_lines gives the lines granted two edges before it.
   assign grant_count = {1'b0, window_grants[0]} + {1'b0, window_grants[1]} + {1'b0, window_grants[2]}
                      + {1'b0, window_grants[3]};
 

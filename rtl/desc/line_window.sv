@@ -30,7 +30,7 @@ module line_window
   output logic                          hold_free,     // register, the holding register is empty
   output logic                          first_sent,    // from registers, no line of a first group is left here
   output logic                          occupied,
-  output logic [2:0]                    grant_count,
+  output logic [2:0]                    grant_count,   // register, the lines granted here at the last edge
   output logic [BANKS_PER_SLICE-1:0]    evt_stall
 );
 
@@ -64,6 +64,7 @@ module line_window
   logic [SLOTS-1:0]                        head;           // lowest valid slot of its bank
   logic [SLOTS-1:0]                        granted;
   logic [BANKS_PER_SLICE-1:0]              waiting;
+  logic [2:0]                              granted_now;
 
   // STALL COPY
   (* keep *)
@@ -96,17 +97,45 @@ module line_window
 
   always_comb begin
     waiting = '0;
-    grant_count = '0;
+    granted_now = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       waiting = waiting | ({BANKS_PER_SLICE{slot_valid[slot]}} & slot_bank[slot]);
-      grant_count = grant_count + {2'd0, granted[slot]};
+      granted_now = granted_now + {2'd0, granted[slot]};
     end
   end
 
   assign clear = (slot_valid & ~granted) == '0;
-  assign occupied = (slot_valid != '0) | hold_valid;
-  assign hold_free = ~hold_valid;
-  assign first_sent = (slot_valid == '0) | slot_second;
+
+  // STATE FOR THE SCHEDULER
+  // hold_free, first_sent and occupied go to the accept in the middle of the partition. They come from
+  // copies of the holding valid, slot valid and second-group registers, so that the registers that the
+  // grant reads have only loads inside the window and stay beside it. The keep attribute stops synthesis
+  // from merging the copies.
+  logic                                    hold_valid_copy;
+  logic [SLOTS-1:0]                        slot_valid_copy;
+  logic                                    slot_second_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid_copy <= 1'b0;
+      slot_valid_copy <= '0;
+    end else begin
+      hold_valid_copy <= (hold_valid | (accept & offered_lines)) & ~clear;
+      slot_valid_copy <= take ? source_valid : slot_valid & ~granted;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (take) begin
+      slot_second_copy <= hold_valid ? hold_second : offered_second;
+    end
+  end
+
+  assign occupied = (slot_valid_copy != '0) | hold_valid_copy;
+  assign hold_free = ~hold_valid_copy;
+  assign first_sent = (slot_valid_copy == '0) | slot_second_copy;
 
   // OFFERED GROUP
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_offered
@@ -241,11 +270,15 @@ module line_window
   assign req_valid = req_ready & waiting;
 
   // EVENTS
+  // The grant count is registered here beside the window, so that the sum over the windows starts from
+  // registers and no grant path leaves the window.
   always_ff @(posedge clk) begin
     if (rst) begin
       evt_stall <= '0;
+      grant_count <= '0;
     end else begin
       evt_stall <= waiting & ~req_ready;
+      grant_count <= granted_now;
     end
   end
 
