@@ -343,7 +343,12 @@ null flag, second-group flag and quad tag. Head, grant, crossbar,
 events are formed from those registers alone, so a window can be placed
 beside its request pins. The floorplan holds the cells of each window
 (``u_scheduler.g_window[s].u_window.*``) in a region beside its pins. The
-texel record and its credits stay in ``line_scheduler``.
+texel record and its credits stay in ``line_scheduler``. The accept in the
+middle of the partition reads each window's holding valid, slot valid bits
+and second-group flag from copies of those registers (10 flops a window),
+so the registers that the grant reads have loads only inside their window.
+At global route on efaf9f9, window 0's first slot valid drove the accept
+too, and three repair buffers on that net stood in its grant path.
 
 Holding registers
 ~~~~~~~~~~~~~~~~~
@@ -556,12 +561,14 @@ The skid valid also selected the offered word, skid or stage 10, for all 805
 bits of the word. That select ran from the one register through five
 buffers to the compaction and the slot registers, and missed by 128.5 ps on
 the routed database before 8de9b0a. The group skid is therefore split into
-nine groups, one for each texel pair and one for the quad's fields. Each has
-its own clock gate, its own skid register and its own copy of the skid valid,
-which selects that group's part of the offered word and enables its gate. The
-netlist of commit efaf9f9 holds the nine copies as
-``u_coalescer.g_skid[i].held_reg`` beside the 22 above, so 31 registers are
-written from ``stall_next``.
+groups of at most 27 bits (35 groups for the 933 bits of the RTL word). Each
+has its own clock gate, its own skid register and its own copy of the skid
+valid, which selects that group's part of the offered word and enables its
+gate. With one group for each texel pair (commit efaf9f9), each copy still
+drove 106 selects through four buffer levels, 135 to 150 ps, and those
+paths missed by up to 109.4 ps at global route. The copies are named
+``u_coalescer.g_skid[i].held_reg``, so 57 registers are written from
+``stall_next`` with the 22 above.
 
 The compaction from stage 10 missed by 82.7 ps on the same database, with
 no stall in the path, and the windows at their pins lengthen the wires of
