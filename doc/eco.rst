@@ -1,0 +1,263 @@
+B0 timing ECO
+=============
+
+B0 is a timing ECO on the routed A0 database of every level. After A0 was
+frozen, the product's reliability review raised the hold uncertainty and
+tightened the slew limit of data nets. B0 repairs the A0 layout for the new
+limits and leaves the rest of it as it is. The A0 RTL, scripts and databases
+are not touched, so ``make`` still builds A0.
+
+.. list-table:: Limits
+   :header-rows: 1
+
+   * - limit
+     - A0
+     - B0
+   * - hold uncertainty at SS and FF
+     - 5 ps
+     - 10 ps
+   * - setup uncertainty
+     - 28 ps
+     - 28 ps
+   * - slew on data nets
+     - 100 ps
+     - 80 ps
+   * - slew on clock nets
+     - 60 ps
+     - 60 ps
+
+The ECO must keep these:
+
+- the clock tree, macros, pins, outlines and routing layers of A0, and the
+  wires of every clock net
+- at most 3% of each level's cells added, resized or moved
+- setup at SS, and hold buffers under 10% of the cell area
+- a netlist equivalent to the frozen RTL
+
+Constraints
+-----------
+
+The B0 SDC of each level and mode (eco/sdc/LEVEL.MODE.sdc) sources the A0
+SDC of that mode and then eco/sdc/b0.sdc, which sets the hold uncertainty of
+every clock to 10 ps and the design's maximum transition to 80 ps. The
+clock-path limit of 60 ps stays from A0. The repair reads the 80 ps from the
+SDC's variable ``data_slew_limit``.
+
+Note that OpenSTA holds some pins of clock nets to the design's limit rather
+than the clock-path limit: the clock port's net into the root buffers and the
+outputs of the buffers at the SRAM clock pins. On ``tex_slice`` these ten
+pins read 84 to 95 ps at SS in A0, under its 100 ps limit. B0 keeps the clock
+tree, so they stay over 80 ps.
+
+Stage
+-----
+
+The stage reads the level's signed-off database, ``6_final.odb``, with its
+extracted parasitics, ``6_final.spef``. We take the final database rather
+than the one before fill because sign-off judged it, and because the final
+stage renamed some nets, so only this database matches the SPEF. The fill is
+removed at the start of the repair and placed again at the end.
+
+Each level's B0 files are under ``build/b0/LEVEL``, with the file names of
+the A0 flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - writes
+   * - repair
+     - eco/b0.tcl
+     - ``6_b0_repair.odb``, ``b0_changed_nets.txt``
+   * - route, in rounds
+     - eco/route_changed.py
+     - ``6_b0_route.odb``, ``b0_routed_nets_ROUND.txt``
+   * - fill and outputs
+     - flow/pnr/final.tcl
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+   * - extraction and report
+     - flow/pnr/report_stage.tcl
+     - ``6_final.spef``, ``reports/6_final.txt``
+   * - GDS
+     - KLayout, as in A0
+     - ``6_final.gds``
+   * - views (partitions)
+     - flow/pnr/abstract.tcl
+     - ``LEVEL.lef``, ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib``
+   * - cell count
+     - eco/count_changes.py
+     - ``reports/b0_changes.txt``
+
+The repair session works as follows:
+
+- The fill goes first. Removed after the parasitics are read, it stops the
+  repair with EST-0104.
+- Every net keeps its A0 extraction for both corners until the repair
+  changes it, and is then estimated from its pins.
+- Clock nets are marked do-not-touch. Their driving cells stay free, because
+  a clock gate that may not be touched stops the buffering of its enable net
+  (RSZ-3006).
+- A request input drives one large buffer that A0 placed at the port. Where
+  that net is over the slew target, the buffer takes the largest smaller
+  size of its flavour that brings its input and output under the target.
+  ``repair_design`` would otherwise put a buffer in front of it, which cost
+  those inputs up to 35 ps of setup on ``tex_slice``. The sizing leaves the
+  parasitics in a state that stops the repair (EST-0104), so they are read
+  again afterwards.
+- ``global_route -start_incremental`` is started before the first change.
+- ``repair_design`` works 10% under the slew limit, and ``repair_timing
+  -hold`` aims 4 ps over the hold check, with the kit's HB cells allowed.
+- A resized A0 cell keeps its origin. Where it then overlaps a neighbour, a
+  blockage or the end of its row, it takes its A0 size back and is marked
+  do-not-touch, and ``repair_design`` runs again and buffers its net
+  instead. Left at the larger size, the legalizer would move it, which
+  breaks the A0 placement.
+- The new cells and nets take the prefix ``b0_``. Hold buffers are the
+  exception, because they keep the name ``holdN`` that the repair gives them,
+  which is the name by which flow/signoff/hold_buffers.py counts them.
+- Every A0 cell, resized or not, is locked while ``detailed_placement``
+  legalizes the new cells.
+- A new cell that lies under a clock net's wire on M1 or M2 moves to the
+  nearest free place clear of such wires, by up to 40 sites in its own row or
+  in the two rows on either side. Left there, its pin access point can fall
+  under the clock wire, which the router may not move. Three hold buffers on
+  ``tex_slice`` kept a short on M2 through four route rounds when only their
+  own rows were searched.
+- ``global_route -end_incremental`` gives new guides to the nets whose pins
+  changed and keeps every other net's A0 guides.
+- A net is changed if it is new or if any of its pins was added, removed,
+  resized or moved. Its wire is destroyed. A changed clock net stops the
+  stage.
+- ``pin_access`` saves the access points for the route session.
+
+The top's B0 stage reads the partitions' B0 views and merges their B0 GDS.
+
+Routing only the changed nets
+-----------------------------
+
+In this OpenROAD build, ``detailed_route`` has no mode that keeps the wires
+of some nets and routes the others. We tried its behaviour on a routed copy
+of ORFS's small gcd example on ASAP7.
+
+- Every regular net that has guides is routed from scratch, over its own
+  wires. With no change made, all 431 routed nets of gcd came out with new
+  wires.
+- A net whose guides are cleared but whose wires are kept is not left alone
+  either. Violations grew around such nets, and the route did not settle.
+- A special net's regular wire is destroyed by the router, and with the
+  router's own pin access the special nets' pins stop it (DRT-0300, or a
+  crash in ``updateDbAccessPoints``).
+
+The route session therefore turns every kept net into a special net for
+the duration of the route. Its wire is detached from the net and its guides
+are put aside. Those of its shapes (segments, vias and the patches that the
+path shapes leave out) that lie within 2 um of a guide of a net to route are
+copied as special wires, which the router treats as fixed. The router then
+sees only the nets to route as regular nets, and routes them from their
+guides with the saved access points (``-no_pin_access``). Afterwards the
+copies are destroyed, each wire is attached to its net again and the guides
+are restored. The session stops if a kept wire differs from before the route
+or a routed net is left without a wire. A routed shape more than 1 um from
+the guides may pass kept shapes that were not copied, so such a net is
+checked against every kept wire near it and goes to the next round. On gcd,
+145 of 432 nets routed this way among the other 287 ended with no
+violation, and no kept wire changed.
+
+The route runs in rounds, each in a fresh session. The first round routes
+the changed nets. A marker that the router cannot clear often lies against
+a kept wire, which it may not move, so each later round takes every net
+named in the last round's violations, kept or changed, off its wire and
+routes it again from its guides. Rounds stop when one leaves no violation,
+after six at most (``B0_ROUTE_ROUNDS``). Each round ends after the
+router's fourth pass (``B0_ROUTE_ITERATIONS``), because the stubborn-tile
+passes that follow load the fixed shapes of large windows and took the
+session on ``tex_slice`` from 13 GB to 39 GB. The router's memory follows
+the number of shapes copied. Note that the guides of a thousand changed
+nets reach most of ``tex_slice``, so the first round there copies most kept
+wires anyway.
+
+The router does not hold its wires to the corner spacing of special wires,
+and on ``tex_slice`` it once left a via over a kept wire without a marker.
+Each round therefore checks every routed wire against the kept wires near
+it, for overlaps and for diagonal gaps under the layer's corner spacing in
+the technology LEF, and adds what it finds to the round's report, so that
+the next round routes both nets again as regular nets. A diagonal gap
+counts only between corners that are convex in the merged shapes of both
+nets. Taken box by box, a via's enclosure inside a wire of the same net
+looks like a corner, and such corners made up four fifths of the markers.
+Clock nets are never routed again, and a marker against a clock wire sends
+only the other net to the next round.
+
+The kept wires are special wires only for the router, so the spacing rule of
+the tree's root nets (double spacing) is not applied between them and the
+new wires. Only the technology's rules are.
+
+Margins
+-------
+
+On the A0 ``tex_slice``, with the B0 constraints and the A0 extraction, 345
+pins were over 80 ps at SS, 691 over 76 ps and 1,426 over 72 ps. The slew
+margin must cover the coupling that the new wires add to kept nets, which
+no repair before the route can see. With a margin of 5% (76 ps), a kept
+70 um net gained 1.9 fF of wire capacitance from new wires beside it (13.5
+to 15.4 fF), and its load pin went from 72.7 to 82.1 ps at SS. The margin
+is therefore 10% (72 ps). On ``tex_slice`` the repair then finds 294 slew
+violations instead of 150 and inserts 426 buffers in 260 nets instead of 236
+in 145, which is well within the cell count (B0 trial on tex_slice, section
+Second run).
+
+Hold at FF was +0.9 ps in the flow's reading, with 148 endpoints under 4 ps
+and 688 under 6 ps. On A0, sign-off read hold 2 ps worse than the flow (+3.9
+ps against +5.9 ps), so the hold margin is 4 ps.
+
+Cell count
+----------
+
+eco/count_changes.py compares the A0 and B0 databases by instance name, fill
+left out, and counts the cells added, removed, resized and moved (placement
+or orientation). It fails when their union exceeds ``B0_CHANGE_PERCENT``
+(3%) of the A0 cells, macros left out of the base, or when a macro has
+moved. ``make b0-count-LEVEL`` runs it.
+
+``make b0-count-selftest-LEVEL`` builds a copy of the B0 database in which
+every 20th placed cell of the A0 database is shifted by one site (about 5%)
+and requires the count to fail on it.
+
+Sign-off
+--------
+
+signoff/b0/LEVEL.toml holds the B0 configuration of each level, under the
+name ``LEVEL-b0``. It includes the level's locked limits file, points to the
+B0 SDC and files, and adds a named entry for each clock after the locked
+catch-all with a hold uncertainty of 10 ps. The 80 ps slew limit stands only
+in the SDC, since the locked limits set ``max_slew_ns`` to 100 ps and no
+other file may set it again. The electrical check reads the SDC's limit.
+Because the file carries the level's name, the level's rows in
+signoff/pending apply to its B0 runs too.
+
+The ``[frozen]`` table starts from the A0 ``6_final.odb`` and keeps ports,
+logic, the clock tree, placement, pins, pin order and outline. No A0 cell
+moves, because every A0 cell is locked during legalization and a resized
+cell that no longer fits takes its A0 size back, so the table needs no
+``except``. It would list a removed cell or an added flop, which B0 does not
+make. The table holds no ``layers``, because the changed nets are routed
+again on any layer.
+
+The ``[vars]`` ``a0`` (the level's A0 folder) and ``b0`` (the B0 root)
+default to the flow's folders, and ``-D`` points them elsewhere.
+
+Running
+-------
+
+``make b0-LEVEL`` builds a level's B0 database, reports, GDS and count, and
+for a partition its views. ``make b0`` builds all three, the partitions
+first. ``A0_LEVEL`` names another A0 folder and ``B0_BUILD`` another output
+root, for example to run the ECO on a copy::
+
+  make b0-tex_slice A0_tex_slice=build/b0_trial/tex_slice B0_BUILD=build/b0_trial/b0
+
+The A0 files are never prerequisites of a B0 target, so no B0 target starts
+an A0 stage. Their size and time are part of the B0 stamps instead. The B0
+stamps are written only when a B0 target is asked for, so that A0 runs and
+CI leave the B0 folders alone.
