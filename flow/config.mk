@@ -90,10 +90,12 @@ ASPECT_tex_slice := 0.468
 # windows took their own holding registers, the synthesized area times the
 # growth that the last placement showed (1.44) needs a core of about 35,000
 # um2 at 52%, so the core is sized to the die goal instead, and the final
-# utilization stands over 52%.
+# utilization stands over 52%. The growth is set so that the die stays within
+# the goal for the synthesized area of the RTL it builds (1.23 for 9,911 um2 at
+# commit bb0a67e).
 # tex_slice at a growth of 1.36 ended at 54.10% after its ECO stage (flow of
 # commit 536fb0b), so its growth is 1.38, which still fits its die goal.
-GROWTH_tex_desc := 1.26
+GROWTH_tex_desc := 1.23
 GROWTH_tex_slice := 1.38
 UTIL_pavia_tex := 0.45
 CHANNEL_UM := 10

@@ -57,6 +57,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   set means [lsort -real [lmap leaf [dict values $leaves] {lindex $leaf 0}]]
   set latest [lindex $means end]
   set earliest [lindex $means 0]
+  if {![string is double -strict $earliest] || [string match -nocase *inf* $earliest]} {
+    error "clock balance: a leaf net has no clock arrival ($earliest)"
+  }
   set floor [expr {$latest - $skew_target}]
   puts [format "clock balance pass %d: %d leaf nets, mean arrivals %.1f to %.1f ps" $pass [llength $means] $earliest $latest]
   if {$pass == 1} {

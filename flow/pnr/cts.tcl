@@ -72,6 +72,52 @@ if {$::env(CLOCK_WIRE_MAX_UM) > 0} {
   repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_MAX_UM)
 }
 
+# CLOCK GATE INPUTS
+# The tree builder clones clock gates with spread sinks, and on tex_desc at
+# commit bb0a67e it left the clock pin of another gate unconnected, with 94
+# registers behind it. Such a pin goes onto the net of the nearest gate that
+# hangs on the same tree. A register clock pin left open stops the stage.
+set gate_nets [dict create]
+set open_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    lappend open_gates $inst
+  } else {
+    lassign [$inst getLocation] x y
+    dict lappend gate_nets [$clock_pin getNet] [list $x $y]
+  }
+}
+foreach inst $open_gates {
+  lassign [$inst getLocation] gate_x gate_y
+  set best_net NULL
+  set best_distance -1
+  dict for {net places} $gate_nets {
+    foreach place $places {
+      lassign $place x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "cts: no clock net for the gate [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best_net
+  puts "cts: open clock pin of [$inst getName] joined to [$best_net getName]"
+}
+foreach inst [$block getInsts] {
+  if {[string match *DF* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "cts: clock pin of [$inst getName] left open by the tree"
+  }
+}
+puts "cts: [llength $open_gates] open clock gate pins joined"
+
 # The top balances its own registers against the partitions' insertion
 # delays, which their timing models carry.
 if {$::env(LEVEL) eq "pavia_tex"} {
