@@ -3,7 +3,8 @@ Pavia-TEX design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time after the ports were fixed. A
-third round reviewed the restructured scheduler of ``tex_desc``. Each
+third round reviewed the restructured scheduler of ``tex_desc``, and a
+fourth the register copies and grant counts that followed it. Each
 finding below came with a failing case worked through the plan or the RTL.
 The plan was changed for each finding of the first two rounds, and the last
 column names the test or run that covers it. Run names are the testbench's
@@ -351,3 +352,123 @@ Checked and found sound in this round:
   partition's east edge (R18).
 - Latency. The hit latency is 14 cycles against a bound of 14, so no fix
   may add a register between the quad port and the data-bank request.
+
+Fourth review
+-------------
+
+This round reviewed commit bb0a67e and the plan text of 84adc6e after
+it. The change registers each request window's grant count before the sum
+into ``evt_lines``, cuts the group skid into 35 groups of at most 27 bits,
+each with its own copy of the skid valid, clock gate and skid word, and
+has each window drive ``hold_free``, ``first_sent`` and ``occupied`` from
+copies of its holding valid, slot valid and second-group registers. We read
+the RTL, the flow's synthesis script and its netlist of ``tex_desc`` for
+this commit, and ran:
+
+- ``signoff run signoff/tex_desc.toml --only bench`` and ``--only
+  coverage`` on bb0a67e. All 15 items of the bench pass, with 0.808 quads a
+  cycle, peak 1.0, hit latency 14 and credit latency 2, as before the
+  change. Coverage is 100% of 376 lines and 168 branches.
+- ``line_scheduler`` through the first steps of the flow's synthesis
+  (``read_slang``, ``synth -flatten -noabc``, ``opt -purge``,
+  ``dfflegalize``) in Yosys, once as committed and once from a scratch copy
+  of ``line_window`` with ``(* keep *)`` added (R20).
+- ``formal/review_line_scheduler.sby``, which puts ``line_scheduler``
+  behind a model of the coalescer's offer for quads of one to eight lines,
+  with any ``req_ready``. Task ``copies`` proves by induction that every
+  copy equals its register from the first reset edge on (the second-group
+  flag while a slot is valid). Task ``window`` checks to seven clock edges
+  (abc bmc3, 12 min 15 s) that each window's grant count register equals
+  its requests of the cycle before. Task ``wrap`` fails (R21). On scratch
+  copies of ``line_window``, ``window`` failed when the count lost its bit
+  2, and ``copies`` failed at depth 10 when the holding valid copy was set
+  by a group with no line in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The flow's netlist of bb0a67e (10,563 flops, 156 clock gates, all 35
+       ``g_skid[i].held_reg``) holds none of the 40 copies. Each window has
+       one ``hold_valid_reg``, one ``slot_second_reg`` and eight slot valid
+       registers (slot 0 named ``head[0]_reg``), as at efaf9f9. A copy has
+       the same next state, clock and reset as its register, so synthesis
+       merges the two, and ``(* keep *)`` on the copy alone does not stop
+       it. The 22 stall copies survive because every one of them, the skid
+       valid included, carries the attribute. Through the same steps
+       ``line_scheduler`` keeps 3,586 flops and no ``*_copy`` register, and
+       3,626 with the attribute also on the blocks of ``hold_valid`` and
+       ``slot_valid``, which gives ``hold_valid_copy``,
+       ``slot_valid_copy[7:0]`` and ``slot_second_copy`` in every window.
+       Window 0's slot valid therefore still drives the accept in the middle
+       of the partition, and the -84.7 ps path that the copies were made for
+       is unchanged.
+     - high
+     - Put ``(* keep *)`` on the ``always_ff`` blocks of ``hold_valid`` and
+       of ``slot_valid``, ``slot_null``, ``slot_second`` and ``slot_tag`` as
+       well. The plan should state that every register of a set of equal
+       copies carries the attribute, the original too.
+     - Synthesis of the fixed RTL must name the ten copies in every window,
+       40 flops more than bb0a67e, and task ``copies`` keeps their values
+       equal. Whether window 0's slot valid then has loads only inside its
+       window is still to be read on a placement.
+   * - R21
+     - A quad's eight lines in banks 4 to 7 and 12 to 15 load into windows
+       1 and 3 while those banks are not ready. The accept needs only empty
+       holding registers and a record credit, so the next quad's eight
+       lines, in banks 0 to 3 and 8 to 11, are accepted at the next edge into
+       windows 0 and 2, which are clear. With every ``req_ready`` at 1 in the
+       cycle after, each window grants four lines and 16 requests leave.
+       Every window's grant count register then holds 4, and the 4-bit
+       ``evt_lines`` takes their sum as 0, so ``COUNT_LINES`` misses 16
+       requests (interface note, section Registers). Task ``wrap`` finds
+       this case at the fifth clock edge in 4 s. The fault dates from
+       efaf9f9, which lets windows serve different groups. This change
+       rebuilt the sum and kept its width, and the plan's port table still
+       gives 0 to 8. Eight bench runs read ``COUNT_LINES`` exactly, but none
+       sends 16 requests in one cycle.
+     - medium
+     - ``evt_lines`` of 5 bits (0 to 16) at the ``tex_desc`` port, in the
+       top's line event register and in its counter's increment, and 0 to
+       16 in the plan's port table.
+     - Task ``wrap`` with the wrapper's ``evt_lines`` widened as well, and a
+       bench case in which two quads fill all four windows this way before
+       ``COUNT_LINES`` is read.
+
+Checked and found sound in this round:
+
+- The copies' values. ``hold_valid_copy`` and ``slot_valid_copy`` take the
+  next state of their registers, with the same reset. ``slot_second_copy``
+  loads at the same ``take`` with the same data and, like ``slot_second``,
+  has no reset. It is read only through ``first_sent`` while a slot valid
+  copy is set, which needs a ``take``. After a scan shift they may differ
+  until the next reset, as the stall copies do.
+- ``evt_lines`` two edges after the grant. ``CTRL`` is a draining write,
+  and the drain ends only after ``desc_idle`` and every ``slice_idle`` have
+  passed three registers in the top, while the last request stays in its
+  slice through stage 2. ``count_enable`` therefore changes at least five
+  edges after the last grant, and the line event register reads it at the
+  second, so the case that the plan describes, ``count_enable`` changing
+  while lines are granted, cannot occur. ``COUNT_CLEAR`` does not drain,
+  and the interface note ties it to no cycle of the traffic. The grant
+  count registers reset with ``evt_lines``.
+- Latency and throughput. No register is added between the coalescer and
+  the line registers or on the request path, and the accept's terms keep
+  their values. The bench figures are unchanged.
+- The group skid. The 35 groups cover the 933 bits (34 of 27 and one of
+  15). The skid valid and every held copy carry ``(* keep *)`` and are all
+  in the netlist. Each copy drives the selects of its group and its gate's
+  enable. Skid words have no reset and are read only through a held copy.
+- Clock gates and scan. Every new gate's test enable is ``scan_en``, no
+  gate enable holds ``rst``, and no flop behind a new gate has a reset.
+
+Not checked in this round: timing of bb0a67e at placement or routing, the
+26 more loads of ``stall_next`` (57 registers), synthesis of the whole
+partition with the fix of R20, and the mutant, gate-level, four-state and
+``coalescer_reset`` runs.
