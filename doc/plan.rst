@@ -156,10 +156,10 @@ Partition ports
      - registered; no quad in any stage, skid or line register
    * - ``evt_quad``, ``evt_lines``, ``evt_stall``
      - out
-     - 1, 4, 16
+     - 1, 5, 16
      - registered events for the counters: quad accepted, requests sent
-       (0 to 8, registered twice, so one edge later than the other events), a
-       line waiting for bank b while ``req_ready[b]`` is 0
+       (0 to 16, registered twice, so one edge later than the other events),
+       a line waiting for bank b while ``req_ready[b]`` is 0
 
 ``cfg_target`` selects: 0 a descriptor staging word (``cfg_index[2:0]`` is
 the word), 1 a descriptor commit (``cfg_index[6:0]`` the descriptor,
@@ -347,6 +347,8 @@ texel record and its credits stay in ``line_scheduler``. The accept in the
 middle of the partition reads each window's holding valid, slot valid bits
 and second-group flag from copies of those registers (10 flops a window),
 so the registers that the grant reads have loads only inside their window.
+Both the copies and the originals carry ``(* keep *)``, since synthesis
+merges a pair of equal registers when only one of them carries it.
 At global route on efaf9f9, window 0's first slot valid drove the accept
 too, and three repair buffers on that net stood in its grant path.
 
@@ -377,9 +379,10 @@ No path joins the four windows' grants in their cycle. Each window
 registers its own grant count (3 bits) beside its pins, and the 4-bit
 ``evt_lines`` register takes the sum of those four registers at the next
 edge. ``evt_lines`` therefore gives the lines granted two edges before it,
-one edge later than ``evt_quad`` and ``evt_stall`` give theirs. A counter
-differs from a one-edge count only when ``count_enable`` changes while lines
-are granted, by the lines of that one cycle.
+one edge later than ``evt_quad`` and ``evt_stall`` give theirs. Because the
+windows can hold lines of two groups at once, all 16 banks can be granted
+in one cycle, so ``evt_lines`` and the top's line event are 5 bits wide
+(doc/design_review.rst, fourth round).
 
 A window flags that it has sent the first group when its line registers are
 empty or hold a second group, both read from registers. A second group can
@@ -990,6 +993,21 @@ RTL changes after the freeze:
        ``rst`` missed the record gate's enable by 26.9 ps routed. The top's
        mutant run on 8de9b0a had a survivor that held this term at 0 in
        ``remainder_unit``. ``make four-state`` passes.
+   * - rtl/desc/line_window.sv, line_scheduler.sv, line_coalescer.sv
+     - each window registers its own grant count before the ``evt_lines``
+       sum, the skid select copies serve groups of at most 27 bits (35
+       copies), and the accept reads copies of each window's holding valid,
+       slot valid and second-group registers
+     - the worst paths at global route of efaf9f9 (runs/desc_skid_groups.rst):
+       the grant-count sum (-128.7 ps), the skid selects through four buffer
+       levels into window 0 (-109.4 ps) and window 0's slot valid, which also
+       drove the accept (-84.7 ps)
+   * - rtl/desc/line_window.sv, line_scheduler.sv, tex_desc.sv,
+       rtl/top/perf_counters.sv, pavia_tex.sv
+     - ``(* keep *)`` on the original window registers too, and
+       ``evt_lines`` 5 bits wide
+     - design review R20 (synthesis merged the copies) and R21 (16 requests
+       in one cycle read as 0 in the 4-bit ``evt_lines``)
 
 For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
 flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and

@@ -25,7 +25,7 @@ module review_line_scheduler
   logic [BANKS-1:0]       req_valid;
   logic                   rec_valid;
   logic                   rec_credit;
-  logic [3:0]             evt_lines;
+  logic [4:0]             evt_lines;
 
   // OFFER
   // Quads of one to eight lines only, so every group is a first group. A group that is not accepted
@@ -136,8 +136,8 @@ module review_line_scheduler
   end
 
   // A window grants at most one slot a bank, so its count must equal its requests one edge before.
-  // Lines of two groups in four windows can make 16 requests in one cycle, one more than evt_lines
-  // can carry.
+  // Lines of two groups in four windows can make 16 requests in one cycle, and evt_lines must carry
+  // all of them.
   logic [SLICES-1:0][2:0] window_sent;
 
   always_ff @(posedge clk) begin
@@ -168,7 +168,7 @@ module review_line_scheduler
   always_comb begin
     if (reset_seen) begin
 `ifdef WRAP
-      assert (sent_twice < 5'd16 || {1'b0, evt_lines} == sent_twice);
+      assert (evt_lines == sent_twice);
 `elsif COPIES
       assert (copies_equal == '1);
 `else

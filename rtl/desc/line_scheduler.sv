@@ -33,7 +33,7 @@ module line_scheduler
 
   // STATUS AND EVENTS
   output logic                    busy,
-  output logic [3:0]              evt_lines,
+  output logic [4:0]              evt_lines,
   output logic [BANKS-1:0]        evt_stall
 );
 
@@ -48,7 +48,7 @@ module line_scheduler
   logic                          record_taken;
   logic                          rec_valid_q;
   logic                          record_enable;
-  logic [3:0]                    grant_count;
+  logic [4:0]                    grant_count;   // up to 16, four banks in each window
 
   // WINDOWS
   // Each slice's banks have their own holding and line registers next to their request pins, and a window
@@ -115,8 +115,8 @@ module line_scheduler
 
   // EVENTS
   // Each window registers its own count, so evt_lines gives the lines granted two edges before it.
-  assign grant_count = {1'b0, window_grants[0]} + {1'b0, window_grants[1]} + {1'b0, window_grants[2]}
-                     + {1'b0, window_grants[3]};
+  assign grant_count = {2'd0, window_grants[0]} + {2'd0, window_grants[1]} + {2'd0, window_grants[2]}
+                     + {2'd0, window_grants[3]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -109,8 +109,8 @@ module line_window
   // STATE FOR THE SCHEDULER
   // hold_free, first_sent and occupied go to the accept in the middle of the partition. They come from
   // copies of the holding valid, slot valid and second-group registers, so that the registers that the
-  // grant reads have only loads inside the window and stay beside it. The keep attribute stops synthesis
-  // from merging the copies.
+  // grant reads have only loads inside the window and stay beside it. Synthesis merges a pair of equal
+  // registers unless both carry the keep attribute, so the originals carry it too.
   logic                                    hold_valid_copy;
   logic [SLOTS-1:0]                        slot_valid_copy;
   logic                                    slot_second_copy;
@@ -153,6 +153,7 @@ module line_window
   // A group that arrives while the line registers are still busy waits here, and the coalescer offers no
   // other group until every window's holding register is empty again. A group with no line in this window
   // is not held, so a busy window holds back only the groups that it serves.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
@@ -194,6 +195,7 @@ module line_window
   assign take = clear & (hold_valid | accept);
   assign source_valid = hold_valid ? hold_slot_valid : slot_here;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;

@@ -40,7 +40,7 @@ module tex_desc
   // STATUS AND EVENTS
   output logic                          desc_idle,
   output logic                          evt_quad,
-  output logic [3:0]                    evt_lines,
+  output logic [4:0]                    evt_lines,
   output logic [BANKS-1:0]              evt_stall
 );
 

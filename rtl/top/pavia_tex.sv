@@ -80,7 +80,7 @@ module pavia_tex
   logic rec_credit;
   logic desc_idle;
   logic evt_quad;
-  logic [3:0] evt_lines;
+  logic [4:0] evt_lines;
   logic [BANKS-1:0] evt_stall;
   logic [SLICES-1:0] slice_fill_valid;
   logic [1:0] slice_fill_bank;

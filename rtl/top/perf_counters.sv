@@ -10,7 +10,7 @@ module perf_counters
 
   // EVENTS FROM THE PARTITIONS
   input  logic                   evt_quad,
-  input  logic [3:0]             evt_lines,
+  input  logic [4:0]             evt_lines,
   input  logic [BANKS-1:0]       evt_hit,
   input  logic [BANKS-1:0]       evt_miss,
   input  logic [BANKS-1:0]       evt_stall,
@@ -26,7 +26,7 @@ module perf_counters
   localparam int SUM_W = $clog2(BANKS + 1);
 
   logic quad_event;
-  logic [3:0] line_event;
+  logic [4:0] line_event;
   logic [BANKS-1:0] hit_event;
   logic [BANKS-1:0] miss_event;
   logic [BANKS-1:0] stall_event;
@@ -45,7 +45,7 @@ module perf_counters
       stall_event <= '0;
     end else begin
       quad_event <= evt_quad & count_enable;
-      line_event <= evt_lines & {4{count_enable}};
+      line_event <= evt_lines & {5{count_enable}};
       hit_event <= evt_hit & {BANKS{count_enable}};
       miss_event <= evt_miss & {BANKS{count_enable}};
       stall_event <= evt_stall & {BANKS{count_enable}};
@@ -83,7 +83,7 @@ module perf_counters
   );
 
   perf_event_counter #(
-    .INCREMENT_W (4)
+    .INCREMENT_W (5)
   ) u_lines (
     .clk       (clk),
     .rst       (rst),
