@@ -99,12 +99,13 @@ The repair session works as follows:
   a clock gate that may not be touched stops the buffering of its enable net
   (RSZ-3006).
 - A request input drives one large buffer that A0 placed at the port. Where
-  that net is over the slew target, the buffer takes the largest smaller
-  size of its flavour that brings its input and output under the target.
-  ``repair_design`` would otherwise put a buffer in front of it, which cost
-  those inputs up to 35 ps of setup on ``tex_slice``. The sizing leaves the
-  parasitics in a state that stops the repair (EST-0104), so they are read
-  again afterwards.
+  that net is over the port target (5% under the limit), the buffer takes
+  the largest smaller size of its flavour that brings its input and output
+  under it. ``repair_design`` would otherwise put a buffer in front of it,
+  which cost those inputs up to 35 ps of setup on ``tex_slice``. Port nets
+  under the port target are marked do-not-touch for the repair, whose own
+  target is lower. The sizing leaves the parasitics in a state that stops
+  the repair (EST-0104), so they are read again afterwards.
 - ``global_route -start_incremental`` is started before the first change.
 - ``repair_design`` works 10% under the slew limit, and ``repair_timing
   -hold`` aims 4 ps over the hold check, with the kit's HB cells allowed.
@@ -126,9 +127,11 @@ The repair session works as follows:
   own rows were searched.
 - ``global_route -end_incremental`` gives new guides to the nets whose pins
   changed and keeps every other net's A0 guides.
-- A net is changed if it is new or if any of its pins was added, removed,
-  resized or moved. Its wire is destroyed. A changed clock net stops the
-  stage.
+- A net is changed if it is new, if any of its pins was added, removed,
+  resized or moved, or if it has lost its wire. Its wire is destroyed. Note
+  that the resizer destroys the wires of the nets of a cell it resizes, so a
+  cell that took its A0 size back leaves nets with their A0 pins and no
+  wire. A changed clock net stops the stage.
 - ``pin_access`` saves the access points for the route session.
 
 The top's B0 stage reads the partitions' B0 views and merges their B0 GDS.
@@ -152,44 +155,57 @@ of ORFS's small gcd example on ASAP7.
 The route session therefore turns every kept net into a special net for
 the duration of the route. Its wire is detached from the net and its guides
 are put aside. Those of its shapes (segments, vias and the patches that the
-path shapes leave out) that lie within 2 um of a guide of a net to route are
-copied as special wires, which the router treats as fixed. The router then
-sees only the nets to route as regular nets, and routes them from their
-guides with the saved access points (``-no_pin_access``). Afterwards the
-copies are destroyed, each wire is attached to its net again and the guides
-are restored. The session stops if a kept wire differs from before the route
-or a routed net is left without a wire. A routed shape more than 1 um from
-the guides may pass kept shapes that were not copied, so such a net is
-checked against every kept wire near it and goes to the next round. On gcd,
-145 of 432 nets routed this way among the other 287 ended with no
-violation, and no kept wire changed.
+path shapes leave out) that lie within 1.5 um of a guide of a net to route
+are copied as obstructions, which the router avoids. The router then sees
+only the nets to route as regular nets, and routes them from their guides
+with the saved access points (``-no_pin_access``). Afterwards the copies are
+destroyed, each wire is attached to its net again and the guides are
+restored. The session stops if a kept wire differs from before the route or
+a routed net is left without a wire. On gcd, 145 of 432 nets routed this way
+among the other 287 ended with no violation, and no kept wire changed.
+
+The router's memory follows the number of boxes copied, and obstructions
+cost it about twice as much as the same shapes copied as special wires. A
+round with more than 450,000 boxes to copy therefore copies the shapes as
+special wires. The guides of a thousand changed nets reach most of
+``tex_slice``, so its first round copied 837,328 shapes and took 13.4 GB as
+special wires. The router does not hold its wires to the corner spacing of
+special wires, and there it left a via over a kept wire without a marker.
+With obstructions it held the corner spacing in every round we ran.
+
+Each round checks every routed wire against the copied shapes near it, for
+overlaps and for diagonal gaps of at most the layer's corner spacing in the
+technology LEF, in x and in y, and adds what it finds to the round's report.
+Sign-off flagged a gap of 18 by 20 nm on M3, whose corner spacing is 20 nm,
+so the gap is not taken as a diagonal distance. A diagonal gap counts only
+between corners that are convex in the merged shapes of both nets. Taken box by box, a via's enclosure inside a wire of the same net
+looks like a corner, and such corners made up four fifths of the markers of
+a round with special wires. The router names an obstruction in its report
+but not the obstruction's net, so the kept nets within 0.1 um of such a
+marker are added to the report by name.
+
+A routed shape more than 1 um from every guide may pass kept shapes that
+were not copied. Such a net is checked against the whole of every kept wire
+near it, for minimum spacing too. Note that the router leaves the guides'
+layers freely. A first version copied only the layers next to each guide's
+layer, and the router then left shorts on M2 and M4 to M6 against shapes it had
+not seen.
 
 The route runs in rounds, each in a fresh session. The first round routes
-the changed nets. A marker that the router cannot clear often lies against
+the changed nets. Every regular net that has no wire at the start of a
+round is routed in it too, since the router would route it anyway, unseen
+by the checks. A marker that the router cannot clear often lies against
 a kept wire, which it may not move, so each later round takes every net
 named in the last round's violations, kept or changed, off its wire and
-routes it again from its guides. Rounds stop when one leaves no violation,
-after six at most (``B0_ROUTE_ROUNDS``). Each round ends after the
-router's fourth pass (``B0_ROUTE_ITERATIONS``), because the stubborn-tile
-passes that follow load the fixed shapes of large windows and took the
-session on ``tex_slice`` from 13 GB to 39 GB. The router's memory follows
-the number of shapes copied. Note that the guides of a thousand changed
-nets reach most of ``tex_slice``, so the first round there copies most kept
-wires anyway.
+routes it again from its guides. Clock nets are never routed again, and a
+marker against a clock wire sends only the other net to the next round.
+Rounds stop when one leaves no violation, after eight at most
+(``B0_ROUTE_ROUNDS``). Each round ends after the router's fourth pass
+(``B0_ROUTE_ITERATIONS``), because the stubborn-tile passes that follow load
+the fixed shapes of large windows and took the session on ``tex_slice``
+from 13 GB to 39 GB.
 
-The router does not hold its wires to the corner spacing of special wires,
-and on ``tex_slice`` it once left a via over a kept wire without a marker.
-Each round therefore checks every routed wire against the kept wires near
-it, for overlaps and for diagonal gaps under the layer's corner spacing in
-the technology LEF, and adds what it finds to the round's report, so that
-the next round routes both nets again as regular nets. A diagonal gap
-counts only between corners that are convex in the merged shapes of both
-nets. Taken box by box, a via's enclosure inside a wire of the same net
-looks like a corner, and such corners made up four fifths of the markers.
-Clock nets are never routed again, and a marker against a clock wire sends
-only the other net to the next round.
-
-The kept wires are special wires only for the router, so the spacing rule of
+The kept wires are obstructions only for the router, so the spacing rule of
 the tree's root nets (double spacing) is not applied between them and the
 new wires. Only the technology's rules are.
 
@@ -206,6 +222,12 @@ is therefore 10% (72 ps). On ``tex_slice`` the repair then finds 294 slew
 violations instead of 150 and inserts 426 buffers in 260 nets instead of 236
 in 145, which is well within the cell count (B0 trial on tex_slice, section
 Second run).
+
+The request port nets keep a margin of 5% (76 ps). Their port buffers are
+too large to size down to 72 ps, and the buffers that the repair then put
+in front of them took setup at SS from -13.1 to -28.0 ps in the flow's
+report (same section). With 76 ps, no port net went over the limit at
+sign-off in the first run.
 
 Hold at FF was +0.9 ps in the flow's reading, with 148 endpoints under 4 ps
 and 688 under 6 ps. On A0, sign-off read hold 2 ps worse than the flow (+3.9

@@ -67,14 +67,17 @@ puts "b0: [sta::max_slew_violation_count] pins over the slew limit before the re
 # net was over the slew target on tex_slice. repair_design would put a buffer
 # in front of it, which cost those inputs up to 35 ps of setup. Instead the
 # buffer takes the largest smaller size of its flavour that brings its input
-# and output under the target, if one does. Sizing leaves the parasitics in a
-# state that stops the repair (EST-0104), so they are read once more after.
+# and output under the port target, if one does. Port nets under that target
+# are then kept from the repair, whose own target is lower. Sizing leaves the
+# parasitics in a state that stops the repair (EST-0104), so they are read
+# once more after.
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
-set target [expr {$::data_slew_limit * (1 - $::env(B0_SLEW_MARGIN) / 100.0)}]
+set target [expr {$::data_slew_limit * (1 - $::env(B0_PORT_SLEW_MARGIN) / 100.0)}]
 set sized_ports 0
 set port_misses 0
+set port_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -92,6 +95,7 @@ foreach bterm [$block getBTerms] {
   set input [get_pins -of_objects $cell -filter "direction == input"]
   set output [get_pins -of_objects $cell -filter "direction == output"]
   if {[pin_slew $input] <= $target} {
+    lappend port_nets [$bterm getNet]
     continue
   }
   incr port_misses
@@ -112,6 +116,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$chosen} {
     incr sized_ports
+    lappend port_nets [$bterm getNet]
   } else {
     replace_cell $cell $original
   }
@@ -121,6 +126,9 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out/a0.spef
 }
 puts "b0: $port_misses port buffers over the slew target, $sized_ports sized down"
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
 
 # REPAIR
 # The incremental global route follows every change from here on and keeps
@@ -208,7 +216,7 @@ if {[crowded_resizes] ne {}} {
   error "b0: resized cells still overlap their neighbours"
 }
 puts "b0: [llength $restored] resized cells took their A0 size back"
-foreach object [concat $kept $restored] {
+foreach object [concat $kept $port_nets $restored] {
   $object setDoNotTouch 0
 }
 report_check_types -max_slew -violators > $reports/b0_slew_after.rpt
@@ -425,15 +433,19 @@ puts "b0: $cleared new cells moved clear of clock wires, $stuck could not be"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/b0_congestion.rpt
 
 # CHANGED NETS
-# A net is routed again if it is new, or if any of its pins was added, taken
-# away, resized or moved. Its old wire goes, and its new guides stay.
+# A net is routed again if it is new, if any of its pins was added, taken
+# away, resized or moved, or if it has lost its wire. The resizer destroys
+# the wires of a cell it resizes, so the nets of a cell that took its A0 size
+# back have the same pins and no wire (25 nets on tex_slice). Its old wire
+# goes, and its new guides stay.
 set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+  set wired [expr {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2}]
+  if {$wired && [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
     continue
   }
   if {[$net getSigType] eq "CLOCK"} {

@@ -10,17 +10,22 @@ B0_SDC_DIR := eco/sdc
 # The repair aims 10% under the slew limit and 4 ps over the hold check. The
 # new wires couple onto kept nets after the repair, which took a 70 um kept
 # net on tex_slice from 13.5 to 15.4 fF and its load pin from 72.7 to 82.1 ps
-# at SS. Sign-off read hold 2 ps worse than the flow on A0.
+# at SS. Sign-off read hold 2 ps worse than the flow on A0. The request port
+# nets keep 5%, because a buffer in front of their port buffers costs about
+# 35 ps of setup, and at 5% no port net of tex_slice went over the limit.
 B0_SLEW_MARGIN := 10
+B0_PORT_SLEW_MARGIN := 5
 B0_HOLD_MARGIN_PS := 4
 B0_CHANGE_PERCENT := 3
 # A round of the ECO route stops after its fourth pass, before the router
 # turns to stubborn tiles, which took tex_slice's round from 13 GB to 39 GB.
 # Its first round was near 50 violations by then, and the next round routes
-# their nets again.
+# their nets again. tex_slice needed seven rounds, four of them with the kept
+# shapes as special wires, whose corner gaps the router does not see.
 B0_ROUTE_ITERATIONS := 3
-B0_ROUTE_ROUNDS := 6
-B0_SETTINGS = $(HOLD_CELLS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(B0_SLEW_MARGIN) $(B0_HOLD_MARGIN_PS)
+B0_ROUTE_ROUNDS := 8
+B0_SETTINGS = $(HOLD_CELLS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(B0_SLEW_MARGIN) $(B0_PORT_SLEW_MARGIN) \
+  $(B0_HOLD_MARGIN_PS)
 
 b0_a0 = $(or $(A0_$(1)),$(BUILD)/$(1))
 b0_dir = $(B0_BUILD)/$(1)
@@ -53,7 +58,7 @@ b0_views_pavia_tex = MACRO_LEFS="$(b0_lefs_pavia_tex)" \
   MACRO_FF_LIBS="$(foreach P,$(PARTITIONS),$(call b0_dir,$(P))/$(P).ff.lib)"
 b0_views_files_pavia_tex = $(foreach P,$(PARTITIONS),$(addprefix $(call b0_dir,$(P))/,$(P).lef $(P).ss.lib $(P).ff.lib 6_final.gds))
 b0_env = $(call level_env,$(1)) OUT_DIR=$(call b0_dir,$(1)) SDC=$(B0_SDC_DIR)/$(1).func.sdc \
-  B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
+  B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_PORT_SLEW_MARGIN=$(B0_PORT_SLEW_MARGIN) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
   B0_THREADS=$(NUM_CORES) FINAL_INPUT=6_b0_route $(b0_views_$(1))
 
 # Runs a tool on a level's B0 folder: level, step, command.

@@ -125,6 +125,14 @@ else:
         to_route.add(net.getName())
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
+# A regular net without a wire would be routed unseen by the checks below.
+for net in block.getNets():
+    if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1 \
+            and net.getName() not in to_route:
+        if net.getSigType() == "CLOCK":
+            sys.exit(f"b0: clock net {net.getName()} has no wire")
+        to_route.add(net.getName())
+        print(f"b0: round {round_number}, {net.getName()} has no wire and is routed too")
 with open(f"{out}/b0_routed_nets_{round_number}.txt", "w") as file:
     file.write("\n".join(sorted(to_route)) + "\n")
 
@@ -133,16 +141,20 @@ with open(f"{out}/b0_routed_nets_{round_number}.txt", "w") as file:
 # over its own wires, and without its guides the route gathers violations
 # around it. So each kept net becomes a special net for the route, which the
 # router leaves alone. Its own wire is detached meanwhile, and its guides are
-# put aside. Shapes of kept wires within HALO_UM of a guide of a net to route
-# are copied as special wires, which the router avoids. The rest are left
-# out, which keeps the router's memory and time down, so every routed shape
-# must stay within REACH_UM of those guides.
-HALO_UM = 2.0
+# put aside. The shapes of kept wires within HALO_UM of a guide of a net to
+# route, on any layer, are copied as obstructions, which the router avoids.
+# It holds its wires to their corner spacing, which it does not do for
+# special wires. The rest are left out, which keeps the router's memory and
+# time down, so every routed shape must stay within REACH_UM of a guide. Note
+# that the router leaves the guides' layers freely: holding only the layers
+# next to the guides' ones left shorts on M2 and M4 to M6 on tex_slice.
+HALO_UM = 1.5
 REACH_UM = 1.0
 dbu = block.getDbUnitsPerMicron()
 halo = int(HALO_UM * dbu)
 reach = int(REACH_UM * dbu)
 BUCKET = 10 * dbu
+tech_db = block.getDataBase().getTech()
 
 
 def cells(box):
@@ -181,17 +193,8 @@ for name in to_route:
             for cell in cells(area):
                 buckets.setdefault(cell, []).append(area)
 
-
-def shape_box(shape):
-    boxes = list(layer_boxes([shape]))
-    return (min(box[1] for box in boxes), min(box[2] for box in boxes),
-            max(box[3] for box in boxes), max(box[4] for box in boxes))
-
-
 kept = []
-kept_boxes = {}
-copied_nets = 0
-copied_shapes = 0
+selected = []
 for net in block.getNets():
     wire = net.getWire()
     if net.isSpecial() or wire is None or net.getName() in to_route:
@@ -199,23 +202,38 @@ for net in block.getNets():
     guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
               for guide in net.getGuides()]
     if touches(near_guides, wire_box(wire)):
-        shapes = [shape for shape in wire_shapes(wire) if touches(near_guides, shape_box(shape))]
+        shapes = [shape for shape in wire_shapes(wire)
+                  if any(touches(near_guides, box[1:]) for box in layer_boxes([shape]))]
         if shapes:
-            swire = odb.dbSWire_create(net, "ROUTED")
-            for shape in shapes:
-                odb.dbSBox_create(swire, *shape, "NONE")
-            for layer, x1, y1, x2, y2 in layer_boxes(shapes):
-                for column, row in cells((x1, y1, x2, y2)):
-                    kept_boxes.setdefault((layer, column, row), []).append((x1, y1, x2, y2, net.getName()))
-            copied_nets += 1
-            copied_shapes += len(shapes)
+            selected.append((net, shapes))
     net.clearGuides()
     net.setSpecial()
     start = signature(wire)
     wire.detach()
     kept.append((net, wire, guides, start))
-print(f"b0: round {round_number}, {len(kept)} nets kept, {copied_shapes} shapes of {copied_nets} of them copied, "
-      f"{len(to_route)} to route")
+
+# Obstructions cost the router about twice the memory of special wires, so
+# a round with many shapes to copy takes special wires instead (the first
+# round on tex_slice: 1.5 million boxes), and leaves its corner gaps to the
+# check and the next rounds.
+MAX_OBSTRUCTIONS = 450000
+kept_boxes = {}
+obstructions = []
+copied = sum(len(list(layer_boxes(shapes))) for net, shapes in selected)
+as_obstructions = copied <= MAX_OBSTRUCTIONS
+for net, shapes in selected:
+    if as_obstructions:
+        for layer, x1, y1, x2, y2 in layer_boxes(shapes):
+            obstructions.append(odb.dbObstruction_create(block, tech_db.findLayer(layer), x1, y1, x2, y2))
+    else:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in shapes:
+            odb.dbSBox_create(swire, *shape, "NONE")
+    for layer, x1, y1, x2, y2 in layer_boxes(shapes):
+        for column, row in cells((x1, y1, x2, y2)):
+            kept_boxes.setdefault((layer, column, row), []).append((x1, y1, x2, y2, net.getName()))
+print(f"b0: round {round_number}, {len(kept)} nets kept, {copied} boxes of {len(selected)} of them copied "
+      f"as {'obstructions' if as_obstructions else 'special wires'}, {len(to_route)} to route")
 
 # DETAILED ROUTE
 # The nets to route are the only regular nets left. They route from their
@@ -229,6 +247,8 @@ tcl(f"detailed_route -no_pin_access -output_drc {reports}/b0_route_drc_{round_nu
     f"-droute_end_iter {os.environ['B0_ROUTE_ITERATIONS']} -verbose 1")
 
 # KEPT NETS BACK
+for obstruction in obstructions:
+    odb.dbObstruction_destroy(obstruction)
 altered = 0
 for net, wire, guides, start in kept:
     net.destroySWires()
@@ -244,8 +264,8 @@ open_nets = [name for name in to_route
 
 # OUTSIDE THE GUIDES
 # A routed shape further than REACH_UM from the guides may pass kept shapes
-# that were not copied. Such a net is checked against every kept wire near it
-# below, and is routed again in the next round.
+# that were not copied, which the router did not see. Such a net is checked
+# below against every kept wire near it, for minimum spacing too.
 PIECE = dbu // 2
 routed = {}
 strays = set()
@@ -273,19 +293,25 @@ if strays:
                     kept_boxes.setdefault((layer, column, row), []).append((x1, y1, x2, y2, net.getName()))
 
 # KEPT WIRES CHECKED
-# The router does not hold its wires to the corner spacing of special wires,
-# and once left a via over one (tex_slice: 120 corner-spacing markers and a
-# short in the sign-off run). Each overlap of a routed wire with a kept one,
-# and each diagonal gap under the layer's corner spacing in the technology
-# LEF between corners that are convex in both nets' merged shapes, is added
-# to the round's report, so that the next round routes both nets again as
-# regular nets.
+# With the kept shapes as special wires, the router ignored their corner
+# spacing and once left a via over one (tex_slice: 120 corner-spacing markers
+# and a short in a sign-off run). The check stays for obstructions too. Each
+# overlap of a routed wire with a kept one, and each diagonal gap of at most
+# the layer's corner spacing in the technology LEF, in x and in y, between
+# corners that are convex in both nets' merged shapes, is added to the
+# round's report, so that the next round routes both nets again as regular
+# nets. Sign-off flagged an M3 gap of 18 by 20 nm against 20 nm, so the gap is
+# not taken as a diagonal distance.
 corner_spacing = {}
+min_spacing = {}
 with open(os.environ["TECH_LEF"]) as file:
     for layer, body in re.findall(r"^LAYER (\w+)\s(.*?)^END \1\b", file.read(), re.M | re.S):
         rule = re.search(r"CORNERSPACING CONVEXCORNER[^;]*?SPACING ([\d.]+)", body)
         if rule:
             corner_spacing[layer] = round(float(rule.group(1)) * dbu)
+        rule = re.search(r"^\s*SPACING ([\d.]+) ;", body, re.M)
+        if rule:
+            min_spacing[layer] = round(float(rule.group(1)) * dbu)
 
 
 def covered(x, y, boxes):
@@ -305,14 +331,19 @@ for name, boxes in routed.items():
         own.setdefault(layer, []).append((x1, y1, x2, y2))
     for layer, x1, y1, x2, y2 in boxes:
         spacing = corner_spacing.get(layer, 0)
-        for cell in cells((x1 - spacing, y1 - spacing, x2 + spacing, y2 + spacing)):
+        apart = min_spacing.get(layer, 0) if name in strays else 0
+        reach_out = max(spacing, apart)
+        for cell in cells((x1 - reach_out, y1 - reach_out, x2 + reach_out, y2 + reach_out)):
             for left, bottom, right, top, other in kept_boxes.get((layer,) + cell, []):
                 gap_x = max(left - x2, x1 - right)
                 gap_y = max(bottom - y2, y1 - top)
                 if gap_x <= 0 and gap_y <= 0:
                     markers.setdefault(("Short", other, name, layer), (min(x2, right), min(y2, top)))
                     continue
-                if gap_x <= 0 or gap_y <= 0 or gap_x ** 2 + gap_y ** 2 >= spacing ** 2:
+                if (gap_x <= 0 < gap_y < apart) or (gap_y <= 0 < gap_x < apart):
+                    markers.setdefault(("Metal Spacing", other, name, layer), (min(x2, right), min(y2, top)))
+                    continue
+                if gap_x <= 0 or gap_y <= 0 or gap_x > spacing or gap_y > spacing:
                     continue
                 step_x = 1 if left > x2 else -1
                 step_y = 1 if bottom > y2 else -1
@@ -324,15 +355,28 @@ for name, boxes in routed.items():
                 if convex(*corner, step_x, step_y, own[layer]) \
                         and convex(*other_corner, -step_x, -step_y, other_boxes):
                     markers.setdefault(("Corner Spacing", other, name, layer), corner)
+# The router names an obstruction but not its net, so the kept nets within
+# 0.1 um of such a marker are named here, to be routed again as well.
+with open(f"{reports}/b0_route_drc_{round_number}.rpt") as file:
+    found = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
+                       r"\(([\d.]+), ([\d.]+)\) on Layer (\S+)", file.read())
+margin = dbu // 10
+for kind, sources, x1, y1, x2, y2, layer in found:
+    nets = [source[4:] for source in sources.split() if source.startswith("net:")]
+    if "obstruction" not in sources or not nets:
+        continue
+    x1, y1, x2, y2 = (round(float(value) * dbu) for value in (x1, y1, x2, y2))
+    for cell in cells((x1 - margin, y1 - margin, x2 + margin, y2 + margin)):
+        for left, bottom, right, top, other in kept_boxes.get((layer,) + cell, []):
+            if left <= x2 + margin and right >= x1 - margin and bottom <= y2 + margin and top >= y1 - margin:
+                markers.setdefault((kind, other, nets[0], layer), (x1, y1))
 with open(f"{reports}/b0_route_drc_{round_number}.rpt", "a") as file:
     for (kind, other, name, layer), (x, y) in sorted(markers.items()):
         file.write(f"violation type: {kind}\n\tsrcs: net:{other} net:{name}\n"
                    f"\tbbox = ({x / dbu:.4f}, {y / dbu:.4f}) - ({x / dbu:.4f}, {y / dbu:.4f}) on Layer {layer}\n")
-    for name in sorted(strays):
-        file.write(f"violation type: Outside Guides\n\tsrcs: net:{name}\n\tbbox = (0, 0) - (0, 0) on Layer -\n")
 with open(f"{reports}/b0_route_drc_{round_number}.rpt") as file:
     violations = sum(1 for line in file if line.startswith("violation type:"))
-print(f"b0: round {round_number}, {len(markers)} shorts or corner gaps to kept wires that the router did not mark")
+print(f"b0: round {round_number}, {len(markers)} shorts, corner gaps or obstruction markers named against kept wires")
 print(f"b0: round {round_number}, {altered} kept wires altered, {len(open_nets)} nets left open, "
       f"{len(strays)} outside their guides, {violations} violations")
 if altered or open_nets:

@@ -250,27 +250,160 @@ The repair took 2 min 55 s and 3.1 GB. From its log::
 Route
 ~~~~~
 
-Round 1 routed the 1,104 changed nets among 48,892 kept nets, of which
-44,839 had shapes copied (837,328 shapes). It took 16 min at a peak of
-13.4 GB. The router left 60 violations (46 shorts, mostly on M2 against
-kept wires), and the check of kept wires added 593 markers::
+We started each round by hand with the rule's own command, after checking
+that 22 GB were free, since two other levels were being routed at the same
+time. The route session changed between rounds, as the table notes.
 
-  b0: round 1, 593 shorts or corner gaps to kept wires that the router did not mark
-  b0: round 1, 0 kept wires altered, 0 nets left open, 0 outside their guides, 653 violations
+.. list-table::
+   :header-rows: 1
 
-This round ran before the check learned to tell convex corners. We applied
-the convex-corner test afterwards to its report, with a script on the
-round's own database, and it dropped 443 of the 547 corner markers. The
-report kept 210 violations on 282 nets, and round 2 started from it.
+   * - round
+     - nets routed
+     - kept shapes copied
+     - router left
+     - check added
+     - time
+     - peak
+   * - 1
+     - 1,104
+     - 837,328 shapes, special wires
+     - 60
+     - 593
+     - 16 min
+     - 13.4 GB
+   * - 2
+     - 274
+     - 653,520 shapes, special wires
+     - 3
+     - 61
+     - 12 min
+     - 12.0 GB
+   * - 3
+     - 101
+     - 417,289 shapes, special wires
+     - 0
+     - 23
+     - 8.5 min
+     - 9.6 GB
+   * - 4
+     - 37
+     - 185,061 shapes, special wires
+     - 0
+     - 20
+     - 4 min
+     - 5.8 GB
+   * - 5
+     - 26
+     - 235,516 boxes, obstructions
+     - 5
+     - 17
+     - 4.5 min
+     - 7.4 GB
+   * - 6
+     - 24
+     - 229,774 boxes, obstructions
+     - 0
+     - 9
+     - 4 min
+     - 7.2 GB
+   * - 7
+     - 12
+     - 114,394 boxes, obstructions
+     - 0
+     - 0
+     - 2.5 min
+     - 4.6 GB
+
+No kept wire changed and no net was left open in any round.
+
+- Round 1 ran before the check learned to tell convex corners. We applied
+  the convex-corner test afterwards to its report, with a script on the
+  round's own database, and it dropped 443 of the 547 corner markers. The
+  report kept 210 violations on 282 nets, and round 2 started from it.
+- With special wires the check kept finding corner gaps that the router had
+  not seen, about one for every two nets routed in round 4, so the rounds
+  did not settle. A trial of round 5 on a copy, with the kept shapes as
+  obstructions, left no corner gap and five end-of-line markers against
+  obstructions. Rounds 5 to 7 used obstructions.
+- Rounds 5 and 6 copied only the shapes on the layers next to each guide's
+  layer. 12 and 16 of their nets went outside that reach, and the check
+  found 3 and 7 shorts and 2 spacing gaps on M2 and M4 to M6 against kept
+  shapes that had not been copied. Round 7 copied shapes of every layer
+  within 1.5 um of the guides again.
+- The router's markers against obstructions name no net. From round 5 the
+  session names the kept nets within 0.1 um of such a marker, which makes
+  most of round 5's 17 entries.
+
+Results
+~~~~~~~
+
+The flow's report of the B0 result (reports/6_final.txt)::
+
+  setup worst (ss)       -28.0 ps
+  setup TNS (ss)         -532.2 ps
+  hold worst (ff)        1.9 ps
+  cells                  52419
+  cell area              7319.3 um2
+  utilization            58.7 %
+
+The count passed::
+
+  start cells    51843
+  added          576
+  removed        0
+  resized        51
+  moved          0
+  cells changed  627 (1.21%, at most 3%)
+  PASS tex_slice
+
+Setup at SS lost 15 ps against the first run. The worst paths are the
+request inputs, on which the repair put a buffer in front of the port
+buffer (``req_data[8]``: ``b0_wire19129``, 35.7 ps). At 72 ps, 13 of the 25
+port buffers over the target could not be sized down far enough, against 6
+of 16 at 76 ps in the first run. The request port nets therefore keep a 5%
+margin from the third run on.
+
+Sign-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran only ``frozen``, ``routing`` and ``lvs`` on it (7 min at four
+threads)::
+
+  signoff run signoff/b0/tex_slice.toml -j 4 --only routing,lvs,frozen \
+    --out build/b0_trial/signoff_slice_route -D a0=build/b0_trial/tex_slice -D b0=build/b0_trial/b0
+
+``frozen`` passed all seven items, placement included. ``routing`` and
+``lvs`` failed::
+
+  fail rules/Corner_Spacing/M3: 63 in .../routing/violations.txt: _00698_ and b0_net18707 at 81.711 58.080 um, ...
+  fail rules/Short/M2: 35 in .../routing/violations.txt: _02525_ and _23175_ at 130.833 80.685 um, ...
+  fail shorts: 4 shorts: _00562_ to _13029_ to _13030_ to _34396_, _02525_ to _02527_ to _02534_ to _02537_, ...
+
+- The shorts lie on 25 nets that had lost their wires in the repair without
+  being counted as changed. The resizer destroys the wires of the nets of a
+  cell it resizes, and the eight cells that took their A0 size back left
+  nets with their A0 pins and no wire. The router routed them in round 1 as
+  regular nets, but no kept shape near them had been copied and no check
+  looked at them. ``_23175_``, for one, came out on the M2 track of
+  ``_02525_``.
+- The 67 corner-spacing markers are gaps that our check let pass, such as 18
+  by 20 nm on M3 between ``_00698_`` and ``b0_net18707``, whose diagonal is
+  26.9 nm against the rule's 20 nm. Sign-off holds the spacing in x and in y.
+
+From the third run on, a net without a wire is a changed net, every round
+also routes any regular net without a wire, and the check flags a diagonal
+gap of at most the corner spacing in both x and y.
 
 What failed or went unchecked
 -----------------------------
 
-- The B0 result is not clean. Setup and hold at the request ports, the ten
-  clock-net pins over 80 ps, and ``frozen`` placement (which needs the moved
-  cells under ``except`` once B0 runs on the real A0) stay open.
+- The third run, with every change above, was still being routed when this
+  record was written, and no B0 result has passed sign-off yet.
+- Setup and hold at the request ports, and the ten clock-net pins over 80
+  ps, stay open. The clock tree may not change in B0.
 - ``tex_desc`` and ``pavia_tex`` were not run. The A0 record saw the
   incremental global route stop there with GRT-0703, and the top's stage
   needs the partitions' B0 views first.
-- The hold buffer share was not read with flow/signoff/hold_buffers.py,
-  whose name pattern does not match the prefix ``b0_``.
+- Rounds 1 to 4 of the second run used special wires, and rounds 5 and 6
+  copied too few layers. No run has yet gone from round 1 to the end with the
+  route session as it now stands.
