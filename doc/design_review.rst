@@ -439,7 +439,10 @@ this commit, and ran:
        16 in the plan's port table.
      - Task ``wrap`` with the wrapper's ``evt_lines`` widened as well, and a
        bench case in which two quads fill all four windows this way before
-       ``COUNT_LINES`` is read.
+       ``COUNT_LINES`` is read. Case ``all_banks``, run by hand on the
+       ``--only bench`` build, fails on a copy of 3b88dce with the 4-bit
+       ``evt_lines`` (``COUNT_LINES`` reads 224 of 240) and passes on
+       3b88dce. It is not yet one of the twelve bench runs.
 
 Checked and found sound in this round:
 

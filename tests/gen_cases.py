@@ -1067,6 +1067,75 @@ def case_sweep(seed):
     return case
 
 
+# With its credits held a bank stops after 14 hits. Twelve reach the data bank, one waits in stage 2
+# and one in the skid, which takes req_ready low with no line of that bank left in its window.
+STOP_HITS = 14
+
+
+def split_points(case, index, banks):
+    """Four texel pairs at odd columns, two lines each, whose eight lines fall once in every bank given."""
+    pairs = {}
+    for y in range(0, 60, 4):
+        for x in range(1, 1024, 2):
+            probe = Quad([fixed(x + 1)] * 4, [fixed(y + 1)] * 4, 0, index, 0, 0, 0, 1)
+            key = frozenset(line_bank(line) for line, _ in case.model.evaluate(probe).lines)
+            if len(key) == 2 and key <= set(banks):
+                pairs.setdefault(key, (x, y))
+
+    def cover(left):
+        if not left:
+            return []
+        for key, point in pairs.items():
+            if min(left) in key and key <= left:
+                rest = cover(left - key)
+                if rest is not None:
+                    return [point] + rest
+        return None
+
+    points = cover(frozenset(banks))
+    if points is None:
+        raise ValueError(f"no four texel pairs cover banks {sorted(banks)}")
+    return points
+
+
+def case_all_banks(seed):
+    """Two eight-line quads wait in all four request windows behind held credits, then 16 requests leave at once."""
+    case = Case("all_banks", seed)
+    case.set(KNOB_FILL_MIN, 20)
+    case.set(KNOB_FILL_MAX, 40)
+    wide_texture(case, 16, 160, 0x0F0000)
+    case.wait_idle()
+    upper = split_points(case, 16, (4, 5, 6, 7, 12, 13, 14, 15))
+    lower = split_points(case, 16, (0, 1, 2, 3, 8, 9, 10, 11))
+
+    # Warm the 16 lines
+    wide_quad(case, 16, upper)
+    wide_quad(case, 16, lower)
+    case.release()
+    case.wait_idle()
+    case.clear_counters()
+
+    # Every bank stopped with its credits held
+    case.set(KNOB_HOLD, 0xFFFF)
+    for _ in range(STOP_HITS):
+        wide_quad(case, 16, upper)
+        wide_quad(case, 16, lower)
+    case.release()
+    case.wait_accepted()
+    case.wait_cycles(40)
+
+    # The first quad loads windows 1 and 3 and the second windows 0 and 2. The credits then return to
+    # all 16 banks at one edge, so every req_ready rises in the same cycle and each window grants four.
+    wide_quad(case, 16, upper)
+    wide_quad(case, 16, lower)
+    case.release()
+    case.wait_accepted()
+    case.wait_cycles(20)
+    case.set(KNOB_HOLD, 0)
+    case.check_counters(hits=16 * (STOP_HITS + 1), misses=0)
+    return case
+
+
 CASES = {
     "workload": lambda: case_workload(1),
     "peak": lambda: case_peak(2),
@@ -1080,6 +1149,7 @@ CASES = {
     "reset_both": lambda: case_reset_both(10),
     "revisit": lambda: case_revisit(11),
     "sweep": lambda: case_sweep(12),
+    "all_banks": lambda: case_all_banks(13),
 }
 
 
