@@ -475,3 +475,11 @@ Not checked in this round: timing of bb0a67e at placement or routing, the
 26 more loads of ``stall_next`` (57 registers), synthesis of the whole
 partition with the fix of R20, and the mutant, gate-level, four-state and
 ``coalescer_reset`` runs.
+
+Commit 3b88dce applies both fixes. Its synthesis of ``tex_desc`` holds 10,604
+flops, 41 more than bb0a67e: the 40 window copies, named
+``*_copy*_reg`` in every window, and ``evt_lines[4]_reg``. The bench and
+design checks of both levels pass on it with the figures above, and task
+``copies`` passes again. Task ``wrap`` with ``evt_lines`` widened did not
+finish: at depth 14 it was stopped at its 15-minute limit, and a run at
+depth 10 is recorded in doc/verification.rst when it ends.

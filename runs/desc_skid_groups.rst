@@ -1,0 +1,113 @@
+tex_desc: grant counts, skid groups and an open clock gate
+============================================================
+
+At global route of efaf9f9 (runs/desc_windows.rst) the worst paths of
+``tex_desc`` were the sum of the four windows' grant counts into
+``evt_lines`` (-128.7 ps, 34 cells), the coalescer's skid select copies into
+window 0 (-109.4 ps) and window 0's first slot valid into its own slot
+registers (-84.7 ps). The reports showed where the time went:
+
+::
+
+  u_scheduler.g_window[0].u_window.head[0]_reg/QN   73.5   535.2
+  load_slew52086/Y (BUFx4f)                          34.2   569.5
+  wire52085/Y (BUFx2)                                37.4   606.8
+  wire52084/Y (BUFx2)                                32.9   639.7
+  ...
+  u_coalescer.g_skid[6].held_reg/QN                  78.8   550.7
+  place42161/Y (BUFx3)    fanout 7                   27.8   604.2
+  place42160/Y (BUFx5)    fanout 15                  39.4   643.6
+  place42159/Y (BUFx6f)   fanout 17                  42.7   686.3
+
+- The grant-count sum crossed the partition from window 0 to the
+  ``evt_lines`` register in the grant cycle.
+- Each of the nine skid select copies drove 106 selects through four buffer
+  levels (135 to 150 ps) before the compaction.
+- Window 0's first slot valid (``head[0]``) also drove the accept in the
+  middle of the partition, and the repair buffers of that net stood in the
+  window's own grant path.
+
+Changes
+-------
+
+Commit bb0a67e registered each window's grant count beside the window, so
+``evt_lines`` sums four registers one edge later, cut the skid into 35
+groups of at most 27 bits, each with its own select copy, and gave the
+accept copies of each window's holding valid, slot valid and second-group
+registers. Bench figures stayed at 0.808 quads a cycle, hit latency 14 and
+credit latency 2. The growth of ``tex_desc`` went from 1.26 to 1.23, since
+synthesis grew to 79,227 cells and 9,911 um2 and a growth of 1.26 gave a die
+of 84.132 x 395.010 um, over the die goal.
+
+The design review's fourth round (doc/design_review.rst) then found that
+synthesis had merged every copy into its original (R20), because only the
+copy carried ``(* keep *)``, and that ``evt_lines`` could wrap 16 requests
+of one cycle to 0 (R21). A further change put ``keep`` on the originals
+too and widened ``evt_lines`` to 5 bits (commit 3b88dce).
+
+An open clock gate pin
+----------------------
+
+The first global route of bb0a67e read -196.0 ps. Its tree stage had ended
+with:
+
+::
+
+  clock balance pass 1: 1004 leaf nets, mean arrivals -inf to 543.6 ps
+  ...
+  clock balance pass 10: 1004 leaf nets, mean arrivals -inf to 543.6 ps
+  clock balance: 2146 buffers inserted
+
+The tree builder had cloned the hold gate of ``u_layers`` and left the
+clock pin of window 0's ``g_hold[1]`` gate unconnected. Its 94 registers
+were unclocked (301 unconstrained endpoints at global route), and the leaf
+balancing put a buffer in front of that leaf in each of its ten passes.
+Floorplan, scan, placement and stitch databases had every gate pin
+connected. The tree stage now joins an open gate pin to the net of the
+nearest gate on the same tree and stops on an open register clock pin, and
+the leaf balancing stops on a leaf without an arrival. On the database with
+the open pin, the balancing failed as it should:
+
+::
+
+  GUARD ERROR: clock balance: a leaf net has no clock arrival (-Inf)
+
+and with the join in front of it:
+
+::
+
+  cts: open clock pin of u_scheduler.g_window\[0\].u_window.g_hold\[1\].u_gate.u_icg joined to clknet_leaf_21_clk
+  cts: 1 open clock gate pins joined
+
+The tree of ``tex_slice`` has no open pin (checked on its tree and routed
+databases), so its stage gives the same result.
+
+.. list-table:: ``tex_desc`` at global route, SS with global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - efaf9f9, coalescer at the middle
+     - bb0a67e, gate pin open
+   * - worst setup (ps)
+     - -128.7
+     - -196.0
+   * - setup TNS (ps)
+     - -30,169.1
+     - -34,552.0
+   * - worst hold (ps)
+     - -0.1
+     - -3.0
+   * - unconstrained endpoints
+     - 0
+     - 301
+   * - leaf balancing buffers, hold buffers
+     - 967, 5,097
+     - 2,146, 6,977
+   * - utilization
+     - 55.9%
+     - 57.9%
+
+With the gate pin joined, the balancing needed six passes (mean arrivals
+382.0 to 543.6 ps, 2,082 buffers) and inserted 6,989 hold buffers. Its
+global route was stopped after 30 minutes in hold repair, when the review's
+two faults called for a new synthesis.
