@@ -480,6 +480,8 @@ Commit 3b88dce applies both fixes. Its synthesis of ``tex_desc`` holds 10,604
 flops, 41 more than bb0a67e: the 40 window copies, named
 ``*_copy*_reg`` in every window, and ``evt_lines[4]_reg``. The bench and
 design checks of both levels pass on it with the figures above, and task
-``copies`` passes again. Task ``wrap`` with ``evt_lines`` widened did not
-finish: at depth 14 it was stopped at its 15-minute limit, and a run at
-depth 10 is recorded in doc/verification.rst when it ends.
+``copies`` passes again, and the top's mutant run catches 28 of 30 and 19
+of 20, with the three survivors that doc/verification.rst already proves.
+Task ``wrap`` with ``evt_lines`` widened is undecided: abc bmc3 was stopped
+at its limit at depth 14 (15 minutes) and at depth 10 (25 minutes), so R21
+rests on the bench case ``all_banks`` above, not on the proof.
