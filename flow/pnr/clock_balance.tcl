@@ -55,17 +55,31 @@ set default_delay_master BUFx4_ASAP7_75t_$::env(CLOCK_VT)
 for {set pass 1} {$pass <= 10} {incr pass} {
   set leaves [leaf_arrivals $block]
   set means [lsort -real [lmap leaf [dict values $leaves] {lindex $leaf 0}]]
+
+  # The target counts from the arrival that all but 0.5% of the register
+  # pins meet, so that one small late leaf does not move every other leaf.
+  # On tex_desc a leaf of three pins 20 ps after the rest cost 500 buffers.
+  set by_arrival [lsort -real -index 0 [lmap leaf [dict values $leaves] {list [lindex $leaf 0] [llength [lindex $leaf 1]]}]]
+  set total_pins [tcl::mathop::+ {*}[lmap leaf $by_arrival {lindex $leaf 1}]]
+  set late_pins 0
   set latest [lindex $means end]
+  foreach leaf [lreverse $by_arrival] {
+    incr late_pins [lindex $leaf 1]
+    if {$late_pins > 0.005 * $total_pins} {
+      set latest [lindex $leaf 0]
+      break
+    }
+  }
   set earliest [lindex $means 0]
   if {![string is double -strict $earliest] || [string match -nocase *inf* $earliest]} {
     error "clock balance: a leaf net has no clock arrival ($earliest)"
   }
   set floor [expr {$latest - $skew_target}]
-  puts [format "clock balance pass %d: %d leaf nets, mean arrivals %.1f to %.1f ps" $pass [llength $means] $earliest $latest]
+  puts [format "clock balance pass %d: %d leaf nets, mean arrivals %.1f to %.1f ps, target from %.1f ps" $pass [llength $means] $earliest [lindex $means end] $latest]
   if {$pass == 1} {
     dict for {name leaf} $leaves {
-      if {[lindex $leaf 0] > $latest - 20} {
-        puts [format "clock balance: late leaf %s, %d pins, %.1f ps" $name [llength [lindex $leaf 1]] [lindex $leaf 0]]
+      if {[lindex $leaf 0] > $latest} {
+        puts [format "clock balance: leaf left late %s, %d pins, %.1f ps" $name [llength [lindex $leaf 1]] [lindex $leaf 0]]
       }
     }
   }
