@@ -129,9 +129,10 @@ The repair session works as follows:
   changed and keeps every other net's A0 guides.
 - A net is changed if it is new, if any of its pins was added, removed,
   resized or moved, or if it has lost its wire. Its wire is destroyed. Note
-  that the resizer destroys the wires of the nets of a cell it resizes, so a
-  cell that took its A0 size back leaves nets with their A0 pins and no
-  wire. A changed clock net stops the stage.
+  that resizing a cell destroys the wires of its nets in this OpenROAD
+  build, so a cell that took its A0 size back leaves nets with their A0 pins
+  and no wire (25 nets of eight cells on ``tex_slice``). A changed clock net
+  stops the stage.
 - ``pin_access`` saves the access points for the route session.
 
 The top's B0 stage reads the partitions' B0 views and merges their B0 GDS.
@@ -171,25 +172,38 @@ special wires. The guides of a thousand changed nets reach most of
 ``tex_slice``, so its first round copied 837,328 shapes and took 13.4 GB as
 special wires. The router does not hold its wires to the corner spacing of
 special wires, and there it left a via over a kept wire without a marker.
-With obstructions it held the corner spacing in every round we ran.
+It holds most corner gaps to obstructions, though not all (six gaps on M3
+in one round of the third trial).
 
 Each round checks every routed wire against the copied shapes near it, for
 overlaps and for diagonal gaps of at most the layer's corner spacing in the
 technology LEF, in x and in y, and adds what it finds to the round's report.
 Sign-off flagged a gap of 18 by 20 nm on M3, whose corner spacing is 20 nm,
 so the gap is not taken as a diagonal distance. A diagonal gap counts only
-between corners that are convex in the merged shapes of both nets. Taken box by box, a via's enclosure inside a wire of the same net
-looks like a corner, and such corners made up four fifths of the markers of
-a round with special wires. The router names an obstruction in its report
+between corners that are convex in the merged shapes of both nets. Taken
+box by box, a via's enclosure inside a wire of the same net looks like a
+corner, and such corners made up four fifths of the markers of a round with
+special wires. The router names an obstruction in its report
 but not the obstruction's net, so the kept nets within 0.1 um of such a
 marker are added to the report by name.
+
+After each round, eco/route_check.tcl runs the router's own check
+(``drt::check_drc``, which sign-off runs too) on the written database, in
+the 20 um squares that the round's routed nets touch, one square at a time.
+With every net regular again, it holds corner spacing and end-of-line rules
+between routed and kept wires as sign-off does. A marker that names a net
+routed in any round joins the round's report. Markers between kept nets
+only are left out, because the check reports end-of-line and spacing
+markers between A0 wires there (388 over the whole of ``tex_slice``) that
+A0's sign-off did not. Checked in strips across the die, the session took
+16.6 GB, and under 4 GB a square at a time.
 
 A routed shape more than 1 um from every guide may pass kept shapes that
 were not copied. Such a net is checked against the whole of every kept wire
 near it, for minimum spacing too. Note that the router leaves the guides'
 layers freely. A first version copied only the layers next to each guide's
-layer, and the router then left shorts on M2 and M4 to M6 against shapes it had
-not seen.
+layer, and the router then left shorts on M2 and M4 to M6 against shapes
+it had not seen.
 
 The route runs in rounds, each in a fresh session. The first round routes
 the changed nets. Every regular net that has no wire at the start of a
@@ -223,11 +237,12 @@ violations instead of 150 and inserts 426 buffers in 260 nets instead of 236
 in 145, which is well within the cell count (B0 trial on tex_slice, section
 Second run).
 
-The request port nets keep a margin of 5% (76 ps). Their port buffers are
-too large to size down to 72 ps, and the buffers that the repair then put
-in front of them took setup at SS from -13.1 to -28.0 ps in the flow's
-report (same section). With 76 ps, no port net went over the limit at
-sign-off in the first run.
+The request port nets keep a margin of 5% (76 ps). At 72 ps, 13 of the 25
+port buffers over the target could not be sized down far enough, and the
+buffers that the repair then put in front of them took setup at SS from
+-13.1 to -28.0 ps in the flow's report (same section). With 76 ps on the
+port nets the third run read -14.7 ps. In the first run, with 76 ps, no port
+net went over the limit at sign-off.
 
 Hold at FF was +0.9 ps in the flow's reading, with 148 endpoints under 4 ps
 and 688 under 6 ps. On A0, sign-off read hold 2 ps worse than the flow (+3.9

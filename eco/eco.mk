@@ -20,8 +20,9 @@ B0_CHANGE_PERCENT := 3
 # A round of the ECO route stops after its fourth pass, before the router
 # turns to stubborn tiles, which took tex_slice's round from 13 GB to 39 GB.
 # Its first round was near 50 violations by then, and the next round routes
-# their nets again. tex_slice needed seven rounds, four of them with the kept
-# shapes as special wires, whose corner gaps the router does not see.
+# their nets again. tex_slice still had 94 violations after six rounds in its
+# third trial, three of them with the kept shapes as special wires, whose
+# corner gaps the router does not see.
 B0_ROUTE_ITERATIONS := 3
 B0_ROUTE_ROUNDS := 8
 B0_SETTINGS = $(HOLD_CELLS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(B0_SLEW_MARGIN) $(B0_PORT_SLEW_MARGIN) \
@@ -33,7 +34,7 @@ b0_state = $(foreach file,$(1),$(file) $(if $(wildcard $(file)),$(shell stat -L 
 b0_sdc = $(B0_SDC_DIR)/b0.sdc $(sort $(wildcard $(B0_SDC_DIR)/$(1).*sdc)) $(call level_sdc,$(1))
 
 SCRIPTS_b0_repair = eco/b0.tcl flow/pnr/open.tcl flow/pnr/scan_enable.tcl
-SCRIPTS_b0_route = eco/route_changed.py
+SCRIPTS_b0_route = eco/route_changed.py eco/route_check.tcl
 SCRIPTS_b0_final = flow/pnr/final.tcl flow/pnr/open.tcl flow/pnr/scan_enable.tcl
 SCRIPTS_b0_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_b0_count = eco/count_changes.py
@@ -85,6 +86,8 @@ $(call b0_dir,$(1))/6_b0_route.odb: $(call b0_dir,$(1))/6_b0_repair.odb $(call b
 	  echo "b0 6_b0_route round $$$$round $(1)"; \
 	  $(call b0_env,$(1)) B0_ROUTE_ROUND=$$$$round $(OPENROAD_PY) eco/route_changed.py \
 	    > $(call b0_dir,$(1))/logs/6_b0_route_$$$$round.log 2>&1 || { tail -20 $(call b0_dir,$(1))/logs/6_b0_route_$$$$round.log; exit 1; }; \
+	  $(call b0_env,$(1)) B0_ROUTE_ROUND=$$$$round $(OPENROAD_TCL) eco/route_check.tcl \
+	    >> $(call b0_dir,$(1))/logs/6_b0_route_$$$$round.log 2>&1 || { tail -20 $(call b0_dir,$(1))/logs/6_b0_route_$$$$round.log; exit 1; }; \
 	  grep "^b0:" $(call b0_dir,$(1))/logs/6_b0_route_$$$$round.log; \
 	done; \
 	if [ -s $(call b0_dir,$(1))/reports/b0_route_drc_$(B0_ROUTE_ROUNDS).rpt ]; then \

@@ -384,3 +384,18 @@ if altered or open_nets:
 
 tcl(f"check_antennas -report_file {reports}/b0_antennas.rpt")
 design.writeDb(out + "/6_b0_route.odb")
+
+# ROUTER CHECK
+# The 20 um squares that the routed nets touch go to eco/route_check.tcl,
+# which runs the router's own check there in a session of its own on the
+# written database. Checked a square at a time, tex_slice took under 4 GB,
+# and 17 GB in strips across the die.
+SQUARE = 20 * dbu
+squares = set()
+for name in routed:
+    x1, y1, x2, y2 = wire_box(block.findNet(name).getWire())
+    squares |= {(column, row) for column in range((x1 - dbu) // SQUARE, (x2 + dbu) // SQUARE + 1)
+                for row in range((y1 - dbu) // SQUARE, (y2 + dbu) // SQUARE + 1)}
+with open(f"{out}/b0_check_boxes_{round_number}.txt", "w") as file:
+    for column, row in sorted(squares):
+        file.write(f"{column * SQUARE} {row * SQUARE} {(column + 1) * SQUARE} {(row + 1) * SQUARE}\n")

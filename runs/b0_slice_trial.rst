@@ -394,6 +394,102 @@ From the third run on, a net without a wire is a changed net, every round
 also routes any regular net without a wire, and the check flags a diagonal
 gap of at most the corner spacing in both x and y.
 
+Third run
+---------
+
+The third run started again from the copy, into build/b0_trial/b0_3, with
+the request port nets at 5%, nets without a wire counted as changed, the
+corner gap held in x and y, obstructions for rounds under 450,000 boxes and,
+from round 6, the router's own check after each round (eco/route_check.tcl).
+
+Repair
+~~~~~~
+
+The repair took 2 min 31 s and 3.1 GB. From its log::
+
+  b0: 16 port buffers over the slew target, 10 sized down
+  [INFO RSZ-0034] Found 287 slew violations.
+  [INFO RSZ-0038] Inserted 419 buffers in 253 nets.
+  [INFO RSZ-0032] Inserted 144 hold buffers.
+  b0: 8 resized cells took their A0 size back
+  b0: 10 pins over the slew limit after the repair
+  b0: 569 cells added, 49 resized
+  b0: 110 new cells moved clear of clock wires, 10 could not be
+  b0: 1111 nets to route
+
+The 1,111 nets include the 25 that had lost their wires.
+
+Route
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - kept boxes copied
+     - router left
+     - check added
+     - time
+     - peak
+   * - 1
+     - 1,111
+     - 1,601,412, special wires
+     - 71
+     - 187
+     - 15.5 min
+     - 13.4 GB
+   * - 2
+     - 337
+     - 1,282,010, special wires
+     - 2
+     - 78
+     - 11.5 min
+     - 12.2 GB
+   * - 3
+     - 118
+     - 781,156, special wires
+     - 4
+     - 26
+     - 8 min
+     - 9.7 GB
+   * - 4
+     - 42
+     - 373,200, obstructions
+     - 17
+     - 29
+     - 6.5 min
+     - 11.3 GB
+   * - 5
+     - 25
+     - 259,286, obstructions
+     - 6
+     - 14 and 51
+     - 4.5 and 4 min
+     - 8.3 and 16.6 GB
+   * - 6
+     - 83
+     - 629,186, special wires
+     - 6
+     - 31 and 57
+     - 7 and 5.5 min
+     - 8.5 and 3.6 GB
+
+No kept wire changed and no net was left open. The second figures of
+rounds 5 and 6 belong to the router's check. After round 5 we ran it once
+by hand over the whole die in five strips, which took 16.6 GB, more than
+the 14 GB that a round may take. It found 439 markers, of which 51 named a
+net routed in some round. Those 51 joined round 5's report, and the other
+388 were left out as markers between A0 wires. The check then moved into
+the stage a 20 um square at a time, and round 6 ran it on 33 squares in
+3.6 GB (57 markers on routed nets, 363 between kept nets).
+
+The rounds did not settle. Round 6 had to route 83 nets, too many boxes for
+obstructions, and left 94 violations (64 corner gaps on M1 to M3, 17
+end-of-line and 8 spacing markers, 3 shorts). We stopped after round 6 to
+leave time for sign-off, so the final stage took round 6's database as it
+stood.
+
 What failed or went unchecked
 -----------------------------
 
