@@ -4,6 +4,7 @@ source [file dirname [info script]]/open.tcl
 
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set max_layer [lindex [split $::env(ROUTING_LAYERS) -] 1]
 set_routing_layers -signal $::env(SIGNAL_MIN_LAYER)-$max_layer -clock $::env(CLOCK_MIN_LAYER)-$max_layer
 
@@ -148,6 +149,16 @@ source [file dirname [info script]]/scan_enable.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF BALANCING
+# The leaves are balanced before the SRAMs join the tree, so that the SRAMs
+# are clocked at the registers' median after the balancing. Joined before
+# it, the SRAMs of tex_desc stayed at the median of 455.7 ps while the
+# balancing moved the mean to 553.4 ps, and the quad_desc inputs missed the
+# descriptor SRAMs by 193.6 ps at global route.
+if {$::env(CLOCK_SKEW_TARGET_PS) > 0} {
+  source [file dirname [info script]]/clock_balance.tcl
+}
+
 # SRAM CLOCK BUFFERS
 # Each SRAM clock pin gets a buffer of its own beside it, fed from a net of
 # the tree that reaches the port through buffers alone, never behind a clock
@@ -204,7 +215,6 @@ foreach net [$block getNets] {
   }
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set halo_dbu [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 set sram_buffer_master [[ord::get_db] findMaster BUFx$::env(SRAM_CLOCK_BUFFER)_ASAP7_75t_$::env(CLOCK_VT)]
 foreach iterm $sram_clock_pins {
@@ -253,11 +263,6 @@ foreach iterm $sram_clock_pins {
 estimate_parasitics -placement
 foreach iterm $sram_clock_pins {
   puts "cts: [[$iterm getInst] getName] clocked at [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise] ps at SS"
-}
-
-# LEAF BALANCING
-if {$::env(CLOCK_SKEW_TARGET_PS) > 0} {
-  source [file dirname [info script]]/clock_balance.tcl
 }
 
 report_clock_skew -setup -scenes ss
