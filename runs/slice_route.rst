@@ -457,3 +457,91 @@ data pins at 106.0 ps after the reroute (``place11335/A``,
 failed also because the pending row for hold had nothing left under it; the
 row is removed. Hold buffers are 3.95% (3,956) and SLVT cells 3.95% (own
 scripts). This run used the flow of commit 536fb0b.
+
+Growth 1.38
+-----------
+
+The outline for 54% ended at 54.10% after the ECO stage, so the growth of
+``tex_slice`` went from 1.36 to 1.38 (die 183.276 x 86.400 um, 15,835 um2,
+against the goal of 16,100). The partition was placed, routed and taken
+through its ECO stage again with the flow of commit bb0a67e, six threads.
+The tree stage of later commits (open gate pins, balancing order) changes
+nothing for the slice, which has no open gate pin and no skew target; its
+tree and routed databases were checked for open clock pins.
+
+The first ECO run was killed by the kernel 35 minutes in, at 19.6 GB, while
+a route of the B0 trial (13.7 GB) and the placement of ``tex_desc`` shared
+the machine::
+
+  Out of memory: Killed process 4793 (openroad.bin) total-vm:19648720kB, anon-rss:19152128kB
+
+It ran again alone with the B0 trial. Its own lines::
+
+  eco: 1 clock pins of clknet_leaf_201_clk_regs behind request_clock_delay18833
+  eco: clk_port_buffer15270 to BUFx8, its loads at 100.3 ps
+  eco: 3 port buffers removed from outputs that miss setup
+  eco: 49241 nets to route again
+
+.. list-table:: ``tex_slice``, growth 1.36 (sixth sign-off) and 1.38 (seventh)
+   :header-rows: 1
+
+   * - figure
+     - 1.36, flow of 536fb0b
+     - 1.38, global route
+     - 1.38, routed
+     - 1.38, ECO stage and sign-off
+   * - setup at SS (ps)
+     - -2.6, 3 request inputs
+     - -38.9
+     - -28.4
+     - -11.9, 11 request inputs
+   * - output setup at SS (ps)
+     - -0.9, ``req_ready[0]``
+     - in the above
+     - in the above
+     - -16.9, ``req_ready[2]``
+   * - hold at FF (ps)
+     - met
+     - -1.8
+     - -0.4
+     - -3.1, 1 scan-shift endpoint
+   * - pins over 100 ps
+     - 2, up to 106.0 ps
+     - not read
+     - not read
+     - 5, up to 151.9 ps
+   * - utilization (own script)
+     - 54.10%
+     - 52.7% (flow)
+     - 52.7% (flow)
+     - 53.47%
+   * - hold buffers, SLVT (own scripts)
+     - 3.95%, 3.95%
+     -
+     -
+     - 4.07%, 4.18%
+   * - die (um2)
+     - 15,634
+     - 15,835
+     - 15,835
+     - 15,835
+
+The seventh ``signoff run --record`` gave SIGNOFF FAIL with 26 checks
+passing, DRC, LVS, routing, IR and goals among them. The slack group fails,
+on setup at the request inputs, ``req_ready[2]`` and one scan-shift hold
+path. Electrical is open under its pending row.
+
+- ``req_ready[2]`` is driven by the inverter behind its register's QN, then
+  a buffer that also serves the internal load, then the port buffer: 129 ps
+  from the clock against the 110 ps that its budget leaves. The ASAP7 scan
+  flop has only QN, so the inverter is always there. A register of its own
+  for the port, with no internal load, would remove the middle buffer; that
+  is an RTL change and was not made.
+- The request inputs and the slew misses are the classes the sixth run left,
+  moved by the new placement. The ECO stage repairs slew with a 20 ps margin
+  and hold with 12 ps before it routes every signal net again, and the
+  reroute moved both past their margins.
+
+Utilization now passes, and the timing is worse than in the sixth run. The
+outline stays at 1.38 for the top, since the utilization target holds for
+the final database.
