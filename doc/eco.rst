@@ -278,8 +278,9 @@ logic, the clock tree, placement, pins, pin order and outline. No A0 cell
 moves, because every A0 cell is locked during legalization and a resized
 cell that no longer fits takes its A0 size back, so the table needs no
 ``except``. It would list a removed cell or an added flop, which B0 does not
-make. The table holds no ``layers``, because the changed nets are routed
-again on any layer.
+make. ``frozen`` passed on the second and third trials (B0 trial on
+tex_slice). The table holds no ``layers``, because the changed nets are
+routed again on any layer.
 
 The ``[vars]`` ``a0`` (the level's A0 folder) and ``b0`` (the B0 root)
 default to the flow's folders, and ``-D`` points them elsewhere.

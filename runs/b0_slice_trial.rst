@@ -490,16 +490,117 @@ end-of-line and 8 spacing markers, 3 shorts). We stopped after round 6 to
 leave time for sign-off, so the final stage took round 6's database as it
 stood.
 
+Results
+~~~~~~~
+
+From the flow's report of the B0 result and the count::
+
+  setup worst (ss)       -14.7 ps
+  setup TNS (ss)         -447.3 ps
+  hold worst (ff)        2.0 ps
+  cells                  52412
+  cell area              7318.6 um2
+
+  added          569
+  removed        0
+  resized        49
+  moved          0
+  cells changed  618 (1.19%, at most 3%)
+  PASS tex_slice
+
+Sign-off
+~~~~~~~~
+
+The whole run took 23 min at four threads::
+
+  signoff run signoff/b0/tex_slice.toml -j 4 --out build/b0_trial/signoff_slice \
+    -D a0=build/b0_trial/tex_slice -D b0=build/b0_trial/b0_3
+
+It ended::
+
+  SIGNOFF FAIL tex_slice-b0 (not signed off): 24 passed; failed: routing, drc, lvs, slack, record; open: electrical; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: First and third run at sign-off
+   :header-rows: 1
+
+   * - check
+     - first run
+     - third run
+   * - ``frozen``
+     - fail, 4 cells moved
+     - pass
+   * - ``routing``
+     - 119 corner gaps, 1 short
+     - 33 corner gaps, 1 short, 4 markers against VSS
+   * - ``drc`` (36 windows)
+     - 29 corner gaps
+     - 11 corner gaps
+   * - ``lvs``
+     - 1 short
+     - 1 short (``_19866_`` to ``net11703``)
+   * - setup at SS
+     - -8.2 ps, 11 endpoints
+     - -14.7 ps, 62 endpoints
+   * - hold at SS
+     - -2.6 ps (``req_data[14]``)
+     - -2.3 ps (``req_data[15]``)
+   * - data pins over 80 ps at SS
+     - 1 (``place10869/A``)
+     - 2 (``req_data[6]`` and ``wire8908/A``, 83.0 ps)
+
+- The short and most corner gaps are among the 94 violations that round 6
+  left. ``net11703``, routed in round 6, runs over ``_19866_`` on M2 at
+  (90.37, 17.36).
+- The worst setup path is no longer a request input. It runs inside bank 2,
+  from ``credit_in_reg`` to ``release_place[4]_reg``, which the flow's
+  report of the second run showed at -14.2 ps as well. We did not trace
+  which repair buffers or hold buffers lie on it.
+- The request port net ``req_data[6]`` read 76.9 ps in A0. The repair sized
+  its port buffer ``wire8908`` from BUFx6f to BUFx4f to meet 76 ps on the
+  estimate, and the net, routed again for the new pin, read 83.0 ps.
+- ``equiv``, ``rtl``, ``frozen``, ``placement``, ``grid``, ``macros``,
+  ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``power`` and ``ir``
+  pass. ``record`` has no row for ``tex_slice-b0``, since a trial on a copy
+  is not recorded.
+
+flow/signoff/hold_buffers.py, which now finds the B0 hold buffers by their
+name, read the third run's database as::
+
+  CHECK hold_buffers PASS tex_slice 3.17% (3151 hold buffers, 230.1 of 7254.9 um2)
+
+``make b0-count-selftest-tex_slice`` on the third run's database::
+
+  moved 2482 of 49658 cells by one site
+  cells changed  3094 (5.97%, at most 3%)
+  FAIL tex_slice: 5.97% of the cells changed, more than 3%
+  selftest: the count failed on the moved copy, as it must
+
 What failed or went unchecked
 -----------------------------
 
-- The third run, with every change above, was still being routed when this
-  record was written, and no B0 result has passed sign-off yet.
-- Setup and hold at the request ports, and the ten clock-net pins over 80
-  ps, stay open. The clock tree may not change in B0.
+- No B0 result has passed sign-off. The third run fails ``routing``,
+  ``drc`` and ``lvs`` on what its last route round left (33 corner gaps, one
+  short, four markers against VSS), and ``slack`` on setup (-14.7 ps at SS,
+  62 endpoints) and hold (-2.3 ps at SS on the request inputs).
+- The route does not settle. Rerouting a kept net to clear a marker makes
+  new markers against other kept wires, and rounds with special wires do
+  not see corner gaps at all. By the memory that round 4 took (373,200 boxes
+  in 11.3 GB), the first round's 1.6 million boxes would not fit in 14 GB
+  as obstructions in one session.
+- Setup at SS is not met. Sign-off read -14.7 ps on the third run, on paths
+  inside bank 2 that we did not trace, where the flow had read -8.9 ps on the
+  copy before the ECO with the B0 constraints. The copy did not meet setup
+  either.
+- Two data pins read 83.0 ps at SS, on a request port net that was routed
+  again. The ten clock-net pins over 80 ps stay, since B0 keeps the clock
+  tree.
+- The router's check over the whole die after round 5 of the third run took
+  16.6 GB, over the 14 GB that a round may take. It ran once, by hand, before
+  the check moved into the stage a square at a time.
+- The markers that the router's check reports between kept A0 wires (388 on
+  ``tex_slice``) were not traced. A0's sign-off did not report them.
+- The views of the third run (LEF and Liberty) were not built, since
+  sign-off of ``tex_slice`` does not read them.
 - ``tex_desc`` and ``pavia_tex`` were not run. The A0 record saw the
   incremental global route stop there with GRT-0703, and the top's stage
   needs the partitions' B0 views first.
-- Rounds 1 to 4 of the second run used special wires, and rounds 5 and 6
-  copied too few layers. No run has yet gone from round 1 to the end with the
-  route session as it now stands.
