@@ -417,9 +417,17 @@ LVT buffers of sizes 4, 8 and 12, estimated on M5 and routed on M4 to M6.
   registers on short ungated branches arrived up to 140 ps before those
   behind its gates. ``flow/pnr/clock_balance.tcl`` then puts a delay buffer
   of the driver's size in front of the register pins of every leaf whose
-  mean arrival is more than 50 ps before the latest leaf, one a pass, until
-  every leaf is inside. The buffer stands at its registers' centre, and a
-  clock gate on the same net keeps its arrival.
+  mean arrival is more than 50 ps before the target, one a pass, until
+  every leaf is inside. The target is the arrival that 99.5% of the register
+  pins meet, so a small late leaf (three pins 20 ps after the rest on
+  ``tex_desc`` at 3b88dce) does not move every other leaf. The buffer stands
+  at its registers' centre, and a clock gate on the same net keeps its
+  arrival. The balancing runs before the SRAMs join the tree, so that they
+  are clocked at the registers' median after it.
+- The tree builder can leave a clock gate's clock pin open when it clones
+  another gate (``tex_desc`` at bb0a67e, 94 registers unclocked). The tree
+  stage joins such a pin to the net of the nearest gate on the same tree,
+  and stops on an open register clock pin.
 
 The SS model of the first routed ``tex_slice`` gave its clock pin an
 insertion delay of 259 to 353 ps on a rising edge (shortest and longest

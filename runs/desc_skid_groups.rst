@@ -111,3 +111,59 @@ With the gate pin joined, the balancing needed six passes (mean arrivals
 382.0 to 543.6 ps, 2,082 buffers) and inserted 6,989 hold buffers. Its
 global route was stopped after 30 minutes in hold repair, when the review's
 two faults called for a new synthesis.
+
+With both fixes (3b88dce)
+-------------------------
+
+Synthesis of 3b88dce gave 79,391 cells, 10,604 flops and 9,935 um2, and the
+die 83.484 x 391.770 um (32,706 um2). Its tree had no open gate pin. One
+leaf of three pins stood at 558.1 ps, 20 ps after every other leaf, and the
+balancing moved the other 1,004 leaves toward it: 2,591 buffers and 6,525
+hold buffers. Its global route was still removing overflow after 25 minutes
+and was stopped. The balancing now takes its target from the arrival that
+99.5% of the register pins meet (536.9 ps here) and leaves the leaves past
+it as they are:
+
+::
+
+  clock balance pass 1: 1005 leaf nets, mean arrivals 392.5 to 558.1 ps, target from 536.9 ps
+  clock balance: leaf left late net44147, 3 pins, 558.1 ps
+  clock balance: 1779 buffers inserted
+  [INFO RSZ-0032] Inserted 6015 hold buffers.
+
+Global route then cleared its overflow in 12 extra iterations, and read
+-193.6 ps of setup and -37.6 ps of hold:
+
+- The worst paths were new: ``quad_desc`` into the descriptor SRAMs'
+  addresses. The SRAMs joined the tree before the balancing, at the
+  registers' median of that moment (455.7 ps), and the balancing then moved
+  the mean, from which the input budgets count, to 553.4 ps. The SRAMs were
+  clocked 80 to 97 ps early. The tree stage now balances the leaves first
+  and joins the SRAMs at the median after it.
+- Next came the skid select copies into window 0 and 1 (-174.4 ps). Each
+  copy still drives its group through two buffer levels, and window 0 lies
+  about 190 um from the coalescer.
+- Hold missed on scan-shift hops between the coalescer's skid groups, whose
+  gated clocks arrived 81 ps apart at FF (267.8 and 349.0 ps).
+
+.. list-table:: ``tex_desc`` at global route of 3b88dce, SS with global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - efaf9f9, coalescer at the middle
+     - 3b88dce, balancing target at 99.5%
+   * - worst setup (ps)
+     - -128.7
+     - -193.6 (SRAM inputs), -174.4 (skid selects)
+   * - setup TNS (ps)
+     - -30,169.1
+     - -46,737.1
+   * - worst hold (ps)
+     - -0.1
+     - -37.6
+   * - leaf balancing buffers, hold buffers
+     - 967, 5,097
+     - 1,779, 6,015
+   * - cells, utilization
+     - 104,594, 55.9%
+     - 109,489, 57.6%
