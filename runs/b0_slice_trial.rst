@@ -488,7 +488,10 @@ The rounds did not settle. Round 6 had to route 83 nets, too many boxes for
 obstructions, and left 94 violations (64 corner gaps on M1 to M3, 17
 end-of-line and 8 spacing markers, 3 shorts). We stopped after round 6 to
 leave time for sign-off, so the final stage took round 6's database as it
-stood.
+stood. While sign-off ran, a seventh round on a copy of that database
+(build/b0_trial/b0_3r7) routed 60 nets with special wires (530,642 boxes)
+in 6 min and 8.0 GB and left 75 violations (router 9, session check 18,
+router's check 48), so the rounds were still coming down slowly.
 
 Results
 ~~~~~~~
