@@ -759,7 +759,12 @@ and the mutants the next (1,138 s). A second clean clone, of commit
 ``tex_desc``), gave ``16 passed, 0 failed`` in 23 min 34 s, with an ECO
 stage of ``tex_slice`` (six threads) and a B0 routing trial (four threads)
 running beside it. Its placement of ``tex_desc`` took 1,254 s and the
-mutants 1,157 s.
+mutants 1,157 s. A third clean clone, of commit ``688cf9a`` (5-bit
+``evt_lines``, the review's copies kept, the tree stage's gate join and the
+B0 stage), gave ``16 passed, 0 failed`` in 19 min 30 s (1,170 s), with the
+tree stage and global route of ``tex_desc`` (eight threads) and a B0 route
+round (four threads) beside it. Its placement of ``tex_desc`` took 1,039 s,
+the mutants 923 s and the SBY proofs 148 s.
 
 .. list-table::
    :header-rows: 1
