@@ -461,6 +461,50 @@ way, since the stage report estimates the clock wires differently.
      -
      - not read
      - not read
+   * - ``tex_slice`` at growth 1.38, flow of bb0a67e (slice_route.rst,
+       section Growth 1.38)
+     - ``tex_slice``
+     - routed, extracted
+     - -28.4
+     - -103.5
+     - -0.4
+     - 0
+     - 0
+     - 51,841
+     - 52.7%
+   * - ECO stage and seventh sign-off run (slice_route.rst,
+       tex_slice_route.png)
+     - ``tex_slice``
+     - sign-off
+     - -16.9
+     -
+     - -3.1
+     - 0
+     - DRC passes, LVS clean
+     - 53,300
+     - 53.47%
+   * - ``tex_desc`` of bb0a67e, one clock gate pin left open by the tree
+       builder (desc_skid_groups.rst)
+     - ``tex_desc``
+     - global route
+     - -196.0
+     - -34,552.0
+     - -3.0
+     - not read
+     -
+     - 110,343
+     - 57.9%
+   * - ``tex_desc`` of 3b88dce, balancing target at 99.5% of the register
+       pins (desc_skid_groups.rst)
+     - ``tex_desc``
+     - global route
+     - -193.6
+     - -46,737.1
+     - -37.6
+     - 6 (vertical, around the coalescer box)
+     -
+     - 109,489
+     - 57.6%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

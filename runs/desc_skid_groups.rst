@@ -131,8 +131,9 @@ it as they are:
   clock balance: 1779 buffers inserted
   [INFO RSZ-0032] Inserted 6015 hold buffers.
 
-Global route then cleared its overflow in 12 extra iterations, and read
--193.6 ps of setup and -37.6 ps of hold:
+Global route ran 12 extra iterations against overflow and left 6 cells of
+vertical overflow (1 each, at y = 144 to 188 um, around the coalescer box),
+and read -193.6 ps of setup and -37.6 ps of hold:
 
 - The worst paths were new: ``quad_desc`` into the descriptor SRAMs'
   addresses. The SRAMs joined the tree before the balancing, at the
