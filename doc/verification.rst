@@ -265,6 +265,15 @@ Runs
        ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048); a fill into
        way 1 does not validate a pending way 0 (``COUNT_HITS`` exact at 0
        and ``COUNT_MISSES`` at 2,048 over the third-line rounds)
+   * - ``all_banks`` (by hand, not in the run list)
+     - 16 lines warmed, every bank's credits held until each bank stops
+       with its ready low, then a quad with lines in banks 4 to 7 and 12 to
+       15 and one with lines in banks 0 to 3 and 8 to 11, so that all four
+       request windows hold lines, and every credit returned at one edge
+     - 16 requests granted in one cycle are all counted (``COUNT_LINES``
+       and ``COUNT_HITS`` exact at 240, ``COUNT_MISSES`` 0); it fails with
+       224 on a copy of the RTL with a 4-bit ``evt_lines`` (design review
+       R21)
 
 Miss protocol cases
 -------------------
