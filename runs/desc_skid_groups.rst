@@ -168,3 +168,67 @@ and read -193.6 ps of setup and -37.6 ps of hold:
    * - cells, utilization
      - 104,594, 55.9%
      - 109,489, 57.6%
+
+SRAMs joined after the balancing
+--------------------------------
+
+With the balancing first, the SRAMs joined at the median after it (502.8
+ps at SS) and were clocked at 521.9 to 541.3 ps, against 468.3 to 502.9 ps
+before. Global route left 9 cells of overflow (around x = 44 to 71 um, y =
+333 to 349 um, and two at the west edge at y = 214 um). Hold repair at
+global route took 40 minutes for 653 endpoints.
+
+.. list-table:: ``tex_desc`` at global route of 3b88dce
+   :header-rows: 1
+
+   * - figure
+     - balancing target at 99.5%
+     - SRAMs joined after the balancing
+   * - worst setup (ps)
+     - -193.6
+     - -219.3
+   * - setup TNS (ps)
+     - -46,737.1
+     - -48,588.6
+   * - worst hold (ps)
+     - -37.6
+     - -13.9
+   * - ``quad_desc`` into the descriptor SRAMs (ps)
+     - -193.6
+     - -157.3
+   * - leaf balancing buffers, hold buffers
+     - 1,779, 6,015
+     - 1,775, 6,981
+   * - cells, utilization
+     - 109,489, 57.6%
+     - 110,743, 57.9%
+
+The worst path now runs from a skid select copy into window 0:
+
+::
+
+  clock network delay (propagated)                 558.5   u_coalescer.g_skid[3].held_reg/CLK
+  u_coalescer.g_skid[3].held_reg/QN                 88.8   647.4
+  place41952/Y (BUFx5)    fanout 14                 53.8   701.2
+  place41951/Y (BUFx3)    fanout 10                 49.0   750.2
+  place41950/Y (BUFx3)    fanout 16                 58.9   809.1
+  ...
+  clock network delay (propagated)                 463.0   window 0 word register (capture)
+
+- The launch register is clocked 95 ps after the capture register at global
+  route, while the balancing, on placement estimates, put every leaf within
+  50 ps of its target. The gated leaves of window 0 come out early once the
+  clock wires are routed.
+- Each skid select copy still drives three buffer levels (162 ps).
+  Synthesis folds the 2:1 select of each bit into the compaction's AND-OR
+  terms, so a copy reaches every slot term of its bits, not one mux a bit.
+  The 35 groups did not cut that fanout, and the compaction is the same
+  depth as before.
+
+This is the third change aimed at the coalescer-to-window paths (window
+boxes, coalescer at the middle, skid select groups), and the partition reads
+worse at global route than at efaf9f9 (-128.7 ps). It was not routed. What
+the reports point to next: balance the tree on global-route parasitics, or
+give the windows' registers a later clock than the coalescer's, and keep
+the offered word's select out of the compaction (a registered select of the
+compacted group, or the compaction into the windows).
