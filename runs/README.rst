@@ -505,6 +505,17 @@ way, since the stage report estimates the clock wires differently.
      -
      - 109,489
      - 57.6%
+   * - ``tex_desc`` of 3b88dce, SRAMs joined after the balancing
+       (desc_skid_groups.rst, tex_desc_groute.png)
+     - ``tex_desc``
+     - global route
+     - -219.3
+     - -48,588.6
+     - -13.9
+     - 9
+     -
+     - 110,743
+     - 57.9%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

@@ -13,32 +13,37 @@ placed four times).
 
 ![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
-**Status: not signed off.** No level passes sign-off yet. `tex_slice` is
-routed on its outline for 54% and its last `signoff run` fails by a few
-picoseconds (setup by 2.6 ps on 3 request inputs and 0.9 ps on `req_ready[0]`, 2 data pins at 106.0 ps of slew, and a pending row for hold that no longer has a miss; utilization 54.10%). `tex_desc` was restructured in its RTL
-(four request windows with their own holding registers, stall copies,
-clock gates by register group, all reviewed) and in its floorplan and tree;
-at global route it reads -128.7 ps against -182.0 ps before, with 58.7 ps
-between its registers' clock arrivals and every clock pin within 60 ps but
-five SRAM clock buffer inputs at up to 65.8 ps (estimates), and it was not
-routed in this round (runs/desc_windows.rst). Its sign-off figures below are still those of
-the routed database of the RTL that the restructure replaced. The top was
-not rebuilt, since it needs both partitions' final views; its scan order,
-scan nets and supply grid are fixed in the flow and judged at global route
-(runs/top_scan_ir.rst), and its sign-off figures are those of its second
-run, on the old partitions. B0 is not landed: its ECO stage was being tried
-on a copy of `tex_slice` and is not in the repository yet.
+**Status: not signed off.** No level passes sign-off yet. `tex_slice` was
+rebuilt on a core sized for its 54% after the ECO stage (growth 1.38): its
+utilization now passes (53.47%), and its seventh `signoff run` fails by
+11.9 ps of setup on request inputs, 16.9 ps on `req_ready[2]` and 3.1 ps of
+hold on one scan-shift path, with 5 pins over the slew limit (up to
+151.9 ps) open; DRC, LVS, routing and IR pass (runs/slice_route.rst,
+section Growth 1.38). `tex_desc` took a third RTL change (grant counts
+registered in the windows, 35 skid select copies, register copies for the
+accept) and the fixes of a fourth review round (the copies were merged by
+synthesis, and `evt_lines` wrapped 16 requests to 0, now 5 bits wide). Its
+tree stage now joins a clock gate pin that the tree builder left open,
+balances to the arrival of 99.5% of the register pins and joins the SRAMs
+after the balancing. At global route it is worse than before the change
+(runs/desc_skid_groups.rst), it was not routed, and its sign-off figures
+below are still those of the routed database of the RTL before the request
+windows. The top was not rebuilt, since it needs both partitions' final
+views; its sign-off figures are those of its second run, on the old
+partitions. The B0 stage is in the repository (eco/, doc/eco.rst) and was
+tried on a copy of the routed `tex_slice` (runs/b0_slice_trial.rst); its
+route does not settle yet, and no B0 level is signed off.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit efaf9f9. Layout
+Function figures are from the bench on the RTL of commit 3b88dce. Layout
 figures name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its ECO database made by the flow of
-commit 536fb0b, `tex_desc` on its routed database of the flow and RTL
-of commit a2bc030, the top on its ECO database of commit 4973c05 with the
-partitions of that time. Probe figures (global route, no detailed route)
-are marked so.
+commit bb0a67e at growth 1.38 (seventh run), `tex_desc` on its routed
+database of the flow and RTL of commit a2bc030, the top on its ECO database
+of commit 4973c05 with the partitions of that time. Probe figures (global
+route, no detailed route) are marked so.
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -46,28 +51,28 @@ are marked so.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | -2.6 ps on 3 request inputs; -0.9 ps on `req_ready[0]` (sixth sign-off) | open (runs/slice_route.rst, section Outline for 54%) |
-| hold, `tex_slice` | 0 ps | passes (sixth sign-off; -2.1 ps at SS in the fifth) | met |
-| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route on the new RTL (probe) | open (runs/desc_windows.rst) |
-| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -0.1 ps at global route (probe) | open |
+| setup at SS, `tex_slice` | 0 ps | -11.9 ps on 11 request inputs; -16.9 ps on `req_ready[2]` (seventh sign-off); -2.6 ps and -0.9 ps in the sixth at growth 1.36 | open (runs/slice_route.rst, section Growth 1.38) |
+| hold, `tex_slice` | 0 ps | -3.1 ps at FF on one scan-shift path (seventh sign-off); met in the sixth | open |
+| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route of efaf9f9, -219.3 ps at global route of 3b88dce (probes) | open (runs/desc_windows.rst, runs/desc_skid_groups.rst) |
+| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` 106.0 ps on 2 pins after the ECO stage's reroute (sixth sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| max transition, data | 100 ps | `tex_slice` 151.9 ps on 5 pins after the ECO stage's reroute (seventh sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
 | clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
 | DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
 | static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
-| hold buffers | under 10% of cell area | 3.95% `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
-| SLVT cells | at most 35% | 3.95% `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
-| utilization, `tex_slice` | 54% | 54.10% routed (own script) | open |
-| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 55.9% at global route on the new RTL, whose core is capped by the die goal | open |
-| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,634 (sign-off); `tex_desc` 32,663 on the new outline (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
-| mutants | sign-off's bars | top 28 of 30 and 18 of 20; `tex_desc` 30 of 30 and 20 of 20; every survivor has a test or a proof (doc/verification.rst) | met |
+| hold buffers | under 10% of cell area | 4.07% `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | 4.18% `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| utilization, `tex_slice` | 54% | 53.47% after the ECO stage (own script, seventh run's database) | met |
+| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 57.9% at global route of 3b88dce, whose core is capped by the die goal | open |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,835 (sign-off); `tex_desc` 32,706 on the outline of 3b88dce (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
+| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 20 of 20 on efaf9f9; every survivor has a test or a proof (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 22 min 20 s on commit cd432d4 and 23 min 34 s on commit 78388d4, each with place-and-route runs beside it (doc/verification.rst) | open: not timed alone |
+| CI wall time | 20 minutes | 19 min 30 s on a clean clone of commit 688cf9a, with a tree stage and a B0 route beside it; 22 min 20 s and 23 min 34 s on earlier commits (doc/verification.rst) | met on 688cf9a, not timed alone |
 
 ## Layout of the repository
 
@@ -102,6 +107,7 @@ make floorplan-check    # the floorplan and scan targets on the placed levels
 make model              # Murphi models of the miss protocol
 make formal             # SBY proofs of the mutants that no port shows
 make signoff            # everything above, then `signoff run` on every level and the project's own scripts
+make b0                 # B0 timing ECO of every level from its routed A0 database (doc/eco.rst)
 ```
 
 Single stages go by `STAGE-LEVEL` (`cts-tex_slice`, `route-tex_desc`,
@@ -123,7 +129,7 @@ It ends with a line `N passed, N failed`.
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst), design review table with
-  three rounds (doc/design_review.rst), Murphi models (`make model`).
+  four rounds (doc/design_review.rst), Murphi models (`make model`).
 - RTL of every level at full size; `tex_desc` restructured after the RTL
   freeze (request windows, stall copies, clock gates by register group,
   listed in doc/plan.rst, section RTL freeze), both benches with the same
@@ -134,37 +140,53 @@ Closed:
   `signoff run`s recorded; DRC, LVS and routing pass on every routed
   database.
 - The partitions' outlines sized from their final cell areas within the die
-  goals; `tex_desc`'s tree meets 60 ps of slew and 80 ps of skew in the
-  estimate at global route, with tree buffers every 35 um and leaf
-  balancing (doc/floorplan.rst, section Clock trees of the partitions).
+  goals; `tex_slice` meets its 54% after its ECO stage (53.47%).
+- The tree stage joins a clock gate pin that the tree builder left open and
+  stops on an open register clock pin; the leaf balancing stops on a leaf
+  without arrival (seen to fail on the database with the open pin,
+  runs/desc_skid_groups.rst).
 - The top's scan chains ordered through their clock leaves after the tree,
   its partition scan nets repeated, and an M7 pair over block middles, all
   in the flow and judged at global route (runs/top_scan_ir.rst).
 - Flat timing reads parasitics on every driver with a load
   (runs/flat_annotation.rst).
 - Hand-off views of every level by `make views` (doc/integration.rst).
-- CI runs in six lanes side by side.
+- CI runs in six lanes side by side, 19 min 30 s on a clean clone of
+  688cf9a.
+- The B0 stage (eco/, doc/eco.rst): repair of slew to 80 ps and hold with
+  10 ps of uncertainty on the routed A0 database with the A0 cells locked,
+  routing of the changed nets only, in rounds, among the kept wires; the
+  count of changed cells (fails over 3%, and fails on a copy with 5.97%
+  moved); B0 sign-off configurations (signoff/b0/).
 
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: setup misses by 2.6 ps on 3 request inputs and by 0.9 ps on `req_ready[0]`, 2 data pins reach 106.0 ps after the ECO stage's reroute, and utilization is 54.10%. The request inputs have 130 ps after their 785 ps budget, which leaves a narrow window between setup and hold at registers clocked off the mean (runs/slice_route.rst, section Outline for 54%). Its last run also fails on a pending row for hold that no longer has a miss; the row is removed.
-- `tex_desc`: the new RTL reads -128.7 ps at global route. The worst paths
-  are the sum of the windows' grant counts into `evt_lines`, the
-  coalescer's skid selects through window 0's pass-through, and window 0's
-  head into its requests (runs/desc_windows.rst). Its utilization is 55.9%,
-  since the die goal caps its core. It is not routed on the new RTL, so its
-  sign-off figures are those of the old routed database.
+- `tex_slice`: setup misses by 11.9 ps on 11 request inputs and by 16.9 ps
+  on `req_ready[2]`, hold by 3.1 ps on one scan-shift path, and 5 pins reach
+  151.9 ps after the ECO stage's reroute (seventh sign-off). `req_ready` has
+  110 ps of budget for the QN-only scan flop, an inverter and two buffers; a
+  register of its own for the port would remove one buffer, which is an RTL
+  change not made. The sixth run, at growth 1.36, missed by 2.6 and 0.9 ps
+  but over 54% (runs/slice_route.rst).
+- `tex_desc`: not routed on its new RTL. At global route of 3b88dce it
+  reads -219.3 ps of setup and -13.9 ps of hold (runs/desc_skid_groups.rst),
+  worse than the -128.7 ps of efaf9f9: the skid select copies into window 0
+  launch 95 ps after their capture registers once the clock wires are
+  routed, and each copy still drives three buffer levels, since synthesis
+  folds the select into the compaction. Its utilization is over
+  52%, since the die goal caps its core. Its sign-off figures are those of
+  the old routed database.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0: its ECO stage (repair of slew to 80 ps and hold with 10 ps of
-  uncertainty on the routed A0 database, routing of the changed nets only),
-  the count of changed cells and its sign-off configurations were written
-  and tried on a copy of `tex_slice`, but the trial had not finished and
-  none of it is in the repository yet. No B0 database, sign-off run,
-  release or hand-off view of B0 exists.
-- CI takes 22 min 20 s and 23 min 34 s against 20 minutes when
-  place-and-route runs share the machine; it was not timed alone.
+- B0: the stage's route does not settle. On the copy of `tex_slice` its
+  rounds left 94 violations, and sign-off failed routing, DRC, LVS and slack
+  (setup -14.7 ps, hold -2.3 ps); a run on the seventh A0 database of
+  `tex_slice` is recorded in runs/b0_slice_trial.rst. No B0 of `tex_desc`
+  or the top, no B0 views, no release, and `make signoff` does not run
+  B0 yet.
+- Bench case `all_banks` (R21) runs by hand only: the bench's run list is
+  at sign-off's limit of twelve runs.
