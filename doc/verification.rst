@@ -774,6 +774,9 @@ B0 stage), gave ``16 passed, 0 failed`` in 19 min 30 s (1,170 s), with the
 tree stage and global route of ``tex_desc`` (eight threads) and a B0 route
 round (four threads) beside it. Its placement of ``tex_desc`` took 1,039 s,
 the mutants 923 s and the SBY proofs 148 s.
+A fourth, of commit ``8ab5a8a``, gave ``16 passed, 0 failed`` in 19 min
+55 s, with a B0 route round of ``tex_slice`` (four threads) beside it. Its
+placement of ``tex_desc`` took 1,064 s and the mutants 945 s.
 
 .. list-table::
    :header-rows: 1

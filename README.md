@@ -72,7 +72,7 @@ route, no detailed route) are marked so.
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 19 min 30 s on a clean clone of commit 688cf9a, with a tree stage and a B0 route beside it; 22 min 20 s and 23 min 34 s on earlier commits (doc/verification.rst) | met on 688cf9a, not timed alone |
+| CI wall time | 20 minutes | 19 min 55 s on a clean clone of commit 8ab5a8a and 19 min 30 s on 688cf9a, each with other runs beside it (doc/verification.rst) | met, not timed alone |
 
 ## Layout of the repository
 
@@ -151,8 +151,8 @@ Closed:
 - Flat timing reads parasitics on every driver with a load
   (runs/flat_annotation.rst).
 - Hand-off views of every level by `make views` (doc/integration.rst).
-- CI runs in six lanes side by side, 19 min 30 s on a clean clone of
-  688cf9a.
+- CI runs in six lanes side by side: 16 passed, 0 failed in 19 min 55 s
+  on a clean clone of 8ab5a8a.
 - The B0 stage (eco/, doc/eco.rst): repair of slew to 80 ps and hold with
   10 ps of uncertainty on the routed A0 database with the A0 cells locked,
   routing of the changed nets only, in rounds, among the kept wires; the
