@@ -578,6 +578,73 @@ name, read the third run's database as::
   FAIL tex_slice: 5.97% of the cells changed, more than 3%
   selftest: the count failed on the moved copy, as it must
 
+On the seventh A0 database
+-------------------------
+
+The stage then ran as ``make b0-tex_slice`` (four threads) on the A0
+database of the seventh sign-off run of ``tex_slice`` (growth 1.38), with the
+stage of commit 688cf9a (its last change to eco/). From its log::
+
+  b0: 73 new cells moved clear of clock wires, 0 could not be
+  b0: 676 nets to route
+  b0: round 1, 0 kept wires altered, 0 nets left open, 0 outside their guides, 153 violations
+  b0: round 2, 0 kept wires altered, 0 nets left open, 1 outside their guides, 52 violations
+  b0: round 3, 0 kept wires altered, 0 nets left open, 1 outside their guides, 27 violations
+  b0: round 5, 0 kept wires altered, 0 nets left open, 0 outside their guides, 6 violations
+  b0: round 8, 0 kept wires altered, 0 nets left open, 0 outside their guides, 3 violations
+  b0: violations left after round 8, see reports/b0_route_drc_8.rpt
+
+The last three rounds left the same three markers on 8 nets. The count
+script gave 373 cells added, 29 resized, none moved: 402 of 53,300 (0.75%).
+``signoff run signoff/b0/tex_slice.toml --record`` on the result gave::
+
+  SIGNOFF FAIL tex_slice-b0 (not signed off): 26 passed; failed: routing, slack; open: electrical
+
+.. list-table:: ``tex_slice``, A0 (seventh sign-off) and B0 on it
+   :header-rows: 1
+
+   * - figure
+     - A0, A0 constraints
+     - B0, B0 constraints
+   * - setup at SS (ps)
+     - -11.9, 11 request inputs
+     - -19.3, 35 request inputs
+   * - output setup at SS (ps)
+     - -16.9, ``req_ready[2]``
+     - -18.1, ``req_ready[2]``
+   * - hold (ps)
+     - -3.1 at FF, one scan-shift path
+     - +3.8
+   * - pins over the data limit at SS
+     - 5 over 100 ps, up to 151.9 ps
+     - 10 over 80 ps, all clock-net pins (the tag arrays' clock buffers,
+       up to 86.2 ps)
+   * - routing, DRC, LVS
+     - pass
+     - routing fails on one corner gap on M3
+       (``u_waiters.g_place[20].u_storage_gate.enable`` and ``net12724``);
+       DRC and LVS pass
+   * - frozen, equiv, rtl
+     - not configured
+     - pass
+   * - cells changed
+     -
+     - 0.75%
+   * - hold buffers (own script)
+     - 4.07%
+     - 4.07%
+
+- Hold at 10 ps of uncertainty is met, and so are the frozen tree,
+  placement, pins and outline. The netlist is equivalent to the RTL.
+- The slack group also fails on the level's pending row for hold, which
+  applies to B0 as well because the B0 configuration carries the level's
+  name, and under which B0 has no miss. B0 has no pending keys of its own.
+- The 10 pins over 80 ps are outputs of clock buffers, which B0 may not
+  change. No data pin is over 80 ps.
+- Setup is worse than A0 on the request inputs, which carry the same input
+  budget; the new cells and the reroute did not improve them, and they were
+  already open in A0.
+
 What failed or went unchecked
 -----------------------------
 

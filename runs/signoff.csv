@@ -51,3 +51,20 @@ tex_slice,setup_slack_ns,-0.016859
 tex_slice,synth_cells,40377
 tex_slice,timed_endpoints,36378
 tex_slice,wire_length_um,283075
+tex_slice-b0,bench_credit_latency_cycles,2
+tex_slice-b0,bench_cycles,3801
+tex_slice-b0,bench_hit_latency_cycles,14
+tex_slice-b0,bench_peak_quads_per_cycle,1
+tex_slice-b0,bench_quads_per_cycle,0.808
+tex_slice-b0,cell_area_um2,7339.98
+tex_slice-b0,core_area_um2,15545
+tex_slice-b0,die_area_um2,15835
+tex_slice-b0,excepted_endpoints,0
+tex_slice-b0,exceptions,2
+tex_slice-b0,hold_slack_ns,0.003788
+tex_slice-b0,period_ns,0.943
+tex_slice-b0,power_mw,42.5933
+tex_slice-b0,setup_slack_ns,-0.019314
+tex_slice-b0,synth_cells,40377
+tex_slice-b0,timed_endpoints,36378
+tex_slice-b0,wire_length_um,282606

@@ -30,9 +30,11 @@ after the balancing. At global route it is worse than before the change
 below are still those of the routed database of the RTL before the request
 windows. The top was not rebuilt, since it needs both partitions' final
 views; its sign-off figures are those of its second run, on the old
-partitions. The B0 stage is in the repository (eco/, doc/eco.rst) and was
-tried on a copy of the routed `tex_slice` (runs/b0_slice_trial.rst); its
-route does not settle yet, and no B0 level is signed off.
+partitions. The B0 stage is in the repository (eco/, doc/eco.rst). Run on
+the seventh A0 database of `tex_slice`, it changed 0.75% of the cells, met
+hold at 10 ps and kept the frozen tree, placement and pins, and its
+sign-off fails on one routing marker and on the setup that A0 left open
+(runs/b0_slice_trial.rst). No B0 level is signed off.
 
 ## Targets and measured results
 
@@ -182,10 +184,13 @@ scripts with its figure):
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0: the stage's route does not settle. On the copy of `tex_slice` its
-  rounds left 94 violations, and sign-off failed routing, DRC, LVS and slack
-  (setup -14.7 ps, hold -2.3 ps); a run on the seventh A0 database of
-  `tex_slice` is recorded in runs/b0_slice_trial.rst. No B0 of `tex_desc`
+- B0 of `tex_slice` on its seventh A0 database: SIGNOFF FAIL on routing
+  (one corner gap on M3 left after eight route rounds) and slack (setup
+  -19.3 ps on request inputs, -18.1 ps on `req_ready[2]`; hold met at 10 ps
+  of uncertainty), with 10 clock-net pins at up to 86.2 ps open; DRC, LVS,
+  frozen and equivalence pass, 0.75% of the cells changed
+  (runs/b0_slice_trial.rst). B0 has no pending keys of its own, so the
+  level's rows apply to it. No B0 of `tex_desc`
   or the top, no B0 views, no release, and `make signoff` does not run
   B0 yet.
 - Bench case `all_banks` (R21) runs by hand only: the bench's run list is
