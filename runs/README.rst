@@ -516,6 +516,16 @@ way, since the stage report estimates the clock wires differently.
      -
      - 110,743
      - 57.9%
+   * - B0 on the seventh A0 database, B0 sign-off run (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 sign-off
+     - -19.3
+     -
+     - +3.8
+     - 0
+     - routing 1 corner gap; DRC passes, LVS clean
+     - 53,673
+     - 53.7% (flow)
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all
