@@ -305,4 +305,5 @@ signoff: final abstract
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status

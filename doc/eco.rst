@@ -264,14 +264,16 @@ and requires the count to fail on it.
 Sign-off
 --------
 
-signoff/b0/LEVEL.toml holds the B0 configuration of each level, under the
-name ``LEVEL-b0``. It includes the level's locked limits file, points to the
+signoff/b0/LEVEL_b0.toml holds the B0 configuration of each level, under the
+name ``LEVEL_b0``. It includes the level's locked limits file, points to the
 B0 SDC and files, and adds a named entry for each clock after the locked
 catch-all with a hold uncertainty of 10 ps. The 80 ps slew limit stands only
 in the SDC, since the locked limits set ``max_slew_ns`` to 100 ps and no
 other file may set it again. The electrical check reads the SDC's limit.
-Because the file carries the level's name, the level's rows in
-signoff/pending apply to its B0 runs too.
+The name is not a variant of the level's name, so the level's rows in
+signoff/pending do not apply to B0, and B0's misses stand under keys of
+their own (``tex_slice_b0:slack:setup/*``). The first trials ran under the
+variant name ``tex_slice-b0``, where the A0 rows applied too.
 
 The ``[frozen]`` table starts from the A0 ``6_final.odb`` and keeps ports,
 logic, the clock tree, placement, pins, pin order and outline. No A0 cell
@@ -294,6 +296,13 @@ first. ``A0_LEVEL`` names another A0 folder and ``B0_BUILD`` another output
 root, for example to run the ECO on a copy::
 
   make b0-tex_slice A0_tex_slice=build/b0_trial/tex_slice B0_BUILD=build/b0_trial/b0
+
+``make signoff-b0`` builds B0, runs ``signoff run`` on each level's B0
+configuration and then the project's own scripts (flat timing, clock slew
+and skew, hold buffers, SLVT, utilization, scan shift) on the B0 netlists,
+parasitics and databases of those runs, with the top's B0 constraints for
+the flat run. Their outputs go to build/signoff_scripts/b0. ``make signoff``
+runs it after the A0 sign-off.
 
 The A0 files are never prerequisites of a B0 target, so no B0 target starts
 an A0 stage. Their size and time are part of the B0 stamps instead. The B0

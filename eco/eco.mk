@@ -41,7 +41,7 @@ SCRIPTS_b0_count = eco/count_changes.py
 
 # The stamps are written only when a B0 target is asked for, so that A0 runs
 # and CI leave the B0 folders alone.
-ifneq ($(filter b0 b0-% $(B0_BUILD)/%,$(MAKECMDGOALS)),)
+ifneq ($(filter b0 b0-% signoff-b0 $(B0_BUILD)/%,$(MAKECMDGOALS)),)
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/repair,$(B0_SETTINGS) \
   $(call b0_state,$(call b0_a0,$(L))/6_final.odb $(call b0_a0,$(L))/6_final.spef) $(call sum,$(SCRIPTS_b0_repair) $(call b0_sdc,$(L)))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/route,$(ROUTING_LAYERS_$(L)) $(B0_ROUTE_ITERATIONS) $(B0_ROUTE_ROUNDS) \
@@ -162,3 +162,28 @@ $(foreach P,$(PARTITIONS),$(eval $(call b0_abstract_rules,$(P))))
 
 b0: $(foreach L,$(B0_LEVELS),b0-$(L))
 .PHONY: b0
+
+# HAND-OFF VIEWS
+# B0 is a release of the views beside A0 (flow/views.mk): the B0 databases,
+# the partitions' B0 abstracts and the B0 constraints.
+VIEW_RELEASES := b0
+VIEW_SOURCE_b0 = $(call b0_dir,$(1))
+VIEW_SDC_b0 := $(B0_SDC_DIR)
+VIEW_SDC_LIMITS_b0 := $(B0_SDC_DIR)/b0.sdc
+
+# SIGN-OFF
+# Each level's B0 configuration is run on its B0 database, and the project's
+# own scripts read the B0 netlists, parasitics and databases of those runs.
+# The flat run takes the B0 constraints of the top.
+b0_signoff_inputs = $(foreach L,$(LEVELS),SIGNOFF_DB_$(L)=$(call b0_dir,$(L))/6_final.odb \
+  SIGNOFF_NETLIST_$(L)=$(BUILD)/signoff/$(L)_b0/layout/final.v \
+  $(foreach C,SS FF,SIGNOFF_SPEF_$(L)_$(C)=$(BUILD)/signoff/$(L)_b0/parasitics/$(C).spef))
+
+signoff-b0: b0
+	@status=0; \
+	for level in $(B0_LEVELS); do $(SIGNOFF) run signoff/b0/$${level}_b0.toml || status=1; done; \
+	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_OUT=$(BUILD)/signoff_scripts/b0 SIGNOFF_SDC_DIR=$(B0_SDC_DIR) \
+	  $(b0_signoff_inputs) || status=1; \
+	exit $$status
+.PHONY: signoff-b0
+

@@ -13,6 +13,9 @@ STA ?= sta
 VIEW_RELEASES := a0 $(filter-out a0,$(VIEW_RELEASES))
 VIEW_SOURCE_a0 = $(BUILD)/$(1)
 VIEW_SDC_a0 := $(SDC_DIR)
+# Every constraint file of a release, the A0 files that its own files source
+# among them.
+view_sdc_inputs = $(sort $(wildcard $(VIEW_SDC_$(1))/*.sdc $(SDC_DIR)/*.sdc))
 
 .PHONY: views $(foreach R,$(VIEW_RELEASES),views-$(R)) $(foreach L,$(LEVELS),views-$(L))
 
@@ -80,7 +83,7 @@ endef
 # nothing.
 define view_mode_rules
 $(call view_dir,$(1),$(2))/$(2).$(3).sdc: $(call view_dir,$(1),$(2))/$(2).spef $(call view_input,$(call view_source,$(1),$(2))/6_final.odb) \
-    $(addprefix $(VIEW_SDC_$(1))/,common.sdc $(2).sdc $(2).$(3).sdc) \
+    $(call view_sdc_inputs,$(1)) \
     $(foreach C,$(VIEW_CORNERS),$(call view_block_libs,$(1),$(2),$(C))) flow/views/write_sdc.tcl flow/views/summary.tcl
 	$$(call view_run,$(1),$(2),$(3)_sdc,$(call view_env,$(1),$(2)) VIEW_DB=$(call view_source,$(1),$(2))/6_final.odb \
 	  VIEW_SPEF=$(call view_dir,$(1),$(2))/$(2).spef VIEW_MODE_SDC=$(VIEW_SDC_$(1))/$(2).$(3).sdc VIEW_SDC=$$@ \
@@ -107,10 +110,15 @@ $(call view_dir,$(1),$(2))/$(2).$(3): $(call view_input,$(call view_source,$(1),
 	$$(call view_run,$(1),$(2),$(3),cp $(call view_source,$(1),$(2))/$(2).$(3) $$@)
 endef
 
+# A release whose constraints are not the flow's (B0) sources the flow's,
+# stripped in the same way, and then its own limits file.
 define view_model_sdc_rule
-$(VIEW_WORK)/$(1)/$(2)/model_sdc/$(2).func.sdc: $(addprefix $(VIEW_SDC_$(1))/,common.sdc $(2).sdc $(2).func.sdc)
-	@echo "views $(1) $(2) model_sdc"; mkdir -p $$(@D)
-	@for file in $$^; do grep -v set_driving_cell $$$$file > $$(@D)/$$$$(basename $$$$file); done
+$(VIEW_WORK)/$(1)/$(2)/model_sdc/$(2).func.sdc: $(call view_sdc_inputs,$(1))
+	@echo "views $(1) $(2) model_sdc"; mkdir -p $$(@D)/flow
+	@for file in $(addprefix $(SDC_DIR)/,common.sdc $(2).sdc $(2).func.sdc); do \
+	  grep -v set_driving_cell $$$$file > $$(@D)/flow/$$$$(basename $$$$file); done
+	@printf 'source [file join [file dirname [info script]] flow $(2).func.sdc]\n' > $$@
+	$(if $(VIEW_SDC_LIMITS_$(1)),@printf 'source %s\n' $(abspath $(VIEW_SDC_LIMITS_$(1))) >> $$@)
 endef
 
 define view_model_rules

@@ -6,6 +6,7 @@ SIGNOFF_TESTS := tests/signoff
 SIGNOFF_MODES := func shift
 SIGNOFF_CORNERS := ss ff
 SIGNOFF_PARTITION_PATHS := u_desc u_slice0 u_slice1 u_slice2 u_slice3
+SIGNOFF_SDC_DIR ?= $(SDC_DIR)
 SIGNOFF_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SIGNOFF_SCAN_TIMEOUT ?= 5400
 
@@ -75,7 +76,7 @@ SIGNOFF_FLAT_REPORTS = $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOF
 define signoff_flat_rule
 $(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(SIGNOFF_OUT)/stamps/flat_$(2) \
     $(foreach level,$(LEVELS),$(call SIGNOFF_STAGE_NETLIST,$(level))) \
-    $(wildcard $(SDC_DIR)/*.sdc) $(SIGNOFF_SCRIPTS)/flat_sta.tcl
+    $(wildcard $(SIGNOFF_SDC_DIR)/*.sdc) $(SIGNOFF_SCRIPTS)/flat_sta.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "flat timing $(1) $(2)"
@@ -86,7 +87,7 @@ $(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(SIGNOFF_OUT)/stamps/flat_$(2) \
 	FLAT_TOP=pavia_tex \
 	FLAT_LEVELS="$(SIGNOFF_PARTITION_PATHS)" \
 	FLAT_SPEFS="$(call signoff_flat_spefs,$(call signoff_corner_name,$(2)))" \
-	FLAT_SDC=$(SDC_DIR)/pavia_tex.$(1).sdc \
+	FLAT_SDC=$(SIGNOFF_SDC_DIR)/pavia_tex.$(1).sdc \
 	FLAT_MODE=$(1) \
 	FLAT_CORNER=$(2) \
 	FLAT_REPORT=$$@ \

@@ -1,5 +1,5 @@
 include = "signoff/tex_desc.limits.toml"
-name = "tex_desc-b0"
+name = "tex_desc_b0"
 design = "designs/tex_desc.json"
 
 [vars]

@@ -1,5 +1,5 @@
 include = "signoff/pavia_tex.limits.toml"
-name = "pavia_tex-b0"
+name = "pavia_tex_b0"
 design = "design.json"
 
 [vars]
@@ -100,14 +100,14 @@ name = "tex_desc"
 lef = "$b0/tex_desc/tex_desc.lef"
 gds = "$b0/tex_desc/6_final.gds"
 lib = { slow = "$b0/tex_desc/tex_desc.ss.lib", typical = "$b0/tex_desc/tex_desc.tt.lib", fast = "$b0/tex_desc/tex_desc.ff.lib" }
-report = "build/signoff/tex_desc-b0/report.json"
+report = "build/signoff/tex_desc_b0/report.json"
 
 [[macro]]
 name = "tex_slice"
 lef = "$b0/tex_slice/tex_slice.lef"
 gds = "$b0/tex_slice/6_final.gds"
 lib = { slow = "$b0/tex_slice/tex_slice.ss.lib", typical = "$b0/tex_slice/tex_slice.tt.lib", fast = "$b0/tex_slice/tex_slice.ff.lib" }
-report = "build/signoff/tex_slice-b0/report.json"
+report = "build/signoff/tex_slice_b0/report.json"
 
 # CONSTANT OUTPUTS
 [[allow]]

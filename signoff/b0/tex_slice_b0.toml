@@ -1,5 +1,5 @@
 include = "signoff/tex_slice.limits.toml"
-name = "tex_slice-b0"
+name = "tex_slice_b0"
 design = "designs/tex_slice.json"
 
 [vars]
