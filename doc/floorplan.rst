@@ -271,6 +271,26 @@ its rows test. Inside a box no wire is longer than
 about 50 um, and the path from the coalescer into a window's holding
 register has a whole cycle.
 
+Request port registers of tex_slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request pins of the four banks (232 ``req_data``, 4 ``req_valid`` and 4
+``req_ready``) stand in 23 um at the middle of the slice's west edge. The
+budgets leave a bank's input register 130 ps after the mean clock arrival
+and its ready output 110 ps, and at SS the early capture clock against the
+late reference takes about 35 ps of that. Placed freely, the input
+registers spread along the edge toward their banks, up to 42 um from their
+pins, behind two repair buffers. After the scan stage,
+``flow/pnr/regions_tex_slice.py`` lays each register that loads a
+``req_data`` pin, and each ready register that drives a ``req_ready`` pin
+through buffers, in the rows beside its pin, nearest the edge first, and
+fixes them until legalization (``flow/pnr/place_tex_slice.tcl``). The place
+stage also removes the buffer that synthesis puts between a ready register
+and its pin, so that the tree stage's port buffer is the only cell after the
+register. The ready register feeding the port is a copy of the bank's own,
+stored inverted so that its QN output is the port's value
+(rtl/slice/tag_bank.sv).
+
 Scan chains
 -----------
 

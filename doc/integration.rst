@@ -237,8 +237,12 @@ bench's sustained workload.
 Views
 -----
 
-``make views`` writes the views of every level to ``build/views/a0/LEVEL``,
-and ``make views-LEVEL`` those of one level. Chip integration needs only
+``make views`` writes the views of every level to ``build/views/a0/LEVEL``
+for A0 and ``build/views/b0/LEVEL`` for B0, ``make views-a0`` and ``make
+views-b0`` one release, and ``make views-LEVEL`` one level in both. The B0
+views come from the B0 databases (``make b0``), the partitions' B0
+abstracts and the B0 constraints, which add 10 ps of hold uncertainty and
+an 80 ps data-net transition limit to those of A0. Chip integration needs only
 ``pavia_tex``. The partitions' views are there for flat timing and for the
 top's own models.
 
@@ -415,7 +419,10 @@ in Flat timing, clock slew and skew. Beyond the table:
   the routed database before it.
 - The flat checks have not been run on the top and ``tex_desc`` after the
   top's ECO stage.
-- The B0 ECO has not started, so there are no B0 views.
+- B0 views have been built for ``tex_slice`` only, on the B0 database of
+  its seventh A0 run, as a trial of the rules: both SDCs read back clean,
+  with 10 ps of hold uncertainty and the 80 ps limit in the ``func`` SDC.
+  ``tex_desc`` and the top have no B0 database yet.
 - The views have been built and checked on the databases above only. They
   have not been read by a chip-level tool, and the top's LEF and models
   have not been used to place or time the block in a chip.

@@ -41,7 +41,7 @@ SCRIPTS_b0_count = eco/count_changes.py
 
 # The stamps are written only when a B0 target is asked for, so that A0 runs
 # and CI leave the B0 folders alone.
-ifneq ($(filter b0 b0-% signoff-b0 $(B0_BUILD)/%,$(MAKECMDGOALS)),)
+ifneq ($(filter b0 b0-% signoff-b0 views views-% $(B0_BUILD)/%,$(MAKECMDGOALS)),)
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/repair,$(B0_SETTINGS) \
   $(call b0_state,$(call b0_a0,$(L))/6_final.odb $(call b0_a0,$(L))/6_final.spef) $(call sum,$(SCRIPTS_b0_repair) $(call b0_sdc,$(L)))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/route,$(ROUTING_LAYERS_$(L)) $(B0_ROUTE_ITERATIONS) $(B0_ROUTE_ROUNDS) \

@@ -42,12 +42,19 @@ module tag_bank
   // INPUT REGISTER
   logic             in_valid;
   logic [REQ_W-1:0] in_data;
+  logic             ready_next;
+
+  // The port's ready has a register of its own, stored inverted, so that the
+  // flop's QN output drives the port buffer with no inverter or internal load
+  // between them.
+  logic             accept_ready;
+  logic             port_ready_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= req_valid & req_ready;
+      in_valid <= req_valid & accept_ready;
     end
     in_data <= req_data;
   end
@@ -78,18 +85,23 @@ module tag_bank
   assign count_taken = (skid_count == 2'd0) ? 2'd0 : skid_count - 2'd1 + 2'(in_valid);
   assign count_kept = skid_count + 2'(in_valid);
   assign skid_count_next = take ? count_taken : count_kept;
+  assign ready_next = take ? (count_taken == 2'd0) : (count_kept == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= 2'd0;
       skid_read <= 1'b0;
-      req_ready <= 1'b0;
+      accept_ready <= 1'b0;
+      port_ready_n <= 1'b1;
     end else begin
       skid_count <= skid_count_next;
       skid_read <= skid_read ^ skid_pop;
-      req_ready <= take ? (count_taken == 2'd0) : (count_kept == 2'd0);
+      accept_ready <= ready_next;
+      port_ready_n <= !ready_next;
     end
   end
+
+  assign req_ready = !port_ready_n;
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
     always_ff @(posedge clk) begin

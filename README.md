@@ -104,7 +104,7 @@ make synth              # every level, build/LEVEL/1_synth.v
 make place              # floorplan, scan swap and placement of every level
 make final              # stitch, clock tree, routing, ECO stage, fill, extraction and GDS of every level
 make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
-make views              # hand-off views of every level under build/views/a0 (doc/integration.rst)
+make views              # hand-off views of every level under build/views/a0 and build/views/b0 (doc/integration.rst)
 make floorplan-check    # the floorplan and scan targets on the placed levels
 make model              # Murphi models of the miss protocol
 make formal             # SBY proofs of the mutants that no port shows
