@@ -38,7 +38,7 @@ SCRIPTS_scan = flow/pnr/scan_swap.py $(wildcard flow/pnr/regions_$(L).py)
 SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl $(wildcard flow/pnr/place_$(L).tcl)
 SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
-SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl
+SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
 SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
@@ -166,7 +166,7 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_stitch.odb $(BUILD)/$(1)/stamps/cts
 	$(call run,$(1),5_cts,$(OPENROAD_TCL) flow/pnr/cts.tcl)
 
 $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/stamps/groute
-	$(call run,$(1),6_groute,$(OPENROAD_TCL) flow/pnr/groute.tcl)
+	$(call run,$(1),6_groute,$(OPENROAD_TCL) $(or $(wildcard flow/pnr/groute_$(1).tcl),flow/pnr/groute.tcl))
 	@cat $(BUILD)/$(1)/reports/6_groute.txt
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/droute

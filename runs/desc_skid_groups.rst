@@ -232,3 +232,61 @@ the reports point to next: balance the tree on global-route parasitics, or
 give the windows' registers a later clock than the coalescer's, and keep
 the offered word's select out of the compaction (a registered select of the
 compacted group, or the compaction into the windows).
+
+Leaves balanced on the global routes
+------------------------------------
+
+The first of the two remedies above was tried in the global-route stage of
+``tex_desc`` (flow/pnr/groute_tex_desc.tcl, commit that follows 2de363b):
+after the global route and before the repair, each leaf whose registers
+arrived more than 50 ps before the arrival of 99.5% of the register pins
+got a buffer of its driver's size, and the new nets were routed
+incrementally. The stage started from the tree database of 3b88dce above.
+
+::
+
+  routed clock balance pass 1: 1005 leaf nets, mean arrivals 498.7 to 574.2 ps, target from 571.3 ps
+  routed clock balance pass 2: 1005 leaf nets, mean arrivals 517.1 to 596.0 ps, target from 565.2 ps
+  routed clock balance: 355 buffers inserted
+
+The first try stopped with a crash in ``Opendp::pointOffMacro`` from
+``insert_buffer``, since the legalizer had not been set up in that
+session. A ``detailed_placement`` ahead of the first pass (no cell moved)
+set it up.
+
+.. list-table:: ``tex_desc`` at global route of 3b88dce
+   :header-rows: 1
+
+   * - figure
+     - SRAMs joined after the balancing
+     - and leaves balanced on the global routes
+   * - worst setup (ps)
+     - -219.3
+     - -232.0
+   * - setup TNS (ps)
+     - -48,588.6
+     - -83,297.9
+   * - worst hold (ps)
+     - -13.9
+     - -49.9
+   * - cells, utilization
+     - 110,743, 57.9%
+     - 112,003, 58.4%
+
+It made every figure worse. The skid select registers of the coalescer
+stand behind their group clock gates and are among the latest 0.5% of the
+register pins (579.8 ps at SS), which the target leaves alone, so the
+balancing moved the earlier leaves up toward 565 ps but not the launch. The
+worst path still runs from ``g_skid[25].held`` into window 0 (launch 579.8
+ps, capture 468.0 ps at the early derate), and its data path alone is about
+1,024 ps: the select through the compaction's AND-OR terms to an OR4, and
+then about 250 ps of buffers and wire to window 0, one stage of which takes
+141.8 ps. With no skew at all it would still miss by more than 100 ps. The
+descriptor SRAMs' address inputs fell to -229.9 ps, since their clock moved
+with the leaves around them. Hold repair at the end of the stage met
+-121.3 ps on a scan input and stopped at -51.8 ps.
+
+The stage was taken out of the flow again. This is the fourth attempt at
+the coalescer-to-window paths, and the class stays open: the data path
+itself is longer than the cycle, and closing it needs the compaction out
+of the select path or a shorter way to the windows, which is an RTL change.
