@@ -516,6 +516,21 @@ its skid, and ends a few cycles after the credits return, so the count must
 lie within 64 of 66,560. It read 66,535. A copy of the RTL whose carries are
 held at 0 reads 999 there and fails the run.
 
+The partitions' own runs draw mutants too (``--only mutants`` on
+signoff/tex_slice.toml, 375 s on four threads at commit 2de363b). They pass
+their bars, and the slice's draw leaves six survivors that have neither a
+test nor a proof yet:
+
+- ``line_flags.sv:67``, the update of a pending bit stuck at 0 in its reset
+  branch (bank 2)
+- ``clock_gate.sv:9``, the clock of one wait-buffer place's gate inverted
+  (bank 1, place 23)
+- bit 3 of the address of a valid-bit write inverted (bank 0)
+- ``miss_table.sv:130``, ``!fill_request || fill_send`` stuck at 1 (bank 0)
+- ``line_flags.sv:87``, ``rst`` stuck at 0 in ``rst || inv`` of the LRU bits
+  (bank 0)
+- ``wait_buffer.sv:97``, ``park || !place_free`` stuck at 1 (bank 1)
+
 Proofs
 ~~~~~~
 
@@ -776,7 +791,11 @@ round (four threads) beside it. Its placement of ``tex_desc`` took 1,039 s,
 the mutants 923 s and the SBY proofs 148 s.
 A fourth, of commit ``8ab5a8a``, gave ``16 passed, 0 failed`` in 19 min
 55 s, with a B0 route round of ``tex_slice`` (four threads) beside it. Its
-placement of ``tex_desc`` took 1,064 s and the mutants 945 s.
+placement of ``tex_desc`` took 1,064 s and the mutants 945 s. A fifth, of
+commit ``ac5c319`` (the slice's ready copies), gave ``16 passed, 0 failed``
+in 22 min 19 s, with a whole ``signoff run`` of ``tex_slice`` (six
+threads) and its ECO stage (eight threads) beside it; its placement of
+``tex_desc`` took 1,185 s and the mutants 978 s.
 
 .. list-table::
    :header-rows: 1

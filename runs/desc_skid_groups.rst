@@ -233,11 +233,32 @@ give the windows' registers a later clock than the coalescer's, and keep
 the offered word's select out of the compaction (a registered select of the
 compacted group, or the compaction into the windows).
 
+A detailed route of that database
+---------------------------------
+
+To have a routed ``tex_desc`` of the RTL that the top now instantiates
+(``evt_lines`` is 5 bits wide), its global-route database above (-219.3 ps,
+9 cells of overflow) was sent to detailed routing on eight threads. The
+first pass left 41,116 violations, against 24,489 on the routed database of
+a2bc030, and the router held 35 GB:
+
+::
+
+  Completing 100% with 41116 violations.
+  [INFO DRT-0195] Start 1st optimization iteration.
+  Completing 80% with 25043 violations.
+  elapsed time = 00:28:24, memory = 35032.22 (MB).
+
+It was stopped after 56 minutes, in its first optimization pass. At that
+size it left no memory for the slice's route beside it, and with -219.3 ps
+at global route it would not have met the flow's rule for a detailed route
+(no overflow and timing nearly met).
+
 Leaves balanced on the global routes
 ------------------------------------
 
 The first of the two remedies above was tried in the global-route stage of
-``tex_desc`` (flow/pnr/groute_tex_desc.tcl, commit that follows 2de363b):
+``tex_desc`` (flow/pnr/groute_tex_desc.tcl, commit ac986d6):
 after the global route and before the repair, each leaf whose registers
 arrived more than 50 ps before the arrival of 99.5% of the register pins
 got a buffer of its driver's size, and the new nets were routed

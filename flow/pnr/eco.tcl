@@ -59,9 +59,9 @@ if {[llength $hop_buffers] > 0} {
 
 # SLEW
 # The reroute after the repair moves slews by a few ps. At no margin 15 pins
-# ended up to 1.7 ps over the limit, and at 10 ps four pins of tex_slice up
-# to 6.7 ps over.
-repair_design -slew_margin 20
+# ended up to 1.7 ps over the limit, at 10 ps four pins of tex_slice up to
+# 6.7 ps over, and at 20 ps two clock-gate enables of tex_slice 11.7 ps over.
+repair_design -slew_margin 30
 
 # REQUEST REGISTER CLOCKS
 # The request input registers sit on the plain register tree, and at SS the
@@ -209,7 +209,10 @@ foreach miss $misses {
 # OUTPUT PORT BUFFERS
 # Where the register could not move, the port buffer of an output that still
 # misses is removed when the port's hold keeps slack for its delay, and
-# setup repair then sizes the cell that drives the port.
+# setup repair then sizes the cell that drives the port. A port buffer whose
+# input comes straight from logic stays, because sign-off wants a buffer
+# between every port and the logic behind it; removed in front of the
+# slice's req_ready register, it failed that check.
 set port_buffers {}
 foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   set end [get_full_name [$path_end pin]]
@@ -218,6 +221,11 @@ foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count
   }
   set driver [[[$block findBTerm $end] getNet] getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  if {$source eq "NULL" || [$source getFirstOutput] eq "NULL"
+      || ![string match BUF* [[[[$source getFirstOutput] getInst] getMaster] getName]]} {
     continue
   }
   set buffer_name [[$driver getInst] getName]
@@ -233,12 +241,16 @@ if {[llength $port_buffers] > 0} {
 
 # SETUP AND HOLD
 # The reroute moved setup by up to 15 ps and hold by up to 9 ps, so the repair
-# keeps 15 ps in hand for setup and 4 ps more than the flow's for hold.
+# keeps 15 ps in hand for setup and 4 ps more than the flow's for hold. Hold
+# repair keeps the same 15 ps of setup: with none, three hold buffers went in
+# front of a register output of the slice that also starts a setup path, and
+# the reroute left that path 7.0 ps short.
 repair_timing -setup -setup_margin 15 -skip_last_gasp
 # The kit's hold buffers (HB*) carry the xp tag that the platform bars, but
 # give the most delay for their area, so hold repair may use them.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) + 4}] -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN_PS) + 4}] -setup_margin 15 \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while
