@@ -526,6 +526,79 @@ way, since the stage report estimates the clock wires differently.
      - routing 1 corner gap; DRC passes, LVS clean
      - 53,673
      - 53.7% (flow)
+   * - ready copy, input registers beside their pins (slice_ports.rst)
+     - ``tex_slice``
+     - global route
+     - -24.1
+     - -702.4
+     - +0.2
+     -
+     -
+     - 52,156
+     - 52.6%
+   * - ready registers beside their pins too (slice_ports.rst)
+     - ``tex_slice``
+     - global route
+     - -15.5
+     - -557.3
+     - -0.6
+     -
+     -
+     - 52,201
+     - 52.7%
+   * - eighth sign-off run (slice_ports.rst)
+     - ``tex_slice``
+     - sign-off
+     - -7.0
+     - -31.4
+     - +3.1
+     - 0
+     - 0; LVS clean
+     - 53,698
+     - 53.4% (flow)
+   * - ninth sign-off run, commit 5f98dd0 (slice_ports.rst, tex_slice_route.txt,
+       tex_slice_route.png)
+     - ``tex_slice``
+     - sign-off
+     - -5.9
+     - -16.2
+     - +2.2
+     - 0
+     - 0; LVS clean
+     - 54,060
+     - 53.62%
+   * - detailed route of 3b88dce, stopped in its first pass
+       (desc_skid_groups.rst)
+     - ``tex_desc``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 41,116 after the first pass
+     -
+     -
+   * - leaves balanced on the global routes, commit ac986d6
+       (desc_skid_groups.rst)
+     - ``tex_desc``
+     - global route
+     - -232.0
+     - -83,297.9
+     - -49.9
+     -
+     -
+     - 112,003
+     - 58.4%
+   * - B0 on the ninth A0 database, B0 sign-off run (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 sign-off
+     - -5.9
+     - -16.2
+     - +3.6
+     - 0
+     - routing 2 markers; DRC passes, LVS clean
+     - 54,147
+     - 53.7% (flow)
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

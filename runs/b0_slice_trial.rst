@@ -645,6 +645,57 @@ script gave 373 cells added, 29 resized, none moved: 402 of 53,300 (0.75%).
   budget; the new cells and the reroute did not improve them, and they were
   already open in A0.
 
+On the ninth A0 database
+------------------------
+
+B0 ran again on the ninth A0 database of ``tex_slice`` (commit 5f98dd0,
+runs/slice_ports.rst), from a copy of its final files (``make b0-tex_slice
+A0_tex_slice=build/a0_slice9``, four threads), under the configuration's new
+name ``tex_slice_b0``:
+
+::
+
+  b0: 10 pins over the slew limit after the repair
+  b0: 87 cells added, 6 resized
+  b0: 12 new cells moved clear of clock wires, 1 could not be
+  b0: 171 nets to route
+  b0: round 8, 0 kept wires altered, 0 nets left open, 0 outside their guides, 2 violations
+  cells changed  93 (0.17%, at most 3%)
+
+The stage took about an hour from the repair to the views, and its eight
+route rounds left two markers. The flow's
+report on the B0 database read -6.8 ps of setup and +3.6 ps of hold with
+the B0 constraints. ``signoff run signoff/b0/tex_slice_b0.toml --record -D
+a0=build/a0_slice9`` gave SIGNOFF FAIL:
+
+::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 10 pins over; worst clkbuf_0_clk/A 0.09205 ns (at most 0.08), clkbuf_regs_0_clk/A 0.08944 ns (at most 0.08)
+  FAIL  slack        34 of 36 items passed
+        fail setup/func/SS: -0.005911 ns (at least 0), req_valid[0] to g_bank[0].u_bank.in_valid_reg/D; 3 of 17970 endpoints miss
+        fail output_setup/func/SS: -0.005665 ns (at least 0), g_bank[2].u_bank.port_ready_n_reg/QN to req_ready[2]; 1 of 227 endpoints miss
+  FAIL  routing      5 of 7 items passed
+        fail rules/Lef58CutSpacingTable/V5: 1 ... net10362 at 53.148 61.168 um
+        fail rules/Metal_Spacing/M3: 1 ... VDD and b0_net20921 at 6.479 37.530 um
+
+- Hold is met with 10 ps of uncertainty at SS and FF, and no data net is
+  over 80 ps. Frozen, equivalence, LVS, DRC, IR, bench, coverage and
+  gatesim pass.
+- The slew misses are pins of A0's clock tree, which B0 keeps frozen: the
+  two root nets after the clock port buffer (92.1 and 89.4 ps at SS) and
+  the outputs of the eight SRAM clock buffers (84.6 to 86.3 ps). A0 judges them
+  against its 100 ps and passes them, although the clock nets' limit is
+  60 ps; the project's clock-slew script is the check that reads them.
+- Setup misses as in A0 (-5.9 and -5.7 ps on the request ports), since B0
+  repairs slew and hold only.
+- The two route markers are where the round's router stopped; the next
+  round named the same two nets and left them.
+
+The misses were then entered in signoff/pending under B0's own keys
+(``tex_slice_b0:...``), since the A0 rows no longer cover B0; the run
+above read the list before they were there.
+
 What failed or went unchecked
 -----------------------------
 

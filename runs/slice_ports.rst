@@ -142,7 +142,7 @@ Ninth sign-off run
 ------------------
 
 The ECO stage ran again from the same routed database with the three
-changes above:
+changes above (commit 5f98dd0):
 
 ::
 

@@ -13,36 +13,39 @@ placed four times).
 
 ![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
-**Status: not signed off.** No level passes sign-off yet. `tex_slice` was
-rebuilt on a core sized for its 54% after the ECO stage (growth 1.38): its
-utilization now passes (53.47%), and its seventh `signoff run` fails by
-11.9 ps of setup on request inputs, 16.9 ps on `req_ready[2]` and 3.1 ps of
-hold on one scan-shift path, with 5 pins over the slew limit (up to
-151.9 ps) open; DRC, LVS, routing and IR pass (runs/slice_route.rst,
-section Growth 1.38). `tex_desc` took a third RTL change (grant counts
-registered in the windows, 35 skid select copies, register copies for the
-accept) and the fixes of a fourth review round (the copies were merged by
-synthesis, and `evt_lines` wrapped 16 requests to 0, now 5 bits wide). Its
-tree stage now joins a clock gate pin that the tree builder left open,
-balances to the arrival of 99.5% of the register pins and joins the SRAMs
-after the balancing. At global route it is worse than before the change
-(runs/desc_skid_groups.rst), it was not routed, and its sign-off figures
-below are still those of the routed database of the RTL before the request
-windows. The top was not rebuilt, since it needs both partitions' final
-views; its sign-off figures are those of its second run, on the old
-partitions. The B0 stage is in the repository (eco/, doc/eco.rst). Run on
-the seventh A0 database of `tex_slice`, it changed 0.75% of the cells, met
-hold at 10 ps and kept the frozen tree, placement and pins, and its
-sign-off fails on one routing marker and on the setup that A0 left open
-(runs/b0_slice_trial.rst). No B0 level is signed off.
+**Status: not signed off.** No level passes sign-off yet. `tex_slice` now
+gives each `req_ready` pin a ready register of its own and lays its request
+port registers beside their pins. Its ninth `signoff run` (commit 5f98dd0)
+meets hold, every internal path and every `req_data` input, and fails by
+5.9 ps of setup on three `in_valid` inputs and 5.7 ps on `req_ready[2]`,
+with 5 pins at up to 105.7 ps of slew open; DRC, LVS, routing, IR,
+equivalence, bench, coverage and mutants pass (runs/slice_ports.rst).
+`tex_desc` took a fourth attempt at its coalescer-to-window paths, a leaf
+balancing on the global routes, which made it worse (-232.0 ps against
+-219.3 ps); the data path of that class is longer than the cycle, so it
+stays open until the compaction leaves the select path, an RTL change
+(runs/desc_skid_groups.rst). A detailed route of its RTL of 3b88dce was
+stopped in its first pass (41,116 violations at 35 GB), so its sign-off
+figures are still those of the routed database of a2bc030. The top was not
+rebuilt, since it needs both partitions' final views; its figures are those
+of its second run, on the old partitions. B0 now has configurations of its
+own (`LEVEL_b0`), so the A0 pending rows no longer cover it, `make signoff`
+runs B0 after A0, and `make views` writes the B0 views beside A0's. No B0
+level is signed off.
+
+A clean `make signoff` takes longer than a working session here: the top
+alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
+stage 4 h 10 min, which routes every net again), after the partitions
+(`tex_desc` about five hours, `tex_slice` about two). Release 1.0 has
+not been marked.
 
 ## Targets and measured results
 
 Function figures are from the bench on the RTL of commit 3b88dce. Layout
 figures name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
-(runs/signoff.csv): `tex_slice` on its ECO database made by the flow of
-commit bb0a67e at growth 1.38 (seventh run), `tex_desc` on its routed
+(runs/signoff.csv): `tex_slice` on its ECO database made by the flow and
+RTL of commit 5f98dd0 (ninth run), `tex_desc` on its routed
 database of the flow and RTL of commit a2bc030, the top on its ECO database
 of commit 4973c05 with the partitions of that time. Probe figures (global
 route, no detailed route) are marked so.
@@ -53,28 +56,33 @@ route, no detailed route) are marked so.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | -11.9 ps on 11 request inputs; -16.9 ps on `req_ready[2]` (seventh sign-off); -2.6 ps and -0.9 ps in the sixth at growth 1.36 | open (runs/slice_route.rst, section Growth 1.38) |
-| hold, `tex_slice` | 0 ps | -3.1 ps at FF on one scan-shift path (seventh sign-off); met in the sixth | open |
+| setup at SS, `tex_slice` | 0 ps | -5.9 ps on 3 `in_valid` inputs, -5.7 ps on `req_ready[2]` (ninth sign-off); -11.9 ps and -16.9 ps in the seventh | open (runs/slice_ports.rst) |
+| hold, `tex_slice` | 0 ps | +2.2 ps at FF (ninth sign-off) | met |
+| B0 setup at SS, `tex_slice` | 0 ps | -5.9 ps on 3 `in_valid` inputs, -5.7 ps on `req_ready[2]` (B0 sign-off on the ninth A0) | open |
+| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | +3.6 ps (B0 sign-off) | met |
+| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off) | open on the clock pins |
+| B0 cells changed, `tex_slice` | at most 3% | 0.17% (93 of 54,060, own count) | met |
+| B0 routing, `tex_slice` | no marker | 2 markers after eight route rounds (B0 sign-off) | open |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route of efaf9f9, -219.3 ps at global route of 3b88dce (probes) | open (runs/desc_windows.rst, runs/desc_skid_groups.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` 151.9 ps on 5 pins after the ECO stage's reroute (seventh sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| max transition, data | 100 ps | `tex_slice` 105.7 ps on 5 pins after the ECO stage's reroute (ninth sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
 | clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
 | DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
 | static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
-| hold buffers | under 10% of cell area | 4.07% `tex_slice`, 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
-| SLVT cells | at most 35% | 4.18% `tex_slice`, 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
-| utilization, `tex_slice` | 54% | 53.47% after the ECO stage (own script, seventh run's database) | met |
+| hold buffers | under 10% of cell area | 4.07% `tex_slice` (ninth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | 4.14% `tex_slice` (ninth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| utilization, `tex_slice` | 54% | 53.62% after the ECO stage (own script, ninth run's database) | met |
 | utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 57.9% at global route of 3b88dce, whose core is capped by the die goal | open |
-| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,835 (sign-off); `tex_desc` 32,706 on the outline of 3b88dce (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (ninth sign-off); `tex_desc` 32,706 on the outline of 3b88dce (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
 | mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 20 of 20 on efaf9f9; every survivor has a test or a proof (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 19 min 55 s on a clean clone of commit 8ab5a8a and 19 min 30 s on 688cf9a, each with other runs beside it (doc/verification.rst) | met, not timed alone |
+| CI wall time | 20 minutes | 22 min 19 s on a clean clone of commit ac5c319 with a sign-off run and an ECO stage beside it; 19 min 55 s on 8ab5a8a and 19 min 30 s on 688cf9a with lighter loads (doc/verification.rst) | met only under lighter loads, not timed alone |
 
 ## Layout of the repository
 
@@ -142,7 +150,7 @@ Closed:
   `signoff run`s recorded; DRC, LVS and routing pass on every routed
   database.
 - The partitions' outlines sized from their final cell areas within the die
-  goals; `tex_slice` meets its 54% after its ECO stage (53.47%).
+  goals; `tex_slice` meets its 54% after its ECO stage (53.62%).
 - The tree stage joins a clock gate pin that the tree builder left open and
   stops on an open register clock pin; the leaf balancing stops on a leaf
   without arrival (seen to fail on the database with the open pin,
@@ -164,34 +172,35 @@ Closed:
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: setup misses by 11.9 ps on 11 request inputs and by 16.9 ps
-  on `req_ready[2]`, hold by 3.1 ps on one scan-shift path, and 5 pins reach
-  151.9 ps after the ECO stage's reroute (seventh sign-off). `req_ready` has
-  110 ps of budget for the QN-only scan flop, an inverter and two buffers; a
-  register of its own for the port would remove one buffer, which is an RTL
-  change not made. The sixth run, at growth 1.36, missed by 2.6 and 0.9 ps
-  but over 54% (runs/slice_route.rst).
+- `tex_slice`: setup misses by 5.9 ps on three `in_valid` inputs and by
+  5.7 ps on `req_ready[2]`, and 5 pins reach 105.7 ps after the ECO stage's
+  reroute (ninth sign-off). The input register is captured by its early
+  clock at SS against the late reference of the budget, which takes about
+  35 ps of the 130 ps that the budget leaves; the ECO stage's clock moves
+  for such registers stopped a few ps short of their margins
+  (runs/slice_ports.rst).
+- `tex_slice`: the six survivors of its own mutant draw have no test or
+  proof yet (doc/verification.rst, section Mutants).
 - `tex_desc`: not routed on its new RTL. At global route of 3b88dce it
-  reads -219.3 ps of setup and -13.9 ps of hold (runs/desc_skid_groups.rst),
-  worse than the -128.7 ps of efaf9f9: the skid select copies into window 0
-  launch 95 ps after their capture registers once the clock wires are
-  routed, and each copy still drives three buffer levels, since synthesis
-  folds the select into the compaction. Its utilization is over
-  52%, since the die goal caps its core. Its sign-off figures are those of
-  the old routed database.
+  reads -219.3 ps of setup and -13.9 ps of hold, worse than the -128.7 ps
+  of efaf9f9, and a fourth attempt (leaf balancing on the global routes)
+  read -232.0 ps. The skid select path into window 0 is about 1,024 ps of
+  data alone, since synthesis folds the select into the compaction and the
+  compacted group then crosses about 190 um (runs/desc_skid_groups.rst).
+  Its utilization is over 52%, since the die goal caps its core. Its
+  sign-off figures are those of the old routed database.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0 of `tex_slice` on its seventh A0 database: SIGNOFF FAIL on routing
-  (one corner gap on M3 left after eight route rounds) and slack (setup
-  -19.3 ps on request inputs, -18.1 ps on `req_ready[2]`; hold met at 10 ps
-  of uncertainty), with 10 clock-net pins at up to 86.2 ps open; DRC, LVS,
-  frozen and equivalence pass, 0.75% of the cells changed
-  (runs/b0_slice_trial.rst). B0 has no pending keys of its own, so the
-  level's rows apply to it. No B0 of `tex_desc`
-  or the top, no B0 views, no release, and `make signoff` does not run
-  B0 yet.
+- B0 of `tex_slice` on its ninth A0 database: SIGNOFF FAIL on routing (two
+  markers left after eight route rounds), slack (the A0 setup misses, -5.9
+  and -5.7 ps; hold met at 10 ps of uncertainty) and electrical (10 pins of
+  the frozen A0 clock tree at up to 92.1 ps against 80 ps; every data net
+  under 80 ps); DRC, LVS, frozen and equivalence pass, 0.17% of the cells
+  changed (runs/b0_slice_trial.rst, section On the ninth A0 database). Its
+  misses stand under B0's own keys. No B0 of `tex_desc` or the top, since
+  neither has a final A0 database of its current RTL, and no release.
 - Bench case `all_banks` (R21) runs by hand only: the bench's run list is
   at sign-off's limit of twelve runs.
