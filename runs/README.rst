@@ -567,6 +567,17 @@ way, since the stage report estimates the clock wires differently.
      - 0; LVS clean
      - 54,060
      - 53.62%
+   * - smaller margins for the ECO stage's clock moves, not kept
+       (slice_ports.rst)
+     - ``tex_slice``
+     - ECO stage (flow report)
+     - -8.0
+     - -16.3
+     - +1.0
+     - 0
+     -
+     -
+     -
    * - detailed route of 3b88dce, stopped in its first pass
        (desc_skid_groups.rst)
      - ``tex_desc``

@@ -198,3 +198,24 @@ buffer's delay plus the flow's 8 ps, and moves an output register to the net
 in front of its leaf buffer only when its data setup keeps the gain plus 10
 ps. Both missed by a few ps: the ``in_valid`` registers hold 23.4 to 26.9
 ps, and ``req_ready[2]``'s register 43.9 ps against a gain of 35.3 ps.
+
+Smaller margins for the clock moves (not kept)
+----------------------------------------------
+
+A tenth run tried the ECO stage with 2 ps of hold margin for the late clock
+of an input register (8 ps before) and 5 ps of setup margin for the early
+clock of an output register (10 ps before), on the same routed database.
+The stage chose one more ``in_valid`` register and no ready register:
+
+::
+
+  eco: 2 clock pins of clknet_leaf_276_clk_regs behind request_clock_delay19534
+  eco: g_bank\[3\].u_bank.port_ready_n_reg clocked 35.3 ps earlier for req_ready[3]
+
+Both moves act on the misses of the routed database before the stage, and
+``req_ready[2]`` and two of the ``in_valid`` registers met there and missed
+only after the stage's reroute. The flow's report of the result read
+-8.0 ps on ``req_ready[2]`` and -5.7, -2.1 and -0.4 ps on the ``in_valid``
+registers, no better than the ninth run, so the margins went back and the
+run was not sent to sign-off. Closing these four paths needs a fix after
+the reroute, on the routed database, which the flow does not have yet.
