@@ -163,6 +163,13 @@ Closed:
 - Hand-off views of every level by `make views` (doc/integration.rst).
 - CI runs in six lanes side by side: 16 passed, 0 failed in 19 min 55 s
   on a clean clone of 8ab5a8a.
+- `tex_slice`: every `req_data` input, hold and every internal path meet
+  at sign-off (ninth run), after the ready copy for each `req_ready` pin,
+  the request port registers beside their pins and the ECO stage's hold
+  repair with 15 ps of setup margin (runs/slice_ports.rst).
+- B0 under configurations of its own (signoff/b0/LEVEL_b0.toml), `make
+  signoff-b0` (B0 sign-off and the own scripts on B0, called by `make
+  signoff`), and the B0 views (`make views-b0`, tried on `tex_slice`).
 - The B0 stage (eco/, doc/eco.rst): repair of slew to 80 ps and hold with
   10 ps of uncertainty on the routed A0 database with the A0 cells locked,
   routing of the changed nets only, in rounds, among the kept wires; the
