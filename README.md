@@ -120,6 +120,9 @@ make signoff            # everything above, then `signoff run` on every level an
 make b0                 # B0 timing ECO of every level from its routed A0 database (doc/eco.rst)
 ```
 
+`make -n signoff` and `make -n signoff-b0` run the sign-off commands,
+because their recipes call `$(MAKE)` on the same line.
+
 Single stages go by `STAGE-LEVEL` (`cts-tex_slice`, `route-tex_desc`,
 ...). Build output goes to build/. A stage reruns when the content of its
 inputs, scripts or settings changes, not their dates.
@@ -188,6 +191,11 @@ scripts with its figure):
   (runs/slice_ports.rst).
 - `tex_slice`: the six survivors of its own mutant draw have no test or
   proof yet (doc/verification.rst, section Mutants).
+- `tex_slice`: its clock root nets read 92.1 ps at SS and its eight SRAM
+  clock buffers up to 86.3 ps (B0 sign-off, on the tree that A0 and B0
+  share), above the 60 ps of clock nets. A0's sign-off judges these pins
+  against its 100 ps data limit and passes them; the project's clock-slew
+  script, which holds them to 60 ps, has not read the new levels.
 - `tex_desc`: not routed on its new RTL. At global route of 3b88dce it
   reads -219.3 ps of setup and -13.9 ps of hold, worse than the -128.7 ps
   of efaf9f9, and a fourth attempt (leaf balancing on the global routes)
