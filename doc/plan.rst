@@ -1008,6 +1008,15 @@ RTL changes after the freeze:
        ``evt_lines`` 5 bits wide
      - design review R20 (synthesis merged the copies) and R21 (16 requests
        in one cycle read as 0 in the 4-bit ``evt_lines``)
+   * - rtl/slice/tag_bank.sv
+     - a second ready register for the ``req_ready`` port, stored inverted,
+       beside the bank's own, which the bank's accept reads
+     - the seventh sign-off run of ``tex_slice``: ``req_ready[2]`` missed
+       by 16.9 ps, with an inverter and a buffer for the internal load
+       between its register and the port buffer (runs/slice_ports.rst).
+       Both registers take the same next value, so the port is unchanged
+       cycle for cycle; the bench figures, coverage and mutants are
+       unchanged.
 
 For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
 flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and
