@@ -1015,8 +1015,8 @@ RTL changes after the freeze:
        by 16.9 ps, with an inverter and a buffer for the internal load
        between its register and the port buffer (runs/slice_ports.rst).
        Both registers take the same next value, so the port is unchanged
-       cycle for cycle; the bench figures, coverage and mutants are
-       unchanged.
+       cycle for cycle; the bench gives the same figures, and coverage and
+       mutants pass.
 
 For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
 flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and
