@@ -795,7 +795,11 @@ placement of ``tex_desc`` took 1,064 s and the mutants 945 s. A fifth, of
 commit ``ac5c319`` (the slice's ready copies), gave ``16 passed, 0 failed``
 in 22 min 19 s, with a whole ``signoff run`` of ``tex_slice`` (six
 threads) and its ECO stage (eight threads) beside it; its placement of
-``tex_desc`` took 1,185 s and the mutants 978 s.
+``tex_desc`` took 1,185 s and the mutants 978 s. A sixth, of commit
+``d1f6692``, with no other run of ours on the machine, gave ``16 passed, 0
+failed`` in 24 min 39 s; its placement of ``tex_desc`` took 1,314 s and the
+mutants 990 s. So CI alone is over its 20 minutes, by the placement of
+``tex_desc``, its longest lane.
 
 .. list-table::
    :header-rows: 1

@@ -82,7 +82,7 @@ route, no detailed route) are marked so.
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 22 min 19 s on a clean clone of commit ac5c319 with a sign-off run and an ECO stage beside it; 19 min 55 s on 8ab5a8a and 19 min 30 s on 688cf9a with lighter loads (doc/verification.rst) | met only under lighter loads, not timed alone |
+| CI wall time | 20 minutes | 24 min 39 s on a clean clone of commit d1f6692 with no other run of ours beside it, 22 min 19 s on ac5c319 with a sign-off run beside it; 19 min 30 s and 19 min 55 s on earlier commits (doc/verification.rst) | open: the placement of `tex_desc` (1,314 s) is the longest lane |
 
 ## Layout of the repository
 
