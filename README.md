@@ -164,8 +164,8 @@ Closed:
 - Flat timing reads parasitics on every driver with a load
   (runs/flat_annotation.rst).
 - Hand-off views of every level by `make views` (doc/integration.rst).
-- CI runs in six lanes side by side: 16 passed, 0 failed in 19 min 55 s
-  on a clean clone of 8ab5a8a.
+- CI runs in six lanes side by side: 16 passed, 0 failed on a clean clone
+  of d1f6692 (24 min 39 s, over its 20 minutes).
 - `tex_slice`: every `req_data` input, hold and every internal path meet
   at sign-off (ninth run), after the ready copy for each `req_ready` pin,
   the request port registers beside their pins and the ECO stage's hold
