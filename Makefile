@@ -15,12 +15,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-.PHONY: help synth floorplan place abstract floorplan-check floorplan-check-selftest ci-flow
+.PHONY: help synth floorplan place abstract floorplan-check floorplan-check-selftest flow-checks
 
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL stitch-LEVEL cts-LEVEL groute-LEVEL route-LEVEL eco-LEVEL final-LEVEL"
 	@echo "make floorplan-check-LEVEL floorplan-check-stitched-LEVEL abstract-PARTITION signoff-run-LEVEL"
-	@echo "make synth floorplan place final abstract floorplan-check floorplan-check-selftest ci-flow signoff"
+	@echo "make synth floorplan place final abstract floorplan-check floorplan-check-selftest flow-checks signoff"
 	@echo "make signoff-scripts signoff-scripts-selftest four-state four-state-selftest scan-stitch-selftest"
 	@echo "levels: $(LEVELS)"
 
@@ -41,6 +41,7 @@ SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
 SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
+SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_gds = $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
@@ -56,6 +57,7 @@ $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/cts,$(CTS_SETTINGS) $(ca
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/groute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_groute))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/droute,$(ROUTE_SETTINGS) $(call sum,$(SCRIPTS_droute))))
 $(foreach L,$(ECO_LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/eco,$(ECO_SETTINGS) $(call sum,$(SCRIPTS_eco))))
+$(foreach L,$(ECO_LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/touch,$(TOUCH_SETTINGS) $(call sum,$(SCRIPTS_touch))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/final,$(FINAL_SETTINGS) $(call sum,$(SCRIPTS_final))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/report,$(call sum,$(SCRIPTS_report))))
 $(foreach L,$(LEVELS),$(call stamp,$(BUILD)/$(L)/stamps/gds,$(GDS_ALLOW_EMPTY) $(call sum,$(SCRIPTS_gds))))
@@ -127,6 +129,9 @@ GRT_ADJUSTMENT="$(or $(GRT_ADJUSTMENT_$(1)),$(GRT_ADJUSTMENT))" \
 GROUTE_SETUP_REPAIR=$(or $(GROUTE_SETUP_REPAIR_$(1)),$(GROUTE_SETUP_REPAIR)) \
 GROUTE_HOLD_REPAIR=$(or $(GROUTE_HOLD_REPAIR_$(1)),$(GROUTE_HOLD_REPAIR)) \
 FILL_CELLS="$(FILL_CELLS)" \
+TOUCH_INPUT=6_eco \
+TOUCH_SETUP_MARGIN_PS=$(TOUCH_SETUP_MARGIN_PS) \
+TOUCH_HOLD_MARGIN_PS=$(TOUCH_HOLD_MARGIN_PS) \
 FINAL_INPUT=$(call final_input,$(1)) \
 FILL_VTS="$(VT_TAGS)" \
 RCX_RULES=$(RCX_RULES)
@@ -175,6 +180,10 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/drout
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
 	$(call run,$(1),6_eco,$(OPENROAD_TCL) flow/pnr/eco.tcl)
 
+$(BUILD)/$(1)/6_touch.odb: $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/stamps/touch
+	$(call run,$(1),6_touch,$(OPENROAD_TCL) flow/pnr/touch.tcl)
+	@cat $(BUILD)/$(1)/reports/6_touch_changes.txt
+
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/$(call final_input,$(1)).odb $(BUILD)/$(1)/stamps/final
 	$(call run,$(1),6_final,$(OPENROAD_TCL) flow/pnr/final.tcl)
 
@@ -203,8 +212,9 @@ cts-$(1): $(BUILD)/$(1)/reports/5_cts.txt
 groute-$(1): $(BUILD)/$(1)/6_groute.odb
 route-$(1): $(BUILD)/$(1)/reports/6_route.txt
 eco-$(1): $(BUILD)/$(1)/reports/6_eco.txt
+touch-$(1): $(BUILD)/$(1)/6_touch.odb
 final-$(1): $(BUILD)/$(1)/reports/6_final.txt $(BUILD)/$(1)/6_final.gds
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) place-$(1) stitch-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) touch-$(1) final-$(1)
 endef
 
 # The top is floorplanned around the partitions' abstracts and merges their
@@ -277,8 +287,8 @@ floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb
 	grep -q "^FAIL tex_desc:" $(BUILD)/tex_desc/reports/selftest_turned.txt
 	@echo "selftest: the check failed on the turned macro, as it must"
 
-# CONTINUOUS INTEGRATION
-ci-flow: $(BUILD)/tex_desc/reports/4_place.txt $(BUILD)/tex_desc/4_stitch.odb
+# FLOW CHECKS
+flow-checks: $(BUILD)/tex_desc/reports/4_place.txt $(BUILD)/tex_desc/4_stitch.odb
 	@$(MAKE) --no-print-directory floorplan-check-tex_desc floorplan-check-stitched-tex_desc
 
 # SIGN-OFF
@@ -304,6 +314,7 @@ signoff: final abstract
 	@status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory flow-checks || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status

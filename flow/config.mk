@@ -192,7 +192,15 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # scan nets, which the top's global route leaves alone.
 ECO_LEVELS := tex_slice tex_desc pavia_tex
 ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
-final_input = $(if $(filter $(1),$(ECO_LEVELS)),6_eco,6_route)
+
+# The reroute of every net in the ECO stage moves slack by a few ps, so the
+# last misses are fixed on the routed database by threshold flavour alone,
+# which keeps every wire. The margins are those of the flow's extraction,
+# which read tex_slice's ninth run 0.9 ps worse than sign-off.
+TOUCH_SETUP_MARGIN_PS := 3
+TOUCH_HOLD_MARGIN_PS := 5
+TOUCH_SETTINGS = $(TOUCH_SETUP_MARGIN_PS) $(TOUCH_HOLD_MARGIN_PS)
+final_input = $(if $(filter $(1),$(ECO_LEVELS)),6_touch,6_route)
 
 FINAL_SETTINGS = $(FILL_CELLS) $(call final_input,$(L))
 GDS_FILES := $(foreach t,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
