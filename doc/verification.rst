@@ -259,12 +259,19 @@ Runs
        touched twice again; then, six sets a bank at a time, a third line
        of each set takes way 0 with a fill after 330 cycles, the line that
        it displaced comes back into way 1 with a fill after 1 cycle, and the
-       third line is looked up again before its own fill
-     - no valid bit survives ``rst_n`` and a fill sets only its own set and
-       way (every line misses once after the reset, then hits;
-       ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048); a fill into
-       way 1 does not validate a pending way 0 (``COUNT_HITS`` exact at 0
-       and ``COUNT_MISSES`` at 2,048 over the third-line rounds)
+       third line is looked up again before its own fill; last, an
+       ``INVALIDATE`` and 64 rounds of one set in every bank, each a quad
+       of the set's third, first and second line with the fills held for
+       160 cycles and returned newest first, then every second line looked
+       up again
+     - no valid bit survives ``rst_n`` or ``INVALIDATE`` and a fill sets
+       only its own set and way (every line misses once after the reset,
+       then hits; ``COUNT_HITS`` and ``COUNT_MISSES`` exact at 2,048, and
+       at 0 and 3,072 after ``INVALIDATE``); a fill into way 1 does not
+       validate a pending way 0 (``COUNT_HITS`` exact at 0 and
+       ``COUNT_MISSES`` at 2,048 over the third-line rounds); a pending way
+       is not replaced (every second line reads its own line, and
+       ``COUNT_HITS`` is exact at 1,024)
    * - ``all_banks`` (by hand, not in the run list)
      - 16 lines warmed, every bank's credits held until each bank stops
        with its ready low, then a quad with lines in banks 4 to 7 and 12 to
@@ -517,19 +524,143 @@ lie within 64 of 66,560. It read 66,535. A copy of the RTL whose carries are
 held at 0 reads 999 there and fails the run.
 
 The partitions' own runs draw mutants too (``--only mutants`` on
-signoff/tex_slice.toml, 375 s on four threads at commit 2de363b). They pass
-their bars, and the slice's draw leaves six survivors that have neither a
-test nor a proof yet:
+signoff/tex_slice.toml and signoff/tex_desc.toml). At commit ``2de363b`` the
+slice's draw passed its bars in 375 s on four threads and left six survivors
+with neither a test nor a proof. Two of them are now caught by the last
+round of ``sweep``, one changes no request that is sent, and three change
+only what the interface note leaves free. Bank numbers are those of the
+slice. The top holds four copies of the changed slice, so bank 2 of the
+slice is bank 2, 6, 10 and 14 of the block.
 
-- ``line_flags.sv:67``, the update of a pending bit stuck at 0 in its reset
-  branch (bank 2)
-- ``clock_gate.sv:9``, the clock of one wait-buffer place's gate inverted
-  (bank 1, place 23)
-- bit 3 of the address of a valid-bit write inverted (bank 0)
-- ``miss_table.sv:130``, ``!fill_request || fill_send`` stuck at 1 (bank 0)
-- ``line_flags.sv:87``, ``rst`` stuck at 0 in ``rst || inv`` of the LRU bits
-  (bank 0)
-- ``wait_buffer.sv:97``, ``park || !place_free`` stuck at 1 (bank 1)
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - result
+   * - ``line_flags.sv:67``, the write that marks way 1 of set 15 pending at
+       an allocation stuck at 0 (bank 2)
+     - a third line of the set takes way 1 while the second line's miss is
+       outstanding, and the older fill can then leave the way valid with
+       the wrong line
+     - caught by ``sweep`` (``quad 5180 line 0 reads bank 14 set 15 way 1
+       holding line 0003800f1, expected line 0003804f1``)
+   * - bit 3 of the address of the ``INVALIDATE`` write of way 1 of set 28
+       inverted (bank 0)
+     - that write clears set 20 instead, so way 1 of set 28 stays valid
+       through ``INVALIDATE``
+     - caught by ``sweep`` (``quad 4288 line 1 hits line 0003801cc filled
+       before the last INVALIDATE``)
+   * - ``clock_gate.sv:9``, the clock of the payload gate of wait-buffer
+       place 23 inverted (bank 1)
+     - the place takes its payload at the falling edge, half a cycle early,
+       in a cycle in which it is free
+     - survives, no request that is sent changes
+       (``make formal-place_gate`` and ``make formal-wait_buffer_free``)
+   * - ``miss_table.sv:130``, ``!fill_request || fill_send`` stuck at 1 in
+       the fill choice (bank 0)
+     - the fill request that waits for a credit is chosen again in every
+       cycle, so an entry with a lower number that is filled later leaves
+       first
+     - survives, the interface note lets the fill requests of one bank
+       leave in any order
+   * - ``line_flags.sv:87``, ``rst`` stuck at 0 in ``rst || inv`` of the LRU
+       bits (bank 0)
+     - the LRU bits keep their value through ``rst_n``, so the first
+       allocation of a set after a reset can take way 1
+     - survives, the interface note leaves the way free
+   * - ``wait_buffer.sv:97``, ``park || !place_free`` stuck at 1 (bank 1)
+     - the free place is chosen again in every cycle, and with one place
+       free ``place_free`` falls in every second cycle, so a park can wait
+       one cycle
+     - survives, the interface note fixes no cycle for a park
+       (``make formal-wait_buffer_free`` fails on it)
+
+The pending bits need their stimulus in every set and way, as the valid bits
+do. A way that an allocation fails to mark pending can be taken by a third
+line of its set, whose tag then replaces the second line's while two fills
+are owed to the way. The last round of ``sweep`` makes this case in every
+set. After ``INVALIDATE`` a quad looks up the set's third, first and second
+lines in that order, so the first two take both ways and the second line
+finds them pending. The round's fills are held for 160 cycles and then
+returned newest first. In a changed copy the older line is therefore
+written last, and the second line reads it when it is looked up again at
+the end. With the fills in miss order the two writes would land in the right
+order, which is why the round holds them. We
+checked the round on a copy of the RTL in which an allocation leaves one
+chosen set and way unmarked, in every bank. ``sweep`` failed for each of the
+128 choices. With way 0 chosen it fails already in the third-line rounds
+(``COUNT_MISSES`` 2,064 instead of 2,048), and with way 1 only in the last
+round. The hold must cover the misses of all 16 banks. A copy with the
+drawn mutant alone was caught in all four slices with a hold of 80 cycles
+and in only three or one with 60 or 40, so 160 leaves a factor of two.
+
+The same round catches a valid bit that survives ``INVALIDATE``. Before it,
+the third-line rounds leave every set with its third line in way 0 and its
+first line in way 1, so the first two lookups after ``INVALIDATE`` meet
+both ways before either is allocated again. On a copy in which
+``INVALIDATE`` leaves one chosen set and way valid, in every bank,
+``sweep`` failed for each of the 128 choices, each with a hit on a line
+filled before the ``INVALIDATE``. Which way holds which line follows from
+the RTL taking way 0 first after a reset or an ``INVALIDATE``. A bank that
+chose otherwise would still pass the round but could leave a stale way
+unseen.
+
+The inverted gate clock is closed in three steps. ``formal-place_gate``
+proves, for one place's gate and flop with the enable and payload driven
+from flops on the rising edge, that the flop behind the inverted clock
+holds what the built one holds, except in the second half of a cycle whose
+enable is 1, when it already holds that cycle's payload. The last part of
+``formal-wait_buffer_free`` proves that the place that stage 2 writes (the
+chosen free place, in every cycle with a lookup) holds no parked request and
+is not the place released in that cycle. Read from the RTL, a payload
+reaches the ports only through the bank's output register, which loads at
+the rising edge, and a reset, which enables every gate, clears that
+register's valid at the same edge. So no request that is sent changes.
+``bank_data`` can still differ in a cycle without ``bank_valid``, which the
+interface note leaves open and the sign-off tool counts, if a requested
+release points at a free place. The proof rules that out only in the cycle
+of a send.
+
+The fill choice of ``miss_table.sv`` is kept until it is sent (plan, section
+Tag bank). Without the hold the lowest filled entry is chosen in every
+cycle, which only reorders the fill requests of one bank. The interface
+note (section Data-bank requests) orders a fill request only after the
+reads of the line that its way held before and before the requests that
+need its line. Neither depends on the order of two fill requests, because
+two entries never own one way at once. We list this as a finding: nothing
+at the ports depends on the hold, and a test can not catch its loss.
+
+The LRU bits of ``line_flags.sv`` are cleared by ``rst`` and ``inv``.
+Without the reset a set keeps its old LRU bit through ``rst_n``. Every other
+decision of a tag bank treats the two ways alike, so such a set behaves as
+the built one with its ways swapped until the next ``INVALIDATE``, and only
+the way number of its requests differs. The interface note leaves the way
+to the bank (section Tag banks), and after a reset it defines no history,
+so no test at the ports can catch the change. This is a finding as well.
+Nothing at the ports depends on the reset of the LRU bits. It only makes
+the first allocation after a reset take way 0, which the third-line rounds
+and the last round of ``sweep`` use to meet both ways. The swap is read
+from the RTL and not proved.
+
+The ``wait_buffer.sv:97`` mutant delays a park as the ``wait_buffer.sv:79``
+mutant did (see Proofs), and ``formal-wait_buffer_free`` fails on it.
+
+We ran the draw again on 27 December 2026 on the tree of commit
+``eede2c3`` with the new round of ``sweep``
+(``signoff run signoff/tex_slice.toml -j 4 --only mutants``). It drew the
+same mutants, caught 28 of 30 and 18 of 20 (bars 85% and 70%) and took
+482 s beside other flow runs. The survivors are the four in the table.
+``--only lock,design,bench`` of ``tex_slice``, ``tex_desc`` and
+``pavia_tex`` (``-j 2`` each, same tree and day) passed every run, with
+bench steps of 85 s, 78 s and 82 s. ``sweep`` now checks 5,376 quads in
+29,297 cycles (3.5 s) against 3,840 quads in 12,882 cycles (1.5 s) before,
+and the twelve runs of the top took 31.8 s together. ``make
+formal-wait_buffer_free formal-place_gate`` passed in 2.3 s, and
+``remainder_clamp``, ``descriptor_hold`` and ``line_flags_reset`` passed in
+``make formal``. ``coalescer_reset`` ended UNKNOWN there, on a
+``line_coalescer.sv`` and a proof that were being changed at the time, so
+that result says nothing about the committed RTL.
 
 Proofs
 ~~~~~~
@@ -583,10 +714,18 @@ has ended.
    * - ``formal-wait_buffer_free``
      - the wait buffer, with the inputs that a tag bank can give it,
        offers a place in every cycle in which one is free, from the cycle
-       after its release on
+       after its release on; the place that stage 2 writes holds no parked
+       request and is not released in the same cycle
      - the drawn ``wait_buffer.sv:79`` mutant (a park takes the last free
        place at the edge that releases place 23, and the buffer then
-       offers none)
+       offers none); the drawn ``wait_buffer.sv:97`` mutant; a buffer that
+       keeps the taken place as its free place once none is left (the
+       second rule)
+   * - ``formal-place_gate``
+     - a place's payload flop behind a gate on the inverted clock holds
+       what the built one holds, except in the second half of a cycle with
+       its gate enabled, when it holds that cycle's payload
+     - a payload that changes at the falling edge (step 2)
 
 The remainder change does nothing in wrap and mirror mode, where
 ``enable`` is already 1, so the proof covers clamp mode, with both codes.
@@ -621,9 +760,20 @@ holds the buffer to the rule that the change breaks instead. It assumes
 that a release is sent only from a place that holds a parked request,
 which the bench checks through every request leaving exactly once.
 
-Every bad input above but the one-edge reset was a patched copy of the RTL
-in a scratch build, and each run failed as listed. The one-edge reset was a
-copy of the proof with that assumption removed.
+Every bad input above but the one-edge reset and the late payload was a
+patched copy of the RTL in a scratch build, and each run failed as listed.
+The one-edge reset was a copy of the proof with that assumption removed,
+and the late payload a copy of ``place_gate.sv`` that loads it on the
+falling edge. On the two newer wait-buffer copies the proof ends UNKNOWN,
+because induction fails on the broken rule, and ``make formal`` counts that
+as a failure. A BMC run of 14 steps on the same copies with 4 miss entries
+and 8 places, where the buffer fills within the depth, fails both at step 10
+with a trace (``place_free`` with one place free, and a busy free place).
+
+The place gate is proved in multiclock mode, with ``clk`` as a free input.
+A step that changes no clock changes no state, so the proof holds for any
+waveform of ``clk``, and its induction needs the latch of each gate to
+follow the enable while that gate's clock is low.
 
 Mutants of tex_desc
 ~~~~~~~~~~~~~~~~~~~
@@ -691,7 +841,8 @@ Not checked
   proof assumes this, and the bench sees a wrong release as a lost or
   repeated request.
 - The steps of the two reset proofs that are read from the RTL (see
-  Proofs).
+  Proofs), and the steps of the inverted gate clock and of the LRU bits kept
+  through ``rst_n`` that are read from the RTL (see Mutants).
 
 Four-state check
 ----------------

@@ -107,4 +107,16 @@ module wait_buffer_free
     end
   end
 
+  // WRITTEN PLACE
+  // Stage 2 writes its payload into the chosen free place whenever it holds a lookup. That place
+  // holds no parked request and is never the place that a release reads in the same cycle.
+  always_comb begin
+    if (reset_done) begin
+      assert ((u_waiters.free_place & u_waiters.busy) == '0);
+      if (lookup && release_send) begin
+        assert ((u_waiters.free_place & u_waiters.release_place) == '0);
+      end
+    end
+  end
+
 endmodule

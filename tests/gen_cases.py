@@ -998,8 +998,13 @@ def case_revisit(seed):
     return case
 
 
+# Fills of the last round in sweep wait until all of its misses have left
+PENDING_HOLD = 160
+
+
 def case_sweep(seed):
-    """Both ways of every set filled and touched again after a core reset, then way 0 pending beside a fill into way 1."""
+    """Both ways of every set filled and touched again after a core reset, way 0 pending beside a fill into way 1,
+    and both ways pending after INVALIDATE."""
     case = Case("sweep", seed)
     case.set(KNOB_FILL_MIN, 10)
     case.set(KNOB_FILL_MAX, 40)
@@ -1064,6 +1069,29 @@ def case_sweep(seed):
         send(slow)
         case.wait_idle()
     case.check_counters(hits=0, misses=2048)
+
+    # Every set now holds its third line in way 0 and its first line in way 1. After INVALIDATE a quad
+    # of each set looks up those two lines and then the second line, which finds both ways pending.
+    # A valid bit that survives INVALIDATE is hit by one of the first two lookups. The misses of a
+    # round are held and returned newest first, so a way taken again while it was pending receives
+    # the older line last, and the second line reads that line when it is looked up again.
+    case.write(REG_INVALIDATE, 1)
+    case.clear_counters()
+    case.set(KNOB_FILL_MIN, 1)
+    case.set(KNOB_FILL_MAX, 1)
+    case.set(KNOB_FILL_ORDER, 1)
+    for set_ in range(64):
+        case.set(KNOB_FILL_HOLD, PENDING_HOLD)
+        for bank in range(16):
+            index = number[(bank, set_)]
+            wide_quad(case, 14, [third[index], ways[0][index], ways[1][index]])
+        case.release()
+        case.wait_idle()
+    case.set(KNOB_FILL_ORDER, 0)
+    case.check_counters(hits=0, misses=3072)
+    case.clear_counters()
+    touch(ways[1])
+    case.check_counters(hits=1024, misses=0)
     return case
 
 
