@@ -93,7 +93,7 @@ foreach key [array names ::clock_arrival::chosen] {
   lappend reference_pins [string range $key [expr {[string first , $key] + 1}] end]
 }
 
-set start [state "before"]
+set first_state [state "before"]
 
 # PORT REGISTERS
 # Scan flops are kept from the resizer, so a port register stays in the
@@ -310,10 +310,10 @@ foreach {name limit} $slew_pins {
   }
 }
 
-set end [state "after"]
+set last_state [state "after"]
 set file [open $reports/6_touch_changes.txt w]
-puts $file $start
-puts $file $end
+puts $file $first_state
+puts $file $last_state
 puts $file "[llength $changes] cells changed flavour"
 foreach change $changes {
   puts $file [join $change " "]
