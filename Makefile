@@ -41,7 +41,7 @@ SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
 SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
-SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
+SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch_extract.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_gds = $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
@@ -181,6 +181,7 @@ $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
 	$(call run,$(1),6_eco,$(OPENROAD_TCL) flow/pnr/eco.tcl)
 
 $(BUILD)/$(1)/6_touch.odb: $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/stamps/touch
+	$(call run,$(1),6_touch_extract,$(OPENROAD_TCL) flow/pnr/touch_extract.tcl)
 	$(call run,$(1),6_touch,$(OPENROAD_TCL) flow/pnr/touch.tcl)
 	@cat $(BUILD)/$(1)/reports/6_touch_changes.txt
 

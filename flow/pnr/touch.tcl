@@ -16,9 +16,6 @@ set_propagated_clock [all_clocks]
 # result is judged on.
 remove_fillers
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/6_touch_input.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/6_touch_input.spef
 }
