@@ -563,27 +563,86 @@ all three with it.
 The skid valid also selected the offered word, skid or stage 10, for all 805
 bits of the word. That select ran from the one register through five
 buffers to the compaction and the slot registers, and missed by 128.5 ps on
-the routed database before 8de9b0a. The group skid is therefore split into
-groups of at most 27 bits (35 groups for the 933 bits of the RTL word). Each
-has its own clock gate, its own skid register and its own copy of the skid
-valid, which selects that group's part of the offered word and enables its
-gate. With one group for each texel pair (commit efaf9f9), each copy still
-drove 106 selects through four buffer levels, 135 to 150 ps, and those
-paths missed by up to 109.4 ps at global route. The copies are named
-``u_coalescer.g_skid[i].held_reg``, so 57 registers are written from
-``stall_next`` with the 22 above.
+the routed database before 8de9b0a. Splitting the select into 35 copies of
+at most 27 bits each (commit bb0a67e) did not cut the fanout, because
+synthesis folded each bit's 2:1 select into the compaction's AND-OR terms,
+so a copy still reached every slot term of its bits through three buffer
+levels. At global route the data path from a copy to window 0 alone was
+about 1,024 ps (record "tex_desc: grant counts, skid groups and an open
+clock gate", section "Leaves balanced on the global routes").
 
-The compaction from stage 10 missed by 82.7 ps on the same database, with
-no stall in the path, and the windows at their pins lengthen the wires of
-the group. Stage 10 therefore also registers a one-hot slot for each texel
-(the low three bits of its line number, 0 for an inactive texel), decoded
-after the line numbering. The numbering adds 3- and 4-bit counts while the
+The coalescer therefore compacts before the skid. From the stage-10
+registers it forms both groups of the quad (lines 0 to 7 and lines 8 to 15,
+with valid, bank, set, tag, mask and the null quad's slot 0) and the texel
+record. The skid holds these instead of the raw word, and the offered group
+is a plain select after the compaction: the stage's first group when nothing
+is held, else the held first or second group as the second-group flag says.
+The group's null flag and quad tag are read from the record. The skid is cut
+into parts of at most 27 offered bits. Each part has its own clock gate and
+its own copy of the skid valid, and each part of the groups also has its own
+copy of the second-group flag, so every copy drives at most 27 selects of the
+last mux level and nothing inside the compaction.
+
+.. list-table:: group skid
+   :header-rows: 1
+
+   * - registers
+     - contents
+     - offered bits
+     - flops
+   * - ``g_skid[0]`` to ``g_skid[14]``
+     - first and second group, 50 bits a slot (valid, bank, set, tag, mask)
+     - 400
+     - 800, up to 54 a gate
+   * - ``g_skid[15]`` to ``g_skid[24]``
+     - texel record, with the group's null flag and quad tag
+     - 261
+     - 261, up to 27 a gate
+   * - ``g_skid[i].held``
+     - copy of the skid valid, one a part
+     -
+     - 25
+   * - ``g_skid[i].g_lines.second``
+     - copy of the second-group flag, one a part of the groups
+     -
+     - 15
+   * - ``skid_valid``, ``skid_second``, ``skid_split``
+     - skid valid, second-group flag, quad of more than eight lines
+     -
+     - 3
+
+Slot s of the second group can only take texels 8 + s to 15, and slot s of
+the first group texels s to 15, because the numbering gives texel k a line of
+at most k. The compaction reads only those texels, which cuts the second
+group's AND-OR terms from 128 texel-slot pairs to 36 and leaves 120 mask bits
+of the skid at 0. This relies on the numbering of the address stage, and a
+stage-10 quad that broke it would lose lines and texels from its groups.
+
+That is 1,104 flops in the RTL. Synthesis keeps 963 of them in the coalescer
+(the skid valid is the partition's ``stall_reg``), against 935 for the raw
+word with 35 copies. The second-group copies have no reset, since a copy is
+read only while its part is held and is loaded at the edge that sets the held
+flag. The copies are named ``u_coalescer.g_skid[i].held_reg``, so 47
+registers are written from ``stall_next`` with the 22 above.
+
+The path from stage 10 through the compaction into the skid stays inside the
+coalescer. The path from stage 10 through the compaction to the windows now
+ends in one mux level after the AND-OR. In the synthesized netlist, timed
+with ideal clocks and no wires, it is 90 ps longer than before, because the
+stage-10 bits now drive both compactions and the record, while the paths from
+the select copies are 146 ps shorter (record "tex_desc: compaction before the
+group skid"). Whether the stage path holds once placed has not been run.
+
+The compaction from stage 10 missed by 82.7 ps on the routed database before
+8de9b0a, with no stall in the path, and the windows at their pins lengthen
+the wires of the group. Stage 10 therefore also registers a one-hot slot for
+each texel (the low three bits of its line number, 0 for an inactive texel),
+decoded after the line numbering. The numbering adds 3- and 4-bit counts while the
 same stage sums 31-bit addresses, so we expect the decode to fit. The
-compaction then compares only the group bit of each texel with the
-second-group flag and takes the slot select from a register. This costs 8
-flops a texel in stage 10 and in the skid, 256 in all.
-Routed timing of stage 10 and of the paths into the slot words has not been
-run on this RTL yet.
+compaction then reads only the group bit of each texel's line and takes the
+slot select from a register. This costs 8 flops a texel in stage 10, 128 in
+all. Routed timing of stage 10 and of the paths into the slot words has not
+been run on this RTL yet.
 
 The texel record of a quad is made when its first group is accepted, which
 waits in the same way for a record credit. ``tex_desc`` starts with 8 record credits,

@@ -71,19 +71,35 @@ module coalescer_reset
   end
 
   // GROUPS
-  // The group fields and the record are formed from the offered word alone, so the copies may differ
-  // only where their offered words do: between the first and the second edge of a reset, when neither
-  // offers a group. Their skids and handshakes agree at all times. Outside that cycle the held flags
-  // agree, and so do the skid words that a held flag selects.
-  for (genvar group = 0; group < 35; group++) begin : g_check   // SKID_GROUPS of line_coalescer
+  // The groups and the record are selected from the stage or the skid by the held flags, so the copies
+  // may differ only where their held flags do: between the first and the second edge of a reset, when
+  // neither offers a group. Their skids and handshakes agree at all times. Outside that cycle the held
+  // flags agree, and so do the skid words and second-group copies that a held flag selects.
+  localparam int PARTS = 25;         // GROUP_PARTS + RECORD_PARTS of line_coalescer
+  localparam int GROUP_PARTS = 15;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_check
     always_comb begin
       if (rst_before[0]) begin
-        assert (!u_built.g_skid[group].held);
+        assert (!u_built.g_skid[part].held);
       end
       if (reset_done && !after_first_edge) begin
-        assert (u_built.g_skid[group].held == u_changed.g_skid[group].held);
-        if (u_built.g_skid[group].held) begin
-          assert (u_built.g_skid[group].skid_word == u_changed.g_skid[group].skid_word);
+        assert (u_built.g_skid[part].held == u_changed.g_skid[part].held);
+      end
+    end
+
+    if (part < GROUP_PARTS) begin : g_lines
+      always_comb begin
+        if (reset_done && !after_first_edge && u_built.g_skid[part].held) begin
+          assert (u_built.g_skid[part].g_lines.second == u_changed.g_skid[part].g_lines.second);
+          assert (u_built.g_skid[part].g_lines.first_word == u_changed.g_skid[part].g_lines.first_word);
+          assert (u_built.g_skid[part].g_lines.second_word == u_changed.g_skid[part].g_lines.second_word);
+        end
+      end
+    end else begin : g_record
+      always_comb begin
+        if (reset_done && !after_first_edge && u_built.g_skid[part].held) begin
+          assert (u_built.g_skid[part].g_record.record_word == u_changed.g_skid[part].g_record.record_word);
         end
       end
     end
@@ -96,7 +112,11 @@ module coalescer_reset
     if (reset_done) begin
       assert (stall[0] == stall[1] && stall_next[0] == stall_next[1]);
       assert (offered_valid[0] == offered_valid[1] && offered_second[0] == offered_second[1]);
-      assert (u_built.offered_word == u_changed.offered_word || (after_first_edge && !offered_valid[0]));
+      if (stall[0]) begin
+        assert (u_built.skid_split == u_changed.skid_split);
+      end
+      assert ((u_built.offered_group == u_changed.offered_group && u_built.record == u_changed.record)
+              || (after_first_edge && !offered_valid[0]));
     end
   end
 
