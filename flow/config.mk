@@ -141,19 +141,21 @@ HOLD_CELLS := HB*_ASAP7_75t_$(PRIMARY_TAG)
 # tex_desc's gated branches hang 10 to 20 leaf buffers on 100 to 130 um of
 # wire, and its leaf inputs reached 123 ps at SS. Tree buffers every 35 um and
 # clock wires cut at 50 um bring its worst clock pin to 49 ps in the tree
-# stage's estimate. The SRAM clock pins' load needs a BUFx8 there, since a
-# BUFx4 drove them at 85 ps.
+# stage's estimate. The SRAM clock pins' load needs a BUFx8, since a BUFx4
+# drove them at 85 ps (tex_desc in the tree stage, tex_slice after routing).
+# A clock pin further than CLOCK_REPEATER_UM from its root buffers gets
+# repeaters on the way.
 CLOCK_BUFFER_DISTANCE_UM_tex_desc := 35
 CLOCK_WIRE_MAX_UM_tex_desc := 50
-SRAM_CLOCK_BUFFER := 4
+SRAM_CLOCK_BUFFER := 8
+CLOCK_REPEATER_UM := 50
 # The tree builder balances each gated net on its own, so tex_desc's registers
 # on short ungated branches arrived 140 ps before those behind its gates.
 # Its early leaves get delay buffers until every leaf's mean arrival is within
 # 50 ps of the latest, which left 53 ps between its registers in the tree
 # stage's estimate.
 CLOCK_SKEW_TARGET_PS_tex_desc := 50
-SRAM_CLOCK_BUFFER_tex_desc := 8
-CTS_SETTINGS = $(CLOCK_SKEW_TARGET_PS_$(L)) $(CLOCK_BUFFER_DISTANCE_UM_$(L)) $(CLOCK_WIRE_MAX_UM_$(L)) $(or $(SRAM_CLOCK_BUFFER_$(L)),$(SRAM_CLOCK_BUFFER)) $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+CTS_SETTINGS = $(CLOCK_REPEATER_UM) $(CLOCK_SKEW_TARGET_PS_$(L)) $(CLOCK_BUFFER_DISTANCE_UM_$(L)) $(CLOCK_WIRE_MAX_UM_$(L)) $(or $(SRAM_CLOCK_BUFFER_$(L)),$(SRAM_CLOCK_BUFFER)) $(HOLD_CELLS) $(CTS_BUFFER_SIZES) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # ROUTING
 GRT_ADJUSTMENT := 0.25

@@ -139,6 +139,44 @@ foreach port_name {clk reg_clk} {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(CLOCK_VT) -net [get_nets [[$port getNet] getName]] \
     -location [list $pin_x $pin_y] -buffer_name ${port_name}_port_buffer -net_name ${port_name}_port_tree
+
+  # ROOT REPEATERS
+  # On tex_slice the pin stands 100 um from the tree's root buffers, and a
+  # BUFx8 at the pin drove them at 92 ps at SS after routing. Repeaters of the
+  # root's size are set along the way, one every CLOCK_REPEATER_UM.
+  set tree_net [$block findNet ${port_name}_port_tree]
+  set loads {}
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm [$tree_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set load_x [expr {$load_x + $x / double($dbu)}]
+      set load_y [expr {$load_y + $y / double($dbu)}]
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set load_x [expr {$load_x / [llength $loads]}]
+  set load_y [expr {$load_y / [llength $loads]}]
+  set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+  set segments [expr {int(ceil($distance / $::env(CLOCK_REPEATER_UM)))}]
+  for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {$pin_x + ($load_x - $pin_x) * $step / double($segments)}]
+    set y [expr {$pin_y + ($load_y - $pin_y) * $step / double($segments)}]
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -net [get_nets ${port_name}_port_tree] \
+      -load_pins $loads -location [list $x $y] -buffer_name ${port_name}_root_repeater \
+      -net_name ${port_name}_root
+    set loads {}
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  puts [format "cts: %s pin %.1f um from its root buffers, %d repeaters" $port_name $distance [expr {max(0, $segments - 1)}]]
 }
 
 # TIMING AFTER THE TREE
