@@ -499,6 +499,22 @@ Rerouting only the changed nets left the router with hundreds of thousands
 of violations, and an incremental global route stopped on GRT-0703, so the
 stage routes everything again (runs/slice_route.rst, runs/top_route.rst).
 
+The full reroute moves slack by a few ps and slew by up to 35 ps, so a touch
+stage follows on the routed database and changes threshold flavours only,
+which keeps every wire (runs/slice_touch.rst):
+
+- a register that misses at its port takes its best flavour of the same
+  size, since scan flops are kept from the resizer;
+- a port register that still misses has its leaf buffer changed to a
+  slower flavour (capture) or a faster one (launch), when every register
+  and gate of that leaf keeps 5 ps of hold and 3 ps of setup;
+- other misses take SLVT cells along the path, and a driver whose loads
+  are over the slew limit takes its SLVT flavour.
+
+Its extraction runs in a session of its own, because the extraction
+re-encodes the wires of the database that it runs on, and a database
+written after it lost M2 shapes in its DEF.
+
 Clock tree
 ----------
 

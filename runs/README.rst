@@ -610,6 +610,29 @@ way, since the stage report estimates the clock wires differently.
      - routing 2 markers; DRC passes, LVS clean
      - 54,147
      - 53.7% (flow)
+   * - touch stage with its extraction in the same session, tenth sign-off
+       run (slice_touch.rst)
+     - ``tex_slice``
+     - sign-off
+     - +4.1
+     - 0
+     - +2.2
+     - 0
+     - 16,176 M2 minimum-area markers; LVS fails (4 M2 shapes missing
+       from the GDS)
+     - 54,060
+     - 53.6% (flow)
+   * - touch stage, eleventh sign-off run, commit 1ebd391 (slice_touch.rst,
+       tex_slice_signoff.txt, tex_slice_route.png): SIGNOFF PASS
+     - ``tex_slice``
+     - sign-off
+     - +4.1
+     - 0
+     - +2.2
+     - 0
+     - 0; LVS clean
+     - 54,060
+     - 53.6% (flow)
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

@@ -46,8 +46,8 @@ tex_slice,excepted_endpoints,0
 tex_slice,exceptions,2
 tex_slice,hold_slack_ns,0.002224
 tex_slice,period_ns,0.943
-tex_slice,power_mw,42.5621
-tex_slice,setup_slack_ns,-0.005886
+tex_slice,power_mw,42.562
+tex_slice,setup_slack_ns,0.004072
 tex_slice,synth_cells,40664
 tex_slice,timed_endpoints,36394
 tex_slice,wire_length_um,283445
