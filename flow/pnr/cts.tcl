@@ -144,7 +144,17 @@ foreach port_name {clk reg_clk} {
   # On tex_slice the pin stands 100 um from the tree's root buffers, and a
   # BUFx8 at the pin drove them at 92 ps at SS after routing. Repeaters of the
   # root's size are set along the way, one every CLOCK_REPEATER_UM.
-  set tree_net [$block findNet ${port_name}_port_tree]
+  # The names that insert_buffer gives carry a number, so the net is found
+  # from the port buffer.
+  set tree_net NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if {[string match ${port_name}_port_buffer* [[$iterm getInst] getName]]} {
+      set tree_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$tree_net eq "NULL"} {
+    error "cts: no port buffer on $port_name"
+  }
   set loads {}
   set load_x 0.0
   set load_y 0.0
@@ -166,7 +176,7 @@ foreach port_name {clk reg_clk} {
   for {set step [expr {$segments - 1}]} {$step >= 1} {incr step -1} {
     set x [expr {$pin_x + ($load_x - $pin_x) * $step / double($segments)}]
     set y [expr {$pin_y + ($load_y - $pin_y) * $step / double($segments)}]
-    insert_buffer -buffer_cell [lindex $clock_buffers end] -net [get_nets ${port_name}_port_tree] \
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -net [get_nets [$tree_net getName]] \
       -load_pins $loads -location [list $x $y] -buffer_name ${port_name}_root_repeater \
       -net_name ${port_name}_root
     set loads {}
