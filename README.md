@@ -13,25 +13,19 @@ placed four times).
 
 ![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
-**Status: not signed off.** No level passes sign-off yet. `tex_slice` now
-gives each `req_ready` pin a ready register of its own and lays its request
-port registers beside their pins. Its ninth `signoff run` (commit 5f98dd0)
-meets hold, every internal path and every `req_data` input, and fails by
-5.9 ps of setup on three `in_valid` inputs and 5.7 ps on `req_ready[2]`,
-with 5 pins at up to 105.7 ps of slew open; DRC, LVS, routing, IR,
-equivalence, bench, coverage and mutants pass (runs/slice_ports.rst).
-`tex_desc` took a fourth attempt at its coalescer-to-window paths, a leaf
-balancing on the global routes, which made it worse (-232.0 ps against
--219.3 ps); the data path of that class is longer than the cycle, so it
-stays open until the compaction leaves the select path, an RTL change
-(runs/desc_skid_groups.rst). A detailed route of its RTL of 3b88dce was
-stopped in its first pass (41,116 violations at 35 GB), so its sign-off
-figures are still those of the routed database of a2bc030. The top was not
-rebuilt, since it needs both partitions' final views; its figures are those
-of its second run, on the old partitions. B0 now has configurations of its
-own (`LEVEL_b0`), so the A0 pending rows no longer cover it, `make signoff`
-runs B0 after A0, and `make views` writes the B0 views beside A0's. No B0
-level is signed off.
+**Status: `tex_slice` A0 is signed off; `tex_desc`, the top and B0 are
+not.** The eleventh `signoff run` of `tex_slice` (flow and RTL of commit
+1ebd391) gives SIGNOFF PASS: setup +4.1 ps at SS, hold +2.2 ps at FF, worst
+data slew 94.0 ps, DRC, LVS, routing and IR within their limits, 53.6% and
+15,844 um2 (runs/slice_touch.rst). A touch stage after the ECO stage closed
+its last port paths and slew pins by threshold flavour alone, which keeps
+every wire. `tex_desc` now compacts its coalescer's groups before the skid,
+so a select copy drives only the last mux (commit 1efe5bd,
+runs/desc_compaction.rst); it has not been placed and routed on that RTL
+yet, so its sign-off figures are still those of the routed database of
+a2bc030. The top was not rebuilt, since it needs both partitions' final
+views; its figures are those of its second run, on the old partitions. No
+B0 level is signed off.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -56,8 +50,8 @@ route, no detailed route) are marked so.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | -5.9 ps on 3 `in_valid` inputs, -5.7 ps on `req_ready[2]` (ninth sign-off); -11.9 ps and -16.9 ps in the seventh | open (runs/slice_ports.rst) |
-| hold, `tex_slice` | 0 ps | +2.2 ps at FF (ninth sign-off) | met |
+| setup at SS, `tex_slice` | 0 ps | +4.1 ps, output setup +9.0 ps (eleventh sign-off, 1ebd391); -5.9 ps in the ninth | met (runs/slice_touch.rst) |
+| hold, `tex_slice` | 0 ps | +2.2 ps at FF (eleventh sign-off) | met |
 | B0 setup at SS, `tex_slice` | 0 ps | -5.9 ps on 3 `in_valid` inputs, -5.7 ps on `req_ready[2]` (B0 sign-off on the ninth A0) | open |
 | B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | +3.6 ps (B0 sign-off) | met |
 | B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off) | open on the clock pins |
@@ -67,7 +61,7 @@ route, no detailed route) are marked so.
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` 105.7 ps on 5 pins after the ECO stage's reroute (ninth sign-off); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| max transition, data | 100 ps | `tex_slice` 94.0 ps (eleventh sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
 | clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
 | DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
