@@ -3,8 +3,9 @@ Pavia-TEX design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time after the ports were fixed. A
-third round reviewed the restructured scheduler of ``tex_desc``, and a
-fourth the register copies and grant counts that followed it. Each
+third round reviewed the restructured scheduler of ``tex_desc``, a
+fourth the register copies and grant counts that followed it, and a fifth
+the coalescer's compaction ahead of its skid. Each
 finding below came with a failing case worked through the plan or the RTL.
 The plan was changed for each finding of the first two rounds, and the last
 column names the test or run that covers it. Run names are the testbench's
@@ -485,3 +486,147 @@ of 20, with the three survivors that doc/verification.rst already proves.
 Task ``wrap`` with ``evt_lines`` widened is undecided: abc bmc3 was stopped
 at its limit at depth 14 (15 minutes) and at depth 10 (25 minutes), so R21
 rests on the bench case ``all_banks`` above, not on the proof.
+
+Fifth review
+------------
+
+This round reviewed commit 1efe5bd, which moves the coalescer's compaction
+ahead of its skid. The coalescer now forms both groups of the stage-10 quad
+(lines 0 to 7 and 8 to 15) and the texel record from the stage-10
+registers. The skid holds them in 25 parts of at most 27 bits, each with its
+own clock gate and copy of the skid valid, and each part of the groups also
+has its own copy of the second-group flag. Slot s of a group reads only
+texels s (or 8 + s) to 15, which is correct only if the address stage never
+gives texel k a line above k. We read the coalescer, its users
+(``tex_desc``, ``line_scheduler`` and ``line_window``) and the two stages
+that number the lines (``tiling_stage`` and ``address_stage``), and ran:
+
+- ``signoff run signoff/tex_desc.toml -j 2 --only lock,design,bench`` on
+  1eeef3f, whose RTL is that of 1efe5bd. Lock, design and all 15 items of
+  the bench pass, with 0.808 quads a cycle, peak 1.0, hit latency 14 and
+  credit latency 2.
+- ``make formal-line_numbering`` (``formal/line_numbering.sby``, new). It
+  puts stages 9 and 10 behind free stage-8 inputs, so it holds for every
+  footprint that the wrap stage can send, in every wrap mode. Task
+  ``prove`` shows by induction (smtbmc yices, depth 8) that in every valid
+  stage-10 quad an active texel k has a line of at most k, a slot bit that
+  decodes that line and the number of the first texel of its line. First
+  texels are numbered 0, 1, 2 and on in texel order up to ``s10_count``,
+  and inactive texels have line, slot and first bit 0. Task ``cover``
+  reaches quads of 16 lines, quads of 9 lines in which texel 8 starts line
+  8, null quads, two masked pixels with 8 lines, four pixels on one line,
+  and a quad of more than eight lines held at stage 10 by a stall. Both
+  tasks take 60 s together. On a scratch copy of ``address_stage`` whose
+  ``pixel_base[3]`` also counts pixel 3's own first texels, ``prove`` fails
+  at step 5 with texel 13 numbered 15, and the range assertion fails there
+  on its own as well.
+- A lockstep simulation in Verilator, not kept in the repository, of
+  ``line_coalescer`` at 1efe5bd beside the one of its parent, behind one
+  ``tiling_stage`` and ``address_stage`` that take the new coalescer's
+  stall. Stage 8 gets random footprints (one to 16 lines, masked pixels,
+  null quads, texel sizes 0 to 4). The accept is random while a group is
+  offered, in phases of 0, 50, 85 and 100%, and resets of one to four
+  cycles fall at random. In every cycle outside a reset the model compares
+  ``stall``, ``stall_next``, ``offered_valid`` and ``offered_second``, and
+  while a group is offered also the group, its null flag and tag, and the
+  record. Ten seeds of 2,000,000 cycles gave no difference. Stage 10
+  offered 2,435,933 times a quad of more than eight lines (10,562 times one
+  of 16). First groups of such quads were taken 2,032,216 times from stage
+  10 and 403,341 times from the skid, and refused 403,717 and 1,490,957
+  times. Second groups were refused 1,715,946 times and taken 2,434,781
+  times, 632,173 of them with another such quad behind. A null quad stood
+  in the skid for 322,021 cycles, and 1,149 of the 3,953 resets fell while
+  a split quad was held. Three scratch copies of the new coalescer each
+  differed within 700 cycles: one whose second group's slot s leaves out
+  texel 8 + s, one that reads ``split`` from stage 10 while the skid is
+  held, and one whose last group part's second-group copy drops its value
+  while held.
+- ``make four-state`` on 1eeef3f, which passes.
+- OpenSTA in OpenROAD on the flow's global-route database of 3b88dce, whose
+  ``tex_desc`` RTL is that of the parent of 1efe5bd, at SS with the flow's
+  SDC and global-route parasitics. Our report repeats the flow's worst path
+  of -219.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - A quad offered straight from stage 10 to window 0. On the
+       global-route database of 3b88dce, 184 slot and holding words of the
+       windows miss from stage-10 registers (120 of them in window 0, TNS
+       -5,997.5 ps). The worst is -205.2 ps, from ``s10_line[4]_reg``
+       (texel 1's line bit 0, which equals its slot bit 1) to window 0's
+       ``g_pair[0].g_slot[1].word[26]_reg``, only 14 ps short of
+       the select copies' -219.3 ps that the change set out to remove. Its
+       data path is 1,039.8 ps against the 943 ps period: 605 ps through the
+       compaction to its OR4, 214 ps of buffers to window 0 and 221 ps
+       through the window's load select. At synthesis the change makes the
+       stage-10 path 90.1 ps longer and the select copies' 146.0 ps shorter.
+       With the wires and skew of 3b88dce the partition's worst path would
+       then run from stage 10 at about -295 ps, with the select copies near
+       -73 ps. The plan names the select copies as the cause and leaves the
+       stage-10 path without a budget.
+     - high
+     - None in this change. The path cannot take a register at a hit
+       latency of 14 of 14, and the paths into stage 10 miss as well
+       (-48.5 ps into ``s10_line_tag``). The plan should budget stage 10 to
+       the farthest window (compaction, wire and load select) and the
+       placement of 1efe5bd should be timed before further RTL work. We
+       see two candidates. Stage 10 can register, for each of the 136
+       texel-slot pairs that the range rule leaves, whether the texel lies
+       on the slot's line, in place of the 128 slot bits. The mask then
+       comes straight from a register and the pick is an AND2 with the
+       first bit, which takes a gate level and the fanout of the group bit
+       out of the path. The paths into the slot bits had +88.2 ps on the
+       same database. The coalescer can also be placed toward window 0,
+       which holds 120 of the 184 endpoints.
+     - Not covered yet. The placement and global route of 1efe5bd must
+       read the paths from stage 10 into the window words. Either candidate
+       keeps the range rule that ``formal-line_numbering`` proves.
+
+Checked and found sound in this round:
+
+- The range rule. Row and column equality compare masked bits, so a match
+  is an equivalence, a first texel is the earliest active texel of its
+  class, and its number counts the first texels before it. Texel k's line
+  is therefore at most k, for null quads, masked pixels, shared lines, 16
+  distinct lines and quads of eight lines or fewer, and
+  ``formal-line_numbering`` proves it for every stage-8 input.
+- Port behaviour of the new coalescer against its parent, cycle for cycle,
+  over the lockstep cases above: a stall in each state of a split quad,
+  back-to-back split quads, a null quad in the skid and resets while held.
+- The copies. Each ``held`` has the next state and reset of the skid valid.
+  A second-group copy loads ``accept`` at the edge at which its ``held``
+  rises and then ORs it in, as ``skid_second`` does, so the two agree
+  whenever the copy is read. ``skid_split`` loads whenever the skid is
+  empty. Every copy and the skid valid carry ``(* keep *)``.
+  ``skid_second`` does not, but its reset sets it apart from the copies.
+  The change's synthesis count (963 coalescer flops, 40 of them copies)
+  agrees with the RTL, and we did not synthesize it ourselves.
+- Clock gates and scan. Every one of the 25 gates has ``scan_en`` as its
+  test enable and ``~held`` as its enable, without ``rst``, and
+  ``first_word``, ``second_word`` and ``record_word`` have no reset. The
+  registers with a reset are on the ungated clock. After a scan shift the
+  copies may differ until the next reset, as before.
+- ``group_null`` and ``group_tag`` from the record. The record parts select
+  by their own ``held`` copies, so a second group carries its quad's tag
+  and the record register samples only first groups.
+- Latency and throughput. No register is added between stage 10 and the
+  windows or on the request path, and the handshake is that of the parent,
+  so the bench figures are unchanged.
+- The plan's sizes: 400 group bits and 261 record bits in 15 and 10 parts,
+  1,104 flops in the RTL, 36 texel-slot pairs in the second group and 120
+  skid mask bits at 0.
+
+Not checked in this round: placement and routing of 1efe5bd, so the
+figures of R22 for this commit are projections, synthesis of the partition,
+the gate-level, mutant and scan-shift runs, ``formal-coalescer_reset``, a
+lockstep of the whole of ``tex_desc`` with the real windows (ours drives
+the accept at random), and the tiling stage's claim that two different row
+and column keys never name one line address.

@@ -4,7 +4,7 @@
 FORMAL_OUT = $(BUILD)/formal
 FORMAL_CHANGED = $(FORMAL_OUT)/changed
 FORMAL_TIMEOUT ?= 900
-FORMAL_PROOFS := remainder_clamp descriptor_hold line_flags_reset coalescer_reset wait_buffer_free place_gate
+FORMAL_PROOFS := remainder_clamp descriptor_hold line_flags_reset coalescer_reset wait_buffer_free place_gate line_numbering
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
 
