@@ -1067,6 +1067,18 @@ RTL changes after the freeze:
        ``evt_lines`` 5 bits wide
      - design review R20 (synthesis merged the copies) and R21 (16 requests
        in one cycle read as 0 in the 4-bit ``evt_lines``)
+   * - rtl/desc/line_coalescer.sv
+     - both groups of the stage-10 quad and its record are formed before
+       the skid, which holds them in 25 parts of at most 27 bits, each with
+       its own gate, select copy and second-group copy; slot s of a group
+       reads texels from its line number up
+     - the skid select path into window 0 was about 1,024 ps of data at
+       global route of 3b88dce, since synthesis folded the select into the
+       compaction (runs/desc_skid_groups.rst, runs/desc_compaction.rst).
+       Both benches give the same figures, the parent and the new coalescer
+       agree cycle for cycle in a lockstep run, and ``make
+       formal-line_numbering`` proves the numbering that the narrowed
+       compaction relies on. Design review R22 (stage-10 path) stays open.
    * - rtl/slice/tag_bank.sv
      - a second ready register for the ``req_ready`` port, stored inverted,
        beside the bank's own, which the bank's accept reads

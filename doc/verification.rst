@@ -492,8 +492,8 @@ the table below changes when the RTL around a mutant does.
    * - ``descriptor_memory.sv:163``, ``fresh`` stuck at 0
      - the read-hold register is never selected
      - survives, equivalent at the ports (``make formal-descriptor_hold``)
-   * - ``line_coalescer.sv:129``, ``rst`` stuck at 0 in the ``held`` flag of
-       group skid 6
+   * - ``line_coalescer.sv:129`` of commit ``cd432d4`` (line 186 since
+       ``1efe5bd``), ``rst`` stuck at 0 in the ``held`` flag of group skid 6
      - the flag that selects the skid word of texels 12 and 13 is not reset
      - survives, equivalent at the ports (``make formal-coalescer_reset``)
    * - ``wait_buffer.sv:79``, the released place dropped from the free-place

@@ -1,4 +1,6 @@
-# PROOFS OF SURVIVING MUTANTS
+# PROOFS
+# Most of these settle surviving mutants. line_numbering proves a property of the address stage that
+# the coalescer's compaction relies on.
 # A proof passes only when every one of its SBY tasks ends with PASS. An error, a time-out or an
 # undecided proof fails it.
 FORMAL_OUT = $(BUILD)/formal
