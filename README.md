@@ -126,10 +126,10 @@ inputs, scripts or settings changes, not their dates.
 The test command is `bash .ci/run`. It runs, in six lanes side by side,
 `signoff run --only lock,design,bench` and `--only coverage` on every
 level, the mutants of the top, the four-state run and its self-test, the
-SBY proofs (`make formal`), the placement of `tex_desc` (without setup
-repair after global placement) with its floorplan and chain checks, the
-synthesis of the other levels, and `signoff run --early` on every level.
-It ends with a line `N passed, N failed`.
+SBY proofs (`make formal`), the synthesis of every level and `signoff run
+--early` on every netlist. The placement of `tex_desc` and its floorplan
+and chain checks (`make flow-checks`) moved to `make signoff`, which places
+every level anyway. It ends with a line `N passed, N failed`.
 
 ## What is closed and what is open
 
