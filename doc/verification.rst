@@ -165,10 +165,11 @@ Runs
    * - ``peak``
      - warmed one-line quads: 320 rotating over the 16 banks, 320 identical
        quads in one bank, 320 four-line quads in four distinct banks; then
-       3,700 more four-line quads outside the windows
+       3,700 more four-line quads outside the windows; last, after its
+       counters are read and cleared, the traffic of ``all_banks``
      - ``FIGURE peak_quads_per_cycle``, the lowest of the three windows;
        ``COUNT_LINES`` exact at 16,736, so bit 14 of ``reg_rdata`` is read
-       as 1
+       as 1; then as ``all_banks``
    * - ``hits``
      - 40 warmed quads of 1 to 4 lines in distinct banks, one at a time;
        then credits of banks 3 and 12 held with 24 hit quads waiting, and
@@ -272,15 +273,44 @@ Runs
        ``COUNT_MISSES`` at 2,048 over the third-line rounds); a pending way
        is not replaced (every second line reads its own line, and
        ``COUNT_HITS`` is exact at 1,024)
-   * - ``all_banks`` (by hand, not in the run list)
+   * - ``all_banks`` (the last part of ``peak``)
      - 16 lines warmed, every bank's credits held until each bank stops
        with its ready low, then a quad with lines in banks 4 to 7 and 12 to
        15 and one with lines in banks 0 to 3 and 8 to 11, so that all four
        request windows hold lines, and every credit returned at one edge
      - 16 requests granted in one cycle are all counted (``COUNT_LINES``
-       and ``COUNT_HITS`` exact at 240, ``COUNT_MISSES`` 0); it fails with
-       224 on a copy of the RTL with a 4-bit ``evt_lines`` (design review
-       R21)
+       and ``COUNT_HITS`` exact at 240, ``COUNT_QUADS`` at 30,
+       ``COUNT_MISSES`` 0)
+
+The twelve runs are the sign-off tool's limit, so ``all_banks`` has no run
+of its own. The generator appends it to ``peak``, whose purpose is the
+request rate and an exact ``COUNT_LINES``, and also writes it alone as
+``all_banks`` for a short run by hand (``+case=all_banks``, not in the run
+list). It answers R21 of the design review (fourth review). The expected
+``COUNT_QUADS`` and ``COUNT_LINES`` come from the model, and
+``COUNT_HITS`` from the script, which sends each of the 16 warmed lines 15
+times.
+
+We checked on 27 December 2026, on the tree of commit ``7666a3b`` with
+``all_banks`` in ``peak``, that the run catches the fault of R21. In a copy
+of that RTL, ``evt_lines`` was narrowed to 4 bits at the ``tex_desc`` port,
+in the top's net, in the line event register and in the increment of its
+counter. ``signoff run signoff/pavia_tex.toml -j 2 --only bench`` on the
+copy failed ``peak`` alone, and the other eleven runs passed::
+
+    ERROR at cycle 6596: read of 0104 returned 000000e0, expected 000000f0 under mask ffffffff
+
+``COUNT_LINES`` read 224 of 240, as in the hand run on 3b88dce. On the
+unchanged tree, ``--only lock,design,bench`` of ``tex_desc``,
+``pavia_tex`` and ``tex_slice`` (``-j 2`` each) passed every run, with the
+figures unchanged at 0.808 quads a cycle, peak 1.0, hit latency 14 and
+credit latency 2. ``peak`` now takes 6,786 ``clk`` cycles against 5,980
+before, and the twelve runs of the top 248,322 cycles. Their wall times
+added up to 39.1 s with a load average near 14 on the machine's 15 cores,
+close to the 40 s that the sign-off tool allows for all runs together,
+although ``peak`` took only 1.2 s of it. ``--only coverage`` of the top passed with 99.79% of lines (957 of
+959) and 99.50% of branches (401 of 403). The two points left are those
+of the counter saturation (see Coverage).
 
 Miss protocol cases
 -------------------
@@ -726,6 +756,14 @@ has ended.
        what the built one holds, except in the second half of a cycle with
        its gate enabled, when it holds that cycle's payload
      - a payload that changes at the falling edge (step 2)
+   * - ``formal-line_numbering``
+     - on the tiling and address stages with free stage-8 inputs, no
+       active texel k is given a line above k, which the coalescer's
+       compaction relies on (slot s reads texels from its line number up);
+       its cover task reaches null quads, masked pixels, shared lines, 16
+       lines and a split quad held by a stall
+     - an address stage whose ``pixel_base[3]`` also counts pixel 3's own
+       first texels (step 5, texel 13 given line 15)
 
 The remainder change does nothing in wrap and mirror mode, where
 ``enable`` is already 1, so the proof covers clamp mode, with both codes.
