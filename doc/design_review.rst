@@ -443,7 +443,13 @@ this commit, and ran:
        ``COUNT_LINES`` is read. Case ``all_banks``, run by hand on the
        ``--only bench`` build, fails on a copy of 3b88dce with the 4-bit
        ``evt_lines`` (``COUNT_LINES`` reads 224 of 240) and passes on
-       3b88dce. It is not yet one of the twelve bench runs.
+       3b88dce. Its traffic now ends the bench run ``peak``, so it runs at
+       every level (Pavia-TEX verification, section Runs). On the tree of
+       7666a3b with that change, ``--only bench`` of the top failed
+       ``peak`` alone on a copy of the RTL with ``evt_lines`` narrowed to
+       4 bits (``COUNT_LINES`` reads 224 of 240), and
+       ``--only lock,design,bench`` of ``tex_desc``, ``pavia_tex`` and
+       ``tex_slice`` passed on the tree itself.
 
 Checked and found sound in this round:
 

@@ -289,7 +289,10 @@ request rate and an exact ``COUNT_LINES``, and also writes it alone as
 list). It answers R21 of the design review (fourth review). The expected
 ``COUNT_QUADS`` and ``COUNT_LINES`` come from the model, and
 ``COUNT_HITS`` from the script, which sends each of the 16 warmed lines 15
-times.
+times. The bench does not check that the 16 requests leave in one cycle.
+A later change to the windows' timing could therefore let the case pass
+without reaching 16 grants, and only a fault run such as the one below
+shows that it reaches them.
 
 We checked on 27 December 2026, on the tree of commit ``7666a3b`` with
 ``all_banks`` in ``peak``, that the run catches the fault of R21. In a copy
@@ -301,15 +304,16 @@ copy failed ``peak`` alone, and the other eleven runs passed::
     ERROR at cycle 6596: read of 0104 returned 000000e0, expected 000000f0 under mask ffffffff
 
 ``COUNT_LINES`` read 224 of 240, as in the hand run on 3b88dce. On the
-unchanged tree, ``--only lock,design,bench`` of ``tex_desc``,
-``pavia_tex`` and ``tex_slice`` (``-j 2`` each) passed every run, with the
-figures unchanged at 0.808 quads a cycle, peak 1.0, hit latency 14 and
-credit latency 2. ``peak`` now takes 6,786 ``clk`` cycles against 5,980
-before, and the twelve runs of the top 248,322 cycles. Their wall times
-added up to 39.1 s with a load average near 14 on the machine's 15 cores,
-close to the 40 s that the sign-off tool allows for all runs together,
-although ``peak`` took only 1.2 s of it. ``--only coverage`` of the top passed with 99.79% of lines (957 of
-959) and 99.50% of branches (401 of 403). The two points left are those
+tree itself, ``--only lock,design,bench`` of ``tex_desc``, ``pavia_tex``
+and ``tex_slice`` (``-j 2`` each) passed every run, with the figures
+unchanged at 0.808 quads a cycle, peak 1.0, hit latency 14 and credit
+latency 2. The top's bench binary of that run takes 6,786 ``clk`` cycles
+for ``peak``, against 5,980 for the ``peak`` vectors committed at
+``7666a3b``, and 248,322 for all twelve runs. Their wall times added up to 39.1 s with a load average near
+14 on the machine's 15 cores, close to the 40 s that the sign-off tool
+allows for all runs together, although ``peak`` took only 1.2 s of it.
+``--only coverage`` of the top passed with 99.79% of lines (957 of 959)
+and 99.50% of branches (401 of 403). The two points left are those
 of the counter saturation (see Coverage).
 
 Miss protocol cases

@@ -354,7 +354,7 @@ def case_workload(seed):
 
 
 def case_peak(seed):
-    """Quads of one line each, in sixteen distinct banks and then all in one bank; four-line quads last."""
+    """One-line quads in sixteen distinct banks and then in one bank, four-line quads, and last 16 requests in one cycle."""
     case = Case("peak", seed)
     case.set(KNOB_FILL_MIN, 20)
     case.set(KNOB_FILL_MAX, 40)
@@ -389,6 +389,9 @@ def case_peak(seed):
     case.wait_idle()
     assert case.model.count_lines & 1 << 14
     case.check_counters(misses=0)
+
+    # All four request windows granting in one cycle
+    all_windows(case)
     return case
 
 
@@ -1126,11 +1129,8 @@ def split_points(case, index, banks):
     return points
 
 
-def case_all_banks(seed):
+def all_windows(case):
     """Two eight-line quads wait in all four request windows behind held credits, then 16 requests leave at once."""
-    case = Case("all_banks", seed)
-    case.set(KNOB_FILL_MIN, 20)
-    case.set(KNOB_FILL_MAX, 40)
     wide_texture(case, 16, 160, 0x0F0000)
     case.wait_idle()
     upper = split_points(case, 16, (4, 5, 6, 7, 12, 13, 14, 15))
@@ -1161,6 +1161,14 @@ def case_all_banks(seed):
     case.wait_cycles(20)
     case.set(KNOB_HOLD, 0)
     case.check_counters(hits=16 * (STOP_HITS + 1), misses=0)
+
+
+def case_all_banks(seed):
+    """The last part of peak alone, for a short run by hand."""
+    case = Case("all_banks", seed)
+    case.set(KNOB_FILL_MIN, 20)
+    case.set(KNOB_FILL_MAX, 40)
+    all_windows(case)
     return case
 
 
