@@ -135,38 +135,40 @@ every level anyway. It ends with a line `N passed, N failed`.
 
 Closed:
 
+- `tex_slice` A0: SIGNOFF PASS in its eleventh run (flow and RTL of commit
+  1ebd391, runs/slice_touch.rst, runs/tex_slice_signoff.txt), with its
+  hold buffers (4.07%), SLVT share (4.16%) and utilization (53.62%) passing
+  the project's own scripts on that database.
 - Specification (doc/plan.rst, doc/interface.rst), design review table with
-  four rounds (doc/design_review.rst), Murphi models (`make model`).
+  five rounds (doc/design_review.rst), Murphi models (`make model`).
 - RTL of every level at full size; `tex_desc` restructured after the RTL
   freeze (request windows, stall copies, clock gates by register group,
-  listed in doc/plan.rst, section RTL freeze), both benches with the same
-  figures, mutants and coverage passing.
-- Every survivor of the mutant draws has a test or an SBY proof
-  (`make formal`, doc/verification.rst).
+  compaction before the skid, listed in doc/plan.rst, section RTL freeze),
+  both benches with the same figures, mutants and coverage passing.
+- Every survivor of the top's and `tex_desc`'s draws has a test or an SBY
+  proof; of the slice's own six survivors, two are now caught by `sweep`,
+  one is covered by `formal-place_gate` and `formal-wait_buffer_free`, and
+  three are listed as logic that nothing at the ports depends on
+  (doc/verification.rst, section Mutants).
+- Bench case `all_banks` (design review R21) runs in every bench run, at
+  the end of `peak`.
 - Every level through the whole flow to GDS at least once, with whole
   `signoff run`s recorded; DRC, LVS and routing pass on every routed
   database.
-- The partitions' outlines sized from their final cell areas within the die
-  goals; `tex_slice` meets its 54% after its ECO stage (53.62%).
+- The touch stage after the ECO stage (flow/pnr/touch.tcl): last port
+  paths and slew pins fixed on the routed database by threshold flavour,
+  which keeps every wire.
 - The tree stage joins a clock gate pin that the tree builder left open and
   stops on an open register clock pin; the leaf balancing stops on a leaf
-  without arrival (seen to fail on the database with the open pin,
-  runs/desc_skid_groups.rst).
+  without arrival (runs/desc_skid_groups.rst).
 - The top's scan chains ordered through their clock leaves after the tree,
   its partition scan nets repeated, and an M7 pair over block middles, all
   in the flow and judged at global route (runs/top_scan_ir.rst).
 - Flat timing reads parasitics on every driver with a load
   (runs/flat_annotation.rst).
 - Hand-off views of every level by `make views` (doc/integration.rst).
-- CI runs in six lanes side by side: 16 passed, 0 failed on a clean clone
-  of d1f6692 (24 min 39 s, over its 20 minutes).
-- `tex_slice`: every `req_data` input, hold and every internal path meet
-  at sign-off (ninth run), after the ready copy for each `req_ready` pin,
-  the request port registers beside their pins and the ECO stage's hold
-  repair with 15 ps of setup margin (runs/slice_ports.rst).
 - B0 under configurations of its own (signoff/b0/LEVEL_b0.toml), `make
-  signoff-b0` (B0 sign-off and the own scripts on B0, called by `make
-  signoff`), and the B0 views (`make views-b0`, tried on `tex_slice`).
+  signoff-b0`, and the B0 views (`make views-b0`, tried on `tex_slice`).
 - The B0 stage (eco/, doc/eco.rst): repair of slew to 80 ps and hold with
   10 ps of uncertainty on the routed A0 database with the A0 cells locked,
   routing of the changed nets only, in rounds, among the kept wires; the
@@ -176,40 +178,24 @@ Closed:
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: setup misses by 5.9 ps on three `in_valid` inputs and by
-  5.7 ps on `req_ready[2]`, and 5 pins reach 105.7 ps after the ECO stage's
-  reroute (ninth sign-off). The input register is captured by its early
-  clock at SS against the late reference of the budget, which takes about
-  35 ps of the 130 ps that the budget leaves; the ECO stage's clock moves
-  for such registers stopped a few ps short of their margins
-  (runs/slice_ports.rst).
-- `tex_slice`: the six survivors of its own mutant draw have no test or
-  proof yet (doc/verification.rst, section Mutants).
-- `tex_slice`: its clock root nets read 92.1 ps at SS and its eight SRAM
-  clock buffers up to 86.3 ps (B0 sign-off, on the tree that A0 and B0
-  share), above the 60 ps of clock nets. A0's sign-off judges these pins
-  against its 100 ps data limit and passes them; the project's clock-slew
-  script, which holds them to 60 ps, has not read the new levels.
-- `tex_desc`: not routed on its new RTL. At global route of 3b88dce it
-  reads -219.3 ps of setup and -13.9 ps of hold, worse than the -128.7 ps
-  of efaf9f9, and a fourth attempt (leaf balancing on the global routes)
-  read -232.0 ps. The skid select path into window 0 is about 1,024 ps of
-  data alone, since synthesis folds the select into the compaction and the
-  compacted group then crosses about 190 um (runs/desc_skid_groups.rst).
-  Its utilization is over 52%, since the die goal caps its core. Its
-  sign-off figures are those of the old routed database.
+- `tex_slice`: its clock root nets read 92 ps at SS and its eight SRAM
+  clock buffers about 85 ps on the signed-off database, above the 60 ps of
+  clock nets. A0's sign-off judges these pins against its 100 ps data
+  limit and passes them; the project's clock-slew script, which holds
+  them to 60 ps, needs the flat run of all levels. The tree stage now puts
+  repeaters on the root wire and BUFx8 at the SRAM clock pins (commit
+  1eeef3f).
+- `tex_desc`: not routed on its new RTL, so its sign-off figures are those
+  of the routed database of a2bc030. Design review R22: the path from
+  stage 10 through the compaction into the windows already missed by 205.2
+  ps at global route of 3b88dce, and the compaction before the skid makes
+  it about 90 ps longer at synthesis. Its utilization is over 52%, since
+  the die goal caps its core.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0 of `tex_slice` on its ninth A0 database: SIGNOFF FAIL on routing (two
-  markers left after eight route rounds), slack (the A0 setup misses, -5.9
-  and -5.7 ps; hold met at 10 ps of uncertainty) and electrical (10 pins of
-  the frozen A0 clock tree at up to 92.1 ps against 80 ps; every data net
-  under 80 ps); DRC, LVS, frozen and equivalence pass, 0.17% of the cells
-  changed (runs/b0_slice_trial.rst, section On the ninth A0 database). Its
-  misses stand under B0's own keys. No B0 of `tex_desc` or the top, since
+- B0: no level is signed off. No B0 of `tex_desc` or the top, since
   neither has a final A0 database of its current RTL, and no release.
-- Bench case `all_banks` (R21) runs by hand only: the bench's run list is
-  at sign-off's limit of twelve runs.
+- CI wall time: not yet measured on a clean clone with the new lanes.
