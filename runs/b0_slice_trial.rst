@@ -696,6 +696,42 @@ The misses were then entered in signoff/pending under B0's own keys
 (``tex_slice_b0:...``), since the A0 rows no longer cover B0; the run
 above read the list before they were there.
 
+On the eleventh A0 database
+---------------------------
+
+The signed-off A0 database of ``tex_slice`` (eleventh run, commit 1ebd391,
+runs/slice_touch.rst) went through the same stage from a copy of its final
+files (``make b0-tex_slice A0_tex_slice=build/a0_slice11``, four threads):
+
+::
+
+  b0: 45 pins over the slew limit before the repair
+  b0: 10 pins over the slew limit after the repair
+  b0: 86 cells added, 5 resized
+  b0: 168 nets to route
+  b0: round 8, 0 kept wires altered, 0 nets left open, 0 outside their guides, 2 violations
+  cells changed  91 (0.17%, at most 3%)
+
+The flow's report on the B0 database read +3.3 ps of setup and +3.6 ps of
+hold with the B0 constraints. ``signoff run signoff/b0/tex_slice_b0.toml -j
+4 --record -D a0=build/a0_slice11`` passed slack (setup and hold at every
+corner with 10 ps of hold uncertainty), frozen, equivalence, LVS, DRC, IR,
+bench, coverage and gatesim. It left the two misses that the ninth A0
+database left too, both already under B0's own keys in signoff/pending:
+
+- ``electrical``: the same 10 pins of A0's clock tree at up to 92.1 ps at
+  SS against 80 ps (the root nets and the SRAM clock buffers);
+- ``routing``: the same two markers after eight rounds, the V5 cut spacing
+  on ``net10362`` and the M3 gap between VDD and ``b0_net20921``.
+
+Its verdict is SIGNOFF FAIL, on those two checks and on the two setup rows
+of signoff/pending that nothing failed under any more, which were then
+removed. The tree of the next A0 build repeats the root wire and puts BUFx8
+at the SRAM clock pins (commit 1eeef3f), which is aimed at the first miss.
+The route markers have now stood through two B0 runs, with the same nets,
+and the rounds do not move the new cell beside the VDD strap, so they need
+a change of the route stage, not another run.
+
 What failed or went unchecked
 -----------------------------
 
