@@ -52,11 +52,11 @@ route, no detailed route) are marked so.
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
 | setup at SS, `tex_slice` | 0 ps | +4.1 ps, output setup +9.0 ps (eleventh sign-off, 1ebd391); -5.9 ps in the ninth | met (runs/slice_touch.rst) |
 | hold, `tex_slice` | 0 ps | +2.2 ps at FF (eleventh sign-off) | met |
-| B0 setup at SS, `tex_slice` | 0 ps | -5.9 ps on 3 `in_valid` inputs, -5.7 ps on `req_ready[2]` (B0 sign-off on the ninth A0) | open |
-| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | +3.6 ps (B0 sign-off) | met |
-| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off) | open on the clock pins |
-| B0 cells changed, `tex_slice` | at most 3% | 0.17% (93 of 54,060, own count) | met |
-| B0 routing, `tex_slice` | no marker | 2 markers after eight route rounds (B0 sign-off) | open |
+| B0 setup at SS, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.3 ps) | met |
+| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.6 ps) | met |
+| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off on the ninth and the eleventh A0) | open on the clock pins |
+| B0 cells changed, `tex_slice` | at most 3% | 0.17% (91 of 54,060, own count on the eleventh A0) | met |
+| B0 routing, `tex_slice` | no marker | the same 2 markers after eight route rounds on the ninth and the eleventh A0 (B0 sign-off) | open |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route of efaf9f9, -219.3 ps at global route of 3b88dce (probes) | open (runs/desc_windows.rst, runs/desc_skid_groups.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
