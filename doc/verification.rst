@@ -994,6 +994,18 @@ failed`` in 24 min 39 s; its placement of ``tex_desc`` took 1,314 s and the
 mutants 990 s. So CI alone is over its 20 minutes, by the placement of
 ``tex_desc``, its longest lane.
 
+From commit ``eede2c3`` on, CI no longer places ``tex_desc``. Its lane
+synthesizes the partition (two threads) and runs ``signoff run --early``
+on the netlist, as the other levels' lanes do, and the placement with its
+floorplan and chain checks runs in ``make signoff`` (``make
+flow-checks``). The mutants, now the longest lane, take eight threads. On
+the flow's netlist of ``tex_desc`` at commit ``1eeef3f`` the early run took
+2 min 14 s with two jobs and passed (``SIGNOFF PARTIAL``, as for the other
+netlists), and the flow's synthesis of that partition took about 7
+minutes. ``make formal`` with the two new proofs took 4 min 28 s beside
+three place-and-route runs. No clean clone of the new lanes has been timed
+yet.
+
 .. list-table::
    :header-rows: 1
 
