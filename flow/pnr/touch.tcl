@@ -218,6 +218,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
   }
   lappend misses [list [lindex $pins end] [get_full_name [$path_end pin]] $pins]
 }
+set port_registers {}
 foreach miss $misses {
   lassign $miss start end
   if {[string first / $start] < 0 && [string first / $end] >= 0} {
@@ -233,6 +234,13 @@ foreach miss $misses {
     continue
   }
   register_flavour $inst $side
+  lappend port_registers [list $inst $side]
+}
+
+# Every register takes its flavour before any leaf moves, since a leaf's
+# margins count the registers' own changes.
+foreach entry $port_registers {
+  lassign $entry inst side
   if {[register_side_slack $inst $side] < $setup_margin} {
     leaf_flavour $inst $side
   }
