@@ -197,9 +197,9 @@ ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HO
 
 # The reroute of every net in the ECO stage moves slack by a few ps, so the
 # last misses are fixed on the routed database by threshold flavour alone,
-# which keeps every wire. The flow's extraction read tex_slice's setup 0.9 ps
-# worse than sign-off and its hold equal to it (ninth and eleventh runs), so
-# the margins cover that with 1 to 2 ps to spare. At 3 and 5 ps the twelfth
+# which keeps every wire. The flow's extraction read tex_slice's setup within
+# 1.3 ps of sign-off either way and its hold within 0.1 ps (ninth, eleventh
+# and twelfth runs), which the margins cover. At 3 and 5 ps the twelfth
 # build's in_valid register kept -6.1 ps, since its leaf's RVT buffer left it
 # +2.5 ps and a neighbour's hold 4.4 ps.
 TOUCH_SETUP_MARGIN_PS := 2

@@ -633,6 +633,18 @@ way, since the stage report estimates the clock wires differently.
      - 0; LVS clean
      - 54,060
      - 53.6% (flow)
+   * - root repeaters and BUFx8 at the SRAM clock pins, touch stage with
+       register flavours first, twelfth sign-off run, commit 6b3f634
+       (slice_touch.rst): SIGNOFF PASS
+     - ``tex_slice``
+     - sign-off
+     - +1.2
+     - 0
+     - +2.0
+     - 0
+     - 0; LVS clean
+     - 53,960
+     - 53.62%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

@@ -39,18 +39,18 @@ tex_slice,bench_cycles,3801
 tex_slice,bench_hit_latency_cycles,14
 tex_slice,bench_peak_quads_per_cycle,1
 tex_slice,bench_quads_per_cycle,0.808
-tex_slice,cell_area_um2,7334.31
+tex_slice,cell_area_um2,7334.69
 tex_slice,core_area_um2,15554.2
 tex_slice,die_area_um2,15844.4
 tex_slice,excepted_endpoints,0
 tex_slice,exceptions,2
-tex_slice,hold_slack_ns,0.002224
+tex_slice,hold_slack_ns,0.001957
 tex_slice,period_ns,0.943
-tex_slice,power_mw,42.562
-tex_slice,setup_slack_ns,0.004072
+tex_slice,power_mw,42.5862
+tex_slice,setup_slack_ns,0.001213
 tex_slice,synth_cells,40664
 tex_slice,timed_endpoints,36394
-tex_slice,wire_length_um,283445
+tex_slice,wire_length_um,283023
 tex_slice-b0,bench_credit_latency_cycles,2
 tex_slice-b0,bench_cycles,3801
 tex_slice-b0,bench_hit_latency_cycles,14

@@ -110,8 +110,80 @@ TNS -18.0 ps, hold 2.2 ps).
      - 53.6%, 15,844 um2
      - 53.6%, 15,844 um2
 
-Still open at this level, and outside what the sign-off command judges:
-the clock root nets read 92 ps and the SRAM clock buffers about 85 ps at
-SS against the 60 ps of clock nets. The next tree stage puts repeaters on
-the root wire and BUFx8 at the SRAM clock pins (commit 1eeef3f); that
-build has not been routed yet.
+Outside what the sign-off command judges, the clock root nets read 92 ps
+and the SRAM clock buffers about 85 ps at SS on this database, against the
+60 ps of clock nets.
+
+Root repeaters, twelfth run
+---------------------------
+
+The tree stage then put two BUFx12 repeaters on the 128 um between the
+clock pin's buffer and the root buffers, and BUFx8 in place of BUFx4 at the
+eight SRAM clock pins (commits 1eeef3f and 840e216), and the slice was
+built again from its tree stage (six threads, about 2 h 40 min with other
+runs beside it).
+
+::
+
+  cts: clk pin 128.0 um from its root buffers, 2 repeaters
+  6_groute: setup -17.6 ps, TNS -548.9 ps, hold +4.0 ps, 52.6%
+  touch: before, setup -8.9 ps, hold 2.0 ps, 1 pins over the slew limit
+
+At 3 ps of setup and 5 ps of hold the touch stage left ``in_valid`` of
+bank 0 at -6.1 ps. Its leaf's RVT buffer would have given it +2.5 ps and
+left a neighbour's hold at 4.4 ps, and it had been judged before the ready
+register on the same leaf took its SLVT flavour, which the leaf then also
+counted against. The stage now gives every port register its flavour
+before it moves any leaf, and keeps 2 ps of setup and 4 ps of hold. The
+flow's extraction had read setup 0.9 ps worse than sign-off and hold equal
+to it, so these margins still cover the offset.
+
+::
+
+  touch: clkbuf_leaf_171_clk_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_R for g_bank\[0\].u_bank.in_valid_reg, 2.5 ps, 12 registers and 0 gates moved
+  touch: clkbuf_leaf_156_clk_regs from BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_R for g_bank\[1\].u_bank.in_valid_reg, 10.5 ps, 9 registers and 0 gates moved
+  touch: after, setup 2.5 ps, hold 2.0 ps, 0 pins over the slew limit
+  touch: 18 cells changed flavour
+
+The twelfth sign-off run (``signoff run signoff/tex_slice.toml -j 12
+--record``, flow of commit 6b3f634) gave ``SIGNOFF PASS tex_slice``, 28
+checks passed (runs/tex_slice_signoff.txt). Sign-off read setup 1.3 ps
+worse than the flow here, within the 2 ps margin.
+
+.. list-table:: ``tex_slice`` sign-off and clock-pin slew
+   :header-rows: 1
+
+   * - figure
+     - eleventh run (1ebd391)
+     - twelfth run (6b3f634)
+   * - setup at SS (ps)
+     - +4.1
+     - +1.2 (``in_valid`` of bank 0)
+   * - output setup at SS (ps)
+     - +9.0
+     - +5.1 (``req_ready[0]``)
+   * - hold at FF (ps)
+     - +2.2
+     - +2.0
+   * - worst data slew at SS (ps)
+     - 94.0
+     - 99.96
+   * - static IR drop VDD, VSS
+     - 0.75%, 0.76%
+     - 0.75%, 0.76%
+   * - hold buffers, SLVT cells (own scripts)
+     - 4.07%, 4.16%
+     - 3.93%, 3.89%
+   * - utilization, die
+     - 53.62%, 15,844 um2
+     - 53.62%, 15,844 um2
+   * - clock pins over 60 ps at SS, worst
+     - 23, 92.1 ps (``clkbuf_0_clk/A``)
+     - 11, 67.6 ps (``clkbuf_leaf_7_clk/A``)
+
+The last row was read by hand in OpenSTA (every pin of every clock net,
+the level's own SPEF for SS and FF, the flow's SDC), not by the project's
+clock-slew script, which reads the flat run of all levels and has not run
+on these databases. The roots and SRAM clock buffers are now under 60 ps,
+and 11 pins of the SRAM tree and the register tree's middle levels remain
+over it. The worst data slew stands 0.04 ps under its limit.
