@@ -14,18 +14,20 @@ placed four times).
 ![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
 **Status: `tex_slice` A0 is signed off; `tex_desc`, the top and B0 are
-not.** The eleventh `signoff run` of `tex_slice` (flow and RTL of commit
-1ebd391) gives SIGNOFF PASS: setup +4.1 ps at SS, hold +2.2 ps at FF, worst
-data slew 94.0 ps, DRC, LVS, routing and IR within their limits, 53.6% and
-15,844 um2 (runs/slice_touch.rst). A touch stage after the ECO stage closed
-its last port paths and slew pins by threshold flavour alone, which keeps
-every wire. `tex_desc` now compacts its coalescer's groups before the skid,
-so a select copy drives only the last mux (commit 1efe5bd,
-runs/desc_compaction.rst); it has not been placed and routed on that RTL
-yet, so its sign-off figures are still those of the routed database of
-a2bc030. The top was not rebuilt, since it needs both partitions' final
-views; its figures are those of its second run, on the old partitions. No
-B0 level is signed off.
+not.** The twelfth `signoff run` of `tex_slice` (flow and RTL of commit
+6b3f634) gives SIGNOFF PASS: setup +1.2 ps at SS, hold +2.0 ps at FF, worst
+data slew 99.96 ps, DRC, LVS, routing and IR within their limits, 53.62%
+and 15,844 um2 (runs/slice_touch.rst); the eleventh run (1ebd391) had
+passed too, before the tree's root repeaters. A touch stage after the ECO
+stage closes the last port paths and slew pins by threshold flavour alone,
+which keeps every wire. B0 of `tex_slice` on the eleventh A0 meets setup
+and hold and fails on 10 frozen clock-tree pins and 2 route markers.
+`tex_desc` now compacts its coalescer's groups before the skid (commit
+1efe5bd, runs/desc_compaction.rst); it has been placed and its tree built
+on that RTL, but not routed, so its sign-off figures are still those of
+the routed database of a2bc030. The top was not rebuilt, since it needs
+both partitions' final views; its figures are those of its second run, on
+the old partitions.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -35,11 +37,12 @@ not been marked.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit 3b88dce. Layout
-figures name their run; the records are in runs/ and the table of runs in
+Function figures are from the bench on the RTL of commit 1efe5bd and its
+successors, whose benches give the same figures as 3b88dce. Layout figures
+name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
-(runs/signoff.csv): `tex_slice` on its ECO database made by the flow and
-RTL of commit 5f98dd0 (ninth run), `tex_desc` on its routed
+(runs/signoff.csv): `tex_slice` on its touch-stage database made by the
+flow and RTL of commit 6b3f634 (twelfth run), `tex_desc` on its routed
 database of the flow and RTL of commit a2bc030, the top on its ECO database
 of commit 4973c05 with the partitions of that time. Probe figures (global
 route, no detailed route) are marked so.
@@ -50,8 +53,8 @@ route, no detailed route) are marked so.
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
-| setup at SS, `tex_slice` | 0 ps | +4.1 ps, output setup +9.0 ps (eleventh sign-off, 1ebd391); -5.9 ps in the ninth | met (runs/slice_touch.rst) |
-| hold, `tex_slice` | 0 ps | +2.2 ps at FF (eleventh sign-off) | met |
+| setup at SS, `tex_slice` | 0 ps | +1.2 ps, output setup +5.1 ps (twelfth sign-off, 6b3f634); +4.1 ps in the eleventh, -5.9 ps in the ninth | met (runs/slice_touch.rst) |
+| hold, `tex_slice` | 0 ps | +2.0 ps at FF (twelfth sign-off) | met |
 | B0 setup at SS, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.3 ps) | met |
 | B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.6 ps) | met |
 | B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off on the ninth and the eleventh A0) | open on the clock pins |
@@ -61,22 +64,22 @@ route, no detailed route) are marked so.
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` 94.0 ps (eleventh sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
-| clock slew | 60 ps | `tex_slice` passes; `tex_desc` 83.0 ps at TT (old RTL), 65.8 ps on its SRAM clock buffers' inputs at global route on the new RTL (probe); top 63.4 ps at TT on one pin | open for `tex_desc` and the top |
+| max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| clock slew | 60 ps | `tex_slice` 67.6 ps on 11 pins at SS on the twelfth database (23 pins, 92.1 ps on the eleventh), read by hand in OpenSTA; sign-off's own clock check (TT, register pins) passes; `tex_desc` 83.0 ps at TT (old RTL); top 63.4 ps at TT on one pin | open |
 | port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
 | DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
 | static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
-| hold buffers | under 10% of cell area | 4.07% `tex_slice` (ninth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
-| SLVT cells | at most 35% | 4.14% `tex_slice` (ninth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
-| utilization, `tex_slice` | 54% | 53.62% after the ECO stage (own script, ninth run's database) | met |
+| hold buffers | under 10% of cell area | 3.93% `tex_slice` (twelfth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | 3.89% `tex_slice` (twelfth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| utilization, `tex_slice` | 54% | 53.62% (own script, twelfth run's database) | met |
 | utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 57.9% at global route of 3b88dce, whose core is capped by the die goal | open |
-| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (ninth sign-off); `tex_desc` 32,706 on the outline of 3b88dce (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,925 on the outline of 1efe5bd (floorplan, over its goal), 30,499 routed (old RTL); top 108,909 (old partitions) | open for `tex_desc` |
 | mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 20 of 20 on efaf9f9; every survivor has a test or a proof (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 24 min 39 s on a clean clone of commit d1f6692 with no other run of ours beside it, 22 min 19 s on ac5c319 with a sign-off run beside it; 19 min 30 s and 19 min 55 s on earlier commits (doc/verification.rst) | open: the placement of `tex_desc` (1,314 s) is the longest lane |
+| CI wall time | 20 minutes | 24 min 39 s on a clean clone of commit d1f6692, over its target, by the placement of `tex_desc`; that lane left CI at eede2c3, and the new lanes have not been timed on a clean clone (doc/verification.rst) | open until timed |
 
 ## Layout of the repository
 
@@ -135,10 +138,11 @@ every level anyway. It ends with a line `N passed, N failed`.
 
 Closed:
 
-- `tex_slice` A0: SIGNOFF PASS in its eleventh run (flow and RTL of commit
-  1ebd391, runs/slice_touch.rst, runs/tex_slice_signoff.txt), with its
-  hold buffers (4.07%), SLVT share (4.16%) and utilization (53.62%) passing
-  the project's own scripts on that database.
+- `tex_slice` A0: SIGNOFF PASS in its twelfth run (flow and RTL of commit
+  6b3f634, runs/slice_touch.rst, runs/tex_slice_signoff.txt), and before
+  that in its eleventh (1ebd391), with its hold buffers (3.93%), SLVT share
+  (3.89%) and utilization (53.62%) passing the project's own scripts on
+  that database.
 - Specification (doc/plan.rst, doc/interface.rst), design review table with
   five rounds (doc/design_review.rst), Murphi models (`make model`).
 - RTL of every level at full size; `tex_desc` restructured after the RTL
@@ -178,13 +182,14 @@ Closed:
 Open (signoff/pending lists each miss of a sign-off run and of the own
 scripts with its figure):
 
-- `tex_slice`: its clock root nets read 92 ps at SS and its eight SRAM
-  clock buffers about 85 ps on the signed-off database, above the 60 ps of
-  clock nets. A0's sign-off judges these pins against its 100 ps data
-  limit and passes them; the project's clock-slew script, which holds
-  them to 60 ps, needs the flat run of all levels. The tree stage now puts
-  repeaters on the root wire and BUFx8 at the SRAM clock pins (commit
-  1eeef3f).
+- `tex_slice`: 11 clock pins read up to 67.6 ps at SS on the signed-off
+  database (read by hand in OpenSTA), above the 60 ps of clock nets, after
+  the root repeaters and BUFx8 at the SRAM clock pins took the worst from
+  92.1 ps (23 pins). Sign-off judges clock pins against its 100 ps data
+  limit and passes them; the project's clock-slew script needs the flat
+  run of all levels, which has not read these databases.
+- `tex_slice` B0 was run on the eleventh A0 only; the twelfth, whose tree
+  is repeated, has no B0 yet.
 - `tex_desc`: not routed on its new RTL, so its sign-off figures are those
   of the routed database of a2bc030. Design review R22: the path from
   stage 10 through the compaction into the windows already missed by 205.2
