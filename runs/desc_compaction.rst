@@ -207,3 +207,75 @@ Not run
   minutes and PDR after 6. It is not in the repository.
 - The mutant row of ``line_coalescer.sv:129`` in the verification note names
   a line and a group of the old RTL.
+
+Placement, tree and a global-route probe
+----------------------------------------
+
+The flow then ran on commit 1eeef3f (``make groute-tex_desc``, six
+threads), whose ``tex_desc`` RTL is that of this change:
+
+::
+
+  floorplan tex_desc: die 83.754 x 393.120 um, 80509 cells 10021 um2, macros 4517 um2
+  clock balance: 711 buffers inserted
+  [INFO RSZ-0032] Inserted 6955 hold buffers.
+
+The die is 32,925 um2, 0.4% over the partition's goal of 32,800 um2,
+because synthesis grew by 86 um2 at the same growth allowance.
+
+At the tree stage (placement estimates, ``make
+build/tex_desc/reports/5_cts.txt``) the partition read -57.8 ps of setup,
+TNS -837.8 ps, and -17.7 ps of hold. The worst paths were ``quad_desc``
+into the descriptor SRAMs' addresses (-57.8 ps) and ``s9_row_carry`` into
+``s10_line_tag`` (-17.9 ps); no window word was among the 26 failing
+endpoints.
+
+The stage's global route ended with 16 cells of overflow, and its repair
+then ran for over two hours: each repeater and hold buffer of
+``repair_design`` and ``repair_timing -hold`` reroutes its nets
+incrementally, and each such call ran the global router's whole overflow
+check (``FastRouteCore::check2DEdgesUsage``, read with gdb). That run was
+stopped in its hold repair, at -53.3 ps of hold on ``cfg_data_q[0]``'s scan
+input, to end the working session. A probe session of our own then read the
+tree database, routed it globally with the stage's settings and timed it on
+the global routes, without any repair:
+
+::
+
+  worst slack max -181.22
+  worst slack min -53.26
+  tns max -54343.57
+  probe: 1315 failing endpoints
+
+.. list-table:: ``tex_desc`` at global route, SS with global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - 3b88dce, after the stage's repair
+     - 1efe5bd, probe before any repair
+   * - worst setup (ps)
+     - -219.3 (skid select copy into window 0)
+     - -181.2 (window 0's own slot valid into its slot word)
+   * - setup TNS (ps)
+     - -48,588.6
+     - -54,343.6
+   * - worst hold (ps)
+     - -13.9
+     - -53.3 (not repaired)
+   * - overflow
+     - 9
+     - 16
+
+The worst path no longer starts in the coalescer. It runs inside window 0,
+from ``slot_valid[1]`` through 18 cells of the window's load select (75 ps
+of clock-to-Q, 826 ps of logic and buffers, one AO21 of 143 ps at the word
+registers' select) into ``g_pair[3].g_slot[0].word[40]``, and its launch
+register is clocked 148 ps after the capture register, which sits behind
+the pair's clock gate. The other classes, by endpoint: 407 window words
+(-181.2 ps), 24 grant counts from ``req_ready`` (-159.8 ps), the layer
+SRAMs' addresses from the descriptor SRAMs (-153.7 ps), ``evt_lines``
+(-151.7 ps), 427 ``req_data`` outputs (-123.6 ps) and 28 skid registers
+(-115.7 ps). The probe's startpoints of the other endpoints were not read.
+This is the fifth attempt at the class and the first with the coalescer
+out of its worst path. The probe is not the stage's result, and the
+partition was not routed in detail.
