@@ -645,6 +645,27 @@ way, since the stage report estimates the clock wires differently.
      - 0; LVS clean
      - 53,960
      - 53.62%
+   * - compaction before the skid, commit 1eeef3f (desc_compaction.rst)
+     - ``tex_desc``
+     - clock tree
+     - -57.8
+     - -837.8
+     - -17.7
+     -
+     -
+     - 107,464
+     - 56.0%
+   * - compaction before the skid, global-route probe without repair
+       (desc_compaction.rst)
+     - ``tex_desc``
+     - global route
+     - -181.2
+     - -54,343.6
+     - -53.3
+     - 16
+     -
+     -
+     -
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

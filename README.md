@@ -191,11 +191,15 @@ scripts with its figure):
 - `tex_slice` B0 was run on the eleventh A0 only; the twelfth, whose tree
   is repeated, has no B0 yet.
 - `tex_desc`: not routed on its new RTL, so its sign-off figures are those
-  of the routed database of a2bc030. Design review R22: the path from
-  stage 10 through the compaction into the windows already missed by 205.2
-  ps at global route of 3b88dce, and the compaction before the skid makes
-  it about 90 ps longer at synthesis. Its utilization is over 52%, since
-  the die goal caps its core.
+  of the routed database of a2bc030. On the compaction RTL (1efe5bd) its
+  tree stage reads -57.8 ps with no window word failing, and a global-route
+  probe without repair reads -181.2 ps (16 cells of overflow), now inside
+  window 0's load select with its launch clocked 148 ps after the capture
+  (runs/desc_compaction.rst). The stage's repair at global route reroutes
+  incrementally after every buffer and ran over two hours, so it was
+  stopped. Design review R22 (the stage-10 path into the windows) stays
+  open. Its outline on this RTL is 32,925 um2, over its 32,800 um2 goal,
+  and its utilization is over 52%, since the die goal caps its core.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
