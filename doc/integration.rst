@@ -227,9 +227,9 @@ is an estimate.
      - second sign-off run of ``tex_desc``
    * - ``tex_slice``
      - 1.5%
-     - 0.96% (6.73 mV)
-     - 0.78% (5.48 mV)
-     - third sign-off run of ``tex_slice``
+     - 0.75% (5.27 mV)
+     - 0.76% (5.33 mV)
+     - twelfth sign-off run of ``tex_slice``
 
 The top's second sign-off run gives 215.6 mW for the block at TT on the
 bench's sustained workload.
@@ -313,9 +313,9 @@ read back clean. The readback gave these worst slacks in ``func``:
    * - ``tex_desc``
      - -181.1
      - -15.9
-   * - ``tex_slice``
-     - -6.4
-     - +5.9
+   * - ``tex_slice`` (twelfth run, views rebuilt)
+     - +1.3
+     - +2.0
 
 Environment rules
 -----------------
@@ -393,13 +393,10 @@ on the partitions' timing models as well. All are estimates.
      - 53.76% (limit 52%)
      - own floorplan script on the final database
    * - ``tex_slice``
-     - setup at SS
-     - -5.7 ps on 6 request inputs, -7.0 ps on 3 ``req_ready`` outputs
-     - third sign-off run of ``tex_slice``
-   * - ``tex_slice``
-     - utilization
-     - 58.30% (limit 54%)
-     - own floorplan script on the final database
+     - clock slew
+     - 11 clock pins at up to 67.6 ps at SS (limit 60 ps); sign-off passes
+       the level
+     - read by hand in OpenSTA on the twelfth run's database
    * - all
      - flat timing
      - setup -260.4 ps, hold -15.9 ps
