@@ -298,8 +298,9 @@ that begin ``views``.
 We ran ``make views`` on the databases that the last sign-off run of each
 level judged (their SHA-256 match the runs' inputs): ``tex_desc`` routed
 without its ECO stage (second sign-off run), ``tex_slice`` after its ECO
-stage (third run) and the top after its ECO stage (second run). Every SDC
-read back clean. The readback gave these worst slacks in ``func``:
+stage (third run) and the top after its ECO stage (second run). The views
+of ``tex_slice`` were built again on its twelfth run's database (``make
+views-a0-tex_slice``). Every SDC read back clean. The readback gave these worst slacks in ``func``:
 
 .. list-table::
    :header-rows: 1
