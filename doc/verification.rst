@@ -1003,8 +1003,11 @@ the flow's netlist of ``tex_desc`` at commit ``1eeef3f`` the early run took
 2 min 14 s with two jobs and passed (``SIGNOFF PARTIAL``, as for the other
 netlists), and the flow's synthesis of that partition took about 7
 minutes. ``make formal`` with the two new proofs took 4 min 28 s beside
-three place-and-route runs. No clean clone of the new lanes has been timed
-yet.
+three place-and-route runs. On a clean clone of commit ``1607d1c``, with
+no other run of ours on the machine and an empty ``HOME``, ``.ci/run`` gave
+``15 passed, 0 failed`` in 16 min 13 s. The mutants took 972 s and are now
+the longest lane. The synthesis of ``tex_desc`` took 95 s and its early
+run 131 s, the SBY proofs 255 s.
 
 .. list-table::
    :header-rows: 1

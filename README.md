@@ -79,7 +79,7 @@ route, no detailed route) are marked so.
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 24 min 39 s on a clean clone of commit d1f6692, over its target, by the placement of `tex_desc`; that lane left CI at eede2c3, and the new lanes have not been timed on a clean clone (doc/verification.rst) | open until timed |
+| CI wall time | 20 minutes | 16 min 13 s, 15 passed and 0 failed, on a clean clone of commit 1607d1c with no other run beside it (doc/verification.rst) | met |
 
 ## Layout of the repository
 
@@ -156,6 +156,9 @@ Closed:
   (doc/verification.rst, section Mutants).
 - Bench case `all_banks` (design review R21) runs in every bench run, at
   the end of `peak`.
+- CI: 15 passed, 0 failed in 16 min 13 s on a clean clone of 1607d1c,
+  within its 20 minutes, since the placement of `tex_desc` moved to `make
+  signoff`.
 - Every level through the whole flow to GDS at least once, with whole
   `signoff run`s recorded; DRC, LVS and routing pass on every routed
   database.
@@ -207,4 +210,3 @@ scripts with its figure):
   databases.
 - B0: no level is signed off. No B0 of `tex_desc` or the top, since
   neither has a final A0 database of its current RTL, and no release.
-- CI wall time: not yet measured on a clean clone with the new lanes.
