@@ -74,7 +74,7 @@ route, no detailed route) are marked so.
 | utilization, `tex_slice` | 54% | 53.62% (own script, twelfth run's database) | met |
 | utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 57.9% at global route of 3b88dce, whose core is capped by the die goal | open |
 | die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,925 on the outline of 1efe5bd (floorplan, over its goal), 30,499 routed (old RTL); top 108,909 (old partitions) | open for `tex_desc` |
-| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 20 of 20 on efaf9f9; every survivor has a test or a proof (doc/verification.rst) | met |
+| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 19 of 20 on 1efe5bd; `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
