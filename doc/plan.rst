@@ -352,6 +352,23 @@ merges a pair of equal registers when only one of them carries it.
 At global route on efaf9f9, window 0's first slot valid drove the accept
 too, and three repair buffers on that net stood in its grant path.
 
+Three details keep the grant short inside a window:
+
+- The bank compare of every pair of slots (28 bits) is registered when the
+  window loads. The banks of valid slots do not change until the next load,
+  so the head of a bank is one AND-OR of slot valid bits and registered
+  compares.
+- Each slot's word register has its own clock gate, enabled while the
+  window has a group to load and the slot is empty or granted. The grant
+  therefore ends at eight gate enables instead of the select of every word
+  bit.
+- A waiting bank whose ``req_ready`` is 1 grants exactly its head, so the
+  window's grant count is the number of its ``req_valid`` bits.
+
+``formal/review_line_scheduler.sby`` proves by induction that the registered
+compare equals the live compare of every pair of valid slots, and that the
+count of granted slots equals the count of ``req_valid``.
+
 Holding registers
 ~~~~~~~~~~~~~~~~~
 

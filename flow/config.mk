@@ -179,6 +179,11 @@ GROUTE_SETUP_REPAIR_tex_desc := 0
 GROUTE_SETUP_REPAIR_pavia_tex := 0
 GROUTE_HOLD_REPAIR := 1
 GROUTE_HOLD_REPAIR_pavia_tex := 0
+# Hold repair on tex_desc's global routes ran over 40 minutes with 16 cells of
+# overflow, since each hold buffer reroutes its nets and checks the whole
+# overflow again (1efe5bd). Its hold is repaired in the tree stage and again
+# on extracted parasitics in the ECO stage.
+GROUTE_HOLD_REPAIR_tex_desc := 0
 ROUTE_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(or $(GROUTE_SETUP_REPAIR_$(L)),$(GROUTE_SETUP_REPAIR)) $(or $(GROUTE_HOLD_REPAIR_$(L)),$(GROUTE_HOLD_REPAIR)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # FINISHING

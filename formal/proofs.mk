@@ -6,7 +6,8 @@
 FORMAL_OUT = $(BUILD)/formal
 FORMAL_CHANGED = $(FORMAL_OUT)/changed
 FORMAL_TIMEOUT ?= 900
-FORMAL_PROOFS := remainder_clamp descriptor_hold line_flags_reset coalescer_reset wait_buffer_free place_gate line_numbering
+FORMAL_PROOFS := remainder_clamp descriptor_hold line_flags_reset coalescer_reset wait_buffer_free place_gate line_numbering \
+  review_line_scheduler
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS))
 

@@ -151,10 +151,38 @@ module review_line_scheduler
     end
   end
 
+  // The window counts its grants from req_valid, so the granted slots are counted here as well.
+  logic [SLICES-1:0][SLOTS-1:0] granted;
+  logic [SLICES-1:0][2:0]       granted_now;
+  logic [SLICES-1:0][2:0]       window_granted;
+
+  for (genvar window = 0; window < SLICES; window++) begin : g_granted
+    assign granted[window] = u_scheduler.g_window[window].u_window.granted;
+
+    always_comb begin
+      granted_now[window] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        granted_now[window] = granted_now[window] + 3'(granted[window][slot]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_granted <= '0;
+    end else begin
+      window_granted <= granted_now;
+    end
+  end
+
   // REGISTER COPIES
   // The accept reads copies of each window's holding valid, slot valid and second-group registers. The
-  // second-group flag has no reset and is read only while a slot is valid.
+  // second-group flag has no reset and is read only while a slot is valid. Each window's stall copy
+  // follows the skid, and the registered bank compare of two slots must match their banks while both
+  // slots are valid.
   logic [SLICES-1:0] copies_equal;
+  logic [SLICES-1:0] same_bank_equal;
+  logic [SLICES-1:0] banks_one_hot;
 
   for (genvar window = 0; window < SLICES; window++) begin : g_copies
     assign copies_equal[window] =
@@ -162,7 +190,39 @@ module review_line_scheduler
         && u_scheduler.g_window[window].u_window.slot_valid_copy == u_scheduler.g_window[window].u_window.slot_valid
         && (u_scheduler.g_window[window].u_window.slot_valid == '0
             || u_scheduler.g_window[window].u_window.slot_second_copy
-               == u_scheduler.g_window[window].u_window.slot_second);
+               == u_scheduler.g_window[window].u_window.slot_second)
+        && u_scheduler.g_window[window].u_window.stall == skid_valid;
+
+    // A valid slot, and a valid slot of a held group, has exactly one bank of the window.
+    always_comb begin
+      banks_one_hot[window] = 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (u_scheduler.g_window[window].u_window.slot_valid[slot]
+            && $countones(u_scheduler.g_window[window].u_window.slot_bank[slot]) != 1) begin
+          banks_one_hot[window] = 1'b0;
+        end
+        if (u_scheduler.g_window[window].u_window.hold_valid
+            && u_scheduler.g_window[window].u_window.hold_slot_valid[slot]
+            && $countones(u_scheduler.g_window[window].u_window.hold_word[slot][SET_W + TAG_W + MASK_W +: 4]) != 1) begin
+          banks_one_hot[window] = 1'b0;
+        end
+      end
+    end
+
+    always_comb begin
+      same_bank_equal[window] = 1'b1;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        for (int lower = 0; lower < slot; lower++) begin
+          if (u_scheduler.g_window[window].u_window.slot_valid[lower]
+              && u_scheduler.g_window[window].u_window.slot_valid[slot]
+              && u_scheduler.g_window[window].u_window.same_bank[lower][slot]
+                 != ((u_scheduler.g_window[window].u_window.slot_bank[lower]
+                      & u_scheduler.g_window[window].u_window.slot_bank[slot]) != '0)) begin
+            same_bank_equal[window] = 1'b0;
+          end
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -171,6 +231,12 @@ module review_line_scheduler
       assert (evt_lines == sent_twice);
 `elsif COPIES
       assert (copies_equal == '1);
+      assert (same_bank_equal == '1);
+`elsif GRANTS
+      assert (copies_equal == '1);
+      assert (same_bank_equal == '1);
+      assert (banks_one_hot == '1);
+      assert (window_granted == window_sent);
 `else
       assert (u_scheduler.g_window[0].u_window.grant_count == window_sent[0]);
       assert (u_scheduler.g_window[1].u_window.grant_count == window_sent[1]);

@@ -61,6 +61,8 @@ module line_window
   logic                                    slot_null;
   logic                                    slot_second;
   logic [QTAG_W-1:0]                       slot_tag;
+  logic [SLOTS-1:0][SLOTS-1:0]             same_bank;      // [lower][slot], both slots in one bank
+  logic [SLOTS-1:0][SLOTS-1:0]             source_same;
   logic [SLOTS-1:0]                        head;           // lowest valid slot of its bank
   logic [SLOTS-1:0]                        granted;
   logic [BANKS_PER_SLICE-1:0]              waiting;
@@ -80,12 +82,14 @@ module line_window
 
   // GRANT
   // Only slots whose bank lies in this window are valid here, so the head of a bank needs no other window.
+  // The bank compare of every slot pair is registered when the window loads, because the banks of valid
+  // slots never change until the next load. The head then starts from registers one gate away.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_head
     logic [SLOTS-1:0] blocking;
 
     for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
       if (lower < slot) begin : g_below
-        assign blocking[lower] = slot_valid[lower] & ((slot_bank[lower] & slot_bank[slot]) != '0);
+        assign blocking[lower] = slot_valid[lower] & same_bank[lower][slot];
       end else begin : g_above
         assign blocking[lower] = 1'b0;
       end
@@ -97,10 +101,16 @@ module line_window
 
   always_comb begin
     waiting = '0;
-    granted_now = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       waiting = waiting | ({BANKS_PER_SLICE{slot_valid[slot]}} & slot_bank[slot]);
-      granted_now = granted_now + {2'd0, granted[slot]};
+    end
+  end
+
+  // Each waiting bank whose req_ready is 1 grants its head, so the count is that of req_valid.
+  always_comb begin
+    granted_now = '0;
+    for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
+      granted_now = granted_now + {2'd0, req_valid[bank]};
     end
   end
 
@@ -195,6 +205,23 @@ module line_window
   assign take = clear & (hold_valid | accept);
   assign source_valid = hold_valid ? hold_slot_valid : slot_here;
 
+  // Bank compare of the source slots. The offered compare uses the group's bank numbers, since the
+  // window bits of two slots that are both here are equal.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_source_same
+    for (genvar lower = 0; lower < SLOTS; lower++) begin : g_lower
+      if (lower < slot) begin : g_below
+        logic hold_same;
+        logic offered_same;
+
+        assign hold_same = (hold_word[lower][SLOT_W +: BANKS_PER_SLICE] & hold_word[slot][SLOT_W +: BANKS_PER_SLICE]) != '0;
+        assign offered_same = group_bank[4*lower +: 2] == group_bank[4*slot +: 2];
+        assign source_same[lower][slot] = hold_valid ? hold_same : offered_same;
+      end else begin : g_above
+        assign source_same[lower][slot] = 1'b0;
+      end
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,36 +235,31 @@ module line_window
       slot_null <= hold_valid ? hold_null : group_null;
       slot_second <= hold_valid ? hold_second : offered_second;
       slot_tag <= hold_valid ? hold_tag : group_tag;
+      same_bank <= source_same;
     end
   end
 
   // A slot's bank and data are written whenever the slot is free or granted here, and only its valid bit
-  // waits for the load. Two slots share a clock gate.
+  // waits for the load. Each slot has its own clock gate, so that the grant ends at one gate enable
+  // instead of fanning out to the select of every bit of the word.
   assign line_enable = offered_valid | hold_valid;
 
-  for (genvar pair = 0; pair < SLOTS / 2; pair++) begin : g_pair
-    logic pair_clock;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic               slot_clock;
+    logic [LOCAL_W-1:0] word;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (line_enable),
+      .enable      (line_enable & (~slot_valid[slot] | granted[slot])),
       .test_enable (scan_en),
-      .gated_clk   (pair_clock)
+      .gated_clk   (slot_clock)
     );
 
-    for (genvar index = 0; index < 2; index++) begin : g_slot
-      localparam int SLOT = 2 * pair + index;
-
-      logic [LOCAL_W-1:0] word;
-
-      always_ff @(posedge pair_clock) begin
-        if (~slot_valid[SLOT] | granted[SLOT]) begin
-          word <= hold_valid ? hold_word[SLOT] : offered_word[SLOT];
-        end
-      end
-
-      assign {slot_bank[SLOT], slot_data[SLOT]} = word;
+    always_ff @(posedge slot_clock) begin
+      word <= hold_valid ? hold_word[slot] : offered_word[slot];
     end
+
+    assign {slot_bank[slot], slot_data[slot]} = word;
   end
 
   // CROSSBAR
