@@ -636,3 +636,86 @@ the gate-level, mutant and scan-shift runs, ``formal-coalescer_reset``, a
 lockstep of the whole of ``tex_desc`` with the real windows (ours drives
 the accept at random), and the tiling stage's claim that two different row
 and column keys never name one line address.
+
+Sixth review
+------------
+
+This round reviewed commit 9ab7980, which changes the grant inside each
+request window of ``tex_desc``: the bank compare of every pair of slots is
+registered when the window loads, each slot's word register has its own
+clock gate enabled by the slot being empty or granted, and the grant count
+is the number of ``req_valid`` bits. The ports and the cycle behaviour are
+meant to stay as they were. We read the requirements, the plan and
+interface sections on the scheduler, windows, holding registers, stall,
+skid, resets, clock gates and scan, and the change, and ran:
+
+- An SBY comparison of the old and the new ``line_window`` at their ports
+  (``req_data`` compared wherever ``req_valid`` is 1), with ``scan_en`` at
+  0, every group field, ``stall_next``, ``stage_valid``,
+  ``offered_second``, ``req_ready`` and ``rst`` free after the first cycle,
+  and the accept free but for an offer and a free holding register. It
+  passed by induction (smtbmc yices, depth 6) for windows 0, 1 and 3. A
+  copy whose ``source_same`` ignores the holding register failed it.
+- A four-state simulation in Icarus of the old and the new scheduler side
+  by side: 300,000 cycles over five seeds, three of them with unknown values
+  in the fields of invalid slots. No output differed, and no control output
+  of the new scheduler was unknown after reset.
+- ``signoff run signoff/tex_desc.toml --only design,bench`` on a copy of
+  the checkout, which passed with the figures of the plan.
+- The harness ``formal/review_line_scheduler.sby`` in both of its versions
+  (see R23 and R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23
+     - The harness as first written for the change asserted the count of
+       granted slots in its bounded window task (14 steps). That task
+       reached step 7 of 14 in 712 s and was stopped by the 900 s limit of
+       ``make formal``, so the new proof, and CI's formal step with it,
+       would fail.
+     - medium
+     - The count of granted slots moved into an induction task
+       (``grants``) before the change landed.
+     - ``make formal-review_line_scheduler`` passes every task.
+   * - R24
+     - With the count moved, the window task compared the grant count
+       with a register of the same ``req_valid`` count, which can not
+       differ. A window whose head ignores the lower slots grants two slots
+       of one bank together and loses a line, and it passed that task and
+       the ``evt_lines`` task. The grants task, at a depth of 4 steps (two
+       clock edges, since the model's clock toggles once a step), failed it
+       only in the induction, with no trace.
+     - low
+     - The window task was removed, and the grants task looks 6 steps
+       deep.
+     - That window fails the grants task in its base case at step 5, at
+       the assertion on the count of granted slots.
+
+Checked and found sound in this round:
+
+- The registered bank compare. The banks of valid slots change only at a
+  load, which also loads the compare, from the holding register or from
+  the offered group. The offered compare of the 2-bit bank numbers agrees
+  with the one-hot compare of two slots that are both in the window.
+- A slot granted and reloaded at the same edge, resets in mid-traffic, and
+  the compare and word registers without reset: covered by the comparison
+  and the four-state run above.
+- ``req_ready`` of a bank with no waiting slot adds nothing to the grant
+  count, since ``req_valid`` is the AND of ``req_ready`` and a waiting line.
+- Scan. With ``scan_en`` at 1 for one cycle while a slot is valid and not
+  granted, the new window reloads that slot's word where the old one kept
+  it. The interface note holds ``scan_en`` at 0 in functional mode, the
+  holding words and every ``gated_register`` stage already reload under
+  ``scan_en``, and in a shift the flops take their scan input.
+
+Not checked in this round: the timing of the path from ``req_ready`` to the
+slot gate enables (no STA run in the review), the mutant figures, and the
+placement and tree of the 16 added clock gates. The flow's own figures for
+them are in runs/desc_window_grant.rst.

@@ -771,15 +771,16 @@ has ended.
    * - ``formal-review_line_scheduler``
      - the line scheduler behind a model of the coalescer's offer:
        ``evt_lines`` carries the lines granted two edges before (bounded,
-       10 steps); each window's grant count equals its ``req_valid`` bits
-       one edge before (bounded, 14 steps); by induction, the accept's
-       register copies and each window's stall copy equal their originals,
-       the registered bank compare of two valid slots equals the compare of
-       their banks, every valid slot and held slot has one bank, and the
-       number of granted slots equals the number of ``req_valid`` bits
+       10 steps); by induction, the accept's register copies and each
+       window's stall copy equal their originals, the registered bank
+       compare of two valid slots equals the compare of their banks, every
+       valid slot and held slot has one bank, and the number of granted
+       slots equals the number of ``req_valid`` bits, which is the window's
+       grant count
      - a window whose ``offered_same`` compares only the low bank bit
-       (copies task, step 3); a window in which slot 0 blocks every later
-       slot (grants task, induction step)
+       (copies task, step 3); a window whose head ignores lower slots, so
+       that two slots of one bank are granted together (grants task, base
+       case)
 
 The remainder change does nothing in wrap and mirror mode, where
 ``enable`` is already 1, so the proof covers clamp mode, with both codes.

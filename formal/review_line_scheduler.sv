@@ -135,9 +135,8 @@ module review_line_scheduler
     end
   end
 
-  // A window grants at most one slot a bank, so its count must equal its requests one edge before.
-  // Lines of two groups in four windows can make 16 requests in one cycle, and evt_lines must carry
-  // all of them.
+  // A window grants at most one slot a bank, so the slots it grants must number its requests. Lines of
+  // two groups in four windows can make 16 requests in one cycle, and evt_lines must carry all of them.
   logic [SLICES-1:0][2:0] window_sent;
 
   always_ff @(posedge clk) begin
@@ -237,11 +236,6 @@ module review_line_scheduler
       assert (same_bank_equal == '1);
       assert (banks_one_hot == '1);
       assert (window_granted == window_sent);
-`else
-      assert (u_scheduler.g_window[0].u_window.grant_count == window_sent[0]);
-      assert (u_scheduler.g_window[1].u_window.grant_count == window_sent[1]);
-      assert (u_scheduler.g_window[2].u_window.grant_count == window_sent[2]);
-      assert (u_scheduler.g_window[3].u_window.grant_count == window_sent[3]);
 `endif
     end
   end
