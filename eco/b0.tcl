@@ -135,8 +135,17 @@ foreach net $port_nets {
 # the A0 guides of the nets that do not change.
 global_route -start_incremental
 repair_design -slew_margin $::env(B0_SLEW_MARGIN)
+
+# Slew buffers can land on a path that A0 left with little slack. On the
+# twelfth tex_slice A0 four of them put 110 ps on a bank's path into its wait
+# buffer, which then missed by 19.7 ps. Setup is repaired after the slew
+# repair, without removing A0 buffers, and hold repair keeps that setup.
+proc b0_repair_setup_hold {} {
+  repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN_PS) -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+b0_repair_setup_hold
 
 # RESIZED CELLS IN PLACE
 # A resized A0 cell keeps its origin. Where it then overlaps a neighbour, the
@@ -211,6 +220,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     lappend restored $inst
   }
   repair_design -slew_margin $::env(B0_SLEW_MARGIN)
+  b0_repair_setup_hold
 }
 if {[crowded_resizes] ne {}} {
   error "b0: resized cells still overlap their neighbours"

@@ -16,6 +16,9 @@ B0_SDC_DIR := eco/sdc
 B0_SLEW_MARGIN := 10
 B0_PORT_SLEW_MARGIN := 5
 B0_HOLD_MARGIN_PS := 4
+# Setup repair after the slew repair estimates the new nets from their pins.
+# On the twelfth tex_slice A0 a repair to +2.5 ps read -2.6 ps once routed.
+B0_SETUP_MARGIN_PS := 10
 B0_CHANGE_PERCENT := 3
 # A round of the ECO route stops after its fourth pass, before the router
 # turns to stubborn tiles, which took tex_slice's round from 13 GB to 39 GB.
@@ -26,7 +29,7 @@ B0_CHANGE_PERCENT := 3
 B0_ROUTE_ITERATIONS := 3
 B0_ROUTE_ROUNDS := 8
 B0_SETTINGS = $(HOLD_CELLS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(B0_SLEW_MARGIN) $(B0_PORT_SLEW_MARGIN) \
-  $(B0_HOLD_MARGIN_PS)
+  $(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS)
 
 b0_a0 = $(or $(A0_$(1)),$(BUILD)/$(1))
 b0_dir = $(B0_BUILD)/$(1)
@@ -59,7 +62,7 @@ b0_views_pavia_tex = MACRO_LEFS="$(b0_lefs_pavia_tex)" \
   MACRO_FF_LIBS="$(foreach P,$(PARTITIONS),$(call b0_dir,$(P))/$(P).ff.lib)"
 b0_views_files_pavia_tex = $(foreach P,$(PARTITIONS),$(addprefix $(call b0_dir,$(P))/,$(P).lef $(P).ss.lib $(P).ff.lib 6_final.gds))
 b0_env = $(call level_env,$(1)) OUT_DIR=$(call b0_dir,$(1)) SDC=$(B0_SDC_DIR)/$(1).func.sdc \
-  B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_PORT_SLEW_MARGIN=$(B0_PORT_SLEW_MARGIN) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
+  B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_PORT_SLEW_MARGIN=$(B0_PORT_SLEW_MARGIN) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
   B0_THREADS=$(NUM_CORES) FINAL_INPUT=6_b0_route $(b0_views_$(1))
 
 # Runs a tool on a level's B0 folder: level, step, command.

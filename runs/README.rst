@@ -666,6 +666,39 @@ way, since the stage report estimates the clock wires differently.
      -
      -
      -
+   * - B0 on the twelfth A0 database, no setup repair, flow report
+       (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 final
+     - -19.7
+     - -504.7
+     - +4.1
+     - 0
+     - 6 router markers on 2 nets after eight rounds
+     - 54,056
+     - 53.7%
+   * - B0 on the twelfth A0 database, setup repair with 2 ps, flow report
+       (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 final
+     - -2.6
+     - -17.1
+     - +4.1
+     - 0
+     - 5 router markers on 2 nets after eight rounds
+     - 54,057
+     - 53.7%
+   * - window grant from registered bank compares, a gate per slot word,
+       commit 9ab7980 (desc_window_grant.rst)
+     - ``tex_desc``
+     - global route
+     - -146.9
+     - -13,922.4
+     - -14.1
+     - 0
+     -
+     - 105,650
+     - 56.3%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

@@ -732,6 +732,58 @@ The route markers have now stood through two B0 runs, with the same nets,
 and the rounds do not move the new cell beside the VDD strap, so they need
 a change of the route stage, not another run.
 
+On the twelfth A0 database
+--------------------------
+
+The twelfth A0 database (flow and RTL of 6b3f634, signed off) repeats the
+tree's root wire and has BUFx8 at the SRAM clock pins. Its final files were
+copied to a folder of their own and B0 ran on that copy (``make
+b0-tex_slice A0_tex_slice=build/a0_slice12``, four threads).
+
+First run, the stage as in the eleventh run::
+
+  b0: 35 pins over the slew limit before the repair
+  b0: 0 pins over the slew limit after the repair
+  b0: 96 cells added, 2 resized
+  b0: round 8, 0 kept wires altered, 0 nets left open, 0 outside their guides, 1 violations
+  cells changed  98 (0.18%, at most 3%)
+
+No pin is over the slew limit after the repair, clock pins included, so the
+ten frozen clock pins of the earlier runs are gone with the new tree. The
+flow's report on the B0 database read -19.7 ps of setup at SS (TNS -504.7
+ps) and +4.1 ps of hold at FF. The worst paths run inside bank 0 from
+``s2_data[2]`` into the wait buffer's ``next`` registers, and four new slew
+buffers stand on them (``b0_wire20807``, ``b0_wire20806``,
+``b0_load_slew20799``, ``b0_wire20798``, about 110 ps together). A0 left
+those paths with little slack, and the stage had no setup repair.
+
+Second run: setup repair (sizing and buffering, no removal of A0 buffers)
+after the slew repair with a margin of 2 ps, and hold repair after it with
+no setup margin given away. Each route round from the second on also put a
+blockage on the cut layer of a marker that named one net only::
+
+  [INFO RSZ-0094] Found 15 endpoints with setup violations.
+  final |  0 |  0 |  1 |  0 |  0 | +0.0% |  2.454 |  0.0 |  0.0 |  0 | g_bank\[2\].u_bank.s2_data\[34\]_reg/D
+  b0: 97 cells added, 2 resized
+  b0: round 8, 0 kept wires altered, 0 nets left open, 0 outside their guides, 1 violations
+  cells changed  99 (0.18%, at most 3%)
+
+The repair session estimated -4.1 ps before and +2.5 ps after the setup
+repair, and the routed database read -2.6 ps (TNS -17.1 ps) on the same
+paths, so the new nets' estimate from their pins is about 5 ps short. The
+markers are the two seen before in kind, on different nets:
+
+- V5 cut spacing of ``net10362`` against itself. The router joins two
+  adjacent M6 tracks of the net with two stacked V5 cuts 32 nm apart
+  (the layer's spacing is 34 nm), the same cuts on all three A0 databases
+  and in every round. With a blockage over them it put the cuts on the
+  blockage (a cut short in the round's report), so the blockage was taken
+  out of the stage again.
+- M2 spacing and end-of-line markers of ``_31373_`` against itself, where
+  its VIA12 and VIA23 stand 8 nm apart on one M2 wire.
+
+Third run: the setup margin is 10 ps. It was started on the same copy.
+
 What failed or went unchecked
 -----------------------------
 

@@ -100,3 +100,138 @@ Synthesis
 
 The die at growth 1.23 is 83.268 x 390.960 um (32,554 um2), within the
 partition's goal of 32,800 um2.
+
+Placement, tree and global route
+--------------------------------
+
+The flow ran on commit 9ab7980 (``make groute-tex_desc``, six threads),
+with hold repair at global route off for ``tex_desc`` from this commit on
+(``GROUTE_HOLD_REPAIR_tex_desc``). It ran over 40 minutes there on
+1efe5bd, because each hold buffer reroutes its nets and checks the whole
+overflow again. The tree stage repairs hold on placement parasitics and
+the ECO stage repairs it on extracted ones.
+
+::
+
+  floorplan tex_desc: die 83.268 x 390.960 um, 79060 cells 9865 um2, macros 4517 um2
+  clock balance: 756 buffers inserted
+  [INFO RSZ-0032] Inserted 6347 hold buffers.
+  M3             1058670        643926           60.82%             0 /  0 /  0
+  M5              929025        422702           45.50%             0 /  0 /  0
+  Total          3952215       1655710           41.89%             0 /  0 /  0
+  [INFO RSZ-0038] Inserted 747 buffers in 434 nets.
+
+Global routing ended with no overflow, and the stage's slew repair on the
+global routes took a few minutes. The tree stage's setup repair had reached
++0.0 ps on placement parasitics. The failing endpoints below were read in a
+session of our own on the stage's database with its global-route
+parasitics (``find_timing_paths``, one path an endpoint):
+
+.. list-table:: ``tex_desc`` at global route, SS
+   :header-rows: 1
+
+   * - figure
+     - 1efe5bd, probe before any repair
+     - 9ab7980, stage report
+   * - worst setup (ps)
+     - -181.2 (window 0's slot valid into its slot word)
+     - -146.9 (remainder lane 0 into ``s8_low``)
+   * - setup TNS (ps)
+     - -54,343.6
+     - -13,922.4
+   * - failing setup endpoints
+     - 1,315
+     - 665
+   * - worst hold (ps), not repaired at this stage
+     - -53.3
+     - -14.1 (21 endpoints, 13 of them request outputs)
+   * - overflow
+     - 16
+     - 0
+   * - utilization
+     - 57.9% (3b88dce)
+     - 56.3%
+
+.. list-table:: failing setup endpoints of 9ab7980 at global route, by class
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst (ps)
+   * - stage-8 registers, from the remainder lanes
+     - 75
+     - -146.9
+   * - window words, from stage 10 (R22)
+     - 133
+     - -109.5
+   * - layer SRAM addresses, from the descriptor SRAMs
+     - 124
+     - -81.4
+   * - event registers
+     - 9
+     - -66.2
+   * - window bank compares, from stage 10
+     - 67
+     - -63.1
+   * - other window registers
+     - 57
+     - -52.9
+   * - remainder lanes
+     - 64
+     - -43.5
+   * - ``s10_line_tag``
+     - 53
+     - -43.2
+   * - request and record outputs
+     - 14
+     - -37.7
+   * - the rest (stages 1, 2, 7, 9, coalescer)
+     - 69
+     - -32.3
+
+No grant count fails, and the request outputs, 427 endpoints at -123.6 ps
+in the probe of 1efe5bd, are down to 14 at -37.7 ps. The window words now
+fail only from stage 10, which is R22 of the fifth review, at -109.5 ps
+(-205.2 ps on 3b88dce).
+
+Clock tree on the global routes
+-------------------------------
+
+The worst path is new. Its data path is 894 ps over 24 cells, five of them
+wire buffers on the way from lane 0 of the remainder unit (y = 213 um) to
+``s8_low`` (y = 133 um). Its launch clock arrives at 523.5 ps and its
+capture clock at 421.6 ps with the early derate (450.8 ps with the
+pessimism removal), so clock and derate take 72.7 ps of it:
+
+::
+
+  523.5  523.5   clock network delay (propagated)
+  ...
+  1489.2         data arrival time
+  421.6 1364.6   clock network delay (propagated)
+  29.2 1365.8    clock reconvergence pessimism
+  -146.9         slack (VIOLATED)
+
+The launch branch passes two delay buffers that the tree builder put in
+front of the remainder lane's clock gate (``delaybuf_19_clk`` and
+``delaybuf_7_clk``, 69.1 ps at SS), and the capture branch passes none but
+one buffer of the stage's leaf balancing (28.2 ps).
+
+The registers' clock arrivals at SS on the global routes run from 455.8 to
+537.1 ps (median 484.6 ps, 99% at most 521.8 ps). The latest are behind
+clock gates of register groups (address stage, remainder stages,
+descriptor fields), three buffer levels below their gate. With about 480
+ps of insertion delay, the 5% derate alone parts launch and capture by up
+to about 48 ps where their branches split near the root.
+
+We also compared the tree of 1efe5bd at placement and at global route
+(own probe, its tree database routed globally in a session of its own).
+The 319 ungated registers arrived 37.8 ps later in the median at global
+route than in the placement estimate (up to 91.8 ps), the registers behind
+the leaf balancing 13.0 ps and those behind gates 15.4 ps. The largest
+shifts were on window 0's registers at the north end (y = 363 um), behind a
+wire buffer that drives nine leaf buffers over 103 um; its global route
+took about three times that length, mostly on M4 and M5. The tree is
+balanced on placement parasitics, so such nets come out late. The probe
+did not say how much of that comes from detours and how much from the
+layer; it was not repeated on 9ab7980.
