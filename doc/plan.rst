@@ -1096,6 +1096,19 @@ RTL changes after the freeze:
        agree cycle for cycle in a lockstep run, and ``make
        formal-line_numbering`` proves the numbering that the narrowed
        compaction relies on. Design review R22 (stage-10 path) stays open.
+   * - rtl/desc/line_window.sv
+     - the bank compare of every slot pair is registered at a load, each
+       slot word has its own clock gate, and the grant count is the number
+       of ``req_valid`` bits
+     - the global-route probe of 1efe5bd put the worst path inside window
+       0, from a slot valid through the head and grant to the select of
+       the word bits (-181.2 ps, runs/desc_compaction.rst). Both benches give
+       the same figures, mutants and coverage pass, and
+       ``formal-review_line_scheduler`` proves the registered compare and
+       the grant count (design review, sixth round). At global route of
+       9ab7980 the window paths that fail start at stage 10, at the
+       accept's register copies or at ``req_ready``, none at a slot valid
+       (runs/desc_window_grant.rst).
    * - rtl/slice/tag_bank.sv
      - a second ready register for the ``req_ready`` port, stored inverted,
        beside the bank's own, which the bank's accept reads

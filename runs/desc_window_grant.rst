@@ -190,9 +190,12 @@ parasitics (``find_timing_paths``, one path an endpoint):
      - -32.3
 
 No grant count fails, and the request outputs, 427 endpoints at -123.6 ps
-in the probe of 1efe5bd, are down to 14 at -37.7 ps. The window words now
-fail only from stage 10, which is R22 of the fifth review, at -109.5 ps
-(-205.2 ps on 3b88dce).
+in the probe of 1efe5bd, are down to 14 at -37.7 ps. Of the 257 failing
+window endpoints, 187 start at stage 10 (R22 of the fifth review, -109.5 ps
+against -205.2 ps on 3b88dce), 44 at window 0's copy of its holding valid,
+which reaches the other windows' loads through the accept (-54.1 ps into
+window 3's bank compares), 18 at ``req_ready[10]`` and 8 at the reset
+input. None starts at a slot valid.
 
 Clock tree on the global routes
 -------------------------------

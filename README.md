@@ -17,17 +17,17 @@ placed four times).
 not.** The twelfth `signoff run` of `tex_slice` (flow and RTL of commit
 6b3f634) gives SIGNOFF PASS: setup +1.2 ps at SS, hold +2.0 ps at FF, worst
 data slew 99.96 ps, DRC, LVS, routing and IR within their limits, 53.62%
-and 15,844 um2 (runs/slice_touch.rst); the eleventh run (1ebd391) had
-passed too, before the tree's root repeaters. A touch stage after the ECO
-stage closes the last port paths and slew pins by threshold flavour alone,
-which keeps every wire. B0 of `tex_slice` on the eleventh A0 meets setup
-and hold and fails on 10 frozen clock-tree pins and 2 route markers.
-`tex_desc` now compacts its coalescer's groups before the skid (commit
-1efe5bd, runs/desc_compaction.rst); it has been placed and its tree built
-on that RTL, but not routed, so its sign-off figures are still those of
-the routed database of a2bc030. The top was not rebuilt, since it needs
-both partitions' final views; its figures are those of its second run, on
-the old partitions.
+and 15,844 um2 (runs/slice_touch.rst). B0 of `tex_slice` on that database
+no longer has a clock pin over 80 ps, and now repairs setup after its slew
+repair; its last two runs are in runs/b0_slice_trial.rst. `tex_desc` has a
+new grant inside its request windows (commit 9ab7980,
+runs/desc_window_grant.rst): at global route it reads -146.9 ps and TNS
+-13,922 ps with no overflow, against -181.2 ps, -54,344 ps and 16 cells of
+overflow on the RTL before, and the worst path is no longer in the windows'
+grant. It has not been routed in detail on its current RTL, so its sign-off
+figures are still those of the routed database of a2bc030. The top was not
+rebuilt, since it needs both partitions' final views; its figures are those
+of its second run, on the old partitions.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -37,7 +37,7 @@ not been marked.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit 1efe5bd and its
+Function figures are from the bench on the RTL of commit 9ab7980 and its
 successors, whose benches give the same figures as 3b88dce. Layout figures
 name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
@@ -60,8 +60,8 @@ route, no detailed route) are marked so.
 | B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off on the ninth and the eleventh A0) | open on the clock pins |
 | B0 cells changed, `tex_slice` | at most 3% | 0.17% (91 of 54,060, own count on the eleventh A0) | met |
 | B0 routing, `tex_slice` | no marker | the same 2 markers after eight route rounds on the ninth and the eleventh A0 (B0 sign-off) | open |
-| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL); -128.7 ps at global route of efaf9f9, -219.3 ps at global route of 3b88dce (probes) | open (runs/desc_windows.rst, runs/desc_skid_groups.rst) |
-| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -13.9 ps at global route of 3b88dce (probe) | open |
+| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); -146.9 ps on 665 endpoints at global route of 9ab7980, worst from the remainder unit into stage 8 (stage report) | open (runs/desc_window_grant.rst) |
+| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -14.1 ps at global route of 9ab7980, before the ECO stage's repair | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
 | max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
@@ -72,9 +72,9 @@ route, no detailed route) are marked so.
 | hold buffers | under 10% of cell area | 3.93% `tex_slice` (twelfth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
 | SLVT cells | at most 35% | 3.89% `tex_slice` (twelfth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
 | utilization, `tex_slice` | 54% | 53.62% (own script, twelfth run's database) | met |
-| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 57.9% at global route of 3b88dce, whose core is capped by the die goal | open |
-| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,925 on the outline of 1efe5bd (floorplan, over its goal), 30,499 routed (old RTL); top 108,909 (old partitions) | open for `tex_desc` |
-| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 30 of 30 and 19 of 20 on 1efe5bd; `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
+| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 56.3% at global route of 9ab7980, whose core is capped by the die goal | open |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,554 on the outline of 9ab7980 (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met for the partitions' outlines; top not rebuilt |
+| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 29 of 30 and 19 of 20 on 9ab7980 (the known `slot_second_copy` survivor); `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
@@ -193,16 +193,17 @@ scripts with its figure):
   run of all levels, which has not read these databases.
 - `tex_slice` B0 was run on the eleventh A0 only; the twelfth, whose tree
   is repeated, has no B0 yet.
-- `tex_desc`: not routed on its new RTL, so its sign-off figures are those
-  of the routed database of a2bc030. On the compaction RTL (1efe5bd) its
-  tree stage reads -57.8 ps with no window word failing, and a global-route
-  probe without repair reads -181.2 ps (16 cells of overflow), now inside
-  window 0's load select with its launch clocked 148 ps after the capture
-  (runs/desc_compaction.rst). The stage's repair at global route reroutes
-  incrementally after every buffer and ran over two hours, so it was
-  stopped. Design review R22 (the stage-10 path into the windows) stays
-  open. Its outline on this RTL is 32,925 um2, over its 32,800 um2 goal,
-  and its utilization is over 52%, since the die goal caps its core.
+- `tex_desc`: not routed on its current RTL, so its sign-off figures are
+  those of the routed database of a2bc030. With the new window grant
+  (9ab7980) its global route reads -146.9 ps, TNS -13,922 ps and -14.1 ps
+  of hold before the ECO stage's repair, with no overflow. The failing
+  classes are the remainder unit into stage 8 (-146.9 ps, with 102 ps
+  between its launch and capture clocks), stage 10 into the windows
+  (design review R22, -109.5 ps), the descriptor SRAMs into the layer
+  SRAMs' addresses (-81.4 ps) and smaller ones (runs/desc_window_grant.rst).
+  Clock insertion is about 480 ps at SS, so the 5% derate alone parts
+  launch and capture by up to about 48 ps. Its utilization is 56.3% at
+  global route, over 52%, since the die goal caps its core.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
