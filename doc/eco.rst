@@ -107,8 +107,11 @@ The repair session works as follows:
   target is lower. The sizing leaves the parasitics in a state that stops
   the repair (EST-0104), so they are read again afterwards.
 - ``global_route -start_incremental`` is started before the first change.
-- ``repair_design`` works 10% under the slew limit, and ``repair_timing
-  -hold`` aims 4 ps over the hold check, with the kit's HB cells allowed.
+- ``repair_design`` works 10% under the slew limit. ``repair_timing
+  -setup`` then aims 10 ps over the setup check without removing any
+  buffer, since slew buffers can land on a path that A0 left with little
+  slack, and ``repair_timing -hold`` aims 4 ps over the hold check, with the
+  kit's HB cells allowed and no setup given away.
 - A resized A0 cell keeps its origin. Where it then overlaps a neighbour, a
   blockage or the end of its row, it takes its A0 size back and is marked
   do-not-touch, and ``repair_design`` runs again and buffers its net

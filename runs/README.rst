@@ -688,6 +688,17 @@ way, since the stage report estimates the clock wires differently.
      - 5 router markers on 2 nets after eight rounds
      - 54,057
      - 53.7%
+   * - B0 on the twelfth A0 database, setup repair with 10 ps, B0 sign-off
+       run (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 sign-off
+     - -2.6
+     - -17.0
+     - -2.3 (SS)
+     - 0
+     - routing 2 markers; DRC passes, LVS clean
+     - 54,058
+     - 53.7% (flow)
    * - window grant from registered bank compares, a gate per slot word,
        commit 9ab7980 (desc_window_grant.rst)
      - ``tex_desc``

@@ -782,7 +782,66 @@ markers are the two seen before in kind, on different nets:
 - M2 spacing and end-of-line markers of ``_31373_`` against itself, where
   its VIA12 and VIA23 stand 8 nm apart on one M2 wire.
 
-Third run: the setup margin is 10 ps. It was started on the same copy.
+Third run: the setup margin is 10 ps, and the cut blockage is gone::
+
+  [INFO RSZ-0094] Found 77 endpoints with setup violations.
+  final |  0 |  6 |  2 |  0 |  0 | +0.0% |  2.473 |  0.0 |  0.0 |  4 | g_bank\[0\].u_bank.in_valid_reg/D
+  b0: 3 resized cells took their A0 size back
+  b0: 98 cells added, 6 resized
+  cells changed  104 (0.18%, at most 3%)
+
+Setup repair again ended at +2.5 ps in its estimate, and the routed
+database again read -2.6 ps on the bank 0 paths, so the larger margin
+changed nothing there. ``signoff run signoff/b0/tex_slice_b0.toml -j 4
+--record -D a0=build/a0_slice12``:
+
+::
+
+  FAIL  electrical   13 of 14 items passed, 588 s
+          fail pending/slew/*: nothing fails under the pending row tex_slice_b0:electrical:slew/*: remove the row
+  FAIL  slack        33 of 36 items passed, 592 s
+          fail setup/func/SS: -0.002606 ns (at least 0), g_bank[0].u_bank.s2_data[2]_reg/QN to g_bank[0].u_bank.u_waiters.next[0][31]_reg/D; 11 of 17970 endpoints miss, by 0.01701 ns in all
+          fail hold/func/SS: -0.002279 ns (at least 0), req_data[159] to g_bank[2].u_bank.in_data[43]_reg/D; 5 of 17970 endpoints miss, by 0.004985 ns in all
+  OPEN  routing      5 of 7 items passed, 1310 s
+          fail rules/Corner_Spacing/M3: 1 ... clknet_leaf_475_clk_regs and g_bank[2].u_bank.u_entries.g_entry[0].u_storage_gate.enable at 70.371 24.475 um
+          fail rules/Lef58CutSpacingTable/V5: 1 ... net10362 at 53.148 61.168 um
+  SIGNOFF FAIL tex_slice_b0 (not signed off): 26 passed; failed: slack, electrical; open: routing
+
+Every other check passed: frozen, equivalence, LVS, DRC, IR, bench,
+coverage, gatesim and mutants among them. The electrical check fails only
+because its pending row had nothing left under it. No pin is over 80 ps,
+clock pins included, so the repeated root wire and the BUFx8 at the SRAM
+clock pins of the twelfth A0 closed the frozen clock pins of the earlier B0
+runs. The row was removed, and rows for setup and hold were added.
+
+.. list-table:: B0 of ``tex_slice``
+   :header-rows: 1
+
+   * - figure
+     - on the eleventh A0 (sign-off)
+     - on the twelfth A0, third run (sign-off)
+   * - setup at SS
+     - met
+     - -2.6 ps, 11 endpoints
+   * - hold with 10 ps uncertainty
+     - met
+     - -2.3 ps at SS, 5 request inputs
+   * - pins over 80 ps
+     - 10 frozen clock pins, up to 92.1 ps
+     - none
+   * - route markers
+     - 2
+     - 2 (a different M3 one)
+   * - cells changed (own count)
+     - 0.17%
+     - 0.19% (104 of 53,960)
+
+The hold misses are request inputs of bank 2. The stage's hold repair,
+which may give away no setup, ended at -0.8 ps in its estimate with a
+warning that it could not repair every hold check; why it stopped there was
+not traced. The setup misses are the bank 0 paths above. Both need a change
+of the repair rather than another run. One candidate for setup is a larger
+driver in place of slew buffers on a net of a critical path.
 
 What failed or went unchecked
 -----------------------------

@@ -73,15 +73,15 @@ tex_slice_b0,bench_cycles,3801
 tex_slice_b0,bench_hit_latency_cycles,14
 tex_slice_b0,bench_peak_quads_per_cycle,1
 tex_slice_b0,bench_quads_per_cycle,0.808
-tex_slice_b0,cell_area_um2,7341.83
+tex_slice_b0,cell_area_um2,7343
 tex_slice_b0,core_area_um2,15554.2
 tex_slice_b0,die_area_um2,15844.4
 tex_slice_b0,excepted_endpoints,0
 tex_slice_b0,exceptions,2
-tex_slice_b0,hold_slack_ns,0.003568
+tex_slice_b0,hold_slack_ns,-0.002279
 tex_slice_b0,period_ns,0.943
-tex_slice_b0,power_mw,42.5615
-tex_slice_b0,setup_slack_ns,0.002898
+tex_slice_b0,power_mw,42.5865
+tex_slice_b0,setup_slack_ns,-0.002606
 tex_slice_b0,synth_cells,40664
 tex_slice_b0,timed_endpoints,36394
-tex_slice_b0,wire_length_um,283028
+tex_slice_b0,wire_length_um,282667

@@ -18,8 +18,9 @@ not.** The twelfth `signoff run` of `tex_slice` (flow and RTL of commit
 6b3f634) gives SIGNOFF PASS: setup +1.2 ps at SS, hold +2.0 ps at FF, worst
 data slew 99.96 ps, DRC, LVS, routing and IR within their limits, 53.62%
 and 15,844 um2 (runs/slice_touch.rst). B0 of `tex_slice` on that database
-no longer has a clock pin over 80 ps, and now repairs setup after its slew
-repair; its last two runs are in runs/b0_slice_trial.rst. `tex_desc` has a
+no longer has a clock pin over 80 ps and now repairs setup after its slew
+repair, but its sign-off still fails on setup (-2.6 ps), hold (-2.3 ps) and
+two route markers (runs/b0_slice_trial.rst). `tex_desc` has a
 new grant inside its request windows (commit 9ab7980,
 runs/desc_window_grant.rst): at global route it reads -146.9 ps and TNS
 -13,922 ps with no overflow, against -181.2 ps, -54,344 ps and 16 cells of
@@ -55,11 +56,11 @@ route, no detailed route) are marked so.
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
 | setup at SS, `tex_slice` | 0 ps | +1.2 ps, output setup +5.1 ps (twelfth sign-off, 6b3f634); +4.1 ps in the eleventh, -5.9 ps in the ninth | met (runs/slice_touch.rst) |
 | hold, `tex_slice` | 0 ps | +2.0 ps at FF (twelfth sign-off) | met |
-| B0 setup at SS, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.3 ps) | met |
-| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | met at every corner (B0 sign-off on the eleventh A0, flow +3.6 ps) | met |
-| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | every data net under 80 ps; 10 pins of the frozen A0 tree at up to 92.1 ps (B0 sign-off on the ninth and the eleventh A0) | open on the clock pins |
-| B0 cells changed, `tex_slice` | at most 3% | 0.17% (91 of 54,060, own count on the eleventh A0) | met |
-| B0 routing, `tex_slice` | no marker | the same 2 markers after eight route rounds on the ninth and the eleventh A0 (B0 sign-off) | open |
+| B0 setup at SS, `tex_slice` | 0 ps | -2.6 ps on 11 bank 0 endpoints (B0 sign-off on the twelfth A0, third run); met on the eleventh A0 | open |
+| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | -2.3 ps at SS on 5 request inputs (B0 sign-off on the twelfth A0); met on the eleventh A0 | open |
+| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | no pin over 80 ps, clock pins included (B0 sign-off on the twelfth A0, whose tree repeats the root wire); 10 frozen clock pins at up to 92.1 ps on the eleventh | met for 80 ps; the 60 ps of clock pins is judged by hand, see clock slew |
+| B0 cells changed, `tex_slice` | at most 3% | 0.19% (104 of 53,960, own count on the twelfth A0) | met |
+| B0 routing, `tex_slice` | no marker | 2 markers after eight route rounds (B0 sign-off on the twelfth A0): the V5 cut spacing of `net10362` against itself, seen on every A0 so far, and one M3 corner gap | open |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); -146.9 ps on 665 endpoints at global route of 9ab7980, worst from the remainder unit into stage 8 (stage report) | open (runs/desc_window_grant.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -14.1 ps at global route of 9ab7980, before the ECO stage's repair | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
@@ -191,8 +192,12 @@ scripts with its figure):
   92.1 ps (23 pins). Sign-off judges clock pins against its 100 ps data
   limit and passes them; the project's clock-slew script needs the flat
   run of all levels, which has not read these databases.
-- `tex_slice` B0 was run on the eleventh A0 only; the twelfth, whose tree
-  is repeated, has no B0 yet.
+- `tex_slice` B0 on the twelfth A0 (runs/b0_slice_trial.rst): setup -2.6
+  ps on 11 endpoints where slew buffers of the repair stand on bank 0's
+  paths into its wait buffer, hold -2.3 ps at SS on 5 request inputs, and
+  2 route markers, one of them the V5 cut spacing of one net against
+  itself that every B0 route has left. Its clock pins no longer exceed
+  80 ps.
 - `tex_desc`: not routed on its current RTL, so its sign-off figures are
   those of the routed database of a2bc030. With the new window grant
   (9ab7980) its global route reads -146.9 ps, TNS -13,922 ps and -14.1 ps
