@@ -700,8 +700,9 @@ Proofs
 ~~~~~~
 
 Every survivor that we call equivalent or unreachable has a proof, and
-``make formal`` runs all of them, in 2.5 minutes alone and in 233 s in the
-CI run. Each proof
+``make formal`` runs all of them. Before ``review_line_scheduler`` joined
+it took 2.5 minutes alone and 233 s in the CI run; with it, 7 min 8 s
+beside a detailed route on eight threads (27 December 2026). Each proof
 is an SBY run on the RTL as built. Where it compares a changed module, the
 copy is written into ``build/formal/changed`` by ``formal/changed_rtl.py``,
 whose edit must match the RTL exactly once, so a proof never runs on an

@@ -157,6 +157,11 @@ Closed:
   (doc/verification.rst, section Mutants).
 - Bench case `all_banks` (design review R21) runs in every bench run, at
   the end of `peak`.
+- The grant inside `tex_desc`'s request windows (commit 9ab7980): registered
+  bank compares, a clock gate per slot word and the grant count from
+  `req_valid`, with both benches at the same figures, mutants and coverage
+  passing, `formal-review_line_scheduler` in `make formal`, and design
+  review round six (R23, R24 closed).
 - CI: 15 passed, 0 failed in 16 min 13 s on a clean clone of 1607d1c,
   within its 20 minutes, since the placement of `tex_desc` moved to `make
   signoff`.
