@@ -710,6 +710,17 @@ way, since the stage report estimates the clock wires differently.
      -
      - 105,650
      - 56.3%
+   * - detailed route of 9ab7980, ended by the out-of-memory killer in its
+       eighth pass at 681 violations (desc_window_grant.rst)
+     - ``tex_desc``
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 812 after the seventh pass
+     -
+     -
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

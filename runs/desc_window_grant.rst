@@ -246,10 +246,27 @@ Detailed routing was started on eight threads from the global-route
 database, without the flow's rule for it (no overflow and timing nearly
 met): the setup class has now missed in six attempts, and the top, B0 and
 the hand-off views of ``tex_desc`` all need a routed database of the
-current RTL. The first pass ended with 36,152 violations (24,489 on
-a2bc030, 41,116 on 3b88dce) in 31 minutes at up to 31 GB, and the first
-optimization pass took over 45 minutes, beside B0 of ``tex_slice`` on four
-threads.
+current RTL. Its violations after each pass, beside B0 of ``tex_slice`` on
+four threads:
+
+::
+
+  violations after each pass: 43105 14058 13436 2572 1363 949 812
+  pass times (min):            31    49    46    30   12    6    5
+  peak memory 34.7 GB
+
+In its eighth pass, at 12:45, the kernel's out-of-memory killer ended it:
+
+::
+
+  Out of memory: Killed process 16757 (openroad.bin) total-vm:33195548kB, anon-rss:32466368kB, ... oom_score_adj:0
+
+We had started the B0 sign-off run of ``tex_slice`` on four jobs beside it
+18 minutes before, without setting that run's out-of-memory score as we
+had for the B0 flow, and the two did not fit in the machine's 47 GB. The
+route was started again from the same global-route database on twelve
+threads with nothing else running (13:24). Its result is not in this
+record.
 
 What failed or went unchecked
 -----------------------------

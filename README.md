@@ -25,8 +25,9 @@ new grant inside its request windows (commit 9ab7980,
 runs/desc_window_grant.rst): at global route it reads -146.9 ps and TNS
 -13,922 ps with no overflow, against -181.2 ps, -54,344 ps and 16 cells of
 overflow on the RTL before, and the worst path is no longer in the windows'
-grant. It has not been routed in detail on its current RTL, so its sign-off
-figures are still those of the routed database of a2bc030. The top was not
+grant. Its detailed route was ended by the out-of-memory killer near its
+end, so its sign-off figures are still those of the routed database of
+a2bc030. The top was not
 rebuilt, since it needs both partitions' final views; its figures are those
 of its second run, on the old partitions.
 
@@ -213,7 +214,10 @@ scripts with its figure):
   SRAMs' addresses (-81.4 ps) and smaller ones (runs/desc_window_grant.rst).
   Clock insertion is about 480 ps at SS, so the 5% derate alone parts
   launch and capture by up to about 48 ps. Its utilization is 56.3% at
-  global route, over 52%, since the die goal caps its core.
+  global route, over 52%, since the die goal caps its core. Its detailed
+  route reached 681 violations in its eighth pass and was then ended by the
+  out-of-memory killer, after a sign-off run was started beside it; it was
+  started again, and no routed database of this RTL is recorded yet.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
