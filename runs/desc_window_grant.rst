@@ -121,6 +121,8 @@ the ECO stage repairs it on extracted ones.
   Total          3952215       1655710           41.89%             0 /  0 /  0
   [INFO RSZ-0038] Inserted 747 buffers in 434 nets.
 
+The stage report and the layout at global route are in
+tex_desc_window_grant_groute.txt and tex_desc_window_grant_groute.png.
 Global routing ended with no overflow, and the stage's slew repair on the
 global routes took a few minutes. The tree stage's setup repair had reached
 +0.0 ps on placement parasitics. The failing endpoints below were read in a
