@@ -807,7 +807,8 @@ changed nothing there. ``signoff run signoff/b0/tex_slice_b0.toml -j 4
           fail rules/Lef58CutSpacingTable/V5: 1 ... net10362 at 53.148 61.168 um
   SIGNOFF FAIL tex_slice_b0 (not signed off): 26 passed; failed: slack, electrical; open: routing
 
-Every other check passed: frozen, equivalence, LVS, DRC, IR, bench,
+The layout of this B0 database is in tex_slice_b0_route.png. Every other
+check passed: frozen, equivalence, LVS, DRC, IR, bench,
 coverage, gatesim and mutants among them. The electrical check fails only
 because its pending row had nothing left under it. No pin is over 80 ps,
 clock pins included, so the repeated root wire and the BUFx8 at the SRAM
