@@ -863,6 +863,17 @@ that need the directed parts of ``registers``.
        word 7
      - caught by ``registers`` (levels 10 and 11)
 
+The draws on 1efe5bd and on 9ab7980 (``-j 3``, 362 s) caught 29 of 30 and
+19 of 20. Their survivor is ``take`` inverted as the load condition of
+``slot_second_copy`` in one window (``line_window.sv:142``, window 3 in the
+draw of all modules and window 2 in that of control logic). The copy then
+differs from the second-group flag that it copies, and
+``formal-review_line_scheduler`` fails on a window with that change (copies
+task, step 3, 27 December 2026, run on a scratch copy). The copy feeds only
+``first_sent``, which holds a second group back until the first has left.
+Whether a test at the ports can see the change was not worked out, and the
+bench does not.
+
 Three survivors of the draw before the request windows are not drawn now.
 Two keep their proofs in ``make formal``, because a later draw can pick
 them again: ``enable`` stuck at 1 in the sixth multiple of step 5 of
