@@ -719,3 +719,7 @@ Not checked in this round: the timing of the path from ``req_ready`` to the
 slot gate enables (no STA run in the review), the mutant figures, and the
 placement and tree of the 16 added clock gates. The flow's own figures for
 them are in runs/desc_window_grant.rst.
+
+R22 of the fifth round stays open. At global route of 9ab7980, 187 window
+endpoints fail from stage-10 registers, the worst at -109.5 ps into window
+0 (runs/desc_window_grant.rst).
