@@ -44,10 +44,11 @@ successors, whose benches give the same figures as 3b88dce. Layout figures
 name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its touch-stage database made by the
-flow and RTL of commit 6b3f634 (twelfth run), `tex_desc` on its routed
+flow and RTL of commit 6b3f634 (twelfth run), B0 of `tex_slice` on the B0
+stage of commit 0fba198 run on that database, `tex_desc` on its routed
 database of the flow and RTL of commit a2bc030, the top on its ECO database
-of commit 4973c05 with the partitions of that time. Probe figures (global
-route, no detailed route) are marked so.
+of commit 4973c05 with the partitions of that time. Global-route figures
+(no detailed route) are marked so.
 
 | target | limit | measured | status |
 |---|---|---|---|
