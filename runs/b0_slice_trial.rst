@@ -579,7 +579,7 @@ name, read the third run's database as::
   selftest: the count failed on the moved copy, as it must
 
 On the seventh A0 database
--------------------------
+--------------------------
 
 The stage then ran as ``make b0-tex_slice`` (four threads) on the A0
 database of the seventh sign-off run of ``tex_slice`` (growth 1.38), with the
