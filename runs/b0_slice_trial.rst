@@ -840,8 +840,8 @@ runs. The row was removed, and rows for setup and hold were added.
 The hold misses are request inputs of bank 2. The stage's hold repair,
 which may give away no setup, ended at -0.8 ps in its estimate with a
 warning that it could not repair every hold check. The worst of these paths
-is the port, its input buffer (an SLVT BUFx2 that A0's touch stage chose
-for setup) and the register, 39.7 ps of data after the 30 ps input delay;
+is the port, its input buffer (an SLVT BUFx2 in A0) and the register,
+39.7 ps of data after the 30 ps input delay;
 whether a hold buffer there would cost setup that the path does not have
 was not traced. The setup misses are the bank 0 paths above. Both need a change
 of the repair rather than another run. One candidate for setup is a larger
