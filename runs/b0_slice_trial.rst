@@ -841,10 +841,10 @@ The hold misses are request inputs of bank 2. The stage's hold repair,
 which may give away no setup, ended at -0.8 ps in its estimate with a
 warning that it could not repair every hold check. The worst of these paths
 is the port, its input buffer (an SLVT BUFx2 in A0) and the register,
-39.7 ps of data after the 30 ps input delay;
-whether a hold buffer there would cost setup that the path does not have
-was not traced. The setup misses are the bank 0 paths above. Both need a change
-of the repair rather than another run. One candidate for setup is a larger
+39.7 ps of data after the 30 ps input delay. Whether a hold buffer there
+would cost setup that the path does not have was not traced. The setup
+misses are the bank 0 paths above. Both need a change of the repair rather
+than another run. One candidate for setup is a larger
 driver in place of slew buffers on a net of a critical path.
 
 What failed or went unchecked
