@@ -277,8 +277,10 @@ What failed or went unchecked
   are open; none of them was changed in this run except the windows'.
 - The tree is balanced on placement parasitics, and its insertion delay of
   about 480 ps costs up to about 48 ps of derate between distant
-  branches. Delay buffers of the tree builder and of the leaf balancing
-  both stand in it. Neither was changed here.
+  branches. The tree builder put in 41 delay buffers and the leaf
+  balancing 756 buffers, which bring the early leaves up to the latest
+  ones, the registers three buffer levels below their group clock gates.
+  Neither was changed here.
 - Hold was not repaired at global route and reads -14.1 ps; the ECO stage
   is to repair it on extracted parasitics.
 - Utilization is 56.3% at global route against 52%, with 6,347 hold
