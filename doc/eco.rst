@@ -73,6 +73,9 @@ the A0 flow:
    * - route, in rounds
      - eco/route_changed.py
      - ``6_b0_route.odb``, ``b0_routed_nets_ROUND.txt``
+   * - extraction and touch
+     - flow/pnr/touch_extract.tcl, eco/b0_touch.tcl
+     - ``6_b0_touch.odb``, ``reports/6_b0_touch_changes.txt``
    * - fill and outputs
      - flow/pnr/final.tcl
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
@@ -139,6 +142,28 @@ The repair session works as follows:
 - ``pin_access`` saves the access points for the route session.
 
 The top's B0 stage reads the partitions' B0 views and merges their B0 GDS.
+
+Touch on the routed database
+----------------------------
+
+The repair estimates its new nets from their pins. On the twelfth A0 of
+``tex_slice`` a setup repair to +2.5 ps read -2.6 ps once routed, and a hold
+repair to -0.8 ps read -2.3 ps at sign-off. The request input that missed
+hold had 23.4 ps of setup slack, so the miss was not a conflict between the
+two checks. The touch step therefore extracts the routed B0 database in a
+session of its own, as the A0 touch stage does, and then changes only
+threshold flavours, which keep the footprint, the pins and every wire:
+
+- A cell on a path that misses setup by the touch margin (3 ps) takes the
+  next faster flavour, one cell at a time from the endpoint back. The change
+  stays only if the endpoint gains, the paths through the cell keep the hold
+  margin and no pin goes over the slew limit.
+- A cell on a path that misses hold by the touch margin (4 ps) takes slower
+  flavours, from the endpoint back, while the paths through it keep the
+  setup margin and no pin goes over the slew limit. No hold buffer is added,
+  since it would need space and wires.
+- Registers and every cell with a pin on a clock net keep their masters,
+  because the tree is frozen.
 
 Routing only the changed nets
 -----------------------------

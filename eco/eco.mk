@@ -20,6 +20,10 @@ B0_HOLD_MARGIN_PS := 4
 # On the twelfth tex_slice A0 a repair to +2.5 ps read -2.6 ps once routed.
 B0_SETUP_MARGIN_PS := 10
 B0_CHANGE_PERCENT := 3
+# The touch stage judges the routed B0 database on its own extraction, with
+# the A0 touch stage's hold margin.
+B0_TOUCH_SETUP_MARGIN_PS := 3
+B0_TOUCH_HOLD_MARGIN_PS := 4
 # A round of the ECO route stops after its fourth pass, before the router
 # turns to stubborn tiles, which took tex_slice's round from 13 GB to 39 GB.
 # Its first round was near 50 violations by then, and the next round routes
@@ -38,6 +42,7 @@ b0_sdc = $(B0_SDC_DIR)/b0.sdc $(sort $(wildcard $(B0_SDC_DIR)/$(1).*sdc)) $(call
 
 SCRIPTS_b0_repair = eco/b0.tcl flow/pnr/open.tcl flow/pnr/scan_enable.tcl
 SCRIPTS_b0_route = eco/route_changed.py eco/route_check.tcl
+SCRIPTS_b0_touch = eco/b0_touch.tcl flow/pnr/touch_extract.tcl flow/pnr/open.tcl flow/pnr/scan_enable.tcl
 SCRIPTS_b0_final = flow/pnr/final.tcl flow/pnr/open.tcl flow/pnr/scan_enable.tcl
 SCRIPTS_b0_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
 SCRIPTS_b0_count = eco/count_changes.py
@@ -49,6 +54,8 @@ $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/repair,$(B0_SET
   $(call b0_state,$(call b0_a0,$(L))/6_final.odb $(call b0_a0,$(L))/6_final.spef) $(call sum,$(SCRIPTS_b0_repair) $(call b0_sdc,$(L)))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/route,$(ROUTING_LAYERS_$(L)) $(B0_ROUTE_ITERATIONS) $(B0_ROUTE_ROUNDS) \
   $(call sum,$(SCRIPTS_b0_route))))
+$(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/touch,$(B0_TOUCH_SETUP_MARGIN_PS) $(B0_TOUCH_HOLD_MARGIN_PS) \
+  $(call sum,$(SCRIPTS_b0_touch) $(call b0_sdc,$(L)))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/final,$(FILL_CELLS) $(call sum,$(SCRIPTS_b0_final))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/report,$(call sum,$(SCRIPTS_b0_report))))
 $(foreach L,$(B0_LEVELS),$(call stamp,$(call b0_dir,$(L))/stamps/count,$(B0_CHANGE_PERCENT) \
@@ -63,7 +70,8 @@ b0_views_pavia_tex = MACRO_LEFS="$(b0_lefs_pavia_tex)" \
 b0_views_files_pavia_tex = $(foreach P,$(PARTITIONS),$(addprefix $(call b0_dir,$(P))/,$(P).lef $(P).ss.lib $(P).ff.lib 6_final.gds))
 b0_env = $(call level_env,$(1)) OUT_DIR=$(call b0_dir,$(1)) SDC=$(B0_SDC_DIR)/$(1).func.sdc \
   B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_PORT_SLEW_MARGIN=$(B0_PORT_SLEW_MARGIN) B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
-  B0_THREADS=$(NUM_CORES) FINAL_INPUT=6_b0_route $(b0_views_$(1))
+  B0_TOUCH_SETUP_MARGIN_PS=$(B0_TOUCH_SETUP_MARGIN_PS) B0_TOUCH_HOLD_MARGIN_PS=$(B0_TOUCH_HOLD_MARGIN_PS) \
+  B0_THREADS=$(NUM_CORES) TOUCH_INPUT=6_b0_route FINAL_INPUT=6_b0_touch $(b0_views_$(1))
 
 # Runs a tool on a level's B0 folder: level, step, command.
 b0_run = @echo "b0 $(2) $(1)"; mkdir -p $(call b0_dir,$(1))/logs $(call b0_dir,$(1))/reports; \
@@ -96,8 +104,15 @@ $(call b0_dir,$(1))/6_b0_route.odb: $(call b0_dir,$(1))/6_b0_repair.odb $(call b
 	if [ -s $(call b0_dir,$(1))/reports/b0_route_drc_$(B0_ROUTE_ROUNDS).rpt ]; then \
 	  echo "b0: violations left after round $(B0_ROUTE_ROUNDS), see reports/b0_route_drc_$(B0_ROUTE_ROUNDS).rpt"; fi
 
+# Last misses of setup and hold are taken by threshold flavour on the routed
+# database, which keeps every wire.
+$(call b0_dir,$(1))/6_b0_touch.odb: $(call b0_dir,$(1))/6_b0_route.odb $(call b0_dir,$(1))/stamps/touch
+	$(call b0_run,$(1),6_b0_touch_extract,$(OPENROAD_TCL) flow/pnr/touch_extract.tcl)
+	$(call b0_run,$(1),6_b0_touch,$(OPENROAD_TCL) eco/b0_touch.tcl)
+	@head -3 $(call b0_dir,$(1))/reports/6_b0_touch_changes.txt
+
 $(call b0_dir,$(1))/6_final.odb $(call b0_dir,$(1))/6_final.def $(call b0_dir,$(1))/6_final.v &: \
-    $(call b0_dir,$(1))/6_b0_route.odb $(call b0_dir,$(1))/stamps/final
+    $(call b0_dir,$(1))/6_b0_touch.odb $(call b0_dir,$(1))/stamps/final
 	$(call b0_run,$(1),6_final,$(OPENROAD_TCL) flow/pnr/final.tcl)
 
 $(call b0_dir,$(1))/reports/6_final.txt $(call b0_dir,$(1))/6_final.spef &: \
