@@ -223,7 +223,14 @@ between routed and kept wires as sign-off does. A marker that names a net
 routed in any round joins the round's report. Markers between kept nets
 only are left out, because the check reports end-of-line and spacing
 markers between A0 wires there (388 over the whole of ``tex_slice``) that
-A0's sign-off did not. Checked in strips across the die, the session took
+A0's sign-off did not. The lists of routed nets and the router's report both
+escape the brackets in net names, so names are compared without the
+backslashes. Before that was done, a marker between a kept net and a routed
+net with brackets in its name counted as one between kept nets. That is how
+an M3 corner gap between a clock leaf net and a new route of a clock-gate
+enable in bank 2 reached sign-off on the twelfth A0: run again on that
+routed database with the first round's squares, the check reports it now
+and did not before. Checked in strips across the die, the session took
 16.6 GB, and under 4 GB a square at a time.
 
 A routed shape more than 1 um from every guide may pass kept shapes that
@@ -241,6 +248,11 @@ a kept wire, which it may not move, so each later round takes every net
 named in the last round's violations, kept or changed, off its wire and
 routes it again from its guides. Clock nets are never routed again, and a
 marker against a clock wire sends only the other net to the next round.
+A marker of a net against itself came back unchanged from round to
+round on ``tex_slice``: a V5 cut spacing where the net changes between two
+M6 tracks, held on either side by kept wires. The kept signal nets with a
+wire within 0.5 um of such a marker, on its metal layers, are therefore
+routed again in the next round too, so that the router can move them.
 Rounds stop when one leaves no violation, after eight at most
 (``B0_ROUTE_ROUNDS``). Each round ends after the router's fourth pass
 (``B0_ROUTE_ITERATIONS``), because the stubborn-tile passes that follow load

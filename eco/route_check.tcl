@@ -3,6 +3,10 @@ set round $::env(B0_ROUTE_ROUND)
 read_db $out/6_b0_route.odb
 
 # SQUARES AND ROUTED NETS
+# The lists and the router's report escape the brackets in net names, so
+# names are compared without backslashes. Compared as written, a marker
+# between a kept net and a routed net with brackets in its name was taken
+# for a marker between kept nets and left out.
 set file [open $out/b0_check_boxes_$round.txt]
 set boxes [split [string trim [read $file]] \n]
 close $file
@@ -10,7 +14,7 @@ set routed [dict create]
 for {set earlier 1} {$earlier <= $round} {incr earlier} {
   set file [open $out/b0_routed_nets_$earlier.txt]
   foreach name [split [read $file] \n] {
-    dict set routed $name 1
+    dict set routed [string map {\\ ""} $name] 1
   }
   close $file
 }
