@@ -248,11 +248,16 @@ a kept wire, which it may not move, so each later round takes every net
 named in the last round's violations, kept or changed, off its wire and
 routes it again from its guides. Clock nets are never routed again, and a
 marker against a clock wire sends only the other net to the next round.
-A marker of a net against itself came back unchanged from round to
-round on ``tex_slice``: a V5 cut spacing where the net changes between two
-M6 tracks, held on either side by kept wires. The kept signal nets with a
-wire within 0.5 um of such a marker, on its metal layers, are therefore
-routed again in the next round too, so that the router can move them.
+A cut spacing of a net against itself came back unchanged from round to
+round on ``tex_slice``: two V5 cuts 32 nm apart where a slew buffer's net
+changes between two M6 tracks. Its M6 guide lies on an M6 supply strap, so
+the router squeezed the wire between the strap, a clock wire and a kept
+net. Routing the kept nets within 0.5 um of the marker again did not move
+the cuts. After such a marker, the net's guides on the metal above the cut
+move two layers down, to the metal of the same direction (M6 to M4), and
+the net is routed again from them. On ``tex_slice`` that cleared it, and
+the M3 corner gap that the new route made with a kept net went in the next
+round.
 Rounds stop when one leaves no violation, after eight at most
 (``B0_ROUTE_ROUNDS``). Each round ends after the router's fourth pass
 (``B0_ROUTE_ITERATIONS``), because the stubborn-tile passes that follow load

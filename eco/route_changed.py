@@ -113,7 +113,7 @@ if round_number == 1:
 else:
     to_route = set()
     named = set()
-    own_markers = set()
+    cut_markers = set()
     with open(f"{reports}/b0_route_drc_{round_number - 1}.rpt") as file:
         sources = set()
         for line in file:
@@ -121,32 +121,31 @@ else:
                 sources = {source[4:] for source in line.split()[1:] if source.startswith("net:")}
                 named |= sources
             match = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)", line)
-            if match and len(sources) == 1:
-                own_markers.add((match.group(5), *(float(value) for value in match.groups()[:4])))
-    # A marker of a net against itself came back unchanged in every round on
-    # tex_slice: a V5 cut spacing where the net changes between two M6 tracks
-    # held on either side by kept wires. The kept signal nets with a wire
-    # within NEIGHBOUR_UM of such a marker, on its metal layers, are routed
-    # again with it, so that the router can move them.
-    NEIGHBOUR_UM = 0.5
-    dbu = block.getDbUnitsPerMicron()
-    for layer, x1, y1, x2, y2 in sorted(own_markers):
-        metals = {layer} if layer.startswith("M") else {f"M{layer[1:]}", f"M{int(layer[1:]) + 1}"}
-        area = tuple(int(round((value + sign * NEIGHBOUR_UM) * dbu))
-                     for value, sign in ((x1, -1), (y1, -1), (x2, 1), (y2, 1)))
-        for net in block.getNets():
-            wire = net.getWire()
-            if net.isSpecial() or wire is None or net.getSigType() == "CLOCK" or net.getName() in named:
-                continue
-            left, bottom, right, top = wire_box(wire)
-            if left > area[2] or right < area[0] or bottom > area[3] or top < area[1]:
-                continue
-            for name, bx1, by1, bx2, by2 in layer_boxes(wire_shapes(wire)):
-                if name in metals and bx1 <= area[2] and bx2 >= area[0] and by1 <= area[3] and by2 >= area[1]:
-                    named.add(net.getName())
-                    print(f"b0: round {round_number}, {net.getName()} near the {layer} marker of one net "
-                          f"at {x1:.3f} {y1:.3f} is routed again")
-                    break
+            if match and len(sources) == 1 and match.group(5).startswith("V"):
+                cut_markers.add((next(iter(sources)), match.group(5)))
+    # A cut spacing of a net against itself came back unchanged in every
+    # round on tex_slice, also with its neighbours routed again: the net
+    # changed between two M6 tracks beside a supply strap that filled its M6
+    # guide, with two V5 cuts 32 nm apart. The net's guides on the metal above
+    # such a cut move two layers down, to the metal of the same direction.
+    tech_layers = block.getDataBase().getTech()
+    for name, cut in sorted(cut_markers):
+        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+        upper = tech_layers.findLayer(f"M{int(cut[1:]) + 1}")
+        lower = tech_layers.findLayer(f"M{int(cut[1:]) - 1}")
+        if net is None or upper is None or lower is None or net.getSigType() == "CLOCK":
+            continue
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                  for guide in net.getGuides()]
+        net.clearGuides()
+        for layer, via_layer, box, congested in guides:
+            if layer.getName() == upper.getName():
+                layer = lower
+            if via_layer is not None and via_layer.getName() == upper.getName():
+                via_layer = lower if layer.getName() == lower.getName() else layer
+            odb.dbGuide_create(net, layer, via_layer, box, congested)
+        print(f"b0: round {round_number}, the {upper.getName()} guides of {net.getName()} "
+              f"moved to {lower.getName()} after its own {cut} marker")
     # The router escapes brackets in the names it reports.
     for name in sorted(named):
         net = block.findNet(name) or block.findNet(name.replace("\\", ""))
