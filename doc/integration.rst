@@ -398,19 +398,6 @@ on the partitions' timing models as well. All are estimates.
      - 11 clock pins at up to 67.6 ps at SS (limit 60 ps); sign-off passes
        the level
      - read by hand in OpenSTA on the twelfth run's database
-   * - ``tex_slice`` B0
-     - setup at SS
-     - -2.6 ps on 11 paths of bank 0 into its wait buffer
-     - B0 sign-off on the twelfth A0 database
-   * - ``tex_slice`` B0
-     - hold with 10 ps of uncertainty
-     - -2.3 ps at SS on 5 request inputs of bank 2
-     - B0 sign-off on the twelfth A0 database
-   * - ``tex_slice`` B0
-     - routing
-     - 2 markers (a V5 cut spacing of one net against itself, an M3 corner
-       gap)
-     - B0 sign-off on the twelfth A0 database
    * - all
      - flat timing
      - setup -260.4 ps, hold -15.9 ps
@@ -434,7 +421,9 @@ in Flat timing, clock slew and skew. Beyond the table:
   its seventh A0 run, as a trial of the rules: both SDCs read back clean,
   with 10 ps of hold uncertainty and the 80 ps limit in the ``func`` SDC.
   The B0 flow of the twelfth A0 wrote its LEF and Liberty, and its views
-  were not built. ``tex_desc`` and the top have no B0 database yet.
+  were not built. B0 of ``tex_slice`` on the twelfth A0 passes its sign-off
+  (run record B0 trial on tex_slice, section Touch step and route fixes).
+  ``tex_desc`` and the top have no B0 database yet.
 - The views have been built and checked on the databases above only. They
   have not been read by a chip-level tool, and the top's LEF and models
   have not been used to place or time the block in a chip.

@@ -721,6 +721,50 @@ way, since the stage report estimates the clock wires differently.
      - 812 after the seventh pass
      -
      -
+   * - detailed route of 9ab7980, twelve threads, third attempt, stage
+       report on the extraction (desc_window_grant.rst)
+     - ``tex_desc``
+     - routed
+     - -166.5
+     - -33,400.5
+     - -16.8
+     - 0
+     - 0 after 43 passes
+     - 105,650
+     - 56.3%
+   * - ECO stage's repair up to its reroute, on a copy of that routed
+       database, in the stage's estimate (desc_window_grant.rst)
+     - ``tex_desc``
+     - ECO repair, not rerouted
+     - +4.0
+     - 0.0
+     - +12.0
+     -
+     -
+     - 112,939
+     - 58.4%
+   * - B0 on the twelfth A0 database with the touch step, route script
+       changed between rounds, B0 sign-off run (b0_slice_trial.rst, trial)
+     - ``tex_slice``
+     - B0 sign-off
+     - +1.9
+     - 0.0
+     - +3.5 (SS)
+     - 0
+     - routing passes; only the pending rows with nothing left under them fail
+     - 54,058
+     - 53.7% (flow)
+   * - B0 on the twelfth A0 database, touch step and route fixes of
+       5b7b7f7, B0 sign-off run (b0_slice_trial.rst)
+     - ``tex_slice``
+     - B0 sign-off, SIGNOFF PASS
+     - +0.6
+     - 0.0
+     - +3.3 (SS)
+     - 0
+     - routing, DRC and LVS pass
+     - 54,058
+     - 53.7% (flow)
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

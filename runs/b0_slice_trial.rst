@@ -847,6 +847,104 @@ misses are the bank 0 paths above. Both need a change of the repair rather
 than another run. One candidate for setup is a larger
 driver in place of slew buffers on a net of a critical path.
 
+Touch step and route fixes
+--------------------------
+
+The three misses of the third run on the twelfth A0 had causes that we
+could read off the database.
+
+- Setup (-2.6 ps) and hold (-2.3 ps) were repaired on estimates of the new
+  nets. The request input that missed hold, ``req_data[159]`` into bank 2,
+  had +23.4 ps of setup at SS in an OpenSTA session on the sign-off
+  database, so its hold repair had room. A touch step now follows the
+  route (eco/b0_touch.tcl): it extracts the routed B0 database and changes
+  threshold flavours only, faster on setup misses and slower on hold
+  misses, which keeps every wire.
+- The M3 corner gap between ``clknet_leaf_475_clk_regs`` and bank 2's
+  clock-gate enable was in the router check's findings of round 1, but the
+  check compared the escaped names in the lists of routed nets with the
+  unescaped names of its report, so it counted the marker among those
+  between kept nets. Run again on the third run's routed database with the
+  first round's squares, the check reported 5 markers on routed nets before
+  the fix and 6 after, the sixth being this gap.
+- The V5 cut spacing of ``net10362`` against itself repeated in every
+  round. The net's M6 guide lies on an M6 supply strap, and the router
+  squeezed the wire between the strap, a clock wire and a kept net, where
+  it changed tracks with two cuts 32 nm apart. A first fix routed the kept
+  nets within 0.5 um of the marker again (``net7559``, ``net10273``), and
+  the marker stayed in rounds 5 and 6. The fix that stays moves the net's
+  guides on the metal above such a cut two layers down (M6 to M4). In a
+  copy of round 5's database that cleared the marker, and the M3 corner gap
+  that the new route made with ``net14659`` went in the next round.
+
+The first run with these changes was made while the route script was
+edited between rounds: rounds 1 to 6 routed the neighbours, rounds 7 and 8
+moved the guides. It is a trial only. Its touch step::
+
+  b0 touch: before, setup -2.9 ps, hold -1.5 ps, 0 pins over the slew limit
+  b0 touch: after, setup 2.3 ps, hold 4.0 ps, 0 pins over the slew limit
+  16 cells changed flavour
+
+Its sign-off run (``--out build/signoff_b0_trial``) passed every check but
+for the pending rows of setup, hold and routing, under which nothing failed
+any more::
+
+  fail pending/setup/*: nothing fails under the pending row tex_slice_b0:slack:setup/*: remove the row
+  fail pending/hold/*: nothing fails under the pending row tex_slice_b0:slack:hold/*: remove the row
+  fail pending/rules/*: nothing fails under the pending row tex_slice_b0:routing:rules/*: remove the row
+  SIGNOFF FAIL tex_slice_b0 (not signed off): 27 passed; failed: routing, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The three rows were removed, and the B0 stage was run again from the same
+repair (``B0_BUILD=build/b0_clean``, the repair's database copied) with the
+committed scripts of 5b7b7f7::
+
+  b0: round 2, the M6 guides of net10362 moved to M4 after its own V5 marker
+  b0: round 4, 0 kept wires altered, 0 nets left open, 0 outside their guides, 0 violations
+  b0 touch: before, setup -2.6 ps, hold -1.5 ps, 0 pins over the slew limit
+  b0 touch: after, setup 2.3 ps, hold 4.0 ps, 0 pins over the slew limit
+  cells changed  120 (0.22%, at most 3%)
+
+From round 4 on the router left no violation. Its check kept finding the
+same-net end-of-line and spacing markers of ``net11557`` (M3) and
+``_31373_`` (M2) through round 8, which sign-off did not report on the
+trial database, where they stand too.
+
+``signoff run signoff/b0/tex_slice_b0.toml -j 4 --record -D
+a0=build/a0_slice12 -D b0=build/b0_clean`` then gave the first B0 sign-off
+pass (runs/tex_slice_b0_signoff.txt, layout in tex_slice_b0_route.png)::
+
+  PASS  electrical   13 of 13 items passed, 341 s
+  PASS  slack        36 of 36 items passed, 342 s
+  PASS  routing      6 of 6 items passed, 602 s
+  PASS  drc          3 of 3 items passed, 914 s
+  PASS  mutants      3 of 3 items passed, 1256 s
+  SIGNOFF PASS tex_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is met by 0.6 ps at SS in sign-off's reading, against 2.3 ps in the
+flow's, so the margin is thin.
+
+.. list-table:: B0 of ``tex_slice`` on the twelfth A0
+   :header-rows: 1
+
+   * - figure
+     - third run (sign-off)
+     - touch step and route fixes (sign-off)
+   * - setup at SS
+     - -2.6 ps, 11 endpoints
+     - +0.6 ps
+   * - hold with 10 ps uncertainty
+     - -2.3 ps at SS, 5 request inputs
+     - +3.3 ps
+   * - pins over 80 ps
+     - none
+     - none
+   * - route markers
+     - 2
+     - none
+   * - cells changed (own count)
+     - 0.19% (104 of 53,960)
+     - 0.22% (120 of 53,960)
+
 What failed or went unchecked
 -----------------------------
 

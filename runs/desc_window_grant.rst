@@ -267,8 +267,132 @@ We had started the B0 sign-off run of ``tex_slice`` on four jobs beside it
 18 minutes before, without setting that run's out-of-memory score as we
 had for the B0 flow, and the two did not fit in the machine's 47 GB. The
 route was started again from the same global-route database on twelve
-threads with nothing else running (13:24). Its result is not in this
-record.
+threads with nothing else running (13:24), and that run was ended unfinished
+when the machine's runs were stopped.
+
+The third attempt ran ``make route-tex_desc NUM_CORES=12`` from the same
+database, with only B0 work of ``tex_slice`` beside it, every run of which
+had its out-of-memory score raised. It finished with no violation after 43
+passes in 2 h 43 min, at a peak of 35.0 GB. Its first twelve passes repeat
+those of the killed run exactly:
+
+::
+
+  violations after each pass: 43105 14058 13436 2572 1363 949 812 526 396 268 163 94
+                              56 55 55 53 53 53 53 23 22 22 8 8 8 8 8 2 2 2 2
+                              1 1 1 1 1 1 1 1 1 1 1 0
+  [INFO DRT-0267] cpu time = 22:24:42, elapsed time = 02:43:18, memory = 28412.40 (MB), peak = 35019.45 (MB)
+
+The B0 sign-off run of ``tex_slice`` that was started beside it on two jobs
+was the process that the out-of-memory killer ended this time, as its score
+made it (``Out of memory: Killed process 20904 (python3) ... oom_score_adj:1000``).
+
+The stage report on the extracted routes (tex_desc_window_grant_route.png
+is the layout):
+
+::
+
+  setup worst (ss)       -166.5 ps
+  setup TNS (ss)         -33400.5 ps
+  hold worst (ff)        -16.8 ps
+  cells                  105650
+  utilization            56.3 %
+
+   slack ps  depth  startpoint                      endpoint
+     -166.5     22  s10_line[39]_reg/CLK            u_scheduler.g_window[0].u_window.g_slot[0].word[17]_reg/D
+     -134.7     24  u_remainder.g_lane[0].u_lane.negative_reg/CLK  s8_low[8]_reg/D
+     -105.6     11  rst                             evt_stall[1]_reg/D
+      -95.9     22  u_scheduler.g_window[0].u_window.hold_valid_copy_reg/CLK  u_scheduler.g_window[3].u_window.same_bank[4]_reg/D
+
+On the detailed routes stage 10 into window 0's words (design review R22)
+is the worst class again, 57.0 ps worse than at global route (-109.5 ps), and the
+remainder unit into stage 8 reads 12.2 ps better. The worst hold paths are
+scan-shift hops between the texel record registers (``rec_data[25]`` into
+``rec_data[76]``, QN straight into SI) whose clocks arrive 67.6 ps apart at
+FF. This database goes to the ECO stage next, which repairs setup, hold and
+slew on its extraction and routes every net again.
+
+.. list-table:: ``tex_desc`` of 9ab7980
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - violations
+   * - global route
+     - -146.9
+     - -13,922.4
+     - -14.1
+     - 0 overflow
+   * - detailed route, extracted
+     - -166.5
+     - -33,400.5
+     - -16.8
+     - 0
+
+ECO stage repair, probe
+-----------------------
+
+The ECO stage (flow/pnr/eco.tcl) repairs on the extraction of the routed
+database and then routes every net again, which on ``tex_desc`` would take
+about as long as the route above. To see what its repair does before
+spending that time, we ran the stage's script up to its reroute on a copy
+of the routed database, in a folder outside the build, and wrote the
+repaired database there. It took 8 minutes on four threads:
+
+::
+
+  [INFO RSZ-0034] Found 4515 slew violations.
+  [INFO RSZ-0038] Inserted 4948 buffers in 3586 nets.
+  eco: 72 request register clock delay buffers (a line each in the log)
+  [INFO RSZ-0094] Found 1152 endpoints with setup violations.
+         0* | ... |    +0.0% | -111.609 |    -9367.6 |   -26862.4 |   1152 | u_layers.g_ram\[0\].u_ram.u_ram/addr_in[2]
+      final | ... |    +0.0% |    4.012 |        0.0 |        0.0 |      2 | u_layers.g_ram\[0\].u_ram.u_ram/addr_in[2]
+  [INFO RSZ-0051] Resized 1507 instances: 132 up, 0 up match, 0 down, 1375 VT
+  [INFO RSZ-0046] Found 2129 endpoints with hold violations.
+         0 | ... | -23.540 | -504.421 | u_remainder.g_lane[1].u_lane.stage_next[34]_reg/SI
+     final | ... |  12.000 |   0.000 | u_scheduler.g_window[0].u_window.hold_word[293]_reg/SI
+  [INFO RSZ-0032] Inserted 2184 hold buffers.
+
+The slew repair alone took the worst path from -166.5 ps to -111.6 ps,
+since the long nets of stage 10 into the windows got repeaters. Setup
+repair then closed setup in its estimate, at a margin of 15 ps, mostly by
+moving 1,375 cells to a faster flavour. No repair of setup had run on
+``tex_desc`` after its tree stage before, because the one on global-route
+parasitics ran over 40 minutes without ending its first pass. Here the nets
+that the repair did not change keep their extraction, and the new ones are
+estimated from their pins, so the reroute will move these figures.
+
+.. list-table:: Repaired copy of the routed database (own count)
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after the ECO stage's repair
+   * - setup WNS at SS
+     - -166.5 ps
+     - +4.0 ps (estimate)
+   * - hold WNS
+     - -16.8 ps
+     - +12.0 ps (estimate, with the stage's 4 ps margin)
+   * - cells
+     - 105,650
+     - 112,939
+   * - cell area
+     - 13,509 um2
+     - 14,197 um2
+   * - utilization
+     - 56.3%
+     - 58.4%
+   * - SLVT share
+     - 3.2%
+     - 4.6%
+
+The whole stage, with its reroute of every net, was not run here, because
+the route alone took 2 h 43 min and would have ended after this working
+session. Utilization grows to 58.4%, further over 52%, and the die goal of
+32,800 um2 leaves no room to size the core for it.
 
 What failed or went unchecked
 -----------------------------
@@ -281,8 +405,9 @@ What failed or went unchecked
   balancing 756 buffers, which bring the early leaves up to the latest
   ones, the registers three buffer levels below their group clock gates.
   Neither was changed here.
-- Hold was not repaired at global route and reads -14.1 ps; the ECO stage
-  is to repair it on extracted parasitics.
+- Hold was not repaired at global route and reads -14.1 ps there and
+  -16.8 ps routed; the ECO stage's repair reached +12.0 ps in its estimate
+  on a copy, and its reroute has not run.
 - Utilization is 56.3% at global route against 52%, with 6,347 hold
   buffers from the tree stage and 747 slew buffers from global route.
 - Gate-level simulation, the scan shift run and equivalence were not run on

@@ -78,10 +78,10 @@ tex_slice_b0,core_area_um2,15554.2
 tex_slice_b0,die_area_um2,15844.4
 tex_slice_b0,excepted_endpoints,0
 tex_slice_b0,exceptions,2
-tex_slice_b0,hold_slack_ns,-0.002279
+tex_slice_b0,hold_slack_ns,0.00327
 tex_slice_b0,period_ns,0.943
-tex_slice_b0,power_mw,42.5865
-tex_slice_b0,setup_slack_ns,-0.002606
+tex_slice_b0,power_mw,42.5861
+tex_slice_b0,setup_slack_ns,0.000625
 tex_slice_b0,synth_cells,40664
 tex_slice_b0,timed_endpoints,36394
-tex_slice_b0,wire_length_um,282667
+tex_slice_b0,wire_length_um,282668

@@ -13,23 +13,29 @@ placed four times).
 
 ![pavia_tex routed, second sign-off run](runs/pavia_tex_route.png)
 
-**Status: `tex_slice` A0 is signed off; `tex_desc`, the top and B0 are
-not.** The twelfth `signoff run` of `tex_slice` (flow and RTL of commit
-6b3f634) gives SIGNOFF PASS: setup +1.2 ps at SS, hold +2.0 ps at FF, worst
-data slew 99.96 ps, DRC, LVS, routing and IR within their limits, 53.62%
-and 15,844 um2 (runs/slice_touch.rst). B0 of `tex_slice` on that database
-no longer has a clock pin over 80 ps and now repairs setup after its slew
-repair, but its sign-off still fails on setup (-2.6 ps), hold (-2.3 ps) and
-two route markers (runs/b0_slice_trial.rst). `tex_desc` has a
-new grant inside its request windows (commit 9ab7980,
-runs/desc_window_grant.rst): at global route it reads -146.9 ps and TNS
--13,922 ps with no overflow, against -181.2 ps, -54,344 ps and 16 cells of
-overflow on the RTL before, and the worst path is no longer in the windows'
-grant. Its detailed route was ended by the out-of-memory killer near its
-end, so its sign-off figures are still those of the routed database of
-a2bc030. The top was not
-rebuilt, since it needs both partitions' final views; its figures are those
-of its second run, on the old partitions.
+**Status: `tex_slice` A0 and B0 are signed off; `tex_desc` and the top
+are not.** The twelfth `signoff run` of `tex_slice` (flow and RTL
+of commit 6b3f634) gives SIGNOFF PASS: setup +1.2 ps at SS, hold +2.0 ps
+at FF, worst data slew 99.96 ps, DRC, LVS, routing and IR within their
+limits, 53.62% and 15,844 um2 (runs/slice_touch.rst). B0 of `tex_slice` on
+that database now has a touch step on its routed database and route rounds
+that clear the two markers of its last run (runs/b0_slice_trial.rst,
+section Touch step and route fixes), and its B0 sign-off gives SIGNOFF
+PASS (stage of commit 5b7b7f7): setup +0.6 ps at SS, hold +3.3 ps with
+10 ps of uncertainty, no pin over 80 ps, no route marker, 0.22% of cells
+changed (runs/tex_slice_b0_signoff.txt). `tex_desc` of commit
+9ab7980 (grant inside the request windows) is routed with no violation:
+its stage report reads -166.5 ps of setup, TNS -33,400 ps and -16.8 ps of
+hold before the ECO stage (runs/desc_window_grant.rst). The ECO stage's
+repair, run on a copy up to its reroute, took setup to +4.0 ps and hold to
++12.0 ps in its estimate in 8 minutes; the stage's reroute of every net,
+about as long as the route (2 h 43 min), has not run, so its sign-off
+figures are still those of the routed database of a2bc030. The top was
+not rebuilt, since it needs both partitions' final views; its figures are
+those of its second run, on the old partitions. A probe of the top's
+placement on `tex_desc`'s routed abstract stopped at the chain stage on the
+core reset synchronizer, which the top's placement script now keeps
+together (commit e83b31f).
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -45,7 +51,7 @@ name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its touch-stage database made by the
 flow and RTL of commit 6b3f634 (twelfth run), B0 of `tex_slice` on the B0
-stage of commit 0fba198 run on that database, `tex_desc` on its routed
+stage of commit 5b7b7f7 run on that database, `tex_desc` on its routed
 database of the flow and RTL of commit a2bc030, the top on its ECO database
 of commit 4973c05 with the partitions of that time. Global-route figures
 (no detailed route) are marked so.
@@ -58,13 +64,13 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
 | setup at SS, `tex_slice` | 0 ps | +1.2 ps, output setup +5.1 ps (twelfth sign-off, 6b3f634); +4.1 ps in the eleventh, -5.9 ps in the ninth | met (runs/slice_touch.rst) |
 | hold, `tex_slice` | 0 ps | +2.0 ps at FF (twelfth sign-off) | met |
-| B0 setup at SS, `tex_slice` | 0 ps | -2.6 ps on 11 bank 0 endpoints (B0 sign-off on the twelfth A0, third run); met on the eleventh A0 | open |
-| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | -2.3 ps at SS on 5 request inputs (B0 sign-off on the twelfth A0); met on the eleventh A0 | open |
-| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | no pin over 80 ps, clock pins included (B0 sign-off on the twelfth A0, whose tree repeats the root wire); 10 frozen clock pins at up to 92.1 ps on the eleventh | met for 80 ps; the 60 ps of clock pins is judged by hand, see clock slew |
-| B0 cells changed, `tex_slice` | at most 3% | 0.19% (104 of 53,960, own count on the twelfth A0) | met |
-| B0 routing, `tex_slice` | no marker | 2 markers after eight route rounds (B0 sign-off on the twelfth A0): the V5 cut spacing of `net10362` against itself, seen on every A0 so far, and one M3 corner gap | open |
-| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); -146.9 ps on 665 endpoints at global route of 9ab7980, worst from the remainder unit into stage 8 (stage report) | open (runs/desc_window_grant.rst) |
-| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); -14.1 ps at global route of 9ab7980, before the ECO stage's repair | open |
+| B0 setup at SS, `tex_slice` | 0 ps | +0.6 ps (B0 sign-off on the twelfth A0, stage of 5b7b7f7); -2.6 ps in the third run before the touch step | met |
+| B0 hold, 10 ps of uncertainty, `tex_slice` | 0 ps | +3.3 ps at SS (B0 sign-off on the twelfth A0, stage of 5b7b7f7); -2.3 ps in the third run | met |
+| B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | no pin over 80 ps, clock pins included (B0 sign-off on the twelfth A0, stage of 5b7b7f7) | met for 80 ps; the 60 ps of clock pins is judged by hand, see clock slew |
+| B0 cells changed, `tex_slice` | at most 3% | 0.22% (120 of 53,960, own count on the twelfth A0, stage of 5b7b7f7) | met |
+| B0 routing, `tex_slice` | no marker | none (B0 sign-off on the twelfth A0, stage of 5b7b7f7); 2 markers in the third run | met |
+| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); 9ab7980: -146.9 ps at global route, -166.5 ps routed (stage 10 into window 0, stage report), +4.0 ps in the ECO stage's repair estimate on a copy, not rerouted | open (runs/desc_window_grant.rst) |
+| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); 9ab7980: -16.8 ps routed before the ECO stage, +12.0 ps in its repair estimate on a copy | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
 | max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
@@ -75,7 +81,7 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 | hold buffers | under 10% of cell area | 3.93% `tex_slice` (twelfth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
 | SLVT cells | at most 35% | 3.89% `tex_slice` (twelfth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
 | utilization, `tex_slice` | 54% | 53.62% (own script, twelfth run's database) | met |
-| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 56.3% at global route of 9ab7980, whose core is capped by the die goal | open |
+| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 56.3% routed on 9ab7980 and 58.4% after the ECO stage's repair on a copy, whose core is capped by the die goal | open |
 | die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,554 on the outline of 9ab7980 (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met for the partitions' outlines; top not rebuilt |
 | mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 29 of 30 and 19 of 20 on 9ab7980 (the known `slot_second_copy` survivor); `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
@@ -184,6 +190,9 @@ Closed:
 - Hand-off views of every level by `make views` (doc/integration.rst).
 - B0 under configurations of its own (signoff/b0/LEVEL_b0.toml), `make
   signoff-b0`, and the B0 views (`make views-b0`, tried on `tex_slice`).
+- B0 of `tex_slice`: SIGNOFF PASS on the twelfth A0 database (B0 stage of
+  commit 5b7b7f7, runs/tex_slice_b0_signoff.txt), with the touch step on
+  the routed B0 database and the route rounds' fixes.
 - The B0 stage (eco/, doc/eco.rst): repair of slew to 80 ps and hold with
   10 ps of uncertainty on the routed A0 database with the A0 cells locked,
   routing of the changed nets only, in rounds, among the kept wires; the
@@ -199,30 +208,21 @@ scripts with its figure):
   92.1 ps (23 pins). Sign-off judges clock pins against its 100 ps data
   limit and passes them; the project's clock-slew script needs the flat
   run of all levels, which has not read these databases.
-- `tex_slice` B0 on the twelfth A0 (runs/b0_slice_trial.rst): setup -2.6
-  ps on 11 endpoints where slew buffers of the repair stand on bank 0's
-  paths into its wait buffer, hold -2.3 ps at SS on 5 request inputs, and
-  2 route markers, one of them the V5 cut spacing of one net against
-  itself that every B0 route has left. Its clock pins no longer exceed
-  80 ps.
-- `tex_desc`: not routed on its current RTL, so its sign-off figures are
-  those of the routed database of a2bc030. With the new window grant
-  (9ab7980) its global route reads -146.9 ps, TNS -13,922 ps and -14.1 ps
-  of hold before the ECO stage's repair, with no overflow. The failing
-  classes are the remainder unit into stage 8 (-146.9 ps, with 102 ps
-  between its launch and capture clocks), stage 10 into the windows
-  (design review R22, -109.5 ps), the descriptor SRAMs into the layer
-  SRAMs' addresses (-81.4 ps) and smaller ones (runs/desc_window_grant.rst).
-  Clock insertion is about 480 ps at SS, so the 5% derate alone parts
-  launch and capture by up to about 48 ps. Its utilization is 56.3% at
-  global route, over 52%, since the die goal caps its core. Its detailed
-  route reached 681 violations in its eighth pass and was then ended by the
-  out-of-memory killer, after a sign-off run was started beside it; it was
-  started again, and no routed database of this RTL is recorded yet.
+- `tex_desc`: routed on its current RTL (9ab7980) with no violation, but
+  its ECO stage, which repairs on the extraction and routes every net
+  again, has not run, so its sign-off figures are those of the routed
+  database of a2bc030. The routed database reads -166.5 ps of setup (stage
+  10 into window 0's words, design review R22), TNS -33,400 ps and -16.8 ps
+  of hold at FF. The ECO stage's repair, run on a copy up to its reroute,
+  reached +4.0 ps of setup and +12.0 ps of hold in its estimate with 4,948
+  slew buffers, 1,507 resized cells and 2,184 hold buffers
+  (runs/desc_window_grant.rst). Its utilization is 56.3% routed and 58.4%
+  after that repair, over 52%, since the die goal caps its core. Clock
+  insertion is about 480 ps at SS.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
-- B0: no level is signed off. No B0 of `tex_desc` or the top, since
+- B0: `tex_slice` is signed off; no B0 of `tex_desc` or the top, since
   neither has a final A0 database of its current RTL, and no release.
