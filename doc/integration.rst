@@ -417,13 +417,13 @@ in Flat timing, clock slew and skew. Beyond the table:
   the routed database before it.
 - The flat checks have not been run on the top and ``tex_desc`` after the
   top's ECO stage.
-- B0 views have been built for ``tex_slice`` only, on the B0 database of
-  its seventh A0 run, as a trial of the rules: both SDCs read back clean,
-  with 10 ps of hold uncertainty and the 80 ps limit in the ``func`` SDC.
-  The B0 flow of the twelfth A0 wrote its LEF and Liberty, and its views
-  were not built. B0 of ``tex_slice`` on the twelfth A0 passes its sign-off
-  (run record B0 trial on tex_slice, section Touch step and route fixes).
-  ``tex_desc`` and the top have no B0 database yet.
+- B0 views have been built for ``tex_slice`` only, on its signed-off B0
+  database (twelfth A0, B0 stage of commit 5b7b7f7), by ``make
+  views-b0-tex_slice`` with the A0 and B0 folders of that run.
+  Both SDCs read back clean, with 10 ps of hold uncertainty and the 80 ps
+  limit in the ``func`` SDC. That B0 passes its sign-off (run record B0
+  trial on tex_slice, section Touch step and route fixes). ``tex_desc`` and
+  the top have no B0 database yet.
 - The views have been built and checked on the databases above only. They
   have not been read by a chip-level tool, and the top's LEF and models
   have not been used to place or time the block in a chip.
