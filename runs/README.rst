@@ -765,6 +765,17 @@ way, since the stage report estimates the clock wires differently.
      - routing, DRC and LVS pass
      - 54,058
      - 53.7% (flow)
+   * - top on the routed ``tex_desc`` of 9ab7980, placement to global
+       route outside the build (top_probe_window_grant.rst)
+     - ``pavia_tex``
+     - global route, stopped before its database
+     -
+     -
+     -
+     - 702
+     -
+     -
+     -
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

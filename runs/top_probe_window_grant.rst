@@ -1,0 +1,113 @@
+Top probe on the routed tex_desc of 9ab7980
+===========================================
+
+The top has not been built around the partitions of this session. To see
+what its flow meets there before the partitions are final, we ran its
+stages from placement to global route in a folder outside the build, with
+``tex_desc``'s views written by flow/pnr/abstract.tcl from its routed
+database of 9ab7980 (one corner a session) and the twelfth ``tex_slice``'s
+own views. The stages were started by a short shell script with the flow's
+environment for the top, since make would have built ``tex_desc``'s final
+stages first. The flow's own folders are unchanged.
+
+Floorplan
+---------
+
+::
+
+  floorplan pavia_tex: die 287.064 x 408.240 um, 13382 cells 2020 um2, macros 95932 um2
+
+The die is 117,190 um2 against the goal of 118,700 um2, and 8,297 um2 more
+than on the old partitions (275.292 x 395.550 um), because ``tex_desc`` is
+now 83.268 x 390.960 um.
+
+Chain stage
+-----------
+
+The first placement stopped the chain stage:
+
+::
+
+  FAIL scan stitch pavia_tex: synchronizer u_core_reset.stage1_reg captures into no flop
+
+The second flop of the core reset synchronizer (``core_rst_reg``, named
+after the synchronizer's output) drives the reset input of every partition,
+and the placer took it to (110.6, 105.8) um, about 90 um north of the first
+flop at the reset pin (127.4, 14.0) um. Timing-driven placement and repair
+then put three cells between the two flops (a buffer, the inverter and a
+buffer), and the chain stage looks for the second flop at most two gates
+behind the first. On the old partitions the two stood 27 um apart with only
+the inverter between them.
+
+The top's placement script (flow/pnr/place_pavia_tex.tcl, commit e83b31f)
+now puts every flop that a synchronizer's first flop captures into, through
+at most two gates, beside the first flop after global placement, with those
+gates, and removes the buffers between the stages. A first version that
+followed inverters and buffers only, two levels deep, moved one flop and
+left the buffers in place; the chain stage failed again. The kept version
+moved six flops and removed two buffers, and the chain stage passed:
+
+::
+
+  place: 6 synchronizer flops put beside their first stage
+  place: 2 buffers between synchronizer stages removed
+
+Tree
+----
+
+The tree stage balanced the partitions' insertion delays, read from their
+views, to within 15.4 ps of the top's own registers at SS:
+
+::
+
+  clock balance, balanced (ps, registers' mean arrival):
+    registers  ss  767.1  ff  444.1  mean  605.6
+    u_desc     ss  755.6  ff  438.2  mean  596.9
+    u_slice0   ss  749.3  ff  435.8  mean  592.6
+
+Global route
+------------
+
+The global route did not clear its overflow in 42 min 50 s (14 rounds of
+congestion iterations):
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              607401         84611           13.93%             1 /  1 / 28
+  M3              766540        144574           18.86%             1 /  2 / 220
+  M4              572500         95792           16.73%             1 /  0 / 12
+  M5              563946         49044            8.70%             0 /  6 / 410
+  M7              333733         10860            3.25%             0 /  2 / 32
+  Total          3204225        415339           12.96%             3 / 11 / 702
+
+The congestion report lists 289 grid cells with 303 tracks of overflow, in
+two places:
+
+- 184 over ``u_slice0``. 150 of them belong to one net, ``net13240``, which
+  a wire buffer placed in the 10 um channel between ``u_slice0`` and
+  ``u_slice1`` (134.8, 302.9 um) drives to the enable of the record queue's
+  clock gate in the north strip (159.4, 393.9 um). Its route crosses the
+  slice at x = 144.2 um through cells of no vertical capacity. Repair may
+  put cells in the channels between the slices, and a net from there to
+  the north strip must cross a slice.
+- 119 at the north end of the spine beside ``u_slice0`` (x 80 to 100 um,
+  y 350 to 400 um), on the record queue's spine registers, the trunk and
+  delay nets of the tree, and the fill nets into ``u_slice0``. This is the
+  place where the previous probe of the new grid left 178.
+
+The stage then stopped in its congestion picture, because the script that
+ran it had not set the display platform that the Makefile sets
+(``QT_QPA_PLATFORM``), so no global-route database and no timing were
+written.
+
+What failed or went unchecked
+-----------------------------
+
+- The probe's views of ``tex_desc`` come from its routed database before
+  the ECO stage, so its timing models are not the final ones. No timing of
+  the top was read.
+- The global route left 702 of overflow. Neither cause above was changed:
+  the channels between the slices still take cells, and the spine's north
+  end is as before.
+- Nothing was routed in detail.

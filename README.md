@@ -35,7 +35,9 @@ not rebuilt, since it needs both partitions' final views; its figures are
 those of its second run, on the old partitions. A probe of the top's
 placement on `tex_desc`'s routed abstract stopped at the chain stage on the
 core reset synchronizer, which the top's placement script now keeps
-together (commit e83b31f).
+together (commit e83b31f); its global route then left 702 of overflow,
+over `u_slice0` from a buffer in the channel between two slices and at
+the spine's north end (runs/top_probe_window_grant.rst).
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -221,7 +223,11 @@ scripts with its figure):
   insertion is about 480 ps at SS.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
-  fixes of the scan order, scan nets and grid wait for that rebuild.
+  fixes of the scan order, scan nets and grid wait for that rebuild. A
+  probe on the routed `tex_desc` of 9ab7980 left 702 of overflow at global
+  route: 184 over `u_slice0`, most of it one net from a buffer that repair
+  put in the channel between `u_slice0` and `u_slice1`, and 119 at the
+  spine's north end beside `u_slice0` (runs/top_probe_window_grant.rst).
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
 - B0: `tex_slice` is signed off; no B0 of `tex_desc` or the top, since
