@@ -42,8 +42,9 @@ the spine's north end (runs/top_probe_window_grant.rst).
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
 stage 4 h 10 min, which routes every net again), after the partitions
-(`tex_desc` about five hours, `tex_slice` about two). Release 1.0 has
-not been marked.
+(`tex_slice` about two hours; `tex_desc` about six, of which its detailed
+route took 2 h 43 min on twelve threads and its ECO stage routes every net
+again). Release 1.0 has not been marked.
 
 ## Targets and measured results
 
