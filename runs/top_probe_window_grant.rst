@@ -96,6 +96,11 @@ two places:
   delay nets of the tree, and the fill nets into ``u_slice0``. This is the
   place where the previous probe of the new grid left 178.
 
+The spine's cells fill 19% to 37% of its area in each 50 um band, counted
+on the tree-stage database, so the north end is short of tracks, not of
+room. Its two upper bands hold the record queue's spine registers (328
+cells) with 421 repair buffers and 108 tree delay buffers.
+
 The stage then stopped in its congestion picture, because the script that
 ran it had not set the display platform that the Makefile sets
 (``QT_QPA_PLATFORM``), so no global-route database and no timing were
