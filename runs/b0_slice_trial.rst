@@ -906,8 +906,8 @@ committed scripts of 5b7b7f7::
 
 From round 4 on the router left no violation. Its check kept finding the
 same-net end-of-line and spacing markers of ``net11557`` (M3) and
-``_31373_`` (M2) through round 8, which sign-off did not report on the
-trial database, where they stand too.
+``_31373_`` (M2) through round 8, which sign-off's routing check did not
+report on this database.
 
 ``signoff run signoff/b0/tex_slice_b0.toml -j 4 --record -D
 a0=build/a0_slice12 -D b0=build/b0_clean`` then gave the first B0 sign-off
@@ -944,6 +944,12 @@ flow's, so the margin is thin.
    * - cells changed (own count)
      - 0.19% (104 of 53,960)
      - 0.22% (120 of 53,960)
+
+Not run on this database: the project's own B0 scripts (flat timing, clock
+slew and skew, hold buffers, SLVT), which need the B0 of every level. The
+clock pins were not read by hand at 60 ps. Rounds 5 to 8 of the clean run
+routed the same two nets to the same result, so they cost time without a
+gain; the stage has no test for a round that repeats the one before.
 
 What failed or went unchecked
 -----------------------------
