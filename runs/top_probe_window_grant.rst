@@ -39,18 +39,38 @@ buffer), and the chain stage looks for the second flop at most two gates
 behind the first. On the old partitions the two stood 27 um apart with only
 the inverter between them.
 
-The top's placement script (flow/pnr/place_pavia_tex.tcl, commit e83b31f)
-now puts every flop that a synchronizer's first flop captures into, through
-at most two gates, beside the first flop after global placement, with those
-gates, and removes the buffers between the stages. A first version that
-followed inverters and buffers only, two levels deep, moved one flop and
-left the buffers in place; the chain stage failed again. The kept version
-moved six flops and removed two buffers, and the chain stage passed:
+The top's placement script (flow/pnr/place_pavia_tex.tcl) now gathers each
+synchronizer after global placement and removes the buffers between its
+stages. Its first version (commit e83b31f) put the later flops beside the
+first one at the pin. A version before it, which followed inverters and
+buffers only, two levels deep, moved one flop and left the buffers in
+place, and the chain stage failed again. With the later flops at the pin
+the chain stage passed, and the tree and global route below come from that
+placement. At global route, though, the synchronized reset then started at
+the south edge, and its paths to the partitions read the worst setup of the
+top:
 
 ::
 
-  place: 6 synchronizer flops put beside their first stage
+  setup worst (ss)       -104.6 ps
+   -104.6     11  core_rst_reg/CLK          u_slice0/rst
+   -104.3      6  u_record_queue.spine_valid_reg/CLK  u_record_queue.u_edge_gate.u_icg/ENA
+    -83.8     17  core_rst_reg/CLK          u_counters.u_misses.u_gate.u_icg/ENA
+
+The first flop's input is asynchronous and bounded only by one clock
+period, so the kept version gathers the first flop and the gates behind it
+at the flop it captures into, where the placer puts it near the loads of
+the synchronized signal:
+
+::
+
+  place: 6 synchronizers gathered at their second stage
   place: 2 buffers between synchronizer stages removed
+
+The core reset synchronizer then stood at (109.2, 105.8) um with its
+inverter and ``core_rst_reg``, the chain stage passed, and the tree stage's
+setup repair ended at -20.3 ps on ``u_slice3/bank_credit[0]``. That
+placement was not routed.
 
 Tree
 ----
@@ -101,17 +121,19 @@ on the tree-stage database, so the north end is short of tracks, not of
 room. Its two upper bands hold the record queue's spine registers (328
 cells) with 421 repair buffers and 108 tree delay buffers.
 
-The stage then stopped in its congestion picture, because the script that
-ran it had not set the display platform that the Makefile sets
-(``QT_QPA_PLATFORM``), so no global-route database and no timing were
-written.
+The first run of the stage stopped in its congestion picture, because the
+script that ran it had not set the display platform that the Makefile sets
+(``QT_QPA_PLATFORM``). Run again with it, the stage gave the same overflow
+and the stage report above (hold -309.3 ps at FF before any repair, since
+the top's global route does not repair hold).
 
 What failed or went unchecked
 -----------------------------
 
 - The probe's views of ``tex_desc`` come from its routed database before
-  the ECO stage, so its timing models are not the final ones. No timing of
-  the top was read.
+  the ECO stage, so its timing models are not the final ones, and the
+  top's timing at its boundary is not final either.
+- The kept synchronizer placement was judged at the tree stage only.
 - The global route left 702 of overflow. Neither cause above was changed:
   the channels between the slices still take cells, and the spine's north
   end is as before.

@@ -3,9 +3,9 @@
 # partition, and with the partitions of 9ab7980 the placer took it 90 um
 # north of its first flop at the reset pin. Repair then buffered the wire
 # between the two stages, and the chain stage found no flop behind the first
-# one. After global placement every flop that a synchronizer's first flop
-# captures into, through at most two gates, is put beside it with those
-# gates.
+# one. After global placement each synchronizer's first flop and the gates
+# behind it, at most two besides buffers and inverters, are put beside the
+# flop that it captures into.
 rename global_placement flow_global_placement
 proc global_placement {args} {
   flow_global_placement {*}$args
@@ -16,14 +16,14 @@ proc global_placement {args} {
     if {![regexp {(^|\.)[^.]+\.stage1(\[\d+\])?_reg$} [$first getName]]} {
       continue
     }
-    lassign [$first getLocation] x y
-    set x [expr {$x + [[$first getMaster] getWidth]}]
     # Timing-driven placement buffers the path already, so buffers and
     # inverters are followed without counting.
+    set gates {}
+    set captures {}
     set open [list [list [[$first findITerm QN] getNet] 0]]
     while {[llength $open] > 0} {
       set open [lassign $open entry]
-      lassign $entry net gates
+      lassign $entry net count
       if {$net eq "NULL"} {
         continue
       }
@@ -34,30 +34,39 @@ proc global_placement {args} {
         set sink [$iterm getInst]
         if {[$sink findITerm CLK] ne "NULL"} {
           if {[[$iterm getMTerm] getName] eq "D"} {
-            $sink setLocation $x $y
-            set x [expr {$x + [[$sink getMaster] getWidth]}]
-            incr moved
+            lappend captures $sink
           }
           continue
         }
-        set count [expr {$gates + ![regexp {^(INV|BUF)} [[$sink getMaster] getName]]}]
-        if {$count > 2} {
+        set next [expr {$count + ![regexp {^(INV|BUF)} [[$sink getMaster] getName]]}]
+        if {$next > 2} {
           continue
         }
-        $sink setLocation $x $y
-        set x [expr {$x + [[$sink getMaster] getWidth]}]
-        if {[string match BUF* [[$sink getMaster] getName]]} {
-          lappend buffers [$sink getName]
-        }
+        lappend gates $sink
         foreach output [$sink getITerms] {
           if {[$output isOutputSignal]} {
-            lappend open [list [$output getNet] $count]
+            lappend open [list [$output getNet] $next]
           }
         }
       }
     }
+    if {[llength $captures] == 0} {
+      continue
+    }
+    # The first flop's input is asynchronous, so the stages gather where the
+    # placer put the first capturing flop, near the loads of the
+    # synchronized signal.
+    lassign [[lindex $captures 0] getLocation] x y
+    foreach inst [concat [list $first] $gates [lrange $captures 1 end]] {
+      set x [expr {$x - [[$inst getMaster] getWidth]}]
+      $inst setLocation $x $y
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+    incr moved
   }
-  puts "place: $moved synchronizer flops put beside their first stage"
+  puts "place: $moved synchronizers gathered at their second stage"
 
   # The chain stage looks for the second flop at most two gates behind the
   # first, so the buffers between the stages go.
