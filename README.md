@@ -34,8 +34,8 @@ figures are still those of the routed database of a2bc030. The top was
 not rebuilt, since it needs both partitions' final views; its figures are
 those of its second run, on the old partitions. A probe of the top's
 placement on `tex_desc`'s routed abstract stopped at the chain stage on the
-core reset synchronizer, which the top's placement script now keeps
-together (commit e83b31f); its global route then left 702 of overflow,
+core reset synchronizer, which the top's placement script now gathers
+at its second stage (commit f32b0fd); its global route left 702 of overflow,
 over `u_slice0` from a buffer in the channel between two slices and at
 the spine's north end (runs/top_probe_window_grant.rst).
 
