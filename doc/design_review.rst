@@ -723,3 +723,80 @@ them are in runs/desc_window_grant.rst.
 R22 of the fifth round stays open. At global route of 9ab7980, 187 window
 endpoints fail from stage-10 registers, the worst at -109.5 ps into window
 0 (runs/desc_window_grant.rst).
+
+Seventh review
+--------------
+
+This round reviewed the top's north port change: the miss output stage
+(``north_miss_output``, an output register and a skid at the miss pins)
+between the miss arbiter and the pins, and a second fill register stage
+whose copy for each slice loads only for that slice's banks. A miss and a
+fill each take one cycle more. We read the requirements, the plan and the
+interface sections on the miss and fill ports, resets and the idle status,
+and the change, and ran:
+
+- A unit bench in Icarus of the arbiter, the output stage and the fill
+  return together, with a scoreboard each cycle: 20,000 cycles of random
+  ``miss_ready`` and 20,000 of long stalls, 200 core resets of 1 to 6
+  cycles in mid-traffic, and one miss a cycle with ``miss_ready`` held at 1
+  (1,000 in 1,000 cycles, and no bubble after a 30-cycle stall with every
+  place full). No miss was lost, repeated or reordered within a slice, and
+  ``north_empty`` covered every new register. Four planted faults were
+  caught. Dropping ``skid_valid`` from the output stage's idle term was not,
+  and is equivalent, since ``skid_valid`` at 1 implies ``out_valid`` at 1.
+- For the fill copies, the old and the new fill return side by side in
+  Icarus for 200,000 cycles with random core resets and back-to-back fills,
+  with the pin bank and entry unknown whenever no fill was offered: each
+  bank's fill matched one cycle later. One slice in four-state with fills
+  whose bank and entry are unknown in every other cycle kept its outputs
+  and flags known. Inside the slice, ``fill_bank`` and ``fill_entry`` are
+  read only under that slice's ``fill_valid``, which has a reset.
+- The four-state run and the full bench (Verilator, with unknown values
+  replaced by random ones) on a copy of the changed RTL, and Verilator lint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - The comment on the second fill stage gave 400 um of spine as more
+       than a cycle of wire. At about 0.9 ps/um that is 360 ps. The limit
+       is the 472 ps that the north inputs spend outside the block, which
+       leaves too little for the wire to the far slices.
+     - low
+     - The comment names the input budget.
+     - None (comment only).
+   * - R26
+     - The arbiter still labelled its outputs as north pins and said that
+       no path led from the pin to a slice, while its ``miss_ready`` now
+       comes from the output stage's registered ready.
+     - low
+     - Labels and comments name the output stage.
+     - None (comment only).
+   * - R27
+     - The plan had no entry for the change, placed the miss and fill
+       logic in the north strip as a whole, and the bench figures of the
+       documents were those before it (0.808 quads a cycle, 3,801 cycles;
+       the change gives 0.805 and 3,817).
+     - low
+     - Entry in the plan's table of RTL changes after the freeze, floorplan
+       text and figures updated.
+     - ``signoff run signoff/pavia_tex.toml --only lock,design,bench``.
+
+Checked and found sound in this round: the valid/ready rules at the miss
+pins, throughput with ``miss_ready`` at 1, back-pressure with the skid full,
+core reset in mid-transfer and the first cycle after it (no port accepts a
+transfer in reset, and fills taken just before a reset are cleared with the
+slices), the idle status, the clock gate enables with ``scan_en`` at 0,
+fill steering by bank, and the interface note's rules on entry reuse and on
+the order of fill requests and their waiting requests.
+
+Not checked in this round: synthesis, placement and timing (the flow's
+figures are in runs/top_north_ports.rst), the mutant and coverage runs,
+scan stitching with the new flops, gate-level four-state behaviour, and the
+Murphi models, which do not model the top's stages.

@@ -246,9 +246,26 @@ floorplan marks the 1,977 nets that join only block pins and top pins as
 do-not-touch, so the resizer leaves them as plain wires. A buffer on a net
 between two blocks could only stand in the spine or a strip, far off its
 straight route, and a net at a port gets its port buffer after the clock
-tree. Soft placement blockages keep the global placer out of the channels
-beyond 20 um from the spine, so the record path stays in the region over
-slice 0 and the counters under slice 3.
+tree. The floorplan puts soft placement blockages in the channels beyond
+20 um from the spine, so the record path stays in the region over slice 0
+and the counters under slice 3. Repair and the legalizer do not read soft
+blockages, and a repair buffer 35 um into a channel routed over ``u_slice0``
+through grid cells without vertical tracks, so the top's placement script
+(flow/pnr/place_pavia_tex.tcl) lays a hard blockage over each of them and
+removes the taps under it. The legalizer looks at most 27 um away, so
+before each legalization a cell left in a channel moves to the channel's
+open end, and one left over a block moves across the nearest block edge that
+leads neither into a channel nor into another block.
+
+The top's north ports have register stages of their own at the pins: the
+miss output stage (``u_miss_output``) and the fill pin registers. Placed
+freely, the output stage's skid stood 100 um down the spine, and
+``miss_ready`` ran there and back to the output gate's enable. The placement
+script therefore fixes these registers and gates in rows of the north strip
+at the miss and fill pins while global placement runs, so that their logic
+follows them, and releases them to the legalizer afterwards. The second fill
+registers, a copy for each slice, are left to the placer, which puts each
+beside its slice's fill pins.
 
 Request windows of tex_desc
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,7 +557,13 @@ serves the five block clock pins.
   the wire delay of a long band does not scale at all, so a register at the
   far end of a band is clocked early against the mean at SS and late at FF.
 - Delay buffers in front of early branches, then in front of early leaves,
-  bring the top's registers within about 50 ps of each other at SS.
+  bring the top's registers within about 50 ps of each other at SS. Where
+  every leaf under a clock gate is early, the delay that they share goes in
+  front of the gate's clock pin instead, as long as it keeps half a buffer
+  from the latest leaf. The gate is then clocked later, which gives its
+  enable that time, and one buffer serves all its leaves. On one placement
+  of the top the delay buffers of leaves and gates fell from 899 to 529
+  with this step (runs/top_north_ports.rst).
 - The block pins have their own trunk beside it. A block's registers are
   taken to meet at its pin's arrival plus the midpoint of the minimum and
   maximum clock tree paths of its timing model. Delay buffers in front of the

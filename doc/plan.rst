@@ -930,8 +930,11 @@ from the measured areas.
   10 um channels. Each slice registers its data-bank requests at its own
   east edge, so the wire to the east pins is a few microns. The texel record
   is registered again in the top next to the east edge.
-- The miss and fill logic sits in the north strip, the register port and
-  counters in the south strip with the clock and reset pins.
+- The miss output stage and the fill pin registers sit in the north strip
+  at their pins. The miss arbiter sits in the spine, fed by the four slices,
+  and each slice's copy of the fill registers beside that slice's fill pins.
+  The register port and counters sit in the south strip with the clock and
+  reset pins.
 - Inside a slice each bank's tag array is flush with a core edge, pins
   facing its bank logic. Requests enter on the west edge, data-bank outputs
   leave on the east edge, miss and fill pins are on the west edge near the
@@ -1118,6 +1121,22 @@ RTL changes after the freeze:
        Both registers take the same next value, so the port is unchanged
        cycle for cycle; the bench gives the same figures, and coverage and
        mutants pass.
+   * - rtl/top/north_miss_output.sv (new), north_fill_return.sv,
+       north_miss_arbiter.sv, pavia_tex.sv
+     - a two-place output stage (output register and skid, as in the
+       arbiter) between the miss arbiter and the miss pins, and a second
+       fill register stage with a copy for each slice, which loads only for
+       that slice's banks
+     - at global route of the top on the routed ``tex_desc`` of 9ab7980,
+       ``miss_ready`` reached the arbiter's output gate enable 98.4 ps late,
+       the ``miss_data`` outputs missed by 23.9 ps and ``fill_bank`` into
+       the fill registers by 28.4 ps, because the arbiter and the fill
+       registers stand in the spine up to 400 um from the north pins
+       (runs/top_north_ports.rst). A miss and a fill each take one cycle
+       more, which no bound of the interface note limits. The bench passes
+       with 0.805 quads a cycle on the workload (3,817 cycles, against 0.808
+       and 3,801), peak 1.0, hit latency 14 and credit latency 2. Design
+       review, seventh round.
 
 For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
 flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and

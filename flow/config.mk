@@ -164,6 +164,11 @@ GRT_ADJUSTMENT := 0.25
 # above M3, which hold few pins, keep little. With 0.25 on every layer its
 # placed nets overflowed M3 and M5 by about 80,000 and never cleared.
 GRT_ADJUSTMENT_tex_desc := M2 0.5 M3 0.15 M4 0.15 M5 0.05 M6 0.1
+# The top's north-south nets all pass the 10 um spine beside u_slice0, on
+# M3, M5 and M7, and with 0.25 on every layer its global route left 702 of
+# overflow there after 50 iterations. With tex_desc's adjustments, M7 at 0.1,
+# it ends without overflow after one.
+GRT_ADJUSTMENT_pavia_tex := M2 0.5 M3 0.15 M4 0.15 M5 0.05 M6 0.1 M7 0.1
 # Setup repair on global-route parasitics ran over 40 minutes in tex_desc
 # without ending its first pass (1,119 endpoints, most on the stall's gate
 # enables and the request outputs), so tex_desc goes to detailed routing

@@ -1,3 +1,163 @@
+# CHANNELS
+# Repair and legalization ignore the floorplan's soft blockages in the
+# channels between the slices. A wire buffer that repair put there, 35 um
+# east of the spine, routed over u_slice0 through cells without vertical
+# tracks (150 of the global route's overflow). Each soft blockage gets a hard
+# one over the same area. The legalizer counts sites under a hard blockage as
+# outside the rows, so the taps there go too, since no cell is left for them
+# to serve.
+proc harden_channels {} {
+  global channels blocks
+  set block [ord::get_db_block]
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set taps 0
+  foreach area $channels {
+    odb::dbBlockage_create $block {*}$area
+    lassign $area x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr taps
+      }
+    }
+  }
+  puts "place: [llength $channels] channel blockages made hard, $taps taps under them removed"
+
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+# NORTH PORT STAGES
+# The miss output stage and the fill pin registers exist to keep the north
+# ports' paths short, but global placement put the output stage's skid 100
+# um down the spine, between the arbiter and the pins, and miss_ready ran
+# there and back to the output gate's enable (-100 ps at global route).
+# Their registers and gates are fixed in rows of the north strip at the
+# pins while global placement runs, so that their logic follows them, and
+# are released to the legalizer after it.
+proc anchor_north_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(miss|fill)_} [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set span [expr {40 * $dbu}]
+  set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set left [expr {[$core xMin] + round(($centre - $span / 2 - [$core xMin]) / double($site_width)) * $site_width}]
+  set x $left
+  set y [expr {[$core yMax] - $row_height}]
+  set anchors {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(u_miss_output\.|u_fill_return\.pin_|miss_(valid|data)|fill_ready)} [$inst getName]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $left + $span} {
+      set x $left
+      set y [expr {$y - $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend anchors $inst
+    set x [expr {$x + $width}]
+  }
+  puts [format "place: %d north port registers and gates anchored from x %.1f um, down to y %.1f um" \
+    [llength $anchors] [expr {$left / double($dbu)}] [expr {$y / double($dbu)}]]
+  return $anchors
+}
+
+# The legalizer looks at most 27 um away, but the channels run 160 um east of
+# their open part, and global placement and repair can leave a cell deep
+# over a block. Before each legalization such a cell is moved out: from a
+# channel to the open part at its west end, from a block across the nearest
+# edge and halo that lead to neither a channel nor another block.
+proc move_out_of_blocks {} {
+  global channels blocks
+  set block [ord::get_db_block]
+  set halo [expr {round($::env(MACRO_HALO_UM) * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach area $channels {
+      lassign $area x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        $inst setLocation [expr {$x0 - $width}] [$box yMin]
+        set x [expr {$x0 - $width / 2}]
+        incr moved
+        break
+      }
+    }
+    foreach area $blocks {
+      lassign $area x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set exits [list \
+          [list [expr {$x - $x0}] [expr {$x0 - $halo - $width}] [$box yMin]] \
+          [list [expr {$x1 - $x}] [expr {$x1 + $halo}] [$box yMin]] \
+          [list [expr {$y - $y0}] [$box xMin] [expr {$y0 - $halo - $height}]] \
+          [list [expr {$y1 - $y}] [$box xMin] [expr {$y1 + $halo}]]]
+        # An exit into a channel or another block is no exit.
+        foreach exit [lsort -integer -index 0 $exits] {
+          lassign $exit distance new_x new_y
+          set centre_x [expr {$new_x + $width / 2}]
+          set centre_y [expr {$new_y + $height / 2}]
+          set free 1
+          foreach other [concat $channels $blocks] {
+            lassign $other other_x0 other_y0 other_x1 other_y1
+            if {$centre_x > $other_x0 && $centre_x < $other_x1 && $centre_y > $other_y0 && $centre_y < $other_y1} {
+              set free 0
+            }
+          }
+          if {$free} {
+            break
+          }
+        }
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+  puts "place: $moved cells moved out of the channels and blocks"
+}
+
+rename detailed_placement flow_detailed_placement
+proc detailed_placement {args} {
+  move_out_of_blocks
+  flow_detailed_placement {*}$args
+}
+
 # SYNCHRONIZERS
 # The second flop of the core reset synchronizer drives the reset of every
 # partition, and with the partitions of 9ab7980 the placer took it 90 um
@@ -8,7 +168,12 @@
 # flop that it captures into.
 rename global_placement flow_global_placement
 proc global_placement {args} {
+  harden_channels
+  set anchors [anchor_north_ports]
   flow_global_placement {*}$args
+  foreach inst $anchors {
+    $inst setPlacementStatus PLACED
+  }
   set block [ord::get_db_block]
   set moved 0
   set buffers {}
@@ -61,7 +226,7 @@ proc global_placement {args} {
       set x [expr {$x - [[$inst getMaster] getWidth]}]
       $inst setLocation $x $y
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers [$inst getName]
+        lappend buffers $inst
       }
     }
     incr moved
@@ -69,9 +234,24 @@ proc global_placement {args} {
   puts "place: $moved synchronizers gathered at their second stage"
 
   # The chain stage looks for the second flop at most two gates behind the
-  # first, so the buffers between the stages go.
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
+  # first, so the buffers between the stages go. They are taken out in the
+  # database, since remove_buffers strips every buffer of the design when it
+  # matches none of the names given, as it did on the buffers that
+  # timing-driven placement had just made (7,909 removed).
+  foreach buffer $buffers {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
   }
   puts "place: [llength $buffers] buffers between synchronizer stages removed"
 }

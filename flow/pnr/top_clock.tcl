@@ -498,10 +498,78 @@ proc balance_leaves {target} {
   return $leaves
 }
 
+# CLOCK GATE DELAY
+# Below a gate come its root buffer, the subtree and the leaves' delay
+# buffers, so the gate was clocked up to 240 ps before its registers, and an
+# enable from a port lost that time (the miss arbiter's output gate from
+# miss_ready, -98 ps at global route). The delay that every leaf of a gate
+# would get goes in front of the gate's clock pin instead. A first buffer
+# measures the step, and the rest keep half a step from the latest leaf.
+proc gate_of {net} {
+  set inst [driver $net]
+  while {$inst ne "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set inst [driver [$input getNet]]
+  }
+  return NULL
+}
+
+proc gate_slack {target} {
+  set slack [dict create]
+  dict for {net sinks} [register_leaves] {
+    set gate [gate_of $net]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set early [expr {$target - $latest}]
+    if {![dict exists $slack $gate] || $early < [dict get $slack $gate]} {
+      dict set slack $gate $early
+    }
+  }
+  return $slack
+}
+
+proc balance_gates {target} {
+  global delay_buffer
+  set first [dict create]
+  dict for {gate early} [gate_slack $target] {
+    if {$early > 40.0} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [sta_pin [$gate findITerm CLK]] -location [place_of $gate] \
+        -buffer_name clock_delay_gate -net_name clock_delay_gate
+      dict set first $gate $early
+    }
+  }
+  set total [dict size $first]
+  dict for {gate early} [gate_slack $target] {
+    if {![dict exists $first $gate]} {
+      continue
+    }
+    set step [expr {[dict get $first $gate] - $early}]
+    if {$step < 5.0} {
+      continue
+    }
+    set count [expr {int(($early - $step / 2.0) / $step)}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [sta_pin [$gate findITerm CLK]] -location [place_of $gate] \
+        -buffer_name clock_delay_gate -net_name clock_delay_gate
+    }
+    incr total $count
+  }
+  puts "gate balance: $total delay buffers in front of [dict size $first] clock gates"
+}
+
 set leaves [register_leaves]
 set leaf_target [percentile $leaves 0.95]
 puts [format "leaf balance: %d leaves, %.1f to %.1f ps at SS, target %.1f ps" \
   [dict size $leaves] [percentile $leaves 0.0] [percentile $leaves 0.9999] $leaf_target]
+balance_gates $leaf_target
 set leaves [balance_leaves $leaf_target]
 
 # LATE LEAVES

@@ -1,4 +1,4 @@
-// North miss arbiter: round robin over the four slices into the registered miss port.
+// North miss arbiter: round robin over the four slices into the miss output stage.
 module north_miss_arbiter
   import pavia_pkg::*;
 (
@@ -11,7 +11,7 @@ module north_miss_arbiter
   input  logic [SLICES*MISS_W-1:0]  slice_miss_data,
   output logic [SLICES-1:0]         slice_miss_ready,
 
-  // NORTH PINS
+  // OUTPUT STAGE
   output logic                      miss_valid,
   output logic [MISS_W-1:0]         miss_data,
   input  logic                      miss_ready,
@@ -108,8 +108,9 @@ module north_miss_arbiter
   end
 
   // OUTPUT REGISTER AND SKID
-  // miss_ready only steers the output and skid registers; the grant runs from
-  // the registered skid state, so no path leads from the pin to a slice.
+  // miss_ready only steers the output and skid registers, and the grant runs
+  // from the registered skid state, so no path leads from the output stage to
+  // a slice.
   assign push_ready = ~skid_valid;
   assign out_free = ~out_valid | miss_ready;
 
@@ -147,7 +148,7 @@ module north_miss_arbiter
   end
 
   // The skid register loads on every push and is read only while skid_valid
-  // is 1, so its gate needs no miss_ready, which would reach it late.
+  // is 1, so its gate needs no miss_ready.
   clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (push),
@@ -159,7 +160,7 @@ module north_miss_arbiter
     skid_data <= push_data;
   end
 
-  // PINS
+  // OUTPUTS
   assign miss_valid = out_valid;
   assign miss_data = {{(MISS_W-USED_W){1'b0}}, out_data};
 

@@ -83,8 +83,8 @@ module pavia_tex
   logic [4:0] evt_lines;
   logic [BANKS-1:0] evt_stall;
   logic [SLICES-1:0] slice_fill_valid;
-  logic [1:0] slice_fill_bank;
-  logic [ENTRY_W-1:0] slice_fill_entry;
+  logic [SLICES-1:0][1:0] slice_fill_bank;
+  logic [SLICES-1:0][ENTRY_W-1:0] slice_fill_entry;
   logic [SLICES-1:0] slice_miss_valid;
   logic [SLICES*MISS_W-1:0] slice_miss_data;
   logic [SLICES-1:0] slice_miss_ready;
@@ -140,8 +140,8 @@ module pavia_tex
     .req_data    (req_data[0*BANKS_PER_SLICE*REQ_W +: BANKS_PER_SLICE*REQ_W]),
     .req_ready   (req_ready[3:0]),
     .fill_valid  (slice_fill_valid[0]),
-    .fill_bank   (slice_fill_bank),
-    .fill_entry  (slice_fill_entry),
+    .fill_bank   (slice_fill_bank[0]),
+    .fill_entry  (slice_fill_entry[0]),
     .miss_valid  (slice_miss_valid[0]),
     .miss_data   (slice_miss_data[0*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[0]),
@@ -165,8 +165,8 @@ module pavia_tex
     .req_data    (req_data[1*BANKS_PER_SLICE*REQ_W +: BANKS_PER_SLICE*REQ_W]),
     .req_ready   (req_ready[7:4]),
     .fill_valid  (slice_fill_valid[1]),
-    .fill_bank   (slice_fill_bank),
-    .fill_entry  (slice_fill_entry),
+    .fill_bank   (slice_fill_bank[1]),
+    .fill_entry  (slice_fill_entry[1]),
     .miss_valid  (slice_miss_valid[1]),
     .miss_data   (slice_miss_data[1*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[1]),
@@ -190,8 +190,8 @@ module pavia_tex
     .req_data    (req_data[2*BANKS_PER_SLICE*REQ_W +: BANKS_PER_SLICE*REQ_W]),
     .req_ready   (req_ready[11:8]),
     .fill_valid  (slice_fill_valid[2]),
-    .fill_bank   (slice_fill_bank),
-    .fill_entry  (slice_fill_entry),
+    .fill_bank   (slice_fill_bank[2]),
+    .fill_entry  (slice_fill_entry[2]),
     .miss_valid  (slice_miss_valid[2]),
     .miss_data   (slice_miss_data[2*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[2]),
@@ -215,8 +215,8 @@ module pavia_tex
     .req_data    (req_data[3*BANKS_PER_SLICE*REQ_W +: BANKS_PER_SLICE*REQ_W]),
     .req_ready   (req_ready[15:12]),
     .fill_valid  (slice_fill_valid[3]),
-    .fill_bank   (slice_fill_bank),
-    .fill_entry  (slice_fill_entry),
+    .fill_bank   (slice_fill_bank[3]),
+    .fill_entry  (slice_fill_entry[3]),
     .miss_valid  (slice_miss_valid[3]),
     .miss_data   (slice_miss_data[3*MISS_W +: MISS_W]),
     .miss_ready  (slice_miss_ready[3]),
@@ -284,7 +284,8 @@ module pavia_tex
   );
 
   // REGISTERS AND COUNTERS
-  logic miss_empty;
+  logic arbiter_empty;
+  logic output_empty;
   logic fill_empty;
   logic record_empty;
   logic count_enable;
@@ -309,7 +310,7 @@ module pavia_tex
     .quad_hold    (quad_hold),
     .desc_idle    (desc_idle),
     .slice_idle   (slice_idle),
-    .north_empty  (miss_empty & fill_empty),
+    .north_empty  (arbiter_empty & output_empty & fill_empty),
     .record_empty (record_empty),
     .cfg_valid    (cfg_valid),
     .cfg_target   (cfg_target),
@@ -344,6 +345,10 @@ module pavia_tex
   );
 
   // NORTH STRIP
+  logic arbiter_valid;
+  logic [MISS_W-1:0] arbiter_data;
+  logic arbiter_ready;
+
   north_miss_arbiter u_miss_arbiter (
     .clk              (clk),
     .rst              (core_rst),
@@ -351,10 +356,23 @@ module pavia_tex
     .slice_miss_valid (slice_miss_valid),
     .slice_miss_data  (slice_miss_data),
     .slice_miss_ready (slice_miss_ready),
-    .miss_valid       (miss_valid),
-    .miss_data        (miss_data),
-    .miss_ready       (miss_ready),
-    .empty            (miss_empty)
+    .miss_valid       (arbiter_valid),
+    .miss_data        (arbiter_data),
+    .miss_ready       (arbiter_ready),
+    .empty            (arbiter_empty)
+  );
+
+  north_miss_output u_miss_output (
+    .clk        (clk),
+    .rst        (core_rst),
+    .scan_en    (scan_en),
+    .in_valid   (arbiter_valid),
+    .in_data    (arbiter_data),
+    .in_ready   (arbiter_ready),
+    .miss_valid (miss_valid),
+    .miss_data  (miss_data),
+    .miss_ready (miss_ready),
+    .empty      (output_empty)
   );
 
   north_fill_return u_fill_return (

@@ -48,8 +48,10 @@ again). Release 1.0 has not been marked.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL of commit 9ab7980 and its
-successors, whose benches give the same figures as 3b88dce. Layout figures
+Function figures are from the bench on the RTL with the top's north port
+stages (`signoff run signoff/pavia_tex.toml --only lock,design,bench`, run
+on the commit that adds them); before them, from 9ab7980 back to 3b88dce,
+the workload read 0.808 quads a cycle in 3,801 cycles. Layout figures
 name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its touch-stage database made by the
@@ -61,7 +63,7 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 
 | target | limit | measured | status |
 |---|---|---|---|
-| sustained two-view workload | at least 0.75 quads a cycle | 0.808 | met (bench, `case=workload`) |
+| sustained two-view workload | at least 0.75 quads a cycle | 0.805 (3,817 cycles; 0.808 before the north port stages) | met (bench, `case=workload`) |
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
