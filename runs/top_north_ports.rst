@@ -73,11 +73,25 @@ The step now takes the buffers out in the database.
      - 51 s
    * - 2
      - hard channel blockages only
-     - see below
+     - 602
      - 50
-     - over 55 min
+     - 62 min
 
-Run 2 separates the two fixes.
+Run 2 separates the two fixes: the blockages alone took 100 of the 702, and
+the adjustments the rest. Its stage then stopped in the legalizer after the
+repair on the global routes:
+
+::
+
+  [INFO DPL-0035]  wire14212
+  [INFO DPL-0035]  wire14213
+  [ERROR DPL-0036] Detailed placement failed.
+
+Repair put two wire buffers along routes that cross a slice, further than
+the legalizer's 27 um from any row. The move out of blocks and channels
+runs only in the placement stage, since the later stages' scripts are
+shared with the partitions, so this can happen again in the tree, global
+route and ECO stages of the top. None of runs 1, 3, 4 and 5 met it.
 
 North ports
 -----------
@@ -187,3 +201,14 @@ What failed or went unchecked
   stage, so none of these figures is final.
 - Nothing was routed in detail, and neither hold nor the scan chains were
   judged past the stitch stage.
+- With the SDC read after the global-route parasitics (a script of our own
+  on run 5's database), ``bank_credit`` into ``u_slice3`` reads -27.7 ps
+  and ``u_desc`` into ``u_slice0/req_data[178]`` -22.5 ps, with hold into
+  the slices' ``bank_credit`` at +16.4 ps at FF. The slice takes
+  ``bank_credit`` at 663 ps, which leaves the top 50 ps, while the top's
+  pin and port buffer take 41 ps and its clock to the slices, about 500 ps
+  at SS, carries 5% of derate each way that the input delay's reference
+  register does not get back as reconvergence credit (0.0 in the path
+  report). Setup and hold of these pins are both within 30 ps, so skewing
+  the slices' clocks does not fit. The budget between the slice and the top
+  is open.
