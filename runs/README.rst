@@ -776,6 +776,38 @@ way, since the stage report estimates the clock wires differently.
      -
      -
      -
+   * - top probe, hard channel blockages and ``tex_desc``'s layer
+       adjustments (top_north_ports.rst, run 1)
+     - ``pavia_tex``
+     - global route
+     - -98.4
+     - -262.3
+     - -88.6
+     - 0
+     -
+     - 24,310
+     - 15.5%
+   * - top probe, hard channel blockages alone (top_north_ports.rst, run 2)
+     - ``pavia_tex``
+     - global route, stopped in the legalizer after repair
+     -
+     -
+     -
+     - 602
+     -
+     -
+     -
+   * - top probe, miss output stage, fill copies and north port anchors,
+       commit d428c7e (top_north_ports.rst, run 5)
+     - ``pavia_tex``
+     - global route
+     - -44.1
+     - -377.6
+     - -84.6
+     - 0
+     -
+     - 24,500
+     - 15.7%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

@@ -32,12 +32,14 @@ repair, run on a copy up to its reroute, took setup to +4.0 ps and hold to
 about as long as the route (2 h 43 min), has not run, so its sign-off
 figures are still those of the routed database of a2bc030. The top was
 not rebuilt, since it needs both partitions' final views; its figures are
-those of its second run, on the old partitions. A probe of the top's
-placement on `tex_desc`'s routed abstract stopped at the chain stage on the
-core reset synchronizer, which the top's placement script now gathers
-at its second stage (commit f32b0fd); its global route left 702 of overflow,
-over `u_slice0` from a buffer in the channel between two slices and at
-the spine's north end (runs/top_probe_window_grant.rst).
+those of its second run, on the old partitions. Probes of its placement,
+tree and global route on `tex_desc`'s routed abstract of 9ab7980 now end
+without overflow (702 before), with hard blockages in the channels between
+the slices and `tex_desc`'s layer adjustments, and the north ports pass at
+global route with a miss output stage and fill registers of their own at
+the pins (commit d428c7e, runs/top_north_ports.rst). Their worst setup is
+-27.7 ps on `bank_credit` into the slices, a budget between the slice and
+the top that is open.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -76,7 +78,7 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 | B0 routing, `tex_slice` | no marker | none (B0 sign-off on the twelfth A0, stage of 5b7b7f7); 2 markers in the third run | met |
 | setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); 9ab7980: -146.9 ps at global route, -166.5 ps routed (stage 10 into window 0, stage report), +4.0 ps in the ECO stage's repair estimate on a copy, not rerouted | open (runs/desc_window_grant.rst) |
 | hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); 9ab7980: -16.8 ps routed before the ECO stage, +12.0 ps in its repair estimate on a copy | open |
-| setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe) | open (runs/top_route.rst, runs/top_scan_ir.rst) |
+| setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe); -27.7 ps on `bank_credit` into the slices, north ports passing, at global route on the routed `tex_desc` of 9ab7980 (probe of d428c7e, SDC read after the parasitics) | open (runs/top_route.rst, runs/top_scan_ir.rst, runs/top_north_ports.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
 | max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
 | clock slew | 60 ps | `tex_slice` 67.6 ps on 11 pins at SS on the twelfth database (23 pins, 92.1 ps on the eleventh), read by hand in OpenSTA; sign-off's own clock check (TT, register pins) passes; `tex_desc` 83.0 ps at TT (old RTL); top 63.4 ps at TT on one pin | open |
@@ -226,11 +228,16 @@ scripts with its figure):
   insertion is about 480 ps at SS.
 - The top: not rebuilt around the new partitions. Its second sign-off run
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
-  fixes of the scan order, scan nets and grid wait for that rebuild. A
-  probe on the routed `tex_desc` of 9ab7980 left 702 of overflow at global
-  route: 184 over `u_slice0`, most of it one net from a buffer that repair
-  put in the channel between `u_slice0` and `u_slice1`, and 119 at the
-  spine's north end beside `u_slice0` (runs/top_probe_window_grant.rst).
+  fixes of the scan order, scan nets and grid wait for that rebuild. Probes
+  on the routed `tex_desc` of 9ab7980 (runs/top_north_ports.rst) reach
+  global route without overflow, with the north ports passing, and leave
+  `bank_credit` into the slices at -27.7 ps with its hold at +16.4 ps: the
+  slice takes the credit at 663 ps, which leaves the top 50 ps, while the
+  top's pin and port buffer take 41 ps and its 500 ps clock to the slices
+  carries 5% of derate that the input delay's reference register does not
+  get back. `u_desc` into `u_slice0/req_data[178]` reads -22.5 ps. The later
+  stages of the top have no move of cells out of its blocked channels, and
+  one probe stopped in the legalizer after repair at global route.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
 - B0: `tex_slice` is signed off; no B0 of `tex_desc` or the top, since
