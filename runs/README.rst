@@ -855,5 +855,18 @@ Function runs:
        (desc_route.rst)
      - pass: 15 bench items; 100% of lines and branches; 29 of 30 mutants
        caught over all modules and 18 of 20 in control logic
+   * - ``signoff run signoff/pavia_tex.toml --only lock,design,bench``,
+       ``--only coverage`` and ``--only mutants`` (three jobs), miss output
+       stage and per-slice fill registers, commit d428c7e
+       (top_north_ports.rst)
+     - pass: 16 bench items (``quads_per_cycle`` 0.805 in 3,817 cycles,
+       ``peak_quads_per_cycle`` 1.0, ``hit_latency_cycles`` 14,
+       ``credit_latency_cycles`` 2); 99.80% of lines and 99.52% of
+       branches; 27 of 30 mutants caught over all modules and 19 of 20 in
+       control logic, the survivors the known ones in ``wait_buffer``,
+       ``line_flags`` and ``descriptor_memory``, none in the new stages. The
+       tool's own proofs of the survivors did not run: Yosys was ended by
+       the out-of-memory killer beside the ECO stage of ``tex_desc``
+       (exit -9), as its raised score made it
    * - ``make model``
      - both Murphi models pass, every cover reached (doc/protocol.rst)
