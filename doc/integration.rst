@@ -358,6 +358,15 @@ on the partitions' timing models as well. All are estimates.
      - -6.6 ps on 4 record queue registers
      - second sign-off run of the top
    * - ``pavia_tex``
+     - budget of ``bank_credit`` between the top and the slices
+     - -27.7 ps into ``u_slice3`` at global route, hold +16.4 ps at FF: the
+       slice takes the credit at 663 ps, 50 ps after the pin's budget,
+       while the top's pin and port buffer take 41 ps and its clock to the
+       slices carries derate that the port's reference register does not
+       get back
+     - probe of the top on the routed ``tex_desc`` of 9ab7980
+       (runs/top_north_ports.rst)
+   * - ``pavia_tex``
      - data slew
      - 1.06 ns on 133 partition ``scan_in`` pins
      - second sign-off run of the top
