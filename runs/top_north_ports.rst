@@ -211,4 +211,9 @@ What failed or went unchecked
   register does not get back as reconvergence credit (0.0 in the path
   report). Setup and hold of these pins are both within 30 ps, so skewing
   the slices' clocks does not fit. The budget between the slice and the top
-  is open.
+  is open. On the signed-off slice itself (twelfth database, its own SDC,
+  a script of our own), ``bank_credit[0]`` passes four buffers, about 110 ps,
+  before its register ``g_bank[0].u_bank.u_output.credit_in_reg``, with
+  +10.4 ps of slack, and ``bank_credit[2]`` +39.9 ps, while banks 1 and 3
+  have +81 ps. Credit registers kept at their pins inside the slice would
+  give the top that time, but need a new slice database.
