@@ -394,6 +394,33 @@ the route alone took 2 h 43 min and would have ended after this working
 session. Utilization grows to 58.4%, further over 52%, and the die goal of
 32,800 um2 leaves no room to size the core for it.
 
+ECO stage in the flow
+---------------------
+
+``make final-tex_desc NUM_CORES=12`` started the ECO stage on the routed
+database at 19:34, alone on the machine but for the top's probes and the
+top's bench, coverage and mutant runs, each with a raised out-of-memory
+score. Its repair repeated the probe above to the digit (4,948 slew
+buffers, setup -111.6 to +4.0 ps in its estimate with 1,507 resized cells
+and 102 buffers, 2,184 hold buffers to +12.0 ps), and it routed all
+101,234 nets again. Global routing ended without overflow. Detailed
+routing converged more slowly than the route of the same database, at a
+peak of 39.6 GB:
+
+::
+
+  violations after each pass: 47451 17502 18103 5247 3218 2380 2127 1897
+                              1687 1488 872 599 391 331 276 252 196 194 127
+                              118 110 101 91 91 60 60 60
+
+After 27 passes and four hours, at 23:42, it stood at 60 violations
+(mostly M3 metal spacing and shorts), where the route of the database had
+reached 0 after 43 passes and 2 h 43 min. The later passes ran on few
+threads, about 1.4 times the wall time in CPU time on twelve. The stage
+had not ended when this record was written. The touch step, the final
+stage, the views and a sign-off run without a record were left queued
+behind it, so their figures are not here.
+
 What failed or went unchecked
 -----------------------------
 
