@@ -249,13 +249,13 @@ straight route, and a net at a port gets its port buffer after the clock
 tree. The floorplan puts soft placement blockages in the channels beyond
 20 um from the spine, so the record path stays in the region over slice 0
 and the counters under slice 3. Repair and the legalizer do not read soft
-blockages, and a repair buffer 35 um into a channel routed over ``u_slice0``
-through grid cells without vertical tracks, so the top's placement script
-(flow/pnr/place_pavia_tex.tcl) lays a hard blockage over each of them and
-removes the taps under it. The legalizer looks at most 27 um away, so
-before each legalization a cell left in a channel moves to the channel's
-open end, and one left over a block moves across the nearest block edge that
-leads neither into a channel nor into another block.
+blockages, so repair buffers can still stand in the channels. Hard
+blockages there were tried and dropped: the later stages' legalizer then
+stopped on repeaters of nets that run along a channel, since it looks at
+most 27 um away (runs/top_north_ports.rst). Before each legalization in
+the placement stage, a cell that global placement or repair left deep over
+a block moves across the nearest block edge that leads into no other
+block.
 
 The top's north ports have register stages of their own at the pins: the
 miss output stage (``u_miss_output``) and the fill pin registers. Placed

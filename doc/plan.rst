@@ -1123,10 +1123,12 @@ RTL changes after the freeze:
        mutants pass.
    * - rtl/top/north_miss_output.sv (new), north_fill_return.sv,
        north_miss_arbiter.sv, pavia_tex.sv
-     - a two-place output stage (output register and skid, as in the
-       arbiter) between the miss arbiter and the miss pins, and a second
-       fill register stage with a copy for each slice, which loads only for
-       that slice's banks
+     - a two-place output stage (output register and skid) between the
+       miss arbiter and the miss pins, and a second fill register stage with
+       a copy for each slice, which loads only for that slice's banks. The
+       arbiter's own output register and skid, the same logic, became an
+       instance of the new module, with the same bench figures and cycle
+       counts.
      - at global route of the top on the routed ``tex_desc`` of 9ab7980,
        ``miss_ready`` reached the arbiter's output gate enable 98.4 ps late,
        the ``miss_data`` outputs missed by 23.9 ps and ``fill_bank`` into

@@ -808,6 +808,28 @@ way, since the stage report estimates the clock wires differently.
      -
      - 24,500
      - 15.7%
+   * - top probe, arbiter's output stage shared, hard channel blockages
+       (top_north_ports.rst, run 6)
+     - ``pavia_tex``
+     - global route, stopped in the legalizer after repair
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top probe, arbiter's output stage shared, soft channels
+       (top_north_ports.rst, run 7)
+     - ``pavia_tex``
+     - global route
+     - -50.4
+     - -1,956.9
+     - -418.8
+     - 0
+     -
+     - 24,904
+     - 15.8%
    * - flat timing with the unloaded drivers counted apart, levels' last
        sign-off inputs (flat_annotation.rst)
      - all

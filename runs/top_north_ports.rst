@@ -185,6 +185,77 @@ Run 5's worst paths:
 
 Hold is not repaired at the top's global route.
 
+Shared output stage and soft channels again
+-------------------------------------------
+
+The new output stage repeated the arbiter's own output register and skid
+line for line, so the arbiter now ends in an instance of the same module.
+The bench gives the same figures and cycle counts (0.805, 3,817 cycles),
+coverage reads 99.79% of lines and 99.51% of branches, and the mutant run
+catches 27 of 30 and 19 of 20 with the same survivors. The tool's proofs of
+the survivors were ended by the out-of-memory killer again.
+
+Run 6, on that netlist with the hard channel blockages, stopped in the
+legalizer of the global-route stage:
+
+::
+
+  [INFO DPL-0035]  wire14706
+  [INFO DPL-0035]  wire14705
+  [INFO DPL-0035]  wire14704
+  [ERROR DPL-0036] Detailed placement failed.
+
+The three are repeaters that repair put at y = 296.2 um and x = 165.7 to
+246.1 um, along a net that runs east in the channel between ``u_slice0``
+and ``u_slice1``, under the hard blockage and over 27 um from any open row.
+Repeaters of nets along a channel belong there, and the later stages'
+scripts are shared with the partitions, so the hard blockages were taken
+out again. The cells left over a block are still moved out before the
+placement stage's legalization.
+
+Run 7, soft channels as in the floorplan, with the layer adjustments and
+the anchored north ports, reached global route without overflow:
+
+::
+
+  setup worst (ss)       -50.4 ps
+  setup TNS (ss)         -1956.9 ps
+  hold worst (ff)        -418.8 ps
+   -50.4      7  core_rst_reg/CLK                       u_slice0/rst
+   -45.4     23  u_miss_arbiter.slot_valid[2]_reg/CLK   arbiter_data[33]_reg/D
+   -41.7      8  u_record_queue.edge_data[105]_reg/CLK  u_record_queue.entries[1932]_reg/D
+
+The hold figure is a clock net of the record queue's edge gate. At FF its
+registers are clocked 519 ps after the spine registers that feed them,
+since the gate's node buffer drives a net of 305 ps and its leaf one of
+124 ps on the global routes. Run 5 had the same class at -84.6 ps. The
+tree stage's estimates do not see it.
+
+.. list-table:: global route of the top, shared output stage
+   :header-rows: 1
+
+   * - run
+     - channels
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - cells
+   * - 6
+     - hard
+     - stopped in the legalizer after repair
+     -
+     -
+     - 0
+     -
+   * - 7
+     - soft
+     - -50.4
+     - -1,956.9
+     - -418.8
+     - 0
+     - 24,904
+
 What failed or went unchecked
 -----------------------------
 
@@ -201,6 +272,11 @@ What failed or went unchecked
   stage, so none of these figures is final.
 - Nothing was routed in detail, and neither hold nor the scan chains were
   judged past the stitch stage.
+- The record queue's edge gate clock net (-418.8 ps of hold at FF in run 7)
+  is open, and so are the arbiter's slot-to-output paths (-45.4 ps) and the
+  core reset into ``u_slice0`` (-50.4 ps) of run 7. Runs 5 and 7 differ in
+  the channels and in the arbiter's netlist, so which change moved these is
+  not settled.
 - With the SDC read after the global-route parasitics (a script of our own
   on run 5's database), ``bank_credit`` into ``u_slice3`` reads -27.7 ps
   and ``u_desc`` into ``u_slice0/req_data[178]`` -22.5 ps, with hold into

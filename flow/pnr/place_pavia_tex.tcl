@@ -1,45 +1,13 @@
-# CHANNELS
-# Repair and legalization ignore the floorplan's soft blockages in the
-# channels between the slices. A wire buffer that repair put there, 35 um
-# east of the spine, routed over u_slice0 through cells without vertical
-# tracks (150 of the global route's overflow). Each soft blockage gets a hard
-# one over the same area. The legalizer counts sites under a hard blockage as
-# outside the rows, so the taps there go too, since no cell is left for them
-# to serve.
-proc harden_channels {} {
-  global channels blocks
-  set block [ord::get_db_block]
-  set channels {}
-  foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-      set box [$blockage getBBox]
-      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set taps 0
-  foreach area $channels {
-    odb::dbBlockage_create $block {*}$area
-    lassign $area x0 y0 x1 y1
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr taps
-      }
-    }
-  }
-  puts "place: [llength $channels] channel blockages made hard, $taps taps under them removed"
-
-  set blocks {}
-  foreach inst [$block getInsts] {
+# BLOCKS
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  return $boxes
 }
 
 # NORTH PORT STAGES
@@ -91,14 +59,13 @@ proc anchor_north_ports {} {
   return $anchors
 }
 
-# The legalizer looks at most 27 um away, but the channels run 160 um east of
-# their open part, and global placement and repair can leave a cell deep
-# over a block. Before each legalization such a cell is moved out: from a
-# channel to the open part at its west end, from a block across the nearest
-# edge and halo that lead to neither a channel nor another block.
+# The legalizer looks at most 27 um away, and global placement and repair
+# can leave a cell deep over a block, up to 43 um from its edge. Before each
+# legalization such a cell is moved across the nearest block edge and halo
+# that leads to no other block.
 proc move_out_of_blocks {} {
-  global channels blocks
   set block [ord::get_db_block]
+  set blocks [block_boxes]
   set halo [expr {round($::env(MACRO_HALO_UM) * [$block getDbUnitsPerMicron])}]
   set moved 0
   foreach inst [$block getInsts] {
@@ -110,15 +77,6 @@ proc move_out_of_blocks {} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    foreach area $channels {
-      lassign $area x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        $inst setLocation [expr {$x0 - $width}] [$box yMin]
-        set x [expr {$x0 - $width / 2}]
-        incr moved
-        break
-      }
-    }
     foreach area $blocks {
       lassign $area x0 y0 x1 y1
       if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
@@ -127,13 +85,12 @@ proc move_out_of_blocks {} {
           [list [expr {$x1 - $x}] [expr {$x1 + $halo}] [$box yMin]] \
           [list [expr {$y - $y0}] [$box xMin] [expr {$y0 - $halo - $height}]] \
           [list [expr {$y1 - $y}] [$box xMin] [expr {$y1 + $halo}]]]
-        # An exit into a channel or another block is no exit.
         foreach exit [lsort -integer -index 0 $exits] {
           lassign $exit distance new_x new_y
           set centre_x [expr {$new_x + $width / 2}]
           set centre_y [expr {$new_y + $height / 2}]
           set free 1
-          foreach other [concat $channels $blocks] {
+          foreach other $blocks {
             lassign $other other_x0 other_y0 other_x1 other_y1
             if {$centre_x > $other_x0 && $centre_x < $other_x1 && $centre_y > $other_y0 && $centre_y < $other_y1} {
               set free 0
@@ -149,7 +106,7 @@ proc move_out_of_blocks {} {
       }
     }
   }
-  puts "place: $moved cells moved out of the channels and blocks"
+  puts "place: $moved cells moved out of the blocks"
 }
 
 rename detailed_placement flow_detailed_placement
@@ -168,7 +125,6 @@ proc detailed_placement {args} {
 # flop that it captures into.
 rename global_placement flow_global_placement
 proc global_placement {args} {
-  harden_channels
   set anchors [anchor_north_ports]
   flow_global_placement {*}$args
   foreach inst $anchors {

@@ -1,4 +1,4 @@
-// North miss arbiter: round robin over the four slices into the miss output stage.
+// North miss arbiter: round robin over the four slices into a registered output stage.
 module north_miss_arbiter
   import pavia_pkg::*;
 (
@@ -11,7 +11,7 @@ module north_miss_arbiter
   input  logic [SLICES*MISS_W-1:0]  slice_miss_data,
   output logic [SLICES-1:0]         slice_miss_ready,
 
-  // OUTPUT STAGE
+  // MISS OUTPUTS
   output logic                      miss_valid,
   output logic [MISS_W-1:0]         miss_data,
   input  logic                      miss_ready,
@@ -34,13 +34,7 @@ module north_miss_arbiter
   logic push;
   logic push_ready;
   logic [USED_W-1:0] push_data;
-  logic out_valid;
-  logic [USED_W-1:0] out_data;
-  logic out_free;
-  logic out_clk;
-  logic skid_valid;
-  logic [USED_W-1:0] skid_data;
-  logic skid_clk;
+  logic stage_empty;
   logic [SLICES*(MISS_W-USED_W)-1:0] unused_miss_bits;
 
   // SLICE SLOTS
@@ -107,63 +101,22 @@ module north_miss_arbiter
     end
   end
 
-  // OUTPUT REGISTER AND SKID
-  // miss_ready only steers the output and skid registers, and the grant runs
-  // from the registered skid state, so no path leads from the output stage to
-  // a slice.
-  assign push_ready = ~skid_valid;
-  assign out_free = ~out_valid | miss_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= skid_valid | push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free & (skid_valid | push)),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
+  // OUTPUT STAGE
+  // The grant runs from the stage's registered ready, so no path leads from
+  // miss_ready to a slice.
+  north_miss_output u_output (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .in_valid   (|slot_valid),
+    .in_data    ({{(MISS_W-USED_W){1'b0}}, push_data}),
+    .in_ready   (push_ready),
+    .miss_valid (miss_valid),
+    .miss_data  (miss_data),
+    .miss_ready (miss_ready),
+    .empty      (stage_empty)
   );
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      out_data <= skid_data;
-    end else begin
-      out_data <= push_data;
-    end
-  end
-
-  // The skid register loads on every push and is read only while skid_valid
-  // is 1, so its gate needs no miss_ready.
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= push_data;
-  end
-
-  // OUTPUTS
-  assign miss_valid = out_valid;
-  assign miss_data = {{(MISS_W-USED_W){1'b0}}, out_data};
-
-  assign empty = ~(|slot_valid) & ~out_valid & ~skid_valid;
+  assign empty = ~(|slot_valid) & stage_empty;
 
 endmodule

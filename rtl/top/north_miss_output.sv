@@ -1,4 +1,4 @@
-// North miss output: a two-place register stage at the miss pins, so that miss_ready steers only local registers.
+// North miss output: a two-place register stage of the miss path, so that a ready steers only registers beside it.
 module north_miss_output
   import pavia_pkg::*;
 (

@@ -36,12 +36,14 @@ routed database of a2bc030. The top was
 not rebuilt, since it needs both partitions' final views; its figures are
 those of its second run, on the old partitions. Probes of its placement,
 tree and global route on `tex_desc`'s routed abstract of 9ab7980 now end
-without overflow (702 before), with hard blockages in the channels between
-the slices and `tex_desc`'s layer adjustments, and the north ports pass at
-global route with a miss output stage and fill registers of their own at
-the pins (commit d428c7e, runs/top_north_ports.rst). Their worst setup is
--27.7 ps on `bank_credit` into the slices, a budget between the slice and
-the top that is open.
+without overflow (702 before) with `tex_desc`'s layer adjustments, and the
+north ports pass at global route with a miss output stage and fill
+registers of their own at the pins (runs/top_north_ports.rst). Hard
+blockages in the channels were tried and taken out again, since the later
+stages' legalizer stopped on them. The last probe reads -50.4 ps of setup
+and -418.8 ps of hold at FF, the latter on the record queue's gated clock
+net, and `bank_credit` into the slices misses by 27.7 ps, a budget between
+the slice and the top that is open.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
@@ -233,14 +235,17 @@ scripts with its figure):
   leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
   fixes of the scan order, scan nets and grid wait for that rebuild. Probes
   on the routed `tex_desc` of 9ab7980 (runs/top_north_ports.rst) reach
-  global route without overflow, with the north ports passing, and leave
+  global route without overflow, with the north ports passing. The last
+  one reads -50.4 ps of setup (core reset into `u_slice0`), -45.4 ps in the
+  miss arbiter and -418.8 ps of hold at FF on the record queue's edge gate
+  clock net, 305 ps of wire at FF on the global routes. They leave
   `bank_credit` into the slices at -27.7 ps with its hold at +16.4 ps: the
   slice takes the credit at 663 ps, which leaves the top 50 ps, while the
   top's pin and port buffer take 41 ps and its 500 ps clock to the slices
   carries 5% of derate that the input delay's reference register does not
-  get back. `u_desc` into `u_slice0/req_data[178]` reads -22.5 ps. The later
-  stages of the top have no move of cells out of its blocked channels, and
-  one probe stopped in the legalizer after repair at global route.
+  get back. `u_desc` into `u_slice0/req_data[178]` reads -22.5 ps. Hard
+  channel blockages made the global-route stage's legalizer stop on
+  repeaters along a channel, and were taken out.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
 - B0: `tex_slice` is signed off; no B0 of `tex_desc` or the top, since
