@@ -6,12 +6,12 @@ module north_miss_output
   input  logic                 rst,
   input  logic                 scan_en,
 
-  // ARBITER
+  // INPUT
   input  logic                 in_valid,
   input  logic [MISS_W-1:0]    in_data,
   output logic                 in_ready,
 
-  // NORTH PINS
+  // OUTPUT
   output logic                 miss_valid,
   output logic [MISS_W-1:0]    miss_data,
   input  logic                 miss_ready,
@@ -19,7 +19,7 @@ module north_miss_output
   output logic                 empty
 );
 
-  // The arbiter sends the upper bits as 0, so they are neither stored nor
+  // The upper bits of a miss are 0, so they are neither stored nor
   // passed on.
   localparam int USED_W = MISS_ENTRY + $clog2(MISS_ENTRIES);
 
@@ -34,7 +34,8 @@ module north_miss_output
   logic [MISS_W-USED_W-1:0] unused_bits;
 
   // READY
-  // in_ready comes from a register, so the arbiter sees no path from the pin.
+  // in_ready comes from a register, so nothing upstream sees a path from
+  // miss_ready.
   assign in_ready = ~skid_valid;
   assign push = in_valid & in_ready;
   assign out_free = ~out_valid | miss_ready;
@@ -86,7 +87,7 @@ module north_miss_output
     skid_data <= in_data[USED_W-1:0];
   end
 
-  // PINS
+  // OUTPUTS
   assign miss_valid = out_valid;
   assign miss_data = {{(MISS_W-USED_W){1'b0}}, out_data};
   assign unused_bits = in_data[MISS_W-1:USED_W];
