@@ -411,15 +411,18 @@ peak of 39.6 GB:
 
   violations after each pass: 47451 17502 18103 5247 3218 2380 2127 1897
                               1687 1488 872 599 391 331 276 252 196 194 127
-                              118 110 101 91 91 60 60 60
+                              118 110 101 91 91 60 60 60 60 60 38 38
+                              38 35 34 34 34
 
-After 27 passes and four hours, at 23:42, it stood at 60 violations
+After 35 passes and 4 h 30 min, at 00:29, it stood at 34 violations
 (mostly M3 metal spacing and shorts), where the route of the database had
-reached 0 after 43 passes and 2 h 43 min. The later passes ran on few
+reached 0 after 43 passes and 2 h 43 min. Its limit is 64 passes. The later passes ran on few
 threads, about 1.4 times the wall time in CPU time on twelve. The stage
 had not ended when this record was written. The touch step, the final
-stage, the views and a sign-off run without a record were left queued
-behind it, so their figures are not here.
+stage, the views, a sign-off run without a record and the top's stages to
+global route were left queued behind it, and at this rate they end near
+the close of the working session or after it, so their figures are not
+here.
 
 What failed or went unchecked
 -----------------------------
