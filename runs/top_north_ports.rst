@@ -39,8 +39,8 @@ placement over ``u_slice0``), and a second on two repair buffers that the
 move out of a block had put into a channel. The move now takes the nearest
 block edge that leads neither into a channel nor into another block.
 
-The same placement's log also showed that the synchronizer step, added the
-session before, had stripped every buffer of the netlist:
+The same placement's log also showed that the synchronizer step of commit
+f32b0fd had stripped every buffer of the netlist:
 
 ::
 
@@ -50,7 +50,7 @@ session before, had stripped every buffer of the netlist:
 
 ``remove_buffers`` strips every buffer when its names match nothing, and
 the names of the buffers that timing-driven placement had just made did not
-match. The probe of the session before had the same line (7,909 removed).
+match. The probe before (record above) had the same line (7,909 removed).
 The step now takes the buffers out in the database.
 
 .. list-table:: global route of the top, same tree-stage database for runs 1 and 2
