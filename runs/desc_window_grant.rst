@@ -412,9 +412,10 @@ peak of 39.6 GB:
   violations after each pass: 47451 17502 18103 5247 3218 2380 2127 1897
                               1687 1488 872 599 391 331 276 252 196 194 127
                               118 110 101 91 91 60 60 60 60 60 38 38
-                              38 35 34 34 34
+                              38 35 34 34 34 34 20 19 19 19 19 19 17 17
+                              17 17
 
-After 35 passes and 4 h 30 min, at 00:29, it stood at 34 violations
+After 43 passes and 5 h 15 min, at 01:16, it stood at 17 violations
 (mostly M3 metal spacing and shorts), where the route of the database had
 reached 0 after 43 passes and 2 h 43 min. Its limit is 64 passes. The later passes ran on few
 threads, about 1.4 times the wall time in CPU time on twelve. The stage

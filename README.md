@@ -29,8 +29,8 @@ its stage report reads -166.5 ps of setup, TNS -33,400 ps and -16.8 ps of
 hold before the ECO stage (runs/desc_window_grant.rst). The ECO stage's
 repair, run on a copy up to its reroute, took setup to +4.0 ps and hold to
 +12.0 ps in its estimate in 8 minutes. The stage itself then ran in the
-flow with the same repair, and its reroute of every net stood at 34
-violations after 35 passes and 4 h 30 min when these figures were
+flow with the same repair, and its reroute of every net stood at 17
+violations after 43 passes and 5 h 15 min when these figures were
 written, so the sign-off figures of `tex_desc` are still those of the
 routed database of a2bc030. The top was
 not rebuilt, since it needs both partitions' final views; its figures are
@@ -221,8 +221,8 @@ scripts with its figure):
   run of all levels, which has not read these databases.
 - `tex_desc`: routed on its current RTL (9ab7980) with no violation. Its
   ECO stage, which repairs on the extraction and routes every net again,
-  ran in the flow, and its reroute stood at 34 violations after 35 passes
-  (4 h 30 min) at the time of writing, so its sign-off figures are those of
+  ran in the flow, and its reroute stood at 17 violations after 43 passes
+  (5 h 15 min) at the time of writing, so its sign-off figures are those of
   the routed database of a2bc030. The routed database reads -166.5 ps of setup (stage
   10 into window 0's words, design review R22), TNS -33,400 ps and -16.8 ps
   of hold at FF. The ECO stage's repair, run on a copy up to its reroute,
