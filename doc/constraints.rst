@@ -133,7 +133,9 @@ is no blanket false path.
        master holds the other pins while ``reg_req`` is 1.
    * - to ``reg_ack``, ``reg_rdata``
      - Both leave registers, and the master takes ``reg_rdata`` only after it
-       has seen ``reg_ack`` at 1.
+       has seen ``reg_ack`` at 1. ``reg_rdata`` is loaded one ``reg_clk``
+       edge before ``reg_ack`` rises, so with both paths under 943 ps the
+       data reaches its pins ahead of the acknowledge.
    * - from ``rst_n``, ``reg_rst_n``
      - Each enters the reset synchronizer of its own domain.
    * - ``reg_clk`` to ``u_reg_core.u_request_sync.stage1``

@@ -94,6 +94,12 @@ The register port and both resets are asynchronous to both clocks. Inside
 the block every path from or to these pins is bounded by one ``clk`` period
 (943 ps, ``set_max_delay -ignore_clock_latency``) and has no hold check.
 The chip only has to keep the four-phase handshake of the interface note.
+``reg_rdata`` is loaded one ``reg_clk`` edge before ``reg_ack`` rises, so it
+is stable at its pins at least 3.9 ns before ``reg_ack`` rises there: one
+``reg_clk`` period of 5 ns, less the 943 ps bound on each output path and the
+100 ps that the skew check allows between the top's registers of one clock.
+A master can therefore take ``reg_rdata`` in the same cycle of its own clock
+in which its synchronizer first shows ``reg_ack`` at 1.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 
 The LEF obstructs M1 to M7 over the whole outline. Chip wires can cross the

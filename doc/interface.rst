@@ -343,7 +343,9 @@ holds ``reg_rdata`` until ``reg_ack`` falls. The master lowers ``reg_req``
 after it has seen ``reg_ack`` at 1, and starts the next access only after it
 has seen ``reg_ack`` at 0. Every register access is applied exactly once, in
 the order of the handshakes. ``reg_ack`` rises only after the access has been
-applied in the core.
+applied in the core. ``reg_rdata`` changes only at the ``reg_clk`` edge before
+the one that raises ``reg_ack``, so the master can take it as soon as it sees
+``reg_ack`` at 1.
 
 Registers
 ~~~~~~~~~

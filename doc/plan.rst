@@ -796,7 +796,10 @@ and passes it to the core by a second four-phase handshake (``core_req`` and
 address and data when it accepts ``core_req``, applies the access (after a
 drain where needed), and raises ``core_ack`` with the read data held. It
 also exports ``core_busy``, high from acceptance until ``core_ack`` has
-fallen. After ``reg_rst_n`` the front end takes no ``reg_req`` until the
+fallen. The front end loads ``reg_rdata`` at the edge at which the
+synchronized ``core_ack`` is first 1 and raises ``reg_ack`` at the next, so
+the read data is at the pins a whole ``reg_clk`` period before the
+acknowledge. After ``reg_rst_n`` the front end takes no ``reg_req`` until the
 synchronized ``core_busy`` and ``core_ack`` are both 0.
 
 Each reset pin passes a two-flop synchronizer in its own domain. The
@@ -1141,6 +1144,21 @@ RTL changes after the freeze:
        at the top is 99.80% of lines and 99.52% of branches, and the mutant
        run catches 27 of 30 and 19 of 20, with no survivor in the new
        stages. Design review, seventh round.
+   * - rtl/top/reg_frontend.sv
+     - a ``data_loaded`` register between the load of ``reg_rdata`` and
+       the rise of ``reg_ack``, which also blocks a new core access in the
+       cycle between them
+     - ``reg_rdata`` and ``reg_ack`` were loaded at the same ``reg_clk``
+       edge, so an asynchronous master that takes the data as soon as its
+       synchronizer shows ``reg_ack`` at 1 depended on the two output paths
+       matching. The bench's new check (``reg_rdata`` unchanged at the edge
+       that raises ``reg_ack``) failed in all 12 runs on the RTL before and
+       passes on this one. The bench gives 0.805 quads a cycle, 3,817
+       cycles, peak 1, hit latency 14 and credit latency 2, as before.
+       Coverage at the top is 99.80% of lines (974 of 976) and 99.51% of
+       branches (407 of 409), both misses in ``perf_event_counter``, and
+       the mutant run catches 28 of 30 and 19 of 20. The top's layout has
+       not been run on this RTL.
 
 For these three changes ``make synth-tex_desc`` gives 76,567 cells, 10,493
 flops and 130 clock gates. Coverage of ``tex_desc`` is 100% of 364 lines and

@@ -103,7 +103,8 @@ Environment models
    * - register master
      - four-phase handshake started a ``reg_clk`` cycle after ``reg_ack`` was
        seen at 0, abandoned by ``reg_rst_n``
-     - read data against the model, ``reg_rdata`` held while ``reg_ack`` is 1,
+     - read data against the model, ``reg_rdata`` unchanged at the
+       ``reg_clk`` edge that raises ``reg_ack`` and held while ``reg_ack`` is 1,
        one ``reg_ack`` an access, a draining write acknowledged only after
        every quad accepted before it has sent all its requests and every miss
        taken before it has had its fill credit returned, ``STATUS`` at 0

@@ -837,6 +837,25 @@ module pavia_tb;
     end
   end
 
+  // A master may sample reg_rdata as soon as it sees reg_ack at 1, so the data must not change at the
+  // edge that raises reg_ack. The values ahead of each edge are taken at the edge and compared half a
+  // period later.
+  logic        ack_before_edge;
+  logic [31:0] rdata_before_edge;
+
+  always @(posedge reg_clk) begin
+    ack_before_edge = reg_ack;
+    rdata_before_edge = reg_rdata;
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_powered && !reg_reset_active && ack_before_edge === 1'b0 && reg_ack === 1'b1
+        && reg_rdata !== rdata_before_edge) begin
+      fail($sformatf("reg_rdata changed from %h to %h at the reg_clk edge that raised reg_ack",
+                     rdata_before_edge, reg_rdata));
+    end
+  end
+
   task automatic wait_ps(int low, int high);
     int delay;
     delay = pick(low, high);

@@ -27,6 +27,7 @@ module reg_frontend (
   logic busy_sync;
   logic take;
   logic complete;
+  logic data_loaded;  // reg_rdata loaded, reg_ack rises at the next edge
   logic access_clk;
   logic rdata_clk;
 
@@ -59,13 +60,15 @@ module reg_frontend (
   );
 
   // HANDSHAKE
-  // core_req and reg_ack are the whole state: idle, request to the core, acknowledge to the master.
-  assign take = request_sync & ~core_req & ~reg_ack & ~ack_sync & ~busy_sync;
+  // reg_ack rises one edge after reg_rdata is loaded, because the master is asynchronous and may take
+  // reg_rdata as soon as it sees reg_ack. The pins then hold the data a whole reg_clk period ahead.
+  assign take = request_sync & ~core_req & ~data_loaded & ~reg_ack & ~ack_sync & ~busy_sync;
   assign complete = core_req & ack_sync;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       core_req <= 1'b0;
+      data_loaded <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (take) begin
@@ -73,6 +76,9 @@ module reg_frontend (
       end
       if (complete) begin
         core_req <= 1'b0;
+      end
+      data_loaded <= complete;
+      if (data_loaded) begin
         reg_ack <= 1'b1;
       end
       if (reg_ack && !request_sync) begin
