@@ -278,8 +278,10 @@ $(foreach L,$(LEVELS),$(eval $(call check_rule,$(L))))
 floorplan-check: $(foreach L,$(LEVELS),floorplan-check-$(L))
 
 # The check must pass the tex_desc floorplan and fail on a copy of it with one
-# SRAM turned to R0, its pins facing the west edge.
-floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb
+# SRAM turned to R0, its pins facing the west edge. It must also fail on the
+# placed tex_slice held to a utilization target of 0.60, for which its outline
+# is oversized.
+floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb $(BUILD)/tex_slice/4_place.odb
 	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $< $(quiet)
 	@$(OPENROAD_PY) flow/check/turn_macro.py $< $(BUILD)/tex_desc/turned_macro.odb > /dev/null 2>&1
 	@$(call level_env,tex_desc) $(CHECK) --level tex_desc --db $(BUILD)/tex_desc/turned_macro.odb \
@@ -288,10 +290,22 @@ floorplan-check-selftest: $(BUILD)/tex_desc/2_floorplan.odb
 	grep -q "must face east" $(BUILD)/tex_desc/reports/selftest_turned.txt && \
 	grep -q "^FAIL tex_desc:" $(BUILD)/tex_desc/reports/selftest_turned.txt
 	@echo "selftest: the check failed on the turned macro, as it must"
+	@$(call level_env,tex_slice) UTIL=0.60 $(CHECK) --level tex_slice --scanned --db $(BUILD)/tex_slice/4_place.odb \
+	  > $(BUILD)/tex_slice/reports/selftest_oversized.txt 2>&1; \
+	grep -E "^(PASS|FAIL)" $(BUILD)/tex_slice/reports/selftest_oversized.txt; \
+	grep -q "the outline is oversized" $(BUILD)/tex_slice/reports/selftest_oversized.txt && \
+	grep -q "^FAIL tex_slice:" $(BUILD)/tex_slice/reports/selftest_oversized.txt
+	@echo "selftest: the check failed on the oversized outline, as it must"
 
 # FLOW CHECKS
-flow-checks: $(BUILD)/tex_desc/reports/4_place.txt $(BUILD)/tex_desc/4_stitch.odb
-	@$(MAKE) --no-print-directory floorplan-check-tex_desc floorplan-check-stitched-tex_desc
+# Every level's placed and stitched databases are held to the floorplan and
+# chain rules. A level that fails does not stop the others.
+flow-checks: $(foreach L,$(LEVELS),$(BUILD)/$(L)/reports/4_place.txt $(BUILD)/$(L)/4_stitch.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory floorplan-check-$$level floorplan-check-stitched-$$level || status=1; \
+	done; \
+	exit $$status
 
 # SIGN-OFF
 # Every level is built to GDS and judged by the sign-off command, the

@@ -14,8 +14,10 @@ macros over the core. The core is therefore sized for the synthesized
 standard-cell area times the growth that the flow adds up to placement (scan
 flops, taps and repair buffers), plus the macro area, divided by the
 utilization. The growth factors are set in the flow's settings from measured
-runs and leave the placed partition about one point under its target, for
-the clock tree and the hold buffers. The width and height keep the plan's
+runs of the finished partitions. Placement reaches only part of that growth,
+because the clock tree and the hold buffers come later: on the flow of
+d73aeeb ``tex_slice`` placed at 47.9% and reached 52.6% at global route,
+``tex_desc`` placed at 51.6% and reached 56.3%. The width and height keep the plan's
 aspect ratio (294/62 for ``tex_desc``, 66/141 for ``tex_slice``) and are
 rounded up to the site (0.054 um) and the row (0.270 um). The die adds a
 margin of 0.54 um on every side.
@@ -32,29 +34,29 @@ margin of 0.54 um on every side.
      - die (um)
      - plan (um)
    * - ``tex_desc``
-     - 76,567
-     - 9,675
-     - 1.26
+     - 79,060
+     - 9,865
+     - 1.23
      - 4,517
      - 0.52
-     - 83.430 x 391.500
+     - 83.268 x 390.960
      - 62 x 294
    * - ``tex_slice``
-     - 40,377
-     - 5,399
-     - 1.36
+     - 40,664
+     - 5,407
+     - 1.38
      - 936
      - 0.54
-     - 182.088 x 85.860
+     - 183.384 x 86.400
      - 141 x 66
 
-The growth factors come from the last routed runs. ``tex_slice`` read 58.3%
-at 1.23 and 54.3% before its repair stage at 1.33, so it now takes 1.36.
+The cell counts and outlines are those of the flow of d73aeeb. ``tex_slice``
+ended at 54.10% after its ECO stage at a growth of 1.36, so it takes 1.38.
 ``tex_desc`` is capped by its die goal of 32,800 um2 instead. Its request
 windows took holding registers of their own (see the plan), and the
 synthesized area times the growth of its last placement (1.44) would need a
 core of about 35,000 um2 at 52%. Its core is therefore sized to the die
-goal, at a growth of 1.26, and its final utilization stands over 52%.
+goal, at a growth of 1.23, and its final utilization stands over 52%.
 
 Both partitions hold far more cells than planned (22,000 and 20,000), but
 their cell area is only 1.7 and 1.3 times the area that the plan's outlines
@@ -597,11 +599,15 @@ Checks
 ------
 
 ``make floorplan-check`` holds each placed level to these rules:
-utilization, macro count, orientation, edge and grid, keep-outs, pin sides
+utilization (a placed partition at most 8 points under its target, for the
+growth still to come), macro count, orientation, edge and grid, keep-outs, pin sides
 and layers, routing layers, supply connections, tapped spine rows, scan flops,
 constraints that match nothing and unconstrained endpoints. At the top it
 also holds the outline to 1.4:1 within 0.1 and every channel to 10 um, 0.2 um
 more for the block grid. It does not count a ``scan_out`` pin whose partition
 pin has no arc in the partition's timing model. ``make
-floorplan-check-selftest`` turns one SRAM of the ``tex_desc`` floorplan to
-R0, and the check then fails on it.
+floorplan-check-stitched`` adds the chain rules on the stitched databases.
+``make signoff`` runs both checks on every level, and CI runs them on the
+placed and stitched ``tex_desc``. ``make floorplan-check-selftest`` turns
+one SRAM of the ``tex_desc`` floorplan to R0 and holds the placed
+``tex_slice`` to a target of 0.60, and the check fails on both.

@@ -82,10 +82,9 @@ UTIL_tex_slice := 0.54
 ASPECT_tex_slice := 0.468
 
 # The utilization targets hold for the final database, so the core is sized for
-# the synthesized area times its growth to the placed database (scan flops,
-# taps, repair buffers), which leaves the placed level about one point under
-# its target for the clock tree and hold buffers. At commit dfa5640 growths of
-# 1.37 and 1.28 placed tex_desc at 49.3% and tex_slice at 51.1%.
+# the synthesized area times its growth to the finished level (scan flops,
+# taps, repair buffers, clock tree, hold buffers). The tree and the hold
+# buffers add about 5 points after placement.
 # tex_desc's core is capped by its die goal of 32,800 um2. After the request
 # windows took their own holding registers, the synthesized area times the
 # growth that the last placement showed (1.44) needs a core of about 35,000

@@ -55,11 +55,14 @@ else:
 limit = float(os.environ["PLACED_UTIL_MAX"])
 if level != "pavia_tex":
     # A floorplan holds the synthesized cells, which grow by the flow's factor
-    # until placement.
+    # until the partition is finished. A placed level has yet to take its clock
+    # tree and hold buffers, which add about 5 points in both partitions, so it
+    # may stand further under the target.
     growth = 1.0 if args.scanned else float(os.environ["GROWTH"])
     expected_utilization = (cell_area * growth + macro_area) / core_area
     target = float(os.environ["UTIL"])
-    if expected_utilization < target - 0.05:
+    window = 0.08 if args.scanned else 0.05
+    if expected_utilization < target - window:
         fail("utilization %.3f under the target %.2f: the outline is oversized" % (expected_utilization, target))
     if not args.scanned:
         notes.append("%.3f with the growth to placement" % expected_utilization)
