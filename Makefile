@@ -21,7 +21,7 @@ help:
 	@echo "make synth-LEVEL floorplan-LEVEL scan-LEVEL place-LEVEL stitch-LEVEL cts-LEVEL groute-LEVEL route-LEVEL eco-LEVEL final-LEVEL"
 	@echo "make floorplan-check-LEVEL floorplan-check-stitched-LEVEL abstract-PARTITION signoff-run-LEVEL"
 	@echo "make synth floorplan place final abstract floorplan-check floorplan-check-selftest flow-checks signoff"
-	@echo "make signoff-scripts signoff-scripts-selftest four-state four-state-selftest scan-stitch-selftest"
+	@echo "make signoff-scripts signoff-scripts-selftest four-state four-state-selftest scan-stitch-selftest workload-variants"
 	@echo "levels: $(LEVELS)"
 
 # CONTENT STAMPS
@@ -315,6 +315,37 @@ SIGNOFF ?= signoff
 include flow/signoff/signoff.mk
 include flow/signoff/four_state.mk
 include flow/pnr/scan.mk
+# WORKLOAD VARIANTS
+# The bench's two-view workload with one or two parameters changed
+# (tests/workload_variants.py), run on the RTL with Verilator. It prints the
+# quads a cycle of each variant for the interface note, section Performance,
+# and fails only when a run fails its own checks or prints no figure.
+VARIANTS_DIR = $(BUILD)/workload_variants
+VARIANT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VARIANT_SRC = $(SRC_pavia_tex) $(sort $(wildcard models/*.sv)) tb/pavia_tb_pkg.sv tb/pavia_tb.sv
+
+.PHONY: workload-variants
+workload-variants:
+	@rm -rf $(VARIANTS_DIR) && mkdir -p $(VARIANTS_DIR)/tests/cases
+	$(PYTHON) tests/workload_variants.py --out $(VARIANTS_DIR)/tests/cases
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --Mdir $(VARIANTS_DIR)/obj --cc --main --exe \
+	  --top-module pavia_tb -o bench -Itb -Irtl/common $(VARIANT_CELLS) $(VARIANT_SRC) > $(VARIANTS_DIR)/compile.log 2>&1
+	$(MAKE) -s -C $(VARIANTS_DIR)/obj -f Vpavia_tb.mk -j $(NUM_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(VARIANTS_DIR)/build.log 2>&1
+	@status=0; \
+	printf '%-20s %-16s %-8s %s\n' variant quads/cycle cycles change; \
+	$(PYTHON) tests/workload_variants.py --out $(VARIANTS_DIR)/tests/cases --list > $(VARIANTS_DIR)/list.txt; \
+	while IFS="$$(printf '\t')" read -r name change; do \
+	  (cd $(VARIANTS_DIR) && timeout 600 obj/bench +verilator+seed+1 +case=$$name +period_ns=0.943 > $$name.log 2>&1); \
+	  rate=$$(sed -n 's/^FIGURE quads_per_cycle //p' $(VARIANTS_DIR)/$$name.log); \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(VARIANTS_DIR)/$$name.log); \
+	  if ! grep -q '^BENCH PASS' $(VARIANTS_DIR)/$$name.log || [ -z "$$rate" ]; then \
+	    rate=FAILED; status=1; \
+	  fi; \
+	  printf '%-20s %-16s %-8s %s\n' $$name $$rate "$$cycles" "$$change"; \
+	done < $(VARIANTS_DIR)/list.txt; \
+	exit $$status
+
 -include eco/eco.mk
 -include flow/views.mk
 

@@ -106,7 +106,14 @@ First review
      - medium
      - ``WAIT_ENTRIES`` = 2 x ``MISS_ENTRIES``, derived by Little's law in
        the plan, section Wait buffer.
-     - ``case=workload`` (``quads_per_cycle`` at least 0.75)
+     - Open. ``case=workload`` gives 0.805 quads a cycle on the sustained
+       two-view workload, which the interface note (section Performance)
+       defines as two frames after a warm-up frame, and so starts warm. Its
+       first frame, measured cold with 200-cycle fills, runs at 0.404 quads
+       a cycle, 0.528 with layer 5's base 512 bytes further (``make
+       workload-variants`` on the RTL of f2f95a6), under the 0.67 of this
+       finding. No run reports the wait-buffer occupancy, so which of the
+       wait buffer and the miss entries sets the cold rate is not measured.
 
 Second review
 -------------

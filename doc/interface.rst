@@ -352,7 +352,7 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Reads of unlisted
 addresses and of write-only registers return 0. Writes to unlisted addresses
-are acknowledged and ignored.
+and to read-only registers are acknowledged and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +484,8 @@ Descriptor
    * - 45:43
      - log2 of the block height in GOBs (0 to 5)
    * - 57:46
-     - layer count (1 to 2048; 0 counts as 1)
+     - layer count (1 to 2048; 0 counts as 1, larger values are used as
+       written)
    * - 72:64
      - layer-table base
    * - 80+16(k-1)+15:80+16(k-1)
@@ -558,9 +559,11 @@ line that a quad touches is looked up once:
   least recently used way that is not pending, sends a miss and lets the
   request wait as above.
 
-A pending way is not replaced. When both ways of the set are pending, or no
-miss entry or wait-buffer place is free, the lookup waits until a fill and
-its waiters free one. Replacement is least recently used among the two ways,
+A pending way is not replaced. A way stays pending until its entry is
+retired, when its fill request's credit has returned and its last waiter
+has left. When both ways of the set are pending, or no miss entry or
+wait-buffer place is free, the lookup waits until a fill and its waiters
+free one. Replacement is least recently used among the two ways,
 where a hit or an allocation makes its way the most recently used. The
 choice does not change what the data bank sees beyond the way number, so a
 testbench checks the ways through the data-bank model and not by prediction.
@@ -579,10 +582,11 @@ Where requests meet
    * - case
      - outcome
    * - two lines of one quad in one bank
-     - the lower line number is sent first, the other in a later cycle
+     - the lower line number enters its bank first, the other in a later
+       cycle
    * - more than eight lines in a quad
-     - lines 0 to 7 are sent first, lines 8 to 15 once all of 0 to 7 have
-       been sent
+     - lines 0 to 7 enter their banks first, lines 8 to 15 once all of 0 to
+       7 have entered theirs
    * - a secondary miss in the cycle in which its line's fill request leaves
      - the request waits and leaves after that fill request; no request is
        lost or sent twice
@@ -604,6 +608,8 @@ Where requests meet
    * - a new miss for an entry whose old fill still waits in the data bank
      - impossible; the entry is not free until that fill's credit returns
 
+At the east port each bank's rules above give the order.
+
 Resets
 ------
 
@@ -623,7 +629,8 @@ high again.
 - A register access waiting in the core when ``rst_n`` asserts is applied
   after the core leaves reset, then acknowledged once. An access that the
   core had already begun is applied again. Every access is idempotent, so
-  this changes no outcome.
+  this changes no outcome. An access whose ``reg_ack`` has risen before
+  ``rst_n`` asserts is not applied again.
 - ``rst_n`` must stay low for at least 16 ``clk`` periods plus 4
   ``reg_clk`` periods (35.088 ns).
 
@@ -640,10 +647,91 @@ falls. ``reg_rst_n`` must stay low for at least 8
 Performance
 -----------
 
-- One quad a cycle when every group's lines fall in distinct ready banks and
-  credits are available.
-- At least 0.75 quads a cycle on the sustained two-view workload.
+- One quad a cycle when its lines, at most eight, fall in distinct ready
+  banks and credits are available. A quad of more than eight lines takes
+  three cycles.
+- At least 0.75 quads a cycle on the sustained two-view workload below.
 - A hit quad without bank conflicts sends its first data-bank request at
   most 14 cycles after the edge that accepted it.
 - A credit returned to a bank that has a request waiting only for it is
   spent by a request that leaves at most 4 cycles later.
+
+The sustained two-view workload is the bench's run ``workload``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - texture
+     - 512 x 512 texels at level 0, 10 levels, all resident; 4-byte texels,
+       blocks of 4 GOBs, wrap in u and v (no coordinate of the run reaches
+       an edge); descriptor 0, 16 layers, layer-table base 32
+   * - layers
+     - view 0 reads layer 4 and view 1 layer 5 (``quad_layer`` 4,
+       ``quad_view`` 0 and 1), whose entries hold bases 0x010000 and
+       0x020000, byte addresses 32 MiB and 64 MiB. The bases differ by a
+       multiple of 128 KiB, so the lines of the two views at one texel
+       position fall in one set of one bank.
+   * - quads
+     - 32 x 24 quad positions (64 x 48 pixels) in 8 x 8-quad tiles, tiles in
+       row order, quads in row order inside a tile; at each position
+       the quad of view 0, then that of view 1; level 0, all four pixels
+       active, offered every cycle
+   * - coordinates
+     - pixel (x, y) samples u = 1.25 (x + 0.5) + 0.07 (y + 0.5) + 9.3 + s +
+       2.25 v, v = 1.25 (y + 0.5) + 5.6 + s / 2 in texels of level 0, with
+       v the view and s the frame's scroll: 1.25 texels a pixel, 2.25
+       texels of disparity between the views
+   * - frames
+     - one frame at s = 0 to warm up, finished before the window opens; two
+       measured frames at s = 14 and s = 28
+   * - memory
+     - ``miss_ready`` at 1; each fill returns 200 cycles after its miss,
+       oldest first; every data-bank and texel-record credit returns 8
+       cycles after its request or record
+   * - figure
+     - quads accepted in the two measured frames (3,072) over the cycles
+       from the first acceptance to the last, both included
+
+On the RTL of commit f2f95a6 the block gives 0.805 quads a cycle (3,817
+cycles) on this workload. The figure depends on the layout in memory,
+because bank and set use byte address bits 16:7 only (section Texel
+addresses, step 8): lines whose addresses differ by a multiple of 128 KiB
+meet in one set of one bank, which has two ways. With the workload's layer
+bases each line of view 1 meets the line of view 0 at the same texel. With
+8-byte texels a row of blocks of this texture is 128 KiB too, so
+neighbouring rows of blocks meet as well. The block's figures for single
+changes to the workload (``make workload-variants``, on the RTL of commit
+f2f95a6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - quads a cycle
+   * - none
+     - 0.805
+   * - layer 5 right after layer 4's level chain (1,406,976 bytes on, not
+       a multiple of 128 KiB)
+     - 0.927
+   * - layer 5's base 512 bytes further
+     - 0.911
+   * - blocks of one GOB
+     - 0.825
+   * - 8-byte texels
+     - 0.386
+   * - 8-byte texels, layer 5's base 512 bytes further
+     - 0.486
+   * - 8-byte texels, layer 5 right after layer 4's level chain (2,805,760
+       bytes on)
+     - 0.981
+   * - the first frame measured, from empty banks
+     - 0.404
+   * - the first frame measured, layer 5's base 512 bytes further
+     - 0.528
+   * - the first frame measured, fills after 20 cycles
+     - 0.731
+
+The rate of 0.75 is promised for this workload alone. The rows under 0.75,
+8-byte texels with these layer bases and every cold start, are not covered.

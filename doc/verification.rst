@@ -421,6 +421,17 @@ of the requests come within 210 cycles of their line's first touch and so
 wait. A window that starts cold, with the whole first frame missing, makes
 about 48% of the requests wait and is not what the rate is specified for.
 
+``make workload-variants`` runs the workload with single changes
+(tests/workload_variants.py): other layer bases, 8-byte texels, blocks of
+one GOB, and the first frame measured cold with fills after 200 and after
+20 cycles. The bench checks each variant's records and lines against the
+model as in its own runs. The target prints each variant's quads a cycle and
+fails when a run fails or prints no figure; it failed, as it must, on a copy
+in which every expected record had one bit flipped. Its figures, on the RTL
+of f2f95a6, are in the interface note, section Performance; the cold first
+frame runs at 0.404 quads a cycle. The target is a measurement: it is not a
+step of CI nor of the sign-off bench.
+
 Readings of the interface note
 ------------------------------
 
