@@ -607,7 +607,7 @@ also holds the outline to 1.4:1 within 0.1 and every channel to 10 um, 0.2 um
 more for the block grid. It does not count a ``scan_out`` pin whose partition
 pin has no arc in the partition's timing model. ``make
 floorplan-check-stitched`` adds the chain rules on the stitched databases.
-``make signoff`` runs both checks on every level, and CI runs them on the
-placed and stitched ``tex_desc``. ``make floorplan-check-selftest`` turns
+``make signoff`` runs both checks on every level, and CI runs them on
+``tex_desc`` placed by wire length and stitched. ``make floorplan-check-selftest`` turns
 one SRAM of the ``tex_desc`` floorplan to R0 and holds the placed
 ``tex_slice`` to a target of 0.60, and the check fails on both.

@@ -974,13 +974,14 @@ as failed.
      - steps
      - threads
    * - flow
-     - synthesis, floorplan, scan swap and placement of ``tex_desc``, then
-       its ``signoff run --early`` on the placed database beside scan
-       stitching with the floorplan and chain checks
-     - 6, then 2 and 2
+     - synthesis of ``tex_desc`` (2), floorplan, scan swap, placement by
+       wire length and scan stitching (6), then ``signoff run --early`` on
+       the stitched database beside the floorplan and chain checks
+       (``floorplan-check-tex_desc``, ``floorplan-check-stitched-tex_desc``)
+     - 2, 6, then 2 and 2
    * - mutants
      - ``signoff run --only mutants`` of the top
-     - 6
+     - 8
    * - function
      - ``--only lock,design,bench`` of every level, then ``make
        four-state-selftest``
@@ -996,76 +997,45 @@ as failed.
      - ``make formal``
      - 1 or 2
 
-CI places ``tex_desc`` without the setup repair that follows global
-placement (``PLACE_REPAIR_TIMING=0``). Nothing that CI judges depends on
-it, and it is about a third of the stage: at commit ``86c05aa`` the stage
-took 1,353 s with four threads and 912 s without the repair. The
-stitcher's self-test runs in ``make signoff``, as part of
-``signoff-scripts``.
+CI places ``tex_desc`` by wire length (the flow's ``PLACE_DRIVEN=0`` mode)
+and without the setup repair that follows global placement
+(``PLACE_REPAIR_TIMING=0``). What CI judges on the placed and stitched
+databases, the outline and utilization, taps, macros, pins, scan flops and
+chains and the constraints, does not depend on which placement put the
+cells there; timing after placement is judged in ``make signoff``, which
+places every level with the flow's timing- and routability-driven
+placement and runs the same two checks on each (``make flow-checks``). On
+a clean clone of commit ``0cae65b``, with the flow's placement, the stage
+took 1,312 s and CI 26 min 20 s. The stitcher's self-test runs in ``make
+signoff``, as part of ``signoff-scripts``.
 
-On a clean clone of commit ``cd432d4`` the script gave ``16 passed, 0
-failed`` in 22 min 20 s (1,340 s). Other place-and-route runs shared the
-machine throughout, with a load average of 10 to 23 on its 15 cores, so
-this is longer than CI alone. We have no run of CI alone. The placement of
-``tex_desc`` and its early run form the longest lane (1,177 s and 162 s),
-and the mutants the next (1,138 s). A second clean clone, of commit
-``78388d4`` (with the request-window boxes and the placement wrapper of
-``tex_desc``), gave ``16 passed, 0 failed`` in 23 min 34 s, with an ECO
-stage of ``tex_slice`` (six threads) and a B0 routing trial (four threads)
-running beside it. Its placement of ``tex_desc`` took 1,254 s and the
-mutants 1,157 s. A third clean clone, of commit ``688cf9a`` (5-bit
-``evt_lines``, the review's copies kept, the tree stage's gate join and the
-B0 stage), gave ``16 passed, 0 failed`` in 19 min 30 s (1,170 s), with the
-tree stage and global route of ``tex_desc`` (eight threads) and a B0 route
-round (four threads) beside it. Its placement of ``tex_desc`` took 1,039 s,
-the mutants 923 s and the SBY proofs 148 s.
-A fourth, of commit ``8ab5a8a``, gave ``16 passed, 0 failed`` in 19 min
-55 s, with a B0 route round of ``tex_slice`` (four threads) beside it. Its
-placement of ``tex_desc`` took 1,064 s and the mutants 945 s. A fifth, of
-commit ``ac5c319`` (the slice's ready copies), gave ``16 passed, 0 failed``
-in 22 min 19 s, with a whole ``signoff run`` of ``tex_slice`` (six
-threads) and its ECO stage (eight threads) beside it; its placement of
-``tex_desc`` took 1,185 s and the mutants 978 s. A sixth, of commit
-``d1f6692``, with no other run of ours on the machine, gave ``16 passed, 0
-failed`` in 24 min 39 s; its placement of ``tex_desc`` took 1,314 s and the
-mutants 990 s. So CI alone is over its 20 minutes, by the placement of
-``tex_desc``, its longest lane.
-
-From commit ``eede2c3`` on, CI no longer places ``tex_desc``. Its lane
-synthesizes the partition (two threads) and runs ``signoff run --early``
-on the netlist, as the other levels' lanes do, and the placement with its
-floorplan and chain checks runs in ``make signoff`` (``make
-flow-checks``). The mutants, now the longest lane, take eight threads. On
-the flow's netlist of ``tex_desc`` at commit ``1eeef3f`` the early run took
-2 min 14 s with two jobs and passed (``SIGNOFF PARTIAL``, as for the other
-netlists), and the flow's synthesis of that partition took about 7
-minutes. ``make formal`` with the two new proofs took 4 min 28 s beside
-three place-and-route runs. On a clean clone of commit ``1607d1c``, with
-no other run of ours on the machine and an empty ``HOME``, ``.ci/run`` gave
-``15 passed, 0 failed`` in 16 min 13 s. The mutants took 972 s and are now
-the longest lane. The synthesis of ``tex_desc`` took 95 s and its early
-run 131 s, the SBY proofs 255 s.
+On a clean clone of commit ``e0a4e0f``, with an empty ``HOME`` and no other
+run of ours on the machine, ``.ci/run`` gave ``17 passed, 0 failed`` in 16
+min 52 s, within its 20 minutes. The wire-length placement of ``tex_desc``
+placed it at 51.2% and its checks passed, with 2,668 to 2,669 flops a
+chain. The mutants are the longest lane.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - time (s)
-   * - placement of ``tex_desc``
-     - 1,177
    * - mutants of the top
-     - 1,138
+     - 1,011
    * - ``make formal``
-     - 233
+     - 417
+   * - placement and stitching of ``tex_desc``
+     - 254
+   * - early runs of ``tex_desc`` (stitched database), ``tex_slice``, the
+       top
+     - 195, 116, 121
    * - coverage of the top, ``tex_desc``, ``tex_slice``
-     - 177, 159, 122
-   * - early runs of ``tex_desc``, ``tex_slice``, the top
-     - 162, 148, 81
+     - 165, 187, 170
    * - function runs of the top, ``tex_desc``, ``tex_slice``
-     - 108, 144, 100
-   * - synthesis of ``tex_slice``, the top
-     - 103, 12
-   * - stitching and floorplan checks of ``tex_desc``
-     - 12
+     - 112, 136, 140
+   * - synthesis of ``tex_desc``, ``tex_slice``, the top
+     - 90, 94, 14
    * - four-state self-test
-     - 11
+     - 18
+   * - floorplan and chain checks of ``tex_desc``
+     - 10

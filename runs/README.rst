@@ -841,6 +841,29 @@ way, since the stage report estimates the clock wires differently.
      -
      -
      -
+   * - ``tex_slice`` built again from committed files on a new machine,
+       flow and RTL of d73aeeb, whole ``signoff run`` without ``--record``
+       (its bench ran with the top and bench of f2f95a6): SIGNOFF PASS, the
+       twelfth run's figures
+     - ``tex_slice``
+     - sign-off
+     - +1.2
+     - 0
+     - +2.0
+     - 0
+     - 0; LVS clean
+     - 53,960
+     - 53.6% (flow)
+   * - ``tex_desc`` built again on a new machine, flow and RTL of d73aeeb
+     - ``tex_desc``
+     - global route
+     - -151.1
+     - -14,792.6
+     - -10.9
+     - 0
+     -
+     - 105,679
+     - 56.3%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged
@@ -890,5 +913,30 @@ Function runs:
        tool's own proofs of the survivors did not run: Yosys was ended by
        the out-of-memory killer beside the ECO stage of ``tex_desc``
        (exit -9), as its raised score made it
+   * - ``signoff run signoff/pavia_tex.toml --only lock,design,bench``,
+       register front end before ``reg_ack`` moved (d73aeeb), with the
+       bench's new check that ``reg_rdata`` does not change at the edge that
+       raises ``reg_ack``
+     - fail: the new check failed in all 12 runs
+   * - the same on commit f2f95a6 (``reg_ack`` one ``reg_clk`` edge after
+       ``reg_rdata``), then ``--only coverage`` and ``--only mutants``
+       (three jobs)
+     - pass: 16 bench items (``quads_per_cycle`` 0.805 in 3,817 cycles,
+       ``peak_quads_per_cycle`` 1, ``hit_latency_cycles`` 14,
+       ``credit_latency_cycles`` 2); 99.80% of lines (974 of 976) and
+       99.51% of branches (407 of 409); 28 of 30 mutants caught over all
+       modules and 19 of 20 in control logic, the survivors the known ones
+       in ``wait_buffer``, ``descriptor_memory`` and ``line_flags``
+   * - ``make workload-variants``, RTL of f2f95a6
+     - every variant's run passes its checks; quads a cycle: as run 0.805,
+       layers packed 0.927, layer 5 moved by 512 bytes 0.911, blocks of
+       one GOB 0.825, 8-byte texels 0.386 (moved 0.486, packed 0.981), the
+       first frame cold 0.404 (moved 0.528, fills after 20 cycles 0.731).
+       On a copy with every expected record's bit 0 flipped, every variant
+       read FAILED and the target failed.
+   * - ``bash .ci/run`` on a clean clone of 0cae65b (placement of
+       ``tex_desc`` back in CI), empty ``HOME``
+     - 17 passed, 0 failed in 26 min 20 s, over its 20 minutes: the
+       placement of ``tex_desc`` took 1,312 s, the mutants 1,027 s
    * - ``make model``
      - both Murphi models pass, every cover reached (doc/protocol.rst)

@@ -34,7 +34,9 @@ violations after 43 passes and 5 h 15 min when these figures were
 written, so the sign-off figures of `tex_desc` are still those of the
 routed database of a2bc030. The top was
 not rebuilt, since it needs both partitions' final views; its figures are
-those of its second run, on the old partitions. Probes of its placement,
+those of its second run, on the old partitions and on the register front
+end before `reg_ack` was moved one `reg_clk` edge after `reg_rdata`
+(commit f2f95a6), whose layout has not been run. Probes of its placement,
 tree and global route on `tex_desc`'s routed abstract of 9ab7980 now end
 without overflow (702 before) with `tex_desc`'s layer adjustments, and the
 north ports pass at global route with a miss output stage and fill
@@ -54,10 +56,11 @@ again). Release 1.0 has not been marked.
 
 ## Targets and measured results
 
-Function figures are from the bench on the RTL with the top's north port
-stages (`signoff run signoff/pavia_tex.toml --only lock,design,bench`, run
-on the commit that adds them); before them, from 9ab7980 back to 3b88dce,
-the workload read 0.808 quads a cycle in 3,801 cycles. Layout figures
+Function figures are from the bench on the RTL of commit f2f95a6
+(`signoff run signoff/pavia_tex.toml --only lock,design,bench`), the same
+as on the RTL with the top's north port stages before it; before those,
+from 9ab7980 back to 3b88dce, the workload read 0.808 quads a cycle in
+3,801 cycles. Layout figures
 name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its touch-stage database made by the
@@ -69,7 +72,8 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 
 | target | limit | measured | status |
 |---|---|---|---|
-| sustained two-view workload | at least 0.75 quads a cycle | 0.805 (3,817 cycles; 0.808 before the north port stages) | met (bench, `case=workload`) |
+| sustained two-view workload: 512 x 512 4-byte texels in 4-GOB blocks, layers 32 MiB apart, two measured frames of 1,536 quads (32 x 24 positions, two views) in 8 x 8-quad tiles after a warm-up frame, fills after 200 cycles, credits after 8 (interface note, section Performance) | at least 0.75 quads a cycle | 0.805 (3,817 cycles; 0.808 before the north port stages) | met (bench, `case=workload`) |
+| the same with 8-byte texels; its first frame cold | not covered by the 0.75 | 0.386; 0.404 (`make workload-variants`, RTL of f2f95a6) | listed in the interface note; design review R10 open |
 | quads in distinct banks | 1.0 quad a cycle | 1.0 | met (`case=peak`) |
 | hit latency, quad in to first request | at most 14 cycles | 14 | met (`case=hits`) |
 | credit latency | at most 4 cycles | 2 | met (`case=hits`) |
@@ -99,7 +103,7 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
 | flat timing | 0 ps | setup -143.5 ps, hold -15.9 ps, no driver with a load left without parasitics (levels' last sign-off inputs, runs/flat_annotation.rst) | open |
-| CI wall time | 20 minutes | 16 min 13 s, 15 passed and 0 failed, on a clean clone of commit 1607d1c with no other run beside it (doc/verification.rst) | met |
+| CI wall time | 20 minutes | 16 min 52 s, 17 passed and 0 failed, on a clean clone of commit e0a4e0f with no other run beside it, `tex_desc` placed by wire length; 26 min 20 s with the flow's placement (0cae65b) (doc/verification.rst) | met |
 
 ## Layout of the repository
 
@@ -131,6 +135,8 @@ make final              # stitch, clock tree, routing, ECO stage, fill, extracti
 make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
 make views              # hand-off views of every level under build/views/a0 and build/views/b0 (doc/integration.rst)
 make floorplan-check    # the floorplan and scan targets on the placed levels
+make flow-checks        # floorplan and chain checks on every level's placed and stitched databases
+make workload-variants  # the bench's workload with single changes, quads a cycle of each (doc/verification.rst)
 make model              # Murphi models of the miss protocol
 make formal             # SBY proofs of the mutants that no port shows
 make signoff            # everything above, then `signoff run` on every level and the project's own scripts
@@ -150,9 +156,14 @@ The test command is `bash .ci/run`. It runs, in six lanes side by side,
 `signoff run --only lock,design,bench` and `--only coverage` on every
 level, the mutants of the top, the four-state run and its self-test, the
 SBY proofs (`make formal`), the synthesis of every level and `signoff run
---early` on every netlist. The placement of `tex_desc` and its floorplan
-and chain checks (`make flow-checks`) moved to `make signoff`, which places
-every level anyway. It ends with a line `N passed, N failed`.
+--early` on the netlists of the slice and the top. It places `tex_desc`,
+the main partition, by wire length through global and detailed placement
+(the flow's timing-driven placement and its setup repair are left to `make
+signoff`), stitches its scan chains, holds both
+databases to the floorplan and chain rules (`floorplan-check-tex_desc`,
+`floorplan-check-stitched-tex_desc`) and runs `signoff run --early` on the
+stitched database. `make signoff` runs the same two checks on every level
+(`make flow-checks`). It ends with a line `N passed, N failed`.
 
 ## What is closed and what is open
 
@@ -181,9 +192,26 @@ Closed:
   `req_valid`, with both benches at the same figures, mutants and coverage
   passing, `formal-review_line_scheduler` in `make formal`, and design
   review round six (R23, R24 closed).
-- CI: 15 passed, 0 failed in 16 min 13 s on a clean clone of 1607d1c,
-  within its 20 minutes, since the placement of `tex_desc` moved to `make
-  signoff`.
+- CI: 17 passed, 0 failed in 16 min 52 s on a clean clone of e0a4e0f with
+  nothing else running, within its 20 minutes, with `tex_desc` placed by
+  wire length, stitched, held to the floorplan and chain rules and judged
+  early on its stitched database. With the flow's timing-driven placement
+  it took 26 min 20 s (0cae65b).
+- `make signoff` runs the floorplan check and the stitched check on every
+  level (`make flow-checks`); a placed level may stand up to 8 points under
+  its utilization target, and the self-test shows the check failing on a
+  turned SRAM and on the placed slice held to 0.60.
+- Register port: `reg_rdata` is loaded one `reg_clk` edge before `reg_ack`
+  rises (commit f2f95a6), so the data are at the pins at least 3.9 ns
+  ahead of the acknowledge (doc/integration.rst). The bench checks it; the
+  check failed in all 12 runs on the RTL before. Bench, coverage and
+  mutants of the top pass on it.
+- The sustained two-view workload is defined in the interface note
+  (section Performance), with the block's figures for single changes to
+  it (`make workload-variants`).
+- `tex_slice` built again from committed files on a new machine (flow and
+  RTL of d73aeeb): SIGNOFF PASS with the twelfth run's figures
+  (runs/README.rst).
 - Every level through the whole flow to GDS at least once, with whole
   `signoff run`s recorded; DRC, LVS and routing pass on every routed
   database.
@@ -231,9 +259,13 @@ scripts with its figure):
   (runs/desc_window_grant.rst). Its utilization is 56.3% routed and 58.4%
   after that repair, over 52%, since the die goal caps its core. Clock
   insertion is about 480 ps at SS.
-- The top: not rebuilt around the new partitions. Its second sign-off run
-  leaves setup, hold, scan-net slew, IR drop and one clock pin open; the
-  fixes of the scan order, scan nets and grid wait for that rebuild. Probes
+- The top: not rebuilt around the new partitions, nor on the register
+  front end of f2f95a6, so no layout, netlist or sign-off run of the top
+  has the new `data_loaded` register yet, and `make flow-checks` has not
+  run on the top on this machine (it needs the partitions' final views).
+  Its second sign-off run leaves setup, hold, scan-net slew, IR drop and
+  one clock pin open; the fixes of the scan order, scan nets and grid wait
+  for that rebuild. Probes
   on the routed `tex_desc` of 9ab7980 (runs/top_north_ports.rst) reach
   global route without overflow, with the north ports passing. The last
   one reads -50.4 ps of setup (core reset into `u_slice0`), -45.4 ps in the
@@ -248,5 +280,10 @@ scripts with its figure):
   repeaters along a channel, and were taken out.
 - Flat timing, clock slew and skew across levels have read only the old
   databases.
+- The workload rate of 0.75 is promised for the defined workload only: with
+  8-byte texels and its layer bases the block gives 0.386 quads a cycle,
+  and its first frame from empty banks 0.404 at 200-cycle fills (0.731 at
+  20), because bank and set use byte address bits 16:7 only. Design review
+  R10 (cold region) is open, and no run reports the wait-buffer occupancy.
 - B0: `tex_slice` is signed off; no B0 of `tex_desc` or the top, since
   neither has a final A0 database of its current RTL, and no release.
