@@ -938,5 +938,10 @@ Function runs:
        ``tex_desc`` back in CI), empty ``HOME``
      - 17 passed, 0 failed in 26 min 20 s, over its 20 minutes: the
        placement of ``tex_desc`` took 1,312 s, the mutants 1,027 s
+   * - ``bash .ci/run`` on a clean clone of e0a4e0f (``tex_desc`` placed
+       by wire length), empty ``HOME``, no other run of ours beside it
+     - 17 passed, 0 failed in 16 min 52 s: placement and stitching of
+       ``tex_desc`` 254 s (51.2%, chains of 2,668 and 2,669 flops), the
+       mutants 1,011 s
    * - ``make model``
      - both Murphi models pass, every cover reached (doc/protocol.rst)
