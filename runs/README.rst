@@ -935,7 +935,8 @@ Function runs:
        On a copy with every expected record's bit 0 flipped, every variant
        read FAILED and the target failed.
    * - ``bash .ci/run`` on a clean clone of 0cae65b (placement of
-       ``tex_desc`` back in CI), empty ``HOME``
+       ``tex_desc`` back in CI), empty ``HOME``, beside two Verilator builds
+       and runs of ours on two threads in its first 8 minutes
      - 17 passed, 0 failed in 26 min 20 s, over its 20 minutes: the
        placement of ``tex_desc`` took 1,312 s, the mutants 1,027 s
    * - ``bash .ci/run`` on a clean clone of e0a4e0f (``tex_desc`` placed
