@@ -203,9 +203,10 @@ Closed:
   turned SRAM and on the placed slice held to 0.60.
 - Register port: `reg_rdata` is loaded one `reg_clk` edge before `reg_ack`
   rises (commit f2f95a6), so the data are at the pins at least 3.9 ns
-  ahead of the acknowledge (doc/integration.rst). The bench checks it; the
-  check failed in all 12 runs on the RTL before. Bench, coverage and
-  mutants of the top pass on it.
+  ahead of the acknowledge (integration notes, section Pins and budgets).
+  The register port is the only asynchronous output with a strobe. The
+  bench checks it; the check failed in all 12 runs on the RTL before.
+  Bench, coverage and mutants of the top pass on it.
 - The sustained two-view workload is defined in the interface note
   (section Performance), with the block's figures for single changes to
   it (`make workload-variants`).
