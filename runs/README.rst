@@ -864,6 +864,18 @@ way, since the stage report estimates the clock wires differently.
      -
      - 105,679
      - 56.3%
+   * - detailed route of that database, twelve threads, stopped at 9
+       violations after 21 passes (3 h 33 min), before the end of the
+       working session; no routed database was written
+     - ``tex_desc``
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 9 after 21 passes
+     -
+     -
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -248,7 +248,10 @@ scripts with its figure):
   92.1 ps (23 pins). Sign-off judges clock pins against its 100 ps data
   limit and passes them; the project's clock-slew script needs the flat
   run of all levels, which has not read these databases.
-- `tex_desc`: routed on its current RTL (9ab7980) with no violation. Its
+- `tex_desc`: routed on its current RTL (9ab7980) with no violation. Built
+  again on a new machine (flow of d73aeeb), its global route reads -151.1
+  ps, and its detailed route was stopped at 9 violations after 21 passes
+  (3 h 33 min) at the end of a working session (runs/README.rst). Its
   ECO stage, which repairs on the extraction and routes every net again,
   ran in the flow, and its reroute stood at 17 violations after 43 passes
   (5 h 15 min) at the time of writing, so its sign-off figures are those of
