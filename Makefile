@@ -39,7 +39,7 @@ SCRIPTS_place = flow/pnr/place.tcl flow/pnr/open.tcl $(wildcard flow/pnr/place_$
 SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
-SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl
+SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl $(wildcard flow/pnr/droute_$(L).tcl)
 SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
 SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch_extract.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
@@ -176,7 +176,7 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/stamps/groute
 	@cat $(BUILD)/$(1)/reports/6_groute.txt
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/droute
-	$(call run,$(1),6_route,$(OPENROAD_TCL) flow/pnr/droute.tcl)
+	$(call run,$(1),6_route,$(OPENROAD_TCL) $(or $(wildcard flow/pnr/droute_$(1).tcl),flow/pnr/droute.tcl))
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
 	$(call run,$(1),6_eco,$(OPENROAD_TCL) flow/pnr/eco.tcl)
