@@ -40,7 +40,7 @@ SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl $(wildcard flow/pnr/droute_$(L).tcl)
-SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl)
+SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl) $(if $(filter $(L),$(ECO_INCREMENTAL_LEVELS)),flow/pnr/eco_incremental.tcl)
 SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch_extract.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
@@ -179,7 +179,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/drout
 	$(call run,$(1),6_route,$(OPENROAD_TCL) $(or $(wildcard flow/pnr/droute_$(1).tcl),flow/pnr/droute.tcl))
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
-	$(call run,$(1),6_eco,$(OPENROAD_TCL) flow/pnr/eco.tcl)
+	$(call run,$(1),6_eco,$(OPENROAD_TCL) $(if $(filter $(1),$(ECO_INCREMENTAL_LEVELS)),flow/pnr/eco_incremental.tcl,flow/pnr/eco.tcl))
 
 $(BUILD)/$(1)/6_touch.odb: $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/stamps/touch
 	$(call run,$(1),6_touch_extract,$(OPENROAD_TCL) flow/pnr/touch_extract.tcl)

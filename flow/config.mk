@@ -202,6 +202,10 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # a new global route. At the top it also repairs the long scan hops and
 # scan nets, which the top's global route leaves alone.
 ECO_LEVELS := tex_slice tex_desc pavia_tex
+# tex_desc's ECO stage reroutes only the nets that its repair changed
+# (flow/pnr/eco_incremental.tcl). The other levels were built with a reroute
+# of every net.
+ECO_INCREMENTAL_LEVELS := tex_desc
 ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
 
 # The reroute of every net in the ECO stage moves slack by a few ps, so the

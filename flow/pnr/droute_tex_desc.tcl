@@ -1,9 +1,10 @@
-# tex_desc's routed database feeds only the ECO stage, which repairs on its
-# extraction and then routes every net again. Its route therefore stops after
-# twelve passes. At twelve threads the route of the global-route database of
-# d73aeeb stood at 75 violations after twelve passes (2 h 30 min) and still
-# at 9, on M3, after 21 passes (3 h 33 min); the ECO stage's reroute does not
-# keep any of these wires.
+# tex_desc's routed database feeds the ECO stage, whose repair reads its
+# extraction and whose detailed route starts from its wires
+# (flow/pnr/eco_incremental.tcl). Its route ends with the pass that
+# -droute_end_iter 12 names, the thirteenth, and the ECO stage's detailed
+# route works on what is left. At twelve threads the route of the
+# global-route database of d73aeeb stood at 37 violations after 13 passes
+# (2 h 33 min) and at 9, on M3, after 21 passes (3 h 33 min).
 set stage_input 6_groute.odb
 set clock_tree_built 1
 set free_scan_enable 1
