@@ -40,7 +40,7 @@ SCRIPTS_stitch = flow/pnr/scan_stitch.py
 SCRIPTS_cts = flow/pnr/scan_enable.tcl flow/pnr/cts.tcl flow/pnr/open.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/top_clock.tcl flow/pnr/top_scan.tcl) $(if $(CLOCK_SKEW_TARGET_PS_$(L)),flow/pnr/clock_balance.tcl)
 SCRIPTS_groute = flow/pnr/scan_enable.tcl flow/pnr/groute.tcl flow/pnr/open.tcl flow/pnr/report.tcl $(wildcard flow/pnr/groute_$(L).tcl)
 SCRIPTS_droute = flow/pnr/scan_enable.tcl flow/pnr/droute.tcl flow/pnr/open.tcl $(wildcard flow/pnr/droute_$(L).tcl)
-SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl) $(if $(filter $(L),$(ECO_INCREMENTAL_LEVELS)),flow/pnr/eco_incremental.tcl)
+SCRIPTS_eco = flow/pnr/scan_enable.tcl flow/pnr/eco.tcl flow/pnr/open.tcl flow/pnr/pdn.tcl $(if $(filter pavia_tex,$(L)),flow/pnr/pdn_top.tcl) $(if $(filter $(L),$(ECO_INCREMENTAL_LEVELS)),flow/pnr/eco_incremental.tcl eco/route_changed.py eco/route_check.tcl)
 SCRIPTS_touch = flow/pnr/scan_enable.tcl flow/pnr/touch_extract.tcl flow/pnr/touch.tcl flow/pnr/open.tcl
 SCRIPTS_final = flow/pnr/scan_enable.tcl flow/pnr/final.tcl flow/pnr/open.tcl
 SCRIPTS_report = flow/pnr/report_stage.tcl flow/pnr/report.tcl flow/pnr/open.tcl
@@ -145,6 +145,28 @@ run = @echo "$(2) $(1)"; mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports; \
 OPENROAD_TCL = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init
 OPENROAD_PY = $(OPENROAD) -threads $(NUM_CORES) -exit -no_init -python
 
+# The changed nets of an incremental ECO stage are routed in the B0 stage's
+# route rounds, each a fresh session, in the folder eco_route, until a round
+# leaves no violation or the last round has run. The last round's database
+# becomes the stage's.
+eco_route_env = $(call level_env,$(1)) OUT_DIR=$(BUILD)/$(1)/eco_route B0_THREADS=$(NUM_CORES) \
+  B0_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+define eco_route_rounds
+	@rm -f $(BUILD)/$(1)/eco_route/reports/b0_route_drc_*.rpt $(BUILD)/$(1)/eco_route/6_b0_route.odb
+	@for round in $$$$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  if [ $$$$round -gt 1 ] && [ ! -s $(BUILD)/$(1)/eco_route/reports/b0_route_drc_$$$$((round - 1)).rpt ]; then break; fi; \
+	  echo "6_eco route round $$$$round $(1)"; \
+	  $(call eco_route_env,$(1)) B0_ROUTE_ROUND=$$$$round $(OPENROAD_PY) eco/route_changed.py \
+	    > $(BUILD)/$(1)/logs/6_eco_route_$$$$round.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_eco_route_$$$$round.log; exit 1; }; \
+	  $(call eco_route_env,$(1)) B0_ROUTE_ROUND=$$$$round $(OPENROAD_TCL) eco/route_check.tcl \
+	    >> $(BUILD)/$(1)/logs/6_eco_route_$$$$round.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_eco_route_$$$$round.log; exit 1; }; \
+	  grep "^b0:" $(BUILD)/$(1)/logs/6_eco_route_$$$$round.log; \
+	done; \
+	if [ -s $(BUILD)/$(1)/eco_route/reports/b0_route_drc_$(ECO_ROUTE_ROUNDS).rpt ]; then \
+	  echo "eco: violations left after round $(ECO_ROUTE_ROUNDS), see eco_route/reports/b0_route_drc_$(ECO_ROUTE_ROUNDS).rpt"; fi
+	@cp $(BUILD)/$(1)/eco_route/6_b0_route.odb $(BUILD)/$(1)/6_eco.odb
+endef
+
 # STAGES
 # Every stage reads the database of the one before it and writes its own, so a
 # run restarts from the stage whose inputs changed.
@@ -180,6 +202,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_groute.odb $(BUILD)/$(1)/stamps/drout
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_route.odb $(BUILD)/$(1)/stamps/eco
 	$(call run,$(1),6_eco,$(OPENROAD_TCL) $(if $(filter $(1),$(ECO_INCREMENTAL_LEVELS)),flow/pnr/eco_incremental.tcl,flow/pnr/eco.tcl))
+	$(if $(filter $(1),$(ECO_INCREMENTAL_LEVELS)),$(call eco_route_rounds,$(1)))
 
 $(BUILD)/$(1)/6_touch.odb: $(BUILD)/$(1)/6_eco.odb $(BUILD)/$(1)/stamps/touch
 	$(call run,$(1),6_touch_extract,$(OPENROAD_TCL) flow/pnr/touch_extract.tcl)

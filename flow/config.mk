@@ -203,10 +203,13 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # scan nets, which the top's global route leaves alone.
 ECO_LEVELS := tex_slice tex_desc pavia_tex
 # tex_desc's ECO stage reroutes only the nets that its repair changed
-# (flow/pnr/eco_incremental.tcl). The other levels were built with a reroute
+# (flow/pnr/eco_incremental.tcl), in the B0 stage's route rounds, each of
+# ECO_ROUTE_ITERATIONS + 1 passes. The other levels were built with a reroute
 # of every net.
 ECO_INCREMENTAL_LEVELS := tex_desc
-ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)
+ECO_ROUTE_ITERATIONS := 3
+ECO_ROUTE_ROUNDS := 8
+ECO_SETTINGS = $(HOLD_CELLS) $(or $(GRT_ADJUSTMENT_$(L)),$(GRT_ADJUSTMENT)) $(HOLD_MARGIN_PS) $(or $(HOLD_BUFFER_PERCENT_$(L)),$(HOLD_BUFFER_PERCENT)) $(SETUP_MARGIN_PS)$(if $(filter $(L),$(ECO_INCREMENTAL_LEVELS)), $(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_ROUNDS))
 
 # The reroute of every net in the ECO stage moves slack by a few ps, so the
 # last misses are fixed on the routed database by threshold flavour alone,

@@ -360,8 +360,27 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "eco: $unrouted nets with neither wires nor a guide after the global route"
 }
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-check_antennas -report_file $reports/6_eco_antennas.rpt
+# DETAILED ROUTE, HANDED ON
+# The detailed router routes every regular net that has guides from scratch,
+# over its own wires: run here on the whole level, its first pass on tex_desc
+# went from 0 to 3.8 million violations and left nets open. The changed nets
+# are therefore routed by the B0 stage's route rounds (eco/route_changed.py
+# and eco/route_check.tcl), which turn every kept net into a special net for
+# the route, in the folder eco_route. The access points are saved here, since
+# the router of those rounds sees the kept nets as special and would find
+# none for their pins.
+set changed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend changed [$net getName]
+  }
+}
+file mkdir $out/eco_route/reports
+set file [open $out/eco_route/b0_changed_nets.txt w]
+puts $file [join $changed \n]
+close $file
+puts "eco: [llength $changed] nets to route"
 global_connect
-write_db $out/6_eco.odb
+pin_access
+write_db $out/eco_route/6_b0_repair.odb
