@@ -201,7 +201,13 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # repairs them again on the extracted routes and routes the level again from
 # a new global route. At the top it also repairs the long scan hops and
 # scan nets, which the top's global route leaves alone.
-ECO_LEVELS := tex_slice tex_desc pavia_tex
+# tex_desc's final database is made from its routed one. Its ECO stage
+# failed to route the level again in all three forms tried (every net,
+# the whole level after an incremental repair, and the changed nets in
+# route rounds), with the violations in the bands of its east request pin
+# groups (runs/desc_eco_incremental.rst). The incremental form below runs
+# when tex_desc is put back in the list.
+ECO_LEVELS := tex_slice pavia_tex
 # tex_desc's ECO stage reroutes only the nets that its repair changed
 # (flow/pnr/eco_incremental.tcl), in the B0 stage's route rounds, each of
 # ECO_ROUTE_ITERATIONS + 1 passes. The other levels were built with a reroute

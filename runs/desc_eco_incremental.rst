@@ -99,3 +99,91 @@ The out-of-memory killer ended the probe in its first detailed-route pass,
 at 13.8 GB, beside the route stage of ``tex_desc``, as its raised score
 made it. Its detailed route was not finished, so this probe gives no
 routed figure.
+
+Route stage of the flow of d0e4b98
+----------------------------------
+
+``make route-tex_desc NUM_CORES=12`` with the route stage stopped after
+thirteen passes (flow/pnr/droute_tex_desc.tcl) followed the same path as
+the earlier run on this machine: 43,372, 14,868, 14,273, 2,992, 1,544,
+961, 622, 466, 360, 310, 144, 75 and 37 violations, 2 h 33 min of detailed
+route, 35.9 GB at its peak, no antenna violation. Its stage report
+(extracted): setup -195.6 ps, TNS -35,021.5 ps, hold -14.6 ps (TNS
+-660.4 ps), 105,679 cells, 56.3%.
+
+The 37 violations (22 metal spacing, 13 shorts, one cut short, one
+end-of-line keep-out) lie in two bands, y 134 to 141 um and 334 to 344 um,
+save one at y 186 um, and in x on the 5.4 um pitch of the M5 supply straps,
+where the M2 rails climb to M5: most of them are a signal net against VDD
+or VSS on M3. The two bands are the request pin groups of slices 2 and 0
+(the latter beside the record pins). The floorplan puts each group's pins
+on every second M4 track in the middle of its slice's window, so about 240
+request pins take some 25 um of a 90 um window, and the port buffers and
+their nets crowd into the strip behind them. The global-route congestion map
+of that database (6_congestion.png) has its darkest bands at the same
+heights.
+
+ECO stage of the flow of 8567a90
+--------------------------------
+
+``make eco-tex_desc NUM_CORES=12``, repair as in the ECO stage (log
+figures): 4,566 slew violations, 1,243 cells resized and 4,968 buffers;
+setup repair of 1,158 endpoints to +15.0 ps in its estimate (1,591 cells
+resized, 161 up and 1,430 in threshold flavour); hold repair of 2,258
+endpoints to +12.0 ps with 1,584 hold buffers. 16,672 nets changed, 9,166
+of which lost their wires. The global route of the nets without wires took
+14 min 36 s and ended with an overflow of 629 (M3 213, M5 378), in which the
+router counts the kept wires.
+
+The detailed route of the whole level from there went from 0 violations at
+20% of its first pass to 1,446,023 at 30% and 3,797,208 at its end, and
+then stopped on open nets ("pin not visited", ``checkConnectivity break``).
+The detailed router routes every regular net that has guides from scratch,
+over its own wires, as the B0 stage's route script already notes, so the
+kept nets were routed again over their own wires. The session that ran it
+ended before the stage wrote a database.
+
+ECO stage with the B0 route rounds (flow of 18e4724)
+----------------------------------------------------
+
+The ECO script then stopped after the global route, saved the access
+points, and handed the 16,673 nets without wires to the B0 stage's route
+rounds (eco/route_changed.py and eco/route_check.tcl, four passes a round),
+which make every kept net a special net for the route. Same repair and
+global route as above, ``make eco-tex_desc NUM_CORES=12``:
+
+::
+
+  round 1            92,095 nets kept, 3,687,383 boxes of 91,869 of them
+                     copied as special wires, 16,673 nets to route
+  detailed route     38,043, 16,263, 15,256 and 7,454 violations after its
+                     four passes, 39 min 15 s, 35.1 GB at its peak
+  violations         3,193 end-of-line keep-out, 2,382 shorts, 782 metal
+                     spacing, 560 end-of-line spacing, 418 cut spacing,
+                     115 cut shorts; 2,602 on M2, 2,342 on M3, 1,026 on M4
+  where              3,715 at y 320 to 360 um, 1,765 at y 120 to 160 um,
+                     973 at y 200 to 240 um; 5,204 at x 60 to 80 um
+
+The route of every net in the route stage went from 43,372 to 2,992
+violations in its first four passes, so the special kept wires did not make
+the changed nets easier to route, and the violations sit in the same bands
+as the route stage's. The round's own check of routed against kept wires
+(Python, one thread) then ran 44 minutes without finishing, and the stage
+was stopped: with 3.7 million kept boxes in 10 um buckets, each routed
+shape is compared with thousands of kept ones. These rounds are made for
+the B0 stage's few hundred nets; the ECO stage of ``tex_desc`` changes
+16,673. The run was made with the scripts of 18e4724 before they were
+committed.
+
+Three forms of the ECO stage have now failed to route ``tex_desc`` again
+(the reroute of every net, 17 violations after 43 passes and 5 h 15 min;
+the whole-level route after the incremental repair; the route rounds), and
+all of them crowd into the bands of the request pin groups. The flow
+therefore builds the final database of ``tex_desc`` from its routed one
+(setting ``ECO_LEVELS``) until the pins are spread, and the ECO scripts
+stay in the tree. Spreading the east request pins over each slice window
+(a stride of the window's track count over the group's pin count instead
+of every second track) gave 30 to 57 pins every 10 um in a probe outside
+the flow. Its placement report read -136.5 ps of setup (TNS -14,679.5 ps)
+and 56.6%; the machine it ran on was replaced before its global route was
+read, so its congestion was not compared.
