@@ -876,6 +876,53 @@ way, since the stage report estimates the clock wires differently.
      - 9 after 21 passes
      -
      -
+   * - route stage of d0e4b98 on the same database, twelve threads,
+       stopped after thirteen passes by the flow (2 h 33 min, 35.9 GB)
+       (desc_eco_incremental.rst)
+     - ``tex_desc``
+     - routed, extracted
+     - -195.6
+     - -35,021.5
+     - -14.6
+     - 0
+     - 37 (two bands at the request pin groups)
+     - 105,679
+     - 56.3%
+   * - ECO stage of 8567a90 on that database: repair, then the whole
+       level routed again (desc_eco_incremental.rst)
+     - ``tex_desc``
+     - ECO stage, stopped in its first detailed-route pass
+     - +15.0 (repair estimate)
+     -
+     - +12.0 (repair estimate)
+     - 629 (kept wires counted)
+     - 3,797,208, nets left open
+     -
+     -
+   * - ECO stage of 18e4724: the 16,673 changed nets in route rounds over
+       the kept wires (desc_eco_incremental.rst)
+     - ``tex_desc``
+     - ECO stage, stopped in its first round's check
+     - +15.0 (repair estimate)
+     -
+     - +12.0 (repair estimate)
+     - 629
+     - 7,454 after four passes
+     -
+     -
+   * - ``tex_desc`` built again on a new machine, flow of 995474e, ten
+       threads, final database made from the routed one, sign-off run
+       (desc_eco_incremental.rst, tex_desc_rebuild_route.txt,
+       tex_desc_rebuild_route.png)
+     - ``tex_desc``
+     - sign-off
+     - -165.5
+     - -38,648.9 (stage report)
+     - -10.2
+     - 0
+     - 166 router violations, 8 DRC markers, 15 shorts
+     - 105,644
+     - 56.26%
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -187,3 +187,58 @@ of every second track) gave 30 to 57 pins every 10 um in a probe outside
 the flow. Its placement report read -136.5 ps of setup (TNS -14,679.5 ps)
 and 56.6%; the machine it ran on was replaced before its global route was
 read, so its congestion was not compared.
+
+Final views from the routed database (flow of 995474e)
+------------------------------------------------------
+
+On a new machine ``tex_desc`` was built from committed files through its
+route stage (``make route-tex_desc NUM_CORES=10``), then its final stage,
+abstracts and GDS, and its ``signoff run --record``. Its global route read
+-114.5 ps of setup, TNS -17,504.4 ps, -6.2 ps of hold and no overflow. The
+detailed route took 2 h 24 min 38 s and 35.2 GB at its peak, and its
+thirteen passes left 166 violations (tex_desc_rebuild_route.txt):
+
+::
+
+  44041 14862 14289 3433 1929 1400 1053 800 679 607 282 183 166
+
+  Lef58EolKeepOut 56, Metal Spacing 46, Short 40,
+  Lef58SpacingEndOfLine 16, Lef58CutSpacingTable 6, Cut Short 2
+  y 130-150 um: 65, y 180-190 um: 1, y 330-350 um: 100
+
+At twelve threads on the earlier machine the same stage ended at 37, in
+the same two bands. The run is not repeatable across thread counts, and
+the bands are where both runs end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route stage of d0e4b98, 12 threads (stage report)
+     - final of 995474e, 10 threads (sign-off)
+   * - setup at SS
+     - -195.6 ps, TNS -35,021.5 ps
+     - -165.5 ps, 850 endpoints; output setup -71.3 ps
+   * - hold at FF
+     - -14.6 ps
+     - -10.2 ps, 80 scan-shift endpoints
+   * - router violations
+     - 37
+     - 166; 8 DRC markers and 15 shorts in LVS
+   * - data slew at SS
+     - not read
+     - 246.4 ps on 1,360 pins
+   * - clock slew
+     - not read
+     - 63.1 ps at TT on 6 pins
+   * - port skew
+     - not read
+     - 32.0 ps at SS (limit 47.2 ps)
+   * - cells, utilization
+     - 105,679, 56.3%
+     - 105,644, 56.26% (own script)
+
+The sign-off run also passed its bench, coverage, equivalence, gate-level
+simulation, IR and mutants (29 of 30, 19 of 20, the known
+``slot_second_copy`` survivor). These are the partition views on which the
+top is to be laid out again.

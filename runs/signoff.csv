@@ -18,22 +18,22 @@ pavia_tex,synth_cells,13353
 pavia_tex,timed_endpoints,22042
 pavia_tex,wire_length_um,216089
 tex_desc,bench_credit_latency_cycles,2
-tex_desc,bench_cycles,3801
+tex_desc,bench_cycles,3817
 tex_desc,bench_hit_latency_cycles,14
 tex_desc,bench_peak_quads_per_cycle,1
-tex_desc,bench_quads_per_cycle,0.808
-tex_desc,cell_area_um2,11484.4
-tex_desc,core_area_um2,30002.4
-tex_desc,die_area_um2,30496.9
+tex_desc,bench_quads_per_cycle,0.805
+tex_desc,cell_area_um2,13379.4
+tex_desc,core_area_um2,32043.5
+tex_desc,die_area_um2,32554.5
 tex_desc,excepted_endpoints,0
 tex_desc,exceptions,2
-tex_desc,hold_slack_ns,-0.015904
+tex_desc,hold_slack_ns,-0.010648
 tex_desc,period_ns,0.943
-tex_desc,power_mw,41.5121
-tex_desc,setup_slack_ns,-0.181992
-tex_desc,synth_cells,69886
-tex_desc,timed_endpoints,33718
-tex_desc,wire_length_um,745637
+tex_desc,power_mw,52.9716
+tex_desc,setup_slack_ns,-0.165531
+tex_desc,synth_cells,79060
+tex_desc,timed_endpoints,46680
+tex_desc,wire_length_um,969984
 tex_slice,bench_credit_latency_cycles,2
 tex_slice,bench_cycles,3801
 tex_slice,bench_hit_latency_cycles,14

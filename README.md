@@ -23,20 +23,18 @@ that clear the two markers of its last run (runs/b0_slice_trial.rst,
 section Touch step and route fixes), and its B0 sign-off gives SIGNOFF
 PASS (stage of commit 5b7b7f7): setup +0.6 ps at SS, hold +3.3 ps with
 10 ps of uncertainty, no pin over 80 ps, no route marker, 0.22% of cells
-changed (runs/tex_slice_b0_signoff.txt). `tex_desc` of commit
-9ab7980 (grant inside the request windows) is routed with no violation:
-its stage report reads -166.5 ps of setup, TNS -33,400 ps and -16.8 ps of
-hold before the ECO stage (runs/desc_window_grant.rst). The ECO stage's
-repair, run on a copy up to its reroute, took setup to +4.0 ps and hold to
-+12.0 ps in its estimate in 8 minutes. The stage itself then ran in the
-flow with the same repair, and its reroute of every net stood at 17
-violations after 43 passes and 5 h 15 min when these figures were
-written, so the sign-off figures of `tex_desc` are still those of the
-routed database of a2bc030. The top was
-not rebuilt, since it needs both partitions' final views; its figures are
-those of its second run, on the old partitions and on the register front
-end before `reg_ack` was moved one `reg_clk` edge after `reg_rdata`
-(commit f2f95a6), whose layout has not been run. Probes of its placement,
+changed (runs/tex_slice_b0_signoff.txt). `tex_desc` is built by the flow
+of commit 995474e, which makes its final database from the routed one,
+since its ECO stage did not route the level again in any of the three
+forms that were run (runs/desc_eco_incremental.rst). Its sign-off run on
+that database reads -165.5 ps of setup at SS, -10.2 ps of hold at FF, 246
+ps of data slew, and 166 router violations, 8 DRC markers and 15 shorts,
+all in two bands where the east request pins of slices 2 and 0 are packed
+on every second M4 track. The top's last finished layout is that of commit
+4973c05, on the old partitions and on the register front end before
+`reg_ack` was moved one `reg_clk` edge after `reg_rdata` (commit
+f2f95a6): no layout, netlist or sign-off run of the top has that change
+yet, and the top's figures below are those of that second run. Probes of its placement,
 tree and global route on `tex_desc`'s routed abstract of 9ab7980 now end
 without overflow (702 before) with `tex_desc`'s layer adjustments, and the
 north ports pass at global route with a miss output stage and fill
@@ -49,10 +47,11 @@ the slice and the top that is open.
 
 A clean `make signoff` takes longer than a working session here: the top
 alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
-stage 4 h 10 min, which routes every net again), after the partitions
-(`tex_slice` about two hours; `tex_desc` about six, of which its detailed
-route took 2 h 43 min on twelve threads and its ECO stage routes every net
-again). Release 1.0 has not been marked.
+stage 4 h 10 min, which routes every net again), after the partitions.
+`tex_desc` took 3 h from synthesis to its final views with the flow of
+995474e, of which its detailed route took 2 h 25 min on ten threads and
+35.2 GB, so the two partitions' detailed routes cannot run side by side
+in 48 GB. Release 1.0 has not been marked.
 
 ## Targets and measured results
 
@@ -65,8 +64,9 @@ name their run; the records are in runs/ and the table of runs in
 runs/README.rst. Sign-off figures come from `signoff run --record`
 (runs/signoff.csv): `tex_slice` on its touch-stage database made by the
 flow and RTL of commit 6b3f634 (twelfth run), B0 of `tex_slice` on the B0
-stage of commit 5b7b7f7 run on that database, `tex_desc` on its routed
-database of the flow and RTL of commit a2bc030, the top on its ECO database
+stage of commit 5b7b7f7 run on that database, `tex_desc` on its final
+database of the flow and RTL of commit 995474e, made from the routed one
+without an ECO stage, the top on its ECO database
 of commit 4973c05 with the partitions of that time. Global-route figures
 (no detailed route) are marked so.
 
@@ -84,21 +84,21 @@ of commit 4973c05 with the partitions of that time. Global-route figures
 | B0 max transition, `tex_slice` | 80 ps data, 60 ps clock | no pin over 80 ps, clock pins included (B0 sign-off on the twelfth A0, stage of 5b7b7f7) | met for 80 ps; the 60 ps of clock pins is judged by hand, see clock slew |
 | B0 cells changed, `tex_slice` | at most 3% | 0.22% (120 of 53,960, own count on the twelfth A0, stage of 5b7b7f7) | met |
 | B0 routing, `tex_slice` | no marker | none (B0 sign-off on the twelfth A0, stage of 5b7b7f7); 2 markers in the third run | met |
-| setup at SS, `tex_desc` | 0 ps | -182.0 ps on 558 request outputs, -128.5 ps on 675 stall paths (sign-off, old RTL of a2bc030); 9ab7980: -146.9 ps at global route, -166.5 ps routed (stage 10 into window 0, stage report), +4.0 ps in the ECO stage's repair estimate on a copy, not rerouted | open (runs/desc_window_grant.rst) |
-| hold, `tex_desc` | 0 ps | -15.9 ps at FF on 33 scan-shift paths (sign-off, old RTL); 9ab7980: -16.8 ps routed before the ECO stage, +12.0 ps in its repair estimate on a copy | open |
+| setup at SS, `tex_desc` | 0 ps | -165.5 ps on 850 endpoints (stage 10 into window 0's slot words), output setup -71.3 ps on 114 of 1,222 outputs (sign-off, 995474e, no ECO stage); +15.0 ps in the ECO stage's repair estimate, whose route did not converge | open (runs/desc_eco_incremental.rst) |
+| hold, `tex_desc` | 0 ps | -10.2 ps at FF on 80 scan-shift paths (sign-off, 995474e, no ECO stage); +12.0 ps in the ECO stage's repair estimate | open |
 | setup at SS, `pavia_tex` | 0 ps | -140.1 ps on two scan hops, -108.1 ps on `u_slice0` request inputs from `tex_desc`, -23.0 ps on two `miss_data` outputs (second sign-off); scan hops +493.3 ps at global route with the new chain order (probe); -27.7 ps on `bank_credit` into the slices, north ports passing, at global route on the routed `tex_desc` of 9ab7980 (probe of d428c7e, SDC read after the parasitics) | open (runs/top_route.rst, runs/top_scan_ir.rst, runs/top_north_ports.rst) |
 | hold at FF, `pavia_tex` | 0 ps | -6.6 ps on 4 record queue registers (second sign-off) | open |
-| max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 173.6 ps on 1,244 pins (old RTL); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
-| clock slew | 60 ps | `tex_slice` 67.6 ps on 11 pins at SS on the twelfth database (23 pins, 92.1 ps on the eleventh), read by hand in OpenSTA; sign-off's own clock check (TT, register pins) passes; `tex_desc` 83.0 ps at TT (old RTL); top 63.4 ps at TT on one pin | open |
-| port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 128.9 ps on 34 `cfg_data_q` registers (old RTL) | open for `tex_desc` |
-| DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean at every routed level (sign-off) | met on the routed databases |
+| max transition, data | 100 ps | `tex_slice` 99.96 ps (twelfth sign-off, met); `tex_desc` 246.4 ps on 1,360 pins (sign-off, 995474e, no ECO stage); top 1.06 ns on 133 partition `scan_in` pins (second sign-off), 77.3 ps with the scan nets repeated (probe) | open |
+| clock slew | 60 ps | `tex_slice` 67.6 ps on 11 pins at SS on the twelfth database (23 pins, 92.1 ps on the eleventh), read by hand in OpenSTA; sign-off's own clock check (TT, register pins) passes; `tex_desc` 63.1 ps at TT on 6 register clock pins (sign-off, 995474e); top 63.4 ps at TT on one pin | open |
+| port skew | sign-off's bound | `tex_slice` passes; `tex_desc` 32.0 ps at SS against its 47.2 ps (sign-off, 995474e) | met |
+| DRC, LVS, routing, antennas | no marker | 0 DRC markers, 0 router violations and LVS clean on `tex_slice` and on the top's second run (sign-off); `tex_desc` 166 router violations, 8 DRC markers and 15 shorts in its two request pin bands (sign-off, 995474e) | open for `tex_desc` |
 | static IR drop | 1.5% a level | partitions pass; top 2.00% on VDD, 1.80% on VSS at `u_slice3` (second sign-off), 0.57% and 0.54% with the M7 pair over the slices (own static run on the old database, runs/top_scan_ir.rst) | open at the top |
-| hold buffers | under 10% of cell area | 3.93% `tex_slice` (twelfth run), 4.83% `tex_desc` (old RTL), 1.98% top (own script) | met |
-| SLVT cells | at most 35% | 3.89% `tex_slice` (twelfth run), 4.10% `tex_desc` (old RTL), 1.33% top (own script) | met |
+| hold buffers | under 10% of cell area | 3.93% `tex_slice` (twelfth run), 3.62% `tex_desc` (own script, 995474e), 1.98% top (own script) | met |
+| SLVT cells | at most 35% | 3.89% `tex_slice` (twelfth run), 3.35% `tex_desc` (own script, 995474e), 1.33% top (own script) | met |
 | utilization, `tex_slice` | 54% | 53.62% (own script, twelfth run's database) | met |
-| utilization, `tex_desc` | 52% | 53.76% routed (old RTL); 56.3% routed on 9ab7980 and 58.4% after the ECO stage's repair on a copy, whose core is capped by the die goal | open |
-| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,554 on the outline of 9ab7980 (floorplan), 30,499 routed (old RTL); top 108,909 (old partitions) | met for the partitions' outlines; top not rebuilt |
-| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 29 of 30 and 19 of 20 on 9ab7980 (the known `slot_second_copy` survivor); `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
+| utilization, `tex_desc` | 52% | 56.26% (own script, 995474e's final database); 58.4% after the ECO stage's repair on a copy of 9ab7980; the die goal caps its core | open |
+| die area | 16,100 / 32,800 / 118,700 um2 | `tex_slice` 15,844 (twelfth sign-off); `tex_desc` 32,554 (sign-off, 995474e); top 108,909 (old partitions) | met for the partitions' outlines; top not rebuilt |
+| mutants | sign-off's bars | top 28 of 30 and 19 of 20 on 3b88dce; `tex_desc` 29 of 30 and 19 of 20 (sign-off, 995474e; the known `slot_second_copy` survivor); `tex_slice` 28 of 30 and 18 of 20 (sign-off runs of both slice databases pass); the slice's three remaining survivors change only what the interface note leaves free, listed as findings (doc/verification.rst) | met |
 | coverage | 90% of lines and branches | top 99.78% of lines, 99.48% of branches; partitions 100% | met, in CI |
 | cells | about 114,000 | about 272,000 synthesized | estimate corrected in the plan, section Size |
 | skew | 80 ps in a partition, 100 ps across levels | 169.2 ps in `u_desc` (flat, old RTL); 58.7 ps of register arrivals in `tex_desc` at global route on the new RTL (probe) | open until flat timing reads the new levels |
@@ -214,8 +214,8 @@ Closed:
   RTL of d73aeeb): SIGNOFF PASS with the twelfth run's figures
   (runs/README.rst).
 - Every level through the whole flow to GDS at least once, with whole
-  `signoff run`s recorded; DRC, LVS and routing pass on every routed
-  database.
+  `signoff run`s recorded; DRC, LVS and routing pass on the signed-off
+  `tex_slice` and on the top's second run (`tex_desc` is in the open list).
 - The touch stage after the ECO stage (flow/pnr/touch.tcl): last port
   paths and slew pins fixed on the routed database by threshold flavour,
   which keeps every wire.
@@ -248,25 +248,29 @@ scripts with its figure):
   92.1 ps (23 pins). Sign-off judges clock pins against its 100 ps data
   limit and passes them; the project's clock-slew script needs the flat
   run of all levels, which has not read these databases.
-- `tex_desc`: routed on its current RTL (9ab7980) with no violation. Built
-  again on a new machine (flow of d73aeeb), its global route reads -151.1
-  ps, and its detailed route was stopped at 9 violations after 21 passes
-  (3 h 33 min) at the end of a working session (runs/README.rst). Its
-  ECO stage, which repairs on the extraction and routes every net again,
-  ran in the flow, and its reroute stood at 17 violations after 43 passes
-  (5 h 15 min) at the time of writing, so its sign-off figures are those of
-  the routed database of a2bc030. The routed database reads -166.5 ps of setup (stage
-  10 into window 0's words, design review R22), TNS -33,400 ps and -16.8 ps
-  of hold at FF. The ECO stage's repair, run on a copy up to its reroute,
-  reached +4.0 ps of setup and +12.0 ps of hold in its estimate with 4,948
-  slew buffers, 1,507 resized cells and 2,184 hold buffers
-  (runs/desc_window_grant.rst). Its utilization is 56.3% routed and 58.4%
-  after that repair, over 52%, since the die goal caps its core. Clock
-  insertion is about 480 ps at SS.
-- The top: not rebuilt around the new partitions, nor on the register
-  front end of f2f95a6, so no layout, netlist or sign-off run of the top
-  has the new `data_loaded` register yet, and `make flow-checks` has not
-  run on the top on this machine (it needs the partitions' final views).
+- `tex_desc`: its final database is made from the routed one (flow of
+  995474e), and its sign-off run fails on setup (-165.5 ps), hold (-10.2
+  ps), data slew, clock slew at TT, utilization (56.26%), and 166 router
+  violations, 8 DRC markers and 15 shorts. The violations all lie in two
+  bands, y 130 to 150 um and 330 to 350 um, where the floorplan puts the
+  request pins of slices 2 and 0 on every second M4 track in the middle of
+  their windows, and the global-route congestion map is darkest there. The
+  ECO stage, whose repair reached +15.0 ps of setup and +12.0 ps of hold in
+  its estimate, did not route the level again in three forms: every net
+  (17 violations after 43 passes, 5 h 15 min), the whole level after an
+  incremental repair (3.8 million violations in its first pass), and the
+  16,673 changed nets in route rounds (7,454 after four passes). The
+  incremental form runs at commit 995474e with `tex_desc` put back in
+  `ECO_LEVELS` (flow/config.mk), and its scripts stay in the tree
+  (runs/desc_eco_incremental.rst). The next step is to spread the request
+  pins over each slice window and route again. Clock insertion is about
+  480 ps at SS.
+- The top: its last finished layout is that of commit 4973c05, with the
+  old partitions and the register front end before f2f95a6, so no layout,
+  netlist or sign-off run of the top has the new `data_loaded` register
+  yet, the arrival of `reg_rdata` and `reg_ack` at their pins has not been
+  read on a layout, and `make flow-checks` has not run on the top on this
+  machine.
   Its second sign-off run leaves setup, hold, scan-net slew, IR drop and
   one clock pin open; the fixes of the scan order, scan nets and grid wait
   for that rebuild. Probes
