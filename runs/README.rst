@@ -923,6 +923,54 @@ way, since the stage report estimates the clock wires differently.
      - 166 router violations, 8 DRC markers, 15 shorts
      - 105,644
      - 56.26%
+   * - ``tex_slice`` built on the same machine, flow of 995474e, five
+       threads to global route and ten from detailed route on
+     - ``tex_slice``
+     - final, flow report
+     - -8.3
+     - -15.6
+     - +0.9
+     - 0
+     -
+     - 53,934
+     - 53.6%
+   * - the same flow at six threads throughout, to global route; the
+       twelfth run read -17.6 ps, -548.9 ps and +4.0 ps there, so neither
+       thread count gives the signed-off database again
+     - ``tex_slice``
+     - global route
+     - -14.8
+     - -580.9
+     - +4.5
+     -
+     -
+     -
+     -
+   * - top on ``tex_desc`` of 995474e and that ``tex_slice``, RTL of
+       f2f95a6, eight threads; die 287.064 x 408.240 um. Worst path
+       ``u_counters`` miss sum to the miss counter's low half, 27 levels;
+       then ``quad_desc`` inputs -47.4 ps and ``bank_credit`` -43.6 ps
+     - ``pavia_tex``
+     - global route
+     - -128.4
+     - -1,900.9
+     - -179.1
+     -
+     -
+     - 24,827
+     - 15.8%
+   * - detailed route of that database: 2,802, 564 and 305 violations
+       after its first passes, when the machine was replaced and every
+       run and build folder was lost
+     - ``pavia_tex``
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 305 after three passes
+     -
+     -
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

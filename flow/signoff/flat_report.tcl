@@ -16,7 +16,7 @@ proc read_report {path sections} {
       continue
     }
     if {$current eq ""} {
-      if {$line ni {INPUTS SLACK SLEW SKEW}} {
+      if {$line ni {INPUTS SLACK SLEW SKEW STROBE}} {
         error "[file tail $path]: unparsed line '$line'"
       }
       set current $line

@@ -237,4 +237,28 @@ dict for {clock times} $across {
   puts $report [format "across %s registers %d spread_ps %.2f" $clock [llength $times] $spread]
 }
 puts $report "END"
+
+# STROBE
+# An output strobe and the data word that it qualifies, where the data is
+# launched one period of the named clock before the strobe. The strobe's
+# early rising arrival and each data pin's late arrival count from the
+# clock's source edge, with the tree's latency.
+if {[info exists ::env(FLAT_STROBE)] && $::env(FLAT_STROBE) ne ""} {
+  lassign $::env(FLAT_STROBE) clock_name strobe_name data_pattern
+  set clock [get_clocks $clock_name]
+  set strobe [sta::find_pin $strobe_name]
+  set data [get_ports $data_pattern]
+  if {$clock eq "" || $strobe eq "NULL" || ![llength $data]} {
+    error "strobe: no clock $clock_name, port $strobe_name or ports $data_pattern"
+  }
+  puts $report "STROBE"
+  puts $report [format "strobe %s clock %s period_ps %.2f early_rise_ps %.2f" $strobe_name $clock_name \
+    [get_property $clock period] [get_property $strobe arrival_min_rise]]
+  foreach port $data {
+    set pin [sta::find_pin [get_full_name $port]]
+    set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    puts $report [format "data %s late_ps %.2f" [get_full_name $port] $late]
+  }
+  puts $report "END"
+}
 close $report

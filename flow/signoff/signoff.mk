@@ -14,7 +14,7 @@ TCLSH ?= tclsh
 STA ?= sta
 
 .PHONY: signoff-scripts signoff-flat-timing signoff-clock-slew signoff-clock-skew signoff-hold-buffers \
-  signoff-slvt signoff-floorplan-final signoff-scan-shift signoff-scripts-selftest
+  signoff-slvt signoff-floorplan-final signoff-scan-shift signoff-strobe-margin signoff-scripts-selftest
 
 # Leaves the tool's banner out of a command's output and keeps its status.
 signoff_quiet = 2>&1 | grep -vE '^(OpenROAD |Features included|This program is|Components of|swig/python detected|\[INFO ODB-0227\]|\[INFO ODB-0394\]|\[WARNING ORD-2011\]|\[INFO ORD-0030\]|\[WARNING ORD-0039\])'
@@ -90,6 +90,7 @@ $(SIGNOFF_OUT)/flat/$(1).$(2).rpt: $(SIGNOFF_OUT)/stamps/flat_$(2) \
 	FLAT_SDC=$(SIGNOFF_SDC_DIR)/pavia_tex.$(1).sdc \
 	FLAT_MODE=$(1) \
 	FLAT_CORNER=$(2) \
+	FLAT_STROBE="$(if $(filter func,$(1)),$(SIGNOFF_STROBE))" \
 	FLAT_REPORT=$$@ \
 	$(STA) -no_init -no_splash -exit $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $$(@:.rpt=.log) 2>&1 \
 	  || (grep -E '^Error' $$(@:.rpt=.log) | tail -3; rm -f $$@)
@@ -105,6 +106,11 @@ SIGNOFF_FLAT_TIMING = $(TCLSH) $(SIGNOFF_SCRIPTS)/flat_timing.tcl $(SIGNOFF_FLAT
 SIGNOFF_CLOCK_SLEW = $(TCLSH) $(SIGNOFF_SCRIPTS)/clock_slew.tcl $(SIGNOFF_FLAT_REPORTS)
 SIGNOFF_CLOCK_SKEW = $(TCLSH) $(SIGNOFF_SCRIPTS)/clock_skew.tcl $(SIGNOFF_FLAT_REPORTS)
 
+# The register port's read data leaves one reg_clk edge before reg_ack, and
+# the functional mode's reports give both arrivals at their pins.
+SIGNOFF_STROBE := reg_clk reg_ack reg_rdata*
+SIGNOFF_STROBE_MARGIN = $(TCLSH) $(SIGNOFF_SCRIPTS)/strobe_margin.tcl $(filter %/func.ss.rpt %/func.ff.rpt,$(SIGNOFF_FLAT_REPORTS))
+
 signoff-flat-timing: $(SIGNOFF_FLAT_REPORTS)
 	@$(SIGNOFF_FLAT_TIMING)
 
@@ -113,6 +119,9 @@ signoff-clock-slew: $(SIGNOFF_FLAT_REPORTS)
 
 signoff-clock-skew: $(SIGNOFF_FLAT_REPORTS)
 	@$(SIGNOFF_CLOCK_SKEW)
+
+signoff-strobe-margin: $(SIGNOFF_FLAT_REPORTS)
+	@$(SIGNOFF_STROBE_MARGIN)
 
 # DATABASE CHECKS
 SIGNOFF_ODB = $(OPENROAD) -exit -no_init -python
@@ -161,6 +170,7 @@ signoff-scripts: $(SIGNOFF_FLAT_REPORTS) $(SIGNOFF_ALL_STAGE_NETLISTS)
 	$(SIGNOFF_FLAT_TIMING) || status=1; \
 	$(SIGNOFF_CLOCK_SKEW) || status=1; \
 	$(SIGNOFF_CLOCK_SLEW) || status=1; \
+	$(SIGNOFF_STROBE_MARGIN) || status=1; \
 	$(foreach level,$(LEVELS),$(call signoff_hold_buffers,$(level)) || status=1;) \
 	$(foreach level,$(LEVELS),$(call signoff_slvt,$(level)) || status=1;) \
 	$(foreach level,$(LEVELS),$(call signoff_floorplan_final,$(level)) || status=1;) \
@@ -203,6 +213,7 @@ $(SIGNOFF_SELFTEST)/$(1)/func.$(2).rpt: $(SIGNOFF_SELFTEST)/$(1)/mini_top.v $(SI
 	FLAT_SDC=$$(@D)/mini.sdc \
 	FLAT_MODE=func \
 	FLAT_CORNER=$(2) \
+	FLAT_STROBE="clk dout dout" \
 	FLAT_REPORT=$$@ \
 	$(STA) -no_init -no_splash -exit $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $$(@:.rpt=.log) 2>&1 \
 	  || (grep -E '^Error' $$(@:.rpt=.log) | tail -3; rm -f $$@; exit 1)
@@ -236,6 +247,10 @@ signoff-scripts-selftest: $(foreach case,$(SIGNOFF_FLAT_CASES),$(call SIGNOFF_FL
 	$(call signoff_expect,PASS,clock_skew_balanced,$(TCLSH) $(SIGNOFF_SCRIPTS)/clock_skew.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,balanced))
 	$(call signoff_expect,FAIL,clock_skew_skewed,$(TCLSH) $(SIGNOFF_SCRIPTS)/clock_skew.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,skewed))
 	$(call signoff_expect,FAIL,clock_skew_wide_partition,$(call SIGNOFF_REPORT_CASE,clock_skew,wide_partition))
+	$(call signoff_expect,PASS,strobe_margin_held,$(call SIGNOFF_REPORT_CASE,strobe_margin,strobe_held))
+	$(call signoff_expect,FAIL,strobe_margin_late_data,$(call SIGNOFF_REPORT_CASE,strobe_margin,late_strobe_data))
+	$(call signoff_expect,FAIL,strobe_margin_no_section,$(call SIGNOFF_REPORT_CASE,strobe_margin,slow_clock_pin))
+	$(call signoff_expect,FAIL,strobe_margin_balanced,$(TCLSH) $(SIGNOFF_SCRIPTS)/strobe_margin.tcl $(call SIGNOFF_FLAT_CASE_REPORTS,balanced))
 	$(call signoff_expect,FAIL,hold_buffers_hold_case,$(SIGNOFF_ODB) $(SIGNOFF_SCRIPTS)/hold_buffers.py --level mini_top --db $(SIGNOFF_SELFTEST)/hold_case.odb)
 	$(call signoff_expect,PASS,hold_buffers_crowded,$(SIGNOFF_ODB) $(SIGNOFF_SCRIPTS)/hold_buffers.py --level tex_slice --db $(SIGNOFF_SELFTEST)/outline/crowded.odb)
 	$(call signoff_expect,FAIL,hold_buffers_missing,$(SIGNOFF_ODB) $(SIGNOFF_SCRIPTS)/hold_buffers.py --level tex_slice --db $(SIGNOFF_SELFTEST)/none.odb)
