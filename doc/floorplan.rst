@@ -499,12 +499,16 @@ cells are allowed to stay empty.
 Repair on the routed database
 -----------------------------
 
-``tex_slice`` and the top then go through an ECO stage on their routed
-database, before fill. ``tex_desc`` goes to fill from its routed database,
-since its ECO stage has not yet routed the level again without leaving
-violations in the bands of its request pins (run record on the ECO stage
-of tex_desc, section ECO stage with the B0 route rounds). The stage
-extracts the routes and reads them for both corners, and then:
+``tex_slice`` then goes through an ECO stage on its routed database,
+before fill. ``tex_desc`` goes to fill from its routed database, since its
+ECO stage has not yet routed the level again without leaving violations in
+the bands of its request pins (run record on the ECO stage of tex_desc,
+section ECO stage with the B0 route rounds). The top goes to fill from its
+routed database as well, because its ECO stage, which routes every net
+again, took 4 h 10 min after a route of 2 h 10 min. Its last ECO database
+is that of commit 4973c05, and the stage runs again when the top is put
+back in ``ECO_LEVELS``. The stage extracts the routes and reads them for
+both corners, and then:
 
 - takes out the buffers on scan hops that miss setup, so that the repair
   below buffers those hops afresh (at the top, strings of up to 40 small

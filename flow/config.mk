@@ -207,7 +207,11 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # route rounds), with the violations in the bands of its east request pin
 # groups (runs/desc_eco_incremental.rst). The incremental form below runs
 # when tex_desc is put back in the list.
-ECO_LEVELS := tex_slice pavia_tex
+# The top's final database is made from its routed one too. Its ECO stage
+# routes every net again and took 4 h 10 min after a route of 2 h 10 min, so
+# the top's hold and scan-hop misses stand in the pending list. The stage
+# runs as before when pavia_tex is put back in the list.
+ECO_LEVELS := tex_slice
 # tex_desc's ECO stage reroutes only the nets that its repair changed
 # (flow/pnr/eco_incremental.tcl), in the B0 stage's route rounds, each of
 # ECO_ROUTE_ITERATIONS + 1 passes. The other levels were built with a reroute
