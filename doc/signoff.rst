@@ -5,7 +5,8 @@ The ``signoff`` command judges each level on its own. A few targets of the
 specification lie outside what it measures: timing across the hardened
 levels, the clock slew at every pin of the tree, skew within and across
 levels, the hold-buffer and SLVT shares, the floorplan figures of the final
-layout and the scan chains. We check these with short scripts of our own in
+layout, the scan chains and the register port's read data ahead of its
+acknowledge. We check these with short scripts of our own in
 ``flow/signoff``. They never repeat a check that ``signoff`` makes.
 
 Every script prints one line ``CHECK NAME PASS|FAIL FIGURE`` (the floorplan
@@ -36,6 +37,9 @@ four timing sessions share four cores.
    * - ``signoff-clock-skew``
      - ``flat_sta.tcl``, ``clock_skew.tcl``
      - 80 ps within a partition, 100 ps across levels
+   * - ``signoff-strobe-margin``
+     - ``flat_sta.tcl``, ``strobe_margin.tcl``
+     - ``reg_rdata`` 3.9 ns ahead of ``reg_ack``
    * - ``signoff-hold-buffers``
      - ``hold_buffers.py``
      - under 10% of cell area
@@ -123,6 +127,18 @@ crosses a level boundary, related or not. ``clock_skew.tcl`` holds each
 partition copy to 80 ps, and the top's own registers and the spread across
 levels to 100 ps. Clock gates and SRAMs are not counted as registers. A
 register without a clock arrival fails the check.
+
+Register port strobe
+--------------------
+
+``reg_rdata`` is loaded one ``reg_clk`` edge before the edge that raises
+``reg_ack``, and the integration notes (section Pins and budgets) promise
+the data stable at the pins 3.9 ns before ``reg_ack`` rises there. In the
+functional mode the session writes the early rising arrival of ``reg_ack``
+and the late arrival of each ``reg_rdata`` bit at its pin, counted from the
+``reg_clk`` source edge with the tree's latency. ``strobe_margin.tcl`` adds
+the ``reg_clk`` period to the strobe's arrival, subtracts the latest data
+arrival and fails below 3.9 ns at SS or FF.
 
 Hold buffers
 ------------
@@ -221,6 +237,10 @@ signoff-scripts-selftest`` repeats this.
    * - ``clock_skew.tcl``
      - skewed case; ``reports/wide_partition.rpt``
      - 425.89 ps in the partition, 496.66 ps across levels; 81.00 ps
+   * - ``strobe_margin.tcl``
+     - ``reports/late_strobe_data.rpt``; balanced case, whose strobe is its
+       own data pin; ``reports/slow_clock_pin.rpt``
+     - 3,849.80 ps; 905.36 ps; no STROBE section
    * - ``hold_buffers.py``
      - skewed case after ``repair_timing -hold`` (``hold_case.tcl``)
      - 15.70%
@@ -235,7 +255,8 @@ signoff-scripts-selftest`` repeats this.
      - chain forks; 64 of 64 bits wrong; SI tied
 
 The balanced case of ``flat_case.py`` (with one open ``clkload`` output and
-one net without a load), ``scan/good.v`` and ``scan/deep_clock.v`` pass.
+one net without a load), ``reports/strobe_held.rpt``, ``scan/good.v`` and
+``scan/deep_clock.v`` pass.
 The SPEF with a net removed was run once by hand, because the self-test
 does not read the layout.
 
