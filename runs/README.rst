@@ -971,6 +971,39 @@ way, since the stage report estimates the clock wires differently.
      - 305 after three passes
      -
      -
+   * - ``tex_slice`` built on a new machine (15 cores at 2.0 GHz), flow
+       of be768f7, seven threads (top_register_front_end.rst)
+     - ``tex_slice``
+     - global route
+     - -17.0
+     - -287.5
+     - +4.2
+     - 0
+     -
+     - 52,042
+     - 52.6%
+   * - ``tex_desc`` on the same machine, eight threads
+       (top_register_front_end.rst)
+     - ``tex_desc``
+     - global route
+     - -146.9
+     - -13,922.4
+     - -14.1
+     - 0
+     -
+     - 105,650
+     - 56.3%
+   * - detailed route of that database, fourteen threads, ended with the
+       working session
+     - ``tex_desc``
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 949 after six passes (3 h 52 min)
+     -
+     -
 
 The top's first placement, at commit ea2c330, was for wire length only
 (pavia_tex_place.txt, die 266.0 x 395.6 um), because timing- and routability-driven global placement diverged

@@ -34,7 +34,10 @@ on every second M4 track. The top's last finished layout is that of commit
 4973c05, on the old partitions and on the register front end before
 `reg_ack` was moved one `reg_clk` edge after `reg_rdata` (commit
 f2f95a6): no layout, netlist or sign-off run of the top has that change
-yet, and the top's figures below are those of that second run. Probes of its placement,
+yet, and the top's figures below are those of that second run. The flow
+now makes the top's final database from its routed one (commit be768f7),
+and `make signoff-strobe-margin` reads the margin of `reg_rdata` ahead of
+`reg_ack` at both pins once such a layout exists. Probes of its placement,
 tree and global route on `tex_desc`'s routed abstract of 9ab7980 now end
 without overflow (702 before) with `tex_desc`'s layer adjustments, and the
 north ports pass at global route with a miss output stage and fill
@@ -45,13 +48,15 @@ and -418.8 ps of hold at FF, the latter on the record queue's gated clock
 net, and `bank_credit` into the slices misses by 27.7 ps, a budget between
 the slice and the top that is open.
 
-A clean `make signoff` takes longer than a working session here: the top
-alone took about nine hours through its ECO stage (route 2 h 10 min, ECO
-stage 4 h 10 min, which routes every net again), after the partitions.
-`tex_desc` took 3 h from synthesis to its final views with the flow of
-995474e, of which its detailed route took 2 h 25 min on ten threads and
-35.2 GB, so the two partitions' detailed routes cannot run side by side
-in 48 GB. Release 1.0 has not been marked.
+A clean `make signoff` takes longer than a working session here, and a
+new machine starts with an empty build folder. The top took 2 h 10 min of
+detailed route and 4 h 10 min of ECO stage in its second sign-off build,
+after the partitions. `tex_desc` took 3 h from synthesis to its final
+views with the flow of 995474e, of which its detailed route took 2 h 25 min
+on ten threads and 35.2 GB. On the present machine (15 cores at 2.0 GHz)
+its first four detailed-route passes alone took 3 h 22 min on fourteen
+threads (runs/top_register_front_end.rst). The two partitions' detailed
+routes cannot run side by side in 48 GB. Release 1.0 has not been marked.
 
 ## Targets and measured results
 
@@ -131,7 +136,7 @@ Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 ```
 make synth              # every level, build/LEVEL/1_synth.v
 make place              # floorplan, scan swap and placement of every level
-make final              # stitch, clock tree, routing, ECO stage, fill, extraction and GDS of every level
+make final              # stitch, clock tree, routing, ECO stage (tex_slice), fill, extraction and GDS of every level
 make abstract           # LEF and Liberty (SS, TT, FF) of the partitions from their final databases
 make views              # hand-off views of every level under build/views/a0 and build/views/b0 (doc/integration.rst)
 make floorplan-check    # the floorplan and scan targets on the placed levels
@@ -269,8 +274,14 @@ scripts with its figure):
   old partitions and the register front end before f2f95a6, so no layout,
   netlist or sign-off run of the top has the new `data_loaded` register
   yet, the arrival of `reg_rdata` and `reg_ack` at their pins has not been
-  read on a layout, and `make flow-checks` has not run on the top on this
-  machine.
+  read on a layout (`signoff-strobe-margin` has not run), and `make
+  flow-checks` has not run on the top on this machine. Two rebuilds on the
+  present RTL stopped before a routed top: the first in the top's detailed
+  route when its machine was replaced, the second in `tex_desc`'s detailed
+  route at the end of its working session (runs/top_register_front_end.rst).
+  The top's final database is now made from its routed one, so its hold
+  misses at FF (-179.1 ps at global route in the first rebuild) are no
+  longer repaired by an ECO stage.
   Its second sign-off run leaves setup, hold, scan-net slew, IR drop and
   one clock pin open; the fixes of the scan order, scan nets and grid wait
   for that rebuild. Probes
