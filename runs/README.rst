@@ -993,15 +993,16 @@ way, since the stage report estimates the clock wires differently.
      -
      - 105,650
      - 56.3%
-   * - detailed route of that database, fourteen threads, ended with the
-       working session
+   * - detailed route of that database, fourteen threads, thirteen passes
+       in 4 h 52 min, 36.9 GB; no stage report, since the build stopped
+       with the working session
      - ``tex_desc``
-     - detailed route, stopped
+     - detailed route
      -
      -
      -
      -
-     - 949 after six passes (3 h 52 min)
+     - 56 (54 in the two request pin bands)
      -
      -
 

@@ -80,18 +80,23 @@ Synthesis to global route took 37 min for ``tex_slice`` and 63 min for
 35.5 GB, since ``tex_slice``'s needs 17 to 19 GB beside it. Its first passes left
 43,105, 14,058 and 13,436 violations after 40, 62 and 56 minutes, against
 44,041, 14,862 and 14,289 on the earlier machine, where all thirteen passes
-took 2 h 24 min at ten threads. The next three passes took 44, 19 and
-11 minutes:
+took 2 h 24 min at ten threads. All thirteen passes took 4 h 52 min here,
+at 36.9 GB at the peak, and no antenna violation:
 
 ::
 
-  pass         0      1      2     3     4    5
-  violations   43105  14058  13436  2572  1363  949
-  minutes      40     62     56     44    19    11
+  pass         0      1      2      3     4     5    6    7    8    9    10   11   12
+  violations   43105  14058  13436  2572  1363  949  812  526  396  268  163  94   56
+  minutes      40     62     56     44    19    11   10   8    10   10   9    8    5
 
-The working session ended during the seventh pass, so ``tex_desc`` has no
-routed database from this machine, ``tex_slice`` was not routed, and the
-top did not start.
+  Metal Spacing 27, Lef58EolKeepOut 13, Short 7, Lef58SpacingEndOfLine 6,
+  Lef58CutSpacingTable 2, Cut Short 1
+  y 130-150 um: 21, y 330-350 um: 33, y 30-40 um: 2
+
+The violations lie in the same two request pin bands as before. The build
+was stopped once ``6_route.odb`` was written, at the end of the working
+session, so ``tex_desc`` has no final database or views from this machine,
+``tex_slice`` was not routed, and the top did not start.
 
 Register port
 -------------

@@ -54,8 +54,8 @@ detailed route and 4 h 10 min of ECO stage in its second sign-off build,
 after the partitions. `tex_desc` took 3 h from synthesis to its final
 views with the flow of 995474e, of which its detailed route took 2 h 25 min
 on ten threads and 35.2 GB. On the present machine (15 cores at 2.0 GHz)
-its first four detailed-route passes alone took 3 h 22 min on fourteen
-threads (runs/top_register_front_end.rst). The two partitions' detailed
+its detailed route took 4 h 52 min on fourteen threads and 36.9 GB
+(runs/top_register_front_end.rst). The two partitions' detailed
 routes cannot run side by side in 48 GB. Release 1.0 has not been marked.
 
 ## Targets and measured results
@@ -277,8 +277,9 @@ scripts with its figure):
   read on a layout (`signoff-strobe-margin` has not run), and `make
   flow-checks` has not run on the top on this machine. Two rebuilds on the
   present RTL stopped before a routed top: the first in the top's detailed
-  route when its machine was replaced, the second in `tex_desc`'s detailed
-  route at the end of its working session (runs/top_register_front_end.rst).
+  route when its machine was replaced, the second after `tex_desc`'s
+  detailed route (56 violations, 4 h 52 min) at the end of its working
+  session (runs/top_register_front_end.rst).
   The top's final database is now made from its routed one, so its hold
   misses at FF (-179.1 ps at global route in the first rebuild) are no
   longer repaired by an ECO stage.
